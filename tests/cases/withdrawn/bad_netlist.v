@@ -1,0 +1,3 @@
+module x(input a);
+  fakeram7_64x256 u_bad (.clk(a));
+endmodule
