@@ -41,6 +41,8 @@ tlsu_desc_queue    four-entry descriptor queue with the rule checks
 tlsu_order_check   snoop sets and the one-cycle line compare for both lanes
 tlsu_addr_gen      two lanes of row and line loops, free lists of reorder
                    entries, row commands, ``l1d_req`` output stage
+tlsu_free_list     free list of one partition's reorder entries, inside
+                   ``tlsu_addr_gen``
 tlsu_tile_ctrl     tile slots, fence, completion, fault record and replay,
                    counters
 tlsu_ret_router    ``l1d_ret`` input register, per-partition valid from the tag
@@ -192,17 +194,19 @@ cycle stage
 5     partition input register (``trf_valid``, ``trf_data``)
 6     store aligner rotates the slice and forms its byte enables
 7     partition output register, slice 0 of line A on ``st_*``
-8     store merge input register in the west strip
-11    slice 3 of line A in the store merge
-12    line A on ``l1d_st``
-16    line B on ``l1d_st``, for a row that needs two lines
+8     store merge fill register in the west strip
+11    slice 3 of line A in the fill register
+12    line A in the head register, offered to its lane
+13    line A on ``l1d_st``
+17    line B on ``l1d_st``, for a row that needs two lines
 ===== ========================================================================
 
 Slice ``s`` of line A needs only TRF slices ``s - 1`` and ``s``, so the
 aligner emits it in the cycle after TRF slice ``s`` arrives. Line B follows
 line A without a gap, because all four TRF slices are in by then. The figures
-are the earliest. A line waits in the store merge while ``l1d_st_ready`` is low
-or while another partition of the lane holds the lane.
+are the earliest. A line waits in the head register while ``l1d_st_ready`` is
+low or while another partition of the lane is granted, and the four partitions
+of a lane take turns.
 
 Order check
 -----------
@@ -231,7 +235,7 @@ cycle ``t``, the line can be on ``l1d_req`` in cycle ``t + 2`` at the earliest.
 A store row is compared line by line on its lane before its command is sent,
 one line per cycle, as a load row is. A set can only lose entries between
 acceptance and replay, so a line that was clear when its command was sent is
-still clear when it leaves on ``l1d_st`` 12 or more cycles later.
+still clear when it leaves on ``l1d_st`` 13 or more cycles later.
 
 The compare fans the two lanes' 42-bit line addresses out to 16 comparators
 each. In LVT or SLVT cells it meets the cycle with about 20 ps to spare
@@ -243,11 +247,19 @@ Throughput
 Each lane issues one line request per cycle, so the engine moves two lines per
 cycle. A 16-row load tile is issued in 8 cycles when every row needs one line
 and in 16 otherwise, and load tiles follow each other without a gap while L1D
-is ready. A store tile issues its rows at the same rate while the store merge
-has room. Because a store starts only when every slot is free, and a load only
-when no slot holds a store, a store tile never overlaps another tile.
+is ready.
 
-The rate holds only while reorder entries are free. An entry is held from its
+Store rows are paced by the store merge, which holds two lines per partition
+(a fill register and a head register) and takes one row of a partition at a
+time. A partition's next store row can be sent once the last line of the
+previous one has moved to ``l1d_st``, 13 cycles after its command for a
+one-line row and 17 for a two-line row. A 16-row store tile therefore sends
+its row commands in about 17 cycles when aligned and 24 otherwise, against 8
+and 16 for a load tile. Because a store starts only when every slot is free,
+and a load only when no slot holds a store, a store tile never overlaps
+another tile.
+
+The load rate holds only while reorder entries are free. An entry is held from its
 row command until the row's write, and a partition receives at most one row
 every four cycles (aligned rows of back-to-back tiles). ``ROB_ENTRIES``
 entries therefore cover an L1D round trip of up to ``4 x ROB_ENTRIES`` cycles
@@ -267,12 +279,14 @@ issued row of the tile is unfinished. Faulted tiles are reported one at a
 time, oldest first.
 
 On a replay the address generator issues the tile again from the recorded row
-to its last row. In the cycle the replay command is accepted, the snoop set of
-the replayed tile and of every queued descriptor is taken again from the valid
-entries, so that stores made by the fault handler are ordered ahead of the
-replay. A faulted store tile keeps its slot until its replayed rows are
-acknowledged without a fault, and no load starts while it does. On a cancel
-the slot is freed and the tile completes with status 2.
+to its last row. The snoop sets of the replayed tile and of every queued
+descriptor are taken again, so that stores made by the fault handler are
+ordered ahead of the replay. As for a new descriptor, the sets are written from
+the snoop input register in the cycle after the replay command is accepted,
+and so hold the entries valid on the port in the cycle of acceptance. A
+faulted store tile keeps its slot until its replayed rows are acknowledged
+without a fault, and no load starts while it does. On a cancel the slot is
+freed and the tile completes with status 2.
 
 Partition ports
 ---------------
