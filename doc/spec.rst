@@ -439,22 +439,23 @@ the block until 48 cycles after ``rst_core_n`` is sampled high, however short
 the pulse, and the ports stay not ready until the last registered copy has
 released (TLSU interface, Core reset).
 
-The stretch covers a round trip through the ``pclk`` domain. The ``pclk`` side
-must see the reset, end any core-side access it has open and clear its half of
-the request and acknowledge handshake. That cleared state must reach the core
-side before the core side leaves reset, to avoid a request made before the
-reset being answered after it. Capturing the reset takes up to two ``pclk``
-edges, the second synchronizer stage a third and clearing the request a
-fourth, which is 40 ns or 44 cycles. The request then crosses back through two
-``clk_core`` flops in at most 3 cycles. The sum, 47 cycles, is rounded up to
-48.
+The ``pclk`` side samples the stretched reset through ``tlsu_sync``. A level
+is caught for certain only when it spans two rising edges of ``pclk``, which
+takes up to 20 ns (22 cycles). The 48 cycles (43.6 ns) span at least four, so
+a core reset of any length is seen in the ``pclk`` domain, with two edges to
+spare. A missed reset would leave the ``pclk`` side holding an open core-side
+read that the core side no longer answers, and accepting accesses to
+registers in reset.
 
 The ``pclk`` side treats the core as in reset from the edge at which it sees
 the synchronized reset start until the edge at which it sees it end. In that
 time it answers every access to a core-side register, and every write to
-``CTRL``, at once with PSLVERR and no effect. A read of ``CTRL`` is served
-from the ``pclk`` side. Both edges come at most three ``pclk`` periods after
-the matching edge of the reset inside the block.
+``CTRL``, at once with PSLVERR and no effect, and it drops any read request it
+has open. A read of ``CTRL`` is served from the ``pclk`` side. Both edges come
+at most three ``pclk`` periods after the matching edge of the reset inside the
+block. After a core reset the core side answers a read request only once it
+has seen the request low, because a request still high at that point was
+given up by the ``pclk`` side.
 
 L1D resets with the same ``rst_core_n`` and drops every outstanding request
 and store of the engine. The engine cannot tell a stale return that names a
@@ -462,28 +463,27 @@ reused entry from a real one, so it relies on this. A return whose tag names
 no waiting line is dropped by the partition, which raises ``ret_stray``, and
 sets ``STATUS.STRAY``.
 
-The core-side copy of ``CTRL.ENABLE`` is taken from ``pclk`` as a level
+The core-side copy of ``CTRL.ENABLE`` follows the ``pclk`` register as a level
 through ``tlsu_sync``. Its synchronizer is held in the core reset and samples
-``CTRL`` again when the reset ends, so the copy is back within the 4 cycles
-of drain.
+``CTRL`` again when the reset ends, so the copy is back within the 4 cycles of
+drain, in time for the first descriptor after the reset.
 
 APB reset
 ~~~~~~~~~
 
-An APB reset clears ``CTRL``, ``SCRATCH`` and the ``pclk`` half of the
+An APB reset clears ``CTRL``, ``SCRATCH`` and the ``pclk`` half of the read
 handshake, and no APB transfer is taken while it lasts. The engine goes on.
-Accepted tiles complete and the core-side registers keep their values. The APB
-reset is carried into ``clk_core`` through ``tlsu_sync``, where it clears the
-core half of the handshake and holds the core-side copy of ``CTRL``. When the
-reset ends, the copy takes the reset value of ``ENABLE`` (0), and the engine
-stops accepting descriptors.
+Accepted tiles complete and the core-side registers keep their values. The
+core side sees the read request fall and lowers its answer within 3 cycles,
+well inside the reset, which lasts at least one ``pclk`` period (11
+``clk_core`` cycles). The APB reset therefore needs no stretch.
 
-The reset sent to the core side is taken from the first register of the
-``pclk`` reset, one ``pclk`` period ahead of the clear of ``CTRL``, so the core
-side holds its copy before the cleared value can reach it. The APB reset needs
-no stretch. It lasts at least one ``pclk`` period (11 ``clk_core`` cycles),
-which is longer than the 3 cycles the core side takes to see it and clear its
-half.
+The APB reset is carried into ``clk_core`` through ``tlsu_sync``, where it
+holds the core-side copy of ``CTRL``. When the reset ends, the copy takes the
+reset value of ``ENABLE`` (0), and the engine stops accepting descriptors. The
+reset sent to the core side is taken from the first register of the ``pclk``
+reset, and ``CTRL`` is cleared from the second, one ``pclk`` period later. The
+core side therefore holds its copy before the cleared value can reach it.
 
 Crossings
 ~~~~~~~~~
@@ -491,20 +491,26 @@ Crossings
 ============================ ============ ===================================
 signal                       direction    method
 ============================ ============ ===================================
-``CTRL.ENABLE``              to core      two-flop level synchronizer, copy
-                                          held during the APB reset
-core reset, stretched        to ``pclk``  two-flop synchronizer
-APB reset                    to core      two-flop synchronizer
-core-side register request   to core      toggle through a two-flop
-                                          synchronizer, address held until
-                                          acknowledged
-core-side register answer    to ``pclk``  toggle through a two-flop
+``CTRL.ENABLE``              to core      level through a two-flop
+                                          synchronizer reset by the core
+                                          reset, copy held while the APB
+                                          reset is seen
+core reset, stretched        to ``pclk``  two-flop synchronizer, not reset by
+                                          the APB reset
+APB reset, registered        to core      two-flop synchronizer
+core-side read request       to core      level through a two-flop
+                                          synchronizer, register select held
+                                          until the request falls
+core-side read answer        to ``pclk``  level through a two-flop
                                           synchronizer, read data held until
                                           the next request
 ============================ ============ ===================================
 
-No other signal crosses between the clocks. A core-side access completes in
-about four ``pclk`` cycles, within the 8 that the TLSU interface allows.
+No other signal crosses between the clocks. The read request and answer form
+a four-phase handshake. A core-side read takes about five ``pclk`` cycles with
+its setup phase, and about six when it follows another core-side read whose
+handshake is still returning to idle, within the 8 that the TLSU interface
+allows.
 
 Clock gates and synchronizers sit behind wrappers. ``tlsu_clock_gate`` wraps
 the kit's ``ICGx1``. Its test enable is tied to ``scan_en`` so that every gated
