@@ -204,12 +204,13 @@ Second review
        when the replay is accepted), ``test=order``
    * - 17
      - A core reset shorter than a ``pclk`` period could pass unseen by the
-       ``pclk`` domain. Its half of the register handshake then survived the
-       reset, and a request made before the reset was answered after it.
+       ``pclk`` domain. The ``pclk`` side then kept waiting on a core-side read
+       that the reset had dropped, which hung the APB bus, and went on serving
+       core-side registers that were in reset.
      - serious
      - The core reset is stretched inside the block to at least 48
-       ``clk_core`` cycles, enough for the ``pclk`` side to see it and clear
-       its request before the core side leaves reset.
+       ``clk_core`` cycles. They span at least four ``pclk`` edges, twice what
+       the synchronizer needs to catch the reset for certain.
      - ``test=reset_core`` (one-cycle pulse on ``rst_core_n`` with a
        core-side access open)
    * - 18
