@@ -218,22 +218,27 @@ one cycle. Cycles are counted from the cycle in which the entries are on
 ===== ========================================================================
 cycle stage
 ===== ========================================================================
-1     snoop input register; each lane's next line address is compared with
-      the 16 entries, of which only those in the tile's snoop set count
-2     a load line without a match is on ``l1d_req``, and a store row whose
-      lines are clear sends its row command (store path, cycle 0)
+1     snoop input register; the line in each lane's check register is
+      compared with the 16 entries, of which only those in the tile's snoop
+      set count
+2     the line and the entries it matched move to the issue register, and a
+      line with no match left goes on
+3     a load line is on ``l1d_req``, and a store row has its row command on
+      the partition's pins (store path, cycle 0)
 ===== ========================================================================
 
 The snoop set of a descriptor accepted in cycle ``a`` is written from the
 snoop input register in cycle ``a + 1``, so it holds the entries that were
 valid on the port in cycle ``a``. The descriptor cannot have a line compared
 before then. An entry is cleared from every set in the cycle its registered
-valid is low. A line that matches stays in its lane and is compared again in
-the next cycle. When a matching entry's valid is first low on the port in
-cycle ``t``, the line can be on ``l1d_req`` in cycle ``t + 2`` at the earliest.
+valid is low. A line that matches waits in the issue register on the entries
+it matched, each of which drops out in the same way. When the last of them is
+first low on the port in cycle ``t``, the line can be on ``l1d_req`` in cycle
+``t + 3`` at the earliest. A line also waits while earlier lines of its lane
+wait for ``l1d_req_ready``.
 
 A store row is compared line by line on its lane before its command is sent,
-one line per cycle, as a load row is. A set can only lose entries between
+one line per cycle, line B first. A set can only lose entries between
 acceptance and replay, so a line that was clear when its command was sent is
 still clear when it leaves on ``l1d_st`` 13 or more cycles later.
 
@@ -251,16 +256,16 @@ is ready.
 
 Store rows are paced by the store merge, which holds two lines per partition
 (a fill register and a head register) and takes one row of a partition at a
-time. A partition's next store row can be sent once the last line of the
-previous one has moved to ``l1d_st``, 13 cycles after its command for a
-one-line row and 17 for a two-line row. A 16-row store tile therefore sends
-its row commands in about 17 cycles when aligned and 24 otherwise, against 8
-and 16 for a load tile. Because a store starts only when every slot is free,
+time. A partition's next store row command follows the previous one by 14
+cycles when that row needs one line and by 18 when it needs two, because the
+merge has room again only once the last line has moved to ``l1d_st``. A
+16-row store tile therefore sends its row commands in about 18 cycles when
+aligned and 25 otherwise, against 8 and 16 for a load tile. Because a store starts only when every slot is free,
 and a load only when no slot holds a store, a store tile never overlaps
 another tile.
 
-The load rate holds only while reorder entries are free. An entry is held from its
-row command until the row's write, and a partition receives at most one row
+The load rate holds only while reorder entries are free. An entry is held
+from its row command until the row's write, and a partition receives at most one row
 every four cycles (aligned rows of back-to-back tiles). ``ROB_ENTRIES``
 entries therefore cover an L1D round trip of up to ``4 x ROB_ENTRIES`` cycles
 at full rate. Each entry owns two of the 128 lines in the array, so
