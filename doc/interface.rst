@@ -38,8 +38,11 @@ A core reset is seen inside the block for at least 48 ``clk_core`` cycles,
 however short the pulse on ``rst_core_n``, so that the ``pclk`` domain always
 samples it. The internal reset ends 48 cycles after ``rst_core_n`` is sampled
 high, and the ports stay not ready for 4 further cycles while the reset
-pipeline drains. The first descriptor can therefore be accepted in the 53rd
-cycle after ``rst_core_n`` is first sampled high.
+pipeline drains. ``core_desc_ready`` then rises once the ``pclk`` side has
+sent ``CTRL`` again with ``ENABLE`` set, which takes at most 8 ``pclk``
+periods after the internal reset ends. The ``pclk`` side sees the start and
+the end of a core reset up to three ``pclk`` periods late; an APB access to a
+core-side register in that window is either served or ends with PSLVERR.
 
 A core reset ends every tile in flight without a completion. It clears the
 descriptor queue, the tile slots, the counters and the core-side copy of
@@ -48,7 +51,8 @@ descriptor queue, the tile slots, the counters and the core-side copy of
 ``core_done_valid`` and ``core_fault_valid`` are low. L1D must reset with the
 same ``rst_core_n``: it drops every outstanding request and store of this
 engine, and sends no return or acknowledgement for them after the reset. A
-return whose tag names no waiting line is dropped and sets ``STATUS.STRAY``.
+return whose tag names no waiting line, and a store acknowledgement whose tag
+names no outstanding store line, is dropped and sets ``STATUS.STRAY``.
 When the core reset ends, the ``pclk`` side sends ``CTRL`` again.
 
 APB reset
@@ -103,7 +107,8 @@ memory row ``r`` as TRF column ``r``. A store reads TRF row ``r`` and writes its
 first ``n`` bytes to memory at the row's address.
 
 Completions may come in any order; the tag tells them apart. Two completions
-are never given in one cycle. The core must not reuse a tag before its
+are never given in one cycle. A load tile completes after its last
+``trf_wr`` write, and a store tile after its last acknowledgement. The core must not reuse a tag before its
 completion.
 
 Throughput
@@ -141,6 +146,10 @@ When a replay command is accepted, the set is taken again from the valid
 entries, for the replayed tile and for every queued younger descriptor; the
 core must not hold a store younger than the faulted tile in the store buffer
 at that moment.
+
+The core keeps two rules that the check relies on. A store younger than a
+descriptor is not written to L1D before that descriptor completes, and stores
+to one line drain from the store buffer in program order.
 
 L1D request and return (west)
 -----------------------------
