@@ -1,0 +1,59 @@
+module tlsu_reset_ctrl (
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  output logic       ctrl_rst_n,
+  output logic       west_rst_n,
+  output logic       east_rst_n,
+  output logic       apb_rst_n,
+  output logic [7:0] part_rst_n,
+  output logic       port_rst_n,
+  output logic       port_open
+);
+
+  localparam logic [5:0] ReleaseCount = 6'd47;
+  localparam logic [5:0] OpenCount = 6'd50;
+
+  logic       reset_sample_n;
+  logic [5:0] hold_count;
+  logic       release_now;
+  logic       open_now;
+
+  // input register
+  always_ff @(posedge clk_core) begin
+    reset_sample_n <= rst_core_n;
+  end
+
+  // stretch counter
+  always_ff @(posedge clk_core) begin
+    if (!reset_sample_n) begin
+      hold_count <= 6'd0;
+    end else if (hold_count != OpenCount) begin
+      hold_count <= hold_count + 6'd1;
+    end
+  end
+
+  assign release_now = reset_sample_n && (hold_count >= ReleaseCount);
+  assign open_now = reset_sample_n && (hold_count >= OpenCount);
+
+  // The copies have the same input on purpose. Each drives one region of the
+  // floorplan, so synthesis must keep them apart.
+  always_ff @(posedge clk_core) begin
+    ctrl_rst_n <= release_now;
+    west_rst_n <= release_now;
+    east_rst_n <= release_now;
+    apb_rst_n <= release_now;
+    part_rst_n <= {8{release_now}};
+  end
+
+  // Port valids and readies take their copy straight from the pin, so they
+  // drop one cycle ahead of the rest of the logic.
+  always_ff @(posedge clk_core) begin
+    port_rst_n <= rst_core_n && release_now;
+  end
+
+  // readies stay low while the partition copies drain
+  always_ff @(posedge clk_core) begin
+    port_open <= open_now;
+  end
+
+endmodule
