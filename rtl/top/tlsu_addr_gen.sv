@@ -1,0 +1,270 @@
+module tlsu_addr_gen (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic         gen_load,
+  output logic         gen_ready,
+  input  logic [1:0]   gen_op,
+  input  logic [47:0]  gen_base,
+  input  logic [31:0]  gen_stride,
+  input  logic [4:0]   gen_rows,
+  input  logic [6:0]   gen_bytes,
+  input  logic [1:0]   gen_esize,
+  input  logic [2:0]   gen_treg,
+  input  logic [1:0]   gen_tile,
+  input  logic [3:0]   gen_first_row,
+  input  logic         store_row_done,
+  input  logic [7:0]   done_valid,
+  input  logic [47:0]  done_entry,
+  input  logic [15:0]  snoop_valid,
+  output logic [83:0]  check_line,
+  output logic [3:0]   check_tile,
+  input  logic [31:0]  check_hit,
+  input  logic [7:0]   st_room,
+  output logic [7:0]   cmd_valid,
+  output logic [47:0]  cmd_entry,
+  output logic [7:0]   cmd_store,
+  output logic [7:0]   cmd_transpose,
+  output logic [15:0]  cmd_tile,
+  output logic [31:0]  cmd_row,
+  output logic [23:0]  cmd_treg,
+  output logic [15:0]  cmd_esize,
+  output logic [47:0]  cmd_offset,
+  output logic [55:0]  cmd_bytes,
+  output logic [1:0]   stq_push,
+  output logic [3:0]   stq_part,
+  output logic [83:0]  stq_line,
+  output logic [1:0]   stq_two,
+  output logic [3:0]   stq_tile,
+  output logic [7:0]   stq_row,
+  output logic [7:0]   trd_start,
+  output logic [23:0]  trd_treg,
+  output logic [31:0]  trd_row,
+  output logic [1:0]   l1d_req_valid,
+  input  logic [1:0]   l1d_req_ready,
+  output logic [83:0]  l1d_req_line,
+  output logic [17:0]  l1d_req_tag,
+  output logic         idle
+);
+
+  // reorder entries per partition, the partition's default
+  localparam int RobEntries = 64;
+
+  // next tile, taken by each lane once
+  logic        next_valid;
+  logic [1:0]  next_taken;
+  logic [1:0]  lane_take;
+  logic [47:0] next_address [2];
+  logic [47:0] next_step;
+  logic [4:0]  next_rows;
+  logic [6:0]  next_bytes;
+  logic [3:0]  next_first_row;
+  logic        next_store;
+  logic        next_transpose;
+  logic        next_overlap;
+  logic [1:0]  next_esize;
+  logic [2:0]  next_treg;
+  logic [1:0]  next_tile;
+  logic [47:0] stride_wide;
+  logic        overlap;
+
+  // overlapping store rows
+  logic [3:0]  serial_row;
+  logic        serial_busy;
+  logic [1:0]  serial_send;
+
+  // credits
+  logic [7:0]  credit_valid;
+  logic [5:0]  credit_entry [8];
+
+  // free lists
+  logic [7:0]  free_available;
+  logic [47:0] free_entry;
+  logic [7:0]  free_take;
+
+  // lane buses
+  logic [3:0]  lane_cmd_valid [2];
+  logic [5:0]  lane_cmd_entry [2];
+  logic        lane_cmd_store [2];
+  logic        lane_cmd_transpose [2];
+  logic [1:0]  lane_cmd_tile [2];
+  logic [3:0]  lane_cmd_row [2];
+  logic [2:0]  lane_cmd_treg [2];
+  logic [1:0]  lane_cmd_esize [2];
+  logic [5:0]  lane_cmd_offset [2];
+  logic [6:0]  lane_cmd_bytes [2];
+  logic [3:0]  lane_trd_start [2];
+  logic [2:0]  lane_trd_treg [2];
+  logic [3:0]  lane_trd_row [2];
+  logic [1:0]  lane_idle;
+
+  // tile load
+  assign stride_wide = {{16{gen_stride[31]}}, gen_stride};
+  assign overlap = ($signed(stride_wide) < $signed({41'd0, gen_bytes})) && ($signed(stride_wide) > -$signed({41'd0, gen_bytes}));
+  assign gen_ready = !next_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (gen_load) begin
+      next_address[0] <= gen_base;
+      next_address[1] <= gen_base + stride_wide;
+      next_step <= {stride_wide[46:0], 1'b0};
+      next_rows <= gen_rows;
+      next_bytes <= gen_bytes;
+      next_first_row <= gen_first_row;
+      next_store <= gen_op == 2'd1;
+      next_transpose <= gen_op == 2'd2;
+      next_overlap <= overlap;
+      next_esize <= gen_esize;
+      next_treg <= gen_treg;
+      next_tile <= gen_tile;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_taken <= 2'd0;
+    end else if (gen_load) begin
+      next_valid <= 1'b1;
+      next_taken <= 2'd0;
+    end else if ((next_taken | lane_take) == 2'b11) begin
+      next_valid <= 1'b0;
+      next_taken <= 2'd0;
+    end else begin
+      next_taken <= next_taken | lane_take;
+    end
+  end
+
+  // serial order of overlapping store rows
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      serial_row <= 4'd0;
+      serial_busy <= 1'b0;
+    end else if (gen_load) begin
+      serial_row <= gen_first_row;
+      serial_busy <= 1'b0;
+    end else if (|serial_send) begin
+      serial_row <= serial_row + 4'd1;
+      serial_busy <= 1'b1;
+    end else if (store_row_done) begin
+      serial_busy <= 1'b0;
+    end
+  end
+
+  // credit registers
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_valid <= 8'd0;
+    end else begin
+      credit_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++) begin
+      credit_entry[p] <= done_entry[6*p +: 6];
+    end
+  end
+
+  // free lists
+  for (genvar p = 0; p < 8; p++) begin : g_free
+    tlsu_free_list #(
+      .Entries(RobEntries)
+    ) u_free (
+      .clk_core   (clk_core),
+      .rst_n      (rst_n),
+      .take       (free_take[p]),
+      .available  (free_available[p]),
+      .entry      (free_entry[6*p +: 6]),
+      .give       (credit_valid[p]),
+      .given_entry(credit_entry[p])
+    );
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    tlsu_addr_lane #(
+      .Lane(1'(lane))
+    ) u_lane (
+      .clk_core      (clk_core),
+      .rst_n         (rst_n),
+      .port_rst_n    (port_rst_n),
+      .next_valid    (next_valid && !next_taken[lane]),
+      .next_take     (lane_take[lane]),
+      .next_address  (next_address[lane]),
+      .next_step     (next_step),
+      .next_rows     (next_rows),
+      .next_bytes    (next_bytes),
+      .next_first_row(next_first_row),
+      .next_store    (next_store),
+      .next_transpose(next_transpose),
+      .next_overlap  (next_overlap),
+      .next_esize    (next_esize),
+      .next_treg     (next_treg),
+      .next_tile     (next_tile),
+      .free_available(free_available[4*lane +: 4]),
+      .free_entry    (free_entry[24*lane +: 24]),
+      .free_take     (free_take[4*lane +: 4]),
+      .snoop_valid   (snoop_valid),
+      .check_line    (check_line[42*lane +: 42]),
+      .check_tile    (check_tile[2*lane +: 2]),
+      .check_hit     (check_hit[16*lane +: 16]),
+      .st_room       (st_room[4*lane +: 4]),
+      .serial_row    (serial_row),
+      .serial_busy   (serial_busy),
+      .serial_send   (serial_send[lane]),
+      .cmd_valid     (lane_cmd_valid[lane]),
+      .cmd_entry     (lane_cmd_entry[lane]),
+      .cmd_store     (lane_cmd_store[lane]),
+      .cmd_transpose (lane_cmd_transpose[lane]),
+      .cmd_tile      (lane_cmd_tile[lane]),
+      .cmd_row       (lane_cmd_row[lane]),
+      .cmd_treg      (lane_cmd_treg[lane]),
+      .cmd_esize     (lane_cmd_esize[lane]),
+      .cmd_offset    (lane_cmd_offset[lane]),
+      .cmd_bytes     (lane_cmd_bytes[lane]),
+      .stq_push      (stq_push[lane]),
+      .stq_part      (stq_part[2*lane +: 2]),
+      .stq_line      (stq_line[42*lane +: 42]),
+      .stq_two       (stq_two[lane]),
+      .stq_tile      (stq_tile[2*lane +: 2]),
+      .stq_row       (stq_row[4*lane +: 4]),
+      .trd_start     (lane_trd_start[lane]),
+      .trd_treg      (lane_trd_treg[lane]),
+      .trd_row       (lane_trd_row[lane]),
+      .l1d_req_valid (l1d_req_valid[lane]),
+      .l1d_req_ready (l1d_req_ready[lane]),
+      .l1d_req_line  (l1d_req_line[42*lane +: 42]),
+      .l1d_req_tag   (l1d_req_tag[9*lane +: 9]),
+      .idle          (lane_idle[lane])
+    );
+  end
+
+  // Each lane's command bus is shared by its four partitions, which tell
+  // their commands apart by cmd_valid.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      cmd_valid[p] = lane_cmd_valid[p / 4][p % 4];
+      cmd_entry[6*p +: 6] = lane_cmd_entry[p / 4];
+      cmd_store[p] = lane_cmd_store[p / 4];
+      cmd_transpose[p] = lane_cmd_transpose[p / 4];
+      cmd_tile[2*p +: 2] = lane_cmd_tile[p / 4];
+      cmd_row[4*p +: 4] = lane_cmd_row[p / 4];
+      cmd_treg[3*p +: 3] = lane_cmd_treg[p / 4];
+      cmd_esize[2*p +: 2] = lane_cmd_esize[p / 4];
+      cmd_offset[6*p +: 6] = lane_cmd_offset[p / 4];
+      cmd_bytes[7*p +: 7] = lane_cmd_bytes[p / 4];
+      trd_start[p] = lane_trd_start[p / 4][p % 4];
+      trd_treg[3*p +: 3] = lane_trd_treg[p / 4];
+      trd_row[4*p +: 4] = lane_trd_row[p / 4];
+    end
+  end
+
+  assign idle = (&lane_idle) && !next_valid;
+
+`ifndef SYNTHESIS
+  load_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n) gen_load |-> gen_ready);
+  one_serial_row: assert property (@(posedge clk_core) disable iff (!rst_n) serial_send != 2'b11);
+`endif
+
+endmodule

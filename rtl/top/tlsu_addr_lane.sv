@@ -1,0 +1,464 @@
+module tlsu_addr_lane #(
+  parameter logic Lane = 1'b0
+) (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        port_rst_n,
+  input  logic        next_valid,
+  output logic        next_take,
+  input  logic [47:0] next_address,
+  input  logic [47:0] next_step,
+  input  logic [4:0]  next_rows,
+  input  logic [6:0]  next_bytes,
+  input  logic [3:0]  next_first_row,
+  input  logic        next_store,
+  input  logic        next_transpose,
+  input  logic        next_overlap,
+  input  logic [1:0]  next_esize,
+  input  logic [2:0]  next_treg,
+  input  logic [1:0]  next_tile,
+  input  logic [3:0]  free_available,
+  input  logic [23:0] free_entry,
+  output logic [3:0]  free_take,
+  input  logic [15:0] snoop_valid,
+  output logic [41:0] check_line,
+  output logic [1:0]  check_tile,
+  input  logic [15:0] check_hit,
+  input  logic [3:0]  st_room,
+  input  logic [3:0]  serial_row,
+  input  logic        serial_busy,
+  output logic        serial_send,
+  output logic [3:0]  cmd_valid,
+  output logic [5:0]  cmd_entry,
+  output logic        cmd_store,
+  output logic        cmd_transpose,
+  output logic [1:0]  cmd_tile,
+  output logic [3:0]  cmd_row,
+  output logic [2:0]  cmd_treg,
+  output logic [1:0]  cmd_esize,
+  output logic [5:0]  cmd_offset,
+  output logic [6:0]  cmd_bytes,
+  output logic        stq_push,
+  output logic [1:0]  stq_part,
+  output logic [41:0] stq_line,
+  output logic        stq_two,
+  output logic [1:0]  stq_tile,
+  output logic [3:0]  stq_row,
+  output logic [3:0]  trd_start,
+  output logic [2:0]  trd_treg,
+  output logic [3:0]  trd_row,
+  output logic        l1d_req_valid,
+  input  logic        l1d_req_ready,
+  output logic [41:0] l1d_req_line,
+  output logic [8:0]  l1d_req_tag,
+  output logic        idle
+);
+
+  localparam int Depth = 4;
+
+  typedef struct packed {
+    logic [41:0] line;
+    logic        two;
+    logic [1:0]  part;
+    logic [5:0]  entry;
+    logic [3:0]  row;
+    logic        store;
+    logic [5:0]  offset;
+    logic [1:0]  tile;
+  } row_t;
+
+  typedef struct packed {
+    logic [41:0] line;
+    logic        half;
+    logic        last;
+    logic        two;
+    logic [1:0]  part;
+    logic [5:0]  entry;
+    logic [3:0]  row;
+    logic        store;
+    logic [5:0]  offset;
+    logic [1:0]  tile;
+  } line_t;
+
+  // tile registers
+  logic [47:0] tile_step;
+  logic [4:0]  tile_rows;
+  logic [6:0]  tile_bytes;
+  logic [3:0]  tile_first_row;
+  logic        tile_store;
+  logic        tile_transpose;
+  logic        tile_overlap;
+  logic [1:0]  tile_esize;
+  logic [2:0]  tile_treg;
+  logic [1:0]  tile_slot;
+
+  // row loop
+  logic [47:0] row_address;
+  logic [4:0]  row_index;
+  logic        rows_left;
+  logic        in_range;
+  logic [1:0]  row_part;
+  logic [5:0]  row_offset;
+  logic [6:0]  row_end;
+  logic        row_two;
+  logic        row_last;
+  logic        free_ok;
+  logic        row_skip;
+  logic        row_push;
+  logic        row_step;
+  logic        load_push;
+  row_t        row_record;
+
+  // row queue
+  row_t        queue [Depth];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic [2:0]  queue_count;
+  logic        queue_room;
+  logic        queue_pop;
+  row_t        queue_head;
+  logic        second_line;
+  logic        line_increment;
+
+  // check and issue stages
+  logic        check_valid;
+  line_t       check_stage;
+  line_t       check_next;
+  logic        check_go;
+  logic        check_free;
+  logic        check_load;
+  logic        issue_valid;
+  line_t       issue_stage;
+  logic [15:0] issue_hit;
+  logic        issue_blocked;
+  logic        issue_go;
+  logic        issue_free;
+  logic        store_ok;
+  logic        serial_ok;
+  logic        store_send;
+  logic        request_push;
+  logic [1:0]  holdoff [4];
+
+  // output stage
+  logic        skid_valid;
+  logic [41:0] skid_line;
+  logic [8:0]  skid_tag;
+  logic        out_take;
+  logic [8:0]  issue_tag;
+
+  // row loop
+  assign rows_left = row_index < tile_rows;
+  assign in_range = row_index[3:0] >= tile_first_row;
+  assign row_part = row_index[2:1];
+  assign row_offset = row_address[5:0];
+  assign row_end = {1'b0, row_offset} + tile_bytes;
+  assign row_two = row_end > 7'd64;
+  assign row_last = (row_index + 5'd2) >= tile_rows;
+  assign queue_room = queue_count != 3'(Depth);
+  assign free_ok = tile_store || free_available[row_part];
+  assign row_skip = rows_left && !in_range;
+  assign row_push = rows_left && in_range && queue_room && free_ok;
+  assign row_step = row_skip || row_push;
+  assign load_push = row_push && !tile_store;
+  assign next_take = next_valid && (!rows_left || (row_step && row_last));
+
+  always_comb begin
+    free_take = 4'd0;
+    free_take[row_part] = load_push;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (next_take) begin
+      tile_step <= next_step;
+      tile_bytes <= next_bytes;
+      tile_first_row <= next_first_row;
+      tile_transpose <= next_transpose;
+      tile_esize <= next_esize;
+      tile_treg <= next_treg;
+      tile_slot <= next_tile;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tile_store <= 1'b0;
+      tile_overlap <= 1'b0;
+    end else if (next_take) begin
+      tile_store <= next_store;
+      tile_overlap <= next_overlap;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tile_rows <= 5'd0;
+      row_index <= 5'd0;
+    end else if (next_take) begin
+      tile_rows <= next_rows;
+      row_index <= {4'd0, Lane};
+    end else if (row_step) begin
+      row_index <= row_index + 5'd2;
+    end
+  end
+
+  // The lane steps by twice the stride because the other lane takes the
+  // rows in between.
+  always_ff @(posedge clk_core) begin
+    if (next_take) begin
+      row_address <= next_address;
+    end else if (row_step) begin
+      row_address <= row_address + tile_step;
+    end
+  end
+
+  assign row_record.line = row_address[47:6];
+  assign row_record.two = row_two;
+  assign row_record.part = row_part;
+  assign row_record.entry = free_entry[6*row_part +: 6];
+  assign row_record.row = row_index[3:0];
+  assign row_record.store = tile_store;
+  assign row_record.offset = row_offset;
+  assign row_record.tile = tile_slot;
+
+  // row queue
+  always_ff @(posedge clk_core) begin
+    if (row_push) begin
+      queue[queue_write] <= row_record;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      queue_read <= queue_read + {1'b0, queue_pop};
+      queue_write <= queue_write + {1'b0, row_push};
+      queue_count <= queue_count + {2'd0, row_push} - {2'd0, queue_pop};
+    end
+  end
+
+  assign queue_head = queue[queue_read];
+
+  // issue stage
+  // The registered snoop valid is applied here as well as in the update
+  // below, so a line leaves one cycle after its last matching entry drops.
+  assign issue_blocked = |(issue_hit & snoop_valid);
+  assign serial_ok = !tile_overlap || ((issue_stage.row == serial_row) && !serial_busy);
+  assign store_ok = st_room[issue_stage.part] && (holdoff[issue_stage.part] == 2'd0) && serial_ok;
+
+  always_comb begin
+    issue_go = 1'b0;
+    if (issue_valid && !issue_blocked) begin
+      if (!issue_stage.store) begin
+        issue_go = !skid_valid;
+      end else begin
+        issue_go = !issue_stage.last || store_ok;
+      end
+    end
+  end
+
+  assign issue_free = !issue_valid || issue_go;
+  assign request_push = issue_go && !issue_stage.store;
+  assign store_send = issue_go && issue_stage.store && issue_stage.last;
+  assign serial_send = store_send && tile_overlap;
+
+  // check stage
+  // Loads take line A then line B. A two-line store row is checked B first,
+  // so the line still in the issue stage when its command goes out is A.
+  assign check_go = check_valid && issue_free;
+  assign check_free = !check_valid || check_go;
+  assign check_load = check_free && (queue_count != 3'd0);
+  assign line_increment = second_line ? !queue_head.store : (queue_head.store && queue_head.two);
+  assign queue_pop = check_load && check_next.last;
+
+  assign check_next.line = queue_head.line + {41'd0, line_increment};
+  assign check_next.half = line_increment;
+  assign check_next.last = second_line || !queue_head.two;
+  assign check_next.two = queue_head.two;
+  assign check_next.part = queue_head.part;
+  assign check_next.entry = queue_head.entry;
+  assign check_next.row = queue_head.row;
+  assign check_next.store = queue_head.store;
+  assign check_next.offset = queue_head.offset;
+  assign check_next.tile = queue_head.tile;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      second_line <= 1'b0;
+    end else begin
+      if (check_load) begin
+        check_valid <= 1'b1;
+        second_line <= !check_next.last;
+      end else if (check_go) begin
+        check_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (check_load) begin
+      check_stage <= check_next;
+    end
+  end
+
+  assign check_line = check_stage.line;
+  assign check_tile = check_stage.tile;
+
+  // A held line only waits on the entries it matched when it was checked,
+  // and each of them drops out when its valid goes low.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_hit <= 16'd0;
+    end else if (check_go) begin
+      issue_valid <= 1'b1;
+      issue_hit <= check_hit;
+    end else begin
+      if (issue_go) begin
+        issue_valid <= 1'b0;
+      end
+      issue_hit <= issue_hit & snoop_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (check_go) begin
+      issue_stage <= check_stage;
+    end
+  end
+
+  // store pacing
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        holdoff[c] <= 2'd0;
+      end else if (store_send && (issue_stage.part == 2'(c))) begin
+        holdoff[c] <= 2'd3;
+      end else if (holdoff[c] != 2'd0) begin
+        holdoff[c] <= holdoff[c] - 2'd1;
+      end
+    end
+  end
+
+  // partition command
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cmd_valid <= 4'd0;
+      cmd_entry <= 6'd0;
+      cmd_store <= 1'b0;
+      cmd_transpose <= 1'b0;
+      cmd_tile <= 2'd0;
+      cmd_row <= 4'd0;
+      cmd_treg <= 3'd0;
+      cmd_esize <= 2'd0;
+      cmd_offset <= 6'd0;
+      cmd_bytes <= 7'd0;
+    end else begin
+      cmd_valid <= 4'd0;
+      if (store_send) begin
+        cmd_valid[issue_stage.part] <= 1'b1;
+        cmd_entry <= 6'd0;
+        cmd_store <= 1'b1;
+        cmd_transpose <= 1'b0;
+        cmd_tile <= issue_stage.tile;
+        cmd_row <= issue_stage.row;
+        cmd_treg <= tile_treg;
+        cmd_esize <= tile_esize;
+        cmd_offset <= issue_stage.offset;
+        cmd_bytes <= tile_bytes;
+      end else if (load_push) begin
+        cmd_valid[row_part] <= 1'b1;
+        cmd_entry <= row_record.entry;
+        cmd_store <= 1'b0;
+        cmd_transpose <= tile_transpose;
+        cmd_tile <= tile_slot;
+        cmd_row <= row_index[3:0];
+        cmd_treg <= tile_treg;
+        cmd_esize <= tile_esize;
+        cmd_offset <= row_offset;
+        cmd_bytes <= tile_bytes;
+      end
+    end
+  end
+
+  // store queue and TRF read start
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stq_push <= 1'b0;
+      stq_part <= 2'd0;
+      stq_line <= 42'd0;
+      stq_two <= 1'b0;
+      stq_tile <= 2'd0;
+      stq_row <= 4'd0;
+      trd_start <= 4'd0;
+      trd_treg <= 3'd0;
+      trd_row <= 4'd0;
+    end else begin
+      stq_push <= store_send;
+      trd_start <= 4'd0;
+      if (store_send) begin
+        stq_part <= issue_stage.part;
+        stq_line <= issue_stage.line;
+        stq_two <= issue_stage.two;
+        stq_tile <= issue_stage.tile;
+        stq_row <= issue_stage.row;
+        trd_start[issue_stage.part] <= 1'b1;
+        trd_treg <= tile_treg;
+        trd_row <= issue_stage.row;
+      end
+    end
+  end
+
+  // l1d request output with skid buffer
+  // l1d_req_ready arrives late, so it only steers the output register and
+  // the skid valid. The issue stage stops on the registered skid state.
+  assign issue_tag = {issue_stage.part, issue_stage.entry, issue_stage.half};
+  assign out_take = !l1d_req_valid || l1d_req_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !out_take;
+    end else begin
+      skid_valid <= request_push && !out_take;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (request_push) begin
+      skid_line <= issue_stage.line;
+      skid_tag <= issue_tag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!port_rst_n) begin
+      l1d_req_valid <= 1'b0;
+      l1d_req_line <= 42'd0;
+      l1d_req_tag <= 9'd0;
+    end else if (out_take) begin
+      l1d_req_valid <= skid_valid || request_push;
+      if (skid_valid) begin
+        l1d_req_line <= skid_line;
+        l1d_req_tag <= skid_tag;
+      end else begin
+        l1d_req_line <= issue_stage.line;
+        l1d_req_tag <= issue_tag;
+      end
+    end
+  end
+
+  assign idle = !rows_left && (queue_count == 3'd0) && !check_valid && !issue_valid && !skid_valid && !l1d_req_valid;
+
+`ifndef SYNTHESIS
+  one_command: assert property (@(posedge clk_core) disable iff (!rst_n) !(store_send && load_push));
+  store_rows_drained: assert property (@(posedge clk_core) disable iff (!rst_n)
+    (next_take && tile_store) |-> ((queue_count == 3'd0) && !check_valid && !issue_valid));
+  skid_never_overrun: assert property (@(posedge clk_core) disable iff (!rst_n) request_push |-> !skid_valid);
+`endif
+
+endmodule
