@@ -1,0 +1,528 @@
+module tlsu_tile_ctrl (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic         head_valid,
+  input  logic         head_error,
+  input  logic [1:0]   head_op,
+  input  logic [47:0]  head_base,
+  input  logic [31:0]  head_stride,
+  input  logic [4:0]   head_rows,
+  input  logic [6:0]   head_bytes,
+  input  logic [1:0]   head_esize,
+  input  logic [2:0]   head_treg,
+  input  logic [5:0]   head_tag,
+  input  logic [15:0]  head_set,
+  input  logic         queue_busy,
+  output logic         queue_pop,
+  input  logic         gen_ready,
+  input  logic         gen_idle,
+  output logic         gen_load,
+  output logic [1:0]   gen_op,
+  output logic [47:0]  gen_base,
+  output logic [31:0]  gen_stride,
+  output logic [4:0]   gen_rows,
+  output logic [6:0]   gen_bytes,
+  output logic [1:0]   gen_esize,
+  output logic [2:0]   gen_treg,
+  output logic [1:0]   gen_tile,
+  output logic [3:0]   gen_first_row,
+  input  logic [1:0]   stq_push,
+  input  logic [7:0]   stq_row,
+  input  logic [1:0]   stq_two,
+  output logic         store_row_done,
+  output logic         set_load,
+  output logic [1:0]   set_load_tile,
+  output logic [15:0]  set_load_value,
+  output logic         recapture,
+  output logic [1:0]   recapture_tile,
+  input  logic [7:0]   done_valid,
+  input  logic [15:0]  done_tile,
+  input  logic [31:0]  done_row,
+  input  logic [7:0]   done_fault,
+  input  logic [7:0]   ret_stray,
+  input  logic [1:0]   l1d_ret_valid,
+  input  logic [1:0]   l1d_st_ack_valid,
+  input  logic [17:0]  l1d_st_ack_tag,
+  input  logic [1:0]   l1d_st_ack_fault,
+  output logic         core_done_valid,
+  output logic [5:0]   core_done_tag,
+  output logic [1:0]   core_done_status,
+  output logic         core_fault_valid,
+  output logic [5:0]   core_fault_tag,
+  output logic [3:0]   core_fault_row,
+  output logic         core_fault_store,
+  input  logic         core_replay_valid,
+  output logic         core_replay_ready,
+  input  logic         core_replay_cancel,
+  output logic         status_busy,
+  output logic         status_fault,
+  output logic         status_stray,
+  output logic [31:0]  fault_info,
+  output logic [31:0]  tiles_count,
+  output logic [31:0]  lines_count
+);
+
+  localparam logic [1:0] OpStore = 2'd1;
+  localparam logic [1:0] StatusDone = 2'd0;
+  localparam logic [1:0] StatusError = 2'd1;
+  localparam logic [1:0] StatusCancel = 2'd2;
+  localparam logic [3:0] QuietCycles = 4'd12;
+
+  // tile slots
+  logic [3:0]  slot_valid;
+  logic [3:0]  slot_cancel;
+  logic [1:0]  slot_op [4];
+  logic [47:0] slot_base [4];
+  logic [31:0] slot_stride [4];
+  logic [4:0]  slot_rows [4];
+  logic [6:0]  slot_bytes [4];
+  logic [1:0]  slot_esize [4];
+  logic [2:0]  slot_treg [4];
+  logic [5:0]  slot_tag [4];
+  logic [15:0] row_done [4];
+  logic [15:0] row_fault [4];
+  logic [3:0]  older [4];
+  logic [3:0]  slot_store;
+  logic [3:0]  slot_faulted;
+  logic [3:0]  slot_finish;
+  logic [3:0]  older_faulted;
+  logic [3:0]  report_candidate;
+  logic [3:0]  lowest_fault [4];
+  logic [15:0] done_set [4];
+  logic [15:0] fault_set [4];
+
+  // start
+  logic        store_held;
+  logic        fault_held;
+  logic        free_exists;
+  logic [1:0]  free_slot;
+  logic        fence_ok;
+  logic        start_new;
+  logic        start_replay;
+
+  // completion
+  logic        finish_any;
+  logic [1:0]  finish_slot;
+  logic        error_pop;
+
+  // fault report and answer
+  logic        report_active;
+  logic [1:0]  report_slot;
+  logic [3:0]  report_row;
+  logic        report_now;
+  logic [1:0]  report_pick;
+  logic        answer_valid;
+  logic        answer_cancel;
+  logic        answer_replay;
+  logic        replay_pending;
+  logic        replay_issuing;
+  logic [1:0]  replay_slot;
+  logic [3:0]  replay_row;
+  logic [3:0]  return_age;
+  logic        returns_quiet;
+
+  // store rows of the one store tile
+  logic [1:0]  store_slot;
+  logic [15:0] store_sent;
+  logic [15:0] store_two;
+  logic [15:0] store_ack_a;
+  logic [15:0] store_ack_b;
+  logic [15:0] store_finish;
+  logic [15:0] store_fault;
+
+  // input registers
+  logic [7:0]  credit_valid;
+  logic [1:0]  credit_tile [8];
+  logic [3:0]  credit_row [8];
+  logic [7:0]  credit_fault;
+  logic [1:0]  ack_valid;
+  logic [8:0]  ack_tag [2];
+  logic [1:0]  ack_fault;
+  logic [1:0]  ret_seen;
+  logic        stray_seen;
+  logic [2:0]  line_events;
+
+  function automatic logic [1:0] first_of_four(input logic [3:0] bits);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [15:0] rows_below(input logic [4:0] count);
+    logic [15:0] mask;
+    for (int r = 0; r < 16; r++) begin
+      mask[r] = 5'(r) < count;
+    end
+    return mask;
+  endfunction
+
+  // input registers
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_valid <= 8'd0;
+      ack_valid <= 2'd0;
+      ret_seen <= 2'd0;
+      stray_seen <= 1'b0;
+    end else begin
+      credit_valid <= done_valid;
+      ack_valid <= l1d_st_ack_valid;
+      ret_seen <= l1d_ret_valid;
+      stray_seen <= |ret_stray;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    credit_fault <= done_fault;
+    ack_fault <= l1d_st_ack_fault;
+    for (int p = 0; p < 8; p++) begin
+      credit_tile[p] <= done_tile[2*p +: 2];
+      credit_row[p] <= done_row[4*p +: 4];
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      ack_tag[lane] <= l1d_st_ack_tag[9*lane +: 9];
+    end
+  end
+
+  // slot summaries
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_store[s] = slot_op[s] == OpStore;
+      slot_faulted[s] = |row_fault[s];
+      slot_finish[s] = slot_valid[s] && (slot_cancel[s] || ((&row_done[s]) && !slot_faulted[s]));
+      lowest_fault[s] = first_of_sixteen(row_fault[s]);
+    end
+  end
+
+  // start rules
+  assign store_held = |(slot_valid & slot_store);
+  // After a replay no new tile starts until the generator is idle again, so
+  // no younger tile puts out a line ahead of the replayed rows.
+  assign fault_held = (|(slot_valid & slot_faulted)) || replay_pending || replay_issuing;
+  assign free_exists = slot_valid != 4'b1111;
+  assign free_slot = first_of_four(~slot_valid);
+  assign fence_ok = (head_op == OpStore) ? (slot_valid == 4'd0) : !store_held;
+  assign start_replay = gen_ready && replay_pending;
+  assign start_new = gen_ready && head_valid && !head_error && free_exists && fence_ok && !fault_held;
+  assign gen_load = start_new || start_replay;
+
+  // completion pick
+  assign finish_any = |slot_finish;
+  assign finish_slot = first_of_four(slot_finish);
+  assign error_pop = head_valid && head_error && !finish_any;
+  assign queue_pop = start_new || error_pop;
+
+  // generator fields
+  always_comb begin
+    if (replay_pending) begin
+      gen_op = slot_op[replay_slot];
+      gen_base = slot_base[replay_slot];
+      gen_stride = slot_stride[replay_slot];
+      gen_rows = slot_rows[replay_slot];
+      gen_bytes = slot_bytes[replay_slot];
+      gen_esize = slot_esize[replay_slot];
+      gen_treg = slot_treg[replay_slot];
+      gen_tile = replay_slot;
+      gen_first_row = replay_row;
+    end else begin
+      gen_op = head_op;
+      gen_base = head_base;
+      gen_stride = head_stride;
+      gen_rows = head_rows;
+      gen_bytes = head_bytes;
+      gen_esize = head_esize;
+      gen_treg = head_treg;
+      gen_tile = free_slot;
+      gen_first_row = 4'd0;
+    end
+  end
+
+  // snoop set of a new tile
+  assign set_load = start_new;
+  assign set_load_tile = free_slot;
+  assign set_load_value = head_set;
+
+  // store rows
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      store_finish[r] = store_sent[r] && store_ack_a[r] && (store_ack_b[r] || !store_two[r]);
+      store_fault[r] = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (ack_valid[lane] && ack_fault[lane] && (ack_tag[lane][6:3] == 4'(r))) begin
+          store_fault[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign store_row_done = |store_finish;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      store_sent <= 16'd0;
+      store_two <= 16'd0;
+      store_ack_a <= 16'd0;
+      store_ack_b <= 16'd0;
+    end else begin
+      store_sent <= store_sent & ~store_finish;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (stq_push[lane]) begin
+          store_sent[stq_row[4*lane +: 4]] <= 1'b1;
+          store_two[stq_row[4*lane +: 4]] <= stq_two[lane];
+          store_ack_a[stq_row[4*lane +: 4]] <= 1'b0;
+          store_ack_b[stq_row[4*lane +: 4]] <= 1'b0;
+        end
+        if (ack_valid[lane] && !ack_tag[lane][2]) begin
+          store_ack_a[ack_tag[lane][6:3]] <= 1'b1;
+        end
+        if (ack_valid[lane] && ack_tag[lane][2]) begin
+          store_ack_b[ack_tag[lane][6:3]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      store_slot <= 2'd0;
+    end else if (start_new && (head_op == OpStore)) begin
+      store_slot <= free_slot;
+    end
+  end
+
+  // row events
+  // Partition p owns rows with r[0] = p[2] and r[2:1] = p[1:0], so each row
+  // listens to one partition's credit and to one store lane.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 16; r++) begin
+        logic [2:0] part;
+        logic credit_hit;
+        logic store_hit;
+        part = 3'(4 * (r % 2) + (r / 2) % 4);
+        credit_hit = credit_valid[part] && (credit_tile[part] == 2'(s)) && (credit_row[part] == 4'(r));
+        store_hit = store_slot == 2'(s);
+        done_set[s][r] = credit_hit || (store_hit && store_finish[r]);
+        fault_set[s][r] = (credit_hit && credit_fault[part]) || (store_hit && store_fault[r]);
+      end
+    end
+  end
+
+  // fault report pick, oldest first
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      older_faulted[s] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if ((t != s) && older[t][s] && slot_valid[t] && slot_faulted[t]) begin
+          older_faulted[s] = 1'b1;
+        end
+      end
+      report_candidate[s] = slot_valid[s] && slot_faulted[s] && (&row_done[s]) && !older_faulted[s];
+    end
+  end
+
+  // A fault becomes known here only when the partition reports the row, 7
+  // cycles after its last line. The report waits until returns have been
+  // quiet for longer than that, so an older tile whose faulting row is still
+  // in a partition is not passed over, and a tile started just before the
+  // fault has put out its first request.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      return_age <= 4'd0;
+    end else if (|ret_seen) begin
+      return_age <= 4'd0;
+    end else if (return_age != 4'hf) begin
+      return_age <= return_age + 4'd1;
+    end
+  end
+
+  assign returns_quiet = return_age >= QuietCycles;
+  assign report_pick = first_of_four(report_candidate);
+  assign report_now = !report_active && !replay_pending && !replay_issuing && returns_quiet && (|report_candidate);
+  assign answer_replay = answer_valid && !answer_cancel;
+
+  // slots
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 4; s++) begin
+      if (start_new && (free_slot == 2'(s))) begin
+        slot_op[s] <= head_op;
+        slot_base[s] <= head_base;
+        slot_stride[s] <= head_stride;
+        slot_rows[s] <= head_rows;
+        slot_bytes[s] <= head_bytes;
+        slot_esize[s] <= head_esize;
+        slot_treg[s] <= head_treg;
+        slot_tag[s] <= head_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        slot_valid[s] <= 1'b0;
+        slot_cancel[s] <= 1'b0;
+        row_done[s] <= 16'd0;
+        row_fault[s] <= 16'd0;
+        older[s] <= 4'd0;
+      end else if (start_new && (free_slot == 2'(s))) begin
+        slot_valid[s] <= 1'b1;
+        slot_cancel[s] <= 1'b0;
+        row_done[s] <= ~rows_below(head_rows);
+        row_fault[s] <= 16'd0;
+        older[s] <= 4'd0;
+      end else begin
+        if (finish_any && (finish_slot == 2'(s))) begin
+          slot_valid[s] <= 1'b0;
+        end
+        if (start_new) begin
+          older[s][free_slot] <= slot_valid[s];
+        end
+        if (answer_valid && (report_slot == 2'(s))) begin
+          row_fault[s] <= 16'd0;
+          if (answer_cancel) begin
+            slot_cancel[s] <= 1'b1;
+          end else begin
+            row_done[s] <= row_done[s] & ~(rows_below(slot_rows[s]) & ~rows_below({1'b0, report_row}));
+          end
+        end else begin
+          row_done[s] <= row_done[s] | done_set[s];
+          row_fault[s] <= row_fault[s] | fault_set[s];
+        end
+      end
+    end
+  end
+
+  // fault report
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      report_active <= 1'b0;
+      report_slot <= 2'd0;
+      report_row <= 4'd0;
+      answer_valid <= 1'b0;
+      answer_cancel <= 1'b0;
+      replay_pending <= 1'b0;
+      replay_issuing <= 1'b0;
+      replay_slot <= 2'd0;
+      replay_row <= 4'd0;
+      fault_info <= 32'd0;
+    end else begin
+      answer_valid <= core_replay_valid && core_replay_ready;
+      answer_cancel <= core_replay_cancel;
+      if (report_now) begin
+        report_active <= 1'b1;
+        report_slot <= report_pick;
+        report_row <= lowest_fault[report_pick];
+        fault_info <= {1'b1, 18'd0, slot_store[report_pick], lowest_fault[report_pick], 2'd0, slot_tag[report_pick]};
+      end else if (answer_valid) begin
+        report_active <= 1'b0;
+      end
+      if (answer_replay) begin
+        replay_pending <= 1'b1;
+        replay_slot <= report_slot;
+        replay_row <= report_row;
+      end else if (start_replay) begin
+        replay_pending <= 1'b0;
+      end
+      if (start_replay) begin
+        replay_issuing <= 1'b1;
+      end else if (gen_idle) begin
+        replay_issuing <= 1'b0;
+      end
+    end
+  end
+
+  // The snoop sets are taken again in the cycle after the replay transfer,
+  // when the registered sb_valid holds the value of the transfer cycle.
+  assign recapture = answer_replay;
+  assign recapture_tile = report_slot;
+
+  // core ports
+  always_ff @(posedge clk_core) begin
+    if (!port_rst_n) begin
+      core_done_valid <= 1'b0;
+      core_done_tag <= 6'd0;
+      core_done_status <= 2'd0;
+      core_fault_valid <= 1'b0;
+      core_fault_tag <= 6'd0;
+      core_fault_row <= 4'd0;
+      core_fault_store <= 1'b0;
+      core_replay_ready <= 1'b0;
+    end else begin
+      core_done_valid <= finish_any || error_pop;
+      if (finish_any) begin
+        core_done_tag <= slot_tag[finish_slot];
+        core_done_status <= slot_cancel[finish_slot] ? StatusCancel : StatusDone;
+      end else if (error_pop) begin
+        core_done_tag <= head_tag;
+        core_done_status <= StatusError;
+      end
+      core_fault_valid <= report_now;
+      if (report_now) begin
+        core_fault_tag <= slot_tag[report_pick];
+        core_fault_row <= lowest_fault[report_pick];
+        core_fault_store <= slot_store[report_pick];
+      end
+      if (report_now) begin
+        core_replay_ready <= 1'b1;
+      end else if (core_replay_valid) begin
+        core_replay_ready <= 1'b0;
+      end
+    end
+  end
+
+  // counters and status
+  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_valid[0]} + {2'd0, ack_valid[1]};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tiles_count <= 32'd0;
+      lines_count <= 32'd0;
+      status_busy <= 1'b0;
+      status_fault <= 1'b0;
+      status_stray <= 1'b0;
+    end else begin
+      if (finish_any && !slot_cancel[finish_slot]) begin
+        tiles_count <= tiles_count + 32'd1;
+      end
+      lines_count <= lines_count + {29'd0, line_events};
+      status_busy <= queue_busy || (|slot_valid);
+      status_fault <= report_active;
+      status_stray <= status_stray || stray_seen;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic [3:0] done_orphan;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      done_orphan[s] = (|done_set[s]) && !slot_valid[s];
+    end
+  end
+
+  credit_for_live_row: assert property (@(posedge clk_core) disable iff (!rst_n) done_orphan == 4'd0);
+  ack_for_sent_row_0: assert property (@(posedge clk_core) disable iff (!rst_n)
+    ack_valid[0] |-> store_sent[ack_tag[0][6:3]] && (ack_tag[0][8:7] == store_slot));
+  ack_for_sent_row_1: assert property (@(posedge clk_core) disable iff (!rst_n)
+    ack_valid[1] |-> store_sent[ack_tag[1][6:3]] && (ack_tag[1][8:7] == store_slot));
+  replay_answers_report: assert property (@(posedge clk_core) disable iff (!rst_n) answer_valid |-> report_active);
+`endif
+
+endmodule
