@@ -1,0 +1,120 @@
+module tlsu_wr_chain (
+  input  logic          clk_core,
+  input  logic          rst_core_n,
+  input  logic          scan_en,
+  input  logic [7:0]    wr_valid,
+  input  logic [23:0]   wr_treg,
+  input  logic [7:0]    wr_col,
+  input  logic [31:0]   wr_index,
+  input  logic [15:0]   wr_esize,
+  input  logic [55:0]   wr_count,
+  input  logic [4095:0] wr_data,
+  output logic [1:0]    trf_wr_valid,
+  output logic [5:0]    trf_wr_treg,
+  output logic [1:0]    trf_wr_col,
+  output logic [7:0]    trf_wr_index,
+  output logic [3:0]    trf_wr_esize,
+  output logic [127:0]  trf_wr_mask,
+  output logic [1023:0] trf_wr_data
+);
+
+  localparam int WIDTH = 3 + 1 + 4 + 2 + 7 + 512;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic             chain_valid [5];
+    logic [WIDTH-1:0] chain [5];
+    logic [2:0]       treg;
+    logic             column;
+    logic [3:0]       index;
+    logic [1:0]       esize;
+    logic [6:0]       count;
+    logic [511:0]     data;
+    logic [63:0]      mask;
+    logic             write_clk;
+    logic             valid;
+    logic [2:0]       write_treg;
+    logic             write_column;
+    logic [3:0]       write_index;
+    logic [1:0]       write_esize;
+    logic [63:0]      write_mask;
+    logic [511:0]     write_data;
+
+    // west to east through the lane's partitions
+    assign chain_valid[0] = 1'b0;
+    assign chain[0] = '0;
+
+    for (genvar column_index = 0; column_index < 4; column_index++) begin : g_merge
+      localparam int P = 4 * lane + column_index;
+
+      logic [WIDTH-1:0] fields;
+
+      assign fields = {wr_treg[3*P +: 3], wr_col[P], wr_index[4*P +: 4], wr_esize[2*P +: 2], wr_count[7*P +: 7], wr_data[512*P +: 512]};
+      assign chain_valid[column_index+1] = chain_valid[column_index] | wr_valid[P];
+      assign chain[column_index+1] = chain[column_index] | (fields & {WIDTH{wr_valid[P]}});
+    end
+
+    assign {treg, column, index, esize, count, data} = chain[4];
+
+    // byte mask
+    for (genvar j = 0; j < 64; j++) begin : g_mask
+      localparam int ELEMENT = j / 4;
+      localparam int OFFSET = j % 4;
+
+      logic row_byte;
+      logic column_byte;
+
+      assign row_byte = 7'(j) < count;
+      assign column_byte = (4'(OFFSET) < (4'd1 << esize)) && ((8'(ELEMENT) << esize) < 8'(count));
+      assign mask[j] = column ? column_byte : row_byte;
+    end
+
+    // trf_wr port register
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= chain_valid[4];
+      end
+    end
+
+    tlsu_clock_gate u_write_gate (
+      .clk       (clk_core),
+      .reset_n   (rst_core_n),
+      .enable    (chain_valid[4]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (!rst_core_n) begin
+        write_treg <= '0;
+        write_column <= 1'b0;
+        write_index <= '0;
+        write_esize <= '0;
+        write_mask <= '0;
+      end else begin
+        write_treg <= treg;
+        write_column <= column;
+        write_index <= index;
+        write_esize <= esize;
+        write_mask <= mask;
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      write_data <= data;
+    end
+
+    assign trf_wr_valid[lane] = valid;
+    assign trf_wr_treg[3*lane +: 3] = write_treg;
+    assign trf_wr_col[lane] = write_column;
+    assign trf_wr_index[4*lane +: 4] = write_index;
+    assign trf_wr_esize[2*lane +: 2] = write_esize;
+    assign trf_wr_mask[64*lane +: 64] = write_mask;
+    assign trf_wr_data[512*lane +: 512] = write_data;
+
+    // the partitions of a lane never write in the same cycle
+    single_writer: assert property (@(posedge clk_core) disable iff (!rst_core_n) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
+  end
+
+endmodule
