@@ -272,21 +272,24 @@ module tb_apb_regs;
     access(1'b0, 12'h018, 0);
   endtask
 
-  // the core copy must hold through an APB reset
+  // the core copy must hold through an APB reset, from the first edge that
+  // samples it, and only a core reset may clear it then
+  logic apb_reset_held = 1'b0;
   logic apb_reset_copy;
-  logic apb_reset_copy_valid = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!apb_presetn && !apb_reset_held) begin
+      apb_reset_copy <= ctrl_enable;
+    end
+    apb_reset_held <= !apb_presetn;
+  end
 
   always @(posedge clk_core) begin
-    if (!apb_presetn && rst_core_n && !core_reset_previous) begin
-      if (!apb_reset_copy_valid) begin
-        apb_reset_copy <= ctrl_enable;
-        apb_reset_copy_valid <= 1'b1;
-      end else if (ctrl_enable !== apb_reset_copy) begin
-        $error("ctrl_enable changed during an APB reset");
-        errors++;
-      end
-    end else begin
-      apb_reset_copy_valid <= 1'b0;
+    if (apb_reset_held && !rst_core_n) begin
+      apb_reset_copy <= 1'b0;
+    end else if (apb_reset_held && !core_reset_previous && ctrl_enable !== apb_reset_copy) begin
+      $error("ctrl_enable changed during an APB reset");
+      errors++;
     end
   end
 

@@ -1,0 +1,4 @@
+sim/ICGx1_ASAP7_75t_R.sv
+rtl/common/tlsu_clock_gate.sv
+rtl/top/tlsu_store_merge.sv
+tests/cases/top/tb_store_merge.sv
