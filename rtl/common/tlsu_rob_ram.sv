@@ -1,0 +1,25 @@
+module tlsu_rob_ram (
+  input  logic         clk,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [511:0] read_data,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [511:0] write_data
+);
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .wclk      (clk),
+      .ren_in    (read_enable),
+      .wen_in    (write_enable),
+      .raddr_in  (read_address),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data[64*bank +: 64]),
+      .wmask_in  ({64{1'b1}}),
+      .rdata_out (read_data[64*bank +: 64])
+    );
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+`ifdef TLSU_BLACKBOX
+(* blackbox *)
+`endif
+module ICGx1_ASAP7_75t_R (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+`ifndef TLSU_BLACKBOX
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+`endif
+
+endmodule
