@@ -1,0 +1,189 @@
+module tlsu_part #(
+  parameter int ROB_ENTRIES = 64
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+
+  input  logic         ret_valid,
+  input  logic [6:0]   ret_slot,
+  input  logic         ret_fault,
+  input  logic [511:0] ret_data,
+  output logic         ret_stray,
+
+  input  logic         cmd_valid,
+  input  logic [5:0]   cmd_entry,
+  input  logic         cmd_store,
+  input  logic         cmd_transpose,
+  input  logic [1:0]   cmd_tile,
+  input  logic [3:0]   cmd_row,
+  input  logic [2:0]   cmd_treg,
+  input  logic [1:0]   cmd_esize,
+  input  logic [5:0]   cmd_offset,
+  input  logic [6:0]   cmd_bytes,
+
+  output logic         done_valid,
+  output logic [5:0]   done_entry,
+  output logic [1:0]   done_tile,
+  output logic [3:0]   done_row,
+  output logic         done_fault,
+
+  output logic         wr_valid,
+  output logic [2:0]   wr_treg,
+  output logic         wr_col,
+  output logic [3:0]   wr_index,
+  output logic [1:0]   wr_esize,
+  output logic [6:0]   wr_count,
+  output logic [511:0] wr_data,
+
+  input  logic         trf_valid,
+  input  logic [127:0] trf_data,
+
+  output logic         st_valid,
+  output logic [127:0] st_data,
+  output logic [15:0]  st_be,
+  output logic [1:0]   st_slice,
+  output logic         st_half,
+  output logic         st_last
+);
+
+  if (ROB_ENTRIES < 32 || ROB_ENTRIES > 64) begin : g_entries_check
+    $error("ROB_ENTRIES must lie between 32 and 64");
+  end
+
+  // scan chains are stitched in the layout flow
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] scan_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_unused = scan_in;
+  assign scan_out = 4'd0;
+
+  logic reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_core_n;
+  end
+
+  // load path
+
+  logic [3:0]   buffer_write;
+  logic [127:0] buffer_slice;
+  logic [511:0] buffer_data;
+  logic         buffer_load;
+  logic [511:0] row_data;
+  logic [5:0]   row_rotate;
+  logic         coarse_enable;
+  logic         fine_enable;
+  logic         select_enable;
+  logic [2:0]   select_treg;
+  logic         select_transpose;
+  logic [3:0]   select_index;
+  logic [1:0]   select_esize;
+  logic [6:0]   select_count;
+  logic [511:0] aligned_data;
+
+  tlsu_part_rob #(
+    .ROB_ENTRIES (ROB_ENTRIES)
+  ) u_rob (
+    .clk              (clk_core),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .ret_valid        (ret_valid),
+    .ret_slot         (ret_slot),
+    .ret_fault        (ret_fault),
+    .ret_data         (ret_data),
+    .ret_stray        (ret_stray),
+    .cmd_valid        (cmd_valid),
+    .cmd_entry        (cmd_entry),
+    .cmd_store        (cmd_store),
+    .cmd_transpose    (cmd_transpose),
+    .cmd_tile         (cmd_tile),
+    .cmd_row          (cmd_row),
+    .cmd_treg         (cmd_treg),
+    .cmd_esize        (cmd_esize),
+    .cmd_offset       (cmd_offset),
+    .cmd_bytes        (cmd_bytes),
+    .buffer_write     (buffer_write),
+    .buffer_slice     (buffer_slice),
+    .buffer_data      (buffer_data),
+    .buffer_load      (buffer_load),
+    .row_data         (row_data),
+    .row_rotate       (row_rotate),
+    .coarse_enable    (coarse_enable),
+    .fine_enable      (fine_enable),
+    .select_enable    (select_enable),
+    .select_treg      (select_treg),
+    .select_transpose (select_transpose),
+    .select_index     (select_index),
+    .select_esize     (select_esize),
+    .select_count     (select_count),
+    .done_valid       (done_valid),
+    .done_entry       (done_entry),
+    .done_tile        (done_tile),
+    .done_row         (done_row),
+    .done_fault       (done_fault)
+  );
+
+  tlsu_byte_align u_align (
+    .clk           (clk_core),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .first_enable  (coarse_enable),
+    .second_enable (fine_enable),
+    .in_data       (row_data),
+    .in_rotate     (row_rotate),
+    .out_data      (aligned_data)
+  );
+
+  tlsu_elem_select u_select (
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .in_valid     (select_enable),
+    .in_data      (aligned_data),
+    .in_treg      (select_treg),
+    .in_transpose (select_transpose),
+    .in_index     (select_index),
+    .in_esize     (select_esize),
+    .in_count     (select_count),
+    .wr_valid     (wr_valid),
+    .wr_treg      (wr_treg),
+    .wr_col       (wr_col),
+    .wr_index     (wr_index),
+    .wr_esize     (wr_esize),
+    .wr_count     (wr_count),
+    .wr_data      (wr_data)
+  );
+
+  // store path
+
+  logic store_busy;
+
+  tlsu_store_align u_store (
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .cmd_valid    (cmd_valid & cmd_store),
+    .cmd_offset   (cmd_offset),
+    .cmd_bytes    (cmd_bytes),
+    .trf_valid    (trf_valid),
+    .trf_data     (trf_data),
+    .buffer_write (buffer_write),
+    .buffer_slice (buffer_slice),
+    .buffer_data  (buffer_data),
+    .busy         (store_busy),
+    .st_valid     (st_valid),
+    .st_data      (st_data),
+    .st_be        (st_be),
+    .st_slice     (st_slice),
+    .st_half      (st_half),
+    .st_last      (st_last)
+  );
+
+  // a load row must not refill the row buffer of a store that is still in flight
+  a_load_store_apart: assert property (@(posedge clk_core) disable iff (!reset_n) !(buffer_load && store_busy));
+
+endmodule
