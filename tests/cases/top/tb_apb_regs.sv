@@ -293,6 +293,35 @@ module tb_apb_regs;
     end
   end
 
+  // with ENABLE set, the copy is back within 8 pclk periods of a core reset
+  logic core_reset_ending = 1'b0;
+  int   periods_since_core_reset = 0;
+  int   slowest_resend = 0;
+
+  always @(posedge clk_core) begin
+    if (core_reset_previous && rst_core_n) begin
+      core_reset_ending <= 1'b1;
+      periods_since_core_reset <= 0;
+    end else if (!rst_core_n || !apb_reset_held && !apb_presetn) begin
+      core_reset_ending <= 1'b0;
+    end else if (core_reset_ending && ctrl_enable) begin
+      core_reset_ending <= 1'b0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (core_reset_ending && ctrl_model && apb_presetn && apb_reset_held == 1'b0) begin
+      periods_since_core_reset++;
+      if (periods_since_core_reset > slowest_resend) begin
+        slowest_resend = periods_since_core_reset;
+      end
+      if (periods_since_core_reset > 8) begin
+        $error("ENABLE not back %0d pclk periods after a core reset", periods_since_core_reset);
+        errors++;
+      end
+    end
+  end
+
   // how often the awkward cases came up
   int waiting_hit_by_core_reset = 0;
   int core_reset_on_request = 0;
@@ -453,6 +482,7 @@ module tb_apb_regs;
     end
 
     $display("tb_apb_regs: %0d accesses, %0d refused, slowest core read %0d cycles", accesses, refusals, slowest);
+    $display("tb_apb_regs: ENABLE back at most %0d pclk periods after a core reset", slowest_resend);
     $display("tb_apb_regs: core reset on a waiting read %0d, on a raised request %0d, APB reset on the handshake %0d",
              waiting_hit_by_core_reset, core_reset_on_request, handshake_hit_by_apb_reset);
     if (waiting_hit_by_core_reset == 0 || core_reset_on_request == 0 || handshake_hit_by_apb_reset == 0) begin
