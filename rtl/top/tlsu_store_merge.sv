@@ -224,7 +224,7 @@ module tlsu_store_merge (
       end
     end
 
-    // l1d_st_ready only opens the output register
+    // output register, loaded when empty or taken
     assign load = !valid || l1d_st_ready[lane];
     assign issue = load && |ready_lines;
     assign take[4*lane +: 4] = grant & {4{load}};
