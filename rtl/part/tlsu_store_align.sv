@@ -74,11 +74,21 @@ module tlsu_store_align (
     slice_data <= trf_data;
   end
 
+  // each slice enters the row buffer rotated by offset[3:0] of its row, which
+  // leaves only a slice select and a byte merge between the buffer and st_data
+  logic [3:0]   slice_shift;
+  logic [255:0] slice_doubled;
+  logic [127:0] slice_rotated;
+
+  assign slice_shift = queue_offset[slice_slot][3:0];
+  assign slice_doubled = {slice_data, slice_data};
+  assign slice_rotated = slice_doubled[255 - 8*slice_shift -: 128];
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_write
     assign buffer_write[slice] = slice_valid & (slice_index == 2'(slice));
   end
 
-  assign buffer_slice = slice_data;
+  assign buffer_slice = slice_rotated;
 
   // slices leave in order, line A first and then line B when the row needs it
 
@@ -161,24 +171,27 @@ module tlsu_store_align (
     end
   end
 
-  // rotate to the line offset
-  // line byte k takes row byte k - offset, found in the TRF slice picked by
-  // offset[5:4] and the one before it. a slice still in the input register is
-  // taken from there, so line A follows the TRF slices without a wait.
+  // line slice s takes the rotated TRF slice s - offset[5:4] at and above
+  // byte offset[3:0] and the one before it below. a slice still in the input
+  // register is taken from there, so line A follows the TRF slices without a
+  // wait.
 
   logic [1:0]   high_slot;
   logic [1:0]   low_slot;
   logic [127:0] high_data;
   logic [127:0] low_data;
-  logic [255:0] pair;
+  logic [15:0]  low_bytes;
   logic [127:0] line_slice;
 
   assign high_slot = emit_slice - emit_offset[5:4];
   assign low_slot = high_slot - 2'd1;
-  assign high_data = (slice_of_head & (slice_index == high_slot)) ? slice_data : buffer_data[128*high_slot +: 128];
+  assign high_data = (slice_of_head & (slice_index == high_slot)) ? slice_rotated : buffer_data[128*high_slot +: 128];
   assign low_data = buffer_data[128*low_slot +: 128];
-  assign pair = {high_data, low_data};
-  assign line_slice = pair[255 - 8*emit_offset[3:0] -: 128];
+  assign low_bytes = ~(16'hffff << emit_offset[3:0]);
+
+  for (genvar position = 0; position < 16; position++) begin : g_merge
+    assign line_slice[8*position +: 8] = low_bytes[position] ? low_data[8*position +: 8] : high_data[8*position +: 8];
+  end
 
   // byte enables of bytes offset to offset + bytes - 1 of the line pair
 
