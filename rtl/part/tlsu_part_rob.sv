@@ -403,6 +403,6 @@ module tlsu_part_rob #(
   a_command_bytes: assert property (@(posedge clk) disable iff (!reset_n) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
   a_command_esize: assert property (@(posedge clk) disable iff (!reset_n) !load_command || (cmd_esize != 2'd3));
   a_command_column: assert property (@(posedge clk) disable iff (!reset_n) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
-  a_buffer_shared: assert property (@(posedge clk) disable iff (!reset_n) !(row_write && buffer_write != 4'd0));
+  a_buffer_one_writer: assert property (@(posedge clk) disable iff (!reset_n) !(row_write && buffer_write != 4'd0));
 
 endmodule
