@@ -1,0 +1,62 @@
+# top level tlsu: gatesyn with the partition as a black box, laypnr on the ORFS
+# stages through placement and its timing repair
+
+TOP_THREADS := 4
+TOP_BUILD := $(BUILD)/tlsu
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlsu/base
+TOP_NETLIST ?= $(TOP_BUILD)/synth/tlsu.v
+TOP_SDC ?= $(ROOT)/constraints/tlsu.sdc
+TOP_PART_LEF ?= $(BUILD)/tlsu_part/results/asap7/tlsu_part/base/tlsu_part.lef
+TOP_PART_LIB ?= $(BUILD)/tlsu_part/results/asap7/tlsu_part/base/tlsu_part_typ.lib
+TOP_PLACED_DEF := $(TOP_BUILD)/tlsu_place.def
+
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LIBS := $(foreach vt,LVT RVT, \
+  $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_PART_LEF)
+
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/tlsu/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+  OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB)
+
+.PHONY: top-synth top-place top-check top-image
+
+# slow corner, LVT and RVT, the partition by its timing view
+top-synth: SHELL := /bin/bash
+top-synth:
+	mkdir -p $(TOP_BUILD)/synth
+	set -o pipefail; gatesyn --top tlsu --threads $(TOP_THREADS) \
+	  $(foreach lib,$(TOP_LIBS),--lib $(lib)) --lib $(TOP_PART_LIB) \
+	  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' \
+	  --dont-use 'DFFHQx4*' --dont-use 'DFFLQ*' --dont-use 'DFFASRHQN*' \
+	  --dont-use 'DHL*' --dont-use 'DLL*' --dont-use 'ICG*' \
+	  --registers keep --same-polarity \
+	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
+	  --stages $(TOP_BUILD)/synth/stages --stat $(TOP_BUILD)/synth/cells.rpt \
+	  --blackbox tlsu_part -f rtl/top.f -o $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+
+# floorplan, partitions, grid, pins and placement
+top-place:
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	  $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	ODB_FILE=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(TOP_PLACED_DEF) \
+	  laypnr -threads $(TOP_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+top-check:
+	TOP_DEF=$(TOP_PLACED_DEF) TOP_CONFIG=$(ROOT)/flow/tlsu/config.mk TOP_LEFS="$(TOP_LEFS)" \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/checks/top_floorplan.tcl
+
+top-image:
+	mkdir -p $(ROOT)/runs/img
+	TOP_DEF=$(TOP_PLACED_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(ROOT)/runs/img/tlsu_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/tlsu/image.tcl
