@@ -33,10 +33,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the array macros have a typical view only, so their arcs and checks carry twice the margin
+# The array macros have a typical view only, so their arcs carry twice the margin, and
+# their setup checks are lengthened as much. An early check derate would shorten hold.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # scan_en is tied low in functional mode and high while chains shift

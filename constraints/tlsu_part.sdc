@@ -19,10 +19,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the array macros have a typical view only, so their arcs and checks carry twice the margin
+# The array macros have a typical view only, so their arcs carry twice the margin, and
+# their setup checks are lengthened as much. An early check derate would shorten hold.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # scan_en is tied low in functional mode and high while chains shift
@@ -43,6 +43,8 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 4000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
+    # Every port faces a register of the top across up to 270 um of wire, which takes
+    # 300 ps of the cycle. Row writes also pass the chain merges of the columns east.
     set_input_delay {*}$outside -max 300 $data_inputs
     set_input_delay {*}$outside -min 0 $data_inputs
 
