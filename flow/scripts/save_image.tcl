@@ -16,4 +16,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 320 [file normalize 3_place.png]
+    -width 240 [file normalize 3_place.png]
