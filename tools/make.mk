@@ -1,4 +1,4 @@
-# partition tlsu_part: gatesyn synthesis, the ORFS flow on laypnr through placement, eqcheck
+# partition tlsu_part
 
 PART_FILES ?= $(ROOT)/rtl/part.f
 PART_THREADS ?= 8
@@ -77,7 +77,7 @@ part-image:
 	cp $(PART_RESULTS)/3_place.png $(ROOT)/runs/img/tlsu_part_place.png
 
 # equivalence: the reference and the netlists lie one folder below the job, on the real path
-PART_EQ := $(realpath $(BUILD))/tlsu_part/eqcheck
+PART_EQ := $(or $(realpath $(BUILD)),$(BUILD))/tlsu_part/eqcheck
 
 define part_eq_job
 	printf '%s\n' \

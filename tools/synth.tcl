@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+# top, file list, constraints, output folder
 lassign $argv top file_list sdc out_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
 
