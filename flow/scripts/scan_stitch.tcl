@@ -97,9 +97,49 @@ foreach order $chains {
 }
 
 # scan_en tree
-# The enable is held by case analysis in functional timing, which the repair passes
-# over unless told, so it is buffered here by load and slew.
-estimate_parasitics -placement
-repair_design -case_ports
-set enable_net [[$block findBTerm scan_en] getNet]
-puts "scan: scan_en drives [llength [$enable_net getITerms]] pins after buffering"
+# The enable is held by case analysis in functional timing, so repair may leave it
+# alone. Every net of its tree with more than 32 loads has them cut by place into
+# groups of 24, each behind a buffer at the group's centre, until it has 32 or fewer.
+proc split_by_place {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $index $loads]
+    set half [expr {[llength $loads] / 2}]
+    concat [split_by_place [lrange $loads 0 $half-1] $size] [split_by_place [lrange $loads $half end] $size]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tree [list [[$block findBTerm scan_en] getNet]]
+set added 0
+for {set index 0} {$index < [llength $tree]} {incr index} {
+    set net [lindex $tree $index]
+    while {1} {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            lappend loads [list $x $y $pin]
+        }
+        if {[llength $loads] <= 32} {
+            break
+        }
+        foreach members [split_by_place $loads 24] {
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members] / double($dbu)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap member $members {lindex $member 2}] \
+                -location [list $x $y] -buffer_name scan_en_tree$added -net_name scan_en_tree$added
+            incr added
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+            lappend tree [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+puts "scan: scan_en tree of [llength $tree] nets, $added buffers added here"
