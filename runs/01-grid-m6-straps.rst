@@ -5,12 +5,8 @@ The first floorplan of the partition, on a stand-in netlist with the
 partition's ports and eight ``fakeregfile_128x64``, came out of the grid step
 with no M6 wire at all. The grid generator drew the VDD and VSS straps on the
 two partition tracks between reserved ones, found no via between a 0.032 um M6
-wire and a 0.12 um M5 strap, and then removed every M6 strap as floating.
-
-::
-
-   [WARNING PDN-0110] No via inserted between M5 and M6 at (0.2400, 1.3440) - (0.3600, 1.3760) on VSS
-   [WARNING PDN-0200] Removing floating shape: VSS (27.2400, 52.8150) - (38.1600, 52.8470) on M6
+wire and a 0.12 um M5 strap, and then removed every M6 strap as floating
+(the router's warnings are in the log excerpts of the tools folder).
 
 The via rule of the kit joins only a minimum-width M5 wire to a minimum-width
 M6 wire, and the generator keeps a via inside the overlap of the two wires,
@@ -30,7 +26,7 @@ sees supply pins on M6 alone.
 figure                       before   after
 ============================ ======== =======
 M6 straps (VDD and VSS)      0        148
-M5 to M6 via warnings        816      0
+M5 to M6 vias missing        816      0
 supply pin layers            M1 M2    M6
 ============================ ======== =======
 

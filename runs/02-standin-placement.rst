@@ -7,19 +7,16 @@ cells, 6,183 flops, eight macros) while the RTL was written. It is kept under
 
 Placement put buffers on every port but the four ``scan_out`` bits, which the
 RTL ties low and which the chains take over only after placement. The stitch
-had moved the port onto the chain's last flop and left the port without a
-buffer:
-
-::
-
-   [INFO RSZ-9982] 4 output port(s) have no buffer and no limit of slew; the slowest is scan_out[0] at 279.673.
+had moved each port onto its chain's last flop and left it without a buffer,
+which the repair reported for all four scan outputs.
 
 The stitch now follows each scan output back through a port buffer to its tie
 cell, hands that one load to the chain and removes the tie, and puts a buffer
-on each scan port that has none. ``scan_en`` is buffered in the same hook by
-the repair with ``-case_ports``, since its case analysis keeps the normal
-repair away from it. Its port drives 2 buffers of a tree in place of 6,183
-scan enables.
+on each scan port that has none. ``scan_en`` is held by case analysis in
+functional timing, so the same hook walks its tree and cuts every net with
+more than 32 loads into groups of 24 by place, each behind a buffer at the
+group's centre. The stand-in's port drives 2 buffers of a tree in place of
+6,183 scan enables.
 
 ============================ =========== ===========
 figure                       first run   after fix

@@ -2,11 +2,8 @@ Tied write masks: grouping in synthesis
 =======================================
 
 The 512 ``wmask_in`` pins of the eight macros are tied high through one tie
-cell, and placement repair gave each pin a buffer of its own:
-
-::
-
-   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 511, moved 0, removed 0 buffers behind them.
+cell, and placement repair gave each pin a buffer of its own, 511 in all (the
+log line is in the tools folder's excerpts).
 
 Synthesis was asked for one buffer behind the tie cell for every eight tied
 pins, to hand placement 64 loads in place of 512. Placement added its 511

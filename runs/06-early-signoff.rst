@@ -12,7 +12,8 @@ An early check derate of 0.90 shortens the macros' hold checks. It was
 removed from both levels' constraints, and the macros keep 10% on their arcs
 both ways and on their setup checks.
 
-The second run passes lock, placement (taps), exceptions and constrained. The
+The second run, repeated on the final placement of run 03, passes lock,
+placement (taps), exceptions and constrained. The
 SDC check still fails, because the partition's configuration gives no port
 budgets yet:
 
