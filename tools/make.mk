@@ -22,7 +22,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(PART_NETLIST) \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
-.PHONY: part-synth part-floorplan part-place part-eqcheck part-eqcheck-placed part-check part-image part-early
+.PHONY: part-synth part-floorplan part-place part-eqcheck part-eqcheck-placed part-check part-image part-early part-abstract
 
 part-synth: $(PART_NETLIST)
 
@@ -65,6 +65,7 @@ part-place: $(PART_RESULTS)/place.stamp
 	cd $(PART_RESULTS) && DESIGN_STAGE=3_place LIB_FILES="$(PART_LIBS)" \
 		laypnr -exit $(PART_SCRIPTS)/write_def.tcl > $(PART_BUILD)/logs/write_def_place.log 2>&1
 	grep -E '^placed:' $(PART_BUILD)/logs/write_def_place.log
+	$(MAKE) --no-print-directory part-abstract
 
 part-check:
 	DEF_FILE=$(PART_RESULTS)/3_place.def FLOW_CONFIG=$(PART_CONFIG) \
@@ -128,3 +129,9 @@ part-eqcheck-placed: $(PART_EQ)/in/ref_scan.v
 
 part-early:
 	signoff run signoff/tlsu_part.toml --early $(PART_RESULTS)/3_place.def
+
+# views for the top from the placed partition, before its clock tree: the flow's
+# abstract blocks every layer it finds in use, and its one timing view is at the
+# slow corner of the flow under the name _typ
+part-abstract:
+	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place
