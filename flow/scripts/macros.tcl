@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
-set dbu [[ord::get_db] getTech]
-set dbu [$dbu getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
