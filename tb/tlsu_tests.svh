@@ -1,0 +1,809 @@
+  // stimulus helpers
+
+  task automatic random_load(bit transpose, output tlsu_desc desc);
+    int treg = core.free_treg(model);
+    while (treg < 0) begin
+      @(negedge clk_core);
+      treg = core.free_treg(model);
+    end
+    desc = gen.load(transpose, treg);
+  endtask
+
+  task automatic send_random(int count, int store_percent, int transpose_percent, int error_percent, int fault_percent = 0);
+    int sent = 0;
+    while (sent < count) begin
+      tlsu_desc desc;
+      int kind = $urandom_range(99, 0);
+      if (kind < error_percent) desc = gen.error(-1);
+      else if (kind < error_percent + store_percent) desc = gen.store();
+      else random_load(kind < error_percent + store_percent + transpose_percent, desc);
+      if (!desc.is_error()) add_faults(desc, fault_percent);
+      if (sb_random && !desc.is_error()) begin
+        sb_candidates.push_back(gen.some_line(desc));
+        if (sb_candidates.size() > 24) void'(sb_candidates.pop_front());
+      end
+      send(desc);
+      sent++;
+    end
+  endtask
+
+  function automatic void add_faults(tlsu_desc desc, int percent);
+    if (!chance(percent)) return;
+    if (desc.op == OP_STORE) store_fault_lines[gen.some_line(desc)] = 1;
+    else load_fault_lines[gen.some_line(desc)] = 1;
+    if (chance(30)) begin
+      if (desc.op == OP_STORE) store_fault_lines[gen.some_line(desc)] = 1;
+      else load_fault_lines[gen.some_line(desc)] = 1;
+    end
+  endfunction
+
+  task automatic wait_accepted(tlsu_desc desc, int limit = 2000);
+    int waited = 0;
+    while (core.holds(desc) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (core.holds(desc)) fail($sformatf("descriptor tag %0d not accepted", desc.tag));
+  endtask
+
+  task automatic wait_done(tlsu_desc desc, int limit = 5000);
+    int waited = 0;
+    wait_accepted(desc);
+    while (in_flight(desc) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (in_flight(desc)) fail($sformatf("tag %0d did not complete in %0d cycles", desc.tag, limit));
+  endtask
+
+  function automatic bit in_flight(tlsu_desc desc);
+    tlsu_tile tile = model.find_tag(desc.tag);
+    return tile != null && tile.desc == desc;
+  endfunction
+
+  task automatic check_counters();
+    wait_cycles(30);
+    apb_check(REG_TILES, 32'(model.tiles_done));
+    apb_check(REG_LINES, 32'(model.lines_counted));
+    apb_check(REG_STATUS, 0, 32'h3);
+  endtask
+
+  task automatic check_fault_registers(bit [5:0] tag, int row, bit store);
+    apb_check(REG_STATUS, 32'h3, 32'h3);
+    apb_check(REG_FAULT_INFO, {1'b1, 18'd0, store, 4'(row), 2'd0, tag});
+    if (core_replay_ready !== 1'b1) fail("core_replay_ready low while a fault is unanswered");
+  endtask
+
+  function automatic void fault_is(bit [5:0] tag, int row, bit store);
+    if (fault_pending && (fault_pending_tag != tag || fault_pending_row != row || fault_pending_store != store))
+      fail($sformatf("fault reported for tag %0d row %0d store %0d, expected tag %0d row %0d store %0d",
+                     fault_pending_tag, fault_pending_row, fault_pending_store, tag, row, store));
+  endfunction
+
+  task automatic expect_fault(bit [5:0] tag, int row, bit store);
+    wait_fault();
+    fault_is(tag, row, store);
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    wait_cycles(cycles);
+    rst_core_n = 1;
+  endtask
+
+  function automatic void check_reset_ready(string what);
+    if (first_ready_after_reset >= 0 && first_ready_after_reset <= RESET_CLOSED)
+      fail($sformatf("descriptor accepted %0d cycles after %s", first_ready_after_reset, what));
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int unaligned_tiles = 96;
+    int aligned_tiles = 128;
+    int mixed_tiles = 48;
+    int k = 0;
+    start_up();
+
+    measure_start();
+    while (k < unaligned_tiles) begin
+      send(make_desc(OP_LOAD, gen.region + 48'(k * 2048 + 8), 128, 16, 64, 0, k % 8));
+      k++;
+    end
+    wait_idle();
+    measuring = 0;
+    $display("FIGURE tile_cycles_unaligned %0.2f", real'(measure_last - measure_first + 1) / unaligned_tiles);
+    if (measure_last - measure_first + 1 > 16 * unaligned_tiles)
+      fail($sformatf("unaligned tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, unaligned_tiles));
+
+    measure_start();
+    k = 0;
+    while (k < aligned_tiles) begin
+      send(make_desc(OP_LOAD, gen.region + 48'(k * 1024 + 64 * 1024), 64, 16, 64, 0, k % 8));
+      k++;
+    end
+    wait_idle();
+    measuring = 0;
+    $display("FIGURE tile_cycles_aligned %0.2f", real'(measure_last - measure_first + 1) / aligned_tiles);
+    if (measure_last - measure_first + 1 > 8 * aligned_tiles)
+      fail($sformatf("aligned tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, aligned_tiles));
+
+    // transposed loads and stores for the activity
+    k = 0;
+    while (k < mixed_tiles) begin
+      send(make_desc(OP_TRANSPOSE, gen.region + 48'(k * 1024 + 5), 96, 16, 16 << (k % 3), k % 3, k % 8));
+      if (k % 4 == 3) send(make_desc(OP_STORE, gen.region + 48'(k * 2048 + 128 * 1024 + 24), 64, 16, 64, 0, (k + 4) % 8));
+      k++;
+    end
+    wait_idle();
+    check_counters();
+    $display("FIGURE return_latency_max %0d", latency_max);
+  endtask
+
+  task automatic test_transpose();
+    int k = 0;
+    traffic_random();
+    start_up();
+    send_random(70, 0, 45, 0);
+    wait_idle();
+
+    // short tiles back to back
+    traffic_defaults();
+    hit_min = 2;
+    hit_max = 9;
+    returns_in_order = 0;
+    while (k < 48) begin
+      send(make_desc(k % 3 == 2 ? OP_TRANSPOSE : OP_LOAD, gen.base(k % 2), gen.stride(48), $urandom_range(3, 1), 48, 2, k % 8));
+      k++;
+    end
+    wait_idle();
+
+    // every element size on the longest rows, out of order with misses
+    traffic_random();
+    k = 0;
+    while (k < 18) begin
+      int treg = core.free_treg(model);
+      if (treg < 0) begin
+        @(negedge clk_core);
+        continue;
+      end
+      send(make_desc(OP_TRANSPOSE, gen.base(k % 2), k % 4 == 0 ? 0 : gen.stride(16 << (k % 3)), 16, 16 << (k % 3), k % 3, treg));
+      k++;
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_misses();
+    bit [31:0] config_value;
+    int entries;
+    int latency = 60;
+    int tiles = 60;
+    int warm;
+    int counted = 0;
+    int k = 0;
+    real rate;
+    real bound;
+    start_up();
+    apb_read(REG_CONFIG, config_value);
+    entries = int'(config_value[7:0]);
+    $display("FIGURE rob_entries %0d", entries);
+    if (entries < 32 || entries > 64 || config_value[31:8] != 0) fail($sformatf("CONFIG reads %h", config_value));
+
+    // every line misses with one latency
+    hit_min = latency;
+    hit_max = latency;
+    measure_start();
+    while (k < tiles) begin
+      send(make_desc(OP_LOAD, gen.region + 48'(k * 1024), 64, 16, 64, 0, k % 8));
+      k++;
+    end
+    wait_idle();
+    measuring = 0;
+    warm = measure_first + latency;
+    foreach (measure_cycles[i])
+      if (measure_cycles[i] >= warm) counted++;
+    rate = real'(counted) / real'(measure_last - warm + 1);
+    bound = 4.0 * 16.0 / real'(latency + 8 + 4);
+    if (bound > 2.0) bound = 2.0;
+    $display("FIGURE lines_per_cycle_miss %0.3f", rate);
+    $display("FIGURE rows_in_flight_max %0d", model.rows_in_flight_max);
+    $display("miss latency %0d: %0.3f lines per cycle, four tile slots allow %0.3f; at most %0d rows of one partition in flight, ROB_ENTRIES %0d",
+             latency, rate, bound, model.rows_in_flight_max, entries);
+    if (rate < 0.8 * bound) fail($sformatf("%0.3f lines per cycle under misses, expected about %0.3f", rate, bound));
+
+    // mixed latencies, out of order
+    traffic_random();
+    miss_percent = 40;
+    miss_min = 50;
+    miss_max = 400;
+    send_random(40, 20, 20, 0);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_order();
+    tlsu_desc store;
+    tlsu_desc load;
+    tlsu_desc held;
+    tlsu_desc younger;
+    tlsu_desc reused;
+    line_t line;
+    int seen;
+    start_up();
+
+    // store then load of the same lines, L1D store port closed
+    st_hold = 1;
+    store = make_desc(OP_STORE, gen.region + 48'h40, 64, 16, 64, 0, 1);
+    load = make_desc(OP_LOAD, gen.region + 48'h40, 64, 16, 64, 0, 2);
+    send(store);
+    send(load);
+    wait_accepted(load);
+    seen = model.requests_seen;
+    wait_cycles(150);
+    if (model.requests_seen != seen || l1d_req_valid !== 2'b00) fail("load requested lines while the older store waits for l1d_st_ready");
+    if (!in_flight(store) || !in_flight(load)) fail("store or load completed while l1d_st_ready is low");
+    st_hold = 0;
+    wait_idle();
+    if (!rows_equal(model.regfile, 1, 2, 16, 64)) fail("load after store did not read the stored rows");
+
+    // a store after an older tile held on the other lane
+    hit_min = 2;
+    hit_max = 10;
+    req_ready_percent[0] = 0;
+    load = make_desc(OP_LOAD, gen.region + 48'h1000, 64, 1, 64, 0, 3);
+    store = make_desc(OP_STORE, gen.region + 48'h1000 - 48'd64, 64, 2, 64, 0, 4);
+    send(load);
+    send(store);
+    wait_cycles(120);
+    if (!in_flight(store)) fail("store completed while an older load of its line waits on the other lane");
+    req_ready_percent[0] = 100;
+    wait_idle();
+    st_ready_percent[0] = 0;
+    store = make_desc(OP_STORE, gen.region + 48'h2000, 64, 1, 64, 0, 5);
+    send(store);
+    send(make_desc(OP_STORE, gen.region + 48'h2000 - 48'd64, 64, 2, 64, 0, 6));
+    wait_cycles(120);
+    st_ready_percent[0] = 100;
+    wait_idle();
+    if (!row_in_memory(model, 6, 1, store, 0)) fail("younger store did not land last");
+
+    // an older entry holds the tile until its valid falls
+    held = make_desc(OP_LOAD, gen.region + 48'h3120, 128, 16, 64, 0, 1);
+    line = held.row_line(5, 1);
+    sb_line_next[0] = line + 42'd200;
+    sb_line_next[1] = line + 42'd201;
+    sb_valid_next[1:0] = 2'b11;
+    sb_line_next[9] = line;
+    sb_valid_next[9] = 1;
+    wait_cycles(2);
+    send(held);
+    wait_cycles(200);
+    if (!in_flight(held)) fail("load completed while an older store to its line is in the store buffer");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[9] = 0;
+    wait_done(held);
+    sb_valid_next[1:0] = 0;
+
+    // the same for a store tile and a transposed load behind it
+    store = make_desc(OP_STORE, gen.region + 48'h4000, 64, 8, 64, 0, 2);
+    line = store.row_line(6, 0);
+    sb_line_next[12] = line;
+    sb_valid_next[12] = 1;
+    wait_cycles(2);
+    send(store);
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h4000, 64, 8, 64, 2, 3));
+    wait_cycles(150);
+    if (!in_flight(store)) fail("store completed while an older store to its line is in the store buffer");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[12] = 0;
+    wait_idle();
+
+    // a younger entry must not hold the tile
+    younger = make_desc(OP_LOAD, gen.region + 48'h8008, 64, 16, 64, 0, 4);
+    req_hold = 1;
+    send(younger);
+    wait_accepted(younger);
+    wait_cycles(3);
+    sb_line_next[5] = younger.row_line(0, 0);
+    sb_line_next[6] = younger.row_line(15, 1);
+    sb_valid_next[6:5] = 2'b11;
+    wait_cycles(3);
+    req_hold = 0;
+    wait_done(younger, 600);
+    sb_valid_next[6:5] = 0;
+
+    // an entry that drains and takes a new store leaves the set
+    reused = make_desc(OP_LOAD, gen.region + 48'hc000, 64, 16, 64, 0, 5);
+    line = reused.row_line(7, 0);
+    sb_line_next[7] = line;
+    sb_valid_next[7] = 1;
+    wait_cycles(2);
+    send(reused);
+    wait_accepted(reused);
+    wait_cycles(40);
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[7] = 0;
+    wait_cycles(1);
+    sb_valid_next[7] = 1;
+    wait_done(reused, 600);
+    sb_valid_next[7] = 0;
+    wait_idle();
+
+    // random entries over the lines of coming tiles
+    traffic_random();
+    sb_random = 1;
+    sb_percent = 4;
+    send_random(60, 30, 20, 0);
+    wait_idle();
+    sb_random = 0;
+    sb_valid_next = 0;
+    wait_cycles(5);
+    check_counters();
+  endtask
+
+  task automatic test_stores();
+    start_up();
+
+    // overlapping rows with random ready
+    st_ready_percent[0] = 50;
+    st_ready_percent[1] = 50;
+    ack_min = 1;
+    ack_max = 12;
+    acks_in_order = 0;
+    send(make_desc(OP_STORE, gen.region + 48'h1000, 0, 16, 64, 0, 3));
+    send(make_desc(OP_LOAD, gen.region + 48'h1000, 64, 1, 64, 0, 4));
+    wait_idle();
+    if (!rows_equal(model.regfile, 4, 4, 1, 64) || model.regfile.rows[4][0] != model.regfile.rows[3][15])
+      fail("stride 0 store did not leave row 15 in memory");
+    send(make_desc(OP_STORE, gen.region + 48'h2010, 32, 16, 64, 0, 5));
+    send(make_desc(OP_STORE, gen.region + 48'h3000, -32, 12, 64, 0, 6));
+    send(make_desc(OP_STORE, gen.region + 48'h4003, 16, 9, 48, 0, 7));
+    send(make_desc(OP_STORE, gen.region + 48'h5000, 0, 3, 20, 0, 0));
+    send(make_desc(OP_STORE, gen.region + 48'h6000, 1, 16, 64, 0, 1));
+    send(make_desc(OP_LOAD, gen.region + 48'h2000, 64, 16, 64, 0, 2));
+    wait_idle();
+
+    // random stores and loads over one region
+    traffic_random();
+    send_random(80, 45, 15, 0);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_fault();
+    tlsu_desc first;
+    tlsu_desc second;
+    tlsu_desc third;
+    line_t line;
+    start_up();
+    hit_min = 2;
+    hit_max = 12;
+    returns_in_order = 0;
+
+    // fault, report, replay from the faulting row
+    first = make_desc(OP_LOAD, gen.region + 48'h10, 128, 16, 64, 0, 1);
+    load_fault_lines[first.row_line(5, 1)] = 1;
+    send(first);
+    second = make_desc(OP_LOAD, gen.region + 48'h4000, 64, 16, 64, 0, 2);
+    send(second);
+    expect_fault(first.tag, 5, 0);
+    check_fault_registers(first.tag, 5, 0);
+    if (!in_flight(second)) fail("younger tile completed while an older fault is unanswered");
+    fix_row(first, 5);
+    answer(0);
+    wait_idle();
+    apb_check(REG_STATUS, 0, 32'h3);
+    apb_check(REG_FAULT_INFO, {1'b1, 18'd0, 1'b0, 4'd5, 2'd0, first.tag});
+
+    // cancel
+    first = make_desc(OP_TRANSPOSE, gen.region + 48'h8000, 64, 16, 32, 1, 3);
+    load_fault_lines[first.row_line(0, 0)] = 1;
+    send(first);
+    expect_fault(first.tag, 0, 0);
+    fix_row(first, 0);
+    answer(1);
+    wait_idle();
+    if (model.completions[STATUS_CANCELLED] != 1) fail("cancelled tile did not complete with status 2");
+
+    // a fault during the replay reports the next row
+    first = make_desc(OP_LOAD, gen.region + 48'hc030, 192, 16, 50, 0, 4);
+    load_fault_lines[first.row_line(3, 0)] = 1;
+    load_fault_lines[first.row_line(9, 1)] = 1;
+    send(first);
+    expect_fault(first.tag, 3, 0);
+    fix_row(first, 3);
+    answer(0);
+    expect_fault(first.tag, 9, 0);
+    fix_row(first, 9);
+    answer(0);
+    wait_idle();
+
+    // two tiles fault: oldest first, nothing new starts meanwhile
+    hit_min = 30;
+    hit_max = 40;
+    first = make_desc(OP_LOAD, gen.region + 48'h10000, 64, 16, 64, 0, 5);
+    second = make_desc(OP_TRANSPOSE, gen.region + 48'h11004, 128, 16, 64, 2, 6);
+    third = make_desc(OP_LOAD, gen.region + 48'h12000, 64, 8, 64, 0, 7);
+    load_fault_lines[first.row_line(2, 0)] = 1;
+    load_fault_lines[second.row_line(7, 0)] = 1;
+    send(first);
+    send(second);
+    send(third);
+    expect_fault(first.tag, 2, 0);
+    wait_cycles(60);
+    fix_row(first, 2);
+    answer(0);
+    expect_fault(second.tag, 7, 0);
+    fix_row(second, 7);
+    answer(0);
+    wait_idle();
+
+    // a store of the handler still in the store buffer when the replay is accepted
+    hit_min = 2;
+    hit_max = 12;
+    first = make_desc(OP_LOAD, gen.region + 48'h14000, 64, 16, 64, 0, 0);
+    line = first.row_line(4, 0);
+    load_fault_lines[line] = 1;
+    send(first);
+    expect_fault(first.tag, 4, 0);
+    fix_row(first, 4);
+    sb_line_next[2] = line;
+    sb_valid_next[2] = 1;
+    wait_cycles(2);
+    answer(0);
+    wait_cycles(100);
+    if (!in_flight(first)) fail("replayed tile completed ahead of the handler's store");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[2] = 0;
+    wait_idle();
+    if (!row_in_memory(model, 0, 4, first, 4)) fail("replayed row does not hold the handler's store");
+
+    // the handler's store already in memory
+    first = make_desc(OP_TRANSPOSE, gen.region + 48'h16011, 64, 16, 16, 0, 1);
+    line = first.row_line(11, 0);
+    load_fault_lines[line] = 1;
+    send(first);
+    expect_fault(first.tag, 11, 0);
+    model.memory.write(line, '1, {16{$urandom}});
+    fix_row(first, 11);
+    answer(0);
+    wait_idle();
+
+    // store acknowledgements out of order, the later row faults first
+    ack_min = 2;
+    ack_max = 8;
+    acks_in_order = 0;
+    first = make_desc(OP_STORE, gen.region + 48'h20000, 64, 4, 64, 0, 1);
+    ack_delay_lines[first.row_line(0, 0)] = 80;
+    store_fault_lines[first.row_line(2, 0)] = 1;
+    send(first);
+    expect_fault(first.tag, 2, 1);
+    check_fault_registers(first.tag, 2, 1);
+    fix_row(first, 2);
+    ack_delay_lines.delete();
+    answer(0);
+    wait_idle();
+
+    first = make_desc(OP_STORE, gen.region + 48'h21020, 128, 4, 64, 0, 2);
+    ack_delay_lines[first.row_line(3, 1)] = 60;
+    store_fault_lines[first.row_line(3, 1)] = 1;
+    store_fault_lines[first.row_line(1, 0)] = 1;
+    send(first);
+    expect_fault(first.tag, 1, 1);
+    fix_row(first, 1);
+    fix_row(first, 3);
+    ack_delay_lines.delete();
+    answer(0);
+    wait_idle();
+
+    // a faulted store holds a younger load of its lines until the replay is acknowledged
+    first = make_desc(OP_STORE, gen.region + 48'h22008, 64, 8, 64, 0, 3);
+    second = make_desc(OP_LOAD, gen.region + 48'h22008, 64, 8, 64, 0, 4);
+    store_fault_lines[first.row_line(5, 1)] = 1;
+    send(first);
+    send(second);
+    expect_fault(first.tag, 5, 1);
+    wait_cycles(100);
+    if (!in_flight(second)) fail("load completed while an older store is faulted");
+    fix_row(first, 5);
+    answer(0);
+    wait_idle();
+    if (!rows_equal(model.regfile, 3, 4, 8, 64)) fail("load after a replayed store did not read the stored rows");
+
+    // overlapping rows with a fault in the middle
+    st_ready_percent[0] = 60;
+    st_ready_percent[1] = 60;
+    first = make_desc(OP_STORE, gen.region + 48'h23000, 32, 8, 64, 0, 5);
+    store_fault_lines[first.row_line(3, 1)] = 1;
+    send(first);
+    expect_fault(first.tag, 3, 1);
+    fix_row(first, 3);
+    answer(0);
+    send(make_desc(OP_LOAD, gen.region + 48'h23000, 64, 5, 64, 0, 6));
+    wait_idle();
+
+    // cancelled store, then a load of its lines
+    first = make_desc(OP_STORE, gen.region + 48'h24000, 64, 6, 64, 0, 7);
+    store_fault_lines[first.row_line(1, 0)] = 1;
+    send(first);
+    send(make_desc(OP_LOAD, gen.region + 48'h24000, 64, 6, 64, 0, 0));
+    expect_fault(first.tag, 1, 1);
+    fix_row(first, 1);
+    answer(1);
+    wait_idle();
+
+    // random faults answered by the core model
+    traffic_random();
+    auto_replay = 1;
+    auto_cancel_percent = 20;
+    auto_fix_percent = 60;
+    send_random(50, 30, 25, 8, 35);
+    wait_idle();
+    load_fault_lines.delete();
+    store_fault_lines.delete();
+    check_counters();
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit error;
+    int waits;
+    int dropped;
+    int ticket;
+    apb_op_t op;
+    start_up();
+    apb_write(REG_SCRATCH, 32'h5a5a_1234);
+
+    // in mid traffic: tiles in flight end without a completion, L1D drops its work
+    traffic_random();
+    send_random(30, 30, 20, 5);
+    wait_cycles(250);
+    dropped = model.tiles.size();
+    core_reset_pulse(20);
+    if (dropped == 0) fail("no tile was in flight at the core reset");
+    send(make_desc(OP_LOAD, gen.region + 48'h20000, 64, 16, 64, 0, 0), 1);
+    wait_ready(200);
+    check_reset_ready("the core reset");
+    wait_idle();
+
+    // a return that names no waiting line
+    stray_request = 1;
+    wait_cycles(30);
+    apb_check(REG_STATUS, 32'h4, 32'h7);
+    check_counters();
+
+    // APB during a long core reset, and in the first cycle after it
+    traffic_defaults();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    repeat (10) @(negedge pclk);
+    apb_access(0, REG_STATUS, 0, value, error, waits);
+    if (!error || waits != 0) fail($sformatf("STATUS read during core reset: PSLVERR %0d after %0d waits", error, waits));
+    apb_access(1, REG_CTRL, 0, value, error, waits);
+    if (!error || waits != 0) fail($sformatf("CTRL write during core reset: PSLVERR %0d after %0d waits", error, waits));
+    apb_access(0, REG_TILES, 0, value, error, waits);
+    if (!error || waits != 0) fail($sformatf("TILES read during core reset: PSLVERR %0d after %0d waits", error, waits));
+    apb_check(REG_CTRL, 1);
+    apb_check(REG_SCRATCH, 32'h5a5a_1234);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    apb_check(REG_SCRATCH, 32'h5a5a_1234);
+    wait_reset_seen();
+    apb_check(REG_STATUS, 0);
+    apb_check(REG_TILES, 0);
+    apb_check(REG_LINES, 0);
+    wait_ready(200);
+    send(make_desc(OP_STORE, gen.region + 48'h21000, 64, 4, 64, 0, 1));
+    wait_idle();
+
+    // a one-cycle pulse while a core-side read is open
+    op.write = 0;
+    op.address = REG_LINES;
+    op.data = 0;
+    apb_queue.push_back(op);
+    ticket = apb_started + apb_queue.size();
+    while (apb_phase != 2) @(negedge clk_core);
+    core_reset_pulse(1);
+    while (apb_finished < ticket) @(negedge pclk);
+    wait_reset_seen();
+    apb_check(REG_LINES, 0);
+    stray_ack_request = 1;
+    wait_cycles(30);
+    apb_check(REG_STATUS, 32'h4, 32'h7);
+
+    // eight cycles between pclk edges, in mid traffic
+    traffic_random();
+    send_random(20, 30, 20, 0);
+    wait_cycles(120);
+    @(posedge pclk);
+    core_reset_pulse(8);
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h22000, 64, 16, 64, 2, 2), 1);
+    wait_ready(200);
+    check_reset_ready("the short core reset");
+    wait_idle();
+    apb_check(REG_STATUS, 0, 32'h7);
+    check_counters();
+    if (core_resets != 5) fail($sformatf("%0d core resets seen, expected 5", core_resets));
+  endtask
+
+  task automatic test_reset_apb();
+    int closed = 0;
+    int accepted;
+    start_up();
+    apb_write(REG_SCRATCH, 32'hdead_beef);
+    traffic_random();
+    send_random(40, 30, 20, 0);
+    wait_cycles(150);
+
+    @(negedge pclk);
+    apb_presetn = 0;
+    repeat (5) @(negedge pclk);
+    apb_presetn = 1;
+    apb_check(REG_CTRL, 0);
+    apb_check(REG_SCRATCH, 0);
+
+    // the reset value of CTRL reaches the core side, accepted tiles complete
+    repeat (6) @(negedge pclk);
+    accepted = accepted_count;
+    while (!model.idle() && closed < 20000) begin
+      @(negedge clk_core);
+      closed++;
+      if (core_desc_ready !== 1'b0) begin
+        fail("core_desc_ready high after an APB reset cleared ENABLE");
+        break;
+      end
+    end
+    wait_cycles(100);
+    if (accepted_count != accepted || core_desc_ready !== 1'b0) fail("descriptor accepted after an APB reset cleared ENABLE");
+    if (core.empty()) fail("no descriptor was left waiting at the APB reset");
+    apb_check(REG_STATUS, 0, 32'h1);
+    apb_write(REG_CTRL, 1);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] value;
+    tlsu_desc desc;
+    int accepted;
+    int k = 0;
+    start_up();
+
+    // every rule, between valid tiles
+    traffic_random();
+    while (k < 14) begin
+      desc = gen.error(k % 11);
+      if (k == 11) begin
+        desc.op = OP_LOAD;
+        desc.esize = 3;
+      end
+      if (k == 12) begin
+        desc.op = OP_TRANSPOSE;
+        desc.esize = 0;
+        desc.bytes = 17;
+      end
+      if (k == 13) begin
+        desc.op = OP_TRANSPOSE;
+        desc.esize = 1;
+        desc.bytes = 33;
+      end
+      if (!desc.is_error()) fail("bench built a valid descriptor for an error case");
+      send(desc);
+      if (k % 2 == 0) send(make_desc(OP_TRANSPOSE, gen.base(0), 64, 16, 16 << (k % 3), k % 3, k % 8));
+      k++;
+    end
+    send_random(40, 20, 20, 35);
+    wait_idle();
+    if (model.completions[STATUS_ERROR] < 14) fail("error descriptors did not complete with status 1");
+    check_counters();
+
+    // register map
+    apb_check(REG_CTRL, 1);
+    apb_write(REG_CTRL, 32'hffff_ffff);
+    apb_check(REG_CTRL, 1);
+    apb_write(REG_SCRATCH, 32'ha5a5_5a5a);
+    apb_check(REG_SCRATCH, 32'ha5a5_5a5a);
+    apb_write(REG_SCRATCH, 32'h0f1e_2d3c);
+    apb_check(REG_SCRATCH, 32'h0f1e_2d3c);
+    apb_read(REG_CONFIG, value);
+    if (value[7:0] < 32 || value[7:0] > 64 || value[31:8] != 0) fail($sformatf("CONFIG reads %h", value));
+    apb_write(REG_CONFIG, ~value);
+    apb_check(REG_CONFIG, value);
+    apb_write(REG_STATUS, '1);
+    apb_check(REG_STATUS, 0);
+    apb_write(REG_TILES, 32'h1234);
+    apb_check(REG_TILES, 32'(model.tiles_done));
+    apb_write(REG_LINES, 32'h1234);
+    apb_check(REG_LINES, 32'(model.lines_counted));
+    apb_write(REG_FAULT_INFO, '1);
+    apb_check(REG_FAULT_INFO, 0, 32'h8000_0000);
+    apb_read(12'h01c, value, 1);
+    apb_write(12'h020, 1, 1);
+    apb_read(12'h800, value, 1);
+    apb_read(12'hffc, value, 1);
+    apb_check(REG_SCRATCH, 32'h0f1e_2d3c);
+
+    // ENABLE low closes the descriptor port
+    traffic_defaults();
+    apb_write(REG_CTRL, 0);
+    repeat (8) @(negedge pclk);
+    accepted = accepted_count;
+    desc = make_desc(OP_LOAD, gen.region + 48'h100, 64, 4, 64, 0, 3);
+    send(desc);
+    k = 0;
+    while (k < 300) begin
+      @(negedge clk_core);
+      if (core_desc_ready !== 1'b0) begin
+        fail("core_desc_ready high with ENABLE 0");
+        break;
+      end
+      k++;
+    end
+    if (accepted_count != accepted) fail("descriptor accepted with ENABLE 0");
+    apb_write(REG_CTRL, 1);
+    wait_done(desc, 500);
+
+    // BUSY while a tile waits on L1D
+    req_hold = 1;
+    desc = make_desc(OP_LOAD, gen.region + 48'h200, 64, 4, 64, 0, 4);
+    send(desc);
+    wait_accepted(desc);
+    apb_check(REG_STATUS, 1, 32'h7);
+    req_hold = 0;
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    int k = 0;
+    start_up();
+    traffic_random();
+    desc_gap_percent = 10;
+    sb_random = 1;
+    sb_percent = 3;
+    auto_replay = 1;
+    auto_delay = 3;
+    auto_cancel_percent = 10;
+    auto_fix_percent = 70;
+    while (k < 4) begin
+      send_random(30, 35, 25, 6, 8);
+      req_ready_percent[0] = $urandom_range(100, 20);
+      req_ready_percent[1] = $urandom_range(100, 20);
+      st_ready_percent[0] = $urandom_range(100, 20);
+      st_ready_percent[1] = $urandom_range(100, 20);
+      k++;
+    end
+    wait_idle(40000);
+    sb_random = 0;
+    sb_valid_next = 0;
+    load_fault_lines.delete();
+    store_fault_lines.delete();
+    check_counters();
+  endtask
+
+  task automatic test_protocol();
+    start_up();
+    traffic_random();
+    send_random(20, 30, 30, 0);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "transpose": test_transpose();
+      "misses": test_misses();
+      "order": test_order();
+      "stores": test_stores();
+      "fault": test_fault();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "errors": test_errors();
+      "random": test_random();
+      "protocol": test_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
