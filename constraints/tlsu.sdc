@@ -21,10 +21,13 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # clk_core to pclk and back
 # The two clocks are asynchronous and every crossing passes a two-flop synchronizer
 # handshake. The bound of one core period keeps a request and the data it qualifies
-# within one core cycle of each other, and hold across the crossing has no meaning.
+# within one core cycle of each other.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# the same bound on the way back, for the acknowledge and the read data
 set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# hold has no meaning between asynchronous clocks, because the handshake holds the data
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# nor from pclk to clk_core, for the same handshake
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # ocv
