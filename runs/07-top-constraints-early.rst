@@ -20,6 +20,6 @@ The five exceptions are the two bounds and two hold cuts between ``clk_core``
 and ``pclk`` and the case analysis of ``scan_en``. Not judged yet: paths
 through the partitions, which have no view under the configured path, and the
 scan outputs of the top, which have no driver before the chains are stitched.
-The four lines that name the array macros match no cell in synthesis of the
+The three lines that name the array macros match no cell in synthesis of the
 top alone, where the macros lie inside the partitions; sign-off loads their
 Liberty at both levels.
