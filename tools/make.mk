@@ -130,8 +130,11 @@ part-eqcheck-placed: $(PART_EQ)/in/ref_scan.v
 part-early:
 	signoff run signoff/tlsu_part.toml --early $(PART_RESULTS)/3_place.def
 
-# views for the top from the placed partition, before its clock tree: the flow's
-# abstract blocks every layer it finds in use, and its one timing view is at the
-# slow corner of the flow under the name _typ
+# views for the top from the placed partition, before its clock tree; the one
+# timing view is at the flow's slow corner under the name _typ, and the abstract's
+# M6 blockage is cut back to the partition's own tracks
 part-abstract:
 	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place
+	cd $(PART_RESULTS) && laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks.log 2>&1 \
+		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks.log; exit 1)
+	grep '^abstract:' $(PART_BUILD)/logs/abstract_tracks.log
