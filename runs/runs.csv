@@ -6,3 +6,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 05-floorplan-check,2345075,tlsu_part,detailed placement,-49.0,-268.4,13.7,0.099,,3295.6,19597
 06-early-signoff,8791757,tlsu_part,detailed placement,-48.1,-273.5,14.5,0.099,,3297.0,19611
 07-top-constraints-early,39b2db4,tlsu,synthesis,,,,,,,
+08-abstract,adb7da6,tlsu_part,detailed placement,-48.1,-273.5,14.5,0.099,,3297.0,19611
