@@ -16,6 +16,30 @@ name = "shift"
 sdc = ["constraints/tlsu_part.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# budgets derived from the top's (TLSU design specification, Partition port budgets)
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
