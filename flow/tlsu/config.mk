@@ -42,3 +42,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/long_nets.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl

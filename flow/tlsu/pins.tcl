@@ -1,27 +1,25 @@
-set edges {
-  left   {l1d_*}
-  right  {trf_*}
-  top    {core_* sb_* rst_core_n}
-  bottom {apb_* pclk scan_*}
-}
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 
+# Core and store-buffer pins sit over the north-west corner, beside the
+# descriptor queue, address generator and store-order check. The clock root
+# is over the middle column channel.
+set regions [list \
+  {l1d_*} left:* \
+  {trf_*} right:* \
+  {core_* sb_* rst_core_n} top:0-[expr {$middle - 8.0}] \
+  {clk_core} top:[expr {$middle - 4.0}]-[expr {$middle + 4.0}] \
+  {apb_* pclk scan_*} bottom:*]
+
 set placed {}
-dict for {edge patterns} $edges {
+foreach {patterns region} $regions {
   set ports [get_ports $patterns]
-  set_io_pin_constraint -pin_names $ports -region $edge:*
+  set_io_pin_constraint -pin_names $ports -region $region
   foreach port $ports {
-    dict set placed [get_full_name $port] $edge
+    dict set placed [get_full_name $port] $region
   }
 }
-
-# clock root at the north edge, over the middle column channel
-set_io_pin_constraint -pin_names [get_ports clk_core] \
-  -region top:[expr {$middle - 4.0}]-[expr {$middle + 4.0}]
-dict set placed clk_core top
 
 set missing {}
 foreach port [get_ports *] {
