@@ -138,3 +138,5 @@ part-abstract:
 	cd $(PART_RESULTS) && laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks.log 2>&1 \
 		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks.log; exit 1)
 	grep '^abstract:' $(PART_BUILD)/logs/abstract_tracks.log
+
+include $(ROOT)/tools/top.mk
