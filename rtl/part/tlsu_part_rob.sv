@@ -275,8 +275,6 @@ module tlsu_part_rob #(
   logic       bypass_write;
   row_t       bypass_row;
   logic [5:0] bypass_offset;
-  logic       bypass_half;
-  logic       bypass_two;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -291,25 +289,38 @@ module tlsu_part_rob #(
   always_ff @(posedge clk) begin
     bypass_row <= row_info;
     bypass_offset <= row_fields.offset;
-    bypass_half <= line_half;
-    bypass_two <= row_two;
   end
 
-  // read register with bank select
+  // bank select
   // byte k comes from line A at or above the offset and from line B below
-  // it, so the aligner rotates a single line
+  // it, so the aligner rotates a single line. the selects are decoded a
+  // stage early and registered beside each bank, to keep the decode and its
+  // fan-out along the array out of the array read cycle.
 
   logic [63:0]  line_a_bytes;
   logic [63:0]  from_bypass;
   logic [511:0] read_next;
-  logic         read_clk;
 
-  assign line_a_bytes = {64{1'b1}} << bypass_offset;
-  assign from_bypass = {64{~bypass_two}} | (line_a_bytes ^ {64{bypass_half}});
+  assign line_a_bytes = {64{1'b1}} << row_fields.offset;
+  assign from_bypass = {64{~row_two}} | (line_a_bytes ^ {64{line_half}});
 
-  for (genvar position = 0; position < 64; position++) begin : g_select
-    assign read_next[8*position +: 8] = from_bypass[position] ? buffer_data[8*position +: 8] : array_data[8*position +: 8];
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [7:0] bank_select;
+
+    always_ff @(posedge clk) begin
+      bank_select <= from_bypass[8*bank +: 8];
+    end
+
+    for (genvar position = 0; position < 8; position++) begin : g_select
+      localparam int LOW = 64 * bank + 8 * position;
+
+      assign read_next[LOW +: 8] = bank_select[position] ? buffer_data[LOW +: 8] : array_data[LOW +: 8];
+    end
   end
+
+  // read register
+
+  logic read_clk;
 
   tlsu_clock_gate u_read_gate (
     .clk       (clk),
