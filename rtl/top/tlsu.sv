@@ -100,15 +100,20 @@ module tlsu (
   logic [1:0]    set_load_tile;
   logic [15:0]   set_load_value;
   logic          recapture;
-  logic [1:0]    recapture_tile;
+  logic [3:0]    recapture_tiles;
   logic [83:0]   check_line;
   logic [3:0]    check_tile;
   logic [31:0]   check_hit;
 
   // address generator
   logic          gen_load;
+  logic          gen_replay;
   logic          gen_ready;
   logic          gen_idle;
+  logic          gen_flush;
+  logic          gen_flush_safe;
+  logic          commit_open;
+  logic [3:0]    committed;
   logic [1:0]    gen_op;
   logic [47:0]   gen_base;
   logic [31:0]   gen_stride;
@@ -240,7 +245,7 @@ module tlsu (
     .set_load_tile (set_load_tile),
     .set_load_value(set_load_value),
     .recapture     (recapture),
-    .recapture_tile(recapture_tile),
+    .recapture_tiles(recapture_tiles),
     .check_line    (check_line),
     .check_tile    (check_tile),
     .check_hit     (check_hit)
@@ -251,7 +256,12 @@ module tlsu (
     .rst_n         (ctrl_rst_n),
     .port_rst_n    (port_rst_n),
     .gen_load      (gen_load),
+    .gen_replay    (gen_replay),
     .gen_ready     (gen_ready),
+    .flush         (gen_flush),
+    .flush_safe    (gen_flush_safe),
+    .commit_open   (commit_open),
+    .committed     (committed),
     .gen_op        (gen_op),
     .gen_base      (gen_base),
     .gen_stride    (gen_stride),
@@ -314,7 +324,12 @@ module tlsu (
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
     .gen_idle          (gen_idle),
+    .gen_flush_safe    (gen_flush_safe),
+    .committed         (committed),
     .gen_load          (gen_load),
+    .gen_replay        (gen_replay),
+    .flush             (gen_flush),
+    .commit_open       (commit_open),
     .gen_op            (gen_op),
     .gen_base          (gen_base),
     .gen_stride        (gen_stride),
@@ -332,13 +347,14 @@ module tlsu (
     .set_load_tile     (set_load_tile),
     .set_load_value    (set_load_value),
     .recapture         (recapture),
-    .recapture_tile    (recapture_tile),
+    .recapture_tiles   (recapture_tiles),
     .done_valid        (done_valid),
     .done_tile         (done_tile),
     .done_row          (done_row),
     .done_fault        (done_fault),
     .ret_stray         (ret_stray),
     .l1d_ret_valid     (l1d_ret_valid),
+    .l1d_ret_fault     (l1d_ret_fault),
     .l1d_st_ack_valid  (l1d_st_ack_valid),
     .l1d_st_ack_tag    (l1d_st_ack_tag),
     .l1d_st_ack_fault  (l1d_st_ack_fault),

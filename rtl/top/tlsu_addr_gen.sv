@@ -3,7 +3,12 @@ module tlsu_addr_gen (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         gen_load,
+  input  logic         gen_replay,
   output logic         gen_ready,
+  input  logic         flush,
+  output logic         flush_safe,
+  input  logic         commit_open,
+  output logic [3:0]   committed,
   input  logic [1:0]   gen_op,
   input  logic [47:0]  gen_base,
   input  logic [31:0]  gen_stride,
@@ -68,6 +73,15 @@ module tlsu_addr_gen (
   logic [47:0] stride_wide;
   logic        overlap;
 
+  // tile start order
+  logic [1:0]  order_slot [4];
+  logic [1:0]  order_read;
+  logic [1:0]  order_write;
+  logic [2:0]  order_count;
+  logic [1:0]  lane_commit;
+  logic        commit_any;
+  logic [1:0]  lane_flush_safe;
+
   // overlapping store rows
   logic [3:0]  serial_row;
   logic        serial_busy;
@@ -127,6 +141,9 @@ module tlsu_addr_gen (
     end else if (gen_load) begin
       next_valid <= 1'b1;
       next_taken <= 2'd0;
+    end else if (flush) begin
+      next_valid <= 1'b0;
+      next_taken <= 2'd0;
     end else if ((next_taken | lane_take) == 2'b11) begin
       next_valid <= 1'b0;
       next_taken <= 2'd0;
@@ -134,6 +151,41 @@ module tlsu_addr_gen (
       next_taken <= next_taken | lane_take;
     end
   end
+
+  // Tiles start in load order. A replayed tile has started already.
+  assign commit_any = |lane_commit;
+
+  always_ff @(posedge clk_core) begin
+    if (gen_load && !gen_replay) begin
+      order_slot[order_write] <= gen_tile;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      order_read <= 2'd0;
+      order_write <= 2'd0;
+      order_count <= 3'd0;
+    end else begin
+      order_read <= order_read + {1'b0, commit_any};
+      order_write <= order_write + {1'b0, gen_load && !gen_replay};
+      order_count <= order_count + {2'd0, gen_load && !gen_replay} - {2'd0, commit_any};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!rst_n) begin
+        committed[t] <= 1'b0;
+      end else if (gen_load && !gen_replay && (gen_tile == 2'(t))) begin
+        committed[t] <= 1'b0;
+      end else if (commit_any && (order_slot[order_read] == 2'(t))) begin
+        committed[t] <= 1'b1;
+      end
+    end
+  end
+
+  assign flush_safe = (&lane_flush_safe) && !(next_valid && committed[next_tile]);
 
   // serial order of overlapping store rows
   always_ff @(posedge clk_core) begin
@@ -189,6 +241,8 @@ module tlsu_addr_gen (
       .clk_core      (clk_core),
       .rst_n         (rst_n),
       .port_rst_n    (port_rst_n),
+      .flush         (flush),
+      .flush_safe    (lane_flush_safe[lane]),
       .next_valid    (next_valid && !next_taken[lane]),
       .next_take     (lane_take[lane]),
       .next_address  (next_address[lane]),
@@ -202,6 +256,10 @@ module tlsu_addr_gen (
       .next_esize    (next_esize),
       .next_treg     (next_treg),
       .next_tile     (next_tile),
+      .committed     (committed),
+      .commit_open   (commit_open && (order_count != 3'd0)),
+      .commit_tile   (order_slot[order_read]),
+      .commit        (lane_commit[lane]),
       .free_available(free_available[4*lane +: 4]),
       .free_entry    (free_entry[24*lane +: 24]),
       .free_take     (free_take[4*lane +: 4]),
@@ -263,7 +321,8 @@ module tlsu_addr_gen (
   assign idle = (&lane_idle) && !next_valid;
 
 `ifndef SYNTHESIS
-  load_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n) gen_load |-> gen_ready);
+  load_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n) gen_load |-> (gen_ready || flush));
+  one_tile_commits: assert property (@(posedge clk_core) disable iff (!rst_n) commit_any |-> (order_count != 3'd0));
   one_serial_row: assert property (@(posedge clk_core) disable iff (!rst_n) serial_send != 2'b11);
 `endif
 

@@ -4,6 +4,8 @@ module tlsu_addr_lane #(
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        flush,
+  output logic        flush_safe,
   input  logic        next_valid,
   output logic        next_take,
   input  logic [47:0] next_address,
@@ -17,6 +19,10 @@ module tlsu_addr_lane #(
   input  logic [1:0]  next_esize,
   input  logic [2:0]  next_treg,
   input  logic [1:0]  next_tile,
+  input  logic [3:0]  committed,
+  input  logic        commit_open,
+  input  logic [1:0]  commit_tile,
+  output logic        commit,
   input  logic [3:0]  free_available,
   input  logic [23:0] free_entry,
   output logic [3:0]  free_take,
@@ -60,10 +66,13 @@ module tlsu_addr_lane #(
     logic [41:0] line;
     logic        two;
     logic [1:0]  part;
-    logic [5:0]  entry;
     logic [3:0]  row;
     logic        store;
+    logic        transpose;
     logic [5:0]  offset;
+    logic [6:0]  bytes;
+    logic [2:0]  treg;
+    logic [1:0]  esize;
     logic [1:0]  tile;
   } row_t;
 
@@ -77,6 +86,9 @@ module tlsu_addr_lane #(
     logic [3:0]  row;
     logic        store;
     logic [5:0]  offset;
+    logic [6:0]  bytes;
+    logic [2:0]  treg;
+    logic [1:0]  esize;
     logic [1:0]  tile;
   } line_t;
 
@@ -97,16 +109,12 @@ module tlsu_addr_lane #(
   logic [4:0]  row_index;
   logic        rows_left;
   logic        in_range;
-  logic [1:0]  row_part;
   logic [5:0]  row_offset;
   logic [6:0]  row_end;
-  logic        row_two;
   logic        row_last;
-  logic        free_ok;
   logic        row_skip;
   logic        row_push;
   logic        row_step;
-  logic        load_push;
   row_t        row_record;
 
   // row queue
@@ -114,11 +122,17 @@ module tlsu_addr_lane #(
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
-  logic        queue_room;
+  logic        queue_ready;
   logic        queue_pop;
   row_t        queue_head;
+  logic        head_committed;
+  logic        head_allowed;
+  logic        head_entry_ok;
   logic        second_line;
   logic        line_increment;
+  logic        row_start;
+  logic        load_start;
+  logic [5:0]  row_entry;
 
   // check and issue stages
   logic        check_valid;
@@ -147,25 +161,17 @@ module tlsu_addr_lane #(
   logic [8:0]  issue_tag;
 
   // row loop
+  // Rows only queue addresses here. Entries, commands and the tile's start
+  // wait for the check stage, so a tile that has not started can be dropped.
   assign rows_left = row_index < tile_rows;
   assign in_range = row_index[3:0] >= tile_first_row;
-  assign row_part = row_index[2:1];
   assign row_offset = row_address[5:0];
   assign row_end = {1'b0, row_offset} + tile_bytes;
-  assign row_two = row_end > 7'd64;
   assign row_last = (row_index + 5'd2) >= tile_rows;
-  assign queue_room = queue_count != 3'(Depth);
-  assign free_ok = tile_store || free_available[row_part];
   assign row_skip = rows_left && !in_range;
-  assign row_push = rows_left && in_range && queue_room && free_ok;
+  assign row_push = rows_left && in_range && (queue_count != 3'(Depth));
   assign row_step = row_skip || row_push;
-  assign load_push = row_push && !tile_store;
-  assign next_take = next_valid && (!rows_left || (row_step && row_last));
-
-  always_comb begin
-    free_take = 4'd0;
-    free_take[row_part] = load_push;
-  end
+  assign next_take = next_valid && !flush && (!rows_left || (row_step && row_last));
 
   always_ff @(posedge clk_core) begin
     if (next_take) begin
@@ -190,7 +196,7 @@ module tlsu_addr_lane #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       tile_rows <= 5'd0;
       row_index <= 5'd0;
     end else if (next_take) begin
@@ -212,12 +218,15 @@ module tlsu_addr_lane #(
   end
 
   assign row_record.line = row_address[47:6];
-  assign row_record.two = row_two;
-  assign row_record.part = row_part;
-  assign row_record.entry = free_entry[6*row_part +: 6];
+  assign row_record.two = row_end > 7'd64;
+  assign row_record.part = row_index[2:1];
   assign row_record.row = row_index[3:0];
   assign row_record.store = tile_store;
+  assign row_record.transpose = tile_transpose;
   assign row_record.offset = row_offset;
+  assign row_record.bytes = tile_bytes;
+  assign row_record.treg = tile_treg;
+  assign row_record.esize = tile_esize;
   assign row_record.tile = tile_slot;
 
   // row queue
@@ -228,7 +237,7 @@ module tlsu_addr_lane #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
@@ -240,6 +249,16 @@ module tlsu_addr_lane #(
   end
 
   assign queue_head = queue[queue_read];
+  assign queue_ready = queue_count != 3'd0;
+
+  // tile start
+  // A tile starts when its first row enters the check stage. Tiles start in
+  // the order they were loaded, and not while a fault holds new tiles back.
+  assign head_committed = committed[queue_head.tile];
+  assign head_allowed = head_committed || (commit_open && (queue_head.tile == commit_tile));
+  assign commit = check_load && !head_committed;
+
+  assign flush_safe = (!queue_ready || !head_committed) && (!rows_left || !committed[tile_slot]);
 
   // issue stage
   // The registered snoop valid is applied here as well as in the update
@@ -269,19 +288,30 @@ module tlsu_addr_lane #(
   // so the line still in the issue stage when its command goes out is A.
   assign check_go = check_valid && issue_free;
   assign check_free = !check_valid || check_go;
-  assign check_load = check_free && (queue_count != 3'd0);
+  assign row_start = !second_line;
+  assign head_entry_ok = queue_head.store || !row_start || free_available[queue_head.part];
+  assign check_load = check_free && queue_ready && head_allowed && head_entry_ok;
+  assign load_start = check_load && row_start && !queue_head.store;
   assign line_increment = second_line ? !queue_head.store : (queue_head.store && queue_head.two);
   assign queue_pop = check_load && check_next.last;
+
+  always_comb begin
+    free_take = 4'd0;
+    free_take[queue_head.part] = load_start;
+  end
 
   assign check_next.line = queue_head.line + {41'd0, line_increment};
   assign check_next.half = line_increment;
   assign check_next.last = second_line || !queue_head.two;
   assign check_next.two = queue_head.two;
   assign check_next.part = queue_head.part;
-  assign check_next.entry = queue_head.entry;
+  assign check_next.entry = second_line ? row_entry : free_entry[6*queue_head.part +: 6];
   assign check_next.row = queue_head.row;
   assign check_next.store = queue_head.store;
   assign check_next.offset = queue_head.offset;
+  assign check_next.bytes = queue_head.bytes;
+  assign check_next.treg = queue_head.treg;
+  assign check_next.esize = queue_head.esize;
   assign check_next.tile = queue_head.tile;
 
   always_ff @(posedge clk_core) begin
@@ -301,6 +331,12 @@ module tlsu_addr_lane #(
   always_ff @(posedge clk_core) begin
     if (check_load) begin
       check_stage <= check_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load_start) begin
+      row_entry <= check_next.entry;
     end
   end
 
@@ -344,6 +380,9 @@ module tlsu_addr_lane #(
   end
 
   // partition command
+  // A load row's command leaves with its first line into the check stage,
+  // two cycles before that line can be on l1d_req. A store row's command
+  // waits until all its lines are clear of the snoop set.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cmd_valid <= 4'd0;
@@ -365,21 +404,21 @@ module tlsu_addr_lane #(
         cmd_transpose <= 1'b0;
         cmd_tile <= issue_stage.tile;
         cmd_row <= issue_stage.row;
-        cmd_treg <= tile_treg;
-        cmd_esize <= tile_esize;
+        cmd_treg <= issue_stage.treg;
+        cmd_esize <= issue_stage.esize;
         cmd_offset <= issue_stage.offset;
-        cmd_bytes <= tile_bytes;
-      end else if (load_push) begin
-        cmd_valid[row_part] <= 1'b1;
-        cmd_entry <= row_record.entry;
+        cmd_bytes <= issue_stage.bytes;
+      end else if (load_start) begin
+        cmd_valid[queue_head.part] <= 1'b1;
+        cmd_entry <= check_next.entry;
         cmd_store <= 1'b0;
-        cmd_transpose <= tile_transpose;
-        cmd_tile <= tile_slot;
-        cmd_row <= row_index[3:0];
-        cmd_treg <= tile_treg;
-        cmd_esize <= tile_esize;
-        cmd_offset <= row_offset;
-        cmd_bytes <= tile_bytes;
+        cmd_transpose <= queue_head.transpose;
+        cmd_tile <= queue_head.tile;
+        cmd_row <= queue_head.row;
+        cmd_treg <= queue_head.treg;
+        cmd_esize <= queue_head.esize;
+        cmd_offset <= queue_head.offset;
+        cmd_bytes <= queue_head.bytes;
       end
     end
   end
@@ -406,7 +445,7 @@ module tlsu_addr_lane #(
         stq_tile <= issue_stage.tile;
         stq_row <= issue_stage.row;
         trd_start[issue_stage.part] <= 1'b1;
-        trd_treg <= tile_treg;
+        trd_treg <= issue_stage.treg;
         trd_row <= issue_stage.row;
       end
     end
@@ -452,13 +491,14 @@ module tlsu_addr_lane #(
     end
   end
 
-  assign idle = !rows_left && (queue_count == 3'd0) && !check_valid && !issue_valid && !skid_valid && !l1d_req_valid;
+  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !skid_valid && !l1d_req_valid;
 
 `ifndef SYNTHESIS
-  one_command: assert property (@(posedge clk_core) disable iff (!rst_n) !(store_send && load_push));
+  one_command: assert property (@(posedge clk_core) disable iff (!rst_n) !(store_send && load_start));
   store_rows_drained: assert property (@(posedge clk_core) disable iff (!rst_n)
-    (next_take && tile_store) |-> ((queue_count == 3'd0) && !check_valid && !issue_valid));
+    (next_take && tile_store) |-> (!queue_ready && !check_valid && !issue_valid));
   skid_never_overrun: assert property (@(posedge clk_core) disable iff (!rst_n) request_push |-> !skid_valid);
+  flush_only_unstarted: assert property (@(posedge clk_core) disable iff (!rst_n) flush |-> flush_safe);
 `endif
 
 endmodule

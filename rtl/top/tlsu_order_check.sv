@@ -8,7 +8,7 @@ module tlsu_order_check (
   input  logic [1:0]   set_load_tile,
   input  logic [15:0]  set_load_value,
   input  logic         recapture,
-  input  logic [1:0]   recapture_tile,
+  input  logic [3:0]   recapture_tiles,
   input  logic [83:0]  check_line,
   input  logic [3:0]   check_tile,
   output logic [31:0]  check_hit
@@ -42,7 +42,7 @@ module tlsu_order_check (
         tile_set[t] <= 16'd0;
       end else if (set_load && (set_load_tile == 2'(t))) begin
         tile_set[t] <= set_load_value;
-      end else if (recapture && (recapture_tile == 2'(t))) begin
+      end else if (recapture && recapture_tiles[t]) begin
         tile_set[t] <= snoop_valid;
       end else begin
         tile_set[t] <= tile_set[t] & snoop_valid;
@@ -62,7 +62,7 @@ module tlsu_order_check (
 
 `ifndef SYNTHESIS
   one_set_write: assert property (@(posedge clk_core) disable iff (!rst_n)
-    !(set_load && recapture && (set_load_tile == recapture_tile)));
+    !(set_load && recapture && recapture_tiles[set_load_tile]));
 `endif
 
 endmodule

@@ -17,7 +17,12 @@ module tlsu_tile_ctrl (
   output logic         queue_pop,
   input  logic         gen_ready,
   input  logic         gen_idle,
+  input  logic         gen_flush_safe,
+  input  logic [3:0]   committed,
   output logic         gen_load,
+  output logic         gen_replay,
+  output logic         flush,
+  output logic         commit_open,
   output logic [1:0]   gen_op,
   output logic [47:0]  gen_base,
   output logic [31:0]  gen_stride,
@@ -35,13 +40,14 @@ module tlsu_tile_ctrl (
   output logic [1:0]   set_load_tile,
   output logic [15:0]  set_load_value,
   output logic         recapture,
-  output logic [1:0]   recapture_tile,
+  output logic [3:0]   recapture_tiles,
   input  logic [7:0]   done_valid,
   input  logic [15:0]  done_tile,
   input  logic [31:0]  done_row,
   input  logic [7:0]   done_fault,
   input  logic [7:0]   ret_stray,
   input  logic [1:0]   l1d_ret_valid,
+  input  logic [1:0]   l1d_ret_fault,
   input  logic [1:0]   l1d_st_ack_valid,
   input  logic [17:0]  l1d_st_ack_tag,
   input  logic [1:0]   l1d_st_ack_fault,
@@ -67,7 +73,6 @@ module tlsu_tile_ctrl (
   localparam logic [1:0] StatusDone = 2'd0;
   localparam logic [1:0] StatusError = 2'd1;
   localparam logic [1:0] StatusCancel = 2'd2;
-  localparam logic [3:0] QuietCycles = 4'd12;
 
   // tile slots
   logic [3:0]  slot_valid;
@@ -87,6 +92,8 @@ module tlsu_tile_ctrl (
   logic [3:0]  slot_faulted;
   logic [3:0]  slot_finish;
   logic [3:0]  older_faulted;
+  logic [3:0]  older_open;
+  logic [3:0]  slot_open;
   logic [3:0]  report_candidate;
   logic [3:0]  lowest_fault [4];
   logic [15:0] done_set [4];
@@ -100,6 +107,12 @@ module tlsu_tile_ctrl (
   logic        fence_ok;
   logic        start_new;
   logic        start_replay;
+  logic        start_restart;
+  logic [3:0]  restart_pending;
+  logic        restart_any;
+  logic [1:0]  restart_slot;
+  logic [3:0]  older_restart;
+  logic        commit_hold;
 
   // completion
   logic        finish_any;
@@ -119,8 +132,8 @@ module tlsu_tile_ctrl (
   logic        replay_issuing;
   logic [1:0]  replay_slot;
   logic [3:0]  replay_row;
-  logic [3:0]  return_age;
-  logic        returns_quiet;
+  logic        fault_seen;
+  logic        rows_open;
 
   // store rows of the one store tile
   logic [1:0]  store_slot;
@@ -140,7 +153,10 @@ module tlsu_tile_ctrl (
   logic [8:0]  ack_tag [2];
   logic [1:0]  ack_fault;
   logic [1:0]  ret_seen;
-  logic        stray_seen;
+  logic        ret_fault_seen;
+  logic [2:0]  stray_count;
+  logic [1:0]  ack_good;
+  logic        store_live;
   logic [2:0]  line_events;
 
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
@@ -179,12 +195,14 @@ module tlsu_tile_ctrl (
       credit_valid <= 8'd0;
       ack_valid <= 2'd0;
       ret_seen <= 2'd0;
-      stray_seen <= 1'b0;
+      ret_fault_seen <= 1'b0;
+      stray_count <= 3'd0;
     end else begin
       credit_valid <= done_valid;
       ack_valid <= l1d_st_ack_valid;
       ret_seen <= l1d_ret_valid;
-      stray_seen <= |ret_stray;
+      ret_fault_seen <= |(l1d_ret_valid & l1d_ret_fault);
+      stray_count <= 3'($countones(ret_stray));
     end
   end
 
@@ -206,21 +224,79 @@ module tlsu_tile_ctrl (
       slot_store[s] = slot_op[s] == OpStore;
       slot_faulted[s] = |row_fault[s];
       slot_finish[s] = slot_valid[s] && (slot_cancel[s] || ((&row_done[s]) && !slot_faulted[s]));
+      slot_open[s] = slot_valid[s] && !(&row_done[s]);
       lowest_fault[s] = first_of_sixteen(row_fault[s]);
     end
   end
 
   // start rules
   assign store_held = |(slot_valid & slot_store);
+  // A faulting line is known here only once the partition reports its row,
+  // 7 or more cycles later, and without the tile. Starts stop at the faulting
+  // return itself, until every row in flight has been reported.
+  assign rows_open = |(slot_open & committed);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fault_seen <= 1'b0;
+    end else if (ret_fault_seen) begin
+      fault_seen <= 1'b1;
+    end else if (!rows_open) begin
+      fault_seen <= 1'b0;
+    end
+  end
+
   // After a replay no new tile starts until the generator is idle again, so
   // no younger tile puts out a line ahead of the replayed rows.
-  assign fault_held = (|(slot_valid & slot_faulted)) || replay_pending || replay_issuing;
+  assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
   assign free_exists = slot_valid != 4'b1111;
   assign free_slot = first_of_four(~slot_valid);
   assign fence_ok = (head_op == OpStore) ? (slot_valid == 4'd0) : !store_held;
-  assign start_replay = gen_ready && replay_pending;
-  assign start_new = gen_ready && head_valid && !head_error && free_exists && fence_ok && !fault_held;
-  assign gen_load = start_new || start_replay;
+  // A replay first drops every tile that was loaded but has not started, so
+  // the replayed rows go ahead of them. Those tiles are loaded again from
+  // their slots, oldest first, before any new descriptor.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      older_restart[s] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if ((t != s) && older[t][s] && restart_pending[t]) begin
+          older_restart[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign restart_any = |restart_pending;
+  assign restart_slot = first_of_four(restart_pending & ~older_restart);
+  assign start_replay = replay_pending && gen_flush_safe;
+  assign start_restart = gen_ready && restart_any && !fault_held;
+  assign start_new = gen_ready && !restart_any && head_valid && !head_error && free_exists && fence_ok && !fault_held;
+  assign gen_load = start_new || start_restart || start_replay;
+  assign gen_replay = start_replay;
+  assign flush = start_replay;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      restart_pending <= 4'd0;
+    end else if (start_replay) begin
+      for (int s = 0; s < 4; s++) begin
+        restart_pending[s] <= slot_valid[s] && !committed[s] && (replay_slot != 2'(s));
+      end
+    end else if (start_restart) begin
+      restart_pending[restart_slot] <= 1'b0;
+    end
+  end
+
+  // tiles that have not started wait at the check stage
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      commit_hold <= 1'b0;
+    end else begin
+      commit_hold <= fault_held;
+    end
+  end
+
+  assign commit_open = !commit_hold;
 
   // completion pick
   assign finish_any = |slot_finish;
@@ -240,6 +316,16 @@ module tlsu_tile_ctrl (
       gen_treg = slot_treg[replay_slot];
       gen_tile = replay_slot;
       gen_first_row = replay_row;
+    end else if (restart_any) begin
+      gen_op = slot_op[restart_slot];
+      gen_base = slot_base[restart_slot];
+      gen_stride = slot_stride[restart_slot];
+      gen_rows = slot_rows[restart_slot];
+      gen_bytes = slot_bytes[restart_slot];
+      gen_esize = slot_esize[restart_slot];
+      gen_treg = slot_treg[restart_slot];
+      gen_tile = restart_slot;
+      gen_first_row = 4'd0;
     end else begin
       gen_op = head_op;
       gen_base = head_base;
@@ -259,12 +345,27 @@ module tlsu_tile_ctrl (
   assign set_load_value = head_set;
 
   // store rows
+  // An acknowledgement that names no outstanding line of the store tile is
+  // dropped and counted as stray.
+  assign store_live = slot_valid[store_slot] && slot_store[store_slot];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0] row;
+      logic       half;
+      row = ack_tag[lane][6:3];
+      half = ack_tag[lane][2];
+      ack_good[lane] = ack_valid[lane] && store_live && (ack_tag[lane][8:7] == store_slot) && (ack_tag[lane][1:0] == 2'd0) &&
+                       (row[0] == 1'(lane)) && store_sent[row] && (half ? (store_two[row] && !store_ack_b[row]) : !store_ack_a[row]);
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       store_finish[r] = store_sent[r] && store_ack_a[r] && (store_ack_b[r] || !store_two[r]);
       store_fault[r] = 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
-        if (ack_valid[lane] && ack_fault[lane] && (ack_tag[lane][6:3] == 4'(r))) begin
+        if (ack_good[lane] && ack_fault[lane] && (ack_tag[lane][6:3] == 4'(r))) begin
           store_fault[r] = 1'b1;
         end
       end
@@ -288,10 +389,10 @@ module tlsu_tile_ctrl (
           store_ack_a[stq_row[4*lane +: 4]] <= 1'b0;
           store_ack_b[stq_row[4*lane +: 4]] <= 1'b0;
         end
-        if (ack_valid[lane] && !ack_tag[lane][2]) begin
+        if (ack_good[lane] && !ack_tag[lane][2]) begin
           store_ack_a[ack_tag[lane][6:3]] <= 1'b1;
         end
-        if (ack_valid[lane] && ack_tag[lane][2]) begin
+        if (ack_good[lane] && ack_tag[lane][2]) begin
           store_ack_b[ack_tag[lane][6:3]] <= 1'b1;
         end
       end
@@ -325,36 +426,27 @@ module tlsu_tile_ctrl (
   end
 
   // fault report pick, oldest first
+  // A tile is reported only when every older tile has all its rows back,
+  // because an older faulting row may still be on its way through a
+  // partition.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       older_faulted[s] = 1'b0;
+      older_open[s] = 1'b0;
       for (int t = 0; t < 4; t++) begin
         if ((t != s) && older[t][s] && slot_valid[t] && slot_faulted[t]) begin
           older_faulted[s] = 1'b1;
         end
+        if ((t != s) && older[t][s] && slot_open[t] && committed[t]) begin
+          older_open[s] = 1'b1;
+        end
       end
-      report_candidate[s] = slot_valid[s] && slot_faulted[s] && (&row_done[s]) && !older_faulted[s];
+      report_candidate[s] = slot_valid[s] && slot_faulted[s] && (&row_done[s]) && !older_faulted[s] && !older_open[s];
     end
   end
 
-  // A fault becomes known here only when the partition reports the row, 7
-  // cycles after its last line. The report waits until returns have been
-  // quiet for longer than that, so an older tile whose faulting row is still
-  // in a partition is not passed over, and a tile started just before the
-  // fault has put out its first request.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      return_age <= 4'd0;
-    end else if (|ret_seen) begin
-      return_age <= 4'd0;
-    end else if (return_age != 4'hf) begin
-      return_age <= return_age + 4'd1;
-    end
-  end
-
-  assign returns_quiet = return_age >= QuietCycles;
   assign report_pick = first_of_four(report_candidate);
-  assign report_now = !report_active && !replay_pending && !replay_issuing && returns_quiet && (|report_candidate);
+  assign report_now = !report_active && !replay_pending && !replay_issuing && (|report_candidate);
   assign answer_replay = answer_valid && !answer_cancel;
 
   // slots
@@ -450,8 +542,13 @@ module tlsu_tile_ctrl (
 
   // The snoop sets are taken again in the cycle after the replay transfer,
   // when the registered sb_valid holds the value of the transfer cycle.
+  // Tiles that have not started count as queued.
   assign recapture = answer_replay;
-  assign recapture_tile = report_slot;
+
+  always_comb begin
+    recapture_tiles = slot_valid & ~committed;
+    recapture_tiles[report_slot] = 1'b1;
+  end
 
   // core ports
   always_ff @(posedge clk_core) begin
@@ -488,7 +585,9 @@ module tlsu_tile_ctrl (
   end
 
   // counters and status
-  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_valid[0]} + {2'd0, ack_valid[1]};
+  // Stray returns are counted when they arrive and taken off again when the
+  // partition drops them, one or two cycles later.
+  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_good[0]} + {2'd0, ack_good[1]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -501,10 +600,10 @@ module tlsu_tile_ctrl (
       if (finish_any && !slot_cancel[finish_slot]) begin
         tiles_count <= tiles_count + 32'd1;
       end
-      lines_count <= lines_count + {29'd0, line_events};
+      lines_count <= lines_count + {29'd0, line_events} - {29'd0, stray_count};
       status_busy <= queue_busy || (|slot_valid);
       status_fault <= report_active;
-      status_stray <= status_stray || stray_seen;
+      status_stray <= status_stray || (stray_count != 3'd0) || (ack_valid != ack_good);
     end
   end
 
@@ -518,10 +617,6 @@ module tlsu_tile_ctrl (
   end
 
   credit_for_live_row: assert property (@(posedge clk_core) disable iff (!rst_n) done_orphan == 4'd0);
-  ack_for_sent_row_0: assert property (@(posedge clk_core) disable iff (!rst_n)
-    ack_valid[0] |-> store_sent[ack_tag[0][6:3]] && (ack_tag[0][8:7] == store_slot));
-  ack_for_sent_row_1: assert property (@(posedge clk_core) disable iff (!rst_n)
-    ack_valid[1] |-> store_sent[ack_tag[1][6:3]] && (ack_tag[1][8:7] == store_slot));
   replay_answers_report: assert property (@(posedge clk_core) disable iff (!rst_n) answer_valid |-> report_active);
 `endif
 
