@@ -353,6 +353,7 @@ package tlsu_model_pkg;
     int ready_cycle;
     data_t data;
     mask_t mask;
+    mask_t known;
 
     function new(tlsu_tile owner, int number, int cycle);
       tile = owner;
@@ -361,6 +362,7 @@ package tlsu_model_pkg;
       ready_cycle = cycle;
       data = '0;
       mask = 0;
+      known = 0;
     endfunction
   endclass
 
@@ -570,6 +572,7 @@ package tlsu_model_pkg;
       return requests.exists(lane * 512 + int'(tag));
     endfunction
 
+    // a column write covers whole elements, so a last element cut by the byte count is written whole
     function void expect_row(tlsu_tile tile, int row, tlsu_expect entry);
       tlsu_desc desc = tile.desc;
       int offset = desc.row_offset(row);
@@ -579,7 +582,10 @@ package tlsu_model_pkg;
         bit [7:0] value = source < 64 ? tile.line_data[row][0][8*source +: 8] : tile.line_data[row][1][8*(source - 64) +: 8];
         int place = desc.op == OP_TRANSPOSE ? 4 * (j / width) + j % width : j;
         entry.data[8*place +: 8] = value;
-        entry.mask[place] = 1;
+        entry.known[place] = 1;
+        if (desc.op == OP_TRANSPOSE)
+          for (int k = 0; k < width; k++) entry.mask[4 * (j / width) + k] = 1;
+        else entry.mask[place] = 1;
       end
     endfunction
 
@@ -640,7 +646,7 @@ package tlsu_model_pkg;
         fail($sformatf("trf_wr lane %0d tag %0d row %0d esize %0d, expected %0d", lane, tile.desc.tag, entry.row, esize, tile.desc.esize));
       if (mask != entry.mask)
         fail($sformatf("trf_wr lane %0d tag %0d row %0d mask %h, expected %h", lane, tile.desc.tag, entry.row, mask, entry.mask));
-      if ((data & expand_mask(entry.mask)) != (entry.data & expand_mask(entry.mask)))
+      if ((data & expand_mask(entry.known)) != (entry.data & expand_mask(entry.known)))
         fail($sformatf("trf_wr lane %0d tag %0d row %0d data differs from memory", lane, tile.desc.tag, entry.row));
       regfile.write(treg, column, index, esize, mask, data);
       writes_checked++;

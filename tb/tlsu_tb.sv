@@ -179,6 +179,7 @@ module tlsu_tb;
 
   // reset tracking
   int reset_low;
+  int reset_age;
   int since_release;
   bit judging;
   int core_resets;
@@ -299,11 +300,12 @@ module tlsu_tb;
     replay_request = 0;
     replay_presenting = 0;
     core_resets++;
+    strays_sent = 0;
   endtask
 
   task automatic check_reset_outputs(bit ports_only);
-    if (core_desc_ready !== 1'b0) fail("core_desc_ready high during core reset");
-    if (core_replay_ready !== 1'b0) fail("core_replay_ready high during core reset");
+    if (core_desc_ready !== 1'b0) fail($sformatf("core_desc_ready high %0d cycles after the core reset", since_release));
+    if (core_replay_ready !== 1'b0) fail($sformatf("core_replay_ready high %0d cycles after the core reset", since_release));
     if (ports_only) return;
     if (l1d_req_valid !== 2'b00) fail("l1d_req_valid high during core reset");
     if (l1d_st_valid !== 2'b00) fail("l1d_st_valid high during core reset");
@@ -623,33 +625,33 @@ module tlsu_tb;
     end
 
     if (in_reset) begin
+      if (reset_low == 0) begin
+        core_reset_flush();
+        reset_age = 0;
+        $display("[%0d] core reset", cycle);
+      end
       reset_low++;
       since_release = 0;
-      if (reset_low == 1) core_reset_flush();
-      if (reset_low >= RESET_ACTS) begin
-        judging = 1;
-        check_reset_outputs(0);
-      end
-    end else begin
-      if (reset_low > 0) begin
-        reset_low = 0;
-        since_release = 0;
-        first_ready_after_reset = -1;
-      end else since_release++;
-      if (judging) begin
-        if (since_release <= RESET_STRETCH) check_reset_outputs(0);
-        else if (since_release <= RESET_CLOSED) check_reset_outputs(1);
-        check_outputs();
-      end
-      take_inputs();
-    end
+    end else if (reset_low > 0) begin
+      $display("[%0d] core reset released after %0d cycles", cycle, reset_low);
+      reset_low = 0;
+      since_release = 0;
+      first_ready_after_reset = -1;
+    end else since_release++;
+    if (reset_age < RESET_ACTS) reset_age++;
 
-    if (judging) begin
+    // outputs count once the reset has acted
+    if (reset_age >= RESET_ACTS) judging = 1;
+    if (judging && reset_age >= RESET_ACTS) begin
+      if (in_reset || since_release <= RESET_STRETCH) check_reset_outputs(0);
+      else if (since_release <= RESET_CLOSED) check_reset_outputs(1);
+      if (!in_reset) check_outputs();
+    end else if (judging)
       for (int lane = 0; lane < 2; lane++)
-        if (trf_wr_valid[lane] === 1'b1 && (in_reset || reset_low > 0))
+        if (trf_wr_valid[lane] === 1'b1)
           model.regfile.write(int'(trf_wr_treg[3*lane +: 3]), trf_wr_col[lane], int'(trf_wr_index[4*lane +: 4]),
                               int'(trf_wr_esize[2*lane +: 2]), trf_wr_mask[64*lane +: 64], trf_wr_data[512*lane +: 512]);
-    end
+    if (!in_reset) take_inputs();
 
     drive_store_buffer(in_reset);
     drive_l1d(in_reset);
@@ -940,6 +942,7 @@ module tlsu_tb;
     cycle = 0;
     cycle_limit = 60000;
     reset_low = 0;
+    reset_age = 0;
     since_release = 0;
     judging = 0;
     core_resets = 0;
