@@ -3,15 +3,14 @@ foreach lef $::env(TOP_LEFS) {
 }
 read_def $::env(TOP_DEF)
 
+# Cells narrower than a pixel are not drawn, so the picture is made at 0.1 um
+# a pixel and scaled down afterwards.
 set options {}
 foreach {control value} {
   "Nets/Power" false
   "Nets/Ground" false
-  "Instances/Physical/*" false
-  "Misc/Instances/Pins" false
-  "Misc/Instances/Blockages" false
   "Misc/Instances/names" true
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width 900 {*}$options $::env(TOP_IMAGE)
+save_image -resolution 0.1 {*}$options $::env(TOP_IMAGE)
