@@ -58,5 +58,6 @@ top-check:
 
 top-image:
 	mkdir -p $(ROOT)/runs/img
-	TOP_DEF=$(TOP_PLACED_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(ROOT)/runs/img/tlsu_place.png \
+	TOP_DEF=$(TOP_PLACED_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_BUILD)/tlsu_place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/tlsu/image.tcl
+	convert $(TOP_BUILD)/tlsu_place_full.png -resize 700x -colors 32 $(ROOT)/runs/img/tlsu_place.png
