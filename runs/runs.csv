@@ -7,3 +7,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 06-early-signoff,8791757,tlsu_part,detailed placement,-48.1,-273.5,14.5,0.099,,3297.0,19611
 07-top-constraints-early,39b2db4,tlsu,synthesis,,,,,,,
 08-abstract,adb7da6,tlsu_part,detailed placement,-48.1,-273.5,14.5,0.099,,3297.0,19611
+09-top-floorplan,20dd9a7,tlsu,floorplan and grid,,,,,,,
+10-top-placement,20dd9a7,tlsu,placement repair,-362.4,-109334.2,0.9,0.099,,12915.1,103818
