@@ -59,6 +59,8 @@ module tlsu_addr_gen (
   logic        next_valid;
   logic [1:0]  next_taken;
   logic [1:0]  lane_take;
+  logic [47:0] next_base;
+  logic [47:0] next_stride;
   logic [47:0] next_address [2];
   logic [47:0] next_step;
   logic [4:0]  next_rows;
@@ -71,6 +73,8 @@ module tlsu_addr_gen (
   logic [2:0]  next_treg;
   logic [1:0]  next_tile;
   logic [47:0] stride_wide;
+  logic signed [47:0] stride_signed;
+  logic signed [47:0] bytes_signed;
   logic        overlap;
 
   // tile start order
@@ -114,13 +118,15 @@ module tlsu_addr_gen (
 
   // tile load
   assign stride_wide = {{16{gen_stride[31]}}, gen_stride};
-  assign overlap = ($signed(stride_wide) < $signed({41'd0, gen_bytes})) && ($signed(stride_wide) > -$signed({41'd0, gen_bytes}));
+  assign stride_signed = stride_wide;
+  assign bytes_signed = {41'd0, gen_bytes};
+  assign overlap = (stride_signed < bytes_signed) && (stride_signed > -bytes_signed);
   assign gen_ready = !next_valid;
 
   always_ff @(posedge clk_core) begin
     if (gen_load) begin
-      next_address[0] <= gen_base;
-      next_address[1] <= gen_base + stride_wide;
+      next_base <= gen_base;
+      next_stride <= stride_wide;
       next_step <= {stride_wide[46:0], 1'b0};
       next_rows <= gen_rows;
       next_bytes <= gen_bytes;
@@ -185,7 +191,21 @@ module tlsu_addr_gen (
     end
   end
 
-  assign flush_safe = (&lane_flush_safe) && !(next_valid && committed[next_tile]);
+  // Lane 1 starts one stride on. The sum is formed from the next-tile
+  // registers, because a lane takes the tile at the earliest one cycle after
+  // they are written.
+  assign next_address[0] = next_base;
+  assign next_address[1] = next_base + next_stride;
+
+  // Registered, which is safe because no tile starts while a replay waits,
+  // so a generator that is safe to flush stays so.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_safe <= 1'b0;
+    end else begin
+      flush_safe <= (&lane_flush_safe) && !(next_valid && committed[next_tile]);
+    end
+  end
 
   // serial order of overlapping store rows
   always_ff @(posedge clk_core) begin

@@ -17,6 +17,7 @@ module tlsu_free_list #(
   logic [7:0]  group_any;
   logic [2:0]  group_first [8];
   logic [2:0]  group_pick;
+  logic        several;
 
   function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
     logic [2:0] index;
@@ -38,8 +39,27 @@ module tlsu_free_list #(
   end
 
   assign group_pick = first_of_eight(group_any);
-  assign available = |group_any;
   assign entry = {group_pick, group_first[group_pick]};
+
+  // One entry at most is taken a cycle, so two free entries now leave one
+  // for the next cycle. The flag is registered to keep the free list off the
+  // check stage's path.
+  always_comb begin
+    several = (group_any & (group_any - 8'd1)) != 8'd0;
+    for (int g = 0; g < 8; g++) begin
+      if ((free[8*g +: 8] & (free[8*g +: 8] - 8'd1)) != 8'd0) begin
+        several = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      available <= 1'b0;
+    end else begin
+      available <= several;
+    end
+  end
 
   // update
   always_comb begin
@@ -61,7 +81,7 @@ module tlsu_free_list #(
   end
 
 `ifndef SYNTHESIS
-  take_needs_entry: assert property (@(posedge clk_core) disable iff (!rst_n) take |-> available);
+  take_needs_entry: assert property (@(posedge clk_core) disable iff (!rst_n) take |-> (free != 64'd0));
   give_only_used: assert property (@(posedge clk_core) disable iff (!rst_n) give |-> !free[given_entry]);
 `endif
 

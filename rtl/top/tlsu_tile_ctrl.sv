@@ -155,9 +155,11 @@ module tlsu_tile_ctrl (
   logic [1:0]  ret_seen;
   logic        ret_fault_seen;
   logic [2:0]  stray_count;
+  logic [2:0]  stray_sum;
   logic [1:0]  ack_good;
   logic        store_live;
   logic [2:0]  line_events;
+  logic [2:0]  line_events_seen;
 
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
     logic [1:0] index;
@@ -190,6 +192,13 @@ module tlsu_tile_ctrl (
   endfunction
 
   // input registers
+  always_comb begin
+    stray_sum = 3'd0;
+    for (int p = 0; p < 8; p++) begin
+      stray_sum = stray_sum + {2'd0, ret_stray[p]};
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       credit_valid <= 8'd0;
@@ -202,7 +211,7 @@ module tlsu_tile_ctrl (
       ack_valid <= l1d_st_ack_valid;
       ret_seen <= l1d_ret_valid;
       ret_fault_seen <= |(l1d_ret_valid & l1d_ret_fault);
-      stray_count <= 3'($countones(ret_stray));
+      stray_count <= stray_sum;
     end
   end
 
@@ -593,14 +602,16 @@ module tlsu_tile_ctrl (
     if (!rst_n) begin
       tiles_count <= 32'd0;
       lines_count <= 32'd0;
+      line_events_seen <= 3'd0;
       status_busy <= 1'b0;
       status_fault <= 1'b0;
       status_stray <= 1'b0;
     end else begin
-      if (finish_any && !slot_cancel[finish_slot]) begin
+      if (core_done_valid && (core_done_status == StatusDone)) begin
         tiles_count <= tiles_count + 32'd1;
       end
-      lines_count <= lines_count + {29'd0, line_events} - {29'd0, stray_count};
+      line_events_seen <= line_events;
+      lines_count <= lines_count + {29'd0, line_events_seen} - {29'd0, stray_count};
       status_busy <= queue_busy || (|slot_valid);
       status_fault <= report_active;
       status_stray <= status_stray || (stray_count != 3'd0) || (ack_valid != ack_good);
