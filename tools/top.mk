@@ -25,7 +25,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB)
 
-.PHONY: top-synth top-place top-check top-image
+.PHONY: top-synth top-place top-check top-image top-early
 
 # slow corner, LVT and RVT, the partition by its timing view
 top-synth: SHELL := /bin/bash
@@ -61,3 +61,7 @@ top-image:
 	TOP_DEF=$(TOP_PLACED_DEF) TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_BUILD)/tlsu_place_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/tlsu/image.tcl
 	convert $(TOP_BUILD)/tlsu_place_full.png -resize 700x -colors 32 $(ROOT)/runs/img/tlsu_place.png
+
+# constraints and taps on the placed DEF, before routing
+top-early:
+	signoff run signoff/tlsu.toml --early $(TOP_PLACED_DEF)
