@@ -75,7 +75,6 @@ module tlsu_addr_gen (
   logic [47:0] stride_wide;
   logic signed [47:0] stride_signed;
   logic signed [47:0] bytes_signed;
-  logic        overlap;
 
   // tile start order
   logic [1:0]  order_slot [4];
@@ -118,9 +117,9 @@ module tlsu_addr_gen (
 
   // tile load
   assign stride_wide = {{16{gen_stride[31]}}, gen_stride};
-  assign stride_signed = stride_wide;
-  assign bytes_signed = {41'd0, gen_bytes};
-  assign overlap = (stride_signed < bytes_signed) && (stride_signed > -bytes_signed);
+  assign stride_signed = next_stride;
+  assign bytes_signed = {41'd0, next_bytes};
+  assign next_overlap = (stride_signed < bytes_signed) && (stride_signed > -bytes_signed);
   assign gen_ready = !next_valid;
 
   always_ff @(posedge clk_core) begin
@@ -133,7 +132,6 @@ module tlsu_addr_gen (
       next_first_row <= gen_first_row;
       next_store <= gen_op == 2'd1;
       next_transpose <= gen_op == 2'd2;
-      next_overlap <= overlap;
       next_esize <= gen_esize;
       next_treg <= gen_treg;
       next_tile <= gen_tile;

@@ -129,7 +129,6 @@ module tlsu_addr_lane #(
   logic        head_allowed;
   logic        head_entry_ok;
   logic        second_line;
-  logic        line_increment;
   logic        row_start;
   logic        load_start;
   logic [5:0]  row_entry;
@@ -284,15 +283,12 @@ module tlsu_addr_lane #(
   assign serial_send = store_send && tile_overlap;
 
   // check stage
-  // Loads take line A then line B. A two-line store row is checked B first,
-  // so the line still in the issue stage when its command goes out is A.
   assign check_go = check_valid && issue_free;
   assign check_free = !check_valid || check_go;
   assign row_start = !second_line;
   assign head_entry_ok = queue_head.store || !row_start || free_available[queue_head.part];
   assign check_load = check_free && queue_ready && head_allowed && head_entry_ok;
   assign load_start = check_load && row_start && !queue_head.store;
-  assign line_increment = second_line ? !queue_head.store : (queue_head.store && queue_head.two);
   assign queue_pop = check_load && check_next.last;
 
   always_comb begin
@@ -300,8 +296,10 @@ module tlsu_addr_lane #(
     free_take[queue_head.part] = load_start;
   end
 
-  assign check_next.line = queue_head.line + {41'd0, line_increment};
-  assign check_next.half = line_increment;
+  // Line B is line A plus one, taken from the check register that line A
+  // leaves in the same cycle.
+  assign check_next.line = second_line ? (check_stage.line + 42'd1) : queue_head.line;
+  assign check_next.half = second_line;
   assign check_next.last = second_line || !queue_head.two;
   assign check_next.two = queue_head.two;
   assign check_next.part = queue_head.part;
@@ -440,7 +438,7 @@ module tlsu_addr_lane #(
       trd_start <= 4'd0;
       if (store_send) begin
         stq_part <= issue_stage.part;
-        stq_line <= issue_stage.line;
+        stq_line <= issue_stage.line - {41'd0, issue_stage.half};
         stq_two <= issue_stage.two;
         stq_tile <= issue_stage.tile;
         stq_row <= issue_stage.row;
@@ -498,6 +496,7 @@ module tlsu_addr_lane #(
   store_rows_drained: assert property (@(posedge clk_core) disable iff (!rst_n)
     (next_take && tile_store) |-> (!queue_ready && !check_valid && !issue_valid));
   skid_never_overrun: assert property (@(posedge clk_core) disable iff (!rst_n) request_push |-> !skid_valid);
+  line_b_follows_a: assert property (@(posedge clk_core) disable iff (!rst_n) (check_load && second_line) |-> check_go);
   flush_only_unstarted: assert property (@(posedge clk_core) disable iff (!rst_n) flush |-> flush_safe);
 `endif
 

@@ -87,6 +87,9 @@ module tlsu_tile_ctrl (
   logic [5:0]  slot_tag [4];
   logic [15:0] row_done [4];
   logic [15:0] row_fault [4];
+  logic [15:0] row_done_next [4];
+  logic [15:0] row_fault_next [4];
+  logic [3:0]  slot_all_done;
   logic [3:0]  older [4];
   logic [3:0]  slot_store;
   logic [3:0]  slot_faulted;
@@ -231,10 +234,8 @@ module tlsu_tile_ctrl (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slot_store[s] = slot_op[s] == OpStore;
-      slot_faulted[s] = |row_fault[s];
-      slot_finish[s] = slot_valid[s] && (slot_cancel[s] || ((&row_done[s]) && !slot_faulted[s]));
-      slot_open[s] = slot_valid[s] && !(&row_done[s]);
-      lowest_fault[s] = first_of_sixteen(row_fault[s]);
+      slot_finish[s] = slot_valid[s] && (slot_cancel[s] || (slot_all_done[s] && !slot_faulted[s]));
+      slot_open[s] = slot_valid[s] && !slot_all_done[s];
     end
   end
 
@@ -275,8 +276,17 @@ module tlsu_tile_ctrl (
     end
   end
 
+  // The pick is registered. A restart follows the flush, or the previous
+  // restart's take of the next-tile register, by two cycles or more.
   assign restart_any = |restart_pending;
-  assign restart_slot = first_of_four(restart_pending & ~older_restart);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      restart_slot <= 2'd0;
+    end else begin
+      restart_slot <= first_of_four(restart_pending & ~older_restart);
+    end
+  end
   assign start_replay = replay_pending && gen_flush_safe;
   assign start_restart = gen_ready && restart_any && !fault_held;
   assign start_new = gen_ready && !restart_any && head_valid && !head_error && free_exists && fence_ok && !fault_held;
@@ -450,7 +460,7 @@ module tlsu_tile_ctrl (
           older_open[s] = 1'b1;
         end
       end
-      report_candidate[s] = slot_valid[s] && slot_faulted[s] && (&row_done[s]) && !older_faulted[s] && !older_open[s];
+      report_candidate[s] = slot_valid[s] && !slot_cancel[s] && slot_faulted[s] && slot_all_done[s] && !older_faulted[s] && !older_open[s];
     end
   end
 
@@ -474,6 +484,22 @@ module tlsu_tile_ctrl (
     end
   end
 
+  // row state
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      row_done_next[s] = row_done[s] | done_set[s];
+      row_fault_next[s] = row_fault[s] | fault_set[s];
+      if (answer_valid && (report_slot == 2'(s))) begin
+        row_fault_next[s] = 16'd0;
+        if (!answer_cancel) begin
+          row_done_next[s] = row_done[s] & ~(rows_below(slot_rows[s]) & ~rows_below({1'b0, report_row}));
+        end
+      end
+    end
+  end
+
+  // The summaries are taken from the next row state, so they never lag the
+  // rows they stand for.
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
@@ -481,12 +507,18 @@ module tlsu_tile_ctrl (
         slot_cancel[s] <= 1'b0;
         row_done[s] <= 16'd0;
         row_fault[s] <= 16'd0;
+        slot_all_done[s] <= 1'b0;
+        slot_faulted[s] <= 1'b0;
+        lowest_fault[s] <= 4'd0;
         older[s] <= 4'd0;
       end else if (start_new && (free_slot == 2'(s))) begin
         slot_valid[s] <= 1'b1;
         slot_cancel[s] <= 1'b0;
         row_done[s] <= ~rows_below(head_rows);
         row_fault[s] <= 16'd0;
+        slot_all_done[s] <= 1'b0;
+        slot_faulted[s] <= 1'b0;
+        lowest_fault[s] <= 4'd0;
         older[s] <= 4'd0;
       end else begin
         if (finish_any && (finish_slot == 2'(s))) begin
@@ -495,17 +527,14 @@ module tlsu_tile_ctrl (
         if (start_new) begin
           older[s][free_slot] <= slot_valid[s];
         end
-        if (answer_valid && (report_slot == 2'(s))) begin
-          row_fault[s] <= 16'd0;
-          if (answer_cancel) begin
-            slot_cancel[s] <= 1'b1;
-          end else begin
-            row_done[s] <= row_done[s] & ~(rows_below(slot_rows[s]) & ~rows_below({1'b0, report_row}));
-          end
-        end else begin
-          row_done[s] <= row_done[s] | done_set[s];
-          row_fault[s] <= row_fault[s] | fault_set[s];
+        if (answer_valid && answer_cancel && (report_slot == 2'(s))) begin
+          slot_cancel[s] <= 1'b1;
         end
+        row_done[s] <= row_done_next[s];
+        row_fault[s] <= row_fault_next[s];
+        slot_all_done[s] <= &row_done_next[s];
+        slot_faulted[s] <= |row_fault_next[s];
+        lowest_fault[s] <= first_of_sixteen(row_fault_next[s]);
       end
     end
   end
