@@ -184,8 +184,8 @@ module tlsu (
   logic [7:0]    st_last;
 
   // scan
-  // Chains 32 to 40 are stitched in the netlist. Every output is forced to 0
-  // outside shift, as the partitions' last flops would otherwise show.
+  // chains 32 to 40 are stitched in the netlist. every output is forced to 0
+  // outside shift, as the partitions' last flops would otherwise show
   assign scan_out[31:0] = part_scan_out & {32{scan_en}};
   assign scan_out[40:32] = 9'd0;
 

@@ -156,7 +156,7 @@ module tlsu_addr_gen (
     end
   end
 
-  // Tiles start in load order. A replayed tile has started already.
+  // tiles start in load order. a replayed tile has started already
   assign commit_any = |lane_commit;
 
   always_ff @(posedge clk_core) begin
@@ -189,14 +189,14 @@ module tlsu_addr_gen (
     end
   end
 
-  // Lane 1 starts one stride on. The sum is formed from the next-tile
+  // lane 1 starts one stride on. the sum is formed from the next-tile
   // registers, because a lane takes the tile at the earliest one cycle after
-  // they are written.
+  // they are written
   assign next_address[0] = next_base;
   assign next_address[1] = next_base + next_stride;
 
-  // Registered, which is safe because no tile starts while a replay waits,
-  // so a generator that is safe to flush stays so.
+  // registered, which is safe because no tile starts while a replay waits,
+  // so a generator that is safe to flush stays so
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       flush_safe <= 1'b0;
@@ -316,8 +316,8 @@ module tlsu_addr_gen (
     );
   end
 
-  // Each lane's command bus is shared by its four partitions, which tell
-  // their commands apart by cmd_valid.
+  // each lane's command bus is shared by its four partitions, which tell
+  // their commands apart by cmd_valid
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       cmd_valid[p] = lane_cmd_valid[p / 4][p % 4];

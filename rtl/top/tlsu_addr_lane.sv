@@ -160,8 +160,8 @@ module tlsu_addr_lane #(
   logic [8:0]  issue_tag;
 
   // row loop
-  // Rows only queue addresses here. Entries, commands and the tile's start
-  // wait for the check stage, so a tile that has not started can be dropped.
+  // rows only queue addresses here. entries, commands and the tile's start
+  // wait for the check stage, so a tile that has not started can be dropped
   assign rows_left = row_index < tile_rows;
   assign in_range = row_index[3:0] >= tile_first_row;
   assign row_offset = row_address[5:0];
@@ -206,8 +206,8 @@ module tlsu_addr_lane #(
     end
   end
 
-  // The lane steps by twice the stride because the other lane takes the
-  // rows in between.
+  // the lane steps by twice the stride because the other lane takes the
+  // rows in between
   always_ff @(posedge clk_core) begin
     if (next_take) begin
       row_address <= next_address;
@@ -251,8 +251,8 @@ module tlsu_addr_lane #(
   assign queue_ready = queue_count != 3'd0;
 
   // tile start
-  // A tile starts when its first row enters the check stage. Tiles start in
-  // the order they were loaded, and not while a fault holds new tiles back.
+  // a tile starts when its first row enters the check stage. tiles start in
+  // the order they were loaded, and not while a fault holds new tiles back
   assign head_committed = committed[queue_head.tile];
   assign head_allowed = head_committed || (commit_open && (queue_head.tile == commit_tile));
   assign commit = check_load && !head_committed;
@@ -260,8 +260,8 @@ module tlsu_addr_lane #(
   assign flush_safe = (!queue_ready || !head_committed) && (!rows_left || !committed[tile_slot]);
 
   // issue stage
-  // The registered snoop valid is applied here as well as in the update
-  // below, so a line leaves one cycle after its last matching entry drops.
+  // the registered snoop valid is applied here as well as in the update
+  // below, so a line leaves one cycle after its last matching entry drops
   assign issue_blocked = |(issue_hit & snoop_valid);
   assign serial_ok = !tile_overlap || ((issue_stage.row == serial_row) && !serial_busy);
   assign store_ok = st_room[issue_stage.part] && (holdoff[issue_stage.part] == 2'd0) && serial_ok;
@@ -296,8 +296,8 @@ module tlsu_addr_lane #(
     free_take[queue_head.part] = load_start;
   end
 
-  // Line B is line A plus one, taken from the check register that line A
-  // leaves in the same cycle.
+  // line B is line A plus one, taken from the check register that line A
+  // leaves in the same cycle
   assign check_next.line = second_line ? (check_stage.line + 42'd1) : queue_head.line;
   assign check_next.half = second_line;
   assign check_next.last = second_line || !queue_head.two;
@@ -341,8 +341,8 @@ module tlsu_addr_lane #(
   assign check_line = check_stage.line;
   assign check_tile = check_stage.tile;
 
-  // A held line only waits on the entries it matched when it was checked,
-  // and each of them drops out when its valid goes low.
+  // a held line only waits on the entries it matched when it was checked,
+  // and each of them drops out when its valid goes low
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -378,9 +378,9 @@ module tlsu_addr_lane #(
   end
 
   // partition command
-  // A load row's command leaves with its first line into the check stage,
-  // two cycles before that line can be on l1d_req. A store row's command
-  // waits until all its lines are clear of the snoop set.
+  // a load row's command leaves with its first line into the check stage,
+  // two cycles before that line can be on l1d_req. a store row's command
+  // waits until all its lines are clear of the snoop set
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cmd_valid <= 4'd0;
@@ -451,7 +451,7 @@ module tlsu_addr_lane #(
 
   // l1d request output with skid buffer
   // l1d_req_ready arrives late, so it only steers the output register and
-  // the skid valid. The issue stage stops on the registered skid state.
+  // the skid valid. the issue stage stops on the registered skid state
   assign issue_tag = {issue_stage.part, issue_stage.entry, issue_stage.half};
   assign out_take = !l1d_req_valid || l1d_req_ready;
 

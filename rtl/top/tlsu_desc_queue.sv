@@ -88,8 +88,8 @@ module tlsu_desc_queue (
   end
 
   // snoop sets
-  // An entry written last cycle takes the registered sb_valid, which holds
-  // the value of its acceptance cycle.
+  // an entry written last cycle takes the registered sb_valid, which holds
+  // the value of its acceptance cycle
   always_comb begin
     for (int i = 0; i < Depth; i++) begin
       if (entry_fresh[i] || recapture) begin

@@ -41,9 +41,9 @@ module tlsu_free_list #(
   assign group_pick = first_of_eight(group_any);
   assign entry = {group_pick, group_first[group_pick]};
 
-  // One entry at most is taken a cycle, so two free entries now leave one
-  // for the next cycle. The flag is registered to keep the free list off the
-  // check stage's path.
+  // one entry at most is taken a cycle, so two free entries now leave one
+  // for the next cycle. the flag is registered to keep the free list off the
+  // check stage's path
   always_comb begin
     several = (group_any & (group_any - 8'd1)) != 8'd0;
     for (int g = 0; g < 8; g++) begin

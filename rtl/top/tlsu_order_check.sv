@@ -34,8 +34,8 @@ module tlsu_order_check (
   end
 
   // tile sets
-  // Sets only shrink between a load and a recapture, so a line found clear
-  // stays clear until it is issued.
+  // sets only shrink between a load and a recapture, so a line found clear
+  // stays clear until it is issued
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < 4; t++) begin
       if (!rst_n) begin

@@ -35,8 +35,8 @@ module tlsu_reset_ctrl (
   assign release_now = reset_sample_n && (hold_count >= ReleaseCount);
   assign open_now = reset_sample_n && (hold_count >= OpenCount);
 
-  // The copies have the same input on purpose. Each drives one region of the
-  // floorplan, so synthesis must keep them apart.
+  // the copies have the same input on purpose. each drives one region of the
+  // floorplan, so synthesis must keep them apart
   always_ff @(posedge clk_core) begin
     ctrl_rst_n <= release_now;
     west_rst_n <= release_now;
@@ -45,8 +45,8 @@ module tlsu_reset_ctrl (
     part_rst_n <= {8{release_now}};
   end
 
-  // Port valids and readies take their copy straight from the pin, so they
-  // drop one cycle ahead of the rest of the logic.
+  // port valids and readies take their copy straight from the pin, so they
+  // drop one cycle ahead of the rest of the logic
   always_ff @(posedge clk_core) begin
     port_rst_n <= rst_core_n && release_now;
   end

@@ -241,9 +241,9 @@ module tlsu_tile_ctrl (
 
   // start rules
   assign store_held = |(slot_valid & slot_store);
-  // A faulting line is known here only once the partition reports its row,
-  // 7 or more cycles later, and without the tile. Starts stop at the faulting
-  // return itself, until every row in flight has been reported.
+  // a faulting line is known here only once the partition reports its row,
+  // 7 or more cycles later, and without the tile. starts stop at the faulting
+  // return itself, until every row in flight has been reported
   assign rows_open = |(slot_open & committed);
 
   always_ff @(posedge clk_core) begin
@@ -256,15 +256,15 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // After a replay no new tile starts until the generator is idle again, so
-  // no younger tile puts out a line ahead of the replayed rows.
+  // after a replay no new tile starts until the generator is idle again, so
+  // no younger tile puts out a line ahead of the replayed rows
   assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
   assign free_exists = slot_valid != 4'b1111;
   assign free_slot = first_of_four(~slot_valid);
   assign fence_ok = (head_op == OpStore) ? (slot_valid == 4'd0) : !store_held;
-  // A replay first drops every tile that was loaded but has not started, so
-  // the replayed rows go ahead of them. Those tiles are loaded again from
-  // their slots, oldest first, before any new descriptor.
+  // a replay first drops every tile that was loaded but has not started, so
+  // the replayed rows go ahead of them. those tiles are loaded again from
+  // their slots, oldest first, before any new descriptor
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       older_restart[s] = 1'b0;
@@ -276,8 +276,8 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // The pick is registered. A restart follows the flush, or the previous
-  // restart's take of the next-tile register, by two cycles or more.
+  // the pick is registered. a restart follows the flush, or the previous
+  // restart's take of the next-tile register, by two cycles or more
   assign restart_any = |restart_pending;
 
   always_ff @(posedge clk_core) begin
@@ -364,8 +364,8 @@ module tlsu_tile_ctrl (
   assign set_load_value = head_set;
 
   // store rows
-  // An acknowledgement that names no outstanding line of the store tile is
-  // dropped and counted as stray.
+  // an acknowledgement that names no outstanding line of the store tile is
+  // dropped and counted as stray
   assign store_live = slot_valid[store_slot] && slot_store[store_slot];
 
   always_comb begin
@@ -427,8 +427,8 @@ module tlsu_tile_ctrl (
   end
 
   // row events
-  // Partition p owns rows with r[0] = p[2] and r[2:1] = p[1:0], so each row
-  // listens to one partition's credit and to one store lane.
+  // partition p owns rows with r[0] = p[2] and r[2:1] = p[1:0], so each row
+  // listens to one partition's credit and to one store lane
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int r = 0; r < 16; r++) begin
@@ -445,9 +445,9 @@ module tlsu_tile_ctrl (
   end
 
   // fault report pick, oldest first
-  // A tile is reported only when every older tile has all its rows back,
+  // a tile is reported only when every older tile has all its rows back,
   // because an older faulting row may still be on its way through a
-  // partition.
+  // partition
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       older_faulted[s] = 1'b0;
@@ -498,8 +498,8 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // The summaries are taken from the next row state, so they never lag the
-  // rows they stand for.
+  // the summaries are taken from the next row state, so they never lag the
+  // rows they stand for
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
@@ -578,9 +578,9 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // The snoop sets are taken again in the cycle after the replay transfer,
-  // when the registered sb_valid holds the value of the transfer cycle.
-  // Tiles that have not started count as queued.
+  // the snoop sets are taken again in the cycle after the replay transfer,
+  // when the registered sb_valid holds the value of the transfer cycle
+  // tiles that have not started count as queued
   assign recapture = answer_replay;
 
   always_comb begin
@@ -623,8 +623,8 @@ module tlsu_tile_ctrl (
   end
 
   // counters and status
-  // Stray returns are counted when they arrive and taken off again when the
-  // partition drops them, one or two cycles later.
+  // stray returns are counted when they arrive and taken off again when the
+  // partition drops them, one or two cycles later
   assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_good[0]} + {2'd0, ack_good[1]};
 
   always_ff @(posedge clk_core) begin
