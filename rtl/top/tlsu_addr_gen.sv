@@ -339,9 +339,9 @@ module tlsu_addr_gen (
   assign idle = (&lane_idle) && !next_valid;
 
 `ifndef SYNTHESIS
-  load_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n) gen_load |-> (gen_ready || flush));
-  one_tile_commits: assert property (@(posedge clk_core) disable iff (!rst_n) commit_any |-> (order_count != 3'd0));
-  one_serial_row: assert property (@(posedge clk_core) disable iff (!rst_n) serial_send != 2'b11);
+  load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) gen_load |-> (gen_ready || flush));
+  one_tile_commits: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) commit_any |-> (order_count != 3'd0));
+  one_serial_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) serial_send != 2'b11);
 `endif
 
 endmodule

@@ -151,8 +151,8 @@ module tlsu_desc_queue (
   assign busy = head_valid;
 
 `ifndef SYNTHESIS
-  pop_needs_entry: assert property (@(posedge clk_core) disable iff (!rst_n) pop |-> head_valid);
-  push_needs_room: assert property (@(posedge clk_core) disable iff (!rst_n) push |-> (count != 3'(Depth)));
+  pop_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  push_needs_room: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) push |-> (count != 3'(Depth)));
 `endif
 
 endmodule

@@ -81,8 +81,8 @@ module tlsu_free_list #(
   end
 
 `ifndef SYNTHESIS
-  take_needs_entry: assert property (@(posedge clk_core) disable iff (!rst_n) take |-> (free != 64'd0));
-  give_only_used: assert property (@(posedge clk_core) disable iff (!rst_n) give |-> !free[given_entry]);
+  take_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) take |-> (free != 64'd0));
+  give_only_used: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) give |-> !free[given_entry]);
 `endif
 
 endmodule

@@ -61,7 +61,7 @@ module tlsu_order_check (
   end
 
 `ifndef SYNTHESIS
-  one_set_write: assert property (@(posedge clk_core) disable iff (!rst_n)
+  one_set_write: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(set_load && recapture && recapture_tiles[set_load_tile]));
 `endif
 

@@ -656,8 +656,8 @@ module tlsu_tile_ctrl (
     end
   end
 
-  credit_for_live_row: assert property (@(posedge clk_core) disable iff (!rst_n) done_orphan == 4'd0);
-  replay_answers_report: assert property (@(posedge clk_core) disable iff (!rst_n) answer_valid |-> report_active);
+  credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) done_orphan == 4'd0);
+  replay_answers_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) answer_valid |-> report_active);
 `endif
 
 endmodule
