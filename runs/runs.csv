@@ -9,3 +9,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 08-abstract,adb7da6,tlsu_part,detailed placement,-48.1,-273.5,14.5,0.099,,3297.0,19611
 09-top-floorplan,20dd9a7,tlsu,floorplan and grid,,,,,,,
 10-top-placement,20dd9a7,tlsu,placement repair,-362.4,-109334.2,0.9,0.099,,12915.1,103818
+11-top-placement-control-fixes,966fd64,tlsu,placement repair,-148.9,-10482.5,5.9,0.099,,13719.3,111172
+12-top-route-trial,966fd64,tlsu,global route (trial),-347.1,-343512.6,,687677,,13719.3,111172
