@@ -62,13 +62,16 @@
   "plusargs": [
    "+test=workload",
    "+test=transpose",
-   "+test=stores",
+   "+test=misses",
    "+test=order",
+   "+test=stores",
    "+test=fault",
    "+test=reset_core",
    "+test=reset_apb",
+   "+test=errors",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=protocol"
   ],
   "timescale": "1ns/1ps"
  },
