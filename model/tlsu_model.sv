@@ -390,6 +390,7 @@ package tlsu_model_pkg;
     int completions[3];
     int partition_rows[8];
     int rows_in_flight_max;
+    int entry_max;
 
     bit fault_info_valid;
     bit [5:0] fault_info_tag;
@@ -404,6 +405,7 @@ package tlsu_model_pkg;
       errors = 0;
       latency_max = 0;
       rows_in_flight_max = 0;
+      entry_max = 0;
       writes_checked = 0;
       requests_seen = 0;
       stores_seen = 0;
@@ -559,6 +561,7 @@ package tlsu_model_pkg;
         requests[lane * 512 + int'(tag)] = access;
         request_wait[lane] = null;
         requests_seen++;
+        if (int'(tag[6:1]) > entry_max) entry_max = int'(tag[6:1]);
         if (!access.tile.opened[access.row]) begin
           int part = partition_of(access.row);
           access.tile.opened[access.row] = 1;

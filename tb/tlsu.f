@@ -2,6 +2,5 @@
 sim/fakeregfile_128x64.sv
 sim/ICGx1_ASAP7_75t_R.sv
 model/tlsu_model.sv
-tb/tlsu_bench_pkg.sv
 +incdir+tb
 tb/tlsu_tb.sv

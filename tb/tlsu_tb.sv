@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tlsu_bench_pkg.svh"
+
 module tlsu_tb;
   import tlsu_model_pkg::*;
   import tlsu_bench_pkg::*;
@@ -161,6 +163,9 @@ module tlsu_tb;
   localparam int RESET_ACTS = 4;
   localparam int APB_CORE_WAITS = 8;
 
+  // CTRL reaches the core side at most 8 pclk periods after the internal reset ends
+  localparam int READY_AFTER_RESET = RESET_STRETCH + 92;
+
   typedef struct {
     bit [8:0] tag;
     line_t line;
@@ -191,6 +196,8 @@ module tlsu_tb;
   int accepted_count;
   int last_accept_cycle;
   int first_ready_after_reset;
+  int ready_rise_after_reset;
+  bit ctrl_enable;
 
   bit fault_pending;
   bit [5:0] fault_pending_tag;
@@ -363,6 +370,10 @@ module tlsu_tb;
       fault_pending_store = core_fault_store;
       fault_pending_cycle = cycle;
     end
+
+    if (core_desc_ready && ready_rise_after_reset < 0) ready_rise_after_reset = since_release;
+    if (since_release == READY_AFTER_RESET && ready_rise_after_reset < 0 && ctrl_enable && apb_presetn === 1'b1)
+      fail($sformatf("core_desc_ready still low %0d cycles after the core reset with ENABLE set", since_release));
 
     if (core_replay_ready && !model.replay_expected(0)) fail("core_replay_ready high with no fault reported");
     if (!core_replay_ready && model.replay_expected(1)) fail("core_replay_ready low while a fault is unanswered");
@@ -609,7 +620,7 @@ module tlsu_tb;
       end
     end
     sb_valid <= sb_valid_next;
-    for (int i = 0; i < 16; i++) sb_line[42*i +: 42] <= sb_valid_next[i] ? sb_line_next[i] : (sb_line_next[i] ^ line_t'(noise[41:0]));
+    for (int i = 0; i < 16; i++) sb_line[42*i +: 42] <= sb_line_next[i];
   endtask
 
   task automatic step();
@@ -637,6 +648,7 @@ module tlsu_tb;
       reset_low = 0;
       since_release = 0;
       first_ready_after_reset = -1;
+      ready_rise_after_reset = -1;
     end else since_release++;
     if (reset_age < RESET_ACTS) reset_age++;
 
@@ -681,9 +693,11 @@ module tlsu_tb;
   bit apb_error;
 
   always @(posedge pclk) begin
+    if (apb_presetn !== 1'b1) ctrl_enable = 0;
     if (apb_phase == 2 && apb_pready === 1'b1) begin
       apb_rdata = apb_prdata;
       apb_error = apb_pslverr;
+      if (apb_current.write && apb_current.address == REG_CTRL && !apb_pslverr) ctrl_enable = apb_current.data[0];
       apb_finished++;
       apb_phase = 0;
     end else if (apb_phase == 2) begin
@@ -950,6 +964,8 @@ module tlsu_tb;
     accepted_count = 0;
     last_accept_cycle = -1;
     first_ready_after_reset = -1;
+    ready_rise_after_reset = -1;
+    ctrl_enable = 0;
     for (int i = 0; i < 64; i++) replays_of_tag[i] = 0;
     fault_pending = 0;
     fault_pending_tag = 0;

@@ -163,6 +163,24 @@
     end
     wait_idle();
 
+    // every byte count of every element size, and of rows at every line offset
+    hit_min = 2;
+    hit_max = 6;
+    k = 0;
+    while (k < 112) begin
+      int esize = k < 16 ? 0 : k < 48 ? 1 : 2;
+      int bytes = k < 16 ? k + 1 : k < 48 ? k - 15 : k - 47;
+      send(make_desc(OP_TRANSPOSE, gen.base(0) + 48'($urandom_range(63, 0)), 64, 2, bytes, esize, k % 8));
+      k++;
+    end
+    wait_idle();
+    k = 0;
+    while (k < 64) begin
+      send(make_desc(OP_LOAD, gen.region + 48'(k * 129), 64, 2, 64 - k, $urandom_range(2, 0), k % 8));
+      k++;
+    end
+    wait_idle();
+
     // every element size on the longest rows, out of order with misses
     traffic_random();
     k = 0;
@@ -213,8 +231,9 @@
     if (bound > 2.0) bound = 2.0;
     $display("FIGURE lines_per_cycle_miss %0.3f", rate);
     $display("FIGURE rows_in_flight_max %0d", model.rows_in_flight_max);
-    $display("miss latency %0d: %0.3f lines per cycle, four tile slots allow %0.3f; at most %0d rows of one partition in flight, ROB_ENTRIES %0d",
-             latency, rate, bound, model.rows_in_flight_max, entries);
+    $display("miss latency %0d: %0.3f lines per cycle, four tile slots allow %0.3f", latency, rate, bound);
+    $display("at most %0d rows of one partition in flight, highest reorder entry in a tag %0d, ROB_ENTRIES %0d",
+             model.rows_in_flight_max, model.entry_max, entries);
     if (rate < 0.8 * bound) fail($sformatf("%0.3f lines per cycle under misses, expected about %0.3f", rate, bound));
 
     // mixed latencies, out of order
@@ -235,6 +254,7 @@
     tlsu_desc reused;
     line_t line;
     int seen;
+    int k;
     start_up();
 
     // store then load of the same lines, L1D store port closed
@@ -335,6 +355,49 @@
     sb_valid_next[7] = 0;
     wait_idle();
 
+    // each entry holds a tile on each lane in turn
+    k = 0;
+    while (k < 16) begin
+      held = make_desc(k % 3 == 2 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 256 + 'h10000 + 8), 64, 2, 64, 0, k % 8);
+      line = held.row_line(k % 2, k % 4 / 2);
+      sb_line_next[k] = line;
+      sb_valid_next[k] = 1;
+      wait_cycles(2);
+      send(held);
+      wait_cycles(30);
+      if (!in_flight(held)) fail($sformatf("store-buffer entry %0d did not hold the tile", k));
+      model.memory.write(line, '1, {16{$urandom}});
+      sb_valid_next[k] = 0;
+      wait_done(held, 300);
+      k++;
+    end
+
+    // younger entries over every tile in the slots and the queue
+    req_hold = 1;
+    k = 0;
+    while (k < 8) begin
+      send(make_desc(OP_LOAD, gen.region + 48'(k * 2048 + 'h20000), 64, 4, 64, 0, k));
+      k++;
+    end
+    wait_cycles(40);
+    k = 0;
+    foreach (model.tiles[i]) begin
+      sb_line_next[k] = model.tiles[i].desc.row_line(3, 0);
+      sb_valid_next[k] = 1;
+      k++;
+    end
+    $display("%0d descriptors accepted while L1D holds every request", k);
+    wait_cycles(3);
+    req_hold = 0;
+    seen = 0;
+    while (model.tiles.size() > 0 && seen < 800) begin
+      @(negedge clk_core);
+      seen++;
+    end
+    if (seen >= 800) fail("younger store-buffer entries held tiles of the slots or the queue");
+    sb_valid_next = 0;
+    wait_idle();
+
     // random entries over the lines of coming tiles
     traffic_random();
     sb_random = 1;
@@ -381,6 +444,7 @@
     tlsu_desc second;
     tlsu_desc third;
     line_t line;
+    int k;
     start_up();
     hit_min = 2;
     hit_max = 12;
@@ -539,9 +603,28 @@
     answer(1);
     wait_idle();
 
+    // rounds of four tiles, two of them faulting, so the reports go through every slot order
+    hit_min = 10;
+    hit_max = 30;
+    returns_in_order = 0;
+    auto_replay = 1;
+    auto_delay = 4;
+    auto_cancel_percent = 0;
+    auto_fix_percent = 100;
+    k = 0;
+    while (k < 24) begin
+      tlsu_desc desc = make_desc(k % 5 == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 1024 + 'h30000), 64, 8, 64, 0, k % 8);
+      if (k % 4 == 1 || k % 4 == 2) begin
+        if (desc.op == OP_STORE) store_fault_lines[desc.row_line($urandom_range(7, 0), 0)] = 1;
+        else load_fault_lines[desc.row_line($urandom_range(7, 0), 0)] = 1;
+      end
+      send(desc);
+      if (k % 4 == 3) wait_idle();
+      k++;
+    end
+
     // random faults answered by the core model
     traffic_random();
-    auto_replay = 1;
     auto_cancel_percent = 20;
     auto_fix_percent = 60;
     send_random(50, 30, 25, 8, 35);
@@ -572,6 +655,12 @@
     wait_ready(200);
     check_reset_ready("the core reset");
     wait_idle();
+    auto_replay = 1;
+    send_random(24, 35, 20, 0, 40);
+    wait_idle();
+    auto_replay = 0;
+    load_fault_lines.delete();
+    store_fault_lines.delete();
 
     // a return that names no waiting line
     stray_request = 1;
