@@ -41,3 +41,9 @@ inputs, or a command budget of about 450 ps at the partition, would give the
 top a whole cycle for that wire. The scan inputs still carry the functional
 450 ps input delay over 465 um. Hold with ideal clocks needed 9 buffers and
 ends at or above 0 ps.
+
+The wider die takes a bump column more (8 by 12 bumps). The M8 and M9 strap
+pattern now starts with whichever net comes first in its pitch, so the bumps
+of the west column also cover two straps of their own net, and the flow
+writes 288 VDD and 288 VSS source points (270 VSS points before). The grid
+check of the router finds every shape of VDD and VSS connected.

@@ -17,13 +17,20 @@ set bumps [tlsu_bumps [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die
 set top_width 1.6
 set top_pitch 8.0
 set top_spacing [expr {$top_pitch / 2 - $top_width}]
-# pdngen centres the first strap at the core edge plus the offset
-proc tlsu_strap_offset {centre origin pitch} {
-  set distance [expr {$centre - $origin}]
-  return [format %.3f [expr {$distance - $pitch * floor($distance / $pitch)}]]
+# pdngen centres the first strap at the core edge plus the offset, so the net
+# whose strap comes first in each pitch starts the pattern
+proc tlsu_strap_start {power_centre origin pitch} {
+  set power [expr {$power_centre - $origin}]
+  set power [expr {$power - $pitch * floor($power / $pitch)}]
+  set ground [expr {$power + $pitch / 2}]
+  set ground [expr {$ground - $pitch * floor($ground / $pitch)}]
+  if {$ground < $power} {
+    return [list -offset [format %.3f $ground] -starts_with GROUND]
+  }
+  return [list -offset [format %.3f $power] -starts_with POWER]
 }
-set m9_offset [tlsu_strap_offset [expr {[dict get $bumps first_x] - 2.0}] $core_x $top_pitch]
-set m8_offset [tlsu_strap_offset [expr {[dict get $bumps first_y] - 2.0}] $core_y $top_pitch]
+set m9_start [tlsu_strap_start [expr {[dict get $bumps first_x] - 2.0}] $core_x $top_pitch]
+set m8_start [tlsu_strap_start [expr {[dict get $bumps first_y] - 2.0}] $core_y $top_pitch]
 
 # rails and straps up to the bump layer
 define_pdn_grid -name top -voltage_domains CORE
@@ -32,10 +39,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset \
-  -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m9_offset \
-  -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch {*}$m8_start
+add_pdn_stripe -grid top -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch {*}$m9_start
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
