@@ -67,6 +67,47 @@ module tlsu_part #(
     reset_n <= rst_core_n;
   end
 
+  // command input register
+  // the commands of the far partitions cross most of the top, so they take a
+  // register right at the pins. a load command still sets its reorder entry
+  // two cycles before the row's first line can reach the entry.
+
+  logic       command_valid;
+  logic [5:0] command_entry;
+  logic       command_store;
+  logic       command_transpose;
+  logic [1:0] command_tile;
+  logic [3:0] command_row;
+  logic [2:0] command_treg;
+  logic [1:0] command_esize;
+  logic [5:0] command_offset;
+  logic [6:0] command_bytes;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    command_entry <= cmd_entry;
+    command_store <= cmd_store;
+    command_transpose <= cmd_transpose;
+    command_tile <= cmd_tile;
+    command_row <= cmd_row;
+    command_treg <= cmd_treg;
+    command_esize <= cmd_esize;
+    command_offset <= cmd_offset;
+    command_bytes <= cmd_bytes;
+  end
+
+  // a line that arrives with the command of its entry still on the pins would
+  // find the entry not waiting and be dropped as stray
+  a_command_before_line: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+    !(ret_valid && cmd_valid && !cmd_store && (ret_slot[6:1] == cmd_entry)));
+
   // load path
 
   logic [3:0]   buffer_write;
@@ -96,16 +137,16 @@ module tlsu_part #(
     .ret_fault        (ret_fault),
     .ret_data         (ret_data),
     .ret_stray        (ret_stray),
-    .cmd_valid        (cmd_valid),
-    .cmd_entry        (cmd_entry),
-    .cmd_store        (cmd_store),
-    .cmd_transpose    (cmd_transpose),
-    .cmd_tile         (cmd_tile),
-    .cmd_row          (cmd_row),
-    .cmd_treg         (cmd_treg),
-    .cmd_esize        (cmd_esize),
-    .cmd_offset       (cmd_offset),
-    .cmd_bytes        (cmd_bytes),
+    .cmd_valid        (command_valid),
+    .cmd_entry        (command_entry),
+    .cmd_store        (command_store),
+    .cmd_transpose    (command_transpose),
+    .cmd_tile         (command_tile),
+    .cmd_row          (command_row),
+    .cmd_treg         (command_treg),
+    .cmd_esize        (command_esize),
+    .cmd_offset       (command_offset),
+    .cmd_bytes        (command_bytes),
     .buffer_write     (buffer_write),
     .buffer_slice     (buffer_slice),
     .buffer_data      (buffer_data),
@@ -166,9 +207,9 @@ module tlsu_part #(
     .clk          (clk_core),
     .reset_n      (reset_n),
     .scan_en      (scan_en),
-    .cmd_valid    (cmd_valid & cmd_store),
-    .cmd_offset   (cmd_offset),
-    .cmd_bytes    (cmd_bytes),
+    .cmd_valid    (command_valid & command_store),
+    .cmd_offset   (command_offset),
+    .cmd_bytes    (command_bytes),
     .trf_valid    (trf_valid),
     .trf_data     (trf_data),
     .buffer_write (buffer_write),
