@@ -529,8 +529,11 @@ Scan
 ----
 
 Each partition has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]`` and
-``scan_en``). The top brings the 32 partition chains straight to its ports as
-chains 0 to 31 (partition ``p`` holds chains ``4p`` to ``4p+3``). It adds
+``scan_en``). The top brings the 32 partition chains to its ports as chains 0
+to 31 (partition ``p`` holds chains ``4p`` to ``4p+3``), and the inputs of
+chains 0 to 15, which cross the die from the south edge to the north
+partitions, each pass one ``clk_core`` flop at the south edge, so these
+chains are one flop longer than the partition's. It adds
 eight chains of its own ``clk_core`` registers (32 to 39) and one of its
 ``pclk`` registers (40), 41 in all. No chain mixes the two clocks. The scan
 ports are declared in the RTL, so that LEF and RTL agree. Each scan output is

@@ -189,6 +189,15 @@ module tlsu (
   assign scan_out[31:0] = part_scan_out & {32{scan_en}};
   assign scan_out[40:32] = 9'd0;
 
+  // chains 0 to 15 pass one flop at the south edge, by their pins, so that the
+  // wire up to the north partitions has a cycle of its own. these flops belong
+  // to the partition chains and stay out of the top's own chains
+  logic [15:0] north_scan_in;
+
+  always_ff @(posedge clk_core) begin
+    north_scan_in <= scan_in[15:0];
+  end
+
   // control
   tlsu_reset_ctrl u_reset (
     .clk_core  (clk_core),
@@ -481,7 +490,7 @@ module tlsu (
     .clk_core     (clk_core),
     .rst_core_n   (part_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
+    .scan_in      (north_scan_in[3:0]),
     .scan_out     (part_scan_out[3:0]),
     .ret_valid    (ret_valid[0]),
     .ret_slot     (ret_slot[6:0]),
@@ -524,7 +533,7 @@ module tlsu (
     .clk_core     (clk_core),
     .rst_core_n   (part_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
+    .scan_in      (north_scan_in[7:4]),
     .scan_out     (part_scan_out[7:4]),
     .ret_valid    (ret_valid[1]),
     .ret_slot     (ret_slot[6:0]),
@@ -567,7 +576,7 @@ module tlsu (
     .clk_core     (clk_core),
     .rst_core_n   (part_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
+    .scan_in      (north_scan_in[11:8]),
     .scan_out     (part_scan_out[11:8]),
     .ret_valid    (ret_valid[2]),
     .ret_slot     (ret_slot[6:0]),
@@ -610,7 +619,7 @@ module tlsu (
     .clk_core     (clk_core),
     .rst_core_n   (part_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
+    .scan_in      (north_scan_in[15:12]),
     .scan_out     (part_scan_out[15:12]),
     .ret_valid    (ret_valid[3]),
     .ret_slot     (ret_slot[6:0]),
