@@ -177,7 +177,6 @@ module tlsu_store_merge (
     logic [1:0]   candidate;
     logic [3:0]   grant;
     logic [1:0]   grant_column;
-    logic         load;
     logic         issue;
     logic [41:0]  selected_line;
     logic [1:0]   selected_tile;
@@ -185,6 +184,15 @@ module tlsu_store_merge (
     logic         selected_half;
     logic [63:0]  selected_be;
     logic [511:0] selected_data;
+    logic [41:0]  next_line;
+    logic [8:0]   next_tag;
+    logic         skid_valid;
+    logic         skid_clk;
+    logic [41:0]  skid_line;
+    logic [8:0]   skid_tag;
+    logic [63:0]  skid_be;
+    logic [511:0] skid_data;
+    logic         out_take;
     logic         valid;
     logic         line_clk;
     logic [41:0]  line;
@@ -224,27 +232,57 @@ module tlsu_store_merge (
       end
     end
 
+    // a head leaves while the skid register is empty
+    assign issue = !skid_valid && |ready_lines;
+    assign take[4*lane +: 4] = grant & {4{!skid_valid}};
+    assign next_line = selected_line + 42'(selected_half);
+    assign next_tag = {selected_tile, selected_row, selected_half, 2'b00};
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        last_grant <= 2'd3;
+      end else if (issue) begin
+        last_grant <= grant_column;
+      end
+    end
+
+    // skid register, loaded with every line that leaves
+    tlsu_clock_gate u_skid_gate (
+      .clk       (clk_core),
+      .reset_n   (rst_core_n),
+      .enable    (issue),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_line <= next_line;
+      skid_tag <= next_tag;
+      skid_be <= selected_be;
+      skid_data <= selected_data;
+    end
+
     // output register, loaded when empty or taken
-    assign load = !valid || l1d_st_ready[lane];
-    assign issue = load && |ready_lines;
-    assign take[4*lane +: 4] = grant & {4{load}};
+    // l1d_st_ready comes late from the west edge, so it steers only the output
+    // register and the skid valid, and the heads see the registered skid state
+    assign out_take = !valid || l1d_st_ready[lane];
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         valid <= 1'b0;
-        last_grant <= 2'd3;
-      end else if (load) begin
-        valid <= |ready_lines;
-        if (|ready_lines) begin
-          last_grant <= grant_column;
+        skid_valid <= 1'b0;
+      end else begin
+        if (out_take) begin
+          valid <= skid_valid || issue;
         end
+        skid_valid <= (skid_valid || issue) && !out_take;
       end
     end
 
     tlsu_clock_gate u_line_gate (
       .clk       (clk_core),
       .reset_n   (rst_core_n),
-      .enable    (issue),
+      .enable    (out_take && (skid_valid || issue)),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -254,15 +292,19 @@ module tlsu_store_merge (
         line <= '0;
         tag <= '0;
         be <= '0;
+      end else if (skid_valid) begin
+        line <= skid_line;
+        tag <= skid_tag;
+        be <= skid_be;
       end else begin
-        line <= selected_line + 42'(selected_half);
-        tag <= {selected_tile, selected_row, selected_half, 2'b00};
+        line <= next_line;
+        tag <= next_tag;
         be <= selected_be;
       end
     end
 
     always_ff @(posedge line_clk) begin
-      data <= selected_data;
+      data <= skid_valid ? skid_data : selected_data;
     end
 
     assign l1d_st_valid[lane] = valid;
@@ -272,6 +314,7 @@ module tlsu_store_merge (
     assign l1d_st_data[512*lane +: 512] = data;
 
     enables_set: assert property (@(posedge clk_core) disable iff (!rst_core_n) !valid || |be);
+    skid_behind_output: assert property (@(posedge clk_core) disable iff (!rst_core_n) !skid_valid || valid);
   end
 
 endmodule
