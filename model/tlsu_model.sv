@@ -15,7 +15,7 @@ package tlsu_model_pkg;
   localparam int RETURN_LATENCY = 8;
   localparam int RETURN_LATENCY_LIMIT = 12;
 
-  // a report may follow a younger fault by this many cycles before an older one counts
+  // an older tile's fault counts against a younger report once it is this many cycles old
   localparam int FAULT_ORDER_SLACK = 4;
 
   typedef enum int {TILE_ACTIVE, TILE_REPORTED, TILE_CANCELLED, TILE_ERROR} tile_state_t;
@@ -873,8 +873,7 @@ package tlsu_model_pkg;
       foreach (tiles[i]) begin
         tlsu_tile older = tiles[i];
         if (older.id >= tile.id) break;
-        if (older.state == TILE_ACTIVE && older.fault_cycle >= 0 && !older.outstanding() &&
-            older.last_activity() <= cycle - FAULT_ORDER_SLACK)
+        if (older.state == TILE_ACTIVE && older.fault_cycle >= 0 && older.fault_cycle <= cycle - FAULT_ORDER_SLACK)
           fail($sformatf("fault of tag %0d reported ahead of older faulted tag %0d", tag, older.desc.tag));
       end
       tile.state = TILE_REPORTED;

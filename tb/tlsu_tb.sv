@@ -247,6 +247,7 @@ module tlsu_tb;
   bit sb_random;
   int sb_percent;
   int sb_quiet[16];
+  int entry_rise_cycle[16];
   int sb_drain_cycle[16];
   line_t sb_candidates[$];
 
@@ -619,6 +620,8 @@ module tlsu_tb;
         end
       end
     end
+    for (int i = 0; i < 16; i++)
+      if (sb_valid_next[i] && sb_valid[i] !== 1'b1) entry_rise_cycle[i] = cycle + 1;
     sb_valid <= sb_valid_next;
     for (int i = 0; i < 16; i++) sb_line[42*i +: 42] <= sb_line_next[i];
   endtask
@@ -988,6 +991,7 @@ module tlsu_tb;
     for (int i = 0; i < 16; i++) begin
       sb_line_next[i] = 0;
       sb_quiet[i] = 1;
+      entry_rise_cycle[i] = 0;
       sb_drain_cycle[i] = 0;
     end
     measuring = 0;

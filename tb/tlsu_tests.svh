@@ -181,6 +181,16 @@
     end
     wait_idle();
 
+    // two-line rows with both lines back within a few cycles, in either order
+    hit_min = 1;
+    hit_max = 3;
+    k = 0;
+    while (k < 40) begin
+      send(make_desc(k % 2 ? OP_TRANSPOSE : OP_LOAD, gen.region + 48'(k * 1100 + 40), 64 + 64 * (k % 3), 16, k % 2 ? 64 : 60, 2, k % 8));
+      k++;
+    end
+    wait_idle();
+
     // every element size on the longest rows, out of order with misses
     traffic_random();
     k = 0;
@@ -506,6 +516,23 @@
     answer(0);
     expect_fault(second.tag, 7, 0);
     fix_row(second, 7);
+    answer(0);
+    wait_idle();
+
+    // an older tile faults first but finishes last, and is still reported first
+    first = make_desc(OP_LOAD, gen.region + 48'h18000, 64, 16, 64, 0, 2);
+    second = make_desc(OP_LOAD, gen.region + 48'h19000, 64, 16, 64, 0, 3);
+    load_fault_lines[first.row_line(0, 0)] = 1;
+    load_fault_lines[second.row_line(6, 0)] = 1;
+    for (int r = 1; r < 16; r++) return_delay_lines[first.row_line(r, 0)] = 120;
+    send(first);
+    send(second);
+    expect_fault(first.tag, 0, 0);
+    return_delay_lines.delete();
+    fix_row(first, 0);
+    answer(0);
+    expect_fault(second.tag, 6, 0);
+    fix_row(second, 6);
     answer(0);
     wait_idle();
 
@@ -878,9 +905,65 @@
     check_counters();
   endtask
 
+  // cases from the protocol models, each against the variant of the plan that failed it
   task automatic test_protocol();
+    tlsu_desc load;
+    tlsu_desc store;
+    line_t line;
     start_up();
+    hit_min = 2;
+    hit_max = 10;
+    returns_in_order = 0;
+
+    // an entry that rises in the accepting cycle is in the set, not only one seen a cycle before
+    load = make_desc(OP_LOAD, gen.region + 48'h100, 64, 4, 64, 0, 1);
+    line = load.row_line(1, 0);
+    sb_line_next[3] = line;
+    sb_valid_next[3] = 1;
+    send(load);
+    wait_cycles(60);
+    if (model.find_tag(load.tag) == null || model.find_tag(load.tag).accept_cycle != entry_rise_cycle[3])
+      fail("descriptor was not accepted in the cycle its entry rose");
+    if (!in_flight(load)) fail("load passed an entry that rose in its accepting cycle");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[3] = 0;
+    wait_done(load, 300);
+
+    store = make_desc(OP_STORE, gen.region + 48'h400, 64, 4, 64, 0, 2);
+    line = store.row_line(2, 0);
+    sb_line_next[8] = line;
+    sb_valid_next[8] = 1;
+    send(store);
+    wait_cycles(60);
+    if (!in_flight(store)) fail("store passed an entry that rose in its accepting cycle");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[8] = 0;
+    wait_done(store, 300);
+
+    // a two-line store row waits for an entry on its line B
+    store = make_desc(OP_STORE, gen.region + 48'h820, 128, 4, 64, 0, 3);
+    line = store.row_line(3, 1);
+    sb_line_next[11] = line;
+    sb_valid_next[11] = 1;
+    wait_cycles(2);
+    send(store);
+    wait_cycles(80);
+    if (!in_flight(store)) fail("store row passed an entry on its line B");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[11] = 0;
+    wait_done(store, 300);
+
+    // both lanes ask for one line in one cycle
+    send(make_desc(OP_LOAD, gen.region + 48'hc00, 4, 16, 4, 0, 4));
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'hc00, 0, 16, 16, 0, 5));
+    wait_idle();
+
+    // a store tile and a load of its lines, both with two-line rows, on random ready
     traffic_random();
+    store = make_desc(OP_STORE, gen.region + 48'h1010, 32, 16, 64, 0, 6);
+    send(store);
+    send(make_desc(OP_LOAD, gen.region + 48'h1010, 32, 16, 64, 0, 7));
+    wait_idle();
     send_random(20, 30, 30, 0);
     wait_idle();
     check_counters();
