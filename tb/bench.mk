@@ -54,7 +54,7 @@ bench-sim:
 	  timeout $(BENCH_TIMEOUT) $(call SIM_BENCH,$(BENCH_LIST),$(BENCH_TOP),$$plusargs $(BENCH_PERIOD)) > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && $(call bench_verdict,$$log); then echo "PASS $$run"; \
-	  else echo "FAIL $$run (exit $$code): $$(grep -m 1 -e 'BENCH FAIL' -e 'BENCH ERROR' -e 'rror' $$log || tail -n 1 $$log)"; failed=$$((failed + 1)); fi; \
+	  else echo "FAIL $$run (exit $$code): $$(grep -m 1 -e 'BENCH FAIL' -e 'BENCH ERROR' -e '^ERROR' -e '%Error' $$log || tail -n 1 $$log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
