@@ -37,10 +37,11 @@ export IO_PLACER_V = M5
 # routing layers, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/long_nets.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/buses.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl
