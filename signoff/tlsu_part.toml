@@ -40,9 +40,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# the flow's copy of the kit's abstract, with the supply rails clear of the pins
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lef = "build/tlsu_part/macro/fakeregfile_128x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }

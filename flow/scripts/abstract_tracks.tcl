@@ -1,4 +1,5 @@
-read_db 3_place.odb
+read_db $::env(ABSTRACT_DB)
+set lef_file $::env(ABSTRACT_LEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,13 +46,13 @@ foreach run $runs {
         [expr {([lindex $run end] + $half_width) / double($dbu)}]]
 }
 
-set handle [open tlsu_part.lef r]
+set handle [open $lef_file r]
 set lef [read $handle]
 close $handle
 if {![regsub {    LAYER M6 ;\n     RECT [^\n]*;\n} $lef $obstruction lef]} {
-    error "abstract: no M6 blockage found in tlsu_part.lef"
+    error "abstract: no M6 blockage found in $lef_file"
 }
-set handle [open tlsu_part.lef w]
+set handle [open $lef_file w]
 puts -nonewline $handle $lef
 close $handle
 puts "abstract: M6 blocked in [llength $runs] bands, [expr {([llength $track_y] - $phase + 2) / 3}] reserved tracks and [dict size $straps] straps open"

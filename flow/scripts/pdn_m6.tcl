@@ -14,6 +14,7 @@ set half_width [expr {[$m6 getWidth] / 2}]
 set track_y [[$block findTrackGrid $m6] getGridY]
 set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
 set straps 0
+set floating 0
 foreach name {VSS VDD} offset {1 2} {
     set net [$block findNet $name]
     set bterm [$block findBTerm $name]
@@ -37,13 +38,23 @@ foreach name {VSS VDD} offset {1 2} {
     }
     for {set k [expr {21 + ($phase + $offset) % 3}]} {$k < [llength $track_y]} {incr k 45} {
         set y [lindex $track_y $k]
-        set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $m6 0 [expr {$y - $half_width}] $width [expr {$y + $half_width}] STRIPE
+
+        # a strap past the ends of the M5 straps would float
+        set crossings {}
         foreach column $columns {
             lassign $column x y_low y_high
             if {$y_low < $y && $y < $y_high} {
-                odb::dbSBox_create $swire $via $x $y STRIPE
+                lappend crossings $x
             }
+        }
+        if {![llength $crossings]} {
+            incr floating
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $m6 0 [expr {$y - $half_width}] $width [expr {$y + $half_width}] STRIPE
+        foreach x $crossings {
+            odb::dbSBox_create $swire $via $x $y STRIPE
         }
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $m6 0 [expr {$y - $half_width}] $width [expr {$y + $half_width}]
@@ -51,4 +62,4 @@ foreach name {VSS VDD} offset {1 2} {
         incr straps
     }
 }
-puts "power: $straps M6 straps with pins"
+puts "power: $straps M6 straps with pins, $floating left out past the ends of the M5 straps"

@@ -1,0 +1,50 @@
+set results $::env(RESULTS_DIR)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $results/5_2_route.odb
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# routed wires as sign-off reads them
+# The timer takes the extraction through SPEF, as sign-off does. Handed over
+# straight from the extractor, the wires carried only part of their load.
+define_process_corner -ext_model_index 0 X
+proc read_routed_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $name.spef
+    read_spef $name.spef
+}
+proc report_slack {when} {
+    puts [format "eco: %s setup_wns_ps %.1f hold_wns_ps slow %.1f fast %.1f" $when \
+        [sta::worst_slack -max] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+read_routed_wires $results/5_2_route_eco_before
+
+# constraints against the routed tree, scan_en free as in the layout steps
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+report_slack before
+
+# repair what the estimates missed, then route the changed nets
+set margin $::env(ECO_HOLD_MARGIN)
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    global_route -start_incremental
+    repair_timing -hold_margin $margin -verbose
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+    puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
+    read_routed_wires $results/5_2_route_eco_after
+    report_slack after
+} else {
+    puts "eco: nothing to repair"
+}
+write_db $results/5_2_route_eco.odb

@@ -1,0 +1,24 @@
+set corner $::env(VIEW_CORNER)
+set folder $::env(VIEW_FOLDER)
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# constraints as after the tree, with every scan arc in the model
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# the top's tree drives the clock port, so no source latency goes into the arcs
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name tlsu_part_$corner $folder/tlsu_part_$corner.lib
+puts [format "views: %s corner, setup %.1f ps, hold %.1f ps inside the partition" \
+    $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/tlsu_part.lef
+}
