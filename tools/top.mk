@@ -6,9 +6,19 @@ TOP_BUILD := $(BUILD)/tlsu
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlsu/base
 TOP_NETLIST ?= $(TOP_BUILD)/synth/tlsu.v
 TOP_SDC ?= $(ROOT)/constraints/tlsu.sdc
-TOP_PART_LEF ?= $(BUILD)/tlsu_part/results/asap7/tlsu_part/base/tlsu_part.lef
-TOP_PART_LIB ?= $(BUILD)/tlsu_part/results/asap7/tlsu_part/base/tlsu_part_typ.lib
 TOP_PLACED_DEF := $(TOP_BUILD)/tlsu_place.def
+
+# partition views: the routed ones once written, else the abstract, else the
+# placement-stage view; top-views copies them so that a run keeps its inputs
+PART_SOURCE_BASE := $(BUILD)/tlsu_part/results/asap7/tlsu_part/base
+TOP_PART_SOURCE_LEF ?= $(firstword $(wildcard $(BUILD)/tlsu_part/final/tlsu_part.lef \
+  $(BUILD)/tlsu_part/abstract/tlsu_part.lef) $(PART_SOURCE_BASE)/tlsu_part.lef)
+TOP_PART_SOURCE_LIB ?= $(firstword $(wildcard $(BUILD)/tlsu_part/final/tlsu_part_slow.lib \
+  $(BUILD)/tlsu_part/abstract/tlsu_part_ss.lib) $(PART_SOURCE_BASE)/tlsu_part_typ.lib)
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_PART_LEF := $(TOP_VIEWS)/tlsu_part.lef
+TOP_PART_LIB := $(TOP_VIEWS)/tlsu_part_slow.lib
+TOP_PART_LAYOUT_LEF := $(TOP_VIEWS)/tlsu_part_m6.lef
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LIBS := $(foreach vt,LVT RVT, \
@@ -23,15 +33,35 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   DESIGN_CONFIG=$(ROOT)/flow/tlsu/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB)
+  PART_LEF=$(TOP_PART_LAYOUT_LEF) PART_LIB=$(TOP_PART_LIB) \
+  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl \
+  POST_GLOBAL_PLACE_TCL=$(ROOT)/tools/top_long_nets.tcl
 
-.PHONY: top-synth top-place top-check top-image top-early
+.PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
+
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_PART_SOURCE_LEF) $(TOP_PART_LEF)
+	cp $(TOP_PART_SOURCE_LIB) $(TOP_PART_LIB)
+	echo "$(TOP_PART_SOURCE_LEF) $(TOP_PART_SOURCE_LIB)" > $(TOP_VIEWS)/source.txt
+	tclsh $(ROOT)/flow/tlsu/abstract_m6.tcl $(TOP_PART_LEF) $(TOP_PART_LAYOUT_LEF)
+
+# the committed RTL of TOP_RTL_COMMIT, so that a netlist names its source
+TOP_RTL_COMMIT ?= HEAD
+TOP_RTL := $(TOP_BUILD)/rtl
+
+top-rtl:
+	rm -rf $(TOP_RTL) && mkdir -p $(TOP_RTL)
+	git archive $(TOP_RTL_COMMIT) rtl | tar -x -C $(TOP_RTL)
+	git rev-parse --short $(TOP_RTL_COMMIT) > $(TOP_RTL)/commit.txt
 
 # slow corner, LVT and RVT, the partition by its timing view
 top-synth: SHELL := /bin/bash
 top-synth:
+	test -f $(TOP_RTL)/commit.txt
 	mkdir -p $(TOP_BUILD)/synth
-	set -o pipefail; gatesyn --top tlsu --threads $(TOP_THREADS) \
+	cp $(TOP_RTL)/commit.txt $(TOP_BUILD)/synth/commit.txt
+	set -o pipefail; cd $(TOP_RTL) && gatesyn --top tlsu --threads $(TOP_THREADS) \
 	  $(foreach lib,$(TOP_LIBS),--lib $(lib)) --lib $(TOP_PART_LIB) \
 	  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' \
 	  --dont-use 'DFFHQx4*' --dont-use 'DFFLQ*' --dont-use 'DFFASRHQN*' \
@@ -52,6 +82,17 @@ top-place:
 	ODB_FILE=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(TOP_PLACED_DEF) \
 	  laypnr -threads $(TOP_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
+# global route of the placement, before the clock tree, to judge it
+top-route-trial:
+	mkdir -p $(TOP_BUILD)/route_trial
+	TOP_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb TOP_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  TOP_LIBS="$(TOP_LIBS) $(TOP_PART_LIB)" PLATFORM_DIR=$(TOP_PLATFORM) FASTROUTE_TCL=$(ROOT)/flow/tlsu/fastroute.tcl \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  TOP_CONGESTION=$(TOP_BUILD)/route_trial/congestion.rpt TOP_TRIAL_DB=$(TOP_BUILD)/route_trial/trial.odb \
+	  laypnr -threads $(TOP_THREADS) -exit $(ROOT)/flow/tlsu/route_trial.tcl > $(TOP_BUILD)/route_trial/route_trial.log 2>&1
+	grep -E 'GRT-9012|GRT-0018|^Total|^wns|^tns|^bus nets' $(TOP_BUILD)/route_trial/route_trial.log
+	grep -A 12 'Final congestion report' $(TOP_BUILD)/route_trial/route_trial.log
+
 top-check:
 	TOP_DEF=$(TOP_PLACED_DEF) TOP_CONFIG=$(ROOT)/flow/tlsu/config.mk TOP_LEFS="$(TOP_LEFS)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/checks/top_floorplan.tcl
@@ -64,4 +105,5 @@ top-image:
 
 # constraints and taps on the placed DEF, before routing
 top-early:
+	@if pgrep -f "signoff run" > /dev/null; then echo "a sign-off run is already going"; exit 1; fi
 	signoff run signoff/tlsu.toml --early $(TOP_PLACED_DEF)
