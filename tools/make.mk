@@ -12,8 +12,13 @@ PART_CONFIG := $(ROOT)/flow/tlsu_part/config.mk
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 PART_SOURCES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(PART_FILES) 2>/dev/null | grep -v -e '^[[:space:]]*[-+]' -e '^[[:space:]]*$$')
-PART_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+PART_LIBS = $(call part_corner_libs,SS)
+PART_FAST_LIBS = $(call part_corner_libs,FF)
+PART_TYPICAL_LIBS = $(call part_corner_libs,TT)
+part_corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
 	$(PLATFORM_LIB)/fakeregfile_128x64.lib
+PART_FINAL := $(PART_BUILD)/final
+PART_MACRO_LEF := $(PART_BUILD)/macro/fakeregfile_128x64.lef
 
 # the flow reads the synthesized netlist; -o keeps it from redoing its own synthesis
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,6 +28,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: part-synth part-floorplan part-place part-eqcheck part-eqcheck-placed part-check part-image part-early part-abstract
+.PHONY: part-cts part-grt part-route part-final part-views part-route-image part-signoff
 
 part-synth: $(PART_NETLIST)
 
@@ -41,8 +47,11 @@ $(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(PART_SDC)
 	cp $(PART_NETLIST) $@
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 
+$(PART_MACRO_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_SCRIPTS)/macro_lef.tcl
+	tclsh $(PART_SCRIPTS)/macro_lef.tcl $< $@
+
 # hook scripts that the flow's own rules do not follow
-$(PART_RESULTS)/floorplan.stamp: $(PART_RESULTS)/1_2_yosys.v $(PART_CONFIG) \
+$(PART_RESULTS)/floorplan.stamp: $(PART_RESULTS)/1_2_yosys.v $(PART_CONFIG) $(PART_MACRO_LEF) \
 		$(PART_SCRIPTS)/floorplan_size.tcl $(PART_SCRIPTS)/scan_swap.tcl
 	rm -f $(PART_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -54,6 +63,22 @@ $(PART_RESULTS)/pdn.stamp: $(PART_RESULTS)/floorplan.stamp $(PART_SCRIPTS)/pdn_m
 $(PART_RESULTS)/place.stamp: $(PART_RESULTS)/pdn.stamp $(PART_SCRIPTS)/scan_stitch.tcl
 	rm -f $(PART_RESULTS)/3_3_place_gp.odb
 	touch $@
+
+$(PART_RESULTS)/cts.stamp: $(PART_RESULTS)/place.stamp $(PART_SCRIPTS)/set_rc.tcl \
+		$(PART_SCRIPTS)/cts_detach_macros.tcl $(PART_SCRIPTS)/cts_repair.tcl
+	rm -f $(PART_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(PART_RESULTS)/route.stamp: $(PART_RESULTS)/cts.stamp $(PART_SCRIPTS)/global_route_layers.tcl \
+		$(PART_SCRIPTS)/global_route_again.tcl
+	rm -f $(PART_RESULTS)/5_1_grt.odb
+	touch $@
+
+# DEF, netlist and figures of a saved stage, timed at the slow and fast corners
+part_stage_def = cd $(PART_RESULTS) && DESIGN_STAGE=$(1) LIB_FILES="$(PART_LIBS)" FAST_LIB_FILES="$(PART_FAST_LIBS)" PART_SDC=$(PART_SDC) \
+	laypnr -threads $(PART_THREADS) -exit $(PART_SCRIPTS)/write_def.tcl > $(PART_BUILD)/logs/write_def_$(1).log 2>&1 \
+	|| (tail -20 $(PART_BUILD)/logs/write_def_$(1).log; exit 1); \
+	grep -E '^placed:' $(PART_BUILD)/logs/write_def_$(1).log
 
 part-floorplan: $(PART_RESULTS)/pdn.stamp
 	$(PART_ORFS) $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc
@@ -67,13 +92,84 @@ part-place: $(PART_RESULTS)/place.stamp
 	grep -E '^placed:' $(PART_BUILD)/logs/write_def_place.log
 	$(MAKE) --no-print-directory part-abstract
 
+part-cts: $(PART_RESULTS)/cts.stamp
+	$(PART_ORFS) $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc
+	grep -E '^cts:' $(PART_BUILD)/logs/asap7/tlsu_part/base/4_1_cts.log
+	$(call part_stage_def,4_cts)
+
+# global route alone, to judge congestion and timing before detailed routing
+part-grt: $(PART_RESULTS)/route.stamp
+	$(PART_ORFS) $(PART_RESULTS)/5_1_grt.odb
+	grep -A 10 'Final congestion report' $(PART_BUILD)/logs/asap7/tlsu_part/base/5_1_grt.log | grep '^Total' | tail -1
+	$(call part_stage_def,5_1_grt)
+
+# detailed route, the repair on extracted wires and the fillers
+part-route: $(PART_RESULTS)/route.stamp
+	$(PART_ORFS) $(PART_RESULTS)/5_2_route.odb
+	grep -E 'DRT-0199|DRT-99' $(PART_BUILD)/logs/asap7/tlsu_part/base/5_2_route.log | tail -2
+	$(MAKE) --no-print-directory $(PART_RESULTS)/eco.stamp
+	$(PART_ORFS) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc
+	$(call part_stage_def,5_route)
+
+# the router's output stays as 5_2_route_pre_eco.odb
+$(PART_RESULTS)/eco.stamp: $(PART_RESULTS)/5_2_route.odb $(PART_SCRIPTS)/route_eco.tcl
+	$(PART_ORFS) run RUN_SCRIPT=$(PART_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
+	grep -E '^eco:|DRT-0199' $(PART_BUILD)/logs/asap7/tlsu_part/base/5_2_route_eco.log | tail -4
+	mv $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route_pre_eco.odb
+	cp $(PART_RESULTS)/5_2_route_eco.odb $(PART_RESULTS)/5_2_route.odb
+	touch $@
+
+# final database, extraction, GDS merge and the hand-off files for sign-off and the top
+part-final: part-route
+	$(PART_ORFS) finish
+	mkdir -p $(PART_FINAL)
+	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/tlsu_part.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/tlsu_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/tlsu_part.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/tlsu_part.spef
+	cp $(PART_SDC) $(PART_FINAL)/tlsu_part.sdc
+
+# one session for each corner, since a session with several corners loaded
+# writes the slow clock-to-output into every view; the clock port keeps no
+# driving cell, which would be counted into every arc
+part-views:
+	mkdir -p $(PART_FINAL) $(PART_BUILD)/abstract
+	grep -v '^set_driving_cell' $(PART_SDC) > $(PART_FINAL)/views.sdc
+	$(call part_view,slow,$(PART_LIBS))
+	$(call part_view,typical,$(PART_TYPICAL_LIBS))
+	$(call part_view,fast,$(PART_FAST_LIBS))
+	ABSTRACT_DB=$(PART_RESULTS)/6_final.odb ABSTRACT_LEF=$(PART_FINAL)/tlsu_part.lef \
+		laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks_final.log 2>&1 \
+		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks_final.log; exit 1)
+	grep '^abstract:' $(PART_BUILD)/logs/abstract_tracks_final.log
+	ln -sf ../final/tlsu_part.lef $(PART_BUILD)/abstract/tlsu_part.lef
+	ln -sf ../final/tlsu_part_slow.lib $(PART_BUILD)/abstract/tlsu_part_ss.lib
+
+define part_view
+	cd $(PART_FINAL) && VIEW_CORNER=$(1) LIB_FILES="$(2)" VIEW_DB=$(PART_RESULTS)/6_final.odb \
+		VIEW_SDC=$(PART_FINAL)/views.sdc VIEW_SPEF=$(PART_FINAL)/tlsu_part.spef VIEW_FOLDER=$(PART_FINAL) \
+		laypnr -threads $(PART_THREADS) -exit $(PART_SCRIPTS)/write_views.tcl > $(PART_BUILD)/logs/views_$(1).log 2>&1 \
+		|| (tail -20 $(PART_BUILD)/logs/views_$(1).log; exit 1)
+	grep '^views:' $(PART_BUILD)/logs/views_$(1).log
+endef
+
+part-route-image:
+	cd $(PART_RESULTS) && IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
+		$(PART_SCRIPTS)/save_image.tcl > $(PART_BUILD)/logs/save_image_route.log 2>&1
+	cp $(PART_RESULTS)/6_final.png $(ROOT)/runs/img/tlsu_part_route.png
+
+# the whole sign-off of the partition, one run on the machine at a time
+part-signoff:
+	@if pgrep -f "signoff run" > /dev/null; then echo "a sign-off run is already going"; exit 1; fi
+	signoff run signoff/tlsu_part.toml -j $(PART_THREADS) --out $(BUILD)/so/part_full
+
 part-check:
 	DEF_FILE=$(PART_RESULTS)/3_place.def FLOW_CONFIG=$(PART_CONFIG) \
 		openroad -no_init -exit $(ROOT)/flow/checks/partition_floorplan.tcl \
 		|| (echo "partition floorplan check failed"; exit 1)
 
 part-image:
-	cd $(PART_RESULTS) && QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
+	cd $(PART_RESULTS) && IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
 		$(PART_SCRIPTS)/save_image.tcl > $(PART_BUILD)/logs/save_image.log 2>&1
 	cp $(PART_RESULTS)/3_place.png $(ROOT)/runs/img/tlsu_part_place.png
 
@@ -134,8 +230,8 @@ part-early:
 # timing view is at the flow's slow corner under the name _typ, and the abstract's
 # M6 blockage is cut back to the partition's own tracks
 part-abstract:
-	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place
-	cd $(PART_RESULTS) && laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks.log 2>&1 \
+	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=
+	cd $(PART_RESULTS) && ABSTRACT_DB=3_place.odb ABSTRACT_LEF=tlsu_part.lef laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks.log 2>&1 \
 		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks.log; exit 1)
 	grep '^abstract:' $(PART_BUILD)/logs/abstract_tracks.log
 
