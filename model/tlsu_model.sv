@@ -182,6 +182,8 @@ package tlsu_model_pkg;
     int pass;
     int pass_start;
     bit started;
+    bit pass_started;
+    int answer_cycle;
     int first_request_cycle;
     int last_request_cycle;
 
@@ -210,6 +212,8 @@ package tlsu_model_pkg;
       pass = 0;
       pass_start = 0;
       started = 0;
+      pass_started = 0;
+      answer_cycle = -1;
       first_request_cycle = -1;
       last_request_cycle = -1;
       fault_cycle = -1;
@@ -298,9 +302,11 @@ package tlsu_model_pkg;
       return state == TILE_ERROR || state == TILE_CANCELLED || all_finished();
     endfunction
 
-    function void start_pass(int row, bit [15:0] snoop);
+    function void start_pass(int row, bit [15:0] snoop, int cycle);
       pass++;
       pass_start = row;
+      pass_started = 0;
+      answer_cycle = cycle;
       snoop_set = snoop;
       fault_cycle = -1;
       report_row = -1;
@@ -490,6 +496,15 @@ package tlsu_model_pkg;
 
     // no new tile starts while a fault waits for its answer or its replay is being issued
     function void check_start(tlsu_tile tile, string port);
+      if (tile.pass > 0 && !tile.pass_started) begin
+        foreach (tiles[i]) begin
+          tlsu_tile older = tiles[i];
+          if (older.id >= tile.id) break;
+          if (older.state == TILE_ACTIVE && older.pass > 0 && !older.pass_started && older.answer_cycle < tile.answer_cycle)
+            fail($sformatf("%s: replay of tag %0d issued ahead of the older replay of tag %0d", port, tile.desc.tag, older.desc.tag));
+        end
+      end
+      tile.pass_started = 1;
       if (tile.started) return;
       foreach (tiles[i]) begin
         tlsu_tile other = tiles[i];
@@ -891,8 +906,18 @@ package tlsu_model_pkg;
         fail("replay command accepted with no fault reported");
         return;
       end
-      if (cancel) tile.state = TILE_CANCELLED;
-      else tile.start_pass(tile.report_row, snoop);
+      if (cancel) begin
+        tile.state = TILE_CANCELLED;
+        return;
+      end
+      tile.start_pass(tile.report_row, snoop, cycle);
+
+      // younger tiles not yet started, or whose replay is not yet issued, take the set again too
+      foreach (tiles[i]) begin
+        tlsu_tile younger = tiles[i];
+        if (younger.id <= tile.id || younger.state != TILE_ACTIVE) continue;
+        if (!younger.started || (younger.pass > 0 && !younger.pass_started)) younger.snoop_set = snoop;
+      end
     endfunction
 
     function bit replay_expected(bit strict);

@@ -953,6 +953,56 @@
     sb_valid_next[11] = 0;
     wait_done(store, 300);
 
+    // two faulted tiles and the handler stores of each, in the order the reports come
+    load = make_desc(OP_LOAD, gen.region + 48'h2000, 64, 16, 64, 0, 1);
+    store = make_desc(OP_LOAD, gen.region + 48'h3000, 64, 2, 64, 0, 2);
+    load_fault_lines[load.row_line(8, 0)] = 1;
+    return_delay_lines[load.row_line(8, 0)] = 100;
+    for (int r = 9; r < 16; r++) return_delay_lines[load.row_line(r, 0)] = 150;
+    load_fault_lines[store.row_line(0, 0)] = 1;
+    send(load);
+    send(store);
+    wait_fault();
+    return_delay_lines.delete();
+    if (fault_pending_tag == store.tag) begin
+      $display("younger fault reported first");
+      fix_row(store, 0);
+      sb_line_next[4] = store.row_line(0, 0);
+      sb_line_next[5] = store.row_line(1, 0);
+      sb_valid_next[5:4] = 2'b11;
+      wait_cycles(2);
+      answer(0);
+      expect_fault(load.tag, 8, 0);
+    end else begin
+      $display("older fault reported first");
+      fault_is(load.tag, 8, 0);
+    end
+    fix_row(load, 8);
+    sb_line_next[6] = store.row_line(1, 0);
+    sb_valid_next[6] = 1;
+    wait_cycles(2);
+    answer(0);
+    if (sb_valid_next[4] == 0) begin
+      expect_fault(store.tag, 0, 0);
+      fix_row(store, 0);
+      sb_line_next[4] = store.row_line(0, 0);
+      sb_valid_next[4] = 1;
+      wait_cycles(2);
+      answer(0);
+    end
+    wait_cycles(30);
+    model.memory.write(store.row_line(0, 0), '1, {16{$urandom}});
+    sb_valid_next[4] = 0;
+    if (sb_valid_next[5]) begin
+      model.memory.write(store.row_line(1, 0), '1, {16{$urandom}});
+      sb_valid_next[5] = 0;
+    end
+    wait_cycles(60);
+    if (!in_flight(store)) fail("replay passed a handler store of the other tile's fault");
+    model.memory.write(store.row_line(1, 0), '1, {16{$urandom}});
+    sb_valid_next[6] = 0;
+    wait_idle();
+
     // both lanes ask for one line in one cycle
     send(make_desc(OP_LOAD, gen.region + 48'hc00, 4, 16, 4, 0, 4));
     send(make_desc(OP_TRANSPOSE, gen.region + 48'hc00, 0, 16, 16, 0, 5));
