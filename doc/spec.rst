@@ -325,7 +325,8 @@ done_entry       out  6     entry freed
 done_tile        out  2     tile slot of the row
 done_row         out  4     row number
 done_fault       out  1     a line of the row faulted; no write was made
-wr_valid         out  1     row or column write
+wr_valid         out  1     row or column write. The other ``wr_*`` outputs
+                            are 0 while it is low.
 wr_treg          out  3     tile register
 wr_col           out  1     column write
 wr_index         out  4     row or column number

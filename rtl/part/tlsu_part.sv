@@ -179,18 +179,35 @@ module tlsu_part #(
     .out_data      (aligned_data)
   );
 
+  // row write outputs are held low between writes, because the top merges the
+  // partitions of a lane with a plain OR. the output register takes zeros in
+  // the cycle after a write, and wr_valid comes from a copy of its valid.
+  logic write_valid;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic select_valid_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= select_enable;
+    end
+  end
+
   tlsu_elem_select u_select (
     .clk          (clk_core),
     .reset_n      (reset_n),
     .scan_en      (scan_en),
-    .in_valid     (select_enable),
-    .in_data      (aligned_data),
-    .in_treg      (select_treg),
-    .in_transpose (select_transpose),
-    .in_index     (select_index),
-    .in_esize     (select_esize),
-    .in_count     (select_count),
-    .wr_valid     (wr_valid),
+    .in_valid     (select_enable | write_valid),
+    .in_data      (aligned_data & {512{select_enable}}),
+    .in_treg      (select_treg & {3{select_enable}}),
+    .in_transpose (select_transpose & select_enable),
+    .in_index     (select_index & {4{select_enable}}),
+    .in_esize     (select_esize & {2{select_enable}}),
+    .in_count     (select_count & {7{select_enable}}),
+    .wr_valid     (select_valid_unused),
     .wr_treg      (wr_treg),
     .wr_col       (wr_col),
     .wr_index     (wr_index),
@@ -198,6 +215,8 @@ module tlsu_part #(
     .wr_count     (wr_count),
     .wr_data      (wr_data)
   );
+
+  assign wr_valid = write_valid;
 
   // store path
 

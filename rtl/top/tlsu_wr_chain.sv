@@ -39,7 +39,7 @@ module tlsu_wr_chain (
     logic [63:0]      write_mask;
     logic [511:0]     write_data;
 
-    // west to east through the lane's partitions
+    // west to east through the lane's partitions, whose outputs are low between writes
     assign chain_valid[0] = 1'b0;
     assign chain[0] = '0;
 
@@ -50,22 +50,50 @@ module tlsu_wr_chain (
 
       assign fields = {wr_treg[3*P +: 3], wr_col[P], wr_index[4*P +: 4], wr_esize[2*P +: 2], wr_count[7*P +: 7], wr_data[512*P +: 512]};
       assign chain_valid[column_index+1] = chain_valid[column_index] | wr_valid[P];
-      assign chain[column_index+1] = chain[column_index] | (fields & {WIDTH{wr_valid[P]}});
+      assign chain[column_index+1] = chain[column_index] | fields;
+
+      idle_low: assert property (@(posedge clk_core) disable iff (!rst_core_n) wr_valid[P] || fields == '0);
     end
 
     assign {treg, column, index, esize, count, data} = chain[4];
 
-    // byte mask
+    // byte mask, each bit taken from the thermometer code of the count by the write's shape
+    logic [63:0] below_count;
+    logic        row_write;
+    logic        byte_column;
+    logic        half_column;
+    logic        word_column;
+
+    for (genvar k = 0; k < 64; k++) begin : g_thermometer
+      assign below_count[k] = 7'(k) < count;
+    end
+
+    assign row_write = !column;
+    assign byte_column = column && esize == 2'd0;
+    assign half_column = column && esize == 2'd1;
+    assign word_column = column && esize[1];
+
     for (genvar j = 0; j < 64; j++) begin : g_mask
       localparam int ELEMENT = j / 4;
       localparam int OFFSET = j % 4;
 
-      logic row_byte;
-      logic column_byte;
+      logic byte_element;
+      logic half_element;
 
-      assign row_byte = 7'(j) < count;
-      assign column_byte = (4'(OFFSET) < (4'd1 << esize)) && ((8'(ELEMENT) << esize) < 8'(count));
-      assign mask[j] = column ? column_byte : row_byte;
+      if (OFFSET == 0) begin : g_byte
+        assign byte_element = byte_column && below_count[ELEMENT];
+      end else begin : g_no_byte
+        assign byte_element = 1'b0;
+      end
+
+      if (OFFSET < 2) begin : g_half
+        assign half_element = half_column && below_count[2*ELEMENT];
+      end else begin : g_no_half
+        assign half_element = 1'b0;
+      end
+
+      assign mask[j] = (row_write && below_count[j]) || byte_element || half_element
+                       || (word_column && below_count[4*ELEMENT]);
     end
 
     // trf_wr port register

@@ -27,6 +27,7 @@ module tb_wr_chain;
   int errors = 0;
   int rows = 0;
   int columns = 0;
+  bit stale_fields = $test$plusargs("stale_fields");
 
   // mask written out byte by byte, as the interface states it
   function automatic logic [63:0] expected_mask(input logic column, input logic [1:0] esize, input logic [6:0] count);
@@ -133,6 +134,18 @@ module tb_wr_chain;
         choice = $urandom_range(0, 5);
         if (choice < 4) begin
           wr_valid[4*lane+choice] = 1'b1;
+        end
+      end
+
+      // idle partitions drive their outputs low, unless +stale_fields asks for the wrong case
+      for (int p = 0; p < 8 && !stale_fields; p++) begin
+        if (!wr_valid[p]) begin
+          wr_treg[3*p +: 3] = '0;
+          wr_col[p] = 1'b0;
+          wr_index[4*p +: 4] = '0;
+          wr_esize[2*p +: 2] = '0;
+          wr_count[7*p +: 7] = '0;
+          wr_data[512*p +: 512] = '0;
         end
       end
       @(posedge clk_core);
