@@ -12,6 +12,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# array rails join the M5 straps
+# M5 straps over the array
+# Each bank draws about 9 mW through its M4 rails. With only the core straps
+# over it, one or two of its straps met each M6 strap, and the few single cut
+# M5 to M6 vias carried over 1 mA each (2.35% drop). The banks get straps of
+# their own at a quarter of the core pitch.
 define_pdn_grid -name array -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {R0 MY}
+add_pdn_stripe -grid array -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid array -layers {M4 M5}

@@ -13,8 +13,16 @@ set half_width [expr {[$m6 getWidth] / 2}]
 # width M6 wire and a wide M5 strap.
 set track_y [[$block findTrackGrid $m6] getGridY]
 set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
+set dbu [$block getDbUnitsPerMicron]
 set straps 0
 set floating 0
+set cuts 0
+
+# two cuts where the M5 strap holds them
+# The cuts stand 0.04 um apart, over the 0.034 um that the rules ask, and keep
+# 0.016 um of M5 on either side.
+set cut_offset [expr {round(0.032 * $dbu)}]
+set two_cut_width [expr {round(0.12 * $dbu)}]
 foreach name {VSS VDD} offset {1 2} {
     set net [$block findNet $name]
     set bterm [$block findBTerm $name]
@@ -32,7 +40,7 @@ foreach name {VSS VDD} offset {1 2} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m5} {
-                lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+                lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box getDX]]
             }
         }
     }
@@ -42,9 +50,9 @@ foreach name {VSS VDD} offset {1 2} {
         # a strap past the ends of the M5 straps would float
         set crossings {}
         foreach column $columns {
-            lassign $column x y_low y_high
+            lassign $column x y_low y_high strap_width
             if {$y_low < $y && $y < $y_high} {
-                lappend crossings $x
+                lappend crossings $x $strap_width
             }
         }
         if {![llength $crossings]} {
@@ -53,8 +61,15 @@ foreach name {VSS VDD} offset {1 2} {
         }
         set swire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $swire $m6 0 [expr {$y - $half_width}] $width [expr {$y + $half_width}] STRIPE
-        foreach x $crossings {
-            odb::dbSBox_create $swire $via $x $y STRIPE
+        foreach {x strap_width} $crossings {
+            if {$strap_width >= $two_cut_width} {
+                odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
+                odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
+                incr cuts 2
+            } else {
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                incr cuts
+            }
         }
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $m6 0 [expr {$y - $half_width}] $width [expr {$y + $half_width}]
@@ -62,4 +77,4 @@ foreach name {VSS VDD} offset {1 2} {
         incr straps
     }
 }
-puts "power: $straps M6 straps with pins, $floating left out past the ends of the M5 straps"
+puts "power: $straps M6 straps with pins and $cuts cuts down to M5, $floating left out past the ends of the M5 straps"
