@@ -51,6 +51,15 @@ if {![dict size $leaves]} {
 # buffer of its own beside its pins, fed from the net above the nearest leaf
 # buffer. The bank is then clocked with the registers around it.
 set dbu [$block getDbUnitsPerMicron]
+set die_height [[$block getDieArea] dy]
+set core_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > $die_height / 2} {
+            lappend core_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
 set banks {}
 foreach pin $::macro_clock_pins {
     lassign $pin inst name
@@ -75,10 +84,23 @@ dict for {bank iterms} $banks {
         $iterm connect $parent
     }
 
-    # the buffer stands outside the escape channel on the pin face
+    # the buffer stands on the first core strap past the escape channel
+    # A buffer this size at the end of a row beside the channel drew its supply
+    # through 4 um of rail, a local drop of 5 mV.
     set macro_box [[$block findInst $bank] getBBox]
     set side [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    set buffer_x [expr {$x / double($dbu) + $side * 6.0}]
+    set channel_edge [expr {$x + $side * round(5.0 * $dbu)}]
+    set strap ""
+    foreach candidate $core_straps {
+        if {($candidate - $channel_edge) * $side > 0 &&
+            ($strap eq "" || abs($candidate - $channel_edge) < abs($strap - $channel_edge))} {
+            set strap $candidate
+        }
+    }
+    if {$strap eq ""} {
+        error "cts: no core M5 strap past the channel of $bank"
+    }
+    set buffer_x [expr {$strap / double($dbu)}]
     set load_pins [lmap iterm $iterms {get_pins "$bank/[[$iterm getMTerm] getName]"}]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $load_pins \
         -location [list $buffer_x [expr {$y / double($dbu)}]] \
