@@ -126,7 +126,10 @@ module tlsu_tile_ctrl (
   logic        report_active;
   logic [1:0]  report_slot;
   logic [3:0]  report_row;
+  logic [15:0] replay_rows;
+  logic [31:0] fault_record;
   logic        report_now;
+  logic        report_start;
   logic [1:0]  report_pick;
   logic        answer_valid;
   logic        answer_cancel;
@@ -157,12 +160,35 @@ module tlsu_tile_ctrl (
   logic [1:0]  ack_fault;
   logic [1:0]  ret_seen;
   logic        ret_fault_seen;
-  logic [2:0]  stray_count;
-  logic [2:0]  stray_sum;
+  logic [7:0]  stray_seen;
+  logic [3:0]  stray_sum;
   logic [1:0]  ack_good;
   logic        store_live;
+  logic [15:0] expect_a;
+  logic [15:0] expect_b;
   logic [2:0]  line_events;
-  logic [2:0]  line_events_seen;
+  logic [4:0]  lines_step;
+
+  // counters, each as two halves
+  logic        tiles_counted;
+  logic [16:0] tiles_low_next;
+  logic [15:0] tiles_low;
+  logic [15:0] tiles_low_shown;
+  logic [15:0] tiles_high;
+  logic        tiles_carry;
+  logic [16:0] lines_low_next;
+  logic [15:0] lines_low;
+  logic [15:0] lines_low_shown;
+  logic [15:0] lines_high;
+  logic        lines_carry;
+  logic        lines_borrow;
+
+  // acknowledgements, checked
+  logic [1:0]  ack_taken;
+  logic [1:0]  ack_dropped;
+  logic [3:0]  ack_row [2];
+  logic [1:0]  ack_half;
+  logic [1:0]  ack_faulted;
 
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
     logic [1:0] index;
@@ -195,26 +221,21 @@ module tlsu_tile_ctrl (
   endfunction
 
   // input registers
-  always_comb begin
-    stray_sum = 3'd0;
-    for (int p = 0; p < 8; p++) begin
-      stray_sum = stray_sum + {2'd0, ret_stray[p]};
-    end
-  end
-
+  // ret_stray comes from the far partitions, so it is registered before it
+  // is counted
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       credit_valid <= 8'd0;
       ack_valid <= 2'd0;
       ret_seen <= 2'd0;
       ret_fault_seen <= 1'b0;
-      stray_count <= 3'd0;
+      stray_seen <= 8'd0;
     end else begin
       credit_valid <= done_valid;
       ack_valid <= l1d_st_ack_valid;
       ret_seen <= l1d_ret_valid;
       ret_fault_seen <= |(l1d_ret_valid & l1d_ret_fault);
-      stray_count <= stray_sum;
+      stray_seen <= ret_stray;
     end
   end
 
@@ -365,17 +386,43 @@ module tlsu_tile_ctrl (
 
   // store rows
   // an acknowledgement that names no outstanding line of the store tile is
-  // dropped and counted as stray
+  // dropped and counted as stray. it is checked in one cycle and applied in
+  // the next, and a line found good is not expected again meanwhile
   assign store_live = slot_valid[store_slot] && slot_store[store_slot];
 
+  assign expect_a = store_sent & ~store_ack_a;
+  assign expect_b = store_sent & store_two & ~store_ack_b;
+
+  // a lane's rows have their own parity, so only the lane's own waiting
+  // acknowledgement can name the same line
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [3:0] row;
       logic       half;
+      logic       waiting;
       row = ack_tag[lane][6:3];
       half = ack_tag[lane][2];
+      waiting = ack_taken[lane] && (ack_row[lane] == row) && (ack_half[lane] == half);
       ack_good[lane] = ack_valid[lane] && store_live && (ack_tag[lane][8:7] == store_slot) && (ack_tag[lane][1:0] == 2'd0) &&
-                       (row[0] == 1'(lane)) && store_sent[row] && (half ? (store_two[row] && !store_ack_b[row]) : !store_ack_a[row]);
+                       (row[0] == 1'(lane)) && (half ? expect_b[row] : expect_a[row]) && !waiting;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ack_taken <= 2'd0;
+      ack_dropped <= 2'd0;
+    end else begin
+      ack_taken <= ack_good;
+      ack_dropped <= ack_valid & ~ack_good;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      ack_row[lane] <= ack_tag[lane][6:3];
+      ack_half[lane] <= ack_tag[lane][2];
+      ack_faulted[lane] <= ack_fault[lane];
     end
   end
 
@@ -384,7 +431,7 @@ module tlsu_tile_ctrl (
       store_finish[r] = store_sent[r] && store_ack_a[r] && (store_ack_b[r] || !store_two[r]);
       store_fault[r] = 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
-        if (ack_good[lane] && ack_fault[lane] && (ack_tag[lane][6:3] == 4'(r))) begin
+        if (ack_taken[lane] && ack_faulted[lane] && (ack_row[lane] == 4'(r))) begin
           store_fault[r] = 1'b1;
         end
       end
@@ -408,11 +455,11 @@ module tlsu_tile_ctrl (
           store_ack_a[stq_row[4*lane +: 4]] <= 1'b0;
           store_ack_b[stq_row[4*lane +: 4]] <= 1'b0;
         end
-        if (ack_good[lane] && !ack_tag[lane][2]) begin
-          store_ack_a[ack_tag[lane][6:3]] <= 1'b1;
+        if (ack_taken[lane] && !ack_half[lane]) begin
+          store_ack_a[ack_row[lane]] <= 1'b1;
         end
-        if (ack_good[lane] && ack_tag[lane][2]) begin
-          store_ack_b[ack_tag[lane][6:3]] <= 1'b1;
+        if (ack_taken[lane] && ack_half[lane]) begin
+          store_ack_b[ack_row[lane]] <= 1'b1;
         end
       end
     end
@@ -441,6 +488,13 @@ module tlsu_tile_ctrl (
         done_set[s][r] = credit_hit || (store_hit && store_finish[r]);
         fault_set[s][r] = (credit_hit && credit_fault[part]) || (store_hit && store_fault[r]);
       end
+    end
+  end
+
+  // lowest faulting row, read a cycle after the report is picked
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      lowest_fault[s] = first_of_sixteen(row_fault[s]);
     end
   end
 
@@ -492,7 +546,7 @@ module tlsu_tile_ctrl (
       if (answer_valid && (report_slot == 2'(s))) begin
         row_fault_next[s] = 16'd0;
         if (!answer_cancel) begin
-          row_done_next[s] = row_done[s] & ~(rows_below(slot_rows[s]) & ~rows_below({1'b0, report_row}));
+          row_done_next[s] = row_done[s] & ~replay_rows;
         end
       end
     end
@@ -509,7 +563,6 @@ module tlsu_tile_ctrl (
         row_fault[s] <= 16'd0;
         slot_all_done[s] <= 1'b0;
         slot_faulted[s] <= 1'b0;
-        lowest_fault[s] <= 4'd0;
         older[s] <= 4'd0;
       end else if (start_new && (free_slot == 2'(s))) begin
         slot_valid[s] <= 1'b1;
@@ -518,7 +571,6 @@ module tlsu_tile_ctrl (
         row_fault[s] <= 16'd0;
         slot_all_done[s] <= 1'b0;
         slot_faulted[s] <= 1'b0;
-        lowest_fault[s] <= 4'd0;
         older[s] <= 4'd0;
       end else begin
         if (finish_any && (finish_slot == 2'(s))) begin
@@ -534,7 +586,6 @@ module tlsu_tile_ctrl (
         row_fault[s] <= row_fault_next[s];
         slot_all_done[s] <= &row_done_next[s];
         slot_faulted[s] <= |row_fault_next[s];
-        lowest_fault[s] <= first_of_sixteen(row_fault_next[s]);
       end
     end
   end
@@ -543,26 +594,35 @@ module tlsu_tile_ctrl (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       report_active <= 1'b0;
+      report_start <= 1'b0;
       report_slot <= 2'd0;
       report_row <= 4'd0;
+      replay_rows <= 16'd0;
       answer_valid <= 1'b0;
       answer_cancel <= 1'b0;
       replay_pending <= 1'b0;
       replay_issuing <= 1'b0;
       replay_slot <= 2'd0;
       replay_row <= 4'd0;
+      fault_record <= 32'd0;
       fault_info <= 32'd0;
     end else begin
       answer_valid <= core_replay_valid && core_replay_ready;
       answer_cancel <= core_replay_cancel;
+      report_start <= report_now;
       if (report_now) begin
         report_active <= 1'b1;
         report_slot <= report_pick;
-        report_row <= lowest_fault[report_pick];
-        fault_info <= {1'b1, 18'd0, slot_store[report_pick], lowest_fault[report_pick], 2'd0, slot_tag[report_pick]};
       end else if (answer_valid) begin
         report_active <= 1'b0;
       end
+      if (report_start) begin
+        report_row <= lowest_fault[report_slot];
+        replay_rows <= rows_below(slot_rows[report_slot]) & ~rows_below({1'b0, lowest_fault[report_slot]});
+        fault_record <= {1'b1, 18'd0, slot_store[report_slot], lowest_fault[report_slot], 2'd0, slot_tag[report_slot]};
+      end
+      // a copy for the register file, which sits in the south strip
+      fault_info <= fault_record;
       if (answer_replay) begin
         replay_pending <= 1'b1;
         replay_slot <= report_slot;
@@ -608,13 +668,13 @@ module tlsu_tile_ctrl (
         core_done_tag <= head_tag;
         core_done_status <= StatusError;
       end
-      core_fault_valid <= report_now;
-      if (report_now) begin
-        core_fault_tag <= slot_tag[report_pick];
-        core_fault_row <= lowest_fault[report_pick];
-        core_fault_store <= slot_store[report_pick];
+      core_fault_valid <= report_start;
+      if (report_start) begin
+        core_fault_tag <= slot_tag[report_slot];
+        core_fault_row <= lowest_fault[report_slot];
+        core_fault_store <= slot_store[report_slot];
       end
-      if (report_now) begin
+      if (report_start) begin
         core_replay_ready <= 1'b1;
       end else if (core_replay_valid) begin
         core_replay_ready <= 1'b0;
@@ -624,26 +684,53 @@ module tlsu_tile_ctrl (
 
   // counters and status
   // stray returns are counted when they arrive and taken off again when the
-  // partition drops them, one or two cycles later
-  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_good[0]} + {2'd0, ack_good[1]};
+  // partition drops them, a few cycles later
+  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_taken[0]} + {2'd0, ack_taken[1]};
+
+  always_comb begin
+    stray_sum = 4'd0;
+    for (int p = 0; p < 8; p++) begin
+      stray_sum = stray_sum + {3'd0, stray_seen[p]};
+    end
+  end
+
+  // the high half of each counter takes the carry of the low half a cycle
+  // later, and the low half is shown a cycle late to match, so a read never
+  // sees a carry on its way
+  assign tiles_counted = core_done_valid && (core_done_status == StatusDone);
+  assign tiles_low_next = {1'b0, tiles_low} + {16'd0, tiles_counted};
+  assign lines_low_next = {1'b0, lines_low} + {{12{lines_step[4]}}, lines_step};
+  assign tiles_count = {tiles_high, tiles_low_shown};
+  assign lines_count = {lines_high, lines_low_shown};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      tiles_count <= 32'd0;
-      lines_count <= 32'd0;
-      line_events_seen <= 3'd0;
+      tiles_low <= 16'd0;
+      tiles_low_shown <= 16'd0;
+      tiles_high <= 16'd0;
+      tiles_carry <= 1'b0;
+      lines_low <= 16'd0;
+      lines_low_shown <= 16'd0;
+      lines_high <= 16'd0;
+      lines_carry <= 1'b0;
+      lines_borrow <= 1'b0;
+      lines_step <= 5'd0;
       status_busy <= 1'b0;
       status_fault <= 1'b0;
       status_stray <= 1'b0;
     end else begin
-      if (core_done_valid && (core_done_status == StatusDone)) begin
-        tiles_count <= tiles_count + 32'd1;
-      end
-      line_events_seen <= line_events;
-      lines_count <= lines_count + {29'd0, line_events_seen} - {29'd0, stray_count};
+      {tiles_carry, tiles_low} <= tiles_low_next;
+      tiles_low_shown <= tiles_low;
+      tiles_high <= tiles_high + {15'd0, tiles_carry};
+      lines_step <= {2'd0, line_events} - {1'd0, stray_sum};
+      lines_low <= lines_low_next[15:0];
+      lines_carry <= lines_low_next[16] && !lines_step[4];
+      lines_borrow <= lines_low_next[16] && lines_step[4];
+      lines_low_shown <= lines_low;
+      lines_high <= lines_high + {15'd0, lines_carry} - {15'd0, lines_borrow};
       status_busy <= queue_busy || (|slot_valid);
       status_fault <= report_active;
-      status_stray <= status_stray || (stray_count != 3'd0) || (ack_valid != ack_good);
+      status_stray <= status_stray || (|stray_seen) || (|ack_dropped);
     end
   end
 
