@@ -91,6 +91,7 @@ module tlsu (
   logic [2:0]    head_treg;
   logic [5:0]    head_tag;
   logic [15:0]   head_set;
+  logic          head_overlap;
   logic          queue_busy;
   logic          queue_pop;
 
@@ -123,6 +124,7 @@ module tlsu (
   logic [2:0]    gen_treg;
   logic [1:0]    gen_tile;
   logic [3:0]    gen_first_row;
+  logic          gen_overlap;
   logic          store_row_done;
 
   // store rows
@@ -241,6 +243,7 @@ module tlsu (
     .head_treg       (head_treg),
     .head_tag        (head_tag),
     .head_set        (head_set),
+    .head_overlap    (head_overlap),
     .busy            (queue_busy)
   );
 
@@ -280,6 +283,7 @@ module tlsu (
     .gen_treg      (gen_treg),
     .gen_tile      (gen_tile),
     .gen_first_row (gen_first_row),
+    .gen_overlap   (gen_overlap),
     .store_row_done(store_row_done),
     .done_valid    (done_valid),
     .done_entry    (done_entry),
@@ -329,6 +333,7 @@ module tlsu (
     .head_treg         (head_treg),
     .head_tag          (head_tag),
     .head_set          (head_set),
+    .head_overlap      (head_overlap),
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
@@ -348,6 +353,7 @@ module tlsu (
     .gen_treg          (gen_treg),
     .gen_tile          (gen_tile),
     .gen_first_row     (gen_first_row),
+    .gen_overlap       (gen_overlap),
     .stq_push          (stq_push),
     .stq_row           (stq_row),
     .stq_two           (stq_two),

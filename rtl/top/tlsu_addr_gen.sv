@@ -18,6 +18,7 @@ module tlsu_addr_gen (
   input  logic [2:0]   gen_treg,
   input  logic [1:0]   gen_tile,
   input  logic [3:0]   gen_first_row,
+  input  logic         gen_overlap,
   input  logic         store_row_done,
   input  logic [7:0]   done_valid,
   input  logic [47:0]  done_entry,
@@ -61,7 +62,6 @@ module tlsu_addr_gen (
   logic [1:0]  lane_take;
   logic [47:0] next_base;
   logic [47:0] next_stride;
-  logic [47:0] next_address [2];
   logic [47:0] next_step;
   logic [4:0]  next_rows;
   logic [6:0]  next_bytes;
@@ -73,8 +73,6 @@ module tlsu_addr_gen (
   logic [2:0]  next_treg;
   logic [1:0]  next_tile;
   logic [47:0] stride_wide;
-  logic signed [47:0] stride_signed;
-  logic signed [47:0] bytes_signed;
 
   // tile start order
   logic [1:0]  order_slot [4];
@@ -117,9 +115,6 @@ module tlsu_addr_gen (
 
   // tile load
   assign stride_wide = {{16{gen_stride[31]}}, gen_stride};
-  assign stride_signed = next_stride;
-  assign bytes_signed = {41'd0, next_bytes};
-  assign next_overlap = (stride_signed < bytes_signed) && (stride_signed > -bytes_signed);
   assign gen_ready = !next_valid;
 
   always_ff @(posedge clk_core) begin
@@ -132,6 +127,7 @@ module tlsu_addr_gen (
       next_first_row <= gen_first_row;
       next_store <= gen_op == 2'd1;
       next_transpose <= gen_op == 2'd2;
+      next_overlap <= gen_overlap;
       next_esize <= gen_esize;
       next_treg <= gen_treg;
       next_tile <= gen_tile;
@@ -188,12 +184,6 @@ module tlsu_addr_gen (
       end
     end
   end
-
-  // lane 1 starts one stride on. the sum is formed from the next-tile
-  // registers, because a lane takes the tile at the earliest one cycle after
-  // they are written
-  assign next_address[0] = next_base;
-  assign next_address[1] = next_base + next_stride;
 
   // registered, which is safe because no tile starts while a replay waits,
   // so a generator that is safe to flush stays so
@@ -263,7 +253,8 @@ module tlsu_addr_gen (
       .flush_safe    (lane_flush_safe[lane]),
       .next_valid    (next_valid && !next_taken[lane]),
       .next_take     (lane_take[lane]),
-      .next_address  (next_address[lane]),
+      .next_base     (next_base),
+      .next_stride   (next_stride),
       .next_step     (next_step),
       .next_rows     (next_rows),
       .next_bytes    (next_bytes),

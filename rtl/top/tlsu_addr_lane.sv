@@ -8,7 +8,8 @@ module tlsu_addr_lane #(
   output logic        flush_safe,
   input  logic        next_valid,
   output logic        next_take,
-  input  logic [47:0] next_address,
+  input  logic [47:0] next_base,
+  input  logic [47:0] next_stride,
   input  logic [47:0] next_step,
   input  logic [4:0]  next_rows,
   input  logic [6:0]  next_bytes,
@@ -94,7 +95,6 @@ module tlsu_addr_lane #(
 
   // tile registers
   logic [47:0] tile_step;
-  logic [4:0]  tile_rows;
   logic [6:0]  tile_bytes;
   logic [3:0]  tile_first_row;
   logic        tile_store;
@@ -105,14 +105,23 @@ module tlsu_addr_lane #(
   logic [1:0]  tile_slot;
 
   // row loop
+  logic [23:0] address_low;
+  logic [23:0] address_high;
+  logic        address_carry;
+  logic [24:0] take_low;
+  logic [23:0] take_high;
+  logic [24:0] step_low;
+  logic [23:0] step_high;
   logic [47:0] row_address;
   logic [4:0]  row_index;
+  logic [7:0]  lane_left;
+  logic [7:0]  lane_rows;
   logic        rows_left;
   logic        in_range;
+  logic        queue_full;
   logic [5:0]  row_offset;
   logic [6:0]  row_end;
   logic        row_last;
-  logic        row_skip;
   logic        row_push;
   logic        row_step;
   row_t        row_record;
@@ -161,15 +170,23 @@ module tlsu_addr_lane #(
 
   // row loop
   // rows only queue addresses here. entries, commands and the tile's start
-  // wait for the check stage, so a tile that has not started can be dropped
-  assign rows_left = row_index < tile_rows;
-  assign in_range = row_index[3:0] >= tile_first_row;
+  // wait for the check stage, so a tile that has not started can be dropped.
+  // the rows left in this lane are kept as a thermometer (bit k: more than k
+  // rows), and whether the row is at or above the first row in a flag, so
+  // the loop steps on registers alone
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      lane_rows[k] = (5'(2 * k) + {4'd0, Lane}) < next_rows;
+    end
+  end
+
+  assign rows_left = lane_left[0];
+  assign row_last = !lane_left[1];
+  assign queue_full = queue_count == 3'(Depth);
   assign row_offset = row_address[5:0];
   assign row_end = {1'b0, row_offset} + tile_bytes;
-  assign row_last = (row_index + 5'd2) >= tile_rows;
-  assign row_skip = rows_left && !in_range;
-  assign row_push = rows_left && in_range && (queue_count != 3'(Depth));
-  assign row_step = row_skip || row_push;
+  assign row_push = rows_left && in_range && !queue_full;
+  assign row_step = rows_left && (!in_range || !queue_full);
   assign next_take = next_valid && !flush && (!rows_left || (row_step && row_last));
 
   always_ff @(posedge clk_core) begin
@@ -196,25 +213,47 @@ module tlsu_addr_lane #(
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || flush) begin
-      tile_rows <= 5'd0;
+      lane_left <= 8'd0;
       row_index <= 5'd0;
     end else if (next_take) begin
-      tile_rows <= next_rows;
+      lane_left <= lane_rows;
       row_index <= {4'd0, Lane};
     end else if (row_step) begin
+      lane_left <= lane_left >> 1;
       row_index <= row_index + 5'd2;
     end
   end
 
-  // the lane steps by twice the stride because the other lane takes the
-  // rows in between
   always_ff @(posedge clk_core) begin
     if (next_take) begin
-      row_address <= next_address;
+      in_range <= {3'd0, Lane} >= next_first_row;
     end else if (row_step) begin
-      row_address <= row_address + tile_step;
+      in_range <= (row_index + 5'd2) >= {1'b0, tile_first_row};
     end
   end
+
+  // row address
+  // the lane steps by twice the stride because the other lane takes the
+  // rows in between, and lane 1 starts one stride on. the address is kept as
+  // two halves, and the high half takes the carry of the low half one step
+  // late, so no 48-bit carry runs through the loop. the row's address is
+  // the high half plus that carry.
+  assign take_low = {1'b0, next_base[23:0]} + (Lane ? {1'b0, next_stride[23:0]} : 25'd0);
+  assign take_high = next_base[47:24] + (Lane ? next_stride[47:24] : 24'd0);
+  assign step_low = {1'b0, address_low} + {1'b0, tile_step[23:0]};
+  assign step_high = address_high + tile_step[47:24] + {23'd0, address_carry};
+
+  always_ff @(posedge clk_core) begin
+    if (next_take) begin
+      {address_carry, address_low} <= take_low;
+      address_high <= take_high;
+    end else if (row_step) begin
+      {address_carry, address_low} <= step_low;
+      address_high <= step_high;
+    end
+  end
+
+  assign row_address = {address_high + {23'd0, address_carry}, address_low};
 
   assign row_record.line = row_address[47:6];
   assign row_record.two = row_end > 7'd64;

@@ -28,6 +28,7 @@ module tlsu_desc_queue (
   output logic [2:0]  head_treg,
   output logic [5:0]  head_tag,
   output logic [15:0] head_set,
+  output logic        head_overlap,
   output logic        busy
 );
 
@@ -49,6 +50,7 @@ module tlsu_desc_queue (
   logic [15:0]      entry_set [Depth];
   logic [15:0]      set_kept [Depth];
   logic [Depth-1:0] entry_fresh;
+  logic [Depth-1:0] entry_overlap;
   logic [1:0]       head_index;
   logic [1:0]       tail_index;
   logic [2:0]       count;
@@ -112,6 +114,25 @@ module tlsu_desc_queue (
     end
   end
 
+  // overlapping rows
+  // a store whose rows overlap (abs(stride) < bytes) issues one row at a
+  // time. the flag is formed in the cycle after the write, which is before
+  // the descriptor can start, and keeps the compare off the start path
+  // bytes is below 128, so a stride can only overlap when its upper bits are
+  // all equal. a negative stride -128 + u overlaps when u + bytes > 128
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < Depth; i++) begin
+      logic [31:0] stride;
+      logic [7:0]  reach;
+      stride = entry[i].stride;
+      reach = {1'b0, stride[6:0]} + {1'b0, entry[i].bytes};
+      if (entry_fresh[i]) begin
+        entry_overlap[i] <= ((stride[31:7] == 25'd0) && (stride[6:0] < entry[i].bytes))
+                         || ((&stride[31:7]) && (reach > 8'd128));
+      end
+    end
+  end
+
   // pointers
   assign count_next = count + {2'd0, push} - {2'd0, pop};
 
@@ -148,6 +169,7 @@ module tlsu_desc_queue (
   assign head_treg = entry[head_index].treg;
   assign head_tag = entry[head_index].tag;
   assign head_set = set_kept[head_index];
+  assign head_overlap = entry_overlap[head_index];
   assign busy = head_valid;
 
 `ifndef SYNTHESIS

@@ -13,6 +13,7 @@ module tlsu_tile_ctrl (
   input  logic [2:0]   head_treg,
   input  logic [5:0]   head_tag,
   input  logic [15:0]  head_set,
+  input  logic         head_overlap,
   input  logic         queue_busy,
   output logic         queue_pop,
   input  logic         gen_ready,
@@ -32,6 +33,7 @@ module tlsu_tile_ctrl (
   output logic [2:0]   gen_treg,
   output logic [1:0]   gen_tile,
   output logic [3:0]   gen_first_row,
+  output logic         gen_overlap,
   input  logic [1:0]   stq_push,
   input  logic [7:0]   stq_row,
   input  logic [1:0]   stq_two,
@@ -85,6 +87,7 @@ module tlsu_tile_ctrl (
   logic [1:0]  slot_esize [4];
   logic [2:0]  slot_treg [4];
   logic [5:0]  slot_tag [4];
+  logic        slot_overlap [4];
   logic [15:0] row_done [4];
   logic [15:0] row_fault [4];
   logic [15:0] row_done_next [4];
@@ -103,11 +106,15 @@ module tlsu_tile_ctrl (
   logic [15:0] fault_set [4];
 
   // start
+  logic [3:0]  slot_kept;
   logic        store_held;
   logic        fault_held;
   logic        free_exists;
   logic [1:0]  free_slot;
   logic        fence_ok;
+  logic        new_ready;
+  logic        new_ready_kept;
+  logic [1:0]  new_slot;
   logic        start_new;
   logic        start_replay;
   logic        start_restart;
@@ -261,7 +268,16 @@ module tlsu_tile_ctrl (
   end
 
   // start rules
-  assign store_held = |(slot_valid & slot_store);
+  // a new descriptor is judged on the slots as they are after this cycle's
+  // completion
+  always_comb begin
+    slot_kept = slot_valid;
+    if (finish_any) begin
+      slot_kept[finish_slot] = 1'b0;
+    end
+  end
+
+  assign store_held = |(slot_kept & slot_store);
   // a faulting line is known here only once the partition reports its row,
   // 7 or more cycles later, and without the tile. starts stop at the faulting
   // return itself, until every row in flight has been reported
@@ -280,9 +296,9 @@ module tlsu_tile_ctrl (
   // after a replay no new tile starts until the generator is idle again, so
   // no younger tile puts out a line ahead of the replayed rows
   assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
-  assign free_exists = slot_valid != 4'b1111;
-  assign free_slot = first_of_four(~slot_valid);
-  assign fence_ok = (head_op == OpStore) ? (slot_valid == 4'd0) : !store_held;
+  assign free_exists = slot_kept != 4'b1111;
+  assign free_slot = first_of_four(~slot_kept);
+  assign fence_ok = (head_op == OpStore) ? (slot_kept == 4'd0) : !store_held;
   // a replay first drops every tile that was loaded but has not started, so
   // the replayed rows go ahead of them. those tiles are loaded again from
   // their slots, oldest first, before any new descriptor
@@ -310,7 +326,26 @@ module tlsu_tile_ctrl (
   end
   assign start_replay = replay_pending && gen_flush_safe;
   assign start_restart = gen_ready && restart_any && !fault_held;
-  assign start_new = gen_ready && !restart_any && head_valid && !head_error && free_exists && fence_ok && !fault_held;
+
+  // a new descriptor is judged from registers one cycle ahead and starts once
+  // the next-tile register is free. in between, slots can only be freed and
+  // the head only popped by this start, and a fault that holds starts is
+  // judged on the faulting return already
+  assign new_ready = !restart_any && head_valid && !head_error && free_exists && fence_ok && !fault_held && !ret_fault_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      new_ready_kept <= 1'b0;
+    end else begin
+      new_ready_kept <= new_ready && !start_new;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    new_slot <= free_slot;
+  end
+
+  assign start_new = new_ready_kept && gen_ready;
   assign gen_load = start_new || start_restart || start_replay;
   assign gen_replay = start_replay;
   assign flush = start_replay;
@@ -356,6 +391,7 @@ module tlsu_tile_ctrl (
       gen_treg = slot_treg[replay_slot];
       gen_tile = replay_slot;
       gen_first_row = replay_row;
+      gen_overlap = slot_overlap[replay_slot];
     end else if (restart_any) begin
       gen_op = slot_op[restart_slot];
       gen_base = slot_base[restart_slot];
@@ -366,6 +402,7 @@ module tlsu_tile_ctrl (
       gen_treg = slot_treg[restart_slot];
       gen_tile = restart_slot;
       gen_first_row = 4'd0;
+      gen_overlap = slot_overlap[restart_slot];
     end else begin
       gen_op = head_op;
       gen_base = head_base;
@@ -374,14 +411,15 @@ module tlsu_tile_ctrl (
       gen_bytes = head_bytes;
       gen_esize = head_esize;
       gen_treg = head_treg;
-      gen_tile = free_slot;
+      gen_tile = new_slot;
       gen_first_row = 4'd0;
+      gen_overlap = head_overlap;
     end
   end
 
   // snoop set of a new tile
   assign set_load = start_new;
-  assign set_load_tile = free_slot;
+  assign set_load_tile = new_slot;
   assign set_load_value = head_set;
 
   // store rows
@@ -469,7 +507,7 @@ module tlsu_tile_ctrl (
     if (!rst_n) begin
       store_slot <= 2'd0;
     end else if (start_new && (head_op == OpStore)) begin
-      store_slot <= free_slot;
+      store_slot <= new_slot;
     end
   end
 
@@ -525,7 +563,7 @@ module tlsu_tile_ctrl (
   // slots
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
-      if (start_new && (free_slot == 2'(s))) begin
+      if (start_new && (new_slot == 2'(s))) begin
         slot_op[s] <= head_op;
         slot_base[s] <= head_base;
         slot_stride[s] <= head_stride;
@@ -534,6 +572,7 @@ module tlsu_tile_ctrl (
         slot_esize[s] <= head_esize;
         slot_treg[s] <= head_treg;
         slot_tag[s] <= head_tag;
+        slot_overlap[s] <= head_overlap;
       end
     end
   end
@@ -564,7 +603,7 @@ module tlsu_tile_ctrl (
         slot_all_done[s] <= 1'b0;
         slot_faulted[s] <= 1'b0;
         older[s] <= 4'd0;
-      end else if (start_new && (free_slot == 2'(s))) begin
+      end else if (start_new && (new_slot == 2'(s))) begin
         slot_valid[s] <= 1'b1;
         slot_cancel[s] <= 1'b0;
         row_done[s] <= ~rows_below(head_rows);
@@ -577,7 +616,7 @@ module tlsu_tile_ctrl (
           slot_valid[s] <= 1'b0;
         end
         if (start_new) begin
-          older[s][free_slot] <= slot_valid[s];
+          older[s][new_slot] <= slot_valid[s];
         end
         if (answer_valid && answer_cancel && (report_slot == 2'(s))) begin
           slot_cancel[s] <= 1'b1;

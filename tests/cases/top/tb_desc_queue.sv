@@ -31,6 +31,7 @@ module tb_desc_queue;
   logic [2:0]  head_treg;
   logic [5:0]  head_tag;
   logic [15:0] head_set;
+  logic        head_overlap;
   logic        busy;
 
   tlsu_desc_queue dut (.*);
@@ -67,6 +68,21 @@ module tb_desc_queue;
     if (!head_valid || head_tag != 6'(tag) || head_error != error || head_set != set || head_base != {42'(tag), 6'd0}) begin
       $error("head: valid %b tag %0d error %b set %h, expected tag %0d error %b set %h",
              head_valid, head_tag, head_error, head_set, tag, error, set);
+      errors++;
+    end
+    pop = 1'b1;
+    @(posedge clk_core);
+    #1;
+    pop = 1'b0;
+  endtask
+
+  // the overlap flag is formed in the cycle after the write
+  task automatic take_overlap(input int tag, input logic overlap);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (!head_valid || head_tag != 6'(tag) || head_overlap != overlap) begin
+      $error("head: valid %b tag %0d overlap %b, expected tag %0d overlap %b",
+             head_valid, head_tag, head_overlap, tag, overlap);
       errors++;
     end
     pop = 1'b1;
@@ -113,6 +129,26 @@ module tb_desc_queue;
     take_head(11, 1'b1, 16'd0);
     offer(2'd2, 16, 64, 2, 12);
     take_head(12, 1'b0, 16'd0);
+
+    // rows overlap when abs(stride) is below bytes
+    core_desc_stride = 32'd63;
+    offer(2'd1, 4, 64, 0, 30);
+    take_overlap(30, 1'b1);
+    core_desc_stride = 32'd64;
+    offer(2'd1, 4, 64, 0, 31);
+    take_overlap(31, 1'b0);
+    core_desc_stride = -32'sd63;
+    offer(2'd1, 4, 64, 0, 32);
+    take_overlap(32, 1'b1);
+    core_desc_stride = -32'sd64;
+    offer(2'd1, 4, 64, 0, 33);
+    take_overlap(33, 1'b0);
+    core_desc_stride = 32'h8000_0000;
+    offer(2'd1, 4, 1, 0, 34);
+    take_overlap(34, 1'b0);
+    core_desc_stride = 32'd0;
+    offer(2'd1, 4, 1, 0, 35);
+    take_overlap(35, 1'b1);
 
     // four entries fill the queue and ready falls
     sb_valid = 16'h00f0;
