@@ -119,6 +119,8 @@ module tlsu_addr_lane #(
   logic        rows_left;
   logic        in_range;
   logic        queue_full;
+  logic [2:0]  queue_space;
+  logic        queue_popped;
   logic [5:0]  row_offset;
   logic [6:0]  row_end;
   logic        row_last;
@@ -152,9 +154,13 @@ module tlsu_addr_lane #(
   logic        issue_valid;
   line_t       issue_stage;
   logic [15:0] issue_hit;
+  logic        issue_open;
+  logic        spare_valid;
+  line_t       spare_stage;
+  logic [15:0] spare_hit;
+  logic [41:0] issue_line_a;
   logic        issue_blocked;
   logic        issue_go;
-  logic        issue_free;
   logic        store_ok;
   logic        serial_ok;
   logic        store_send;
@@ -182,7 +188,7 @@ module tlsu_addr_lane #(
 
   assign rows_left = lane_left[0];
   assign row_last = !lane_left[1];
-  assign queue_full = queue_count == 3'(Depth);
+  assign queue_full = queue_space == 3'd0;
   assign row_offset = row_address[5:0];
   assign row_end = {1'b0, row_offset} + tile_bytes;
   assign row_push = rows_left && in_range && !queue_full;
@@ -286,6 +292,19 @@ module tlsu_addr_lane #(
     end
   end
 
+  // the row loop keeps its own count of free queue entries and learns of a
+  // pop a cycle late, so the loop and the check stage, which placement may
+  // put apart, only meet through registers
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || flush) begin
+      queue_space <= 3'(Depth);
+      queue_popped <= 1'b0;
+    end else begin
+      queue_space <= queue_space - {2'd0, row_push} + {2'd0, queue_popped};
+      queue_popped <= queue_pop;
+    end
+  end
+
   assign queue_head = queue[queue_read];
   assign queue_ready = queue_count != 3'd0;
 
@@ -316,13 +335,17 @@ module tlsu_addr_lane #(
     end
   end
 
-  assign issue_free = !issue_valid || issue_go;
+  assign issue_open = !issue_valid || issue_go;
   assign request_push = issue_go && !issue_stage.store;
   assign store_send = issue_go && issue_stage.store && issue_stage.last;
   assign serial_send = store_send && tile_overlap;
 
   // check stage
-  assign check_go = check_valid && issue_free;
+  // a spare register behind the issue register takes the line when the
+  // issue register is held, so the check stage moves on a registered flag
+  // and the hold of a line does not reach back to the row queue in the
+  // same cycle
+  assign check_go = check_valid && !spare_valid;
   assign check_free = !check_valid || check_go;
   assign row_start = !second_line;
   assign head_entry_ok = queue_head.store || !row_start || free_available[queue_head.part];
@@ -386,20 +409,42 @@ module tlsu_addr_lane #(
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_hit <= 16'd0;
-    end else if (check_go) begin
-      issue_valid <= 1'b1;
-      issue_hit <= check_hit;
+      spare_valid <= 1'b0;
+      spare_hit <= 16'd0;
     end else begin
-      if (issue_go) begin
-        issue_valid <= 1'b0;
+      if (issue_open) begin
+        issue_valid <= spare_valid || check_go;
+        issue_hit <= spare_valid ? (spare_hit & snoop_valid) : check_hit;
+      end else begin
+        issue_hit <= issue_hit & snoop_valid;
       end
-      issue_hit <= issue_hit & snoop_valid;
+      if (issue_open) begin
+        spare_valid <= 1'b0;
+      end else if (check_go) begin
+        spare_valid <= 1'b1;
+        spare_hit <= check_hit;
+      end else begin
+        spare_hit <= spare_hit & snoop_valid;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (check_go) begin
-      issue_stage <= check_stage;
+    if (issue_open) begin
+      issue_stage <= spare_valid ? spare_stage : check_stage;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!issue_open && check_go) begin
+      spare_stage <= check_stage;
+    end
+  end
+
+  // line A of a store row, kept once it leaves for the store merge
+  always_ff @(posedge clk_core) begin
+    if (issue_go && !issue_stage.half) begin
+      issue_line_a <= issue_stage.line;
     end
   end
 
@@ -477,7 +522,7 @@ module tlsu_addr_lane #(
       trd_start <= 4'd0;
       if (store_send) begin
         stq_part <= issue_stage.part;
-        stq_line <= issue_stage.line - {41'd0, issue_stage.half};
+        stq_line <= issue_stage.half ? issue_line_a : issue_stage.line;
         stq_two <= issue_stage.two;
         stq_tile <= issue_stage.tile;
         stq_row <= issue_stage.row;
@@ -528,7 +573,7 @@ module tlsu_addr_lane #(
     end
   end
 
-  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !skid_valid && !l1d_req_valid;
+  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !spare_valid && !skid_valid && !l1d_req_valid;
 
 `ifndef SYNTHESIS
   one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(store_send && load_start));
