@@ -187,7 +187,7 @@ package tlsu_model_pkg;
     int first_request_cycle;
     int last_request_cycle;
 
-    bit issued[16][2];
+    bit sent[16][2];
     bit opened[16];
     bit back[16][2];
     bit bad[16];
@@ -222,8 +222,8 @@ package tlsu_model_pkg;
       pending_writes = 0;
       last_write_cycle = -1;
       for (int r = 0; r < 16; r++) begin
-        issued[r][0] = 0;
-        issued[r][1] = 0;
+        sent[r][0] = 0;
+        sent[r][1] = 0;
         opened[r] = 0;
         back[r][0] = 0;
         back[r][1] = 0;
@@ -247,9 +247,9 @@ package tlsu_model_pkg;
       return int'(desc.rows);
     endfunction
 
-    function bit row_issued(int row);
+    function bit row_sent(int row);
       for (int h = 0; h < desc.line_count(row); h++)
-        if (!issued[row][h]) return 0;
+        if (!sent[row][h]) return 0;
       return 1;
     endfunction
 
@@ -262,13 +262,13 @@ package tlsu_model_pkg;
     function bit outstanding();
       for (int r = pass_start; r < rows(); r++)
         for (int h = 0; h < desc.line_count(r); h++)
-          if (issued[r][h] && !back[r][h]) return 1;
+          if (sent[r][h] && !back[r][h]) return 1;
       return 0;
     endfunction
 
-    function bit pass_issued();
+    function bit pass_sent();
       for (int r = pass_start; r < rows(); r++)
-        if (!row_issued(r)) return 0;
+        if (!row_sent(r)) return 0;
       return 1;
     endfunction
 
@@ -312,8 +312,8 @@ package tlsu_model_pkg;
       report_row = -1;
       state = TILE_ACTIVE;
       for (int r = row; r < rows(); r++) begin
-        issued[r][0] = 0;
-        issued[r][1] = 0;
+        sent[r][0] = 0;
+        sent[r][1] = 0;
         opened[r] = 0;
         back[r][0] = 0;
         back[r][1] = 0;
@@ -494,14 +494,14 @@ package tlsu_model_pkg;
       return 0;
     endfunction
 
-    // no new tile starts while a fault waits for its answer or its replay is being issued
+    // no new tile starts while a fault waits for its answer or its replay is being sent
     function void check_start(tlsu_tile tile, string port);
       if (tile.pass > 0 && !tile.pass_started) begin
         foreach (tiles[i]) begin
           tlsu_tile older = tiles[i];
           if (older.id >= tile.id) break;
           if (older.state == TILE_ACTIVE && older.pass > 0 && !older.pass_started && older.answer_cycle < tile.answer_cycle)
-            fail($sformatf("%s: replay of tag %0d issued ahead of the older replay of tag %0d", port, tile.desc.tag, older.desc.tag));
+            fail($sformatf("%s: replay of tag %0d sent ahead of the older replay of tag %0d", port, tile.desc.tag, older.desc.tag));
         end
       end
       tile.pass_started = 1;
@@ -511,8 +511,8 @@ package tlsu_model_pkg;
         if (other == tile) continue;
         if (other.state == TILE_REPORTED && other.report_cycle <= cycle - 2)
           fail($sformatf("%s: tag %0d started while the fault of tag %0d is unanswered", port, tile.desc.tag, other.desc.tag));
-        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_issued() && other.id < tile.id)
-          fail($sformatf("%s: tag %0d started before the replay of tag %0d was issued", port, tile.desc.tag, other.desc.tag));
+        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_sent() && other.id < tile.id)
+          fail($sformatf("%s: tag %0d started before the replay of tag %0d was sent", port, tile.desc.tag, other.desc.tag));
       end
       tile.started = 1;
       tile.first_request_cycle = cycle;
@@ -525,9 +525,9 @@ package tlsu_model_pkg;
         for (int r = tile.pass_start; r < tile.rows(); r++) begin
           if (r % 2 != lane) continue;
           for (int h = 0; h < tile.desc.line_count(r); h++)
-            if (!tile.issued[r][h] && tile.desc.row_line(r, h) == line) begin
+            if (!tile.sent[r][h] && tile.desc.row_line(r, h) == line) begin
               tlsu_access access = new(tile, r, h, lane);
-              tile.issued[r][h] = 1;
+              tile.sent[r][h] = 1;
               return access;
             end
         end
@@ -567,7 +567,7 @@ package tlsu_model_pkg;
         request_wait[lane] = access;
       end
       if (snoop_hit(access.tile, line, snoop_valid, snoop_lines))
-        fail($sformatf("l1d_req lane %0d line %h of tag %0d issued over a store-buffer entry of its set",
+        fail($sformatf("l1d_req lane %0d line %h of tag %0d sent over a store-buffer entry of its set",
                        lane, line, access.tile.desc.tag));
       if (ready) begin
         if (requests.exists(lane * 512 + int'(tag)))
@@ -710,12 +710,12 @@ package tlsu_model_pkg;
           for (int h = 0; h < tile.desc.line_count(r); h++) begin
             mask_t expect_enables;
             data_t expect_data;
-            if (tile.issued[r][h] || tile.desc.row_line(r, h) != line) continue;
+            if (tile.sent[r][h] || tile.desc.row_line(r, h) != line) continue;
             store_expect(tile, r, h, expect_enables, expect_data);
             if (expect_enables != enables) continue;
             if ((data & expand_mask(enables)) == (expect_data & expand_mask(enables))) begin
               tlsu_access access = new(tile, r, h, lane);
-              tile.issued[r][h] = 1;
+              tile.sent[r][h] = 1;
               return access;
             end
             if (candidate == null) candidate = new(tile, r, h, lane);
@@ -732,7 +732,7 @@ package tlsu_model_pkg;
           $display("  data     %h", data & expand_mask(enables));
           $display("  expected %h", expect_data & expand_mask(enables));
         end
-        candidate.tile.issued[candidate.row][candidate.half] = 1;
+        candidate.tile.sent[candidate.row][candidate.half] = 1;
       end
       return candidate;
     endfunction
@@ -765,19 +765,19 @@ package tlsu_model_pkg;
           tlsu_tile older = tiles[i];
           if (older.id >= access.tile.id) break;
           if (!older.complete_for_fence())
-            fail($sformatf("store tag %0d issued line %h before tag %0d completed", access.tile.desc.tag, line, older.desc.tag));
+            fail($sformatf("store tag %0d sent line %h before tag %0d completed", access.tile.desc.tag, line, older.desc.tag));
         end
         if (access.tile.desc.overlapping() && access.row > 0) begin
           tlsu_tile tile = access.tile;
           int previous = access.row - 1;
           if (previous >= tile.pass_start && !(tile.row_back(previous) && tile.last_back[previous] < cycle))
-            fail($sformatf("overlapping store tag %0d issued row %0d before row %0d was acknowledged",
+            fail($sformatf("overlapping store tag %0d sent row %0d before row %0d was acknowledged",
                            tile.desc.tag, access.row, previous));
         end
         store_wait[lane] = access;
       end
       if (snoop_hit(access.tile, line, snoop_valid, snoop_lines))
-        fail($sformatf("l1d_st lane %0d line %h of tag %0d issued over a store-buffer entry of its set",
+        fail($sformatf("l1d_st lane %0d line %h of tag %0d sent over a store-buffer entry of its set",
                        lane, line, access.tile.desc.tag));
       if (ready) begin
         if (stores.exists(lane * 512 + int'(tag)))
@@ -880,7 +880,7 @@ package tlsu_model_pkg;
         return;
       end
       if (tile.outstanding())
-        fail($sformatf("fault of tag %0d reported before every issued row finished", tag));
+        fail($sformatf("fault of tag %0d reported before every sent row finished", tag));
       if (row != lowest) fail($sformatf("fault of tag %0d reports row %0d, lowest faulting row is %0d", tag, row, lowest));
       if (store != tile.is_store()) fail($sformatf("fault of tag %0d reports store %0d", tag, store));
       for (int r = tile.pass_start; r < lowest; r++)
@@ -912,7 +912,7 @@ package tlsu_model_pkg;
       end
       tile.start_pass(tile.report_row, snoop, cycle);
 
-      // younger tiles not yet started, or whose replay is not yet issued, take the set again too
+      // younger tiles not yet started, or whose replay is not yet sent, take the set again too
       foreach (tiles[i]) begin
         tlsu_tile younger = tiles[i];
         if (younger.id <= tile.id || younger.state != TILE_ACTIVE) continue;

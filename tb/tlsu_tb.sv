@@ -792,7 +792,7 @@ module tlsu_tb;
     apb_compare(address, data, expected, mask);
   endtask
 
-  // test helpers
+  // waits and traffic settings
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk_core);

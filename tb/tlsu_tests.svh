@@ -1,4 +1,4 @@
-  // stimulus helpers
+  // stimulus
 
   task automatic random_load(bit transpose, output tlsu_desc desc);
     int treg = core.free_treg(model);
@@ -190,6 +190,20 @@
       k++;
     end
     wait_idle();
+
+    // rows r and r + 8 of one partition finish in consecutive cycles, each reading its first line back
+    hit_min = 6;
+    hit_max = 6;
+    returns_in_order = 1;
+    k = 0;
+    while (k < 6) begin
+      tlsu_desc desc = make_desc(k % 2 ? OP_TRANSPOSE : OP_LOAD, gen.region + 48'(k * 4096 + 'h40000 + 24), 128, 16, 64, 2, k);
+      for (int r = 0; r < 8; r++) return_delay_lines[desc.row_line(r, 1)] = 5 + k / 2;
+      send(desc);
+      wait_idle();
+      return_delay_lines.delete();
+      k++;
+    end
 
     // every element size on the longest rows, out of order with misses
     traffic_random();
