@@ -31,10 +31,10 @@ bench-build:
 
 bench: bench-build
 	rm -f $(BENCH_DIR)/run.*.log
-	printf '%s\n' $(foreach run,$(BENCH_RUNS),'$(run) $(call bench_plusargs,$(run))') | \
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),'$(run) $(call bench_plusargs,$(run))') | \
 	  xargs -P $(BENCH_THREADS) -L 1 sh -c 'timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/obj/bench "$$@" $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/run.$$0.log 2>&1; true'
-	failed=0; \
+	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/run.$$run.log; \
 	  if $(call bench_verdict,$$log); then echo "PASS $$run"; \
@@ -47,7 +47,7 @@ bench: bench-build
 bench-sim:
 	@test -n '$(SIM_BENCH)' || { echo "no simulator command: tools/sim.mk is missing"; exit 1; }
 	mkdir -p $(BENCH_DIR)/sim
-	failed=0; \
+	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/run.$$run.log; \
 	  plusargs="+test=$${run%%.*}"; case $$run in *.*) plusargs="$$plusargs +seed=$${run#*.}";; esac; \
