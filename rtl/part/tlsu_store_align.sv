@@ -249,7 +249,7 @@ module tlsu_store_align (
                         | ((occupancy == 2'd1) & (port_slot == emit_slot))
                         | (push & (push_slot == port_slot));
 
-  a_queue_room: assert property (@(posedge clk) disable iff (!reset_n) !push || (occupancy != 2'd2 || emit_last));
-  a_slice_row: assert property (@(posedge clk) disable iff (!reset_n) !trf_valid || port_row_known);
+  a_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !push || (occupancy != 2'd2 || emit_last));
+  a_slice_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !trf_valid || port_row_known);
 
 endmodule

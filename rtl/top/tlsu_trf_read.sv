@@ -77,7 +77,7 @@ module tlsu_trf_read (
     assign trf_data[128*p +: 128] = data;
 
     // a row may start only as the previous one sends its last slice
-    start_spacing: assert property (@(posedge clk_core) disable iff (!rst_core_n) !trd_start[p] || !valid || slice == 2'd3);
+    start_spacing: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !trd_start[p] || !valid || slice == 2'd3);
   end
 
 endmodule

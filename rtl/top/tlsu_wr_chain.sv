@@ -52,7 +52,7 @@ module tlsu_wr_chain (
       assign chain_valid[column_index+1] = chain_valid[column_index] | wr_valid[P];
       assign chain[column_index+1] = chain[column_index] | fields;
 
-      idle_low: assert property (@(posedge clk_core) disable iff (!rst_core_n) wr_valid[P] || fields == '0);
+      idle_low: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) wr_valid[P] || fields == '0);
     end
 
     assign {treg, column, index, esize, count, data} = chain[4];
@@ -142,7 +142,7 @@ module tlsu_wr_chain (
     assign trf_wr_data[512*lane +: 512] = write_data;
 
     // the partitions of a lane never write in the same cycle
-    single_writer: assert property (@(posedge clk_core) disable iff (!rst_core_n) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
+    single_writer: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
   end
 
 endmodule
