@@ -14,3 +14,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 14-part-bank-select,9bf18e2,tlsu_part,detailed placement,8.4,0.0,15.9,,,3363.6,20437
 15-part-route,deeb78f,tlsu_part,detailed route and fillers,24.3,0.0,7.9,0,0,3887.7,25589
 20-rob-entries,1644b83,tlsu_part,synthesis,,,,,,,16141
+16-part-full-signoff,deeb78f,tlsu_part,sign-off (gatesim and mutants open),63.1,0.0,8.3,0,0,3887.7,25589
