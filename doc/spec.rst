@@ -387,6 +387,13 @@ cycle. The pipeline never reads a line in the cycle that writes it, because
 the partner read in cycle 2 addresses the other half of the entry that is
 being written.
 
+The layout reads a copy of the kit's abstract of the macro. The kit's
+abstract starts the M4 supply rails 0.024 um from the pin column, inside the
+end-of-line keep-out of half the pins, so the router cannot reach those pins
+within the rules. The copy starts the rails 0.12 um from the pin edge and keeps
+the kit's pins, size and obstructions. A real register file's abstract must
+leave its pins the same room.
+
 The macro's timing view is typical only (TT, 0.7 V, 25 C), and it stands for
 every corner. Every figure that rests on it carries a 10% derate and is an
 estimate.
@@ -639,6 +646,15 @@ Each ``fakeregfile_128x64`` counts 3 mW at full rate, 24 mW per partition and
 their power is spread over the block instead of along one channel. The power
 and drop figures are estimates until the IR analysis runs on the placed design
 with activity from the sustained workload run.
+
+Sign-off adds the configured 3 mW to the power that the macro's Liberty gives
+its clock and data pins, about 6 mW more in the workload. Each bank then
+counts 9.05 mW and a partition about 78 mW (estimate), while the top's figure
+of 375 mW counts 3 mW a bank. Over the array the partition's M5 straps stand
+1.35 um apart, a quarter of the core pitch, and every M6 strap drops two cuts
+onto each 0.12 um M5 strap that it crosses. With a single cut at the few
+core straps over a bank, those cuts carried over 1 mA each and the drop was
+2.35%.
 
 Sizes
 -----
