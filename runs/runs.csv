@@ -15,3 +15,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 15-part-route,deeb78f,tlsu_part,detailed route and fillers,24.3,0.0,7.9,0,0,3887.7,25589
 20-rob-entries,1644b83,tlsu_part,synthesis,,,,,,,16141
 16-part-full-signoff,deeb78f,tlsu_part,sign-off (gatesim and mutants open),63.1,0.0,8.3,0,0,3887.7,25589
+13-top-buses-on-tracks,3af4185 (netlist 33b9aa0),tlsu,global route trial,57.8,0.0,1.8,9837,,8862.1,62412
