@@ -44,7 +44,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 set max_channel 12.0
-set strip_range {27.0 33.0}
+set strip_ranges {west {27.0 33.0} east {27.0 33.0} north {37.0 43.0} south {37.0 43.0}}
 set max_cell_utilization 0.50
 
 # partitions
@@ -121,8 +121,8 @@ set strips [dict create \
   east [expr {$die_right - [dict get $right 3]}] \
   north [expr {$die_top - [dict get $top 0]}] \
   south [expr {[dict get $bottom 4] - $die_bottom}]]
-lassign $strip_range strip_least strip_most
 dict for {side size} $strips {
+  lassign [dict get $strip_ranges $side] strip_least strip_most
   verdict [expr {$size >= $strip_least && $size <= $strip_most}] strip/$side \
     [format "%.3f um, within %.0f to %.0f" $size $strip_least $strip_most]
 }

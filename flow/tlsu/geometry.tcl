@@ -11,7 +11,11 @@ proc tlsu_snap_up {value grid {residue 0.0}} {
 # Partition row 1 is placed MX, so its M6 tracks land on the top's tracks only
 # when its origin is offset by (2 * track offset - height) modulo the pitch.
 proc tlsu_geometry {width height} {
-  set strip 30.0
+  set side_strip 30.0
+  # The north and south strips carry all the traffic across the partition
+  # columns beside the buses on the reserved tracks. At 30 um the cut west of
+  # the second column was 930 tracks short (run 14).
+  set end_strip 40.0
   set channel_max 12.0
   set core_margin 1.08
   set site_width 0.054
@@ -21,15 +25,15 @@ proc tlsu_geometry {width height} {
   set m6_offset 0.016
 
   set column_pitch [tlsu_snap_down [expr {$width + $channel_max}] $m5_pitch]
-  set west [tlsu_snap_up $strip $m5_pitch]
+  set west [tlsu_snap_up $side_strip $m5_pitch]
 
   set mirrored_residue [expr {2 * $m6_offset - $height}]
   set mirrored_residue [expr {$mirrored_residue - $m6_pitch * floor($mirrored_residue / $m6_pitch)}]
-  set south_row [tlsu_snap_up $strip $m6_pitch $mirrored_residue]
+  set south_row [tlsu_snap_up $end_strip $m6_pitch $mirrored_residue]
   set north_row [tlsu_snap_down [expr {$south_row + $height + $channel_max}] $m6_pitch]
 
-  set die_width [tlsu_snap_up [expr {$west + 3 * $column_pitch + $width + $strip}] $site_width]
-  set die_height [tlsu_snap_up [expr {$north_row + $height + $strip}] $row_height]
+  set die_width [tlsu_snap_up [expr {$west + 3 * $column_pitch + $width + $side_strip}] $site_width]
+  set die_height [tlsu_snap_up [expr {$north_row + $height + $end_strip}] $row_height]
 
   set core_x [tlsu_snap_down [expr {$die_width - $core_margin}] $site_width]
   set core_y [tlsu_snap_down [expr {$die_height - $core_margin}] $row_height]
