@@ -41,10 +41,13 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+
+    # saved ahead of the extraction, which may drop the router's patches
+    write_db $results/5_2_route_eco.odb
     puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
     read_routed_wires $results/5_2_route_eco_after
     report_slack after
 } else {
     puts "eco: nothing to repair"
+    file copy -force $results/5_2_route.odb $results/5_2_route_eco.odb
 }
-write_db $results/5_2_route_eco.odb
