@@ -15,7 +15,7 @@ ROB_ENTRIES  cells    registers source
 ============ ======== ========= =========================================
 
 64 is nearest the estimate and stays. The routed partition at 64 holds
-25,559 cells (run 14), with the clock tree, hold buffers and scan.
+25,589 cells (run 15), with the clock tree, hold buffers and scan.
 
 Open: the top holds four tile slots, and a 16-row tile gives each partition
 two rows, so no more than 8 rows of a partition are in flight. Entries 8 to
