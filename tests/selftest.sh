@@ -25,4 +25,7 @@ expect pass python3 scripts/check_withdrawn.py tests/cases/withdrawn/good_netlis
 expect fail python3 scripts/check_withdrawn.py tests/cases/withdrawn/bad_netlist.v
 expect fail python3 scripts/check_withdrawn.py tests/cases/withdrawn/missing.v
 
+expect pass python3 scripts/vt_share.py tests/cases/vt_share/within_limit.v
+expect fail python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def
+
 exit $status

@@ -1,0 +1,1 @@
+include $(ROOT)/flow/checks.mk
