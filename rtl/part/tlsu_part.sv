@@ -1,5 +1,5 @@
 module tlsu_part #(
-  parameter int ROB_ENTRIES = 64
+  parameter int ROB_ENTRIES = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -17,7 +17,7 @@ module tlsu_part #(
   input  logic [5:0]   cmd_entry,
   input  logic         cmd_store,
   input  logic         cmd_transpose,
-  input  logic [1:0]   cmd_tile,
+  input  logic [3:0]   cmd_tile,
   input  logic [3:0]   cmd_row,
   input  logic [2:0]   cmd_treg,
   input  logic [1:0]   cmd_esize,
@@ -26,7 +26,7 @@ module tlsu_part #(
 
   output logic         done_valid,
   output logic [5:0]   done_entry,
-  output logic [1:0]   done_tile,
+  output logic [3:0]   done_tile,
   output logic [3:0]   done_row,
   output logic         done_fault,
 
@@ -76,7 +76,7 @@ module tlsu_part #(
   logic [5:0] command_entry;
   logic       command_store;
   logic       command_transpose;
-  logic [1:0] command_tile;
+  logic [3:0] command_tile;
   logic [3:0] command_row;
   logic [2:0] command_treg;
   logic [1:0] command_esize;

@@ -1,5 +1,5 @@
 module tlsu_part_rob #(
-  parameter int ROB_ENTRIES = 64
+  parameter int ROB_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -15,7 +15,7 @@ module tlsu_part_rob #(
   input  logic [5:0]   cmd_entry,
   input  logic         cmd_store,
   input  logic         cmd_transpose,
-  input  logic [1:0]   cmd_tile,
+  input  logic [3:0]   cmd_tile,
   input  logic [3:0]   cmd_row,
   input  logic [2:0]   cmd_treg,
   input  logic [1:0]   cmd_esize,
@@ -40,13 +40,13 @@ module tlsu_part_rob #(
 
   output logic         done_valid,
   output logic [5:0]   done_entry,
-  output logic [1:0]   done_tile,
+  output logic [3:0]   done_tile,
   output logic [3:0]   done_row,
   output logic         done_fault
 );
 
   typedef struct packed {
-    logic [1:0] tile;
+    logic [3:0] tile;
     logic [3:0] row;
     logic [2:0] treg;
     logic [1:0] esize;
@@ -57,7 +57,7 @@ module tlsu_part_rob #(
 
   typedef struct packed {
     logic [5:0] entry;
-    logic [1:0] tile;
+    logic [3:0] tile;
     logic [3:0] row;
     logic [2:0] treg;
     logic [1:0] esize;

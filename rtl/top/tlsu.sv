@@ -69,6 +69,10 @@ module tlsu (
   output logic          apb_pslverr
 );
 
+  // reorder entries in each partition, the partition's default. the free
+  // lists and CONFIG take the same value
+  localparam int RobEntries = 32;
+
   // resets
   logic          ctrl_rst_n;
   logic          west_rst_n;
@@ -98,12 +102,12 @@ module tlsu (
   // order check
   logic [15:0]   snoop_valid;
   logic          set_load;
-  logic [1:0]    set_load_tile;
+  logic [3:0]    set_load_tile;
   logic [15:0]   set_load_value;
   logic          recapture;
-  logic [3:0]    recapture_tiles;
+  logic [15:0]   recapture_tiles;
   logic [83:0]   check_line;
-  logic [3:0]    check_tile;
+  logic [7:0]    check_tile;
   logic [31:0]   check_hit;
 
   // address generator
@@ -114,7 +118,8 @@ module tlsu (
   logic          gen_flush;
   logic          gen_flush_safe;
   logic          commit_open;
-  logic [3:0]    committed;
+  logic [15:0]   committed;
+  logic [3:0]    commit_slot;
   logic [1:0]    gen_op;
   logic [47:0]   gen_base;
   logic [31:0]   gen_stride;
@@ -122,7 +127,7 @@ module tlsu (
   logic [6:0]    gen_bytes;
   logic [1:0]    gen_esize;
   logic [2:0]    gen_treg;
-  logic [1:0]    gen_tile;
+  logic [3:0]    gen_tile;
   logic [3:0]    gen_first_row;
   logic          gen_overlap;
   logic          store_row_done;
@@ -132,7 +137,7 @@ module tlsu (
   logic [3:0]    stq_part;
   logic [83:0]   stq_line;
   logic [1:0]    stq_two;
-  logic [3:0]    stq_tile;
+  logic [7:0]    stq_tile;
   logic [7:0]    stq_row;
   logic [7:0]    st_room;
   logic [7:0]    trd_start;
@@ -158,7 +163,7 @@ module tlsu (
   logic [47:0]   cmd_entry;
   logic [7:0]    cmd_store;
   logic [7:0]    cmd_transpose;
-  logic [15:0]   cmd_tile;
+  logic [31:0]   cmd_tile;
   logic [31:0]   cmd_row;
   logic [23:0]   cmd_treg;
   logic [15:0]   cmd_esize;
@@ -166,7 +171,7 @@ module tlsu (
   logic [55:0]   cmd_bytes;
   logic [7:0]    done_valid;
   logic [47:0]   done_entry;
-  logic [15:0]   done_tile;
+  logic [31:0]   done_tile;
   logic [31:0]   done_row;
   logic [7:0]    done_fault;
   logic [7:0]    wr_valid;
@@ -263,7 +268,9 @@ module tlsu (
     .check_hit     (check_hit)
   );
 
-  tlsu_addr_gen u_gen (
+  tlsu_addr_gen #(
+    .RobEntries(RobEntries)
+  ) u_gen (
     .clk_core      (clk_core),
     .rst_n         (ctrl_rst_n),
     .port_rst_n    (port_rst_n),
@@ -274,6 +281,7 @@ module tlsu (
     .flush_safe    (gen_flush_safe),
     .commit_open   (commit_open),
     .committed     (committed),
+    .commit_slot   (commit_slot),
     .gen_op        (gen_op),
     .gen_base      (gen_base),
     .gen_stride    (gen_stride),
@@ -322,6 +330,7 @@ module tlsu (
     .clk_core          (clk_core),
     .rst_n             (ctrl_rst_n),
     .port_rst_n        (port_rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_error        (head_error),
     .head_op           (head_op),
@@ -340,6 +349,7 @@ module tlsu (
     .gen_idle          (gen_idle),
     .gen_flush_safe    (gen_flush_safe),
     .committed         (committed),
+    .commit_slot       (commit_slot),
     .gen_load          (gen_load),
     .gen_replay        (gen_replay),
     .flush             (gen_flush),
@@ -468,7 +478,9 @@ module tlsu (
   );
 
   // register file
-  tlsu_apb_regs u_apb (
+  tlsu_apb_regs #(
+    .ROB_ENTRIES(RobEntries)
+  ) u_apb (
     .pclk        (pclk),
     .apb_presetn (apb_presetn),
     .apb_psel    (apb_psel),
@@ -507,7 +519,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[5:0]),
     .cmd_store    (cmd_store[0]),
     .cmd_transpose(cmd_transpose[0]),
-    .cmd_tile     (cmd_tile[1:0]),
+    .cmd_tile     (cmd_tile[3:0]),
     .cmd_row      (cmd_row[3:0]),
     .cmd_treg     (cmd_treg[2:0]),
     .cmd_esize    (cmd_esize[1:0]),
@@ -515,7 +527,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[6:0]),
     .done_valid   (done_valid[0]),
     .done_entry   (done_entry[5:0]),
-    .done_tile    (done_tile[1:0]),
+    .done_tile    (done_tile[3:0]),
     .done_row     (done_row[3:0]),
     .done_fault   (done_fault[0]),
     .wr_valid     (wr_valid[0]),
@@ -550,7 +562,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[11:6]),
     .cmd_store    (cmd_store[1]),
     .cmd_transpose(cmd_transpose[1]),
-    .cmd_tile     (cmd_tile[3:2]),
+    .cmd_tile     (cmd_tile[7:4]),
     .cmd_row      (cmd_row[7:4]),
     .cmd_treg     (cmd_treg[5:3]),
     .cmd_esize    (cmd_esize[3:2]),
@@ -558,7 +570,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[13:7]),
     .done_valid   (done_valid[1]),
     .done_entry   (done_entry[11:6]),
-    .done_tile    (done_tile[3:2]),
+    .done_tile    (done_tile[7:4]),
     .done_row     (done_row[7:4]),
     .done_fault   (done_fault[1]),
     .wr_valid     (wr_valid[1]),
@@ -593,7 +605,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[17:12]),
     .cmd_store    (cmd_store[2]),
     .cmd_transpose(cmd_transpose[2]),
-    .cmd_tile     (cmd_tile[5:4]),
+    .cmd_tile     (cmd_tile[11:8]),
     .cmd_row      (cmd_row[11:8]),
     .cmd_treg     (cmd_treg[8:6]),
     .cmd_esize    (cmd_esize[5:4]),
@@ -601,7 +613,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[20:14]),
     .done_valid   (done_valid[2]),
     .done_entry   (done_entry[17:12]),
-    .done_tile    (done_tile[5:4]),
+    .done_tile    (done_tile[11:8]),
     .done_row     (done_row[11:8]),
     .done_fault   (done_fault[2]),
     .wr_valid     (wr_valid[2]),
@@ -636,7 +648,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[23:18]),
     .cmd_store    (cmd_store[3]),
     .cmd_transpose(cmd_transpose[3]),
-    .cmd_tile     (cmd_tile[7:6]),
+    .cmd_tile     (cmd_tile[15:12]),
     .cmd_row      (cmd_row[15:12]),
     .cmd_treg     (cmd_treg[11:9]),
     .cmd_esize    (cmd_esize[7:6]),
@@ -644,7 +656,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[27:21]),
     .done_valid   (done_valid[3]),
     .done_entry   (done_entry[23:18]),
-    .done_tile    (done_tile[7:6]),
+    .done_tile    (done_tile[15:12]),
     .done_row     (done_row[15:12]),
     .done_fault   (done_fault[3]),
     .wr_valid     (wr_valid[3]),
@@ -679,7 +691,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[29:24]),
     .cmd_store    (cmd_store[4]),
     .cmd_transpose(cmd_transpose[4]),
-    .cmd_tile     (cmd_tile[9:8]),
+    .cmd_tile     (cmd_tile[19:16]),
     .cmd_row      (cmd_row[19:16]),
     .cmd_treg     (cmd_treg[14:12]),
     .cmd_esize    (cmd_esize[9:8]),
@@ -687,7 +699,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[34:28]),
     .done_valid   (done_valid[4]),
     .done_entry   (done_entry[29:24]),
-    .done_tile    (done_tile[9:8]),
+    .done_tile    (done_tile[19:16]),
     .done_row     (done_row[19:16]),
     .done_fault   (done_fault[4]),
     .wr_valid     (wr_valid[4]),
@@ -722,7 +734,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[35:30]),
     .cmd_store    (cmd_store[5]),
     .cmd_transpose(cmd_transpose[5]),
-    .cmd_tile     (cmd_tile[11:10]),
+    .cmd_tile     (cmd_tile[23:20]),
     .cmd_row      (cmd_row[23:20]),
     .cmd_treg     (cmd_treg[17:15]),
     .cmd_esize    (cmd_esize[11:10]),
@@ -730,7 +742,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[41:35]),
     .done_valid   (done_valid[5]),
     .done_entry   (done_entry[35:30]),
-    .done_tile    (done_tile[11:10]),
+    .done_tile    (done_tile[23:20]),
     .done_row     (done_row[23:20]),
     .done_fault   (done_fault[5]),
     .wr_valid     (wr_valid[5]),
@@ -765,7 +777,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[41:36]),
     .cmd_store    (cmd_store[6]),
     .cmd_transpose(cmd_transpose[6]),
-    .cmd_tile     (cmd_tile[13:12]),
+    .cmd_tile     (cmd_tile[27:24]),
     .cmd_row      (cmd_row[27:24]),
     .cmd_treg     (cmd_treg[20:18]),
     .cmd_esize    (cmd_esize[13:12]),
@@ -773,7 +785,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[48:42]),
     .done_valid   (done_valid[6]),
     .done_entry   (done_entry[41:36]),
-    .done_tile    (done_tile[13:12]),
+    .done_tile    (done_tile[27:24]),
     .done_row     (done_row[27:24]),
     .done_fault   (done_fault[6]),
     .wr_valid     (wr_valid[6]),
@@ -808,7 +820,7 @@ module tlsu (
     .cmd_entry    (cmd_entry[47:42]),
     .cmd_store    (cmd_store[7]),
     .cmd_transpose(cmd_transpose[7]),
-    .cmd_tile     (cmd_tile[15:14]),
+    .cmd_tile     (cmd_tile[31:28]),
     .cmd_row      (cmd_row[31:28]),
     .cmd_treg     (cmd_treg[23:21]),
     .cmd_esize    (cmd_esize[15:14]),
@@ -816,7 +828,7 @@ module tlsu (
     .cmd_bytes    (cmd_bytes[55:49]),
     .done_valid   (done_valid[7]),
     .done_entry   (done_entry[47:42]),
-    .done_tile    (done_tile[15:14]),
+    .done_tile    (done_tile[31:28]),
     .done_row     (done_row[31:28]),
     .done_fault   (done_fault[7]),
     .wr_valid     (wr_valid[7]),

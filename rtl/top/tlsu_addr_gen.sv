@@ -1,4 +1,6 @@
-module tlsu_addr_gen (
+module tlsu_addr_gen #(
+  parameter int RobEntries = 32
+) (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         port_rst_n,
@@ -8,7 +10,8 @@ module tlsu_addr_gen (
   input  logic         flush,
   output logic         flush_safe,
   input  logic         commit_open,
-  output logic [3:0]   committed,
+  output logic [15:0]  committed,
+  output logic [3:0]   commit_slot,
   input  logic [1:0]   gen_op,
   input  logic [47:0]  gen_base,
   input  logic [31:0]  gen_stride,
@@ -16,7 +19,7 @@ module tlsu_addr_gen (
   input  logic [6:0]   gen_bytes,
   input  logic [1:0]   gen_esize,
   input  logic [2:0]   gen_treg,
-  input  logic [1:0]   gen_tile,
+  input  logic [3:0]   gen_tile,
   input  logic [3:0]   gen_first_row,
   input  logic         gen_overlap,
   input  logic         store_row_done,
@@ -24,14 +27,14 @@ module tlsu_addr_gen (
   input  logic [47:0]  done_entry,
   input  logic [15:0]  snoop_valid,
   output logic [83:0]  check_line,
-  output logic [3:0]   check_tile,
+  output logic [7:0]   check_tile,
   input  logic [31:0]  check_hit,
   input  logic [7:0]   st_room,
   output logic [7:0]   cmd_valid,
   output logic [47:0]  cmd_entry,
   output logic [7:0]   cmd_store,
   output logic [7:0]   cmd_transpose,
-  output logic [15:0]  cmd_tile,
+  output logic [31:0]  cmd_tile,
   output logic [31:0]  cmd_row,
   output logic [23:0]  cmd_treg,
   output logic [15:0]  cmd_esize,
@@ -41,7 +44,7 @@ module tlsu_addr_gen (
   output logic [3:0]   stq_part,
   output logic [83:0]  stq_line,
   output logic [1:0]   stq_two,
-  output logic [3:0]   stq_tile,
+  output logic [7:0]   stq_tile,
   output logic [7:0]   stq_row,
   output logic [7:0]   trd_start,
   output logic [23:0]  trd_treg,
@@ -52,9 +55,6 @@ module tlsu_addr_gen (
   output logic [17:0]  l1d_req_tag,
   output logic         idle
 );
-
-  // reorder entries per partition, the partition's default
-  localparam int RobEntries = 64;
 
   // next tile, taken by each lane once
   logic        next_valid;
@@ -71,14 +71,12 @@ module tlsu_addr_gen (
   logic        next_overlap;
   logic [1:0]  next_esize;
   logic [2:0]  next_treg;
-  logic [1:0]  next_tile;
+  logic [3:0]  next_tile;
   logic [47:0] stride_wide;
 
   // tile start order
-  logic [1:0]  order_slot [4];
-  logic [1:0]  order_read;
-  logic [1:0]  order_write;
-  logic [2:0]  order_count;
+  logic        order_push;
+  logic [4:0]  order_count;
   logic [1:0]  lane_commit;
   logic        commit_any;
   logic [1:0]  lane_flush_safe;
@@ -102,7 +100,7 @@ module tlsu_addr_gen (
   logic [5:0]  lane_cmd_entry [2];
   logic        lane_cmd_store [2];
   logic        lane_cmd_transpose [2];
-  logic [1:0]  lane_cmd_tile [2];
+  logic [3:0]  lane_cmd_tile [2];
   logic [3:0]  lane_cmd_row [2];
   logic [2:0]  lane_cmd_treg [2];
   logic [1:0]  lane_cmd_esize [2];
@@ -152,34 +150,35 @@ module tlsu_addr_gen (
     end
   end
 
-  // tiles start in load order. a replayed tile has started already
+  // tiles start in load order, which is the order of their slots, so the
+  // next tile to start is a count. a replayed tile has started already, and
+  // a flush drops only tiles that have not
   assign commit_any = |lane_commit;
+  assign order_push = gen_load && !gen_replay;
 
   always_ff @(posedge clk_core) begin
-    if (gen_load && !gen_replay) begin
-      order_slot[order_write] <= gen_tile;
+    if (!rst_n) begin
+      commit_slot <= 4'd0;
+    end else begin
+      commit_slot <= commit_slot + {3'd0, commit_any};
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || flush) begin
-      order_read <= 2'd0;
-      order_write <= 2'd0;
-      order_count <= 3'd0;
+      order_count <= 5'd0;
     end else begin
-      order_read <= order_read + {1'b0, commit_any};
-      order_write <= order_write + {1'b0, gen_load && !gen_replay};
-      order_count <= order_count + {2'd0, gen_load && !gen_replay} - {2'd0, commit_any};
+      order_count <= order_count + {4'd0, order_push} - {4'd0, commit_any};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 16; t++) begin
       if (!rst_n) begin
         committed[t] <= 1'b0;
-      end else if (gen_load && !gen_replay && (gen_tile == 2'(t))) begin
+      end else if (order_push && (gen_tile == 4'(t))) begin
         committed[t] <= 1'b0;
-      end else if (commit_any && (order_slot[order_read] == 2'(t))) begin
+      end else if (commit_any && (commit_slot == 4'(t))) begin
         committed[t] <= 1'b1;
       end
     end
@@ -266,15 +265,15 @@ module tlsu_addr_gen (
       .next_treg     (next_treg),
       .next_tile     (next_tile),
       .committed     (committed),
-      .commit_open   (commit_open && (order_count != 3'd0)),
-      .commit_tile   (order_slot[order_read]),
+      .commit_open   (commit_open && (order_count != 5'd0)),
+      .commit_tile   (commit_slot),
       .commit        (lane_commit[lane]),
       .free_available(free_available[4*lane +: 4]),
       .free_entry    (free_entry[24*lane +: 24]),
       .free_take     (free_take[4*lane +: 4]),
       .snoop_valid   (snoop_valid),
       .check_line    (check_line[42*lane +: 42]),
-      .check_tile    (check_tile[2*lane +: 2]),
+      .check_tile    (check_tile[4*lane +: 4]),
       .check_hit     (check_hit[16*lane +: 16]),
       .st_room       (st_room[4*lane +: 4]),
       .serial_row    (serial_row),
@@ -294,7 +293,7 @@ module tlsu_addr_gen (
       .stq_part      (stq_part[2*lane +: 2]),
       .stq_line      (stq_line[42*lane +: 42]),
       .stq_two       (stq_two[lane]),
-      .stq_tile      (stq_tile[2*lane +: 2]),
+      .stq_tile      (stq_tile[4*lane +: 4]),
       .stq_row       (stq_row[4*lane +: 4]),
       .trd_start     (lane_trd_start[lane]),
       .trd_treg      (lane_trd_treg[lane]),
@@ -315,7 +314,7 @@ module tlsu_addr_gen (
       cmd_entry[6*p +: 6] = lane_cmd_entry[p / 4];
       cmd_store[p] = lane_cmd_store[p / 4];
       cmd_transpose[p] = lane_cmd_transpose[p / 4];
-      cmd_tile[2*p +: 2] = lane_cmd_tile[p / 4];
+      cmd_tile[4*p +: 4] = lane_cmd_tile[p / 4];
       cmd_row[4*p +: 4] = lane_cmd_row[p / 4];
       cmd_treg[3*p +: 3] = lane_cmd_treg[p / 4];
       cmd_esize[2*p +: 2] = lane_cmd_esize[p / 4];
@@ -331,7 +330,7 @@ module tlsu_addr_gen (
 
 `ifndef SYNTHESIS
   load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) gen_load |-> (gen_ready || flush));
-  one_tile_commits: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) commit_any |-> (order_count != 3'd0));
+  one_tile_commits: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) commit_any |-> (order_count != 5'd0));
   one_serial_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) serial_send != 2'b11);
 `endif
 

@@ -19,17 +19,17 @@ module tlsu_addr_lane #(
   input  logic        next_overlap,
   input  logic [1:0]  next_esize,
   input  logic [2:0]  next_treg,
-  input  logic [1:0]  next_tile,
-  input  logic [3:0]  committed,
+  input  logic [3:0]  next_tile,
+  input  logic [15:0] committed,
   input  logic        commit_open,
-  input  logic [1:0]  commit_tile,
+  input  logic [3:0]  commit_tile,
   output logic        commit,
   input  logic [3:0]  free_available,
   input  logic [23:0] free_entry,
   output logic [3:0]  free_take,
   input  logic [15:0] snoop_valid,
   output logic [41:0] check_line,
-  output logic [1:0]  check_tile,
+  output logic [3:0]  check_tile,
   input  logic [15:0] check_hit,
   input  logic [3:0]  st_room,
   input  logic [3:0]  serial_row,
@@ -39,7 +39,7 @@ module tlsu_addr_lane #(
   output logic [5:0]  cmd_entry,
   output logic        cmd_store,
   output logic        cmd_transpose,
-  output logic [1:0]  cmd_tile,
+  output logic [3:0]  cmd_tile,
   output logic [3:0]  cmd_row,
   output logic [2:0]  cmd_treg,
   output logic [1:0]  cmd_esize,
@@ -49,7 +49,7 @@ module tlsu_addr_lane #(
   output logic [1:0]  stq_part,
   output logic [41:0] stq_line,
   output logic        stq_two,
-  output logic [1:0]  stq_tile,
+  output logic [3:0]  stq_tile,
   output logic [3:0]  stq_row,
   output logic [3:0]  trd_start,
   output logic [2:0]  trd_treg,
@@ -74,7 +74,7 @@ module tlsu_addr_lane #(
     logic [6:0]  bytes;
     logic [2:0]  treg;
     logic [1:0]  esize;
-    logic [1:0]  tile;
+    logic [3:0]  tile;
   } row_t;
 
   typedef struct packed {
@@ -90,7 +90,7 @@ module tlsu_addr_lane #(
     logic [6:0]  bytes;
     logic [2:0]  treg;
     logic [1:0]  esize;
-    logic [1:0]  tile;
+    logic [3:0]  tile;
   } line_t;
 
   // tile registers
@@ -102,7 +102,7 @@ module tlsu_addr_lane #(
   logic        tile_overlap;
   logic [1:0]  tile_esize;
   logic [2:0]  tile_treg;
-  logic [1:0]  tile_slot;
+  logic [3:0]  tile_slot;
 
   // row loop
   logic [23:0] address_low;
@@ -471,7 +471,7 @@ module tlsu_addr_lane #(
       cmd_entry <= 6'd0;
       cmd_store <= 1'b0;
       cmd_transpose <= 1'b0;
-      cmd_tile <= 2'd0;
+      cmd_tile <= 4'd0;
       cmd_row <= 4'd0;
       cmd_treg <= 3'd0;
       cmd_esize <= 2'd0;
@@ -512,7 +512,7 @@ module tlsu_addr_lane #(
       stq_part <= 2'd0;
       stq_line <= 42'd0;
       stq_two <= 1'b0;
-      stq_tile <= 2'd0;
+      stq_tile <= 4'd0;
       stq_row <= 4'd0;
       trd_start <= 4'd0;
       trd_treg <= 3'd0;

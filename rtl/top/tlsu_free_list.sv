@@ -1,5 +1,5 @@
 module tlsu_free_list #(
-  parameter int Entries = 64
+  parameter int Entries = 32
 ) (
   input  logic       clk_core,
   input  logic       rst_n,
@@ -10,20 +10,29 @@ module tlsu_free_list #(
   input  logic [5:0] given_entry
 );
 
-  localparam logic [63:0] AllFree = 64'((65'd1 << Entries) - 65'd1);
+  // entries come in groups of eight, 32 or 64 in all
+  localparam int Groups = Entries / 8;
+  localparam int GroupBits = $clog2(Groups);
+  localparam int IndexBits = GroupBits + 3;
 
-  logic [63:0] free;
-  logic [63:0] free_next;
-  logic [7:0]  group_any;
-  logic [2:0]  group_first [8];
-  logic [2:0]  group_last [8];
-  logic [2:0]  group_pick;
-  logic [2:0]  group_top;
-  logic        several;
-  logic [5:0]  lowest;
-  logic [5:0]  highest;
-  logic        taken;
-  logic [5:0]  taken_entry;
+  if (Entries != 8 * Groups || Groups < 2 || Groups > 8) begin : g_entries_check
+    $error("Entries must be 16 to 64 in steps of eight");
+  end
+
+  logic [Entries-1:0]   free;
+  logic [Entries-1:0]   free_next;
+  logic [Groups-1:0]    group_any;
+  logic [2:0]           group_first [Groups];
+  logic [2:0]           group_last [Groups];
+  logic [GroupBits-1:0] group_pick;
+  logic [GroupBits-1:0] group_top;
+  logic                 several;
+  logic [IndexBits-1:0] lowest;
+  logic [IndexBits-1:0] highest;
+  logic [IndexBits-1:0] picked;
+  logic                 taken;
+  logic [IndexBits-1:0] taken_entry;
+  logic [IndexBits-1:0] given;
 
   function automatic logic [2:0] last_of_eight(input logic [7:0] bits);
     logic [2:0] index;
@@ -47,17 +56,17 @@ module tlsu_free_list #(
     return index;
   endfunction
 
-  // lowest and highest free entry, eight groups in parallel
+  // lowest and highest free entry, the groups in parallel
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
+    for (int g = 0; g < Groups; g++) begin
       group_any[g] = |free[8*g +: 8];
       group_first[g] = first_of_eight(free[8*g +: 8]);
       group_last[g] = last_of_eight(free[8*g +: 8]);
     end
   end
 
-  assign group_pick = first_of_eight(group_any);
-  assign group_top = last_of_eight(group_any);
+  assign group_pick = GroupBits'(first_of_eight(8'(group_any)));
+  assign group_top = GroupBits'(last_of_eight(8'(group_any)));
 
   // the entry is picked from registers. the lowest and highest free entries
   // of the last cycle differ whenever two were free, so one of them is still
@@ -65,7 +74,7 @@ module tlsu_free_list #(
   always_ff @(posedge clk_core) begin
     lowest <= {group_pick, group_first[group_pick]};
     highest <= {group_top, group_last[group_top]};
-    taken_entry <= entry;
+    taken_entry <= picked;
   end
 
   always_ff @(posedge clk_core) begin
@@ -76,14 +85,16 @@ module tlsu_free_list #(
     end
   end
 
-  assign entry = (taken && (taken_entry == lowest)) ? highest : lowest;
+  assign picked = (taken && (taken_entry == lowest)) ? highest : lowest;
+  assign entry = 6'(picked);
 
   // one entry at most is taken a cycle, so two free entries now leave one
-  // for the next cycle. the flag is registered to keep the free list off the
-  // check stage's path
+  // for the next cycle, and so does one if it is not taken now. the flag is
+  // registered to keep the free list off the check stage's path, which
+  // reaches it only through the take of this cycle
   always_comb begin
-    several = (group_any & (group_any - 8'd1)) != 8'd0;
-    for (int g = 0; g < 8; g++) begin
+    several = (group_any & (group_any - Groups'(1))) != '0;
+    for (int g = 0; g < Groups; g++) begin
       if ((free[8*g +: 8] & (free[8*g +: 8] - 8'd1)) != 8'd0) begin
         several = 1'b1;
       end
@@ -94,32 +105,35 @@ module tlsu_free_list #(
     if (!rst_n) begin
       available <= 1'b0;
     end else begin
-      available <= several;
+      available <= several || ((group_any != '0) && !take);
     end
   end
 
   // update
+  assign given = IndexBits'(given_entry);
+
   always_comb begin
     free_next = free;
     if (take) begin
-      free_next[entry] = 1'b0;
+      free_next[picked] = 1'b0;
     end
     if (give) begin
-      free_next[given_entry] = 1'b1;
+      free_next[given] = 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      free <= AllFree;
+      free <= '1;
     end else begin
       free <= free_next;
     end
   end
 
 `ifndef SYNTHESIS
-  take_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) take |-> free[entry]);
-  give_only_used: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) give |-> !free[given_entry]);
+  take_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) take |-> free[picked]);
+  give_only_used: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    give |-> ((32'(given_entry) < Entries) && !free[given]));
 `endif
 
 endmodule

@@ -12,7 +12,7 @@ module tlsu_store_merge (
   input  logic [3:0]    stq_part,
   input  logic [83:0]   stq_line,
   input  logic [1:0]    stq_two,
-  input  logic [3:0]    stq_tile,
+  input  logic [7:0]    stq_tile,
   input  logic [7:0]    stq_row,
   output logic [7:0]    st_room,
   output logic [1:0]    l1d_st_valid,
@@ -28,7 +28,7 @@ module tlsu_store_merge (
   logic [511:0] head_data [8];
   logic [63:0]  head_be [8];
   logic [41:0]  row_line [8];
-  logic [1:0]   row_tile [8];
+  logic [3:0]   row_tile [8];
   logic [3:0]   row_number [8];
   logic [7:0]   take;
 
@@ -44,7 +44,7 @@ module tlsu_store_merge (
     logic         room;
     logic         row_two;
     logic [41:0]  line;
-    logic [1:0]   tile;
+    logic [3:0]   tile;
     logic [3:0]   row;
     logic [1:0]   slice;
     logic         slice_last;
@@ -75,7 +75,7 @@ module tlsu_store_merge (
       end else if (push) begin
         row_two <= stq_two[LANE];
         line <= stq_line[42*LANE +: 42];
-        tile <= stq_tile[2*LANE +: 2];
+        tile <= stq_tile[4*LANE +: 4];
         row <= stq_row[4*LANE +: 4];
       end
     end
@@ -179,7 +179,7 @@ module tlsu_store_merge (
     logic [1:0]   grant_column;
     logic         issue;
     logic [41:0]  selected_line;
-    logic [1:0]   selected_tile;
+    logic [3:0]   selected_tile;
     logic [3:0]   selected_row;
     logic         selected_half;
     logic [63:0]  selected_be;
@@ -224,7 +224,7 @@ module tlsu_store_merge (
       selected_data = '0;
       for (int c = 0; c < 4; c++) begin
         selected_line = selected_line | (row_line[4*lane+c] & {42{grant[c]}});
-        selected_tile = selected_tile | (row_tile[4*lane+c] & {2{grant[c]}});
+        selected_tile = selected_tile | (row_tile[4*lane+c] & {4{grant[c]}});
         selected_row = selected_row | (row_number[4*lane+c] & {4{grant[c]}});
         selected_half = selected_half | (head_half[4*lane+c] & grant[c]);
         selected_be = selected_be | (head_be[4*lane+c] & {64{grant[c]}});
@@ -236,7 +236,7 @@ module tlsu_store_merge (
     assign issue = !skid_valid && |ready_lines;
     assign take[4*lane +: 4] = grant & {4{!skid_valid}};
     assign next_line = selected_line + 42'(selected_half);
-    assign next_tag = {selected_tile, selected_row, selected_half, 2'b00};
+    assign next_tag = {selected_tile, selected_row, selected_half};
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin

@@ -2,6 +2,7 @@ module tlsu_tile_ctrl (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
   input  logic         head_valid,
   input  logic         head_error,
   input  logic [1:0]   head_op,
@@ -19,7 +20,8 @@ module tlsu_tile_ctrl (
   input  logic         gen_ready,
   input  logic         gen_idle,
   input  logic         gen_flush_safe,
-  input  logic [3:0]   committed,
+  input  logic [15:0]  committed,
+  input  logic [3:0]   commit_slot,
   output logic         gen_load,
   output logic         gen_replay,
   output logic         flush,
@@ -31,7 +33,7 @@ module tlsu_tile_ctrl (
   output logic [6:0]   gen_bytes,
   output logic [1:0]   gen_esize,
   output logic [2:0]   gen_treg,
-  output logic [1:0]   gen_tile,
+  output logic [3:0]   gen_tile,
   output logic [3:0]   gen_first_row,
   output logic         gen_overlap,
   input  logic [1:0]   stq_push,
@@ -39,12 +41,12 @@ module tlsu_tile_ctrl (
   input  logic [1:0]   stq_two,
   output logic         store_row_done,
   output logic         set_load,
-  output logic [1:0]   set_load_tile,
+  output logic [3:0]   set_load_tile,
   output logic [15:0]  set_load_value,
   output logic         recapture,
-  output logic [3:0]   recapture_tiles,
+  output logic [15:0]  recapture_tiles,
   input  logic [7:0]   done_valid,
-  input  logic [15:0]  done_tile,
+  input  logic [31:0]  done_tile,
   input  logic [31:0]  done_row,
   input  logic [7:0]   done_fault,
   input  logic [7:0]   ret_stray,
@@ -76,80 +78,91 @@ module tlsu_tile_ctrl (
   localparam logic [1:0] StatusError = 2'd1;
   localparam logic [1:0] StatusCancel = 2'd2;
 
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [47:0] base;
+    logic [31:0] stride;
+    logic [4:0]  rows;
+    logic [6:0]  bytes;
+    logic [1:0]  esize;
+    logic [2:0]  treg;
+    logic [5:0]  tag;
+    logic        overlap;
+  } tile_t;
+
   // tile slots
-  logic [3:0]  slot_valid;
-  logic [3:0]  slot_cancel;
-  logic [1:0]  slot_op [4];
-  logic [47:0] slot_base [4];
-  logic [31:0] slot_stride [4];
-  logic [4:0]  slot_rows [4];
-  logic [6:0]  slot_bytes [4];
-  logic [1:0]  slot_esize [4];
-  logic [2:0]  slot_treg [4];
-  logic [5:0]  slot_tag [4];
-  logic        slot_overlap [4];
-  logic [15:0] row_done [4];
-  logic [15:0] row_fault [4];
-  logic [15:0] row_done_next [4];
-  logic [15:0] row_fault_next [4];
-  logic [3:0]  slot_all_done;
-  logic [3:0]  older [4];
-  logic [3:0]  slot_store;
-  logic [3:0]  slot_faulted;
-  logic [3:0]  slot_finish;
-  logic [3:0]  older_faulted;
-  logic [3:0]  older_open;
-  logic [3:0]  slot_open;
-  logic [3:0]  report_candidate;
-  logic [3:0]  lowest_fault [4];
-  logic [15:0] done_set [4];
-  logic [15:0] fault_set [4];
+  tile_t       head_tile;
+  tile_t       slot_tile [16];
+  logic [15:0] slot_valid;
+  logic [15:0] slot_cancel;
+  logic [15:0] slot_store;
+  logic [15:0] slot_all_done;
+  logic [15:0] slot_faulted;
+  logic [15:0] slot_finish;
+  logic [15:0] slot_open;
+  logic [15:0] row_done [16];
+  logic [15:0] row_fault [16];
+  logic [15:0] row_done_next [16];
+  logic [15:0] row_fault_next [16];
+  logic [15:0] done_set [16];
+  logic [15:0] fault_set [16];
+
+  // slot ring
+  logic [3:0]  tail;
+  logic [3:0]  oldest;
+  logic [15:0] from_oldest;
+  logic [15:0] later_valid;
+  logic        ring_room;
 
   // start
-  logic [3:0]  slot_kept;
+  logic        slots_empty;
+  logic        store_active;
   logic        store_held;
+  logic [15:0] head_spare_rows;
   logic        fault_held;
-  logic        free_exists;
-  logic [1:0]  free_slot;
   logic        fence_ok;
   logic        new_ready;
   logic        new_ready_kept;
-  logic [1:0]  new_slot;
   logic        start_new;
   logic        start_replay;
   logic        start_restart;
-  logic [3:0]  restart_pending;
-  logic        restart_any;
-  logic [1:0]  restart_slot;
-  logic [3:0]  older_restart;
+  logic        restart_active;
+  logic        reload;
+  logic [3:0]  reload_slot;
+  logic [3:0]  reload_next;
   logic        commit_hold;
 
   // completion
   logic        finish_any;
-  logic [1:0]  finish_slot;
+  logic [15:0] finish_pick;
+  logic [5:0]  finish_tag;
   logic        error_pop;
 
   // fault report and answer
+  logic        report_candidate;
   logic        report_active;
-  logic [1:0]  report_slot;
+  logic [3:0]  report_slot;
+  logic [15:0] report_onehot;
+  logic [4:0]  report_rows;
+  logic [5:0]  report_tag;
+  logic        report_store;
+  logic [3:0]  report_lowest;
   logic [3:0]  report_row;
   logic [15:0] replay_rows;
   logic [31:0] fault_record;
   logic        report_now;
   logic        report_start;
-  logic [1:0]  report_pick;
   logic        answer_valid;
   logic        answer_cancel;
   logic        answer_replay;
   logic        replay_pending;
   logic        replay_issuing;
-  logic [1:0]  replay_slot;
   logic [3:0]  replay_row;
   logic        fault_seen;
   logic        rows_open;
 
   // store rows of the one store tile
-  logic [1:0]  store_slot;
+  logic [3:0]  store_slot;
   logic [15:0] store_sent;
   logic [15:0] store_two;
   logic [15:0] store_ack_a;
@@ -159,7 +172,7 @@ module tlsu_tile_ctrl (
 
   // input registers
   logic [7:0]  credit_valid;
-  logic [1:0]  credit_tile [8];
+  logic [3:0]  credit_tile [8];
   logic [3:0]  credit_row [8];
   logic [7:0]  credit_fault;
   logic [1:0]  ack_valid;
@@ -170,7 +183,6 @@ module tlsu_tile_ctrl (
   logic [7:0]  stray_seen;
   logic [3:0]  stray_sum;
   logic [1:0]  ack_good;
-  logic        store_live;
   logic [15:0] expect_a;
   logic [15:0] expect_b;
   logic [2:0]  line_events;
@@ -196,17 +208,6 @@ module tlsu_tile_ctrl (
   logic [3:0]  ack_row [2];
   logic [1:0]  ack_half;
   logic [1:0]  ack_faulted;
-
-  function automatic logic [1:0] first_of_four(input logic [3:0] bits);
-    logic [1:0] index;
-    index = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 2'(i);
-      end
-    end
-    return index;
-  endfunction
 
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
     logic [3:0] index;
@@ -250,7 +251,7 @@ module tlsu_tile_ctrl (
     credit_fault <= done_fault;
     ack_fault <= l1d_st_ack_fault;
     for (int p = 0; p < 8; p++) begin
-      credit_tile[p] <= done_tile[2*p +: 2];
+      credit_tile[p] <= done_tile[4*p +: 4];
       credit_row[p] <= done_row[4*p +: 4];
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -260,24 +261,66 @@ module tlsu_tile_ctrl (
 
   // slot summaries
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      slot_store[s] = slot_op[s] == OpStore;
+    for (int s = 0; s < 16; s++) begin
+      slot_store[s] = slot_tile[s].op == OpStore;
       slot_finish[s] = slot_valid[s] && (slot_cancel[s] || (slot_all_done[s] && !slot_faulted[s]));
       slot_open[s] = slot_valid[s] && !slot_all_done[s];
     end
   end
 
-  // start rules
-  // a new descriptor is judged on the slots as they are after this cycle's
-  // completion
+  // slot ring
+  // slots are taken in ring order at the tail, and tiles start in the same
+  // order, so age is the distance from the oldest live slot. that pointer
+  // moves to the first live slot at or after it, a cycle after slots free
   always_comb begin
-    slot_kept = slot_valid;
-    if (finish_any) begin
-      slot_kept[finish_slot] = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      from_oldest[s] = 4'(s) >= oldest;
     end
   end
 
-  assign store_held = |(slot_kept & slot_store);
+  assign later_valid = slot_valid & from_oldest;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      oldest <= 4'd0;
+    end else if (later_valid != 16'd0) begin
+      oldest <= first_of_sixteen(later_valid);
+    end else if (slot_valid != 16'd0) begin
+      oldest <= first_of_sixteen(slot_valid);
+    end else begin
+      oldest <= tail;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tail <= 4'd0;
+    end else if (start_new) begin
+      tail <= tail + 4'd1;
+    end
+  end
+
+  // the tail slot is free whenever it is not the oldest. while the pointer
+  // lags a freed oldest slot the ring counts as full, so a new tile never
+  // takes the place of the oldest
+  assign slots_empty = slot_valid == 16'd0;
+  assign ring_room = (oldest != tail) || slots_empty;
+
+  // start rules
+  // a store tile holds the only live slot, so a load is judged on it as it is
+  // after this cycle's completion. a store waits until every slot is free
+  assign store_held = store_active && !finish_any;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      store_active <= 1'b0;
+    end else if (start_new && (head_op == OpStore)) begin
+      store_active <= 1'b1;
+    end else if (finish_any) begin
+      store_active <= 1'b0;
+    end
+  end
+
   // a faulting line is known here only once the partition reports its row,
   // 7 or more cycles later, and without the tile. starts stop at the faulting
   // return itself, until every row in flight has been reported
@@ -296,42 +339,15 @@ module tlsu_tile_ctrl (
   // after a replay no new tile starts until the generator is idle again, so
   // no younger tile puts out a line ahead of the replayed rows
   assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
-  assign free_exists = slot_kept != 4'b1111;
-  assign free_slot = first_of_four(~slot_kept);
-  assign fence_ok = (head_op == OpStore) ? (slot_kept == 4'd0) : !store_held;
-  // a replay first drops every tile that was loaded but has not started, so
-  // the replayed rows go ahead of them. those tiles are loaded again from
-  // their slots, oldest first, before any new descriptor
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      older_restart[s] = 1'b0;
-      for (int t = 0; t < 4; t++) begin
-        if ((t != s) && older[t][s] && restart_pending[t]) begin
-          older_restart[s] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // the pick is registered. a restart follows the flush, or the previous
-  // restart's take of the next-tile register, by two cycles or more
-  assign restart_any = |restart_pending;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      restart_slot <= 2'd0;
-    end else begin
-      restart_slot <= first_of_four(restart_pending & ~older_restart);
-    end
-  end
+  assign fence_ok = (head_op == OpStore) ? slots_empty : !store_held;
   assign start_replay = replay_pending && gen_flush_safe;
-  assign start_restart = gen_ready && restart_any && !fault_held;
+  assign start_restart = gen_ready && restart_active && !fault_held;
 
   // a new descriptor is judged from registers one cycle ahead and starts once
   // the next-tile register is free. in between, slots can only be freed and
   // the head only popped by this start, and a fault that holds starts is
   // judged on the faulting return already
-  assign new_ready = !restart_any && head_valid && !head_error && free_exists && fence_ok && !fault_held && !ret_fault_seen;
+  assign new_ready = !restart_active && head_valid && !head_error && ring_room && fence_ok && !fault_held && !ret_fault_seen;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -341,24 +357,30 @@ module tlsu_tile_ctrl (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    new_slot <= free_slot;
-  end
-
   assign start_new = new_ready_kept && gen_ready;
   assign gen_load = start_new || start_restart || start_replay;
   assign gen_replay = start_replay;
   assign flush = start_replay;
 
+  // replay and restart
+  // a replay first drops every tile that was loaded but has not started, so
+  // the replayed rows go ahead of them. those tiles lie in ring order from
+  // the next tile to start up to the tail, and are loaded again from their
+  // slots in that order before any new descriptor
+  assign reload_next = reload_slot + 4'd1;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      restart_pending <= 4'd0;
+      restart_active <= 1'b0;
+      reload_slot <= 4'd0;
+    end else if (answer_replay) begin
+      reload_slot <= report_slot;
     end else if (start_replay) begin
-      for (int s = 0; s < 4; s++) begin
-        restart_pending[s] <= slot_valid[s] && !committed[s] && (replay_slot != 2'(s));
-      end
+      restart_active <= commit_slot != tail;
+      reload_slot <= commit_slot;
     end else if (start_restart) begin
-      restart_pending[restart_slot] <= 1'b0;
+      restart_active <= reload_next != tail;
+      reload_slot <= reload_next;
     end
   end
 
@@ -373,75 +395,66 @@ module tlsu_tile_ctrl (
 
   assign commit_open = !commit_hold;
 
-  // completion pick
-  assign finish_any = |slot_finish;
-  assign finish_slot = first_of_four(slot_finish);
+  // completion pick, the lowest finishing slot
+  assign finish_any = slot_finish != 16'd0;
+  assign finish_pick = slot_finish & (~slot_finish + 16'd1);
   assign error_pop = head_valid && head_error && !finish_any;
   assign queue_pop = start_new || error_pop;
 
-  // generator fields
   always_comb begin
-    if (replay_pending) begin
-      gen_op = slot_op[replay_slot];
-      gen_base = slot_base[replay_slot];
-      gen_stride = slot_stride[replay_slot];
-      gen_rows = slot_rows[replay_slot];
-      gen_bytes = slot_bytes[replay_slot];
-      gen_esize = slot_esize[replay_slot];
-      gen_treg = slot_treg[replay_slot];
-      gen_tile = replay_slot;
-      gen_first_row = replay_row;
-      gen_overlap = slot_overlap[replay_slot];
-    end else if (restart_any) begin
-      gen_op = slot_op[restart_slot];
-      gen_base = slot_base[restart_slot];
-      gen_stride = slot_stride[restart_slot];
-      gen_rows = slot_rows[restart_slot];
-      gen_bytes = slot_bytes[restart_slot];
-      gen_esize = slot_esize[restart_slot];
-      gen_treg = slot_treg[restart_slot];
-      gen_tile = restart_slot;
-      gen_first_row = 4'd0;
-      gen_overlap = slot_overlap[restart_slot];
-    end else begin
-      gen_op = head_op;
-      gen_base = head_base;
-      gen_stride = head_stride;
-      gen_rows = head_rows;
-      gen_bytes = head_bytes;
-      gen_esize = head_esize;
-      gen_treg = head_treg;
-      gen_tile = new_slot;
-      gen_first_row = 4'd0;
-      gen_overlap = head_overlap;
+    finish_tag = 6'd0;
+    for (int s = 0; s < 16; s++) begin
+      finish_tag = finish_tag | (slot_tile[s].tag & {6{finish_pick[s]}});
     end
   end
 
+  // generator fields
+  assign head_tile.op = head_op;
+  assign head_tile.base = head_base;
+  assign head_tile.stride = head_stride;
+  assign head_tile.rows = head_rows;
+  assign head_tile.bytes = head_bytes;
+  assign head_tile.esize = head_esize;
+  assign head_tile.treg = head_treg;
+  assign head_tile.tag = head_tag;
+  assign head_tile.overlap = head_overlap;
+
+  assign reload = replay_pending || restart_active;
+
+  assign gen_op = reload ? slot_tile[reload_slot].op : head_op;
+  assign gen_base = reload ? slot_tile[reload_slot].base : head_base;
+  assign gen_stride = reload ? slot_tile[reload_slot].stride : head_stride;
+  assign gen_rows = reload ? slot_tile[reload_slot].rows : head_rows;
+  assign gen_bytes = reload ? slot_tile[reload_slot].bytes : head_bytes;
+  assign gen_esize = reload ? slot_tile[reload_slot].esize : head_esize;
+  assign gen_treg = reload ? slot_tile[reload_slot].treg : head_treg;
+  assign gen_overlap = reload ? slot_tile[reload_slot].overlap : head_overlap;
+  assign gen_tile = reload ? reload_slot : tail;
+  assign gen_first_row = replay_pending ? replay_row : 4'd0;
+
   // snoop set of a new tile
   assign set_load = start_new;
-  assign set_load_tile = new_slot;
+  assign set_load_tile = tail;
   assign set_load_value = head_set;
 
   // store rows
   // an acknowledgement that names no outstanding line of the store tile is
   // dropped and counted as stray. it is checked in one cycle and applied in
   // the next, and a line found good is not expected again meanwhile
-  assign store_live = slot_valid[store_slot] && slot_store[store_slot];
-
   assign expect_a = store_sent & ~store_ack_a;
   assign expect_b = store_sent & store_two & ~store_ack_b;
 
-  // a lane's rows have their own parity, so only the lane's own waiting
-  // acknowledgement can name the same line
+  // the tag is {tile, row, half}. a lane's rows have their own parity, so
+  // only the lane's own waiting acknowledgement can name the same line
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [3:0] row;
       logic       half;
       logic       waiting;
-      row = ack_tag[lane][6:3];
-      half = ack_tag[lane][2];
+      row = ack_tag[lane][4:1];
+      half = ack_tag[lane][0];
       waiting = ack_taken[lane] && (ack_row[lane] == row) && (ack_half[lane] == half);
-      ack_good[lane] = ack_valid[lane] && store_live && (ack_tag[lane][8:7] == store_slot) && (ack_tag[lane][1:0] == 2'd0) &&
+      ack_good[lane] = ack_valid[lane] && store_active && (ack_tag[lane][8:5] == store_slot) &&
                        (row[0] == 1'(lane)) && (half ? expect_b[row] : expect_a[row]) && !waiting;
     end
   end
@@ -458,8 +471,8 @@ module tlsu_tile_ctrl (
 
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < 2; lane++) begin
-      ack_row[lane] <= ack_tag[lane][6:3];
-      ack_half[lane] <= ack_tag[lane][2];
+      ack_row[lane] <= ack_tag[lane][4:1];
+      ack_half[lane] <= ack_tag[lane][0];
       ack_faulted[lane] <= ack_fault[lane];
     end
   end
@@ -505,9 +518,9 @@ module tlsu_tile_ctrl (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      store_slot <= 2'd0;
+      store_slot <= 4'd0;
     end else if (start_new && (head_op == OpStore)) begin
-      store_slot <= new_slot;
+      store_slot <= tail;
     end
   end
 
@@ -515,74 +528,67 @@ module tlsu_tile_ctrl (
   // partition p owns rows with r[0] = p[2] and r[2:1] = p[1:0], so each row
   // listens to one partition's credit and to one store lane
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 16; s++) begin
       for (int r = 0; r < 16; r++) begin
         logic [2:0] part;
         logic credit_hit;
         logic store_hit;
         part = 3'(4 * (r % 2) + (r / 2) % 4);
-        credit_hit = credit_valid[part] && (credit_tile[part] == 2'(s)) && (credit_row[part] == 4'(r));
-        store_hit = store_slot == 2'(s);
+        credit_hit = credit_valid[part] && (credit_tile[part] == 4'(s)) && (credit_row[part] == 4'(r));
+        store_hit = store_slot == 4'(s);
         done_set[s][r] = credit_hit || (store_hit && store_finish[r]);
         fault_set[s][r] = (credit_hit && credit_fault[part]) || (store_hit && store_fault[r]);
       end
     end
   end
 
-  // lowest faulting row, read a cycle after the report is picked
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      lowest_fault[s] = first_of_sixteen(row_fault[s]);
-    end
-  end
-
-  // fault report pick, oldest first
-  // a tile is reported only when every older tile has all its rows back,
-  // because an older faulting row may still be on its way through a
-  // partition
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      older_faulted[s] = 1'b0;
-      older_open[s] = 1'b0;
-      for (int t = 0; t < 4; t++) begin
-        if ((t != s) && older[t][s] && slot_valid[t] && slot_faulted[t]) begin
-          older_faulted[s] = 1'b1;
-        end
-        if ((t != s) && older[t][s] && slot_open[t] && committed[t]) begin
-          older_open[s] = 1'b1;
-        end
-      end
-      report_candidate[s] = slot_valid[s] && !slot_cancel[s] && slot_faulted[s] && slot_all_done[s] && !older_faulted[s] && !older_open[s];
-    end
-  end
-
-  assign report_pick = first_of_four(report_candidate);
-  assign report_now = !report_active && !replay_pending && !replay_issuing && (|report_candidate);
+  // fault report pick
+  // tiles start in ring order, so a faulted tile is reported once it is the
+  // oldest live one: every older tile has then finished, and no older
+  // faulting row can still be on its way through a partition
+  assign report_candidate = slot_valid[oldest] && !slot_cancel[oldest] && slot_faulted[oldest] && slot_all_done[oldest];
+  assign report_now = !report_active && !replay_pending && !replay_issuing && report_candidate;
   assign answer_replay = answer_valid && !answer_cancel;
 
-  // slots
+  // reported tile, read a cycle after the pick
+  assign report_rows = slot_tile[report_slot].rows;
+  assign report_tag = slot_tile[report_slot].tag;
+  assign report_store = slot_store[report_slot];
+  assign report_lowest = first_of_sixteen(row_fault[report_slot]);
+
+  // rows past the end of the head descriptor, taken a cycle ahead like the
+  // start itself. the head only changes by a start or an error completion,
+  // and neither can come between the judging and the start
   always_ff @(posedge clk_core) begin
-    for (int s = 0; s < 4; s++) begin
-      if (start_new && (new_slot == 2'(s))) begin
-        slot_op[s] <= head_op;
-        slot_base[s] <= head_base;
-        slot_stride[s] <= head_stride;
-        slot_rows[s] <= head_rows;
-        slot_bytes[s] <= head_bytes;
-        slot_esize[s] <= head_esize;
-        slot_treg[s] <= head_treg;
-        slot_tag[s] <= head_tag;
-        slot_overlap[s] <= head_overlap;
-      end
+    head_spare_rows <= ~rows_below(head_rows);
+  end
+
+  // slot fields, one clock gate each, written when a new tile takes the slot
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic  fields_clk;
+    tile_t fields;
+
+    tlsu_clock_gate u_fields_gate (
+      .clk       (clk_core),
+      .reset_n   (rst_n),
+      .enable    (start_new && (tail == 4'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= head_tile;
     end
+
+    assign slot_tile[s] = fields;
   end
 
   // row state
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 16; s++) begin
       row_done_next[s] = row_done[s] | done_set[s];
       row_fault_next[s] = row_fault[s] | fault_set[s];
-      if (answer_valid && (report_slot == 2'(s))) begin
+      if (answer_valid && report_onehot[s]) begin
         row_fault_next[s] = 16'd0;
         if (!answer_cancel) begin
           row_done_next[s] = row_done[s] & ~replay_rows;
@@ -594,7 +600,7 @@ module tlsu_tile_ctrl (
   // the summaries are taken from the next row state, so they never lag the
   // rows they stand for
   always_ff @(posedge clk_core) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 16; s++) begin
       if (!rst_n) begin
         slot_valid[s] <= 1'b0;
         slot_cancel[s] <= 1'b0;
@@ -602,23 +608,18 @@ module tlsu_tile_ctrl (
         row_fault[s] <= 16'd0;
         slot_all_done[s] <= 1'b0;
         slot_faulted[s] <= 1'b0;
-        older[s] <= 4'd0;
-      end else if (start_new && (new_slot == 2'(s))) begin
+      end else if (start_new && (tail == 4'(s))) begin
         slot_valid[s] <= 1'b1;
         slot_cancel[s] <= 1'b0;
-        row_done[s] <= ~rows_below(head_rows);
+        row_done[s] <= head_spare_rows;
         row_fault[s] <= 16'd0;
         slot_all_done[s] <= 1'b0;
         slot_faulted[s] <= 1'b0;
-        older[s] <= 4'd0;
       end else begin
-        if (finish_any && (finish_slot == 2'(s))) begin
+        if (finish_pick[s]) begin
           slot_valid[s] <= 1'b0;
         end
-        if (start_new) begin
-          older[s][new_slot] <= slot_valid[s];
-        end
-        if (answer_valid && answer_cancel && (report_slot == 2'(s))) begin
+        if (answer_valid && answer_cancel && report_onehot[s]) begin
           slot_cancel[s] <= 1'b1;
         end
         row_done[s] <= row_done_next[s];
@@ -634,14 +635,14 @@ module tlsu_tile_ctrl (
     if (!rst_n) begin
       report_active <= 1'b0;
       report_start <= 1'b0;
-      report_slot <= 2'd0;
+      report_slot <= 4'd0;
+      report_onehot <= 16'd0;
       report_row <= 4'd0;
       replay_rows <= 16'd0;
       answer_valid <= 1'b0;
       answer_cancel <= 1'b0;
       replay_pending <= 1'b0;
       replay_issuing <= 1'b0;
-      replay_slot <= 2'd0;
       replay_row <= 4'd0;
       fault_record <= 32'd0;
       fault_info <= 32'd0;
@@ -651,20 +652,20 @@ module tlsu_tile_ctrl (
       report_start <= report_now;
       if (report_now) begin
         report_active <= 1'b1;
-        report_slot <= report_pick;
+        report_slot <= oldest;
+        report_onehot <= 16'd1 << oldest;
       end else if (answer_valid) begin
         report_active <= 1'b0;
       end
       if (report_start) begin
-        report_row <= lowest_fault[report_slot];
-        replay_rows <= rows_below(slot_rows[report_slot]) & ~rows_below({1'b0, lowest_fault[report_slot]});
-        fault_record <= {1'b1, 18'd0, slot_store[report_slot], lowest_fault[report_slot], 2'd0, slot_tag[report_slot]};
+        report_row <= report_lowest;
+        replay_rows <= rows_below(report_rows) & ~rows_below({1'b0, report_lowest});
+        fault_record <= {1'b1, 18'd0, report_store, report_lowest, 2'd0, report_tag};
       end
       // a copy for the register file, which sits in the south strip
       fault_info <= fault_record;
       if (answer_replay) begin
         replay_pending <= 1'b1;
-        replay_slot <= report_slot;
         replay_row <= report_row;
       end else if (start_replay) begin
         replay_pending <= 1'b0;
@@ -683,8 +684,7 @@ module tlsu_tile_ctrl (
   assign recapture = answer_replay;
 
   always_comb begin
-    recapture_tiles = slot_valid & ~committed;
-    recapture_tiles[report_slot] = 1'b1;
+    recapture_tiles = (slot_valid & ~committed) | report_onehot;
   end
 
   // core ports
@@ -701,17 +701,17 @@ module tlsu_tile_ctrl (
     end else begin
       core_done_valid <= finish_any || error_pop;
       if (finish_any) begin
-        core_done_tag <= slot_tag[finish_slot];
-        core_done_status <= slot_cancel[finish_slot] ? StatusCancel : StatusDone;
+        core_done_tag <= finish_tag;
+        core_done_status <= (|(finish_pick & slot_cancel)) ? StatusCancel : StatusDone;
       end else if (error_pop) begin
         core_done_tag <= head_tag;
         core_done_status <= StatusError;
       end
       core_fault_valid <= report_start;
       if (report_start) begin
-        core_fault_tag <= slot_tag[report_slot];
-        core_fault_row <= lowest_fault[report_slot];
-        core_fault_store <= slot_store[report_slot];
+        core_fault_tag <= report_tag;
+        core_fault_row <= report_lowest;
+        core_fault_store <= report_store;
       end
       if (report_start) begin
         core_replay_ready <= 1'b1;
@@ -774,16 +774,19 @@ module tlsu_tile_ctrl (
   end
 
 `ifndef SYNTHESIS
-  logic [3:0] done_orphan;
+  logic [15:0] done_orphan;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 16; s++) begin
       done_orphan[s] = (|done_set[s]) && !slot_valid[s];
     end
   end
 
-  credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) done_orphan == 4'd0);
+  credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) done_orphan == 16'd0);
   replay_answers_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) answer_valid |-> report_active);
+  tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
+  restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
 `endif
 
 endmodule

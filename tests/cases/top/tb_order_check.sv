@@ -8,12 +8,12 @@ module tb_order_check;
   logic [671:0] sb_line = '0;
   logic [15:0]  snoop_valid;
   logic         set_load = 1'b0;
-  logic [1:0]   set_load_tile = '0;
+  logic [3:0]   set_load_tile = '0;
   logic [15:0]  set_load_value = '0;
   logic         recapture = 1'b0;
-  logic [3:0]   recapture_tiles = '0;
+  logic [15:0]  recapture_tiles = '0;
   logic [83:0]  check_line = '0;
-  logic [3:0]   check_tile = '0;
+  logic [7:0]   check_tile = '0;
   logic [31:0]  check_hit;
 
   tlsu_order_check dut (.*);
@@ -28,7 +28,7 @@ module tb_order_check;
 
   task automatic expect_hits(input int lane, input int tile, input int entry, input logic [15:0] expected);
     @(negedge clk_core);
-    check_tile[2*lane +: 2] = 2'(tile);
+    check_tile[4*lane +: 4] = 4'(tile);
     check_line[42*lane +: 42] = entry_line(entry);
     #1;
     if (check_hit[16*lane +: 16] != expected) begin
@@ -40,7 +40,7 @@ module tb_order_check;
   task automatic load_set(input int tile, input logic [15:0] value);
     @(negedge clk_core);
     set_load = 1'b1;
-    set_load_tile = 2'(tile);
+    set_load_tile = 4'(tile);
     set_load_value = value;
     @(negedge clk_core);
     set_load = 1'b0;

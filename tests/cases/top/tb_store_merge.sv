@@ -15,7 +15,7 @@ module tb_store_merge;
   logic [3:0]    stq_part = '0;
   logic [83:0]   stq_line = '0;
   logic [1:0]    stq_two = '0;
-  logic [3:0]    stq_tile = '0;
+  logic [7:0]    stq_tile = '0;
   logic [7:0]    stq_row = '0;
   logic [7:0]    st_room;
   logic [1:0]    l1d_st_valid;
@@ -61,7 +61,7 @@ module tb_store_merge;
     int          offset;
     int          bytes;
     logic [41:0] line;
-    logic [1:0]  tile;
+    logic [3:0]  tile;
     logic [3:0]  row;
     logic        two;
     store_line_t first;
@@ -76,11 +76,11 @@ module tb_store_merge;
     if ($urandom_range(0, 15) == 0) begin
       line = '1;
     end
-    tile = 2'($urandom);
+    tile = 4'($urandom);
     row = {1'($urandom), 2'(p % 4), 1'(p / 4)};
     two = offset + bytes > 64;
     first.line = line;
-    first.tag = {tile, row, 1'b0, 2'b00};
+    first.tag = {tile, row, 1'b0};
     first.data = random_line();
     first.be = '0;
     for (int j = offset; j < 64 && j < offset + bytes; j++) begin
@@ -91,7 +91,7 @@ module tb_store_merge;
     if (two) begin
       two_line_rows++;
       second.line = line + 42'd1;
-      second.tag = {tile, row, 1'b1, 2'b00};
+      second.tag = {tile, row, 1'b1};
       second.data = random_line();
       second.be = '0;
       for (int j = 0; j < offset + bytes - 64; j++) begin
@@ -104,7 +104,7 @@ module tb_store_merge;
     stq_part[2*(p/4) +: 2] = 2'(p % 4);
     stq_line[42*(p/4) +: 42] = line;
     stq_two[p / 4] = two;
-    stq_tile[2*(p/4) +: 2] = tile;
+    stq_tile[4*(p/4) +: 4] = tile;
     stq_row[4*(p/4) +: 4] = row;
     emit_at[p] = cycle + $urandom_range(1, 10);
   endtask
@@ -135,7 +135,7 @@ module tb_store_merge;
           slice = cycle - emit_at[p];
           st_valid[p] = 1'b1;
           st_slice[2*p +: 2] = 2'(slice);
-          st_half[p] = pending_lines[p][0].tag[2];
+          st_half[p] = pending_lines[p][0].tag[0];
           st_data[128*p +: 128] = pending_lines[p][0].data[128*slice +: 128];
           st_be[16*p +: 16] = pending_lines[p][0].be[16*slice +: 16];
           if (slice == 3) begin
@@ -181,7 +181,7 @@ module tb_store_merge;
       if (l1d_st_valid[lane] && l1d_st_ready[lane]) begin
         logic [3:0] row;
         int         p;
-        row = l1d_st_tag[9*lane+3 +: 4];
+        row = l1d_st_tag[9*lane+1 +: 4];
         p = 4 * row[0] + row[2:1];
         issued++;
         if (row[0] != 1'(lane)) begin

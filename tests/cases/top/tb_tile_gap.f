@@ -1,3 +1,5 @@
+sim/ICGx1_ASAP7_75t_R.sv
+rtl/common/tlsu_clock_gate.sv
 rtl/top/tlsu_desc_queue.sv
 rtl/top/tlsu_order_check.sv
 rtl/top/tlsu_free_list.sv

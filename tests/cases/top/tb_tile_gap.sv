@@ -2,7 +2,7 @@
 
 module tb_tile_gap;
 
-  parameter int ROWS = 6;
+  parameter int ROWS = 4;
   parameter int TILES = 48;
   parameter int DONE_DELAY = 2;
 
@@ -44,12 +44,12 @@ module tb_tile_gap;
   logic          queue_pop;
   logic [15:0]   snoop_valid;
   logic          set_load;
-  logic [1:0]    set_load_tile;
+  logic [3:0]    set_load_tile;
   logic [15:0]   set_load_value;
   logic          recapture;
-  logic [3:0]    recapture_tiles;
+  logic [15:0]   recapture_tiles;
   logic [83:0]   check_line;
-  logic [3:0]    check_tile;
+  logic [7:0]    check_tile;
   logic [31:0]   check_hit;
   logic          gen_load;
   logic          gen_replay;
@@ -58,7 +58,8 @@ module tb_tile_gap;
   logic          gen_flush;
   logic          gen_flush_safe;
   logic          commit_open;
-  logic [3:0]    committed;
+  logic [15:0]   committed;
+  logic [3:0]    commit_slot;
   logic [1:0]    gen_op;
   logic [47:0]   gen_base;
   logic [31:0]   gen_stride;
@@ -66,7 +67,7 @@ module tb_tile_gap;
   logic [6:0]    gen_bytes;
   logic [1:0]    gen_esize;
   logic [2:0]    gen_treg;
-  logic [1:0]    gen_tile;
+  logic [3:0]    gen_tile;
   logic [3:0]    gen_first_row;
   logic          gen_overlap;
   logic          store_row_done;
@@ -74,7 +75,7 @@ module tb_tile_gap;
   logic [3:0]    stq_part;
   logic [83:0]   stq_line;
   logic [1:0]    stq_two;
-  logic [3:0]    stq_tile;
+  logic [7:0]    stq_tile;
   logic [7:0]    stq_row;
   logic [7:0]    trd_start;
   logic [23:0]   trd_treg;
@@ -94,7 +95,7 @@ module tb_tile_gap;
   logic [47:0]   cmd_entry;
   logic [7:0]    cmd_store;
   logic [7:0]    cmd_transpose;
-  logic [15:0]   cmd_tile;
+  logic [31:0]   cmd_tile;
   logic [31:0]   cmd_row;
   logic [23:0]   cmd_treg;
   logic [15:0]   cmd_esize;
@@ -102,7 +103,7 @@ module tb_tile_gap;
   logic [55:0]   cmd_bytes;
   logic [7:0]    done_valid = '0;
   logic [47:0]   done_entry = '0;
-  logic [15:0]   done_tile = '0;
+  logic [31:0]   done_tile = '0;
   logic [31:0]   done_row = '0;
 
   tlsu_desc_queue u_queue (
@@ -166,6 +167,7 @@ module tb_tile_gap;
     .flush_safe    (gen_flush_safe),
     .commit_open   (commit_open),
     .committed     (committed),
+    .commit_slot   (commit_slot),
     .gen_op        (gen_op),
     .gen_base      (gen_base),
     .gen_stride    (gen_stride),
@@ -214,6 +216,7 @@ module tb_tile_gap;
     .clk_core          (clk_core),
     .rst_n             (rst_n),
     .port_rst_n        (port_rst_n),
+    .scan_en           (1'b0),
     .head_valid        (head_valid),
     .head_error        (head_error),
     .head_op           (head_op),
@@ -232,6 +235,7 @@ module tb_tile_gap;
     .gen_idle          (gen_idle),
     .gen_flush_safe    (gen_flush_safe),
     .committed         (committed),
+    .commit_slot       (commit_slot),
     .gen_load          (gen_load),
     .gen_replay        (gen_replay),
     .flush             (gen_flush),
@@ -286,11 +290,12 @@ module tb_tile_gap;
   // partitions
   // each row command comes back as a done credit a fixed time later, so
   // slots and reorder entries are freed quickly. with credits two cycles
-  // after the command, tiles of four rows are still held by the four tile
-  // slots, and tiles of six rows or more must follow each other without a gap
+  // after the command, tiles of four rows or more must follow each other
+  // without a gap. a tile starts at most every other cycle, so tiles of
+  // three rows or fewer leave a lane idle in between
   logic [7:0]  pending_valid [DONE_DELAY];
   logic [47:0] pending_entry [DONE_DELAY];
-  logic [15:0] pending_tile [DONE_DELAY];
+  logic [31:0] pending_tile [DONE_DELAY];
   logic [31:0] pending_row [DONE_DELAY];
 
   always_ff @(posedge clk_core) begin
