@@ -244,6 +244,6 @@ module tlsu_part #(
   );
 
   // a load row must not refill the row buffer of a store that is still in flight
-  a_load_store_apart: assert property (@(posedge clk_core) disable iff (!reset_n) !(buffer_load && store_busy));
+  a_load_store_apart: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(buffer_load && store_busy));
 
 endmodule

@@ -409,11 +409,11 @@ module tlsu_part_rob #(
                       | (coarse_valid & (coarse_row.entry == cmd_entry))
                       | (fine_valid & (fine_row.entry == cmd_entry));
 
-  a_command_entry: assert property (@(posedge clk) disable iff (!reset_n) !load_command || (int'(cmd_entry) < ROB_ENTRIES));
-  a_command_free: assert property (@(posedge clk) disable iff (!reset_n) !load_command || !command_busy);
-  a_command_bytes: assert property (@(posedge clk) disable iff (!reset_n) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
-  a_command_esize: assert property (@(posedge clk) disable iff (!reset_n) !load_command || (cmd_esize != 2'd3));
-  a_command_column: assert property (@(posedge clk) disable iff (!reset_n) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
-  a_buffer_one_writer: assert property (@(posedge clk) disable iff (!reset_n) !(row_write && buffer_write != 4'd0));
+  a_command_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || (int'(cmd_entry) < ROB_ENTRIES));
+  a_command_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || !command_busy);
+  a_command_bytes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
+  a_command_esize: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || (cmd_esize != 2'd3));
+  a_command_column: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
+  a_buffer_one_writer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(row_write && buffer_write != 4'd0));
 
 endmodule
