@@ -251,11 +251,14 @@
     foreach (measure_cycles[i])
       if (measure_cycles[i] >= warm) counted++;
     rate = real'(counted) / real'(measure_last - warm + 1);
-    bound = 4.0 * 16.0 / real'(latency + 8 + 4);
+    // a tile slot holds 16 lines and a reorder entry one aligned row, each for about latency + 12 cycles
+    bound = 16.0 * 16.0 / real'(latency + 8 + 4);
+    if (8.0 * real'(entries) / real'(latency + 8 + 4) < bound) bound = 8.0 * real'(entries) / real'(latency + 8 + 4);
     if (bound > 2.0) bound = 2.0;
     $display("FIGURE lines_per_cycle_miss %0.3f", rate);
     $display("FIGURE rows_in_flight_max %0d", model.rows_in_flight_max);
-    $display("miss latency %0d: %0.3f lines per cycle, four tile slots allow %0.3f", latency, rate, bound);
+    $display("miss latency %0d: %0.3f lines per cycle, 16 tile slots and %0d reorder entries allow %0.3f",
+             latency, rate, entries, bound);
     $display("at most %0d rows of one partition in flight, highest reorder entry in a tag %0d, ROB_ENTRIES %0d",
              model.rows_in_flight_max, model.entry_max, entries);
     if (rate < 0.8 * bound) fail($sformatf("%0.3f lines per cycle under misses, expected about %0.3f", rate, bound));
