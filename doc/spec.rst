@@ -71,7 +71,7 @@ stq_push          2         per lane: a store row command was sent
 stq_part          4         per lane: partition column ``c`` of that row
 stq_line          84        per lane: address of the row's line A
 stq_two           2         per lane: the row needs line B too
-stq_tile          4         per lane: tile slot
+stq_tile          8         per lane: tile slot
 stq_row           8         per lane: row number
 st_room           8         per partition: the store merge has room for two
                             lines of that partition
@@ -107,11 +107,14 @@ registers its copy of the core reset at its input.
 Tile slots and issue
 --------------------
 
-The top holds four tile slots (``tile[1:0]``). A descriptor leaves the
-descriptor queue (four entries) into a free slot. The address generator issues
-the rows of one slot at a time, two lanes in parallel, and starts the next
-descriptor in the cycle after the last line request of the previous one, so
-load tiles follow each other without a gap.
+The top holds 16 tile slots (``tile[3:0]``). A descriptor leaves the
+descriptor queue (four entries) into the slot after the one taken last, in
+ring order, and waits while that slot is still held. Tiles therefore start in
+ring order, which gives the age order of the fault report and of the restart
+after a replay. The address generator issues the rows of one slot at a time,
+two lanes in parallel, and starts the next descriptor in the cycle after the
+last line request of the previous one, so load tiles follow each other
+without a gap.
 
 Start rules, which make the tile-store fence:
 
@@ -136,7 +139,7 @@ The load request tag is ``{c[1:0], entry[5:0], half}`` (9 bits), where
 ``entry`` is the reorder entry given to the row by the partition's free list
 and ``half`` is 0 for the row's first line (A) and 1 for its second (B). The
 line's place in the partition's array is ``{entry, half}``. The store tag is
-``{tile[1:0], row[3:0], half, 2'b00}``.
+``{tile[3:0], row[3:0], half}`` (9 bits).
 
 The return router picks the partition from the lane and ``c``, and passes
 ``{entry, half}`` on as ``ret_slot``. A store acknowledgement names its slot,
@@ -269,9 +272,12 @@ from its row command until the row's write, and a partition receives at most one
 every four cycles (aligned rows of back-to-back tiles). ``ROB_ENTRIES``
 entries therefore cover an L1D round trip of up to ``4 x ROB_ENTRIES`` cycles
 at full rate. Each entry owns two of the 128 lines in the array, so
-``ROB_ENTRIES`` may be 32 to 64 with these macros. 64 are planned (256 cycles
-covered), and the value is read in ``CONFIG``. At 32 (128 cycles covered),
-tiles that miss L1D sustain about half the rate.
+``ROB_ENTRIES`` may be 32 to 64 with these macros. It is 32, and the value is
+read in ``CONFIG``. A tile gives each partition two rows, so the 16 tile slots
+hold up to 32 rows of a partition and every entry can be taken. The 32 entries
+cover a round trip of 128 cycles. Tiles whose misses take longer sustain a
+rate lower in proportion, about half the full rate at a round trip of 256
+cycles.
 
 Faults and replay
 -----------------
@@ -314,7 +320,7 @@ cmd_valid        in   1     row command
 cmd_entry        in   6     reorder entry (loads); unused for stores
 cmd_store        in   1     store row
 cmd_transpose    in   1     transposed load row
-cmd_tile         in   2     tile slot
+cmd_tile         in   4     tile slot
 cmd_row          in   4     tile row ``r``
 cmd_treg         in   3     tile register
 cmd_esize        in   2     element size
@@ -322,7 +328,7 @@ cmd_offset       in   6     ``a[5:0]``
 cmd_bytes        in   7     bytes in the row, 1 to 64
 done_valid       out  1     a load row has finished and its entry is free
 done_entry       out  6     entry freed
-done_tile        out  2     tile slot of the row
+done_tile        out  4     tile slot of the row
 done_row         out  4     row number
 done_fault       out  1     a line of the row faulted; no write was made
 wr_valid         out  1     row or column write. The other ``wr_*`` outputs
