@@ -29,3 +29,29 @@ vt-share:
 
 vt-share-part vt-share-top: vt-share-%:
 	@python3 $(ROOT)/scripts/vt_share.py $($*_signoff_dir)/layout/final.def --max-percent $(VT_SHARE_MAX)
+
+# flat timing of the top over the partitions' routed netlists; the partition alone
+# is timed the same way with its own constraints
+FLAT_JOBS ?= 3
+FLAT_TIMEOUT ?= 3600
+FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+
+.PHONY: flat-timing flat-timing-part flat-timing-top
+
+flat-timing:
+	$(call levels_note,flat-timing)
+	@failed=0; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$level || failed=1; \
+	done; test $$failed -eq 0
+
+flat-timing-part flat-timing-top: flat-timing-%:
+	@rm -rf $(CHECKS_DIR)/flat_$* && mkdir -p $(CHECKS_DIR)/flat_$*
+	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/flat_$* && \
+	  FLAT_MODE=$${0%.*} FLAT_CORNER=$${0#*.} FLAT_PART=$(PART_SIGNOFF) FLAT_TOP=$(if $(filter top,$*),$(TOP_SIGNOFF)) \
+	  FLAT_OUT=. timeout $(FLAT_TIMEOUT) sta -no_init -exit $(ROOT)/scripts/flat_timing.tcl > $$0.log 2>&1; \
+	  echo $$? > $$0.status' RUN
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  log=$(CHECKS_DIR)/flat_$*/$$run.log; \
+	  grep -E '^(PASS|FAIL) flat-timing' $$log || echo "FAIL flat-timing: $$run ended without a verdict: $$(tail -n 1 $$log)"; \
+	  test "$$(cat $(CHECKS_DIR)/flat_$*/$$run.status)" = 0 || failed=1; \
+	done; grep -h '^flat:' $(CHECKS_DIR)/flat_$*/func.SS.log; test $$failed -eq 0

@@ -28,4 +28,14 @@ expect fail python3 scripts/check_withdrawn.py tests/cases/withdrawn/missing.v
 expect pass python3 scripts/vt_share.py tests/cases/vt_share/within_limit.v
 expect fail python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def
 
+# a flat timing run that fails, and for the reason given
+flat_timing_stops() {
+  local output
+  output=$(FLAT_MODE=func FLAT_CORNER=SS FLAT_PART=$1 FLAT_OUT=build/checks/selftest/flat \
+    sta -no_init -exit scripts/flat_timing.tcl 2>&1)
+  [ $? -ne 0 ] && grep -q "^FAIL flat-timing: .*$2" <<< "$output"
+}
+expect pass flat_timing_stops tests/cases/flat/unknown_cell "instances without a cell"
+expect pass flat_timing_stops tests/cases/flat/no_parasitics "cannot read"
+
 exit $status

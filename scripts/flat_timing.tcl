@@ -1,0 +1,178 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set root [file normalize [file dirname [info script]]/..]
+set out [file normalize $::env(FLAT_OUT)]
+set library_copies $out/liberty/${mode}_$corner
+file mkdir $library_copies
+
+proc stop {message} {
+    puts "FAIL flat-timing: $message"
+    exit 1
+}
+
+proc need {path} {
+    if {![file readable $path] || [file size $path] == 0} {
+        stop "cannot read $path"
+    }
+    return $path
+}
+
+# levels
+set part_netlist [need $::env(FLAT_PART)/layout/final.v]
+set part_spef $::env(FLAT_PART)/parasitics/$corner.spef
+set netlists [list $part_netlist]
+if {[info exists ::env(FLAT_TOP)] && $::env(FLAT_TOP) ne ""} {
+    set top tlsu
+    set top_netlist [need $::env(FLAT_TOP)/layout/final.v]
+    set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+    lappend netlists $top_netlist
+} else {
+    set top tlsu_part
+}
+set sdc $root/constraints/$top.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc $::env(FLAT_SDC)
+}
+need $sdc
+
+# libraries of the flavors in use
+set flavors {}
+foreach netlist $netlists {
+    set file [open $netlist]
+    foreach {match suffix} [regexp -all -inline {_ASAP7_75t_(SL|L|R)\M} [read $file]] {
+        dict set flavors $suffix 1
+    }
+    close $file
+}
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach {suffix flavor} {L LVT R RVT SL SLVT} {
+    if {![dict exists $flavors $suffix]} {
+        continue
+    }
+    # the kit holds a later release of the simple RVT cells at FF, which the flow does not read
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set found [lsort [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]]
+        if {[llength $found] == 0} {
+            stop "no $group $flavor library at $corner in $nldm"
+        }
+        lappend libraries [lindex $found 0]
+    }
+}
+lappend libraries [need $nldm/fakeregfile_128x64.lib]
+
+# The clock gate's arcs hold a when condition on ENA and SE. OpenSTA passes no clock
+# through a gate whose SE is held at 1, which leaves every gated register untimed in
+# shift mode, so a copy without that condition is read.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+foreach library $libraries {
+    set file [open $library]
+    if {[string match *.gz $library]} {
+        zlib push gunzip $file
+    }
+    set text [read $file]
+    close $file
+    if {[string first $gate_condition $text] >= 0} {
+        set library $library_copies/[file rootname [file tail $library]].lib
+        set file [open $library w]
+        puts -nonewline $file [string map [list $gate_condition ""] $text]
+        close $file
+    }
+    read_liberty $library
+}
+
+# netlists
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+link_design $top
+
+set unlinked {}
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+        lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+    }
+}
+if {[llength $unlinked]} {
+    stop "[llength $unlinked] instances without a cell, first [lrange $unlinked 0 4]"
+}
+
+# parasitics, each partition copy from the partition's own file
+if {$top eq "tlsu"} {
+    set copies [get_cells -filter "ref_name == tlsu_part" *]
+    if {[llength $copies] == 0} {
+        stop "$top_netlist holds no tlsu_part"
+    }
+    foreach copy $copies {
+        if {![get_property $copy is_hierarchical]} {
+            stop "[get_full_name $copy] is linked to a cell, not to the partition's netlist"
+        }
+        read_spef -path [get_full_name $copy] [need $part_spef]
+    }
+    read_spef [need $top_spef]
+    puts "flat: $top with [llength $copies] partition copies, [llength [get_cells -hierarchical *]] instances"
+} else {
+    read_spef [need $part_spef]
+    puts "flat: $top alone, [llength [get_cells -hierarchical *]] instances"
+}
+
+# unannotated nets that reach a load
+set limit 5
+if {[info exists ::env(FLAT_UNANNOTATED_LIMIT)]} {
+    set limit $::env(FLAT_UNANNOTATED_LIMIT)
+}
+sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set dangling 0
+foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+        incr dangling
+    } else {
+        lappend unannotated $name
+    }
+}
+puts "flat: [llength $unannotated] unannotated drivers with loads, $dangling without"
+if {[llength $unannotated] > $limit} {
+    stop "[llength $unannotated] drivers with loads have no parasitics (at most $limit), first [lrange $unannotated 0 4]"
+}
+
+# constraints
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+
+# every endpoint timed
+sta::with_output_to_variable text {check_setup -no_clock -unconstrained_endpoints}
+foreach {pattern what} {{(\d+) unclocked} "register clock pins reached by no clock"
+        {(\d+) unconstrained endpoint} "endpoints without a timing check"} {
+    if {[regexp "There (?:is|are) $pattern" $text -> count] && $count > 0} {
+        stop "$count $what"
+    }
+}
+
+# slack
+set checks {max setup min hold}
+if {$corner ne "SS"} {
+    set checks {min hold}
+}
+set failed 0
+foreach {side check} $checks {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_$check.rpt
+    set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+    puts [format "%s flat-timing: %s %s %s %s WNS %+.1f ps TNS %.1f ps" $verdict $top $mode $corner $check $worst $total]
+    if {$worst < 0} {
+        set failed 1
+    }
+}
+exit $failed
