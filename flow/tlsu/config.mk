@@ -6,17 +6,25 @@ TOP_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 
 # partition abstract and the top's netlist
-PART_LEF ?= $(PROJECT_ROOT)/build/tlsu_part/results/asap7/tlsu_part/base/tlsu_part.lef
-PART_LIB ?= $(PROJECT_ROOT)/build/tlsu_part/results/asap7/tlsu_part/base/tlsu_part_typ.lib
+PART_LEF ?= $(PROJECT_ROOT)/build/tlsu/views/tlsu_part_m6.lef
+PART_LIB ?= $(PROJECT_ROOT)/build/tlsu/views/tlsu_part_slow.lib
+PART_FAST_LIB ?= $(PROJECT_ROOT)/build/tlsu/views/tlsu_part_fast.lib
+PART_GDS ?= $(PROJECT_ROOT)/build/tlsu/views/tlsu_part.gds
 TOP_NETLIST ?= $(PROJECT_ROOT)/build/tlsu/synth/tlsu.v
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/tlsu.sdc
 
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
+# the flow drops SDC_FILE after synthesis, and the tree's hook reads it again
+export TOP_SDC_FILE = $(TOP_SDC)
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_LIB)
 export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
 
 # floorplan
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/geometry.tcl $(PART_LEF) die)
@@ -45,3 +53,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/buses.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl
+
+# clock tree
+# The tree builder spends skew on timing unless a limit bounds it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_partitions.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing, fill and the merged layout
+# Global routing keeps some overflow in the column channels, which detailed
+# routing takes on, so it does not stop there.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_setup.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
+
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fake.*

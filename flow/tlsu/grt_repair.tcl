@@ -1,0 +1,22 @@
+# repairs on the global routes
+# The flow's own repair step is skipped so that hold can take the HB delay
+# cells after setup is repaired, as in cts_repair.tcl.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+report_worst_slack -max
+report_worst_slack -min
