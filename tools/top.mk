@@ -1,5 +1,5 @@
 # top level tlsu: gatesyn with the partition as a black box, laypnr on the ORFS
-# stages through placement and its timing repair
+# stages from the floorplan to the merged GDS
 
 TOP_THREADS := 4
 TOP_BUILD := $(BUILD)/tlsu
@@ -15,6 +15,7 @@ TOP_PART_SOURCE_LEF ?= $(firstword $(wildcard $(BUILD)/tlsu_part/final/tlsu_part
   $(BUILD)/tlsu_part/abstract/tlsu_part.lef) $(PART_SOURCE_BASE)/tlsu_part.lef)
 TOP_PART_SOURCE_LIB ?= $(firstword $(wildcard $(BUILD)/tlsu_part/final/tlsu_part_slow.lib \
   $(BUILD)/tlsu_part/abstract/tlsu_part_ss.lib) $(PART_SOURCE_BASE)/tlsu_part_typ.lib)
+PART_FINAL_VIEWS := $(BUILD)/tlsu_part/final
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_PART_LEF := $(TOP_VIEWS)/tlsu_part.lef
 TOP_PART_LIB := $(TOP_VIEWS)/tlsu_part_slow.lib
@@ -34,10 +35,12 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(TOP_PART_LAYOUT_LEF) PART_LIB=$(TOP_PART_LIB) \
+  PART_FAST_LIB=$(TOP_VIEWS)/tlsu_part_fast.lib PART_GDS=$(TOP_VIEWS)/tlsu_part.gds \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl \
   POST_GLOBAL_PLACE_TCL=$(ROOT)/tools/top_long_nets.tcl
 
 .PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
+.PHONY: top-cts top-grt top-route top-final top-power top-route-image
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -45,6 +48,8 @@ top-views:
 	cp $(TOP_PART_SOURCE_LIB) $(TOP_PART_LIB)
 	echo "$(TOP_PART_SOURCE_LEF) $(TOP_PART_SOURCE_LIB)" > $(TOP_VIEWS)/source.txt
 	tclsh $(ROOT)/flow/tlsu/abstract_m6.tcl $(TOP_PART_LEF) $(TOP_PART_LAYOUT_LEF)
+	cp $(PART_FINAL_VIEWS)/tlsu_part_fast.lib $(PART_FINAL_VIEWS)/tlsu_part_typical.lib \
+	  $(PART_FINAL_VIEWS)/tlsu_part.gds $(TOP_VIEWS)/
 
 # the committed RTL of TOP_RTL_COMMIT, so that a netlist names its source
 TOP_RTL_COMMIT ?= HEAD
@@ -74,13 +79,44 @@ top-synth:
 # floorplan, partitions, grid, pins and placement
 top-place:
 	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
 	  $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	ODB_FILE=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(TOP_PLACED_DEF) \
 	  laypnr -threads $(TOP_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# clock tree, global route with its repair, detailed route and fill, then the
+# merged GDS and the DEF for sign-off
+top-cts:
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/4_cts.odb
+	grep -E '^(cts|Warning|Error)|clk_core.*latency|slack' $(TOP_BUILD)/logs/asap7/tlsu/base/4_1_cts.log | tail -30
+
+top-grt:
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_1_grt.odb
+	grep -A 12 'Final congestion report' $(TOP_BUILD)/logs/asap7/tlsu/base/5_1_grt.log | tail -12
+
+top-route:
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_route.odb
+	grep -E 'Number of violations|DRT-0198' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route.log | tail -3
+
+top-final:
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/tlsu.v
+
+# bump sources written by the grid step, committed for sign-off
+top-power:
+	cp $(TOP_BUILD)/power_sources.toml $(ROOT)/signoff/tlsu_power.toml
+
+top-route-image:
+	mkdir -p $(ROOT)/runs/img
+	TOP_DEF=$(TOP_BUILD)/final/tlsu.def TOP_LEFS="$(TOP_LEFS)" TOP_IMAGE=$(TOP_BUILD)/tlsu_route_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) -exit $(ROOT)/flow/tlsu/image.tcl
+	convert $(TOP_BUILD)/tlsu_route_full.png -resize 700x -colors 32 $(ROOT)/runs/img/tlsu_route.png
 
 # global route of the placement, before the clock tree, to judge it
 top-route-trial:
@@ -105,5 +141,5 @@ top-image:
 
 # constraints and taps on the placed DEF, before routing
 top-early:
-	@if pgrep -f "signoff run" > /dev/null; then echo "a sign-off run is already going"; exit 1; fi
+	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "a sign-off run is already going"; exit 1; fi
 	signoff run signoff/tlsu.toml --early $(TOP_PLACED_DEF)
