@@ -55,3 +55,31 @@ flat-timing-part flat-timing-top: flat-timing-%:
 	  grep -E '^(PASS|FAIL) flat-timing' $$log || echo "FAIL flat-timing: $$run ended without a verdict: $$(tail -n 1 $$log)"; \
 	  test "$$(cat $(CHECKS_DIR)/flat_$*/$$run.status)" = 0 || failed=1; \
 	done; grep -h '^flat:' $(CHECKS_DIR)/flat_$*/func.SS.log; test $$failed -eq 0
+
+# clock insertion delay and port register skew at each corner; the limits are the
+# sign-off command's, so this only reports
+CLOCK_CORNERS := SS TT FF
+PART_VIEWS ?= $(BUILD)/tlsu_part/final
+clock_views_part =
+clock_views_top = $(PART_VIEWS)/tlsu_part_$(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast)).lib
+
+.PHONY: clock-report clock-report-part clock-report-top
+
+clock-report:
+	$(call levels_note,clock-report)
+	@failed=0; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory clock-report-$$level || failed=1; \
+	done; test $$failed -eq 0
+
+clock-report-part clock-report-top: clock-report-%:
+	@rm -rf $(CHECKS_DIR)/clock_$* && mkdir -p $(CHECKS_DIR)/clock_$*
+	@printf '%s\n' $(foreach corner,$(CLOCK_CORNERS),$(corner):$(call clock_views_$*,$(corner))) | \
+	  xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/clock_$* && corner=$${0%%:*} && \
+	  CLOCK_CORNER=$$corner CLOCK_MACRO_LIBS=$${0#*:} CLOCK_LEVEL=$($*_signoff_dir) CLOCK_OUT=. \
+	  timeout $(FLAT_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/clock_report.tcl > $$corner.log 2>&1; \
+	  echo $$? > $$corner.status' RUN
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock_$*/$$corner.log; \
+	  grep -E '^(clock-report|FAIL clock-report):' $$log || echo "FAIL clock-report: $$corner ended without a figure: $$(tail -n 1 $$log)"; \
+	  test "$$(cat $(CHECKS_DIR)/clock_$*/$$corner.status)" = 0 || failed=1; \
+	done; test $$failed -eq 0

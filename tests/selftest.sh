@@ -38,4 +38,12 @@ flat_timing_stops() {
 expect pass flat_timing_stops tests/cases/flat/unknown_cell "instances without a cell"
 expect pass flat_timing_stops tests/cases/flat/no_parasitics "cannot read"
 
+clock_report_stops() {
+  local output
+  output=$(CLOCK_CORNER=SS CLOCK_LEVEL=$1 CLOCK_OUT=build/checks/selftest/clock \
+    openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1)
+  [ $? -ne 0 ] && grep -q "^FAIL clock-report: .*$2" <<< "$output"
+}
+expect pass clock_report_stops tests/cases/flat/no_parasitics "cannot read"
+
 exit $status
