@@ -10,7 +10,7 @@ module tlsu_free_list #(
   input  logic [5:0] given_entry
 );
 
-  // entries come in groups of eight, 32 or 64 in all
+  // entries come in groups of eight
   localparam int Groups = Entries / 8;
   localparam int GroupBits = $clog2(Groups);
   localparam int IndexBits = GroupBits + 3;
