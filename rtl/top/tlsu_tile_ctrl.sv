@@ -155,6 +155,8 @@ module tlsu_tile_ctrl (
   logic        answer_valid;
   logic        answer_cancel;
   logic        answer_replay;
+  logic [15:0] answer_slots;
+  logic [15:0] replay_slots;
   logic        replay_pending;
   logic        replay_issuing;
   logic [3:0]  replay_row;
@@ -588,11 +590,11 @@ module tlsu_tile_ctrl (
     for (int s = 0; s < 16; s++) begin
       row_done_next[s] = row_done[s] | done_set[s];
       row_fault_next[s] = row_fault[s] | fault_set[s];
-      if (answer_valid && report_onehot[s]) begin
+      if (answer_slots[s]) begin
         row_fault_next[s] = 16'd0;
-        if (!answer_cancel) begin
-          row_done_next[s] = row_done[s] & ~replay_rows;
-        end
+      end
+      if (replay_slots[s]) begin
+        row_done_next[s] = row_done[s] & ~replay_rows;
       end
     end
   end
@@ -619,7 +621,7 @@ module tlsu_tile_ctrl (
         if (finish_pick[s]) begin
           slot_valid[s] <= 1'b0;
         end
-        if (answer_valid && answer_cancel && report_onehot[s]) begin
+        if (answer_slots[s] && !replay_slots[s]) begin
           slot_cancel[s] <= 1'b1;
         end
         row_done[s] <= row_done_next[s];
@@ -627,6 +629,18 @@ module tlsu_tile_ctrl (
         slot_all_done[s] <= &row_done_next[s];
         slot_faulted[s] <= |row_fault_next[s];
       end
+    end
+  end
+
+  // the answer is decoded to the reported slot as it is taken, so that the
+  // row state of 16 slots does not wait on the decode
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      answer_slots <= 16'd0;
+      replay_slots <= 16'd0;
+    end else begin
+      answer_slots <= (core_replay_valid && core_replay_ready) ? report_onehot : 16'd0;
+      replay_slots <= (core_replay_valid && core_replay_ready && !core_replay_cancel) ? report_onehot : 16'd0;
     end
   end
 
@@ -784,6 +798,8 @@ module tlsu_tile_ctrl (
 
   credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) done_orphan == 16'd0);
   replay_answers_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) answer_valid |-> report_active);
+  answer_names_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    answer_valid |-> (answer_slots == report_onehot) && (replay_slots == (answer_cancel ? 16'd0 : report_onehot)));
   tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
   restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
