@@ -83,3 +83,30 @@ clock-report-part clock-report-top: clock-report-%:
 	  grep -E '^(clock-report|FAIL clock-report):' $$log || echo "FAIL clock-report: $$corner ended without a figure: $$(tail -n 1 $$log)"; \
 	  test "$$(cat $(CHECKS_DIR)/clock_$*/$$corner.status)" = 0 || failed=1; \
 	done; test $$failed -eq 0
+
+# scan shift through every chain of a level's final netlist, with the chain lengths
+# held to the stitch logs of the layouts
+PART_STITCH_LOG ?= $(BUILD)/tlsu_part/logs/asap7/tlsu_part/base/3_3_place_gp.log
+TOP_STITCH_LOG ?= $(BUILD)/tlsu/logs/asap7/tlsu/base/3_3_place_gp.log
+SCAN_JOBS ?= 3
+scan_netlists_part = $(PART_SIGNOFF)/layout/final.v
+scan_netlists_top = $(TOP_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/layout/final.v
+scan_logs_part = tlsu_part=$(PART_STITCH_LOG)
+scan_logs_top = tlsu_part=$(PART_STITCH_LOG) tlsu=$(TOP_STITCH_LOG)
+scan_module_part = tlsu_part
+scan_module_top = tlsu
+
+.PHONY: scan-shift scan-shift-part scan-shift-top
+
+scan-shift:
+	$(call levels_note,scan-shift)
+	@failed=0; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
+	done; test $$failed -eq 0
+
+scan-shift-part scan-shift-top: scan-shift-%:
+	@$(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),,\
+	  echo "scan-shift: no stitch log at $(lastword $(subst =, ,$(log))), so its chain lengths come from the netlist alone";))
+	@python3 $(ROOT)/scripts/scan_shift.py $(scan_netlists_$*) --top $(scan_module_$*) \
+	  --out $(CHECKS_DIR)/scan_$* --jobs $(SCAN_JOBS) \
+	  $(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),--stitch-log $(log)))

@@ -28,22 +28,33 @@ expect fail python3 scripts/check_withdrawn.py tests/cases/withdrawn/missing.v
 expect pass python3 scripts/vt_share.py tests/cases/vt_share/within_limit.v
 expect fail python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def
 
-# a flat timing run that fails, and for the reason given
-flat_timing_stops() {
-  local output
-  output=$(FLAT_MODE=func FLAT_CORNER=SS FLAT_PART=$1 FLAT_OUT=build/checks/selftest/flat \
-    sta -no_init -exit scripts/flat_timing.tcl 2>&1)
-  [ $? -ne 0 ] && grep -q "^FAIL flat-timing: .*$2" <<< "$output"
+# a command that fails, and for the reason given
+fails_with() {
+  local reason=$1 output
+  shift
+  output=$("$@" 2>&1)
+  [ $? -ne 0 ] && grep -qF -- "$reason" <<< "$output"
 }
-expect pass flat_timing_stops tests/cases/flat/unknown_cell "instances without a cell"
-expect pass flat_timing_stops tests/cases/flat/no_parasitics "cannot read"
+selftest=build/checks/selftest
+mkdir -p $selftest
 
-clock_report_stops() {
-  local output
-  output=$(CLOCK_CORNER=SS CLOCK_LEVEL=$1 CLOCK_OUT=build/checks/selftest/clock \
-    openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1)
-  [ $? -ne 0 ] && grep -q "^FAIL clock-report: .*$2" <<< "$output"
-}
-expect pass clock_report_stops tests/cases/flat/no_parasitics "cannot read"
+expect pass fails_with "instances without a cell" env FLAT_MODE=func FLAT_CORNER=SS \
+  FLAT_PART=tests/cases/flat/unknown_cell FLAT_OUT=$selftest/flat sta -no_init -exit scripts/flat_timing.tcl
+expect pass fails_with "cannot read" env FLAT_MODE=func FLAT_CORNER=SS \
+  FLAT_PART=tests/cases/flat/no_parasitics FLAT_OUT=$selftest/flat sta -no_init -exit scripts/flat_timing.tcl
+
+expect pass fails_with "cannot read" env CLOCK_CORNER=SS CLOCK_LEVEL=tests/cases/flat/no_parasitics \
+  CLOCK_OUT=$selftest/clock openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# chain 3 cut short by one flop in a copy
+sed '/d_third/,/QN/ s/\.SI(d1)/.SI(d0)/' tests/cases/scan/tlsu_part.v > $selftest/scan_broken.v
+expect pass python3 scripts/scan_shift.py tests/cases/scan/tlsu_part.v --top tlsu_part --out $selftest/scan_good
+expect pass fails_with "SCAN FAIL" python3 scripts/scan_shift.py tests/cases/scan/tlsu_part.v --top tlsu_part \
+  --out $selftest/scan_broken --simulate $selftest/scan_broken.v
+expect pass fails_with "chain 3 forks" python3 scripts/scan_shift.py $selftest/scan_broken.v --top tlsu_part \
+  --out $selftest/scan_traced
+printf 'scan: chain %d has %d flops\n' 0 3 1 4 2 2 3 4 > $selftest/stitch.log
+expect pass fails_with "chain 3 of tlsu_part holds 5 scan flops" python3 scripts/scan_shift.py \
+  tests/cases/scan/tlsu_part.v --top tlsu_part --out $selftest/scan_logged --stitch-log tlsu_part=$selftest/stitch.log
 
 exit $status
