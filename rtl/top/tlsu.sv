@@ -220,6 +220,7 @@ module tlsu (
 
   tlsu_desc_queue u_queue (
     .clk_core        (clk_core),
+    .pin_rst_n       (rst_core_n),
     .rst_n           (ctrl_rst_n),
     .port_rst_n      (port_rst_n),
     .port_open       (port_open),
@@ -254,6 +255,7 @@ module tlsu (
 
   tlsu_order_check u_order (
     .clk_core      (clk_core),
+    .pin_rst_n     (rst_core_n),
     .rst_n         (ctrl_rst_n),
     .sb_valid      (sb_valid),
     .sb_line       (sb_line),
@@ -272,6 +274,7 @@ module tlsu (
     .RobEntries(RobEntries)
   ) u_gen (
     .clk_core      (clk_core),
+    .pin_rst_n     (rst_core_n),
     .rst_n         (ctrl_rst_n),
     .port_rst_n    (port_rst_n),
     .gen_load      (gen_load),
@@ -328,6 +331,7 @@ module tlsu (
 
   tlsu_tile_ctrl u_tile (
     .clk_core          (clk_core),
+    .pin_rst_n         (rst_core_n),
     .rst_n             (ctrl_rst_n),
     .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
@@ -418,6 +422,7 @@ module tlsu (
 
   tlsu_store_merge u_store (
     .clk_core    (clk_core),
+    .pin_rst_n   (rst_core_n),
     .rst_core_n  (west_rst_n),
     .scan_en     (scan_en),
     .st_valid    (st_valid),
@@ -443,6 +448,7 @@ module tlsu (
 
   tlsu_wr_chain u_wr (
     .clk_core     (clk_core),
+    .pin_rst_n    (rst_core_n),
     .rst_core_n   (east_rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr_valid),
@@ -463,6 +469,7 @@ module tlsu (
 
   tlsu_trf_read u_trd (
     .clk_core    (clk_core),
+    .pin_rst_n   (rst_core_n),
     .rst_core_n  (east_rst_n),
     .scan_en     (scan_en),
     .trd_start   (trd_start),

@@ -2,6 +2,8 @@ module tlsu_addr_gen #(
   parameter int RobEntries = 32
 ) (
   input  logic         clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic         pin_rst_n,
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         gen_load,
@@ -231,6 +233,7 @@ module tlsu_addr_gen #(
       .Entries(RobEntries)
     ) u_free (
       .clk_core   (clk_core),
+      .pin_rst_n  (pin_rst_n),
       .rst_n      (rst_n),
       .take       (free_take[p]),
       .available  (free_available[p]),
@@ -246,6 +249,7 @@ module tlsu_addr_gen #(
       .Lane(1'(lane))
     ) u_lane (
       .clk_core      (clk_core),
+      .pin_rst_n     (pin_rst_n),
       .rst_n         (rst_n),
       .port_rst_n    (port_rst_n),
       .flush         (flush),
@@ -329,9 +333,9 @@ module tlsu_addr_gen #(
   assign idle = (&lane_idle) && !next_valid;
 
 `ifndef SYNTHESIS
-  load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) gen_load |-> (gen_ready || flush));
-  one_tile_commits: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) commit_any |-> (order_count != 5'd0));
-  one_serial_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) serial_send != 2'b11);
+  load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) gen_load |-> (gen_ready || flush));
+  one_tile_commits: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) commit_any |-> (order_count != 5'd0));
+  one_serial_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) serial_send != 2'b11);
 `endif
 
 endmodule

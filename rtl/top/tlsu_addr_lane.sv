@@ -2,6 +2,8 @@ module tlsu_addr_lane #(
   parameter logic Lane = 1'b0
 ) (
   input  logic        clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic        pin_rst_n,
   input  logic        rst_n,
   input  logic        port_rst_n,
   input  logic        flush,
@@ -576,12 +578,12 @@ module tlsu_addr_lane #(
   assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !spare_valid && !skid_valid && !l1d_req_valid;
 
 `ifndef SYNTHESIS
-  one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(store_send && load_start));
-  store_rows_drained: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(store_send && load_start));
+  store_rows_drained: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     (next_take && tile_store) |-> (!queue_ready && !check_valid && !issue_valid));
-  skid_never_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) request_push |-> !skid_valid);
-  line_b_follows_a: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) (check_load && second_line) |-> check_go);
-  flush_only_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) flush |-> flush_safe);
+  skid_never_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) request_push |-> !skid_valid);
+  line_b_follows_a: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (check_load && second_line) |-> check_go);
+  flush_only_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) flush |-> flush_safe);
 `endif
 
 endmodule

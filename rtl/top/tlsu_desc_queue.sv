@@ -1,5 +1,7 @@
 module tlsu_desc_queue (
   input  logic        clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic        pin_rst_n,
   input  logic        rst_n,
   input  logic        port_rst_n,
   input  logic        port_open,
@@ -173,8 +175,8 @@ module tlsu_desc_queue (
   assign busy = head_valid;
 
 `ifndef SYNTHESIS
-  pop_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) pop |-> head_valid);
-  push_needs_room: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) push |-> (count != 3'(Depth)));
+  pop_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) pop |-> head_valid);
+  push_needs_room: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) push |-> (count != 3'(Depth)));
 `endif
 
 endmodule

@@ -2,6 +2,8 @@ module tlsu_free_list #(
   parameter int Entries = 32
 ) (
   input  logic       clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic       pin_rst_n,
   input  logic       rst_n,
   input  logic       take,
   output logic       available,
@@ -131,8 +133,8 @@ module tlsu_free_list #(
   end
 
 `ifndef SYNTHESIS
-  take_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) take |-> free[picked]);
-  give_only_used: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  take_needs_entry: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) take |-> free[picked]);
+  give_only_used: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     give |-> ((32'(given_entry) < Entries) && !free[given]));
 `endif
 

@@ -1,5 +1,7 @@
 module tlsu_order_check (
   input  logic         clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic         pin_rst_n,
   input  logic         rst_n,
   input  logic [15:0]  sb_valid,
   input  logic [671:0] sb_line,
@@ -61,7 +63,7 @@ module tlsu_order_check (
   end
 
 `ifndef SYNTHESIS
-  one_set_write: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  one_set_write: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     !(set_load && recapture && recapture_tiles[set_load_tile]));
 `endif
 

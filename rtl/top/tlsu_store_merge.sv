@@ -1,5 +1,7 @@
 module tlsu_store_merge (
   input  logic          clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic          pin_rst_n,
   input  logic          rst_core_n,
   input  logic          scan_en,
   input  logic [7:0]    st_valid,
@@ -165,9 +167,9 @@ module tlsu_store_merge (
     assign row_tile[p] = tile;
     assign row_number[p] = row;
 
-    room_kept: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !push || room);
-    fill_free: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !st_valid[p] || (pending != 2'd0 && (!fill_full || move)));
-    last_slice: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !st_valid[p] || st_last[p] == (slice == 2'd3 && (st_half[p] || !row_two)));
+    room_kept: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !push || room);
+    fill_free: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !st_valid[p] || (pending != 2'd0 && (!fill_full || move)));
+    last_slice: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !st_valid[p] || st_last[p] == (slice == 2'd3 && (st_half[p] || !row_two)));
   end
 
   // round robin issue per lane
@@ -313,8 +315,8 @@ module tlsu_store_merge (
     assign l1d_st_be[64*lane +: 64] = be;
     assign l1d_st_data[512*lane +: 512] = data;
 
-    enables_set: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !valid || |be);
-    skid_behind_output: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !skid_valid || valid);
+    enables_set: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !valid || |be);
+    skid_behind_output: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !skid_valid || valid);
   end
 
 endmodule

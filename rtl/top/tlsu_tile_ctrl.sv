@@ -1,5 +1,7 @@
 module tlsu_tile_ctrl (
   input  logic         clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic         pin_rst_n,
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         scan_en,
@@ -796,12 +798,12 @@ module tlsu_tile_ctrl (
     end
   end
 
-  credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) done_orphan == 16'd0);
-  replay_answers_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) answer_valid |-> report_active);
-  answer_names_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  credit_for_live_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) done_orphan == 16'd0);
+  replay_answers_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) answer_valid |-> report_active);
+  answer_names_report: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     answer_valid |-> (answer_slots == report_onehot) && (replay_slots == (answer_cancel ? 16'd0 : report_onehot)));
-  tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
-  restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
+  restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
 `endif
 

@@ -1,5 +1,7 @@
 module tlsu_trf_read (
   input  logic          clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic          pin_rst_n,
   input  logic          rst_core_n,
   input  logic          scan_en,
   input  logic [7:0]    trd_start,
@@ -77,7 +79,7 @@ module tlsu_trf_read (
     assign trf_data[128*p +: 128] = data;
 
     // a row may start only as the previous one sends its last slice
-    start_spacing: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !trd_start[p] || !valid || slice == 2'd3);
+    start_spacing: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !trd_start[p] || !valid || slice == 2'd3);
   end
 
 endmodule

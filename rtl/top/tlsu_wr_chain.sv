@@ -1,5 +1,7 @@
 module tlsu_wr_chain (
   input  logic          clk_core,
+  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
+  input  logic          pin_rst_n,
   input  logic          rst_core_n,
   input  logic          scan_en,
   input  logic [7:0]    wr_valid,
@@ -52,7 +54,7 @@ module tlsu_wr_chain (
       assign chain_valid[column_index+1] = chain_valid[column_index] | wr_valid[P];
       assign chain[column_index+1] = chain[column_index] | fields;
 
-      idle_low: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) wr_valid[P] || fields == '0);
+      idle_low: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) wr_valid[P] || fields == '0);
     end
 
     assign {treg, column, index, esize, count, data} = chain[4];
@@ -142,7 +144,7 @@ module tlsu_wr_chain (
     assign trf_wr_data[512*lane +: 512] = write_data;
 
     // the partitions of a lane never write in the same cycle
-    single_writer: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
+    single_writer: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
   end
 
 endmodule

@@ -34,6 +34,9 @@ module tb_desc_queue;
   logic        head_overlap;
   logic        busy;
 
+  wire pin_rst_n = rst_n;
+
+
   tlsu_desc_queue dut (.*);
 
   always #455 clk_core = !clk_core;

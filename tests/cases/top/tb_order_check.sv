@@ -16,6 +16,9 @@ module tb_order_check;
   logic [7:0]   check_tile = '0;
   logic [31:0]  check_hit;
 
+  wire pin_rst_n = rst_n;
+
+
   tlsu_order_check dut (.*);
 
   always #455 clk_core = !clk_core;

@@ -25,6 +25,9 @@ module tb_store_merge;
   logic [127:0]  l1d_st_be;
   logic [1023:0] l1d_st_data;
 
+  wire pin_rst_n = rst_core_n;
+
+
   tlsu_store_merge dut (.*);
 
   always #455 clk_core = !clk_core;

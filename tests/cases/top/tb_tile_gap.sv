@@ -108,6 +108,7 @@ module tb_tile_gap;
 
   tlsu_desc_queue u_queue (
     .clk_core        (clk_core),
+    .pin_rst_n       (rst_n),
     .rst_n           (rst_n),
     .port_rst_n      (port_rst_n),
     .port_open       (port_open),
@@ -142,6 +143,7 @@ module tb_tile_gap;
 
   tlsu_order_check u_order (
     .clk_core       (clk_core),
+    .pin_rst_n      (rst_n),
     .rst_n          (rst_n),
     .sb_valid       (16'd0),
     .sb_line        (672'd0),
@@ -158,6 +160,7 @@ module tb_tile_gap;
 
   tlsu_addr_gen u_gen (
     .clk_core      (clk_core),
+    .pin_rst_n     (rst_n),
     .rst_n         (rst_n),
     .port_rst_n    (port_rst_n),
     .gen_load      (gen_load),
@@ -214,6 +217,7 @@ module tb_tile_gap;
 
   tlsu_tile_ctrl u_tile (
     .clk_core          (clk_core),
+    .pin_rst_n         (rst_n),
     .rst_n             (rst_n),
     .port_rst_n        (port_rst_n),
     .scan_en           (1'b0),

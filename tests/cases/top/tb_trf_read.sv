@@ -16,6 +16,9 @@ module tb_trf_read;
   logic [7:0]    trf_valid;
   logic [1023:0] trf_data;
 
+  wire pin_rst_n = rst_core_n;
+
+
   tlsu_trf_read dut (.*);
 
   always #455 clk_core = !clk_core;

@@ -20,6 +20,9 @@ module tb_wr_chain;
   logic [127:0]  trf_wr_mask;
   logic [1023:0] trf_wr_data;
 
+  wire pin_rst_n = rst_core_n;
+
+
   tlsu_wr_chain dut (.*);
 
   always #455 clk_core = !clk_core;
