@@ -27,12 +27,27 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(PART_NETLIST) \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
+# a stage is redone when the content of its inputs changes, not their dates,
+# since a fresh checkout gives every file a new date
+HASH_DIR := $(BUILD)/hash
+
+define content_hash
+$(HASH_DIR)/$(1).sha256: FORCE
+	@mkdir -p $(HASH_DIR)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: part-synth part-floorplan part-place part-eqcheck part-eqcheck-placed part-check part-image part-early part-abstract
 .PHONY: part-cts part-grt part-route part-final part-views part-route-image part-signoff
 
 part-synth: $(PART_NETLIST)
 
-$(PART_NETLIST): $(PART_FILES) $(PART_SOURCES) $(ROOT)/tools/synth.tcl $(PART_SDC)
+$(eval $(call content_hash,part_synth,$(PART_FILES) $(PART_SOURCES) $(ROOT)/tools/synth.tcl $(PART_SDC)))
+$(PART_NETLIST): $(HASH_DIR)/part_synth.sha256
 	mkdir -p $(PART_SYNTH)
 	rm -rf $(PART_SYNTH)/stages
 	cd $(ROOT) && gatesyn --run-record $(PART_SYNTH)/run.json tools/synth.tcl \
@@ -41,36 +56,40 @@ $(PART_NETLIST): $(PART_FILES) $(PART_SOURCES) $(ROOT)/tools/synth.tcl $(PART_SD
 	grep -E '^Note: \[FLOW-040\]|^Warning' $(PART_SYNTH)/synth.log || true
 
 # a new netlist or constraint restarts the flow from its first step
-$(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(PART_SDC)
+$(eval $(call content_hash,part_sdc,$(PART_SDC)))
+$(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(HASH_DIR)/part_sdc.sha256
 	mkdir -p $(PART_RESULTS)
 	rm -f $(PART_RESULTS)/1_synth.* $(PART_RESULTS)/2_* $(PART_RESULTS)/3_*
 	cp $(PART_NETLIST) $@
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 
-$(PART_MACRO_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_SCRIPTS)/macro_lef.tcl
-	tclsh $(PART_SCRIPTS)/macro_lef.tcl $< $@
+$(eval $(call content_hash,part_macro,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_SCRIPTS)/macro_lef.tcl))
+$(PART_MACRO_LEF): $(HASH_DIR)/part_macro.sha256
+	tclsh $(PART_SCRIPTS)/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
 
 # hook scripts that the flow's own rules do not follow
-$(PART_RESULTS)/floorplan.stamp: $(PART_RESULTS)/1_2_yosys.v $(PART_CONFIG) $(PART_MACRO_LEF) \
-		$(PART_SCRIPTS)/floorplan_size.tcl $(PART_SCRIPTS)/scan_swap.tcl
+$(eval $(call content_hash,part_floorplan,$(PART_CONFIG) $(PART_SCRIPTS)/floorplan_size.tcl $(PART_SCRIPTS)/scan_swap.tcl))
+$(PART_RESULTS)/floorplan.stamp: $(PART_RESULTS)/1_2_yosys.v $(PART_MACRO_LEF) $(HASH_DIR)/part_floorplan.sha256
 	rm -f $(PART_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(PART_RESULTS)/pdn.stamp: $(PART_RESULTS)/floorplan.stamp $(PART_SCRIPTS)/pdn_m6.tcl
+$(eval $(call content_hash,part_pdn,$(PART_SCRIPTS)/pdn_m6.tcl))
+$(PART_RESULTS)/pdn.stamp: $(PART_RESULTS)/floorplan.stamp $(HASH_DIR)/part_pdn.sha256
 	rm -f $(PART_RESULTS)/2_4_floorplan_pdn.odb
 	touch $@
 
-$(PART_RESULTS)/place.stamp: $(PART_RESULTS)/pdn.stamp $(PART_SCRIPTS)/scan_stitch.tcl
+$(eval $(call content_hash,part_place,$(PART_SCRIPTS)/scan_stitch.tcl))
+$(PART_RESULTS)/place.stamp: $(PART_RESULTS)/pdn.stamp $(HASH_DIR)/part_place.sha256
 	rm -f $(PART_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(PART_RESULTS)/cts.stamp: $(PART_RESULTS)/place.stamp $(PART_SCRIPTS)/set_rc.tcl \
-		$(PART_SCRIPTS)/cts_detach_macros.tcl $(PART_SCRIPTS)/cts_repair.tcl
+$(eval $(call content_hash,part_cts,$(PART_SCRIPTS)/set_rc.tcl $(PART_SCRIPTS)/cts_detach_macros.tcl $(PART_SCRIPTS)/cts_repair.tcl))
+$(PART_RESULTS)/cts.stamp: $(PART_RESULTS)/place.stamp $(HASH_DIR)/part_cts.sha256
 	rm -f $(PART_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(PART_RESULTS)/route.stamp: $(PART_RESULTS)/cts.stamp $(PART_SCRIPTS)/global_route_layers.tcl \
-		$(PART_SCRIPTS)/global_route_again.tcl
+$(eval $(call content_hash,part_route,$(PART_SCRIPTS)/global_route_layers.tcl $(PART_SCRIPTS)/global_route_again.tcl))
+$(PART_RESULTS)/route.stamp: $(PART_RESULTS)/cts.stamp $(HASH_DIR)/part_route.sha256
 	rm -f $(PART_RESULTS)/5_1_grt.odb
 	touch $@
 
@@ -112,7 +131,8 @@ part-route: $(PART_RESULTS)/route.stamp
 	$(call part_stage_def,5_route)
 
 # the router's output stays as 5_2_route_pre_eco.odb
-$(PART_RESULTS)/eco.stamp: $(PART_RESULTS)/5_2_route.odb $(PART_SCRIPTS)/route_eco.tcl
+$(eval $(call content_hash,part_eco,$(PART_SCRIPTS)/route_eco.tcl))
+$(PART_RESULTS)/eco.stamp: $(PART_RESULTS)/5_2_route.odb $(HASH_DIR)/part_eco.sha256
 	$(PART_ORFS) run RUN_SCRIPT=$(PART_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
 	grep -E '^eco:|DRT-0199' $(PART_BUILD)/logs/asap7/tlsu_part/base/5_2_route_eco.log | tail -4
 	mv $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route_pre_eco.odb
