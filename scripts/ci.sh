@@ -45,7 +45,7 @@ step "partition: withdrawn shape" make --no-print-directory part-withdrawn
 step "partition: equivalence of the placed netlist" make --no-print-directory part-eqcheck-placed
 step "partition: early sign-off" \
   signoff_step build/ci/part_early signoff/tlsu_part.toml --early build/tlsu_part/results/asap7/tlsu_part/base/3_place.def
-step "top: synthesis" make --no-print-directory top-synth
+step "top: synthesis" make --no-print-directory top-rtl top-views top-synth
 step "top: early sign-off" \
   signoff_step build/ci/top_early signoff/tlsu.toml --early build/tlsu/synth/tlsu.v
 
