@@ -36,18 +36,26 @@ Top units
 ================== ============================================================
 module             function
 ================== ============================================================
-tlsu_reset_ctrl    core reset stretch and pipeline, partition reset copies
-tlsu_desc_queue    four-entry descriptor queue with the rule checks
-tlsu_order_check   snoop sets and the one-cycle line compare for both lanes
-tlsu_addr_gen      two lanes of row and line loops, free lists of reorder
-                   entries, row commands, ``l1d_req`` output stage
+tlsu_reset_ctrl    core reset stretch and its registered copies for each
+                   region and partition, port drain
+tlsu_desc_queue    four-entry descriptor queue with the rule checks, snoop sets
+                   of queued descriptors and the overlap flag
+tlsu_order_check   snoop input registers, the snoop set of each tile slot and
+                   the one-cycle line compare for both lanes
+tlsu_addr_gen      next-tile register, start order, store row pacing, free lists
+                   and the two lanes
+tlsu_addr_lane     one lane's row loop, row queue, check and issue registers,
+                   row commands and ``l1d_req`` output stage
 tlsu_free_list     free list of one partition's reorder entries, inside
                    ``tlsu_addr_gen``
-tlsu_tile_ctrl     tile slots, fence, completion, fault record and replay,
-                   counters
+tlsu_tile_ctrl     16 tile slots, start rules, completion, store
+                   acknowledgements, fault record and report, replay and
+                   reload, counters
 tlsu_ret_router    ``l1d_ret`` input register, per-partition valid from the tag
-tlsu_wr_chain      row-write chain of each lane, mask, ``trf_wr`` register
-tlsu_store_merge   store slice assembly per partition, ``l1d_st`` output
+tlsu_wr_chain      OR of each lane's four partitions, byte mask, ``trf_wr``
+                   register
+tlsu_store_merge   fill and head registers per partition, skid and output
+                   registers per lane, ``l1d_st`` output
 tlsu_trf_read      ``trf_rd`` slice requests and data forwarding
 tlsu_apb_regs      APB register file in the ``pclk`` domain and its crossings
 tlsu_sync          two-flop synchronizer wrapper
@@ -55,12 +63,19 @@ tlsu_clock_gate    wrapper around the kit's integrated clock gate
 tlsu_rob_ram       eight ``fakeregfile_128x64`` macros as one 128 x 512 array
 ================== ============================================================
 
-The address generator runs the base, stride and count loop of a strided copy
-engine, cut to two levels for each lane. The outer loop steps over the lane's
-rows with the stride doubled, and the inner loop over the one or two lines of a
-row. The row-write chain of each lane passes through the channel east of each
-partition, where that partition's write is merged in, and the east strip
-registers it onto ``trf_wr``.
+The address generator runs the base, stride and count address loop of a
+strided copy engine (A DMA Engine for On-Board Real-Time Imaging Processing of
+Spaceborne SAR Based on a Dedicated Instruction Set, Section 3.1), cut to two
+levels for each lane. The outer loop is the lane's row loop, which steps over
+the lane's rows with the stride doubled, lane 1 starting one stride on. The
+48-bit row address is held as two 24-bit halves, and the high half takes the
+low half's carry one step late. The inner loop runs in the check register,
+where line B of a two-line row follows line A as line A plus one.
+
+The row-write chain merges the four partitions of a lane with a plain OR,
+because a partition drives every ``wr_*`` output low between writes. The chain
+forms the 64-bit byte mask from ``wr_count`` in the same cycle and registers
+the write onto ``trf_wr`` in the east strip.
 
 Signals between the control units and the datapath units of the top:
 
@@ -73,8 +88,8 @@ stq_line          84        per lane: address of the row's line A
 stq_two           2         per lane: the row needs line B too
 stq_tile          8         per lane: tile slot
 stq_row           8         per lane: row number
-st_room           8         per partition: the store merge has room for two
-                            lines of that partition
+st_room           8         per partition: the store merge holds no line of
+                            that partition, so a row of two lines fits
 trd_start         8         per partition: issue the four TRF slice reads of a
                             store row
 trd_treg          24        per partition: tile register
@@ -87,50 +102,65 @@ Partition units
 ===================== =========================================================
 module                function
 ===================== =========================================================
-tlsu_reorder_buffer   state of each reorder entry (command fields, lines
-                      needed and lines arrived), write of each arriving line
-                      into the array, ``ret_stray`` and ``done_*``
-tlsu_row_sequencer    starts a row in the cycle its last line arrives, reads
-                      the partner line while the arriving line bypasses the
-                      array, forms lines A and B
-tlsu_byte_aligner     joins bytes ``o`` to 63 of line A and bytes 0 to ``o-1``
-                      of line B into one 64-byte row, two stages
-tlsu_element_selector row write, or for a transposed load a column write of up
+tlsu_part_rob         reorder entries (command fields, lines awaited, fault),
+                      the array and the row sequencer, which starts a row in
+                      the cycle its last line arrives, writes the earlier line
+                      of a two-line row to the array and reads it back while
+                      the arriving line waits in the bypass register, and
+                      drives ``ret_stray`` and ``done_*``
+tlsu_byte_align       rotates one 512-bit line by the row's offset in two
+                      stages
+tlsu_elem_select      row write, or for a transposed load a column write of up
                       to 16 elements, and the partition output register
-tlsu_store_aligner    rotates the four TRF slices of a store row to the row's
+tlsu_store_align      rotates the four TRF slices of a store row to the row's
                       line offset, forms byte enables and emits ``st_*``
 ===================== =========================================================
 
 The partition also holds ``tlsu_rob_ram`` and uses ``tlsu_clock_gate``. It
-registers its copy of the core reset at its input.
+registers its copy of the core reset and every ``cmd_*`` input at its pins.
+The bypass register doubles as the row buffer of the store aligner, which is
+safe because the start rules keep loads and stores apart in time.
 
-Tile slots and issue
+Tile slots and start
 --------------------
 
 The top holds 16 tile slots (``tile[3:0]``). A descriptor leaves the
 descriptor queue (four entries) into the slot after the one taken last, in
-ring order, and waits while that slot is still held. Tiles therefore start in
-ring order, which gives the age order of the fault report and of the restart
-after a replay. The address generator issues the rows of one slot at a time,
-two lanes in parallel, and starts the next descriptor in the cycle after the
-last line request of the previous one, so load tiles follow each other
-without a gap.
+ring order. The oldest live slot is held in a register, and the ring counts as
+full while the slot to be taken next is that oldest one, so a slot freed out
+of order is taken again only once every older slot is free. Tiles start in ring order,
+which gives the age order of the fault report and of the reload after a
+replay.
 
-Start rules, which make the tile-store fence:
+A descriptor is judged one cycle ahead from registers and is then loaded into
+the address generator's next-tile register, at most every second cycle. It is
+loaded only when these start rules hold, which make the tile-store fence:
 
-* a load or transposed load starts only when no slot holds a store tile;
-* a store starts only when every slot is free;
-* no descriptor starts while a tile is faulted and not yet answered, or
-  answered with a replay that has not been issued again.
+* a load or transposed load is loaded only when no slot holds a store tile;
+* a store is loaded only when every slot is free;
+* no descriptor is loaded while a tile is faulted and not yet answered, from a
+  faulting return until every started tile has finished its rows, while an
+  answered replay waits to be issued or is being issued, and while unstarted
+  tiles are being loaded again after a replay.
+
+Each lane takes the next tile from the next-tile register as its row loop
+reaches its last row, so the two lanes can work on different tiles. The row
+loop only queues row addresses. A tile starts when its first row enters the
+check register of a lane, and only there does a row take its reorder entry and
+send its load command. Tiles start in load order, and none starts while the
+last start rule holds new descriptors back, so a tile loaded ahead of time has
+no effect until it starts.
 
 A slot is freed when every row of its tile has finished without a fault, or
 when the core cancels it. Store tiles whose rows overlap
 (``abs(stride) < bytes``) issue one row at a time, each after every line of
-the previous row is acknowledged.
+the previous row is acknowledged. The overlap flag is formed in the queue in
+the cycle after the descriptor is written.
 
-A load tile completes at the earliest in the cycle after its last TRF write,
-because the partition reports a row on ``done_*`` in the cycle its write
-leaves the partition. A store tile completes after its last acknowledgement.
+A load tile completes at the earliest two cycles after its last TRF write.
+The partition reports a row on ``done_*`` in the cycle its write leaves the
+partition, and the tile control registers the report and then the slot's
+summary. A store tile completes after its last acknowledgement.
 
 Tags
 ----
@@ -144,32 +174,46 @@ line's place in the partition's array is ``{entry, half}``. The store tag is
 The return router picks the partition from the lane and ``c``, and passes
 ``{entry, half}`` on as ``ret_slot``. A store acknowledgement names its slot,
 row and line through the store tag, and the faulting row of a store tile is
-taken from it. An acknowledgement that names no waiting store line is dropped.
+taken from it. An acknowledgement is checked in one cycle and applied in the
+next. One that names no waiting store line is dropped and sets
+``STATUS.STRAY``.
 
 Load pipeline
 -------------
 
 Cycles are counted from the cycle in which the last line that a write needs is
-accepted on ``l1d_ret`` (cycle 0).
+accepted on ``l1d_ret`` (cycle 0). Each row names the register that holds the
+line in that cycle and the work that follows it.
 
 ===== ========================================================================
 cycle stage
 ===== ========================================================================
-1     top input register at the west edge
-2     partition input register; the line is written to the array, and the
-      partner line of a completed two-line row is addressed for reading
-3     array read of the partner line while the arriving line bypasses
-4     read register with bank select (lines A and B)
-5     byte aligner, first stage
-6     byte aligner, second stage
-7     element selector into the partition output register
-8     row-write chain and ``trf_wr`` port register
+1     top input register at the west edge, valid decoded for one partition
+2     partition input register. The line is checked against its reorder
+      entry. A line whose partner is still awaited is written to the array.
+      A line that completes its row addresses the partner line for reading,
+      and the byte selects of the row are decoded.
+3     the arriving line in the bypass register and the byte selects in one
+      register beside each bank, while the array reads the partner line. Each
+      byte of the read register's input comes from the array or the bypass
+      register.
+4     read register, one 512-bit line, and the aligner's rotation by 32, 16
+      and 8 bytes
+5     aligner's first register and its rotation by 4, 2 and 1 bytes
+6     aligner's output register and the element selector
+7     partition output register (``wr_*`` and ``done_*``), the chain OR and
+      the byte mask
+8     ``trf_wr`` port register
 ===== ========================================================================
 
-No stage waits for a shared resource, so every write comes 8 cycles after its
-last line, against the limit of 12. A transposed load row takes the same
-stages, and the element selector forms its column write in cycle 7. A row that
-needs one line skips the array read and takes the same 8 cycles.
+Byte ``k`` of the joined line comes from line A when ``k`` is at or above the
+row's offset ``o`` and from line B below it, so one rotation by ``o`` bytes
+aligns the row. Only the line that arrives first of a two-line row is written
+to the array. The line that completes the row passes the bypass register, and
+a one-line row does not use the array. No stage waits for a shared resource,
+so every write comes 8 cycles after its last line, against the limit of 12. A
+transposed load row takes the same stages, and the element selector forms its
+column write in cycle 6.
 
 The requirement bounds the time from line return to tile-register write at 12
 cycles. The specification reads it as counted from the last line that a write
@@ -183,33 +227,39 @@ the new macros adds no stage.
 Store path
 ----------
 
-Cycles are counted from the cycle in which the address generator sends a store
-row command (cycle 0). The command goes to the owning partition, ``trd_start``
-to the TRF read unit and ``stq_*`` to the store merge.
+Cycles are counted from the cycle in which a store row command is on the
+partition's pins (cycle 0). In the same cycle ``trd_start`` reaches the TRF
+read unit and ``stq_*`` the store merge.
 
 ===== ========================================================================
 cycle stage
 ===== ========================================================================
-1     partition input register holds the command, and the TRF read port
-      register drives slice 0 on ``trf_rd`` (slices 1 to 3 in cycles 2 to 4)
+1     partition command register, which the store aligner queues, and slice 0
+      on ``trf_rd`` (slices 1 to 3 in cycles 2 to 4)
 3     TRF drives slice 0 on ``trf_rd_data``
-4     TRF read input register in the east strip
-5     partition input register (``trf_valid``, ``trf_data``)
-6     store aligner rotates the slice and forms its byte enables
-7     partition output register, slice 0 of line A on ``st_*``
-8     store merge fill register in the west strip
-11    slice 3 of line A in the fill register
-12    line A in the head register, offered to its lane
-13    line A on ``l1d_st``
-17    line B on ``l1d_st``, for a row that needs two lines
+4     TRF read input register in the east strip, slice 0 on the partition's
+      ``trf_*`` pins
+5     partition input register. The aligner rotates the slice into the row
+      buffer and emits slice 0 of line A with its byte enables.
+6     partition output register, slice 0 of line A on ``st_*``
+7     slice 0 in the store merge's fill register
+10    slice 3 of line A in the fill register
+11    line A in the head register, offered to its lane
+12    line A on ``l1d_st``
+16    line B on ``l1d_st``, for a row that needs two lines
 ===== ========================================================================
 
-Slice ``s`` of line A needs only TRF slices ``s - 1`` and ``s``, so the
-aligner emits it in the cycle after TRF slice ``s`` arrives. Line B follows
-line A without a gap, because all four TRF slices are in by then. The figures
-are the earliest. A line waits in the head register while ``l1d_st_ready`` is
-low or while another partition of the lane is granted, and the four partitions
-of a lane take turns.
+Each TRF slice enters the row buffer rotated by ``o[3:0]``. Slice ``s`` of
+line A then needs the rotated TRF slice ``s - o[5:4]`` and the one before it,
+and a slice still in the input register is taken from there, so line A
+follows the TRF slices without a wait. Line B follows line A without a gap,
+because all four TRF slices are in by then. The figures are the earliest.
+
+A head register passes its line to the lane's output register when the lane's
+skid register is empty. While ``l1d_st_ready`` is low, one more line of the
+lane leaves its head into the skid register and waits there first, and further
+lines wait in their head registers. ``l1d_st_ready`` therefore steers only the
+output register and the skid valid. The four partitions of a lane take turns.
 
 Order check
 -----------
@@ -221,9 +271,9 @@ one cycle. Cycles are counted from the cycle in which the entries are on
 ===== ========================================================================
 cycle stage
 ===== ========================================================================
-1     snoop input register; the line in each lane's check register is
+1     snoop input register. The line in each lane's check register is
       compared with the 16 entries, of which only those in the tile's snoop
-      set count
+      set count.
 2     the line and the entries it matched move to the issue register, and a
       line with no match left goes on
 3     a load line is on ``l1d_req``, and a store row has its row command on
@@ -237,13 +287,15 @@ before then. An entry is cleared from every set in the cycle its registered
 valid is low. A line that matches waits in the issue register on the entries
 it matched, each of which drops out in the same way. When the last of them is
 first low on the port in cycle ``t``, the line can be on ``l1d_req`` in cycle
-``t + 3`` at the earliest. A line also waits while earlier lines of its lane
-wait for ``l1d_req_ready``.
+``t + 2`` at the earliest. A line held in the issue register passes the next
+line of its lane into a spare register, so the check register moves on a
+registered flag. A line also waits while earlier lines of its lane wait for
+``l1d_req_ready``, behind a skid register that ``l1d_req_ready`` steers alone.
 
-A store row is compared line by line on its lane before its command is sent,
-one line per cycle, line B first. A set can only lose entries between
-acceptance and replay, so a line that was clear when its command was sent is
-still clear when it leaves on ``l1d_st`` 13 or more cycles later.
+A store row is compared line by line on its lane, one line per cycle, line A
+first, and its command leaves with its last line. A set can only lose entries
+between acceptance and replay, so a line that was clear when its command was
+sent is still clear when it leaves on ``l1d_st`` 12 or more cycles later.
 
 The compare fans the two lanes' 42-bit line addresses out to 16 comparators
 each. In LVT or SLVT cells it meets the cycle with about 20 ps to spare
@@ -254,50 +306,178 @@ Throughput
 
 Each lane issues one line request per cycle, so the engine moves two lines per
 cycle. A 16-row load tile is issued in 8 cycles when every row needs one line
-and in 16 otherwise, and load tiles follow each other without a gap while L1D
-is ready.
+and in 16 otherwise. Because a tile is loaded at most every second cycle, load
+tiles follow each other without a gap while L1D is ready and each lane has at
+least two line requests in every tile. Aligned tiles of one to three rows
+leave idle request cycles.
 
 Store rows are paced by the store merge, which holds two lines per partition
 (a fill register and a head register) and takes one row of a partition at a
-time. A partition's next store row command follows the previous one by 14
-cycles when that row needs one line and by 18 when it needs two, because the
-merge has room again only once the last line has moved to ``l1d_st``. A
-16-row store tile therefore sends its row commands in about 18 cycles when
-aligned and 25 otherwise, against 8 and 16 for a load tile. Because a store starts only when every slot is free,
-and a load only when no slot holds a store, a store tile never overlaps
-another tile.
+time. A partition's next store row command follows the previous one by 13
+cycles when that row needs one line and by 17 when it needs two, because the
+merge has room again only once the last line has left its head register. A
+16-row store tile therefore sends its row commands in about 17 cycles when
+aligned and 24 otherwise, against 8 and 16 for a load tile. Because a store
+starts only when every slot is free, and a load only when no slot holds a
+store, a store tile never overlaps another tile.
 
 The load rate holds only while reorder entries are free. An entry is held
-from its row command until the row's write, and a partition receives at most one row
-every four cycles (aligned rows of back-to-back tiles). ``ROB_ENTRIES``
-entries therefore cover an L1D round trip of up to ``4 x ROB_ENTRIES`` cycles
-at full rate. Each entry owns two of the 128 lines in the array, so
-``ROB_ENTRIES`` may be 32 to 64 with these macros. It is 32, and the value is
-read in ``CONFIG``. A tile gives each partition two rows, so the 16 tile slots
-hold up to 32 rows of a partition and every entry can be taken. The 32 entries
-cover a round trip of 128 cycles. Tiles whose misses take longer sustain a
-rate lower in proportion, about half the full rate at a round trip of 256
-cycles.
+from its row command until the row's write, and a partition receives at most
+one row every four cycles (aligned rows of back-to-back tiles).
+``ROB_ENTRIES`` entries therefore cover an L1D round trip of up to
+``4 x ROB_ENTRIES`` cycles at full rate. Each entry owns two of the 128 lines
+in the array, so ``ROB_ENTRIES`` may be 32 to 64 with these macros. It is 32,
+and the value is read in ``CONFIG``. A tile gives each partition two rows, so
+the 16 tile slots hold up to 32 rows of a partition and every entry can be
+taken. The 32 entries cover a round trip of 128 cycles. Tiles whose misses
+take longer sustain a rate lower in proportion, about half the full rate at a
+round trip of 256 cycles.
 
 Faults and replay
 -----------------
 
-A load line that faults is marked in its reorder entry. The row is not written
-and is reported with ``done_fault`` once its lines have all returned. A
-faulting store line is known from its acknowledgement. The tile control unit
-keeps the lowest faulting row of each slot and reports the fault when no
-issued row of the tile is unfinished. Faulted tiles are reported one at a
-time, oldest first.
+A load line that faults is marked in its reorder entry and is not written to
+the array. The row is not written and is reported with ``done_fault`` once its
+lines have all returned. A faulting store line is known from its
+acknowledgement. The tile control unit keeps the faulting rows of each slot
+and reads out the lowest when it reports.
 
-On a replay the address generator issues the tile again from the recorded row
-to its last row. The snoop sets of the replayed tile and of every queued
-descriptor are taken again, so that stores made by the fault handler are
-ordered ahead of the replay. As for a new descriptor, the sets are written from
-the snoop input register in the cycle after the replay command is accepted,
-and so hold the entries valid on the port in the cycle of acceptance. A
-faulted store tile keeps its slot until its replayed rows are acknowledged
+A faulted tile is reported once it is the oldest live slot and every one of
+its rows has finished. Every older tile has then completed, and no older
+faulting row can still be on its way through a partition. One fault is
+reported at a time, and the next report waits until the replay of the last one
+has been issued in full, so replays are issued oldest first.
+
+On a replay the address generator first drops every tile that was loaded but
+has not started, then issues the replayed tile again from the recorded row to
+its last row. The dropped tiles lie in ring order from the next tile to start
+up to the newest slot, and they are loaded again from their slots in that
+order, before any new descriptor. The snoop sets are taken again for the
+replayed tile, every tile not yet started and every queued descriptor, so that
+stores made by the fault handler are ordered ahead of all of them. As for a
+new descriptor, the sets are written from the snoop input register in the
+cycle after the replay command is accepted, and so hold the entries valid on
+the port in the cycle of acceptance. Because a fault is reported only while no
+replay waits or is being issued, no other replay is pending at that point.
+
+A faulted store tile keeps its slot until its replayed rows are acknowledged
 without a fault, and no load starts while it does. On a cancel the slot is
 freed and the tile completes with status 2.
+
+Protocol models
+---------------
+
+The ordering, fence, tag, replay and core reset rules were model-checked in
+Murphi before the RTL of the control units was written. ``make model`` checks
+two models, and ``make model-variants`` brings back each rule that was
+rejected and expects it to fail.
+
+The message model has two descriptors of two rows, two lines, two store-buffer
+entries, two reorder entries per partition, two program stores, one fault
+handler store, two faults and one core reset. Every row needs one whole line,
+and a store tile whose rows share a line stands for overlapping rows. Each row
+has a lane and a partition of its own, each descriptor a tile slot of its own,
+and the queue and slots never fill. L1D returns lines and acknowledges store
+lines in any order after any delay. After a core reset the core runs its
+program again, so a hang before the reset is still found. Transposed loads,
+which order as loads, APB and all timing are left out.
+
+The cycle model follows the address generator, order check, free lists, store
+merge and replay clock by clock. Addresses count 32-byte halves of a line, so
+a row can need line B or overlap the next row by half a line. The program is
+two descriptors, one of aligned rows and one of five shapes (aligned rows, one
+two-line row, stride 0, stride 32 with 64-byte rows, and three 32-byte rows of
+which rows 0 and 2 share lane 0). It has one store-buffer entry, two reorder
+entries, one fault, and at most one L1D event and one core event a cycle. A
+row sees its returns and acknowledgements a cycle later, and its entry is free
+the cycle after that. A store row command puts its lines into the store merge
+at once, so the TRF read latency is left out. Core reset, fault handler stores
+and APB are left to the message model.
+
+Both models check that a reorder entry and a tag have one owner at a time,
+that load data is the newest older store, that a store line lands after every
+older store to its line, that memory follows program order when the engine is
+idle, and that every descriptor completes, which is how they find a deadlock.
+The run of ``make model`` on the models of commit 5444f41, which have not
+changed since, found no error:
+
+=============== ========== ============ ======
+model           states     rules fired  time
+=============== ========== ============ ======
+message model   2,652,352  9,187,258    113 s
+cycle model     610,801    2,353,890    145 s
+=============== ========== ============ ======
+
+The run of ``make model-variants`` on the same models saw each rejected rule
+fail. These are the rules that the models forced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - rejected rule (model)
+     - failure
+     - rule kept
+   * - a store starts while an older tile is in flight (message)
+     - load data is not the newest older store
+     - a store starts only when every slot is free
+   * - a faulted acknowledgement counts for the fence (message)
+     - load data is not the newest older store
+     - a faulted store tile keeps its slot until its replay is acknowledged
+   * - a replay keeps the set of acceptance (message)
+     - memory does not follow program order
+     - the set is taken again at the replay
+   * - a replay retakes the sets of queued descriptors only (message)
+     - deadlock
+     - younger tiles whose replay waits are retaken too
+   * - replays issued in any order (message)
+     - deadlock
+     - replays are issued oldest first
+   * - L1D keeps its work across a core reset (message)
+     - a return names no waiting line
+     - L1D resets with ``rst_core_n`` and drops its work
+   * - the core drains younger stores (both)
+     - a program store drains before an older tile store to its line
+     - the core holds younger stores until the descriptor completes
+   * - "younger" read by acceptance order (message)
+     - deadlock
+     - "younger" read against the descriptor's current set
+   * - untagged acknowledgements (cycle)
+     - memory does not follow program order
+     - acknowledgements carry the store tag
+   * - the set is loaded from the snoop input register (cycle)
+     - a line is requested while it matches an entry of its set
+     - the set holds the port's entries of the accepting cycle
+   * - a store row is compared on line A only (cycle)
+     - a store line leaves while it matches an entry of its set
+     - every line of a store row is compared, and the command follows the last
+
+The RTL keeps these rules and narrows one of them. Because it reports a fault
+only from the oldest live slot and not while a replay waits or is being
+issued, no younger replay is waiting when a replay is accepted. Each failure
+that the models found is also a case of the testbench, in its protocol, order,
+fault and reset_core runs.
+
+Open points
+~~~~~~~~~~~
+
+Two points that the models raised are open with the core team.
+
+A fault reported while a program store younger than the faulted tile is in
+the store buffer can only be cancelled. The core may not write that store
+before the tile completes, and it may not answer with a replay while it holds
+the store (TLSU interface, Store-buffer snoop), because the retaken set would
+hold the replay behind a store that waits on the tile. Both models allow a
+replay only when every buffered store is in the tile's set or comes from the
+fault handler.
+
+The core's rule that a store younger than a descriptor is not written to L1D
+before the descriptor completes must read "younger" against the descriptor's
+current snoop set, which a replay takes again. A store that was in the store
+buffer when the replay was accepted then counts as older. Read by the order of
+acceptance, the rule deadlocks a replay behind a store that entered after the
+tile was accepted. The TLSU interface states the rule by age, and the reading
+that the core implements has not been confirmed.
 
 Partition ports
 ---------------
@@ -310,14 +490,15 @@ rst_core_n       in   1     core reset from the top's reset pipeline, registered
                             again inside
 scan_en          in   1     scan shift enable
 scan_in          in   4     scan chain inputs
-scan_out         out  4     scan chain outputs
+scan_out         out  4     scan chain outputs, driven by the last flop of
+                            each chain
 ret_valid        in   1     returned line for this partition
 ret_slot         in   7     ``{entry, half}``
 ret_fault        in   1     line faulted
 ret_data         in   512   line data
 ret_stray        out  1     a return named no waiting line and was dropped
 cmd_valid        in   1     row command
-cmd_entry        in   6     reorder entry (loads); unused for stores
+cmd_entry        in   6     reorder entry (loads), 0 for stores
 cmd_store        in   1     store row
 cmd_transpose    in   1     transposed load row
 cmd_tile         in   4     tile slot
@@ -330,14 +511,15 @@ done_valid       out  1     a load row has finished and its entry is free
 done_entry       out  6     entry freed
 done_tile        out  4     tile slot of the row
 done_row         out  4     row number
-done_fault       out  1     a line of the row faulted; no write was made
+done_fault       out  1     a line of the row faulted, and no write was made
 wr_valid         out  1     row or column write. The other ``wr_*`` outputs
                             are 0 while it is low.
 wr_treg          out  3     tile register
 wr_col           out  1     column write
 wr_index         out  4     row or column number
 wr_esize         out  2     element size
-wr_count         out  7     bytes of the source row; the top forms the mask
+wr_count         out  7     bytes of the source row, from which the top forms
+                            the mask
 wr_data          out  512   write data, laid out as on ``trf_wr_data``
 trf_valid        in   1     TRF read slice for this partition
 trf_data         in   128   slice data
@@ -349,22 +531,49 @@ st_half          out  1     0 line A, 1 line B
 st_last          out  1     last slice of the row
 ================ ==== ===== ===================================================
 
-A load row command comes before any line of its row can return. A store row
-command is followed by four TRF read slices (0 to 3) of that row, in order,
-and rows of one partition are served in command order. For each store row the
-partition emits four slices of line A and, when the row needs two lines, four
-of line B, in slice order, one per cycle. The top never sends a store row
-command unless the store merge has room for both lines of the row.
+Every ``cmd_*`` input goes straight into a register at the pins. A load row
+command still reaches its reorder entry before any line of its row. The
+command is on the pins in cycle ``c`` while the row's first line is in the
+check register, and that line is on ``l1d_req`` in cycle ``c + 2`` at the
+earliest. Even when L1D returns it at once, it reaches the partition's input
+register in cycle ``c + 4``, while the registered command sets the entry at
+the end of cycle ``c + 1``. An assertion at the partition's input fails when a
+line arrives with the load command of its entry still on the pins.
+
+A store row command is followed by four TRF read slices (0 to 3) of that row,
+in order, and rows of one partition are served in command order. For each
+store row the partition emits four slices of line A and, when the row needs
+two lines, four of line B, in slice order, one per cycle. The top never sends
+a store row command unless the store merge has room for both lines of the
+row. The partition holds every ``wr_*`` output at 0 between writes by loading
+its output register with zeros in the cycle after a write.
 
 The ``ret_*`` pins lie on the west edge and the ``wr_*`` pins on the east edge,
 on the reserved M6 tracks. The other signal pins lie on the partition's outer
-edge on M5, facing the strip.
+edge on M5, facing the strip, and ``clk_core`` on the edge that faces the
+central channel.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets of the partition ports are derived from the top's port budgets in
-the constraints.
+==================== ============ ============
+ports                input delay  output delay
+==================== ============ ============
+``wr_*``                          420 ps
+other ports          300 ps       300 ps
+every port, shift    4.0 ns       4.0 ns
+==================== ============ ============
+
+Every partition port faces a register of the top across up to about 270 um of
+wire. The top register's clock to output takes about 65 ps, and 270 um of
+repeated wire at about 70 ps per 100 um takes 189 ps, 254 ps in all. The 5%
+derate raises this to 267 ps, and 30 ps are added for the skew that sign-off
+allows among port registers, which gives 297 ps and a budget of 300 ps. A row
+write also passes the chain merges of the columns east of its partition and
+the mask logic in front of the ``trf_wr`` register, so the ``wr_*`` outputs
+take 420 ps. Inside the partition a 300 ps input leaves 579 ps to the first
+register after the setup uncertainty, and a 420 ps output leaves 459 ps from
+the clock to the pin. Drivers and loads are those of the top's ports.
 
 Memories
 --------
@@ -380,18 +589,17 @@ The array was first planned on two single-port 64x256 macros
 (``fakeram7_64x256``) per partition, holding 64 lines. The new memory release
 withdraws that shape, and the array is rebanked onto the eight 1R1W macros.
 This doubles the lines to 128 and gives the separate write and read port that
-the row sequencer needs to write an arriving line and read its partner in one
-cycle. No ``fakeram7_64x256`` instance appears at either level. The macro list
-is built from the installed platform without it, and a check of both levels'
-netlists and layouts fails on any instance.
+the row sequencer needs. No ``fakeram7_64x256`` instance appears at either
+level. The macro list is built from the installed platform without it, and a
+check of both levels' netlists and layouts fails on any instance.
 
 The project writes its own simulation model of the macro, with the LEF's pin
 names and one read and one write port. The kit's model is single-port, has
 other pin names and ORs each write into the old word, and is not used. The
 model returns the old line when a read and a write meet on one address in one
-cycle. The pipeline never reads a line in the cycle that writes it, because
-the partner read in cycle 2 addresses the other half of the entry that is
-being written.
+cycle. The pipeline never needs that case, because the array is written only
+while the partner line is still awaited and read only when the row is
+complete, so a write and a read never fall in one cycle.
 
 The layout reads a copy of the kit's abstract of the macro. The kit's
 abstract starts the M4 supply rails 0.024 um from the pin column, inside the
@@ -413,10 +621,10 @@ setup and hold at every input   50 ps         55 ps
 
 The array read in cycle 3 of the load pipeline leaves about 640 ps of the
 cycle, after the read and the 30 ps setup uncertainty, for the wire from the
-macro pins and the bank select into the read register (estimate). Hold at the
-macro inputs is met with the macro clock pins on the register tree and, where
-the clock skew does not cover it, about five buffers per input. These buffers
-are counted in the cell estimate.
+macro pins and one multiplexer into the read register (estimate). Each bank
+is clocked through a buffer of its own, fed from the net above the nearest
+leaf buffer of the register tree, and hold at the macro inputs is met with
+buffers (4,978 hold buffers after the partition's clock tree in run 15).
 
 Clocks and resets
 -----------------
@@ -434,18 +642,25 @@ pclk       100 MHz  10 ns    south edge the APB register file and its side
 ``scan_en`` is 0 and the clocks run as in the table. In ``shift`` ``scan_en``
 is 1 and both clocks run at 10 ns.
 
-``clk_core`` enters at the north edge near the middle and runs as a trunk down
-the middle column channel and along the central channel. Every partition has
-its clock pin on the edge that faces the central channel. The top's tree is
-balanced to the partitions' measured insertion delay.
+``clk_core`` enters at the north edge near the middle. The top's registers
+hang on one tree, and the partitions' clock pins, on the edge of each
+partition that faces the central channel, are fed from a branch of their own
+down the middle column channel. The branch reaches the partition pins at
+about 250 ps at SS, and the partitions' own trees add 303 to 320 ps, which
+brings their registers close to the 545 to 566 ps of the top's registers
+(runs 15 and 17, before the top is routed).
 
 Internal resets are active low and synchronous, because no ASAP7 scan flop has
-an asynchronous reset. The core reset is stretched to at least 48 cycles and
-registered (``tlsu_reset_ctrl``). Each partition registers its copy again,
-because ``rst_core_n`` cannot reach the far partition in one cycle. No port
-accepts a transfer while the logic behind it is in reset. The ready outputs
-stay low, the engine raises no valid, and returns, acknowledgements, snoop
-entries and TRF read data that arrive in a core reset are ignored.
+an asynchronous reset. ``tlsu_reset_ctrl`` samples ``rst_core_n``, stretches
+the core reset and registers one copy for each region (control units, west
+strip, east strip, APB side) and one for each partition, all from the same
+input, so that synthesis keeps them apart. Each partition registers its copy
+again, because ``rst_core_n`` cannot reach the far partition in one cycle. The
+port valids and readies take a copy straight from the pin, so they drop a
+cycle ahead of the rest of the logic. No port accepts a transfer while the
+logic behind it is in reset. The ready outputs stay low, the engine raises no
+valid, and returns, acknowledgements, snoop entries and TRF read data that
+arrive in a core reset are ignored.
 
 Core reset
 ~~~~~~~~~~
@@ -453,10 +668,11 @@ Core reset
 A core reset ends every tile in flight without a completion. It clears the
 descriptor queue, the tile slots and their snoop sets, the reorder entries and
 free lists, the fault record, ``STATUS``, the counters and the core-side copy
-of ``CTRL``. The ``pclk`` registers keep their values. The reset lasts inside
-the block until 48 cycles after ``rst_core_n`` is sampled high, however short
-the pulse, and the ports stay not ready until the last registered copy has
-released (TLSU interface, Core reset).
+of ``CTRL``. The ``pclk`` registers keep their values. A counter restarts at
+every cycle in which the sampled ``rst_core_n`` is low, and the reset copies
+release 48 cycles after ``rst_core_n`` is sampled high, however short the
+pulse. The partitions' copies release one cycle later, and the ports open 4
+cycles after the copies (TLSU interface, Core reset).
 
 The ``pclk`` side samples the stretched reset through ``tlsu_sync``. A level
 is caught for certain only when it spans two rising edges of ``pclk``, which
@@ -472,9 +688,8 @@ time it answers every access to a core-side register, and every write to
 ``CTRL``, at once with PSLVERR and no effect, and it drops any read request it
 has open. A read of ``CTRL`` is served from the ``pclk`` side. Both edges come
 at most three ``pclk`` periods after the matching edge of the reset inside the
-block. After a core reset the core side answers a read request only once it
-has seen the request low, because a request still high at that point was
-given up by the ``pclk`` side.
+block. The stretch outlasts those three periods, so the read request is low
+again before the core side leaves its reset.
 
 L1D resets with the same ``rst_core_n`` and drops every outstanding request
 and store of the engine. The engine cannot tell a stale return that names a
@@ -482,10 +697,14 @@ reused entry from a real one, so it relies on this. A return whose tag names
 no waiting line is dropped by the partition, which raises ``ret_stray``, and
 sets ``STATUS.STRAY``.
 
-The core-side copy of ``CTRL.ENABLE`` follows the ``pclk`` register as a level
-through ``tlsu_sync``. Its synchronizer is held in the core reset and samples
-``CTRL`` again when the reset ends, so the copy is back within the 4 cycles of
-drain, in time for the first descriptor after the reset.
+``CTRL`` reaches the core side as a value and a toggle. The ``pclk`` side
+flips the toggle each time it sends ``CTRL``, and the core side, on seeing the
+synchronized toggle change, copies ``ENABLE`` from the ``pclk`` register, which
+has held still since the flip. The ``pclk`` side sends ``CTRL`` after every
+write and whenever it has seen a core reset end. The APB unit test (commit
+9b1ef0e) finds the copy set again at most 3 ``pclk`` periods after the
+internal reset ends, within the 8 that the TLSU interface allows, and
+``core_desc_ready`` rises then.
 
 APB reset
 ~~~~~~~~~
@@ -497,12 +716,13 @@ core side sees the read request fall and lowers its answer within 3 cycles,
 well inside the reset, which lasts at least one ``pclk`` period (11
 ``clk_core`` cycles). The APB reset therefore needs no stretch.
 
-The APB reset is carried into ``clk_core`` through ``tlsu_sync``, where it
-holds the core-side copy of ``CTRL``. When the reset ends, the copy takes the
-reset value of ``ENABLE`` (0), and the engine stops accepting descriptors. The
-reset sent to the core side is taken from the first register of the ``pclk``
-reset, and ``CTRL`` is cleared from the second, one ``pclk`` period later. The
-core side therefore holds its copy before the cleared value can reach it.
+The APB reset is registered once on the ``pclk`` side and carried into
+``clk_core`` through ``tlsu_sync``. While the core side sees it, a toggle
+change is ignored, and the core-side copy of ``CTRL`` holds. The ``pclk`` side
+clears its toggle only in the second cycle of the reset, after the core side
+has seen the registered reset, and sends ``CTRL`` again one cycle after the
+reset ends. The copy then takes the reset value of ``ENABLE`` (0), and the
+engine stops accepting descriptors.
 
 Crossings
 ~~~~~~~~~
@@ -510,10 +730,11 @@ Crossings
 ============================ ============ ===================================
 signal                       direction    method
 ============================ ============ ===================================
-``CTRL.ENABLE``              to core      level through a two-flop
-                                          synchronizer reset by the core
-                                          reset, copy held while the APB
-                                          reset is seen
+``CTRL`` toggle              to core      two-flop synchronizer reset by the
+                                          core reset. ``ENABLE`` is read from
+                                          the ``pclk`` register on a toggle
+                                          change, and not while the APB reset
+                                          is seen.
 core reset, stretched        to ``pclk``  two-flop synchronizer, not reset by
                                           the APB reset
 APB reset, registered        to core      two-flop synchronizer
@@ -525,37 +746,47 @@ core-side read answer        to ``pclk``  level through a two-flop
                                           the next request
 ============================ ============ ===================================
 
-No other signal crosses between the clocks. The read request and answer form
-a four-phase handshake. A core-side read takes about five ``pclk`` cycles with
-its setup phase, and about six when it follows another core-side read whose
-handshake is still returning to idle, within the 8 that the TLSU interface
-allows.
+No other signal crosses between the clocks. The constraints bound each
+crossing at one ``clk_core`` period, so that a toggle or request and the data
+it qualifies stay within one core cycle of each other. The read request and
+answer form a four-phase handshake. A core-side read takes about five
+``pclk`` cycles with its setup phase, and about six when it follows another
+core-side read whose handshake is still returning to idle, within the 8 that
+the TLSU interface allows.
 
 Clock gates and synchronizers sit behind wrappers. ``tlsu_clock_gate`` wraps
 the kit's ``ICGx1``. Its test enable is tied to ``scan_en`` so that every gated
 register shifts, and its enable is forced on during reset. A register behind a
 closed gate would otherwise keep its power-up value through a synchronous
 reset. The wide data registers of the load and store paths are gated by the
-valid of their stage. ``tlsu_sync`` is a two-flop synchronizer and carries
-every crossing in the table.
+valid of their stage. ``tlsu_sync`` is a two-flop synchronizer whose first
+stage has no reset, and it carries every crossing in the table.
 
 Scan
 ----
 
 Each partition has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]`` and
-``scan_en``). The top brings the 32 partition chains to its ports as chains 0
-to 31 (partition ``p`` holds chains ``4p`` to ``4p+3``), and the inputs of
-chains 0 to 15, which cross the die from the south edge to the north
-partitions, each pass one ``clk_core`` flop at the south edge, so these
-chains are one flop longer than the partition's. It adds
-eight chains of its own ``clk_core`` registers (32 to 39) and one of its
-``pclk`` registers (40), 41 in all. No chain mixes the two clocks. The scan
-ports are declared in the RTL, so that LEF and RTL agree. Each scan output is
-gated with ``scan_en`` at the top and is 0 in functional mode.
+``scan_en``), stitched by place after the first global placement. The scan
+flops (``SDFHx``) have an inverting output, so a chain of odd length inverts
+what it shifts. The top brings the 32 partition chains to its ports as chains
+0 to 31 (partition ``p`` holds chains ``4p`` to ``4p+3``). The inputs of chains
+0 to 15, which cross the die from the south edge to the north partitions, each
+pass one ``clk_core`` flop beside their pins, so that the wire has a cycle of
+its own, and these chains are one flop longer than the partition's. The top's
+own ``clk_core`` registers are to form chains 32 to 39 and its ``pclk``
+registers chain 40, 41 chains in all, and no chain mixes the two clocks. The
+scan ports are declared in the RTL, so that LEF and RTL agree.
 
-A partition has about 5,500 scan flops, about 1,400 to a chain. The top's
-chains are kept no longer, so one load of every chain takes about 14 us at
-10 ns.
+The top ANDs each partition chain's output with ``scan_en``, so that
+``scan_out[31:0]`` is 0 in functional mode, since a partition drives its scan
+outputs from the last flop of each chain. The RTL ties ``scan_out[40:32]`` to
+0, and the top's layout does not yet swap and stitch its own registers into
+chains 32 to 40. When it does, those outputs must be gated in the same way.
+
+The placement of the partition on the RTL of commit f3702e9, at 32 reorder
+entries, has 4,630 scan flops, and its stitch log gives chains of 1,157,
+1,158, 1,157 and 1,158 flops. One load of all chains takes about 1,160
+shifts, 11.6 us at 10 ns.
 
 Floorplan
 ---------
@@ -568,63 +799,97 @@ placed MX) and the south strip. The west and east strips run the full height.
 =================== ==========================================================
 region              content
 =================== ==========================================================
-north strip         core and store-buffer pins, the descriptor queue, address
-                    generator, order check and tile control near the
-                    north-west corner, lane 0's store and TRF-read slice buses
-south strip         APB and scan pins, APB register file, lane 1's slice buses
+north strip         core and store-buffer pins over the north-west corner,
+                    the clock pin near the middle, lane 0's store and
+                    TRF-read slice buses
+south strip         APB, ``pclk`` and scan pins, lane 1's slice buses
 west strip          L1D pins, return router, store merge
 east strip          TRF pins, the ends of the row-write chains, TRF read
-column channels     routing, repeaters, the row-write chain merges and, in the
-                    middle one, the clock trunk
-central channel     routing and the clock trunk
+column channels     routing, repeaters, the chain merges and, in the middle
+                    one, the clock branch of the partitions
+central channel     routing
 =================== ==========================================================
+
+Placement is free to put the control units where their paths lead. Holding
+them, or the return router and store merge, in their strips made the paths
+across the die longer (run 10) or raised the overflow of the route trial many
+times over (run 13).
 
 Data flows from west to east through each partition row. Each lane's return
 bus (521 wires, the ``ret_*`` inputs) runs on reserved M6 tracks over its
 partition row and lands on each partition's west edge on those tracks, so one
-straight M6 wire per bit serves all four partitions. Each lane's row-write
-chain (530 wires once the top has formed the mask, the ``wr_*`` outputs) runs
-east on other reserved tracks. The command, done, store and TRF-read pins
-(about 350) face the strip. Partition height and track pattern are chosen so
-that the MX copies keep every pin and reserved track on the top's grid.
+straight M6 wire per bit serves all four partitions. The partition's row
+writes (530 ``wr_*`` outputs) leave its east edge on other reserved tracks. At
+the east edge of the second and third partition of a row, the chain from the
+west (530 wires), the partition's own outputs (530) and the return bus for the
+partitions east of it (521) meet the partition's 1,102 reserved tracks, so the
+row-write chains cannot all run straight over the partitions (run 13). The
+command, done, store and TRF-read pins (about 340) face the strip.
 
 The macros sit in the middle of each partition in two columns of four, back to
 back, with their pins facing outward (R0 and MY) and a 5 um escape channel on
 each pin face. Escapes may also use M5 and M6 over the macro bodies.
 
-===================== ================================================= ==========
-item                  derivation                                        result
-===================== ================================================= ==========
-reserved M6 pitch     every third M6 track, 3 x 0.064 um                0.192 um
-partition height      (521 + 530) wires x 0.192 um = 202 um, with       about
-                      margin (1,119 reserved tracks for 1,051 wires)    215 um
-partition core area   2,000 um2 of flops and 1,500 um2 of other cells   about
-                      for 24,000 cells, and 2,250 um2 of macros, at     11,500 um2
-                      50% utilization (cells and macros over core
-                      area)
-partition width       11,500 um2 / 215 um = 53.5 um                     about
-                                                                        55 um
-macro block           2 x 8.36 um + 2 x 5 um wide, 4 x 33.6 um tall     about
-                                                                        27 x 135 um
-north and south strip about 600 slice wires at the worst cut, 23 usable about
-                      tracks per um (26 um), plus logic                 30 um
-west and east strip   L1D and TRF pins and their registers              about
-                                                                        30 um
-top width             30 + 4 x 55 + 3 x 12 + 30                         316 um
-top height            30 + 215 + 12 + 215 + 30                          502 um
-===================== ================================================= ==========
+The partition's outline follows from the top's buses and the starting
+utilization:
 
-At 55 x 215 um a partition comes to 48.6% utilization, and its cells fill
-about 43% of the area left beside the macro block.
+===================== ================================================= ===========
+item                  derivation                                        result
+===================== ================================================= ===========
+reserved M6 pitch     every third M6 track, 3 x 0.064 um                0.192 um
+bus wires             521 ``ret_*`` inputs and 530 ``wr_*`` outputs     1,051
+reserved tracks       one for each bus wire, and 4% spare               1,094
+partition height      1,094 x 0.192 um = 210.0 um, raised to whole      211.680 um
+                      rows of 0.27 um whose height is 0.032 um past a   (784 rows,
+                      multiple of the M6 pitch, so that the MX copies   1,102
+                      keep the M6 grid                                  reserved)
+partition width       cells 3,078.0 um2 (flops at the area of their     51.408 um
+                      scan twins), macros 2,247.2 um2 and taps
+                      114.3 um2 at 50% utilization over the height, on
+                      a 0.432 um grid (run 15)
+macro block           2 x 8.36 + 2 x 5 um wide, 4 x 33.6 um tall        26.7 x
+                                                                        134.4 um
+===================== ================================================= ===========
+
+The width of run 15 comes from the RTL at 64 reorder entries. No recorded
+layout of the partition at 32 entries exists yet, and the same rule will give
+it a narrower outline. The partition was placed at 52.6% utilization in run 03
+and reached 57.1% routed in run 15, with the clock tree and hold buffers.
+
+The top's outline follows from the partition's:
+
+===================== ================================================= ===========
+item                  derivation                                        result
+===================== ================================================= ===========
+column pitch          51.408 um and a 12 um channel, on the M5 pitch    63.408 um
+west and east strips  L1D and TRF pins and their registers              30.000 and
+                                                                        30.012 um
+north, south strips   the store, command and TRF-read traffic across    40 um
+                      the partition columns
+central channel       12 um, on the M6 pitch                            12.000 um
+top width             30 + 4 x 51.408 + 3 x 12 + 30, on the site grid   301.644 um
+top height            40 + 211.68 + 12 + 211.68 + 40, on the row grid   515.430 um
+===================== ================================================= ===========
+
+The south row is placed MX at y = 40.000 um, where the partition's M6 tracks
+fall on the top's tracks after the flip, and the north row R0 at
+y = 263.680 um. The columns start at x = 30.000, 93.408, 156.816 and
+220.224 um. The strips were first 30 um (run 09). The cut west of the second
+partition column was then 930 tracks short in global routing, and at 40 um
+the route trial fell from 9,837 to 2,901 tracks of overflow (commit cfd0921).
+Detailed routing of the top has not closed at 40 um (run 17), so the strip
+width is not final.
 
 ======== ================================== ===================================
 layer    partition                          top
 ======== ================================== ===================================
-M1 to M4 cells, macro pins and rails        cells in the strips and channels
-M5       routing, straps, outer-edge pins   routing
-M6       routing and narrow straps off the  return buses and row-write chains
-         reserved tracks, west and east     on every third track over each
-         pins on reserved tracks            partition
+M1 to M4 cells, macro pins and rails        cells in the strips and channels,
+                                            west and east pins
+M5       routing, straps, outer-edge pins   routing, north and south pins
+M6       routing and narrow straps off the  return buses on every third track
+         reserved tracks, west and east     over each partition, routing in
+         pins on reserved tracks            the strips and channels, west and
+                                            east pins
 M7       not used                           routing, joins partition power
 M8, M9   not used                           power, bumps on M9
 ======== ================================== ===================================
@@ -641,41 +906,48 @@ partition's current runs only from the top's M7 through its own short M6 and
 M5 straps.
 
 The top is fed from C4 bumps at 40 um pitch, VDD and VSS alternating, each
-modelled by the M9 points under its pad. About 8 x 12 bump sites lie over the
-top, half of them VDD, which puts about 11 mA on each VDD bump. Partition
-power comes from narrow M6 straps that keep off the reserved tracks, over M5
-straps and dense vias down to the macros' M4 rails. The top joins them from
-M7 and carries power on M8 and M9.
+modelled by the M9 points under its pad. At 301.6 x 515.4 um the bump rule
+places 8 x 13 bumps, 52 of them VDD, which puts about 10 mA on each VDD bump
+(estimate). Partition power comes from narrow M6 straps that keep off the
+reserved tracks, over M5 straps and dense vias down to the macros' M4 rails.
+The top joins them from M7 and carries power on M8 and M9.
 
 Each ``fakeregfile_128x64`` counts 3 mW at full rate, 24 mW per partition and
 192 mW for the 64 macros. With the macros in the middle of each partition,
-their power is spread over the block instead of along one channel. The power
-and drop figures are estimates until the IR analysis runs on the placed design
-with activity from the sustained workload run.
+their power is spread over the block instead of along one channel. The top's
+power and drop figures are estimates until the IR analysis runs on the placed
+design with activity from the sustained workload run.
 
 Sign-off adds the configured 3 mW to the power that the macro's Liberty gives
 its clock and data pins, about 6 mW more in the workload. Each bank then
-counts 9.05 mW and a partition about 78 mW (estimate), while the top's figure
-of 375 mW counts 3 mW a bank. Over the array the partition's M5 straps stand
-1.35 um apart, a quarter of the core pitch, and every M6 strap drops two cuts
-onto each 0.12 um M5 strap that it crosses. With a single cut at the few
+counts 9.05 mW and a partition 78.1 mW (run 16, estimate), while the top's
+figure of 375 mW counts 3 mW a bank. Over the array the partition's M5 straps
+stand 1.35 um apart, a quarter of the core pitch, and every M6 strap drops two
+cuts onto each 0.12 um M5 strap that it crosses. With a single cut at the few
 core straps over a bank, those cuts carried over 1 mA each and the drop was
-2.35%.
+2.35%. The routed partition drops 0.39% on VDD and 0.37% on VSS (run 16,
+estimate).
 
 Sizes
 -----
 
-================= ============ ==============================================
-level             cells        notes
-================= ============ ==============================================
-``tlsu_part``     24,000       about 5,500 scan flops, hold buffers at the
-                               macro inputs included, 8 macros
-``tlsu``          18,000       logic of the top alone
+================= ============ ============================================
+level             estimate     recorded
+================= ============ ============================================
+``tlsu_part``     24,000       13,909 cells synthesized at 32 entries
+                               (run 20), 25,589 routed at 64 entries with
+                               the clock tree, hold buffers and scan
+                               (run 15)
+``tlsu``          18,000       48,387 cells synthesized (run 11), 62,412
+                               placed without taps (run 13)
 unique            42,000
-placed in all     210,000      eight partitions and the top, 64 macros
-================= ============ ==============================================
+placed in all     210,000
+================= ============ ============================================
 
-Every figure in the table is an estimate.
+The estimates count about 5,500 scan flops a partition and the hold buffers at
+the macro inputs. The top's netlist holds 20,038 flops (run 11), most of them
+in the wide data registers of the return, store and row-write paths, and is
+more than twice its estimate.
 
 Targets
 -------
@@ -714,7 +986,7 @@ ports                            input delay  output delay
 ``trf_rd_*``                     450 ps       400 ps
 ``core_*``                       450 ps       400 ps
 ``sb_*``                         450 ps
-``apb_*``                        4.0 ns       4.0 ns
+``apb_*``, chain 40              4.0 ns       4.0 ns
 other ports                      450 ps       400 ps
 ================================ ============ ============
 
