@@ -11,15 +11,18 @@ and reset rules of the corrected plan through further cases. The fixes stand
 in the design specification and the TLSU interface.
 
 A serious fault gives wrong data, a deadlock or a missed target. A moderate
-one has a local fix. Runs named ``test=...`` are runs of the top-level
-testbench, and the others are runs of the flow.
+one has a local fix. Testbench runs are named as in the testbench's run list
+(``workload``, ``transpose``, ``misses``, ``order``, ``stores``, ``fault``,
+``reset_core``, ``reset_apb``, ``errors``, ``random`` with seeds 1 and 2, and
+``protocol``), and flow runs by the number of their run record. The protocol
+models are those of the design specification, Protocol models.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 27 22
+   :widths: 4 36 9 26 25
 
    * - no.
      - failing case
@@ -40,9 +43,11 @@ Review of the plan
        row-write chain of its lane, and the TRF takes one row or column write
        per lane per cycle. The pipeline is a fixed 8 cycles with no shared
        resource.
-     - latency assertion on every TRF write in every run, ``test=transpose``
-       (short and back-to-back tiles, the three element sizes, random return
-       order), ``test=workload``
+     - latency check on every TRF write in every testbench run, ``transpose``
+       (short and back-to-back tiles, every byte count of every element size,
+       both lines of a row back within a few cycles, returns out of order),
+       ``workload`` (16 and 8 cycles a tile and a latency of 8 among the
+       bench figures recorded with run 16)
    * - 2
      - A load tile overtook an older store tile of the engine. After a 16-row
        store to X, the load of X sent its request in cycle 8, while the store
@@ -52,8 +57,9 @@ Review of the plan
      - Tile-store fence. A load starts only when no slot holds a store tile,
        and a store slot is freed only when every line is acknowledged without
        a fault.
-     - ``test=order`` (store, then load of the same lines with
-       ``l1d_st_ready`` held low)
+     - ``order`` (store, then load of the same lines with ``l1d_st_ready``
+       held low), ``protocol`` (store tile and a load of its lines, both with
+       two-line rows, on random ready)
    * - 3
      - Overlapping rows of one store tile had no order. With stride 32 and
        64-byte rows, rows ``r`` and ``r+1`` share 32 bytes on different lanes,
@@ -62,7 +68,9 @@ Review of the plan
      - moderate
      - A tile with ``abs(stride) < bytes`` issues one row at a time in row
        order, each after every line of the previous row is acknowledged.
-     - ``test=stores`` (stride 0 and 32 with random ``l1d_st_ready``)
+     - ``stores`` (strides 0, 32, -32, 16 and 1 with random ``l1d_st_ready``
+       and acknowledgements out of order), ``fault`` (overlapping rows with a
+       fault in the middle)
    * - 4
      - The store-order check waited on younger stores. A younger scalar store
        to line X entered the store buffer while a tile load of X waited for
@@ -72,8 +80,10 @@ Review of the plan
      - Only entries valid when the descriptor is accepted count, an entry
        leaves the set in the first cycle its valid is low, and an entry's
        valid is low for a cycle between two stores.
-     - ``test=order`` (younger matching store while the load waits), protocol
-       model (order and deadlock)
+     - ``order`` (a younger entry on the lines of a waiting load, younger
+       entries over every tile in the slots and the queue, an entry that
+       drains and takes a new store), ``protocol`` (an entry that rises in the
+       accepting cycle), protocol models
    * - 5
      - A reset of one clock domain alone left the APB side and the engine
        disagreeing. After ``rst_core_n`` alone the core copy of a control
@@ -83,17 +93,20 @@ Review of the plan
      - Each reset is carried into the other domain. Core-side APB accesses
        during a core reset end at once with PSLVERR, and ``CTRL`` is sent
        again after either reset.
-     - ``test=reset_core`` and ``test=reset_apb`` (each reset alone in
-       mid-traffic, and an access in the first cycle after it ends)
+     - ``reset_core`` (reset in mid-traffic, APB accesses during a long core
+       reset and in the first cycle after it, descriptors taken again within
+       8 ``pclk`` periods), ``reset_apb`` (APB reset in mid-traffic, accepted
+       tiles complete and ``ENABLE`` reads 0 on the core side)
    * - 6
      - Registers behind a clock gate kept their power-up values through a
        synchronous reset, because the gate's enable was low, and gave a
        spurious write in the first cycle after reset.
      - moderate
      - ``tlsu_clock_gate`` forces its enable on during reset.
-     - four-state simulation after reset (no control output unknown),
-       ``test=random,seed=N`` on the netlist from random and all-ones start
-       states
+     - four-state runs of the testbench under the simulator, gate-level
+       testbench runs of sign-off from random and all-ones register states
+       (open after run 16, which failed them at 0 ns on a top assertion that
+       fired before the reset)
    * - 7
      - ``rst_core_n`` could not reach the far partition in one cycle. About
        520 um at about 70 ps per 100 um, with the fan-out, gave about 490 ps
@@ -101,8 +114,9 @@ Review of the plan
      - moderate
      - The reset is registered at the top and again at each partition, and
        the ports stay not ready until the copies have released.
-     - placed timing of the reset paths, ``test=reset_core`` (access in the
-       first cycle after the reset)
+     - placement of the top in run 13 (setup met at SS on every path, reset
+       copies included), ``reset_core`` (access in the first cycle after the
+       reset)
    * - 8
      - The kit's Verilog model of ``fakeregfile_128x64`` is single-port, has
        other pin names and ORs each write into the old word, so a reused entry
@@ -110,16 +124,18 @@ Review of the plan
      - moderate
      - The project writes its own 1R1W model with the LEF's pins, and states
        and keeps its same-address rule.
-     - macro check of the partition at sign-off, ``test=workload`` (every
-       entry reused)
+     - macro check of the partition's sign-off (passed in run 16),
+       ``workload`` and ``transpose`` (entries reused, a partition's stored
+       first lines read back in consecutive cycles)
    * - 9
      - The floorplan did not add up. The macro figure left out the escape
        channels, the row of eight macros (98.9 um) was wider than the
        partition, and the top (460 um) was too narrow.
      - serious
-     - Tall partitions of about 55 x 215 um with the macros in two
-       back-to-back columns, and a top of about 316 x 502 um.
-     - floorplan run, floorplan check in CI
+     - Tall partitions with the macros in two back-to-back columns, now
+       51.408 x 211.680 um (run 15), and a top of 301.6 x 515.4 um.
+     - runs 05 and 09 (the floorplan checks of both levels, each seen failing
+       on an edited layout), partition floorplan check in CI
    * - 10
      - All 64 macros lined the central channel, 192 mW in about 0.038 mm2
        (5.1 W/mm2), which scaled to 2.6 to 5.3% of drop against the top's
@@ -127,15 +143,17 @@ Review of the plan
      - serious
      - The macros sit in the middle of each partition, and the limit is split
        into 0.7% for a partition and 1.8% for the top.
-     - IR analysis of the top on its bump map with the partitions' power,
-       before routing
+     - run 16 (partition drop 0.39% on VDD and 0.37% on VSS, estimates). The
+       top's IR analysis has not run.
    * - 11
      - The north and south strips were short of tracks. About 1,160 slice
        wires at the east cut needed 50 um against 45 um.
      - moderate
      - Row writes moved onto the reserved M6 chain, and the strips carry only
-       store and TRF-read slices (about 600 wires, 30 um).
-     - global route of the top without overflow
+       store and TRF-read slices (about 600 wires, 30 um). Global routing of
+       the top later raised the strips to 40 um.
+     - global route trials of runs 12 and 13 and of commit cfd0921. Detailed
+       routing of the top has not closed (run 17).
    * - 12
      - Macro pin escape. 210 pins met 194 vertical tracks in a 4 um channel,
        and a 50 ps hold on every input asked for about 720 buffers per macro.
@@ -143,8 +161,9 @@ Review of the plan
      - ``wmask_in`` tied high, 5 um channels, escapes also on M5 and M6 over
        the macro bodies, macro clock pins on the register tree, and hold
        buffers counted in the cell estimate.
-     - global route of the partition, placed timing for hold at FF after the
-       clock tree
+     - run 15 (no gcell edge over capacity, no router violation with the
+       copy of the macro abstract, hold +7.9 ps after the tree), run 16 (hold
+       +8.3 ps at FF in sign-off)
 
 The same review found sound the row-to-partition and lane map, 8 and 16
 cycles per 16-row tile, 128 lines for any ``ROB_ENTRIES``, ``l1d_ret`` without
@@ -158,7 +177,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 27 22
+   :widths: 4 36 9 26 25
 
    * - no.
      - failing case
@@ -172,8 +191,8 @@ Second review
        the older store could land last.
      - serious
      - A store starts only when every tile slot is free.
-     - ``test=order`` (load or store on one lane with L1D held, then a store
-       of the same lines on the other lane), protocol model
+     - ``order`` (load or store on one lane with L1D held, then a store of
+       the same lines on the other lane), protocol models
    * - 14
      - Store acknowledgements carried no tag. With acknowledgements in any
        order, a faulting one could not be tied to its row, and the wrong row
@@ -181,8 +200,8 @@ Second review
      - serious
      - ``l1d_st`` carries a tag that comes back with the acknowledgement, and
        the faulting row is taken from it.
-     - ``test=fault`` (store faults on chosen rows with acknowledgements
-       reordered)
+     - ``fault`` (store faults on chosen rows with acknowledgements
+       reordered), cycle model
    * - 15
      - A faulting acknowledgement counted as an acknowledgement and opened the
        fence. A younger load of the faulted lines started and read the old
@@ -191,17 +210,19 @@ Second review
      - A faulted store tile keeps its slot until it is replayed and
        acknowledged without a fault, and a load starts only when no slot holds
        a store.
-     - ``test=fault`` (younger load of the faulted lines waits for the
-       replay), protocol model
+     - ``fault`` (younger load of the faulted lines waits for the replay),
+       message model
    * - 16
      - The replay kept the snoop set taken when the tile was accepted. A store
        of the fault handler to a replayed line was younger than that set, so
        the replay read the line ahead of the store.
      - serious
      - The snoop set is taken again when the replay command is accepted, for
-       the replayed tile and every queued descriptor.
-     - ``test=fault`` (handler store to a replayed line in the store buffer
-       when the replay is accepted), ``test=order``
+       the replayed tile, every tile not yet started and every queued
+       descriptor.
+     - ``fault`` (handler store to a replayed line in the store buffer when
+       the replay is accepted), ``protocol`` (two faulted tiles and the
+       handler stores of each), message model
    * - 17
      - A core reset shorter than a ``pclk`` period could pass unseen by the
        ``pclk`` domain. The ``pclk`` side then kept waiting on a core-side read
@@ -211,8 +232,8 @@ Second review
      - The core reset is stretched inside the block to at least 48
        ``clk_core`` cycles. They span at least four ``pclk`` edges, twice what
        the synchronizer needs to catch the reset for certain.
-     - ``test=reset_core`` (one-cycle pulse on ``rst_core_n`` with a
-       core-side access open)
+     - ``reset_core`` (one-cycle pulse with a core-side read open, and a
+       pulse of eight cycles between ``pclk`` edges in mid-traffic)
    * - 18
      - L1D could return lines requested before a core reset. A late return
        naming a reused entry would land in a row of a new tile.
@@ -221,5 +242,32 @@ Second review
        requires L1D to reset with ``rst_core_n`` and drop outstanding work, and
        a return that names no waiting line is dropped and sets
        ``STATUS.STRAY``.
-     - ``test=reset_core`` (reset in mid-traffic, then a return with no
-       waiting line, ``STATUS.STRAY`` read back)
+     - ``reset_core`` (reset in mid-traffic, then a return and a store
+       acknowledgement that name no waiting line, ``STATUS.STRAY`` read back),
+       message model
+
+Found after the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 26 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Four tile slots left reorder entries 8 to 63 unused. A 16-row tile
+       gives each partition two rows, so no more than 8 rows of a partition
+       were in flight. Tiles that miss L1D ran at what eight entries give
+       (0.79 lines a cycle at 60-cycle misses in the ``misses`` run), and
+       mutants in the unused entries survived (run 16).
+     - serious
+     - 16 tile slots taken in ring order, 4-bit tile numbers on ``cmd_tile``
+       and ``done_tile``, the store tag ``{tile, row, half}``, and
+       ``ROB_ENTRIES`` of 32, all of which the slots can fill.
+     - run 20 (13,909 cells synthesized at 32 entries), ``misses`` (2.00
+       lines a cycle at 60-cycle misses, and entry 31 used at 244-cycle
+       misses, at commit 91e7a90)
