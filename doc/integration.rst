@@ -1,0 +1,237 @@
+TLSU integration notes
+======================
+
+The TLSU is delivered as one hard block, the top ``tlsu``, which holds eight
+placed copies of the hardened partition ``tlsu_part`` and, inside them, 64
+``fakeregfile_128x64`` register files. The block faces L1D on the west, the
+TRF on the east, the core and its store buffer on the north, and APB and scan
+on the south. Its ports, registers, ordering rules and reset behaviour are
+specified in the TLSU interface, and its structure in the TLSU design
+specification. These notes give what the chip needs to place, connect, clock,
+power and test the block, and what is still open.
+
+Hand-off views
+--------------
+
+Every view is built from the repository by make, into ``build/``.
+
+============== ================================ ================================
+view           partition, in                    top, in ``build/tlsu/final``
+               ``build/tlsu_part/final``
+============== ================================ ================================
+GDS            ``tlsu_part.gds``                ``tlsu.gds``, with the partition
+                                                GDS merged in
+LEF abstract   ``tlsu_part.lef``                not written yet
+Liberty        ``tlsu_part_slow.lib``,          not written yet
+               ``tlsu_part_typical.lib``,
+               ``tlsu_part_fast.lib``
+netlist        ``tlsu_part.v``                  ``tlsu.v``
+DEF            ``tlsu_part.def``                ``tlsu.def``
+SPEF           ``tlsu_part.spef``               not written yet
+SDC            ``tlsu_part.sdc``, a copy of     ``constraints/tlsu.sdc`` in the
+               ``constraints/tlsu_part.sdc``    repository, not copied
+============== ================================ ================================
+
+``make part-final part-views`` builds the partition from synthesis to its
+views. ``part-final`` writes the GDS, DEF, netlist, SPEF and SDC, and
+``part-views`` the abstract and one timing view for each corner (SS, TT and
+FF), each written by a session of its own. The top is then built by
+``make top-rtl top-views top-synth top-place top-cts top-grt top-route
+top-final``, in that order. ``top-views`` copies the partition's final views
+into the top's build, and ``top-rtl`` takes the RTL of one commit
+(``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. No make target writes the top's
+abstract, timing views or SPEF yet.
+
+Both SDC files select their mode from ``SIGNOFF_MODE`` (``func`` when unset,
+or ``shift``). They take each port delay against the mean arrival of the clock
+at the level's registers through the helper ``at_mean_arrival`` of the
+machine's sign-off command, which a timer elsewhere needs as well, or the
+delays must be written against a reference pin of its own.
+
+The kit has no layout of ``fakeregfile_128x64``, and the merged GDS of either
+level holds an empty cell of that name. The chip's GDS merge must supply the
+register file's layout.
+
+Clocks and port budgets
+-----------------------
+
+``clk_core`` runs at 909 ps in ``func`` and 10 ns in ``shift``, and ``pclk``
+at 10 ns in both, asynchronous to ``clk_core``. Both carry 30 ps of setup and
+8 ps of hold uncertainty, and cells and wires carry a 5% derate each way. The
+array macro's arcs and setup checks carry 10%, because its timing view is
+typical only. The two clocks are bounded against each other at one
+``clk_core`` period, ignoring clock latency, and have no hold check between
+them, because every crossing is a synchronized handshake.
+
+``clk_core`` enters on the north edge within 4 um of the middle, and ``pclk``
+on the south edge. ``scan_en`` is held by case analysis, 0 in ``func`` and 1
+in ``shift``.
+
+The port budgets are those of the design specification, Targets. Each input
+and output delay is counted from the mean arrival of the port's clock at the
+block's registers, with a minimum delay of 0, a ``BUFx4_ASAP7_75t_R`` driver
+on every input and 4 fF on every output. In ``shift`` every port takes 4.0
+ns each way. The ports of scan chain 40 belong to ``pclk`` with the APB ports.
+Because the budgets start at the registers' mean clock arrival, the chip's
+tree must reach the block's clock pin earlier than the chip's own registers by
+the block's insertion delay. After the top's clock tree that delay was 545 to
+566 ps
+at SS for the top's registers, with the partitions' clock pins at about
+250 ps on a branch of their own and the partitions' own trees adding 303 to
+320 ps (runs 15 and 17, before the top is routed, estimates).
+
+Placement and pins
+------------------
+
+At 40 um north and south strips the block is 301.644 x 515.430 um, as the
+design specification derives under Floorplan. Detailed routing of the top has
+not closed at that size (run 17), so the outline may still grow. The block
+routes signals on M1 to M7 and carries its supply on M8 and M9, with the bumps
+on M9, so no chip routing layer is free over it and signals reach it only at
+its edge pins.
+
+====== ===================================== ============= ======
+edge   ports                                 layers        pins
+====== ===================================== ============= ======
+west   ``l1d_*``                             M4, M6        2,432
+east   ``trf_*``                             M4, M6        2,278
+north  ``core_*``, ``sb_*``, ``rst_core_n``  M5            821
+       west of the middle, ``clk_core`` at
+       the middle
+south  ``apb_*``, ``pclk``, ``scan_*``       M5            166
+====== ===================================== ============= ======
+
+The pin counts are those of run 09, and the ports have not changed since.
+
+Inside the block the partitions stand in two rows of four. The north row
+(``u_part0`` to ``u_part3``) is placed R0 at y = 263.680 um and the south row
+(``u_part4`` to ``u_part7``) MX at y = 40.000 um, where the partition's M6
+grid falls on the top's after the flip. The columns start at x = 30.000,
+93.408, 156.816 and 220.224 um, 12 um apart. Every third M6 track over a
+partition (1,102 tracks) belongs to the top, which runs each lane's return bus
+on them (runs 08 and 13). The partition's abstract blocks M1 to M5 over its whole
+outline and M6 only in bands over its own tracks, so the reserved tracks and
+its 148 M6 supply straps stay open to the top.
+
+A partition's ``ret_*`` pins lie on its west edge and its ``wr_*`` pins on its
+east edge, each on a reserved M6 track. Its other signal pins lie on M5 on the
+edge that faces the outer strip after placement, and ``clk_core`` on the edge
+that faces the central channel.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 and M6 straps in the strips and
+channels, M7 straps of 0.544 um in VDD and VSS pairs every 8 um, and M8 and M9
+straps of 1.6 um, 4 um apart, alternating between the nets. The partitions'
+M6 supply straps are joined from M7. C4 bumps stand at 40 um pitch, centred on
+the block, with 16 um pads, VDD where column plus row is even. Each bump
+column has a VDD strap 2 um to its left and a VSS strap 2 um to its right on
+M9, so a pad of either net covers two straps of its own net. At 515.430 um
+the bump rule gives 8 x 13 bumps. The grid step writes one source point on
+each strap under a pad to ``build/tlsu/power_sources.toml``, and
+``make top-power`` copies them to ``signoff/tlsu_power.toml`` for sign-off.
+
+Static IR drop is limited to 2.5% per rail at TT (0.7 V), 0.7% inside a
+partition and 1.8% at the top. The IR analysis counts 3 mW for each register
+file at full rate, 192 mW for the 64, and the block about 375 mW (estimate).
+The partition's sign-off counts more for each bank, the configured 3 mW and
+the power that the macro's Liberty gives its pins, about 9 mW in all, and
+78.1 mW for a partition (run 16, estimate). Eight partitions at that figure
+come to 625 mW, so the chip's supply should not rest on the 375 mW figure
+until the top's power has been analyzed. The routed partition drops 0.39% on
+VDD and 0.37% on VSS (run 16). The top's IR analysis has not run.
+
+Scan
+----
+
+The block has 41 scan chains, shifted at 10 ns on both clocks with ``scan_en``
+at 1.
+
+========= ========== ===================================== ==================
+chains    clock      content                               length
+========= ========== ===================================== ==================
+0 to 15   clk_core   chains of ``u_part0`` to ``u_part3``  partition chain
+                     (partition ``p`` holds ``4p`` to      and one flop
+                     ``4p+3``), each behind one flop at
+                     the south edge
+16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  partition chain
+32 to 39  clk_core   the top's own registers               not stitched yet
+40        pclk       the APB register file                 not stitched yet
+========= ========== ===================================== ==================
+
+The placement of the partition on the RTL of commit f3702e9 (32 reorder
+entries) stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158 flops
+(stitch log). The scan flops (``SDFHx``) have an inverting output, so whether
+a chain of the top inverts its pattern depends on its length and on the flop
+at the south edge. ``make scan-shift`` traces every chain in a level's final
+netlist and reports its length and whether it inverts.
+
+``scan_out[31:0]`` is ANDed with ``scan_en`` in the top, and the RTL ties
+``scan_out[40:32]`` to 0, so every scan output is 0 in ``func``. The top's own
+registers are not yet scan flops in its layout, and chains 32 to 40 will need
+the same gating when they are stitched.
+
+Resets
+------
+
+``rst_core_n`` is active low and synchronous to ``clk_core``, within the
+450 ps input budget. A pulse of any length resets the engine. Inside the block
+the reset lasts until 48 cycles after ``rst_core_n`` is sampled high, the
+ports stay closed 4 cycles more, and ``core_desc_ready`` then waits for the
+``pclk`` side to send ``CTRL`` again, within 8 ``pclk`` periods.
+``apb_presetn`` is active low and synchronous to ``pclk``, and it may be
+asserted alone, in traffic, for one ``pclk`` period or more. Either reset
+alone leaves the other domain consistent (TLSU interface, Clocks and resets).
+
+L1D must be reset by the same ``rst_core_n`` as the engine, drop every
+outstanding request and store line of the engine, and send no return or
+acknowledgement for them after the reset (TLSU interface, Core reset). The
+engine drops a return or acknowledgement whose tag names no waiting line and
+sets ``STATUS.STRAY``, but a stale return whose tag names a reused entry would
+be written into a row of a new tile. The core must also keep the store-buffer
+rules of the TLSU interface, Store-buffer snoop, on two points of which the
+design specification, Open points, asks the core team.
+
+Array macro abstract
+--------------------
+
+The layout and sign-off of the partition read a copy of the kit's abstract of
+``fakeregfile_128x64``, made by ``flow/scripts/macro_lef.tcl``. The kit's
+abstract starts the M4 supply rails 0.024 um from the pin column, inside the
+end-of-line keep-out of half the pins, and with it 3,072 violations at the
+bank pins never closed in detailed routing (run 15). The copy starts the rails
+0.12 um from the pin edge and keeps the kit's pins, size and obstructions.
+
+A real register file's abstract must be checked against this copy before it
+replaces the kit's. Its pins must stand at least as far from its supply
+shapes, and any change of pin, obstruction or supply shape needs the
+partition routed and signed off again. Its timing view must also cover the
+SS and FF corners, since the kit's view is typical only and every figure that
+rests on it is an estimate.
+
+Not signed off
+--------------
+
+Neither level has passed sign-off. The last full sign-off of the partition
+(run 16, at 64 reorder entries) failed only on the items that stand in
+``signoff/pending``:
+
+* the gate-level runs of the top-level testbench, 12 runs on the synthesized
+  and 12 on the routed netlist, each of which failed at 0 ns from random
+  (seeds 2 and 3) and all-ones register states on the top assertion
+  ``credit_for_live_row`` before any reset. Commit bff45a2 makes the top's assertions wait for the
+  reset pin as well, and sign-off has not been run again since;
+* the mutants, of which 22 of 30 (73.3%) were caught against at least 85%.
+  Most survivors lay in reorder entries that four tile slots never allocated,
+  which the 16 slots now reach, and the others in the reset of ``done_valid``
+  and the row-write hold.
+
+Beyond that list, these steps have no recorded run:
+
+* the partition at 32 reorder entries, from layout to sign-off;
+* detailed routing of the top, which has not closed (run 17);
+* the top's own scan chains, its IR analysis and its sign-off;
+* flat timing of the top over the routed partitions, and the scan shift
+  simulation of the top;
+* the top's abstract, timing views and SPEF, which no make target writes yet.
