@@ -39,14 +39,14 @@ FF), each written by a session of its own. The top is then built by
 ``make top-rtl top-views top-synth top-place top-cts top-grt top-route
 top-final``, in that order. ``top-views`` copies the partition's final views
 into the top's build, and ``top-rtl`` takes the RTL of one commit
-(``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. No make target writes the top's
-abstract, timing views or SPEF yet.
+(``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. No make target writes
+the top's abstract, timing views or SPEF yet.
 
 Both SDC files select their mode from ``SIGNOFF_MODE`` (``func`` when unset,
 or ``shift``). They take each port delay against the mean arrival of the clock
-at the level's registers through the helper ``at_mean_arrival`` of the
-machine's sign-off command, which a timer elsewhere needs as well, or the
-delays must be written against a reference pin of its own.
+at the level's registers through the procedure ``at_mean_arrival`` of the
+machine's sign-off command. A timer elsewhere needs that procedure as well,
+or each delay must be written against a reference pin of its own choosing.
 
 The kit has no layout of ``fakeregfile_128x64``, and the merged GDS of either
 level holds an empty cell of that name. The chip's GDS merge must supply the
@@ -75,10 +75,9 @@ ns each way. The ports of scan chain 40 belong to ``pclk`` with the APB ports.
 Because the budgets start at the registers' mean clock arrival, the chip's
 tree must reach the block's clock pin earlier than the chip's own registers by
 the block's insertion delay. After the top's clock tree that delay was 545 to
-566 ps
-at SS for the top's registers, with the partitions' clock pins at about
-250 ps on a branch of their own and the partitions' own trees adding 303 to
-320 ps (runs 15 and 17, before the top is routed, estimates).
+566 ps at SS for the top's registers, with the partitions' clock pins at
+about 250 ps on a branch of their own and the partitions' own trees adding
+303 to 320 ps (runs 15 and 17, before the top is routed, estimates).
 
 Placement and pins
 ------------------
@@ -109,9 +108,9 @@ Inside the block the partitions stand in two rows of four. The north row
 grid falls on the top's after the flip. The columns start at x = 30.000,
 93.408, 156.816 and 220.224 um, 12 um apart. Every third M6 track over a
 partition (1,102 tracks) belongs to the top, which runs each lane's return bus
-on them (runs 08 and 13). The partition's abstract blocks M1 to M5 over its whole
-outline and M6 only in bands over its own tracks, so the reserved tracks and
-its 148 M6 supply straps stay open to the top.
+on them (runs 08 and 13). The partition's abstract blocks M1 to M5 over its
+whole outline and M6 only in bands over its own tracks, so the reserved tracks
+and its 148 M6 supply straps stay open to the top.
 
 A partition's ``ret_*`` pins lie on its west edge and its ``wr_*`` pins on its
 east edge, each on a reserved M6 track. Its other signal pins lie on M5 on the
@@ -200,7 +199,7 @@ The layout and sign-off of the partition read a copy of the kit's abstract of
 ``fakeregfile_128x64``, made by ``flow/scripts/macro_lef.tcl``. The kit's
 abstract starts the M4 supply rails 0.024 um from the pin column, inside the
 end-of-line keep-out of half the pins, and with it 3,072 violations at the
-bank pins never closed in detailed routing (run 15). The copy starts the rails
+bank pins did not close in detailed routing (run 15). The copy starts the rails
 0.12 um from the pin edge and keeps the kit's pins, size and obstructions.
 
 A real register file's abstract must be checked against this copy before it
@@ -223,7 +222,7 @@ Neither level has passed sign-off. The last full sign-off of the partition
   ``credit_for_live_row`` before any reset. Commit bff45a2 makes the top's assertions wait for the
   reset pin as well, and sign-off has not been run again since;
 * the mutants, of which 22 of 30 (73.3%) were caught against at least 85%.
-  Most survivors lay in reorder entries that four tile slots never allocated,
+  Most survivors lay in reorder entries that four tile slots left unused,
   which the 16 slots now reach, and the others in the reset of ``done_valid``
   and the row-write hold.
 

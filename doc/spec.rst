@@ -128,9 +128,9 @@ The top holds 16 tile slots (``tile[3:0]``). A descriptor leaves the
 descriptor queue (four entries) into the slot after the one taken last, in
 ring order. The oldest live slot is held in a register, and the ring counts as
 full while the slot to be taken next is that oldest one, so a slot freed out
-of order is taken again only once every older slot is free. Tiles start in ring order,
-which gives the age order of the fault report and of the reload after a
-replay.
+of order is taken again only once every older slot is free. Tiles start in
+ring order, which gives the age order of the fault report and of the reload
+after a replay.
 
 A descriptor is judged one cycle ahead from registers and is then loaded into
 the address generator's next-tile register, at most every second cycle. It is
@@ -543,8 +543,8 @@ line arrives with the load command of its entry still on the pins.
 A store row command is followed by four TRF read slices (0 to 3) of that row,
 in order, and rows of one partition are served in command order. For each
 store row the partition emits four slices of line A and, when the row needs
-two lines, four of line B, in slice order, one per cycle. The top never sends
-a store row command unless the store merge has room for both lines of the
+two lines, four of line B, in slice order, one per cycle. The top sends a
+store row command only when the store merge has room for both lines of the
 row. The partition holds every ``wr_*`` output at 0 between writes by loading
 its output register with zeros in the cycle after a write.
 
@@ -597,9 +597,9 @@ The project writes its own simulation model of the macro, with the LEF's pin
 names and one read and one write port. The kit's model is single-port, has
 other pin names and ORs each write into the old word, and is not used. The
 model returns the old line when a read and a write meet on one address in one
-cycle. The pipeline never needs that case, because the array is written only
+cycle. The pipeline does not need that case, because the array is written only
 while the partner line is still awaited and read only when the row is
-complete, so a write and a read never fall in one cycle.
+complete, so a write and a read do not fall in one cycle.
 
 The layout reads a copy of the kit's abstract of the macro. The kit's
 abstract starts the M4 supply rails 0.024 um from the pin column, inside the
