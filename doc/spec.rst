@@ -925,7 +925,7 @@ figure of 375 mW counts 3 mW a bank. Over the array the partition's M5 straps
 stand 1.35 um apart, a quarter of the core pitch, and every M6 strap drops two
 cuts onto each 0.12 um M5 strap that it crosses. With a single cut at the few
 core straps over a bank, those cuts carried over 1 mA each and the drop was
-2.35%. The routed partition drops 0.39% on VDD and 0.37% on VSS (run 16,
+2.35% (run 16). The routed partition drops 0.39% on VDD and 0.37% on VSS (run 16,
 estimate).
 
 Sizes
