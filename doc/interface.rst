@@ -116,8 +116,10 @@ Throughput
 
 A load tile of 16 rows is issued in 8 cycles when every row needs one line
 (aligned), and in 16 cycles otherwise, because each lane issues one line
-request per cycle. Back-to-back load tiles follow each other without a gap
-when L1D is always ready.
+request per cycle. Back-to-back load tiles of four rows or more follow each
+other without a gap when L1D is always ready. A tile starts at most every
+second cycle, so aligned tiles of one to three rows leave idle request
+cycles between them.
 
 Return latency
 ~~~~~~~~~~~~~~
@@ -143,7 +145,8 @@ An entry leaves that set in the first cycle its valid is low. No line request
 or store line of the tile is issued while its line address equals the address
 of an entry in the set. Entries that become valid later never hold the tile.
 When a replay command is accepted, the set is taken again from the valid
-entries, for the replayed tile and for every queued younger descriptor; the
+entries, for the replayed tile, for every younger tile that has not started
+and for every queued descriptor; the
 core must not hold a store younger than the faulted tile in the store buffer
 at that moment.
 
@@ -271,12 +274,15 @@ A fault on a load line (``l1d_ret_fault``) or a store acknowledgement
 (``l1d_st_ack_fault``) marks its row faulted. The tile's other rows finish.
 When every issued row of the tile has finished, the fault is reported on
 ``core_fault_*`` with the lowest faulting row, and ``core_replay_ready`` rises.
-No new descriptor is started from the first fault until the fault is answered.
+No tile starts from the cycle after the first faulting return until the fault
+is answered and the replayed rows are issued; a tile that had already been
+loaded for issue may still start up to two cycles after the faulting
+return.
 On a replay (``cancel`` = 0) the tile is issued again from the faulting row to
 its last row; rows after the faulting row may already be written and are
 written again. On a cancel the tile completes with status 2. When several
-tiles fault, they are reported one at a time, oldest first, each after the
-previous one is answered.
+tiles fault, they are reported one at a time, oldest first; a younger
+faulted tile is reported once every older tile has completed.
 
 APB (south)
 -----------
@@ -294,7 +300,8 @@ offset register   side access fields
 0x004  STATUS     core RO     [0] BUSY, [1] FAULT, [2] STRAY
 0x008  FAULT_INFO core RO     [5:0] tag, [11:8] row, [12] store, [31] valid
 0x00C  TILES      core RO     descriptors completed with status 0, wrapping
-0x010  LINES      core RO     lines returned plus store lines acknowledged
+0x010  LINES      core RO     lines returned plus store lines acknowledged,
+                              dropped returns and stray acknowledgements left out
 0x014  CONFIG     pclk RO     [7:0] ROB_ENTRIES
 0x018  SCRATCH    pclk RW     32 bits, reset 0
 ====== ========== ==== ====== ================================================
