@@ -26,7 +26,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out" > "$out.log" 2>&1
+  signoff run "$@" -j 4 --out "$out" > "$out.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|^SIGNOFF' "$out.log" | head -60
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|PASS|OPEN)' "$out.log"
