@@ -110,3 +110,25 @@ scan-shift-part scan-shift-top: scan-shift-%:
 	@python3 $(ROOT)/scripts/scan_shift.py $(scan_netlists_$*) --top $(scan_module_$*) \
 	  --out $(CHECKS_DIR)/scan_$* --jobs $(SCAN_JOBS) \
 	  $(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),--stitch-log $(log)))
+
+# four-state run of the top's RTL: no control output unknown after reset, idle and
+# with a little traffic; +unknown_input drives one descriptor valid unknown
+-include $(ROOT)/tools/sim.mk
+XCHECK_LIST := tb/xcheck/tlsu_xcheck.f
+XCHECK_TIMEOUT ?= 600
+XCHECK_PLUSARGS ?=
+
+.PHONY: xcheck
+
+xcheck:
+	@test -n '$(SIM_BENCH)' || { echo "FAIL xcheck: no simulator command, tools/sim.mk is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@log=$(CHECKS_DIR)/xcheck/run.log; \
+	timeout $(XCHECK_TIMEOUT) $(call SIM_BENCH,$(XCHECK_LIST),tlsu_xcheck_tb,$(XCHECK_PLUSARGS)) > $$log 2>&1; \
+	code=$$?; \
+	grep -e '^xcheck:' -e 'unknown control output' $$log | head -6; \
+	if [ $$code -eq 0 ] && [ "$$(grep '^XCHECK ' $$log | tail -n 1)" = "XCHECK PASS" ]; then \
+	  echo "PASS xcheck: no unknown control output of tlsu after reset"; \
+	else \
+	  echo "FAIL xcheck: exit $$code, see $$log"; exit 1; \
+	fi

@@ -57,4 +57,8 @@ printf 'scan: chain %d has %d flops\n' 0 3 1 4 2 2 3 4 > $selftest/stitch.log
 expect pass fails_with "chain 3 of tlsu_part holds 5 scan flops" python3 scripts/scan_shift.py \
   tests/cases/scan/tlsu_part.v --top tlsu_part --out $selftest/scan_logged --stitch-log tlsu_part=$selftest/stitch.log
 
+expect pass make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest
+expect pass fails_with "unknown control output" make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest \
+  XCHECK_PLUSARGS=+unknown_input
+
 exit $status
