@@ -21,8 +21,9 @@ proc read_routed_wires {name} {
     read_spef $name.spef
 }
 proc report_slack {when} {
-    puts [format "eco: %s setup_wns_ps %.1f hold_wns_ps slow %.1f fast %.1f" $when \
-        [sta::worst_slack -max] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+    puts [format "eco: %s setup_wns_ps %.1f hold_wns_ps slow %.1f fast %.1f slew_pins_over %d slew_slack_pct %.1f" $when \
+        [sta::worst_slack -max] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
+        [sta::max_slew_violation_count] [expr {100 * [sta::max_slew_check_slack_limit]}]]
 }
 read_routed_wires $results/5_2_route_eco_before
 
@@ -33,10 +34,15 @@ unset_case_analysis [get_ports scan_en]
 report_slack before
 
 # repair what the estimates missed, then route the changed nets
+# Long nets that the router took on the thin layers reach the slew limit only on
+# extracted wires, so slew is repaired here with a margin as well as timing.
 set margin $::env(ECO_HOLD_MARGIN)
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin} {
+set slew_margin $::env(ECO_SLEW_MARGIN)
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
+    [sta::max_slew_check_slack_limit] < $slew_margin / 100.0} {
     set cells [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental
+    repair_design -slew_margin $slew_margin
     repair_timing -hold_margin $margin -verbose
     detailed_placement
     global_route -end_incremental
