@@ -78,3 +78,94 @@ foreach name {VSS VDD} offset {1 2} {
     }
 }
 puts "power: $straps M6 straps with pins and $cuts cuts down to M5, $floating left out past the ends of the M5 straps"
+
+# rail joints past the ends of the M5 straps
+# The straps stop short of the north edge, where the pins take M5, and the top
+# rail met no strap between the outer columns. It drew its current through up
+# to 19 um of M1 and M2 rail (0.73% drop at the command registers). An M3 joint
+# now runs from the last rail that each strap reaches to the rails past its end,
+# with the strap's own M2 to M3 via on each of them.
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set die [$block getDieArea]
+set rail_pitch [expr {round(0.54 * $dbu)}]
+set joints 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set rails {}
+    set straps {}
+    set stack_vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[$via getBottomLayer] eq $m2 && [$via getTopLayer] eq $m3} {
+                    lassign [$box getViaXY] x y
+                    dict set stack_vias "$x $y" $via
+                }
+            } elseif {[$box getTechLayer] eq $m2 && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            } elseif {[$box getTechLayer] eq $m5} {
+                dict lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set rails [lsort -integer -index 0 $rails]
+
+    dict for {x segments} $straps {
+        set rail_ys [lmap rail $rails {
+            lassign $rail y x_low x_high
+            if {$x < $x_low || $x > $x_high} continue
+            set y
+        }]
+        set low [tcl::mathfunc::min {*}[lmap segment $segments {lindex $segment 0}]]
+        set high [tcl::mathfunc::max {*}[lmap segment $segments {lindex $segment 1}]]
+        foreach side {1 -1} {
+            set end [expr {$side > 0 ? $high : $low}]
+            set inside [lmap y $rail_ys {
+                if {($end - $y) * $side < 0} continue
+                set y
+            }]
+            if {![llength $inside]} {
+                continue
+            }
+            set reached [expr {$side > 0 ? [lindex $inside end] : [lindex $inside 0]}]
+            if {![dict exists $stack_vias "$x $reached"]} {
+                continue
+            }
+            set via [dict get $stack_vias "$x $reached"]
+            set pad ""
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] eq $m3} {
+                    set pad $shape
+                }
+            }
+
+            # rails past the end, in unbroken steps up to the die edge
+            set last $reached
+            while {[lsearch -exact $rail_ys [expr {$last + $side * $rail_pitch}]] >= 0} {
+                set y [expr {$last + $side * $rail_pitch}]
+                if {$y + [$pad yMax] > [$die yMax] || $y + [$pad yMin] < [$die yMin]} {
+                    break
+                }
+                set last $y
+            }
+            if {$last == $reached} {
+                continue
+            }
+            set swire [odb::dbSWire_create $net ROUTED]
+            set bottom [expr {min($reached, $last)}]
+            set top [expr {max($reached, $last)}]
+            odb::dbSBox_create $swire $m3 [expr {$x + [$pad xMin]}] [expr {$bottom + [$pad yMin]}] \
+                [expr {$x + [$pad xMax]}] [expr {$top + [$pad yMax]}] STRIPE
+            for {set y [expr {$reached + $side * $rail_pitch}]} {($last - $y) * $side >= 0} {incr y [expr {$side * $rail_pitch}]} {
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            }
+            incr joints
+        }
+    }
+}
+puts "power: $joints M3 joints to rails past the ends of the M5 straps"
