@@ -16,10 +16,25 @@ define levels_note
 	@$(foreach level,$(missing_levels),echo "$(1): $(level) not checked, no final layout under $($(level)_signoff_dir)";)
 endef
 
-.PHONY: own-checks vt-share vt-share-part vt-share-top
+# each check runs even after another has failed
+OWN_CHECKS := vt-share flat-timing clock-report scan-shift xcheck
+
+.PHONY: own-checks
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "--- $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # slvt share, at most 32% of the standard cells of each level
 VT_SHARE_MAX ?= 32
+
+.PHONY: vt-share vt-share-part vt-share-top
 
 vt-share:
 	$(call levels_note,vt-share)

@@ -1,0 +1,156 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level of the TLSU separately, with the
+partition seen from the top only through its timing views. It does not time
+the top flat over its eight partition copies, trace the scan chains, look for
+unknown values at the ports, count SLVT cells or report the clock trees beyond
+its limits. The checks described here cover these. ``make own-checks`` runs
+every one of them for each level that has a final layout, goes on past a
+failure and ends with a count. ``make check-selftest``, which CI runs, shows
+each check failing on a bad input.
+
+Inputs
+------
+
+The checks read what the sign-off command writes for a level: the final
+netlist, DEF and database under ``layout/`` and one SPEF for each corner under
+``parasitics/``. A level whose folder holds no ``layout/final.v`` is left out
+with a note. Naming it in ``CHECK_LEVELS`` makes its checks run, and fail on
+the missing files. Everything the checks write goes to ``build/checks``.
+
+=================== ====================================== =========================================
+make variable       default                                content
+=================== ====================================== =========================================
+``PART_SIGNOFF``    ``build/so/part_full``                 the partition's sign-off folder, as
+                                                           written by ``make part-signoff``
+``TOP_SIGNOFF``     ``build/signoff/tlsu``                 the top's sign-off folder
+``PART_VIEWS``      ``build/tlsu_part/final``              the partition's timing views, which the
+                                                           top's clock report reads
+``PART_STITCH_LOG`` the partition's global placement log   chain lengths from the stitch script
+``TOP_STITCH_LOG``  the top's global placement log         the same for the top's chains
+``CHECK_LEVELS``    the levels with a final netlist        ``part``, ``top`` or both
+=================== ====================================== =========================================
+
+Checks
+------
+
+=================== ================================================= ==========================================
+target              checks                                            fails when
+=================== ================================================= ==========================================
+``flat-timing``     setup and hold over the hierarchy, in ``func``    a slack is negative, or a file, cell,
+                    and ``shift``, at SS (setup and hold) and FF      net parasitic or timed endpoint is
+                    (hold)                                            missing
+``scan-shift``      every chain shifts a pattern from ``scan_in`` to  a chain is open, forks, differs in
+                    ``scan_out`` over exactly its length and          length from the stitch log, or drops a
+                    polarity                                          bit
+``xcheck``          no control output of ``tlsu`` is unknown after    such an output is unknown in a checked
+                    reset                                             cycle, or the run does not end
+``vt-share``        SLVT cells are at most 32% of the standard cells  the share is higher, or the layout has
+                    of each level                                     no standard cell
+``clock-report``    insertion delay and port register skew of each    an input is missing (the sign-off
+                    clock at SS, TT and FF                            command judges the limits)
+=================== ================================================= ==========================================
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` runs in OpenROAD's ``sta``, one session for each
+mode and corner, four in all. It reads the top's and the partition's final
+netlists and links ``tlsu`` with every ``tlsu_part`` copy as the partition's
+netlist, not its timing view. Each copy gets the partition's SPEF with
+``read_spef -path``, and the top gets its SPEF. The constraints are the top's
+``constraints/tlsu.sdc``, read with ``SIGNOFF_MODE`` set to the mode. The libraries are the kit's NLDM views of the flavors that the netlists
+use and the typical view of ``fakeregfile_128x64``, which the constraints
+derate by 10%.
+
+The kit's clock gate carries a ``when`` condition on its clock arc, and OpenSTA
+then passes no clock through a gate whose ``SE`` is held at 1. In ``shift``
+mode that leaves every gated register untimed, so the script reads a copy of
+the sequential libraries without that condition.
+
+A run fails on a negative worst slack, on a netlist, SPEF or library that
+cannot be read, on an instance that links to no cell, on more than five
+drivers with loads but without parasitics (``FLAT_UNANNOTATED_LIMIT``), and on
+any register without a clock or endpoint without a check. Note that the top's
+port budgets then count from the mean clock arrival over the partitions'
+registers too, unlike the sign-off command's view of the top.
+
+With the partition alone (``flat-timing-part``) the same script times the
+partition with ``constraints/tlsu_part.sdc``, and its figures then agree with
+those of the sign-off command.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` traces each chain in the final netlist from
+``scan_in`` to ``scan_out``, through scan flops from ``SI`` to ``QN``,
+buffers, inverters, gates that ``scan_en`` holds open, plain flops on the scan
+inputs (the top's south-edge flops) and the partition copies. This gives each
+chain's length and whether it inverts. ASAP7's scan flop has only ``QN``, so
+every flop inverts. The number of scan flops in each chain of a module must
+equal the count that the stitch script wrote to its log.
+
+The bench ``tb/scan/scan_shift_tb.sv`` then runs in Verilator on the kit's
+cell models, with the level's netlist and ``scan_en`` at 1. Every chain is
+driven with 0110 repeated, one cycle apart from chain to chain, and then with
+a single 1 among zeros. Each bit must appear at ``scan_out`` exactly the
+chain's length later, inverted where the chain inverts. The kit's models exist
+in RVT only, so the netlist's cells are read as RVT. The kit's flop models
+switch in the same time step as their clock, which lets a flop on a deeper
+branch of the zero-delay clock tree take its neighbour's new value. Each flop
+is therefore wrapped with a 1 ps delay on its output (``sim/asap7_flop_delay.v``).
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb/xcheck/tlsu_xcheck_tb.sv`` runs the top's RTL in the simulator of
+``tools/sim.mk``, in four states. Both resets are applied, and from their
+release every ``clk_core`` cycle is checked with ``$isunknown`` on the control
+outputs in the table below. The block idles for 150 cycles, through the reset
+stretch and drain, and then takes ``CTRL.ENABLE`` over APB, a two-row load and
+a one-row store, with L1D answering every request, and a read of ``STATUS``.
+The run checks about 400 cycles. ``XCHECK_PLUSARGS=+unknown_input`` drives
+``core_desc_valid`` unknown for one cycle, and the run must then fail.
+
+================================================ ===========================
+outputs                                          interface
+================================================ ===========================
+``core_desc_ready``, ``core_replay_ready``       core descriptor port
+``core_done_valid``, ``core_fault_valid``        core descriptor port
+``l1d_req_valid``, ``l1d_st_valid``              L1D request and store
+``trf_wr_valid``, ``trf_rd_valid``               TRF write and read
+``apb_pready``, ``apb_pslverr``                  APB
+``scan_out``                                     scan
+================================================ ===========================
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/vt_share.py`` counts the cells of a level's DEF, or of one module of
+a netlist, by the flavor suffix of their master (``_L``, ``_R``, ``_SL``).
+Fill, decap and tap cells and macros, the partition copies among them, are not
+counted.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` runs in OpenROAD on a level's final database and
+SPEF, one session for each corner, with the ``func`` constraints and
+propagated clocks. A register's insertion delay is the rising clock arrival at
+its clock pin, midway between the early and the late arrival. Port registers
+are those at the end of a path from an input or at the start of a path to an
+output. Their skew is the spread of their insertion delay. Macros and clock
+gates are left out, and at the top the partitions count as macros through
+their timing views. Each register's figure is written to
+``build/checks/clock_LEVEL/CORNER.tsv``.
+
+What has run
+------------
+
+Only the partition has a final layout so far, and every check except
+``xcheck`` has run on it alone. The top's flat timing, scan shift, clock report
+and SLVT share wait for its routed layout and sign-off run. As a trial, the
+flat timing script read the top's synthesized netlist with the eight copies of
+the routed partition, linked and annotated them, and failed, as it must, on
+the top's 63,044 driven nets without parasitics.
