@@ -15,6 +15,7 @@ module tlsu_part (clk_core,
   wire clock_gated;
   wire enable_buffered;
   wire in0;
+  wire in1_n;
   wire a0;
   wire a1;
   wire a2;
@@ -59,10 +60,13 @@ module tlsu_part (clk_core,
     .QN(a2));
   BUFx2_ASAP7_75t_R scan_out0_buffer (.A(a2),
     .Y(scan_out[0]));
+  DFFHQNx1_ASAP7_75t_R \in1_stage$_DFF_P_  (.CLK(clk_core),
+    .D(scan_in[1]),
+    .QN(in1_n));
   SDFHx1_ASAP7_75t_R \b_first$_DFF_P_  (.CLK(clock_left),
     .D(held),
     .SE(scan_en),
-    .SI(scan_in[1]),
+    .SI(in1_n),
     .QN(b0));
   SDFHx1_ASAP7_75t_R \b_second$_DFF_P_  (.CLK(clk_core),
     .D(b0),
@@ -93,7 +97,8 @@ module tlsu_part (clk_core,
     .SE(scan_en),
     .SI(c0),
     .QN(c1));
-  BUFx2_ASAP7_75t_R scan_out2_buffer (.A(c1),
+  AND2x2_ASAP7_75t_R scan_out2_gate (.A(c1),
+    .B(enable_buffered),
     .Y(scan_out[2]));
   SDFHx1_ASAP7_75t_R \d_first$_DFF_P_  (.CLK(clk_core),
     .D(c1),
