@@ -15,9 +15,12 @@ Inputs
 
 The checks read what the sign-off command writes for a level: the final
 netlist, DEF and database under ``layout/`` and one SPEF for each corner under
-``parasitics/``. A level whose folder holds no ``layout/final.v`` is left out
-with a note. Naming it in ``CHECK_LEVELS`` makes its checks run, and fail on
-the missing files. Everything the checks write goes to ``build/checks``.
+``parasitics/``. The command empties the folder when a run starts and writes
+``report.json`` when it ends, so a level is checked only where both
+``report.json`` and ``layout/final.v`` stand. Any other level is left out with
+a note, and naming it in ``CHECK_LEVELS`` makes its checks fail. A sign-off run
+must not start in a folder while the checks read it. Everything the checks
+write goes to ``build/checks``.
 
 =================== ====================================== =========================================
 make variable       default                                content

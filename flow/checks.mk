@@ -6,14 +6,21 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/tlsu
 part_signoff_dir = $(PART_SIGNOFF)
 top_signoff_dir = $(TOP_SIGNOFF)
 
-# a level is checked once the sign-off command has written its final netlist
-CHECK_LEVELS ?= $(strip $(if $(wildcard $(PART_SIGNOFF)/layout/final.v),part) \
-  $(if $(wildcard $(TOP_SIGNOFF)/layout/final.v),top))
+# a level is checked once a sign-off run has ended on its final layout; the command
+# empties its folder when it starts, and writes report.json when it ends
+signoff_ended = $(and $(wildcard $(1)/report.json),$(wildcard $(1)/layout/final.v))
+CHECK_LEVELS ?= $(strip $(if $(call signoff_ended,$(PART_SIGNOFF)),part) \
+  $(if $(call signoff_ended,$(TOP_SIGNOFF)),top))
 missing_levels = $(filter-out $(CHECK_LEVELS),part top)
 
 define levels_note
-	@test -n '$(CHECK_LEVELS)' || { echo "no level has a final layout under $(PART_SIGNOFF) or $(TOP_SIGNOFF)"; exit 1; }
-	@$(foreach level,$(missing_levels),echo "$(1): $(level) not checked, no final layout under $($(level)_signoff_dir)";)
+	@test -n '$(CHECK_LEVELS)' || { echo "no level has an ended sign-off run under $(PART_SIGNOFF) or $(TOP_SIGNOFF)"; exit 1; }
+	@$(foreach level,$(missing_levels),echo "$(1): $(level) not checked, no ended sign-off run under $($(level)_signoff_dir)";)
+endef
+
+define need_signoff
+	@$(foreach folder,$(1),test -n '$(call signoff_ended,$(folder))' || \
+	  { echo "FAIL $(2): $(folder) holds no ended sign-off run (report.json and layout/final.v)"; exit 1; };)
 endef
 
 # each check runs even after another has failed
@@ -43,6 +50,7 @@ vt-share:
 	done; test $$failed -eq 0
 
 vt-share-part vt-share-top: vt-share-%:
+	$(call need_signoff,$($*_signoff_dir),vt-share)
 	@python3 $(ROOT)/scripts/vt_share.py $($*_signoff_dir)/layout/final.def --max-percent $(VT_SHARE_MAX)
 
 # flat timing of the top over the partitions' routed netlists; the partition alone
@@ -60,6 +68,7 @@ flat-timing:
 	done; test $$failed -eq 0
 
 flat-timing-part flat-timing-top: flat-timing-%:
+	$(call need_signoff,$(PART_SIGNOFF) $(if $(filter top,$*),$(TOP_SIGNOFF)),flat-timing)
 	@rm -rf $(CHECKS_DIR)/flat_$* && mkdir -p $(CHECKS_DIR)/flat_$*
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/flat_$* && \
 	  FLAT_MODE=$${0%.*} FLAT_CORNER=$${0#*.} FLAT_PART=$(PART_SIGNOFF) FLAT_TOP=$(if $(filter top,$*),$(TOP_SIGNOFF)) \
@@ -87,6 +96,7 @@ clock-report:
 	done; test $$failed -eq 0
 
 clock-report-part clock-report-top: clock-report-%:
+	$(call need_signoff,$($*_signoff_dir),clock-report)
 	@rm -rf $(CHECKS_DIR)/clock_$* && mkdir -p $(CHECKS_DIR)/clock_$*
 	@printf '%s\n' $(foreach corner,$(CLOCK_CORNERS),$(corner):$(call clock_views_$*,$(corner))) | \
 	  xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/clock_$* && corner=$${0%%:*} && \
@@ -120,6 +130,7 @@ scan-shift:
 	done; test $$failed -eq 0
 
 scan-shift-part scan-shift-top: scan-shift-%:
+	$(call need_signoff,$(PART_SIGNOFF) $(if $(filter top,$*),$(TOP_SIGNOFF)),scan-shift)
 	@$(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),,\
 	  echo "scan-shift: no stitch log at $(lastword $(subst =, ,$(log))), so its chain lengths come from the netlist alone";))
 	@python3 $(ROOT)/scripts/scan_shift.py $(scan_netlists_$*) --top $(scan_module_$*) \
