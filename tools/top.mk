@@ -42,14 +42,16 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
 .PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
 .PHONY: top-cts top-grt top-route top-final top-power top-route-image
 
+# the fast and typical views and the GDS exist only once the partition is routed,
+# which CI does not do; synthesis and the early run need the slow view alone
 top-views:
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP_PART_SOURCE_LEF) $(TOP_PART_LEF)
 	cp $(TOP_PART_SOURCE_LIB) $(TOP_PART_LIB)
 	echo "$(TOP_PART_SOURCE_LEF) $(TOP_PART_SOURCE_LIB)" > $(TOP_VIEWS)/source.txt
 	tclsh $(ROOT)/flow/tlsu/abstract_m6.tcl $(TOP_PART_LEF) $(TOP_PART_LAYOUT_LEF)
-	cp $(PART_FINAL_VIEWS)/tlsu_part_fast.lib $(PART_FINAL_VIEWS)/tlsu_part_typical.lib \
-	  $(PART_FINAL_VIEWS)/tlsu_part.gds $(TOP_VIEWS)/
+	$(if $(wildcard $(PART_FINAL_VIEWS)/tlsu_part.gds),cp $(PART_FINAL_VIEWS)/tlsu_part_fast.lib \
+	  $(PART_FINAL_VIEWS)/tlsu_part_typical.lib $(PART_FINAL_VIEWS)/tlsu_part.gds $(TOP_VIEWS)/)
 
 # the committed RTL of TOP_RTL_COMMIT, so that a netlist names its source
 TOP_RTL_COMMIT ?= HEAD
