@@ -18,9 +18,11 @@ netlist, DEF and database under ``layout/`` and one SPEF for each corner under
 ``parasitics/``. The command empties the folder when a run starts and writes
 ``report.json`` when it ends, so a level is checked only where both
 ``report.json`` and ``layout/final.v`` stand. Any other level is left out with
-a note, and naming it in ``CHECK_LEVELS`` makes its checks fail. A sign-off run
-must not start in a folder while the checks read it. Everything the checks
-write goes to ``build/checks``.
+a note, and naming it in ``CHECK_LEVELS`` makes its checks fail. The checks
+read a copy of these files in ``build/checks/inputs``, which ``own-checks``
+takes once for all of them, so a sign-off run that starts in the folder
+meanwhile does not change what they read. Everything the checks write goes to
+``build/checks``.
 
 =================== ====================================== =========================================
 make variable       default                                content

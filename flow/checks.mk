@@ -18,21 +18,37 @@ define levels_note
 	@$(foreach level,$(missing_levels),echo "$(1): $(level) not checked, no ended sign-off run under $($(level)_signoff_dir)";)
 endef
 
-define need_signoff
-	@$(foreach folder,$(1),test -n '$(call signoff_ended,$(folder))' || \
-	  { echo "FAIL $(2): $(folder) holds no ended sign-off run (report.json and layout/final.v)"; exit 1; };)
+# A starting run empties its folder, so each level's files are copied first and the
+# checks read the copy. The report goes in last, once the copy is whole.
+define take_inputs
+	@$(foreach level,$(1),$(if $(INPUTS_TAKEN),\
+	  test -f $(call inputs,$(level))/report.json || { echo "FAIL $(2): no copy of the $(level) inputs"; exit 1; };,\
+	  source=$($(level)_signoff_dir); copy=$(CHECKS_DIR)/inputs/$(level); \
+	  test -f $$source/report.json -a -f $$source/layout/final.v || \
+	    { echo "FAIL $(2): $$source holds no ended sign-off run (report.json and layout/final.v)"; exit 1; }; \
+	  if ! cmp -s $$source/report.json $$copy/report.json; then \
+	    rm -rf $$copy && mkdir -p $$copy/layout $$copy/parasitics && \
+	    cp $$source/report.json $$copy/report.json.new && \
+	    cp $$source/layout/final.v $$source/layout/final.def $$source/layout/final.odb $$copy/layout/ && \
+	    cp $$source/parasitics/*.spef $$copy/parasitics/ && \
+	    cmp -s $$source/report.json $$copy/report.json.new && mv $$copy/report.json.new $$copy/report.json || \
+	      { echo "FAIL $(2): a sign-off run started in $$source while it was copied"; rm -rf $$copy; exit 1; }; \
+	  fi;))
 endef
+inputs = $(CHECKS_DIR)/inputs/$(1)
 
 # each check runs even after another has failed
 OWN_CHECKS := vt-share flat-timing clock-report scan-shift xcheck
 
 .PHONY: own-checks
 
+# the inputs are copied once, so that every check reads the same sign-off runs
 own-checks:
+	$(call take_inputs,$(CHECK_LEVELS),own-checks)
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$check CHECK_LEVELS='$(CHECK_LEVELS)' INPUTS_TAKEN=1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "--- $$check failed"; fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
@@ -50,8 +66,8 @@ vt-share:
 	done; test $$failed -eq 0
 
 vt-share-part vt-share-top: vt-share-%:
-	$(call need_signoff,$($*_signoff_dir),vt-share)
-	@python3 $(ROOT)/scripts/vt_share.py $($*_signoff_dir)/layout/final.def --max-percent $(VT_SHARE_MAX)
+	$(call take_inputs,$*,vt-share)
+	@python3 $(ROOT)/scripts/vt_share.py $(call inputs,$*)/layout/final.def --max-percent $(VT_SHARE_MAX)
 
 # flat timing of the top over the partitions' routed netlists; the partition alone
 # is timed the same way with its own constraints
@@ -68,10 +84,10 @@ flat-timing:
 	done; test $$failed -eq 0
 
 flat-timing-part flat-timing-top: flat-timing-%:
-	$(call need_signoff,$(PART_SIGNOFF) $(if $(filter top,$*),$(TOP_SIGNOFF)),flat-timing)
+	$(call take_inputs,part $(filter top,$*),flat-timing)
 	@rm -rf $(CHECKS_DIR)/flat_$* && mkdir -p $(CHECKS_DIR)/flat_$*
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/flat_$* && \
-	  FLAT_MODE=$${0%.*} FLAT_CORNER=$${0#*.} FLAT_PART=$(PART_SIGNOFF) FLAT_TOP=$(if $(filter top,$*),$(TOP_SIGNOFF)) \
+	  FLAT_MODE=$${0%.*} FLAT_CORNER=$${0#*.} FLAT_PART=$(call inputs,part) FLAT_TOP=$(if $(filter top,$*),$(call inputs,top)) \
 	  FLAT_OUT=. timeout $(FLAT_TIMEOUT) sta -no_init -exit $(ROOT)/scripts/flat_timing.tcl > $$0.log 2>&1; \
 	  echo $$? > $$0.status' RUN
 	@failed=0; for run in $(FLAT_RUNS); do \
@@ -96,11 +112,11 @@ clock-report:
 	done; test $$failed -eq 0
 
 clock-report-part clock-report-top: clock-report-%:
-	$(call need_signoff,$($*_signoff_dir),clock-report)
+	$(call take_inputs,$*,clock-report)
 	@rm -rf $(CHECKS_DIR)/clock_$* && mkdir -p $(CHECKS_DIR)/clock_$*
 	@printf '%s\n' $(foreach corner,$(CLOCK_CORNERS),$(corner):$(call clock_views_$*,$(corner))) | \
 	  xargs -P $(FLAT_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/clock_$* && corner=$${0%%:*} && \
-	  CLOCK_CORNER=$$corner CLOCK_MACRO_LIBS=$${0#*:} CLOCK_LEVEL=$($*_signoff_dir) CLOCK_OUT=. \
+	  CLOCK_CORNER=$$corner CLOCK_MACRO_LIBS=$${0#*:} CLOCK_LEVEL=$(call inputs,$*) CLOCK_OUT=. \
 	  timeout $(FLAT_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/clock_report.tcl > $$corner.log 2>&1; \
 	  echo $$? > $$corner.status' RUN
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
@@ -114,8 +130,8 @@ clock-report-part clock-report-top: clock-report-%:
 PART_STITCH_LOG ?= $(BUILD)/tlsu_part/logs/asap7/tlsu_part/base/3_3_place_gp.log
 TOP_STITCH_LOG ?= $(BUILD)/tlsu/logs/asap7/tlsu/base/3_3_place_gp.log
 SCAN_JOBS ?= 3
-scan_netlists_part = $(PART_SIGNOFF)/layout/final.v
-scan_netlists_top = $(TOP_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/layout/final.v
+scan_netlists_part = $(call inputs,part)/layout/final.v
+scan_netlists_top = $(call inputs,top)/layout/final.v $(call inputs,part)/layout/final.v
 scan_logs_part = tlsu_part=$(PART_STITCH_LOG)
 scan_logs_top = tlsu_part=$(PART_STITCH_LOG) tlsu=$(TOP_STITCH_LOG)
 scan_module_part = tlsu_part
@@ -130,7 +146,7 @@ scan-shift:
 	done; test $$failed -eq 0
 
 scan-shift-part scan-shift-top: scan-shift-%:
-	$(call need_signoff,$(PART_SIGNOFF) $(if $(filter top,$*),$(TOP_SIGNOFF)),scan-shift)
+	$(call take_inputs,part $(filter top,$*),scan-shift)
 	@$(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),,\
 	  echo "scan-shift: no stitch log at $(lastword $(subst =, ,$(log))), so its chain lengths come from the netlist alone";))
 	@python3 $(ROOT)/scripts/scan_shift.py $(scan_netlists_$*) --top $(scan_module_$*) \
