@@ -44,7 +44,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 set max_channel 12.0
-set strip_ranges {west {27.0 33.0} east {27.0 33.0} north {37.0 43.0} south {37.0 43.0}}
+set strip_ranges {west {27.0 33.0} east {27.0 33.0} north {57.0 63.0} south {57.0 63.0}}
 set max_cell_utilization 0.50
 
 # partitions

@@ -80,14 +80,14 @@ proc place_near {inst x y step} {
   set best {}
   foreach row_y $row_ys {
     set dy [expr {abs($row_y - $y)}]
-    if {$dy > 4 * $row_height} {
+    if {$dy > 6 * $row_height} {
       continue
     }
     foreach segment [dict get $rows $row_y] {
       lassign $segment row_x0 row_x1 orient
       set start [expr {$step < 0 ? $x - $width : $x}]
       set start [expr {$row_x0 + (($start - $row_x0) / $site_width) * $site_width}]
-      for {set tries 0} {$tries < 40} {incr tries} {
+      for {set tries 0} {$tries < 80} {incr tries} {
         set candidate [expr {$start + $step * $tries * $site_width}]
         if {$candidate < $row_x0 || $candidate + $width > $row_x1} {
           break
@@ -134,9 +134,17 @@ foreach lane {0 1} {
   lassign $lane_parts first second third last
 
   # row-write chain
-  # Synthesis merges the lane's four partitions in one OR4 a bit, which would
-  # need a wire from each partition to the east strip. The OR4 is split into
-  # OR2 cells east of the second, third and last partition, on the bit's track.
+  # Synthesis merges the lane's four partitions in one OR4 a bit. The OR4 is
+  # split into OR2 cells beside the second, third and last partition. At the
+  # east edge of the second and third partition the reserved tracks cannot
+  # carry both the chain and the return bus past the partition's own write
+  # pins, so the chain leaves the row: each bit runs to the nearer of the outer
+  # strip and the central channel, and its OR2 cells stand there in a block
+  # beside the channel, nearest bits nearest the row.
+  set row_box [$first getBBox]
+  set row_bottom [microns [$row_box yMin]]
+  set row_top [microns [$row_box yMax]]
+  set chain_bits {}
   foreach iterm [$first getITerms] {
     set term [[$iterm getMTerm] getName]
     if {![string match wr_* $term] || ![$iterm isOutputSignal]} {
@@ -160,12 +168,32 @@ foreach lane {0 1} {
         utl::error FLW 915 "$term of lane $lane does not meet [$gate getName] from every partition"
       }
     }
+    set y [pin_y $iterm]
+    set above [expr {$row_top - $y < $y - $row_bottom}]
+    set depth [expr {$above ? $row_top - $y : $y - $row_bottom}]
+    lappend chain_bits [list $depth $above $term $inputs $gate]
+  }
+
+  # The blocks keep 4 um from the row, where the partitions' own pins escape,
+  # and 1.6 um in the central channel, which has no such pins but holds both
+  # lanes' blocks in 12 um.
+  set gate_width [microns [$chain_master getWidth]]
+  set ranks {0 0 1 0}
+  foreach bit [lsort -real -index 0 $chain_bits] {
+    lassign $bit depth above term inputs gate
+    set rank [dict get $ranks $above]
+    dict incr ranks $above
+    set outer [expr {$above == ($lane == 0)}]
+    set clear [expr {$outer ? 4.0 : $halo + 0.5}]
+    set per_row [expr {$outer ? 16 : 32}]
+    set offset [expr {$clear + ($rank / $per_row) * [microns $row_height]}]
+    set y [expr {$above ? $row_top + $offset : $row_bottom - $offset}]
+    set x_offset [expr {$halo + ($rank % $per_row) * $gate_width}]
     foreach gate_iterm [$gate getITerms] {
       if {[$gate_iterm isOutputSignal]} {
         set output [$gate_iterm getNet]
       }
     }
-    set y [pin_y $iterm]
     set base [regsub -all {[\[\]]} "wr_chain${lane}_$term" _]
     odb::dbInst_destroy $gate
 
@@ -180,12 +208,7 @@ foreach lane {0 1} {
         set previous $output
       }
       [$merge findITerm Y] connect $previous
-      place_near $merge [expr {[edge $column_part east] + $halo}] $y 1
-      $merge setDoNotTouch 1
-    }
-    lappend bus_nets [lindex $inputs 0]
-    foreach stage {1 2} {
-      lappend bus_nets [$block findNet "${base}_$stage"]
+      place_near $merge [expr {[edge $column_part east] + $x_offset}] $y 1
     }
     incr chains
   }
@@ -221,4 +244,4 @@ foreach net $bus_nets {
   $net setDoNotTouch 1
 }
 global_connect
-puts "buses: $chains chain bits as OR2 chains, $returns return bits placed, [llength $bus_nets] nets kept"
+puts "buses: $chains chain bits as OR2 chains beside the rows, $returns return bits placed, [llength $bus_nets] return nets kept"

@@ -5,15 +5,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 
 # Over the partitions M6 has only the reserved tracks, each a straight run that
 # the router fills whole, so M6 keeps its full capacity there and loses the
-# usual quarter in the strips and channels alone. The vertical layers hold back
-# less, because the column channels ran short of tracks at the stock quarter.
+# usual quarter in the strips and channels alone.
 set adjustment 0.25
-set_global_routing_layer_adjustment M2 $adjustment
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M2-M5 $adjustment
 set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 $adjustment
 
 set master [[ord::get_db] findMaster tlsu_part]
 set width [ord::dbu_to_microns [$master getWidth]]

@@ -13,9 +13,10 @@ proc tlsu_snap_up {value grid {residue 0.0}} {
 proc tlsu_geometry {width height} {
   set side_strip 30.0
   # The north and south strips carry all the traffic across the partition
-  # columns beside the buses on the reserved tracks. At 30 um the cut west of
-  # the second column was 930 tracks short (run 14).
-  set end_strip 40.0
+  # columns beside the return buses on the reserved tracks, the row-write
+  # chains among it. At 30 um the cut west of the second column was 930 tracks
+  # short, and at 40 um detailed routing could not close (run 17).
+  set end_strip 60.0
   set channel_max 12.0
   set core_margin 1.08
   set site_width 0.054
