@@ -16,3 +16,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 20-rob-entries,1644b83,tlsu_part,synthesis,,,,,,,16141
 16-part-full-signoff,deeb78f,tlsu_part,sign-off (gatesim and mutants open),63.1,0.0,8.3,0,0,3887.7,25589
 13-top-buses-on-tracks,3af4185 (netlist 33b9aa0),tlsu,global route trial,57.8,0.0,1.8,9837,,8862.1,62412
+17-top-clock-and-route,ed9478f (netlist 33b9aa0),tlsu,detailed route (not closed),-115.6,-39405.6,9.9,1757,38069,11775.4,94296
