@@ -65,7 +65,14 @@ mode and corner, four in all. It reads the top's and the partition's final
 netlists and links ``tlsu`` with every ``tlsu_part`` copy as the partition's
 netlist, not its timing view. Each copy gets the partition's SPEF with
 ``read_spef -path``, and the top gets its SPEF. The constraints are the top's
-``constraints/tlsu.sdc``, read with ``SIGNOFF_MODE`` set to the mode. The libraries are the kit's NLDM views of the flavors that the netlists
+``constraints/tlsu.sdc``, read with ``SIGNOFF_MODE`` set to the mode.
+
+OpenSTA times a net that crosses a partition pin with the parasitics of its
+driver's file alone, so the wire and pins on the far side of the pin are left
+out of the driver's load. That would drop the top's wire from every partition
+output. ``scripts/spef_boundary.py`` therefore joins each such net from the
+top's SPEF and the partition's, at the pin, under the top's net name, and the
+joined nets are read last. The libraries are the kit's NLDM views of the flavors that the netlists
 use and the typical view of ``fakeregfile_128x64``, which the constraints
 derate by 10%.
 

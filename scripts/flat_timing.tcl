@@ -2,8 +2,8 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set root [file normalize [file dirname [info script]]/..]
 set out [file normalize $::env(FLAT_OUT)]
-set library_copies $out/liberty/${mode}_$corner
-file mkdir $library_copies
+set session $out/${mode}_$corner
+file mkdir $session
 
 proc stop {message} {
     puts "FAIL flat-timing: $message"
@@ -73,7 +73,7 @@ foreach library $libraries {
     set text [read $file]
     close $file
     if {[string first $gate_condition $text] >= 0} {
-        set library $library_copies/[file rootname [file tail $library]].lib
+        set library $session/[file rootname [file tail $library]].lib
         set file [open $library w]
         puts -nonewline $file [string map [list $gate_condition ""] $text]
         close $file
@@ -97,19 +97,31 @@ if {[llength $unlinked]} {
     stop "[llength $unlinked] instances without a cell, first [lrange $unlinked 0 4]"
 }
 
-# parasitics, each partition copy from the partition's own file
+# parasitics, each partition copy from the partition's file
 if {$top eq "tlsu"} {
     set copies [get_cells -filter "ref_name == tlsu_part" *]
     if {[llength $copies] == 0} {
         stop "$top_netlist holds no tlsu_part"
     }
+    set names {}
     foreach copy $copies {
         if {![get_property $copy is_hierarchical]} {
             stop "[get_full_name $copy] is linked to a cell, not to the partition's netlist"
         }
         read_spef -path [get_full_name $copy] [need $part_spef]
+        lappend names --copy [get_full_name $copy]
     }
     read_spef [need $top_spef]
+
+    # A net through a partition pin takes from each file only the wire on its
+    # driver's side, and the far side's wire and pins are left out of its load.
+    # Such nets are read again, joined across the pin.
+    if {[catch {exec python3 $root/scripts/spef_boundary.py --top $top_spef --part $part_spef {*}$names \
+            --out $session/boundary.spef} message]} {
+        stop "the nets across the partition pins were not joined: $message"
+    }
+    puts "flat: [lindex [split $message \n] end]"
+    read_spef $session/boundary.spef
     puts "flat: $top with [llength $copies] partition copies, [llength [get_cells -hierarchical *]] instances"
 } else {
     read_spef [need $part_spef]
