@@ -103,15 +103,18 @@ chain's length and whether it inverts. ASAP7's scan flop has only ``QN``, so
 every flop inverts. The number of scan flops in each chain of a module must
 equal the count that the stitch script wrote to its log.
 
-The bench ``tb/scan/scan_shift_tb.sv`` then runs in Verilator on the kit's
-cell models, with the level's netlist and ``scan_en`` at 1. Every chain is
-driven with 0110 repeated, one cycle apart from chain to chain, and then with
-a single 1 among zeros. Each bit must appear at ``scan_out`` exactly the
-chain's length later, inverted where the chain inverts. The kit's models exist
-in RVT only, so the netlist's cells are read as RVT. The kit's flop models
-switch in the same time step as their clock, which lets a flop on a deeper
-branch of the zero-delay clock tree take its neighbour's new value. Each flop
-is therefore wrapped with a 1 ps delay on its output (``sim/asap7_flop_delay.v``).
+The bench ``tb/scan/scan_shift_tb.sv`` then runs on the level's netlist and
+the kit's cell models, with ``scan_en`` at 1, in the simulator of
+``tools/sim.mk`` (``SCAN_SIMULATOR=verilator`` runs it in Verilator instead).
+Every chain is driven with 0110 repeated, one cycle apart from chain to chain,
+and then with a single 1 among zeros. Each bit must appear at ``scan_out``
+exactly the chain's length later, inverted where the chain inverts. The kit's
+models exist in RVT only, so the netlist's cells are read as RVT. In Verilator
+the kit's flop models switch in the same time step as their clock, which lets
+a flop on a deeper branch of the zero-delay clock tree take its neighbour's new
+value. Each flop is therefore wrapped with a 1 ps delay on its output
+(``sim/asap7_flop_delay.v``) in both simulators. ``make scan-shift-netlist
+SCAN_NETLIST=FILE`` runs the same check on any netlist of the partition.
 
 Four-state run
 ~~~~~~~~~~~~~~

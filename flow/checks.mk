@@ -1,6 +1,7 @@
 # the project's own checks on the sign-off command's output: make own-checks
 
 CHECKS_DIR := $(BUILD)/checks
+-include $(ROOT)/tools/sim.mk
 PART_SIGNOFF ?= $(BUILD)/so/part_full
 TOP_SIGNOFF ?= $(BUILD)/signoff/tlsu
 part_signoff_dir = $(PART_SIGNOFF)
@@ -126,9 +127,11 @@ clock-report-part clock-report-top: clock-report-%:
 	done; test $$failed -eq 0
 
 # scan shift through every chain of a level's final netlist, with the chain lengths
-# held to the stitch logs of the layouts
+# held to the stitch logs of the layouts, in the simulator of tools/sim.mk or, with
+# SCAN_SIMULATOR=verilator, in Verilator
 PART_STITCH_LOG ?= $(BUILD)/tlsu_part/logs/asap7/tlsu_part/base/3_3_place_gp.log
 TOP_STITCH_LOG ?= $(BUILD)/tlsu/logs/asap7/tlsu/base/3_3_place_gp.log
+SCAN_SIMULATOR ?= tools
 SCAN_JOBS ?= 3
 scan_netlists_part = $(call inputs,part)/layout/final.v
 scan_netlists_top = $(call inputs,top)/layout/final.v $(call inputs,part)/layout/final.v
@@ -137,7 +140,14 @@ scan_logs_top = tlsu_part=$(PART_STITCH_LOG) tlsu=$(TOP_STITCH_LOG)
 scan_module_part = tlsu_part
 scan_module_top = tlsu
 
-.PHONY: scan-shift scan-shift-part scan-shift-top
+define run_scan_shift
+	@test '$(SCAN_SIMULATOR)' = verilator -o -n '$(SIM_BENCH)' || \
+	  { echo "FAIL scan-shift: no simulator command, tools/sim.mk is missing"; exit 1; }
+	@python3 $(ROOT)/scripts/scan_shift.py $(1) --top $(2) --out $(3) --jobs $(SCAN_JOBS) $(4) \
+	  $(if $(filter verilator,$(SCAN_SIMULATOR)),,--command '$(call SIM_BENCH,$(3)/files.f,scan_shift_tb,)')
+endef
+
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-netlist
 
 scan-shift:
 	$(call levels_note,scan-shift)
@@ -149,13 +159,18 @@ scan-shift-part scan-shift-top: scan-shift-%:
 	$(call take_inputs,part $(filter top,$*),scan-shift)
 	@$(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),,\
 	  echo "scan-shift: no stitch log at $(lastword $(subst =, ,$(log))), so its chain lengths come from the netlist alone";))
-	@python3 $(ROOT)/scripts/scan_shift.py $(scan_netlists_$*) --top $(scan_module_$*) \
-	  --out $(CHECKS_DIR)/scan_$* --jobs $(SCAN_JOBS) \
-	  $(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),--stitch-log $(log)))
+	$(call run_scan_shift,$(scan_netlists_$*),$(scan_module_$*),$(CHECKS_DIR)/scan_$*,\
+	  $(foreach log,$(scan_logs_$*),$(if $(wildcard $(lastword $(subst =, ,$(log)))),--stitch-log $(log))))
+
+# any netlist, SCAN_NETLIST, with SCAN_SIMULATE simulated in its place if given
+SCAN_TOP ?= tlsu_part
+SCAN_OUT ?= $(CHECKS_DIR)/scan_netlist
+
+scan-shift-netlist:
+	$(call run_scan_shift,$(SCAN_NETLIST),$(SCAN_TOP),$(SCAN_OUT),$(if $(SCAN_SIMULATE),--simulate $(SCAN_SIMULATE)))
 
 # four-state run of the top's RTL: no control output unknown after reset, idle and
 # with a little traffic; +unknown_input drives one descriptor valid unknown
--include $(ROOT)/tools/sim.mk
 XCHECK_LIST := tb/xcheck/tlsu_xcheck.f
 XCHECK_TIMEOUT ?= 600
 XCHECK_PLUSARGS ?=

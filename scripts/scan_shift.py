@@ -283,6 +283,7 @@ def main():
     parser.add_argument("--stitch-log", action="append", default=[], metavar="MODULE=LOG",
                         help="the stitch log of a module, whose chain lengths the netlist must match")
     parser.add_argument("--simulate", nargs="+", help="netlists to simulate in place of the traced ones")
+    parser.add_argument("--command", help="simulator command that runs the file list OUT/files.f")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -336,23 +337,33 @@ def main():
             target.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
         copies.append(copy)
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
-    build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.jobs),
-             "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-Wno-SPECIFYIGN", "--top-module", "scan_shift_tb", f"+incdir+{os.path.abspath(args.out)}",
-             "-Mdir", os.path.join(args.out, "obj"), "-o", "scan_shift"]
-    if args.top == "tlsu":
-        build.append("+define+SCAN_TOP")
-    build += [os.path.join(ROOT, "tb/scan/scan_shift_tb.sv"), os.path.join(ROOT, "sim/fakeregfile_128x64.sv"),
-              os.path.join(ROOT, "sim/asap7_flop_delay.v")]
-    build += copies
-    for model in KIT_MODELS:
-        build += ["-v", os.path.join(kit, model)]
-    with open(os.path.join(args.out, "build.log"), "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            print(f"FAIL scan-shift: the bench did not build, see {args.out}/build.log")
-            return 1
-    run = [os.path.join(args.out, "obj", "scan_shift"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    result = subprocess.run(run, capture_output=True, text=True)
+    files = os.path.join(args.out, "files.f")
+    with open(files, "w") as handle:
+        handle.write(f"+incdir+{os.path.abspath(args.out)}\n")
+        if args.top == "tlsu":
+            handle.write("+define+SCAN_TOP\n")
+        for path in ["tb/scan/scan_shift_tb.sv", "sim/fakeregfile_128x64.sv", "sim/asap7_flop_delay.v"]:
+            handle.write(os.path.join(ROOT, path) + "\n")
+        for copy in copies:
+            handle.write(os.path.abspath(copy) + "\n")
+        for model in KIT_MODELS:
+            handle.write(f"-v {os.path.join(kit, model)}\n")
+
+    # the simulator command given runs the file list; else Verilator builds it
+    if args.command:
+        result = subprocess.run(args.command, shell=True, capture_output=True, text=True)
+    else:
+        build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.jobs),
+                 "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "-Wno-SPECIFYIGN", "--top-module", "scan_shift_tb", "-f", files,
+                 "-Mdir", os.path.join(args.out, "obj"), "-o", "scan_shift"]
+        with open(os.path.join(args.out, "build.log"), "w") as log:
+            if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                print(f"FAIL scan-shift: the bench did not build, see {args.out}/build.log")
+                return 1
+        run = [os.path.join(args.out, "obj", "scan_shift"), "+verilator+rand+reset+2",
+               f"+verilator+seed+{args.seed}"]
+        result = subprocess.run(run, capture_output=True, text=True)
     with open(os.path.join(args.out, "run.log"), "w") as log:
         log.write(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.startswith(("SCAN ", "chain "))]

@@ -1,4 +1,4 @@
-// the kit's flop models switch in the same time step as their clock, so a flop on a
+// in Verilator the kit's flop models switch in the same time step as their clock, so a flop on a
 // deeper branch of the zero-delay clock tree takes its neighbour's new value and a
 // chain loses bits. each flop of a simulated netlist is swapped for its wrapper here,
 // which delays the output by 1 ps

@@ -48,9 +48,12 @@ expect pass fails_with "cannot read" env CLOCK_CORNER=SS CLOCK_LEVEL=tests/cases
 
 # chain 3 cut short by one flop in a copy
 sed '/d_third/,/QN/ s/\.SI(d1)/.SI(d0)/' tests/cases/scan/tlsu_part.v > $selftest/scan_broken.v
-expect pass python3 scripts/scan_shift.py tests/cases/scan/tlsu_part.v --top tlsu_part --out $selftest/scan_good
-expect pass fails_with "SCAN FAIL" python3 scripts/scan_shift.py tests/cases/scan/tlsu_part.v --top tlsu_part \
-  --out $selftest/scan_broken --simulate $selftest/scan_broken.v
+expect pass make --no-print-directory scan-shift-netlist SCAN_NETLIST=tests/cases/scan/tlsu_part.v \
+  SCAN_OUT=$selftest/scan_good
+expect pass make --no-print-directory scan-shift-netlist SCAN_NETLIST=tests/cases/scan/tlsu_part.v \
+  SCAN_OUT=$selftest/scan_verilator SCAN_SIMULATOR=verilator
+expect pass fails_with "SCAN FAIL" make --no-print-directory scan-shift-netlist \
+  SCAN_NETLIST=tests/cases/scan/tlsu_part.v SCAN_SIMULATE=$selftest/scan_broken.v SCAN_OUT=$selftest/scan_broken
 expect pass fails_with "chain 3 forks" python3 scripts/scan_shift.py $selftest/scan_broken.v --top tlsu_part \
   --out $selftest/scan_traced
 printf 'scan: chain %d has %d flops\n' 0 3 1 4 2 2 3 4 > $selftest/stitch.log
