@@ -1,7 +1,7 @@
-// in Verilator the kit's flop models switch in the same time step as their clock, so a flop on a
-// deeper branch of the zero-delay clock tree takes its neighbour's new value and a
-// chain loses bits. each flop of a simulated netlist is swapped for its wrapper here,
-// which delays the output by 1 ps
+// in Verilator the kit's flop models switch in the same time step as their clock, so
+// a flop on a deeper branch of the zero-delay clock tree takes its neighbour's new
+// value and a chain loses bits. each flop of a simulated netlist is swapped for its
+// wrapper here, which delays the output by 1 ps
 `timescale 1ps/1ps
 
 module SDFHx1_delayed (QN, D, SE, SI, CLK);
