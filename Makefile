@@ -3,7 +3,7 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 
-.PHONY: all ci check-selftest macros part-withdrawn top-withdrawn model test
+.PHONY: all ci check-selftest macros part-withdrawn top-withdrawn model test signoff
 
 all: macros
 
@@ -25,7 +25,16 @@ check-selftest:
 -include model/model.mk
 
 part-withdrawn:
-	python3 scripts/check_withdrawn.py $(PART_NETLIST) $(PART_RESULTS)/3_place.def
+	python3 scripts/check_withdrawn.py $(PART_NETLIST) $(PART_RESULTS)/3_place.def $(wildcard $(PART_FINAL)/tlsu_part.def)
 
 top-withdrawn:
-	python3 scripts/check_withdrawn.py $(TOP_NETLIST) $(TOP_PLACED_DEF)
+	python3 scripts/check_withdrawn.py $(TOP_NETLIST) $(TOP_PLACED_DEF) $(wildcard $(TOP_BUILD)/final/tlsu.def)
+
+# every level from the committed files to GDS, the sign-off command on each,
+# then the project's own checks; a failing verdict does not stop the others
+signoff:
+	$(MAKE) --no-print-directory macros part-final part-views part-route-image
+	-$(MAKE) --no-print-directory part-signoff
+	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-route top-final top-power top-route-image
+	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
+	$(MAKE) --no-print-directory part-withdrawn top-withdrawn own-checks
