@@ -66,6 +66,7 @@ foreach pin $::macro_clock_pins {
     dict lappend banks [$inst getName] [$inst findITerm $name]
 }
 set bank_index 0
+set parents {}
 dict for {bank iterms} $banks {
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -80,6 +81,7 @@ dict for {bank iterms} $banks {
         }
     }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    dict set parents [$parent getName] $parent
     foreach iterm $iterms {
         $iterm connect $parent
     }
@@ -107,6 +109,20 @@ dict for {bank iterms} $banks {
         -buffer_name bank_clock_buffer$bank_index -net_name bank_clock$bank_index
     puts "cts: $bank clocked from [$parent getName] through bank_clock_buffer$bank_index"
     incr bank_index
+}
+
+# drivers of the nets that took bank buffers
+# The tree sized these drivers for their own leaves. Three bank buffers on one
+# BUFx3 gave its net a 130 ps slew at SS and put the port registers below it
+# 65 ps after the mean arrival, so a weak driver is raised to the bank buffer's size.
+set stronger {BUF BUFx12f_ASAP7_75t_R INV INVx13_ASAP7_75t_R}
+dict for {name parent} $parents {
+    set driver [[$parent getFirstOutput] getInst]
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV)x([0-9]+)} $cell -> kind strength] && $strength < 12} {
+        replace_cell [$driver getName] [dict get $stronger $kind]
+        puts "cts: [$driver getName] raised from $cell to [dict get $stronger $kind] for the bank buffers on $name"
+    }
 }
 
 # timing against the built tree
