@@ -270,6 +270,35 @@
     miss_max = 400;
     send_random(40, 20, 20, 0);
     wait_idle();
+
+    // misses long enough to fill every tile slot and every reorder entry
+    traffic_defaults();
+    hit_min = 320;
+    hit_max = 340;
+    returns_in_order = 0;
+    k = 0;
+    while (k < 40) begin
+      send(make_desc(k % 5 == 4 ? OP_TRANSPOSE : OP_LOAD, gen.region + 48'(k * 2048 + 'h80000 + 12 * (k % 5)),
+                     64 + 64 * (k % 3) + 4 * (k % 4 == 1), 16, 64, 2, k % 8));
+      k++;
+    end
+    wait_idle();
+    $display("at most %0d rows of one partition in flight, highest reorder entry %0d", model.rows_in_flight_max, model.entry_max);
+    if (model.entry_max < entries - 1) fail($sformatf("highest reorder entry %0d under long misses", model.entry_max));
+
+    // the same with faults on late rows, answered by the core model
+    auto_replay = 1;
+    auto_delay = 5;
+    k = 0;
+    while (k < 24) begin
+      tlsu_desc desc = make_desc(OP_LOAD, gen.region + 48'(k * 2048 + 'hc0000 + 20 * (k % 3)), 64, 16, 64, 0, k % 8);
+      if (k % 3 == 1) load_fault_lines[desc.row_line(15 - k % 4, 0)] = 1;
+      send(desc);
+      k++;
+    end
+    wait_idle();
+    auto_replay = 0;
+    load_fault_lines.delete();
     check_counters();
   endtask
 
