@@ -454,6 +454,32 @@
     sb_valid_next = 0;
     wait_idle();
 
+    // the same with every queue entry taken: a store waits behind the held loads
+    req_hold = 1;
+    k = 0;
+    while (k < 8) begin
+      send(make_desc(k == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 2048 + 'h40000), 64, 4, 64, 0, k));
+      k++;
+    end
+    wait_cycles(40);
+    if (model.tiles.size() != 7) fail($sformatf("%0d tiles accepted behind a waiting store, expected 7", model.tiles.size()));
+    k = 0;
+    foreach (model.tiles[i]) begin
+      sb_line_next[k] = model.tiles[i].desc.row_line(2, 0);
+      sb_valid_next[k] = 1;
+      k++;
+    end
+    wait_cycles(3);
+    req_hold = 0;
+    seen = 0;
+    while (model.tiles.size() > 0 && seen < 1200) begin
+      @(negedge clk_core);
+      seen++;
+    end
+    if (seen >= 1200) fail("younger store-buffer entries held queued tiles");
+    sb_valid_next = 0;
+    wait_idle();
+
     // random entries over the lines of coming tiles
     traffic_random();
     sb_random = 1;
