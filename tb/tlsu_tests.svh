@@ -722,6 +722,55 @@
       k++;
     end
 
+    // one faulting tile at a time, so each slot is the oldest when it faults
+    auto_replay = 0;
+    hit_min = 2;
+    hit_max = 12;
+    k = 0;
+    while (k < 17) begin
+      first = make_desc(k % 4 == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 1024 + 'h50000), 64, 2, 64, 0, k % 8);
+      if (first.op == OP_STORE) store_fault_lines[first.row_line(1, 0)] = 1;
+      else load_fault_lines[first.row_line(1, 0)] = 1;
+      send(first);
+      expect_fault(first.tag, 1, first.op == OP_STORE);
+      fix_row(first, 1);
+      answer(0);
+      wait_done(first, 500);
+      k++;
+    end
+
+    // the oldest tile finishes last, and the faulting tile behind it lies past the wrap of the ring
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < 15; m++) begin
+        bit [47:0] area = gen.region + 48'('h60000 + (15 * pass + m) * 'h1000);
+        first = make_desc(OP_LOAD, area, 64, 1, 64, 0, 0);
+        return_delay_lines[first.row_line(0, 0)] = 400;
+        send(first);
+        for (int n = 0; n < 15; n++) begin
+          tlsu_desc desc = make_desc(OP_LOAD, area + 48'(64 * (n + 1)), 64, 1, 64, 0, 1 + n % 7);
+          if (n == m) begin
+            load_fault_lines[desc.row_line(0, 0)] = 1;
+            second = desc;
+          end
+          send(desc);
+        end
+        expect_fault(second.tag, 0, 0);
+        fix_row(second, 0);
+        answer(0);
+        wait_idle();
+        return_delay_lines.delete();
+      end
+
+      // move the ring by half its size, so the next pass starts from the other half
+      k = 0;
+      while (k < 8) begin
+        send(make_desc(OP_LOAD, gen.region + 48'('h80000 + 64 * k), 64, 1, 64, 0, k));
+        k++;
+      end
+      wait_idle();
+    end
+    auto_replay = 1;
+
     // random faults answered by the core model
     traffic_random();
     auto_cancel_percent = 20;
