@@ -14,13 +14,14 @@ ROB_ENTRIES  cells    registers source
 32           13,909   4,554     RTL of commit 1644b83, parameter overridden
 ============ ======== ========= =========================================
 
-64 is nearest the estimate and stays. The routed partition at 64 holds
-25,589 cells (run 15), with the clock tree, hold buffers and scan.
+64 was nearest the estimate and was kept at first. The routed partition at
+64 held 25,589 cells (run 15), with the clock tree, hold buffers and scan.
 
-Open: the top holds four tile slots, and a 16-row tile gives each partition
-two rows, so no more than 8 rows of a partition are in flight. Entries 8 to
-63 are therefore never allocated, the miss figure of the bench
-(``bench_lines_per_cycle_miss``) is what eight entries give, and mutants in
-those entries survive. Using the entries needs 16 or more tile slots
-(wider ``cmd_tile`` and ``done_tile`` at the partition, and a store tag with
-a 4-bit tile number); this change was not made.
+With four tile slots, a 16-row tile gives each partition two rows, so no more
+than 8 rows of a partition were in flight. Entries 8 to 63 were never
+allocated, the miss figure of the bench (``bench_lines_per_cycle_miss``) was
+what eight entries give, and mutants in those entries survived. Commit 91e7a90
+therefore adopted 16 tile slots (4-bit ``cmd_tile`` and ``done_tile`` at the
+partition, and a store tag with a 4-bit tile number) and 32 reorder entries,
+which 16 slots of two rows fill. The routed partition at 32 entries holds
+25,753 cells (run 21).
