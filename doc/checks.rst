@@ -29,7 +29,8 @@ make variable       default                                content
 =================== ====================================== =========================================
 ``PART_SIGNOFF``    ``build/so/part_full``                 the partition's sign-off folder, as
                                                            written by ``make part-signoff``
-``TOP_SIGNOFF``     ``build/signoff/tlsu``                 the top's sign-off folder
+``TOP_SIGNOFF``     ``build/so/top_full``                  the top's sign-off folder, as written
+                                                           by ``make signoff``
 ``PART_VIEWS``      ``build/tlsu_part/final``              the partition's timing views, which the
                                                            top's clock report reads
 ``PART_STITCH_LOG`` the partition's global placement log   chain lengths from the stitch script

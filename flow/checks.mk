@@ -3,7 +3,7 @@
 CHECKS_DIR := $(BUILD)/checks
 -include $(ROOT)/tools/sim.mk
 PART_SIGNOFF ?= $(BUILD)/so/part_full
-TOP_SIGNOFF ?= $(BUILD)/signoff/tlsu
+TOP_SIGNOFF ?= $(BUILD)/so/top_full
 part_signoff_dir = $(PART_SIGNOFF)
 top_signoff_dir = $(TOP_SIGNOFF)
 
