@@ -34,8 +34,9 @@ unset_case_analysis [get_ports scan_en]
 report_slack before
 
 # repair what the estimates missed, then route the changed nets
-# Long nets that the router took on the thin layers reach the slew limit only on
-# extracted wires, so slew is repaired here with a margin as well as timing.
+# Nets of 100 um and more that passed the repair on global routes can still
+# reach the slew limit on extracted wires, so slew is repaired here with a
+# margin, and a slew miss alone starts the repair.
 set margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
