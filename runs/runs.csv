@@ -18,3 +18,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 13-top-buses-on-tracks,3af4185 (netlist 33b9aa0),tlsu,global route trial,57.8,0.0,1.8,9837,,8862.1,62412
 17-top-clock-and-route,ed9478f (netlist 33b9aa0),tlsu,detailed route (not closed),-115.6,-39405.6,9.9,1757,38069,11775.4,94296
 21-part-slew-ir (rerun before the fixes),5c547a1,tlsu_part,sign-off (slew and IR drop open),55.3,0.0,3.1,0,0,3693.5,26826
+21-part-slew-ir,d947d53,tlsu_part,sign-off (passed),16.3,0.0,8.5,0,0,3599.0,25753
