@@ -35,10 +35,10 @@ signoff_step() {
 mkdir -p build/ci
 
 step "own checks on bad inputs" make --no-print-directory check-selftest
-step "partition: lock, design, bench, mutants" \
-  signoff_step build/ci/part_function signoff/tlsu_part.toml --only lock,design,bench,mutants
-step "top: lock, design, bench, mutants" \
-  signoff_step build/ci/top_function signoff/tlsu.toml --only lock,design,bench,mutants
+step "partition: lock, design, bench, coverage, mutants" \
+  signoff_step build/ci/part_function signoff/tlsu_part.toml --only lock,design,bench,coverage,mutants
+step "top: lock, design, bench, coverage, mutants" \
+  signoff_step build/ci/top_function signoff/tlsu.toml --only lock,design,bench,coverage,mutants
 step "partition: flow through global placement" make --no-print-directory part-place
 step "partition: floorplan and scan check" make --no-print-directory part-check
 step "partition: withdrawn shape" make --no-print-directory part-withdrawn
