@@ -82,7 +82,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks at both
+It runs the sign-off command's lock, design, bench, coverage and mutants checks at both
 levels, the partition's flow through global placement with its floorplan,
 scan, withdrawn-shape and equivalence checks, the top's synthesis, and the
 early sign-off of both levels. It ends with a line `ci: N passed, N failed`.
