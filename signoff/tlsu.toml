@@ -1,4 +1,4 @@
-include = "signoff/tlsu.limits.toml"
+include = ["signoff/tlsu.limits.toml", "signoff/tlsu_power.toml"]
 design = "designs/tlsu.json"
 
 [files]
