@@ -82,6 +82,7 @@ puts $table "clock\tregister\tport\tarrival_ps"
 foreach clock $clocks {
     set all {}
     set ports {}
+    set unreached 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set inst [$pin instance]
         if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
@@ -90,6 +91,7 @@ foreach clock $clocks {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {![string is double -strict $late] || ![string is double -strict $early]} {
+            incr unreached
             continue
         }
         set arrival [expr {($late + $early) / 2}]
@@ -112,6 +114,9 @@ foreach clock $clocks {
         append line [format ", %d on port paths with skew %.1f ps" [llength $ports] [expr {$high - $low}]]
     } else {
         append line ", none on port paths"
+    }
+    if {$unreached} {
+        append line ", $unreached without an arrival"
     }
     puts $line
 }
