@@ -46,10 +46,14 @@ are estimates.
 Closed: the specification, interface and design review; the two Murphi
 protocol models (`make model`); the RTL of both levels with 16 tile slots and
 32 reorder entries per partition; the self-checking testbench (12 runs,
-passing at both levels, with coverage above 90%); constraints for the `func`
+passing at both levels, with coverage above 90% and 27 of 30 mutants caught
+at the top, 29 of 30 at the partition); constraints for the `func`
 and `shift` modes; the partition's flow to GDS with its abstract and a timing
 view for each corner; the partition's sign-off apart from the pending rows;
-placement of the top with setup met; CI (below).
+placement of the top with setup met; the project's own checks
+([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
+(below), last seen passing 10 of 10 steps in 18 minutes on a clean clone of
+commit 3df5168.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
@@ -58,7 +62,6 @@ records:
   hold and skew, GDS and full sign-off;
 - the top's own scan chains 32 to 40 are not stitched (the flow has no top
   scan step yet; the RTL ties those outputs low);
-- top mutants below the bar in the last measured run (see the pending list);
 - the top's own logic is about 54,000 synthesized cells against the estimate
   of 18,000, mostly the store merge's two line buffers for each partition and
   the port registers;
