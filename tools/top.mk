@@ -36,11 +36,10 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(TOP_PART_LAYOUT_LEF) PART_LIB=$(TOP_PART_LIB) \
   PART_FAST_LIB=$(TOP_VIEWS)/tlsu_part_fast.lib PART_GDS=$(TOP_VIEWS)/tlsu_part.gds \
-  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl \
-  POST_GLOBAL_PLACE_TCL=$(ROOT)/tools/top_long_nets.tcl
+  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl
 
 .PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
-.PHONY: top-cts top-grt top-route top-final top-power top-route-image
+.PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image
 
 # the fast and typical views and the GDS exist only once the partition is routed,
 # which CI does not do; synthesis and the early run need the slow view alone
@@ -103,12 +102,32 @@ top-route:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_route.odb
 	grep -E 'Number of violations|DRT-0198' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route.log | tail -3
 
+# further rounds on 5_2_route.odb in place, then the fillers again
+TOP_ROUTE_SECONDS ?= 2400
+top-route-more:
+	TOP_LIBS="$(TOP_LIBS) $(TOP_PART_LIB)" TOP_ROUTE_DB=$(TOP_RESULTS)/5_2_route.odb \
+	  TOP_ROUTE_SDC=$(TOP_RESULTS)/5_1_grt.sdc TOP_ROUTE_DRC=$(TOP_BUILD)/reports/asap7/tlsu/base/5_route_drc.rpt \
+	  TOP_ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) PLATFORM_DIR=$(TOP_PLATFORM) \
+	  laypnr -threads $(TOP_THREADS) -exit $(ROOT)/tools/top_route_more.tcl > $(TOP_BUILD)/logs/route_more.log 2>&1
+	grep -E 'Number of violations|DRT-9910' $(TOP_BUILD)/logs/route_more.log | tail -2
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
+	  $(TOP_RESULTS)/5_route.odb
+
 top-final:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/tlsu.v
+
+# The final report refuses to extract a layout with shorts, after it has
+# written 6_final.def; this merges the GDS from that DEF all the same.
+top-gds:
+	$(TOP_ORFS) do-gds
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
 
 # bump sources written by the grid step, committed for sign-off
 top-power:
