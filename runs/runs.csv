@@ -19,3 +19,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 17-top-clock-and-route,ed9478f (netlist 33b9aa0),tlsu,detailed route (not closed),-115.6,-39405.6,9.9,1757,38069,11775.4,94296
 21-part-slew-ir (rerun before the fixes),5c547a1,tlsu_part,sign-off (slew and IR drop open),55.3,0.0,3.1,0,0,3693.5,26826
 21-part-slew-ir,d947d53,tlsu_part,sign-off (passed),16.3,0.0,8.5,0,0,3599.0,25753
+18-top-routed,e97bdbd (netlist 33b9aa0),tlsu,detailed route (not closed),-27.2,,-41.3,1659,6309,12001.6,94620
