@@ -6,6 +6,7 @@ set db [ord::get_db]
 set halo 1.08
 set chain_master [$db findMaster OR2x2_ASAP7_75t_R]
 set driver_master [$db findMaster INVx3_ASAP7_75t_R]
+set pin_master [$db findMaster BUFx6f_ASAP7_75t_R]
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -124,6 +125,7 @@ proc edge {inst side} {
 }
 
 set bus_nets {}
+set other_bits {}
 set chains 0
 set returns 0
 foreach lane {0 1} {
@@ -154,19 +156,19 @@ foreach lane {0 1} {
     foreach part $lane_parts {
       lappend inputs [[$part findITerm $term] getNet]
     }
+    # a bit that synthesis merged in another form is left to the placer
     set gate_pins [net_loads [lindex $inputs 0] $first]
-    if {[llength $gate_pins] != 1} {
-      utl::error FLW 913 "$term of lane $lane has [llength $gate_pins] loads, one OR4 expected"
-    }
     set gate [[lindex $gate_pins 0] getInst]
-    if {![string match OR4* [[$gate getMaster] getName]]} {
-      utl::error FLW 914 "$term of lane $lane ends on [[$gate getMaster] getName], OR4 expected"
-    }
+    set merged [expr {[llength $gate_pins] == 1 && [string match OR4* [[$gate getMaster] getName]]}]
     foreach net [lrange $inputs 1 end] {
       set loads [net_loads $net NULL]
       if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $gate} {
-        utl::error FLW 915 "$term of lane $lane does not meet [$gate getName] from every partition"
+        set merged 0
       }
+    }
+    if {!$merged} {
+      lappend other_bits "$term of lane $lane"
+      continue
     }
     set y [pin_y $iterm]
     set above [expr {$row_top - $y < $y - $row_bottom}]
@@ -196,6 +198,21 @@ foreach lane {0 1} {
     }
     set base [regsub -all {[\[\]]} "wr_chain${lane}_$term" _]
     odb::dbInst_destroy $gate
+
+    # each partition output gets a buffer at its pin, for the long way up the
+    # channel, since the partition's own driver is sized for its edge alone
+    set pin_y [expr {$above ? $row_top - $depth : $row_bottom + $depth}]
+    set buffered {}
+    foreach net $inputs part $lane_parts index {0 1 2 3} {
+      set buffer [odb::dbInst_create $block $pin_master "${base}_pin$index"]
+      set driven [odb::dbNet_create $block "${base}_pin$index"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $driven
+      place_near $buffer [expr {[edge $part east] + $halo}] $pin_y 1
+      $buffer setDoNotTouch 1
+      lappend buffered $driven
+    }
+    set inputs $buffered
 
     set previous [lindex $inputs 0]
     foreach stage {1 2 3} column_part [list $second $third $last] {
@@ -245,3 +262,6 @@ foreach net $bus_nets {
 }
 global_connect
 puts "buses: $chains chain bits as OR2 chains beside the rows, $returns return bits placed, [llength $bus_nets] return nets kept"
+if {[llength $other_bits] > 0} {
+  utl::warn FLW 917 "[llength $other_bits] chain bits not merged by an OR4, left as synthesized: [lrange $other_bits 0 4]"
+}
