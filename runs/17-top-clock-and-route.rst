@@ -17,7 +17,15 @@ Of those nets 2,100 are buses on the partitions' reserved tracks. The other
 2,235 (store slices and the store merge's own nets, commands to the far
 partitions, TRF reads of the first column) can only cross in the north and
 south strips or the central channel. The strips were raised from 30 to 40 um,
-and global routing finished.
+and global routing finished. The floorplan check now holds the west and east
+strips to 27 to 33 um and the north and south strips to their own range; on
+the placement of run 13 it fails as it should:
+
+::
+
+   FAIL strip/north: 30.074 um, within 37 to 43
+   FAIL strip/south: 30.016 um, within 37 to 43
+   FAIL top_floorplan: 2 checks failed
 
 The clock tree puts every register of the top 600 to 700 ps from the port at
 the slow corner, 15 levels deep. With the partitions in the tree the builder
