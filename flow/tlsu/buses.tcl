@@ -208,7 +208,7 @@ foreach lane {0 1} {
       set driven [odb::dbNet_create $block "${base}_pin$index"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $driven
-      place_near $buffer [expr {[edge $part east] + $halo}] $pin_y 1
+      place_near $buffer [expr {[edge $part east] + $halo + 4.0}] $pin_y 1
       $buffer setDoNotTouch 1
       lappend buffered $driven
     }
