@@ -24,22 +24,25 @@ outputs up the column channel to the chain:
 
 The partition's output drives some 90 fF of wire before the first buffer.
 Each partition write output now gets a ``BUFx6f`` at its pin, in the channel
-east of the partition, placed and kept like the return drivers.
+east of the partition, placed and kept like the return drivers. Standing
+against the partition's edge, the buffers crowded its pin escapes, and 4 um
+further into the channel they cost less time at every step.
 
-============================== ============ ============
-figure                         no pin       pin buffers
-                               buffers
-============================== ============ ============
-placed setup WNS (ps)          +16.4        -3.4
-placed cells (buffers)         .            71,698
-                                            (14,169)
-route trial overflow (tracks)  3,776        3,438
-route trial setup WNS (ps)     -150         -283
-register latency, tree (ps)    619 - 636    585 - 600
-setup WNS after the tree (ps)  -71.2        -157.1
-setup WNS at global route (ps) -727.4       -147.2
-hold WNS at global route (ps)  -0.3         +14.6
-============================== ============ ============
+============================== ============ ============ ============
+figure                         no pin       pin buffers  pin buffers
+                               buffers      at the edge  4 um in
+============================== ============ ============ ============
+placed setup WNS (ps)          +16.4        -3.4         -4.7
+placed cells (buffers)         .            71,698       71,891
+                                            (14,169)     (14,299)
+route trial overflow (tracks)  3,776        3,438        3,370
+route trial setup WNS (ps)     -150         -283         -80
+register latency, tree (ps)    619 - 636    585 - 600    600 - 622
+setup WNS after the tree (ps)  -71.2        -157.1       -111.7
+setup WNS at global route (ps) -727.4       -147.2       -136.8
+hold WNS at global route (ps)  -0.3         +14.6        +9.5
+detailed route violations      .            15,806       15,884
+============================== ============ ============ ============
 
 The worst paths at global route run from the partitions' write outputs into
 the chain: ``wr_valid`` to the clock gate of the ``trf_wr`` register
@@ -56,23 +59,24 @@ run, now that the netlist drives all four tile slot bits:
    PASS  sdc          21 of 21 items passed, 124 s
    SIGNOFF PARTIAL tlsu (not signed off): 5 passed
 
-Detailed routing ended at 16,415 violations after six rounds and at 15,806
-after 17 further rounds within 30 minutes, against 7,296 and 6,309 on the
-netlist of run 18. The pin buffers stand at the partitions' east edges,
-where run 18 already had most of its violations. The final report refuses to
-extract the layout (3,032 faults), so the GDS and DEF in ``build/tlsu/final``
-come from ``make top-gds``, and the pictures show this layout.
+Detailed routing of the last layout ended at 16,380 violations after six
+rounds and at 15,884 after 16 further rounds within 20 minutes, against 7,296
+and 6,309 on the netlist of run 18. The partitions' east edges, where run 18
+already had most of its violations, now also carry the pin buffers' wires.
+The final report refuses to extract the layout (3,066 faults), so the GDS and
+DEF in ``build/tlsu/final`` come from ``make top-gds``, and the pictures show
+this layout.
 
 ================================ ==============================================
 figure                           routed top
 ================================ ==============================================
 die                              284.4 x 555.7 um
-cells (taps and fill aside)      99,829, of them 23,884 HB delay cells and
-                                 17,904 buffers
-cell area after global routing   13,117 um2
-global route                     3,582 tracks of overflow, 2,038,008 um of wire
-setup and hold WNS, global route -147.2 ps and +14.6 ps (slow and fast)
-detailed route violations        15,806 (3,032 faults for the extractor)
+cells (taps and fill aside)      102,399, of them 27,297 HB delay cells and
+                                 17,378 buffers
+cell area after global routing   13,419 um2
+global route                     3,497 tracks of overflow, 2,042,284 um of wire
+setup and hold WNS, global route -136.8 ps and +9.5 ps (slow and fast)
+detailed route violations        15,884 (3,066 faults for the extractor)
 ================================ ==============================================
 
 Open: routing violations at the partitions' edges, setup on the chain paths,

@@ -20,4 +20,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 21-part-slew-ir (rerun before the fixes),5c547a1,tlsu_part,sign-off (slew and IR drop open),55.3,0.0,3.1,0,0,3693.5,26826
 21-part-slew-ir,d947d53,tlsu_part,sign-off (passed),16.3,0.0,8.5,0,0,3599.0,25753
 18-top-routed,e97bdbd (netlist 33b9aa0),tlsu,detailed route (not closed),-27.2,,-41.3,1659,6309,12001.6,94620
-19-top-sixteen-slots,1989f26 (netlist 0d963f2),tlsu,detailed route (not closed),-147.2,,14.6,3582,15806,13117.5,99829
+19-top-sixteen-slots,f6f72d9 (netlist 0d963f2),tlsu,detailed route (not closed),-136.8,,9.5,3497,15884,13419.1,102399
