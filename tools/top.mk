@@ -2,7 +2,8 @@
 # stages from the floorplan to the merged GDS
 
 TOP_THREADS := 4
-TOP_BUILD := $(BUILD)/tlsu
+TOP_BUILD ?= $(BUILD)/tlsu
+TOP_CONFIG ?= $(ROOT)/flow/tlsu/config.mk
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlsu/base
 TOP_NETLIST ?= $(TOP_BUILD)/synth/tlsu.v
 TOP_SDC ?= $(ROOT)/constraints/tlsu.sdc
@@ -31,11 +32,12 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(TOP_PART_LEF)
 
 TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/tlsu/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(TOP_PART_LAYOUT_LEF) PART_LIB=$(TOP_PART_LIB) \
   PART_FAST_LIB=$(TOP_VIEWS)/tlsu_part_fast.lib PART_GDS=$(TOP_VIEWS)/tlsu_part.gds \
+  BUMP_SOURCES=$(TOP_BUILD)/power_sources.toml \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl
 
 .PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
