@@ -35,7 +35,7 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
-export BUMP_SOURCES = $(PROJECT_ROOT)/build/tlsu/power_sources.toml
+export BUMP_SOURCES ?= $(PROJECT_ROOT)/build/tlsu/power_sources.toml
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
