@@ -12,7 +12,7 @@ package tlsu_model_pkg;
   localparam int STATUS_ERROR = 1;
   localparam int STATUS_CANCELLED = 2;
 
-  localparam int RETURN_LATENCY = 8;
+  localparam int RETURN_LATENCY = 9;
   localparam int RETURN_LATENCY_LIMIT = 12;
 
   // an older tile's fault counts against a younger report once it is this many cycles old

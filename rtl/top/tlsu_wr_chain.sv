@@ -57,7 +57,27 @@ module tlsu_wr_chain (
       idle_low: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) wr_valid[P] || fields == '0);
     end
 
-    assign {treg, column, index, esize, count, data} = chain[4];
+    // chain register
+    // The chain is low between writes, so this register takes it in every
+    // cycle and needs no clock gate. It is the ninth cycle of the return
+    // latency, and keeps the chain's wires and the byte mask in cycles of
+    // their own.
+    logic             chain_valid_q;
+    logic [WIDTH-1:0] chain_q;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        chain_valid_q <= 1'b0;
+      end else begin
+        chain_valid_q <= chain_valid[4];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      chain_q <= chain[4];
+    end
+
+    assign {treg, column, index, esize, count, data} = chain_q;
 
     // byte mask, each bit taken from the thermometer code of the count by the write's shape
     logic [63:0] below_count;
@@ -103,14 +123,14 @@ module tlsu_wr_chain (
       if (!rst_core_n) begin
         valid <= 1'b0;
       end else begin
-        valid <= chain_valid[4];
+        valid <= chain_valid_q;
       end
     end
 
     tlsu_clock_gate u_write_gate (
       .clk       (clk_core),
       .reset_n   (rst_core_n),
-      .enable    (chain_valid[4]),
+      .enable    (chain_valid_q),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
