@@ -42,7 +42,7 @@ Review of the plan
        partition emits one full 64-byte row or column write per cycle into the
        row-write chain of its lane, and the TRF takes one row or column write
        per lane per cycle. The pipeline is a fixed 8 cycles with no shared
-       resource.
+       resource (9 since row 20).
      - latency check on every TRF write in every testbench run, ``transpose``
        (short and back-to-back tiles, every byte count of every element size,
        both lines of a row back within a few cycles, returns out of order),
@@ -271,3 +271,16 @@ Found after the plan
      - run 20 (13,909 cells synthesized at 32 entries), ``misses`` (2.00
        lines a cycle at 60-cycle misses, and entry 31 used at 244-cycle
        misses, at commit 91e7a90)
+   * - 20
+     - The row-write chain, the byte mask and the ``trf_wr`` port register's
+       clock gate shared one cycle. A partition's write leaves about 450 ps
+       after its clock pin, and the chain runs beside the partition row to the
+       east strip, so the cycle missed setup by 137 to 157 ps on global routes
+       (``wr_valid`` to the port register's clock gate, ``wr_count`` to
+       ``write_mask``).
+     - serious
+     - A chain register in the east strip, which takes the chain in every
+       cycle, ahead of the byte mask and the port register. The return latency
+       is 9 cycles of the 12 allowed.
+     - top run 19 (the failing paths), the testbench's return-latency
+       assertion in every run (9 cycles exactly)

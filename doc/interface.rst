@@ -124,7 +124,7 @@ cycles between them.
 Return latency
 ~~~~~~~~~~~~~~
 
-For every row and column write, ``trf_wr_valid`` rises 8 cycles after the cycle
+For every row and column write, ``trf_wr_valid`` rises 9 cycles after the cycle
 in which the last line that the write needs was accepted on ``l1d_ret``. The
 requirement bounds this at 12 cycles; the pipeline holds no shared resource,
 so the figure does not depend on traffic.

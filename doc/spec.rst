@@ -201,9 +201,9 @@ cycle stage
       and 8 bytes
 5     aligner's first register and its rotation by 4, 2 and 1 bytes
 6     aligner's output register and the element selector
-7     partition output register (``wr_*`` and ``done_*``), the chain OR and
-      the byte mask
-8     ``trf_wr`` port register
+7     partition output register (``wr_*`` and ``done_*``) and the chain OR
+8     chain register in the east strip, and the byte mask
+9     ``trf_wr`` port register
 ===== ========================================================================
 
 Byte ``k`` of the joined line comes from line A when ``k`` is at or above the
@@ -211,7 +211,7 @@ row's offset ``o`` and from line B below it, so one rotation by ``o`` bytes
 aligns the row. Only the line that arrives first of a two-line row is written
 to the array. The line that completes the row passes the bypass register, and
 a one-line row does not use the array. No stage waits for a shared resource,
-so every write comes 8 cycles after its last line, against the limit of 12. A
+so every write comes 9 cycles after its last line, against the limit of 12. A
 transposed load row takes the same stages, and the element selector forms its
 column write in cycle 6.
 
@@ -221,8 +221,11 @@ needs, which for an unaligned row is the later of its two lines. Counting from
 each line would make the figure depend on when L1D returns the partner line,
 which the engine does not control. Counted from the last line, the figure is
 fixed by the pipeline above for every row and column write, whatever the
-traffic. The four spare cycles are kept for timing repair, and the rebank onto
-the new macros adds no stage.
+traffic. The plan had 8 cycles, with the chain and the byte mask in the
+cycle of the port register. On the top's layout that cycle missed setup by
+up to 157 ps, so one of the four spare cycles went to the chain register
+(review row 20). Three cycles remain, and the rebank onto the new macros adds
+no stage.
 
 Store path
 ----------

@@ -28,7 +28,7 @@ Figures from commit d947d53 (run 21) unless a row names another; each names its 
 | static IR drop | 0.7% partition, 1.8% top | 0.41% VDD, 0.44% VSS, estimate (run 21) | not analysed |
 | starting utilization | 50% | 50.0% (floorplan check, CI) | — |
 | top channels | <= 12 um | — | 12.0 um (top floorplan check, run 17) |
-| return latency | <= 12 cycles | 8 cycles (bench `workload`, assertion in every run) | |
+| return latency | <= 12 cycles | 9 cycles (bench `workload`, assertion in every run, commit 33500ab) | |
 | 16-row tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | L1D miss rate, 60-cycle misses | — | 2.0 lines a cycle, 16 rows in flight per partition (bench `misses`) | |
 | withdrawn macro `fakeram7_64x256` | none | none (`make part-withdrawn`) | none in the netlist (`make top-withdrawn`) |
