@@ -169,6 +169,24 @@ SCAN_OUT ?= $(CHECKS_DIR)/scan_netlist
 scan-shift-netlist:
 	$(call run_scan_shift,$(SCAN_NETLIST),$(SCAN_TOP),$(SCAN_OUT),$(if $(SCAN_SIMULATE),--simulate $(SCAN_SIMULATE)))
 
+# the top's placement over the partition's routed netlist, chains 0 to 40, with its
+# netlist written from the placed DEF and the lengths held to both stitch logs
+TOP_PLACED_NETLIST ?= $(TOP_BUILD)/tlsu_place.v
+TOP_PLACED_STITCH_LOG ?= $(TOP_BUILD)/logs/asap7/tlsu/base/3_3_place_gp.log
+PART_ROUTED_NETLIST ?= $(BUILD)/tlsu_part/final/tlsu_part.v
+SCAN_PLACED_OUT ?= $(CHECKS_DIR)/scan_placed
+
+.PHONY: scan-shift-placed
+
+scan-shift-placed:
+	@mkdir -p $(SCAN_PLACED_OUT)
+	@NETLIST_LEFS="$(TOP_LEFS)" NETLIST_DEF=$(TOP_PLACED_DEF) NETLIST_OUT=$(TOP_PLACED_NETLIST) \
+	  openroad -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/def_netlist.tcl > $(SCAN_PLACED_OUT)/netlist.log 2>&1 \
+	  && grep -q '^def-netlist:' $(SCAN_PLACED_OUT)/netlist.log \
+	  || { echo "FAIL scan-shift: no netlist from $(TOP_PLACED_DEF): $$(tail -n 1 $(SCAN_PLACED_OUT)/netlist.log)"; exit 1; }
+	$(call run_scan_shift,$(TOP_PLACED_NETLIST) $(PART_ROUTED_NETLIST),tlsu,$(SCAN_PLACED_OUT),\
+	  --stitch-log tlsu_part=$(PART_STITCH_LOG) --stitch-log tlsu=$(TOP_PLACED_STITCH_LOG))
+
 # four-state run of the top's RTL: no control output unknown after reset, idle and
 # with a little traffic; +unknown_input drives one descriptor valid unknown
 XCHECK_LIST := tb/xcheck/tlsu_xcheck.f

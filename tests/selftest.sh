@@ -60,6 +60,19 @@ printf 'scan: chain %d has %d flops\n' 0 3 1 4 2 2 3 4 > $selftest/stitch.log
 expect pass fails_with "chain 3 of tlsu_part holds 5 scan flops" python3 scripts/scan_shift.py \
   tests/cases/scan/tlsu_part.v --top tlsu_part --out $selftest/scan_logged --stitch-log tlsu_part=$selftest/stitch.log
 
+# the top over eight copies of the small partition, chain 36 cut short by one flop in a copy
+top_scan="tests/cases/scan/tlsu.v tests/cases/scan/tlsu_part.v"
+sed '/chain36_1/,/QN/ s/\.SI(q36_0)/.SI(in36)/' tests/cases/scan/tlsu.v > $selftest/scan_top_broken.v
+expect pass make --no-print-directory scan-shift-netlist SCAN_TOP=tlsu SCAN_NETLIST="$top_scan" \
+  SCAN_OUT=$selftest/scan_top_good
+expect pass fails_with "SCAN FAIL" make --no-print-directory scan-shift-netlist SCAN_TOP=tlsu SCAN_NETLIST="$top_scan" \
+  SCAN_SIMULATE="$selftest/scan_top_broken.v tests/cases/scan/tlsu_part.v" SCAN_OUT=$selftest/scan_top_broken
+expect pass fails_with "chain 36 forks" python3 scripts/scan_shift.py $selftest/scan_top_broken.v \
+  tests/cases/scan/tlsu_part.v --top tlsu --out $selftest/scan_top_traced
+printf 'scan: chain %d has %d flops\n' 32 4 33 3 > $selftest/top_stitch.log
+expect pass fails_with "chain 33 of tlsu holds 2 scan flops" python3 scripts/scan_shift.py $top_scan \
+  --top tlsu --out $selftest/scan_top_logged --stitch-log tlsu=$selftest/top_stitch.log
+
 expect pass make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest
 expect pass fails_with "unknown control output" make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest \
   XCHECK_PLUSARGS=+unknown_input
