@@ -73,6 +73,24 @@ printf 'scan: chain %d has %d flops\n' 32 4 33 3 > $selftest/top_stitch.log
 expect pass fails_with "chain 33 of tlsu holds 2 scan flops" python3 scripts/scan_shift.py $top_scan \
   --top tlsu --out $selftest/scan_top_logged --stitch-log tlsu=$selftest/top_stitch.log
 
+# a command's output holds one line and lacks another, whatever its exit
+says() {
+  local present=$1 absent=$2 output
+  shift 2
+  output=$("$@" 2>&1)
+  grep -qF -- "$present" <<< "$output" && ! grep -qF -- "$absent" <<< "$output"
+}
+
+# the scan part of the top's floorplan check, on a DEF of the top's own chains alone,
+# whose other parts fail for want of partitions
+lef=$FLOW_HOME/platforms/asap7/lef
+chain_check="openroad -no_init -no_splash -exit flow/checks/top_floorplan.tcl"
+sed 's/( chain36_1 SI ) //' tests/cases/scan/tlsu_chains.def > $selftest/chains_broken.def
+expect pass says "PASS scan/flops" "FAIL scan/" env TOP_DEF=tests/cases/scan/tlsu_chains.def \
+  TOP_CONFIG=flow/tlsu/config.mk TOP_LEFS="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef" $chain_check
+expect pass fails_with "FAIL scan/chain36" env TOP_DEF=$selftest/chains_broken.def \
+  TOP_CONFIG=flow/tlsu/config.mk TOP_LEFS="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef" $chain_check
+
 expect pass make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest
 expect pass fails_with "unknown control output" make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest \
   XCHECK_PLUSARGS=+unknown_input

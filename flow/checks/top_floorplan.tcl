@@ -47,6 +47,160 @@ set max_channel 12.0
 set strip_ranges {west {27.0 33.0} east {27.0 33.0} north {57.0 63.0} south {57.0 63.0}}
 set max_cell_utilization 0.50
 
+# scan: 41 chains, the top's own 32 to 40 from port to port through scan flops
+set scan_inputs [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set scan_outputs [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*}]]
+verdict [expr {$scan_inputs == 41 && $scan_outputs == 41}] scan/ports \
+  "$scan_inputs scan inputs and $scan_outputs scan outputs, 41 chains expected"
+
+# scan_en and its buffer tree
+set enable_nets {}
+set widest 0
+set port_loads 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $enable_nets $net]} {
+    continue
+  }
+  dict set enable_nets $net 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {[$net getBTerms] ne {}} {
+    set port_loads $loads
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+# The stitch leaves at most 32 loads on a net of the tree, and the repairs after it
+# regroup some of them.
+verdict [expr {$port_loads <= 16 && $widest <= 64}] scan/enable_tree \
+  "[dict size $enable_nets] nets, $port_loads loads on the port's net (16 allowed), at most $widest on one (64 allowed)"
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+set clock_roots {}
+proc clock_root {net} {
+  global clock_roots
+  set start $net
+  while {![dict exists $clock_roots $net]} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      dict set clock_roots $net [[lindex $ports 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      dict set clock_roots $net none
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $cell]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $cell]} {
+      set input [$inst findITerm CLK]
+    } else {
+      dict set clock_roots $net "[$inst getName] ($cell)"
+      break
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      dict set clock_roots $start none
+      return none
+    }
+  }
+  set root [dict get $clock_roots $net]
+  dict set clock_roots $start $root
+  return $root
+}
+
+# each chain is walked back from its scan output, through buffers, inverters, gates
+# that scan_en holds open and scan flops from QN to SI
+set first_stage {*.first_stage*}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+set core_lengths {}
+for {set chain 32} {$chain <= 40} {incr chain} {
+  set expected_clock [expr {$chain == 40 ? "pclk" : "clk_core"}]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set last ""
+  set clocks {}
+  set problem ""
+  while {$problem eq ""} {
+    if {$net eq "NULL"} {
+      set problem "an open net"
+      break
+    }
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {"scan_in\[$chain\]" in $ports} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set problem "[$net getName], which no cell drives"
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND* $cell]} {
+      set open {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $enable_nets [$iterm getNet]]} {
+          lappend open $iterm
+        }
+      }
+      if {[llength $open] != 1} {
+        set problem "[$inst getName] ($cell), which scan_en does not hold open"
+        break
+      }
+      set net [[lindex $open 0] getNet]
+    } elseif {[string match SDFH* $cell]} {
+      if {$length == 0} {
+        set last [$inst getName]
+      }
+      incr length
+      dict incr clocks [clock_root [[$inst findITerm CLK] getNet]]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set problem "[$inst getName] ($cell)"
+      break
+    }
+    if {$length > $scan_flops} {
+      set problem "a loop"
+    }
+  }
+  incr chained $length
+  if {$chain < 40} {
+    lappend core_lengths $length
+  }
+  if {$problem ne ""} {
+    verdict 0 scan/chain$chain "walked back from scan_out\[$chain\] over $length scan flops to $problem"
+    continue
+  }
+  set ends_well [expr {$length > 0 && ![string match $first_stage $last]}]
+  set one_clock [expr {[dict keys $clocks] eq [list $expected_clock]}]
+  verdict [expr {$ends_well && $one_clock}] scan/chain$chain \
+    "$length scan flops from scan_in\[$chain\], clocks [dict keys $clocks] ($expected_clock expected), last $last"
+}
+verdict [expr {$chained == $scan_flops}] scan/flops "$chained of $scan_flops scan flops on chains 32 to 40"
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+verdict [expr {$spread <= 2}] scan/balance "clk_core chains of [join $core_lengths /] scan flops, at most 2 apart"
+
 # partitions
 set partitions {}
 foreach inst [$block getInsts] {
