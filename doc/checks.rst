@@ -115,7 +115,14 @@ the kit's flop models switch in the same time step as their clock, which lets
 a flop on a deeper branch of the zero-delay clock tree take its neighbour's new
 value. Each flop is therefore wrapped with a 1 ps delay on its output
 (``sim/asap7_flop_delay.v``) in both simulators. ``make scan-shift-netlist
-SCAN_NETLIST=FILE`` runs the same check on any netlist of the partition.
+SCAN_NETLIST=FILE`` runs the same check on any netlist of the partition, and
+with ``SCAN_TOP=tlsu`` on a top netlist followed by a partition netlist.
+
+Before the top is routed, ``make scan-shift-placed`` writes the top's netlist
+from its placed DEF with OpenROAD (``scripts/def_netlist.tcl``, taps left out)
+and shifts all 41 chains over the partition's routed netlist
+(``PART_ROUTED_NETLIST``), with the lengths held to the stitch logs of both
+levels.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -166,7 +173,11 @@ What has run
 
 Only the partition has a final layout so far, and every check except
 ``xcheck`` has run on it alone. The top's flat timing, scan shift, clock report
-and SLVT share wait for its routed layout and sign-off run. As a trial, the
+and SLVT share wait for its routed layout and sign-off run. The scan shift has
+run on the top's placement instead (``scan-shift-placed``, netlist of RTL
+commit 0d963f2), where all 41 chains, of 80 to 2,780 flops, passed in 16
+minutes in the simulator of ``tools/sim.mk``. Verilator refuses that netlist,
+because the bus hook gives some cells the names of nets. As a trial, the
 flat timing script read the top's synthesized netlist with the eight copies of
 the routed partition, linked and annotated them, and failed, as it must, on
 the top's 63,044 driven nets without parasitics.

@@ -155,8 +155,9 @@ chains    clock      content                               length
                      ``4p+3``), each behind one flop at
                      the south edge
 16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  partition chain
-32 to 39  clk_core   the top's own registers               not stitched yet
-40        pclk       the APB register file                 not stitched yet
+32 to 39  clk_core   the top's own registers               2,779 to 2,780
+40        pclk       the APB register file and the         80
+                     ``pclk`` halves of the synchronizers
 ========= ========== ===================================== ==================
 
 The placement of the partition on the RTL of commit f3702e9 (32 reorder
@@ -166,10 +167,14 @@ a chain of the top inverts its pattern depends on its length and on the flop
 at the south edge. ``make scan-shift`` traces every chain in a level's final
 netlist and reports its length and whether it inverts.
 
-``scan_out[31:0]`` is ANDed with ``scan_en`` in the top, and the RTL ties
-``scan_out[40:32]`` to 0, so every scan output is 0 in ``func``. The top's own
-registers are not yet scan flops in its layout, and chains 32 to 40 will need
-the same gating when they are stitched.
+The lengths of chains 32 to 40 are those of the top's placement on the RTL of
+commit 0d963f2. Their flops are stitched by location after the first global
+placement, and each chain starts and ends at the south edge.
+``scan_out[31:0]`` is ANDed with ``scan_en`` in the top's RTL, and the layout
+puts the same gate on ``scan_out[40:32]``, which the RTL ties to 0, so every
+scan output is 0 in ``func``. The top's floorplan check (``make top-check``)
+walks chains 32 to 40 in the placed DEF, and ``make scan-shift-placed`` shifts
+all 41 chains of the placed top over the routed partition.
 
 Resets
 ------
@@ -230,7 +235,7 @@ Beyond that list, these steps have no recorded run:
 
 * the partition at 32 reorder entries, from layout to sign-off;
 * detailed routing of the top, which has not closed (run 17);
-* the top's own scan chains, its IR analysis and its sign-off;
+* the top's IR analysis and its sign-off;
 * flat timing of the top over the routed partitions, and the scan shift
-  simulation of the top;
+  simulation of the routed top;
 * the top's abstract, timing views and SPEF, which no make target writes yet.

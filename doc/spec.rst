@@ -776,20 +776,30 @@ what it shifts. The top brings the 32 partition chains to its ports as chains
 0 to 15, which cross the die from the south edge to the north partitions, each
 pass one ``clk_core`` flop beside their pins, so that the wire has a cycle of
 its own, and these chains are one flop longer than the partition's. The top's
-own ``clk_core`` registers are to form chains 32 to 39 and its ``pclk``
-registers chain 40, 41 chains in all, and no chain mixes the two clocks. The
-scan ports are declared in the RTL, so that LEF and RTL agree.
+own ``clk_core`` registers form chains 32 to 39 and its ``pclk`` registers
+(the APB register file and the ``pclk`` halves of the synchronizers) chain 40,
+41 chains in all, and no chain mixes the two clocks. A register behind a clock
+gate belongs to the gate's clock, and the gate is held open by ``scan_en``, so
+no chain needs a lockup latch. The scan ports are declared in the RTL, so that
+LEF and RTL agree.
 
 The top ANDs each partition chain's output with ``scan_en``, so that
 ``scan_out[31:0]`` is 0 in functional mode, since a partition drives its scan
 outputs from the last flop of each chain. The RTL ties ``scan_out[40:32]`` to
-0, and the top's layout does not yet swap and stitch its own registers into
-chains 32 to 40. When it does, those outputs must be gated in the same way.
+0, and the layout gates them in the same way when it stitches chains 32 to 40.
+After the floorplan every top register becomes a scan flop, except the sixteen
+south-edge flops, which take ``scan_in`` at D and stay plain flops. After the
+first global placement the flops of each clock are cut by x into two strips per
+chain, and a chain runs up one strip and down the next, so that both of its
+ends lie at the south edge, where the scan pins are. No chain ends on the first
+stage of a synchronizer, which would then be read outside it.
 
 The placement of the partition on the RTL of commit f3702e9, at 32 reorder
 entries, has 4,630 scan flops, and its stitch log gives chains of 1,157,
-1,158, 1,157 and 1,158 flops. One load of all chains takes about 1,160
-shifts, 11.6 us at 10 ns.
+1,158, 1,157 and 1,158 flops. The top's placement on the RTL of commit
+0d963f2 has 22,319 scan flops of its own, in chains 32 to 39 of 2,779 to 2,780
+flops and chain 40 of 80. These are the longest chains, so one load of all
+chains takes about 2,780 shifts, 27.8 us at 10 ns.
 
 Floorplan
 ---------
