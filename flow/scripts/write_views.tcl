@@ -1,5 +1,9 @@
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_FOLDER)
+set name tlsu_part
+if {[info exists ::env(VIEW_NAME)]} {
+    set name $::env(VIEW_NAME)
+}
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -13,12 +17,12 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# the top's tree drives the clock port, so no source latency goes into the arcs
+# the level above drives the clock port from its own tree, so no source latency goes into the arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tlsu_part_$corner $folder/tlsu_part_$corner.lib
-puts [format "views: %s corner, setup %.1f ps, hold %.1f ps inside the partition" \
-    $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
+puts [format "views: %s corner, setup %.1f ps, hold %.1f ps inside %s" \
+    $corner [sta::worst_slack -max] [sta::worst_slack -min] $name]
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $folder/tlsu_part.lef
+    write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }
