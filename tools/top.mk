@@ -41,7 +41,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl
 
 .PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
-.PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image
+.PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image top-final-views
 
 # the fast and typical views and the GDS exist only once the partition is routed,
 # which CI does not do; synthesis and the early run need the slow view alone
@@ -130,6 +130,30 @@ top-gds:
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
+
+# the top's abstract and one timing view for each corner, each in a session of its
+# own as for the partition; the final report refuses to extract a layout with
+# shorts, so the wires are those that the sign-off run extracted
+TOP_SPEF ?= $(BUILD)/so/top_full/parasitics/SS.spef
+TOP_FINAL := $(TOP_BUILD)/final
+
+top-final-views:
+	test -f $(TOP_RESULTS)/6_final.odb
+	test -f $(TOP_SPEF)
+	mkdir -p $(TOP_FINAL) $(TOP_BUILD)/logs
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_FINAL)/views.sdc
+	$(call top_view,slow,SS)
+	$(call top_view,typical,TT)
+	$(call top_view,fast,FF)
+
+define top_view
+	cd $(TOP_FINAL) && VIEW_NAME=tlsu VIEW_CORNER=$(1) VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	  LIB_FILES="$(filter-out %/fakeregfile_128x64.lib,$(call part_corner_libs,$(2))) $(TOP_VIEWS)/tlsu_part_$(1).lib" \
+	  VIEW_SDC=$(TOP_FINAL)/views.sdc VIEW_SPEF=$(TOP_SPEF) VIEW_FOLDER=$(TOP_FINAL) \
+	  laypnr -threads $(TOP_THREADS) -exit $(PART_SCRIPTS)/write_views.tcl > $(TOP_BUILD)/logs/views_$(1).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/views_$(1).log; exit 1)
+	grep '^views:' $(TOP_BUILD)/logs/views_$(1).log
+endef
 
 # bump sources written by the grid step, committed for sign-off
 top-power:
