@@ -38,6 +38,12 @@ fails_with() {
 selftest=build/checks/selftest
 mkdir -p $selftest
 
+expect pass python3 scripts/check_macro_map.py tests/cases/macro_map/good.tsv
+expect pass fails_with "u_part5 holds 7 register files" python3 scripts/check_macro_map.py tests/cases/macro_map/missing_bank.tsv
+expect pass fails_with "u_part1 holds 9 register files" python3 scripts/check_macro_map.py tests/cases/macro_map/moved_bank.tsv
+expect pass fails_with "names fakeram7_64x256" python3 scripts/check_macro_map.py tests/cases/macro_map/withdrawn.tsv
+expect pass fails_with "cannot read" python3 scripts/check_macro_map.py tests/cases/macro_map/missing.tsv
+
 expect pass fails_with "instances without a cell" env FLAT_MODE=func FLAT_CORNER=SS \
   FLAT_PART=tests/cases/flat/unknown_cell FLAT_OUT=$selftest/flat sta -no_init -exit scripts/flat_timing.tcl
 expect pass fails_with "cannot read" env FLAT_MODE=func FLAT_CORNER=SS \
