@@ -3,7 +3,7 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 
-.PHONY: all ci check-selftest macros part-withdrawn top-withdrawn model test signoff
+.PHONY: all ci check-selftest macros part-withdrawn top-withdrawn model test signoff handoff
 
 all: macros
 
@@ -38,3 +38,19 @@ signoff:
 	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-route top-final top-power top-route-image
 	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
 	$(MAKE) --no-print-directory part-withdrawn top-withdrawn own-checks
+
+# hand-off views of both levels and the map of their macros, from a finished
+# make signoff; the layout tool refuses to extract the top while the router has
+# left violations, so the top's SPEF is the one that the sign-off run extracted
+HANDOFF ?= $(BUILD)/handoff
+
+handoff: top-final-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tlsu_part $(HANDOFF)/tlsu
+	cp $(addprefix $(PART_FINAL)/tlsu_part,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .sdc) $(HANDOFF)/tlsu_part/
+	cp $(addprefix $(TOP_FINAL)/tlsu,.gds .lef _slow.lib _typical.lib _fast.lib .v) $(HANDOFF)/tlsu/
+	cp $(TOP_SPEF) $(HANDOFF)/tlsu/tlsu.spef
+	cp $(TOP_SDC) $(HANDOFF)/tlsu/tlsu.sdc
+	python3 scripts/macro_map.py --top-def $(TOP_FINAL)/tlsu.def --part-def $(PART_FINAL)/tlsu_part.def \
+	  --lef $(PART_MACRO_LEF) --out $(HANDOFF)/macro_map.tsv
+	python3 scripts/check_macro_map.py $(HANDOFF)/macro_map.tsv
