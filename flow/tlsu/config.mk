@@ -30,6 +30,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/geometry.tcl $(PART_LEF) die)
 export CORE_AREA := $(shell tclsh $(TOP_FLOW)/geometry.tcl $(PART_LEF) core)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/place_partitions.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
@@ -52,6 +53,7 @@ export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/buses.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/repair_place.tcl
 
 # clock tree
