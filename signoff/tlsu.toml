@@ -80,10 +80,3 @@ to = ["u_apb.u_apb_reset.first_stage"]
 gated_by = ["u_reset.apb_rst_n"]
 modes = ["func"]
 reason = "the APB reset is registered once on the pclk side and lasts at least one pclk period, 11 clk_core cycles"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset.apb_rst_n", "u_apb.presetn_delayed"]
-gated_by = ["u_reset.apb_rst_n"]
-modes = ["shift"]
-reason = "the same two reset synchronizers in shift mode, listed apart because a first stage on a scan chain takes the chain's data there and not the reset"
