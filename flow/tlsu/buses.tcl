@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set halo 1.08
 set chain_master [$db findMaster OR2x2_ASAP7_75t_R]
-set driver_master [$db findMaster INVx3_ASAP7_75t_R]
+# A return driver carries its bit's whole net, about 230 um of M6 to four
+# partition pins, since the repairs leave that net unsplit.
+set driver_master [$db findMaster INVx8_ASAP7_75t_R]
 set pin_master [$db findMaster BUFx6f_ASAP7_75t_R]
 
 proc microns {value} {
@@ -205,7 +207,7 @@ foreach lane {0 1} {
     set buffered {}
     foreach net $inputs part $lane_parts index {0 1 2 3} {
       set buffer [odb::dbInst_create $block $pin_master "${base}_pin$index"]
-      set driven [odb::dbNet_create $block "${base}_pin$index"]
+      set driven [odb::dbNet_create $block "${base}_buffered$index"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $driven
       place_near $buffer [expr {[edge $part east] + $halo + 4.0}] $pin_y 1
@@ -220,7 +222,7 @@ foreach lane {0 1} {
       [$merge findITerm A] connect $previous
       [$merge findITerm B] connect [lindex $inputs $stage]
       if {$stage < 3} {
-        set previous [odb::dbNet_create $block "${base}_$stage"]
+        set previous [odb::dbNet_create $block "${base}_merged$stage"]
       } else {
         set previous $output
       }

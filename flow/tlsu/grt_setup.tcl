@@ -1,24 +1,17 @@
 source [file join [file dirname [info script]] fastroute.tcl]
 
-# bus nets given back to the repairs
-# The global router counts each partition pin against the gcell edge that it
-# straddles, so at the partitions' west edges it finds one track where the
-# return bus and the chain need three. Some bus nets then leave their tracks,
-# and the repairs on the global routes may buffer those.
-# Their drivers are freed too, and may be moved, since a net can only be
-# buffered where its driver may be changed.
+# The return bus stays under dont_touch through the repairs. A repair buffer
+# that split a bit's net west of a partition left the rest of the net to cross
+# that partition's own pin on the same track, and those crossings crowded
+# each partition's west edge (top run 22). The chain's pin buffers are
+# given to the repairs, which may size them.
 set block [ord::get_db_block]
 set released 0
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match wr_chain* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
     incr released
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "bus nets given to the repairs: $released"
+puts "chain pin buffers given to the repairs: $released"
