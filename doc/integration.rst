@@ -21,15 +21,16 @@ view           partition, in                    top, in ``build/tlsu/final``
 ============== ================================ ================================
 GDS            ``tlsu_part.gds``                ``tlsu.gds``, with the partition
                                                 GDS merged in
-LEF abstract   ``tlsu_part.lef``                not written yet
-Liberty        ``tlsu_part_slow.lib``,          not written yet
-               ``tlsu_part_typical.lib``,
-               ``tlsu_part_fast.lib``
+LEF abstract   ``tlsu_part.lef``                ``tlsu.lef``
+Liberty        ``tlsu_part_slow.lib``,          ``tlsu_slow.lib``,
+               ``tlsu_part_typical.lib``,       ``tlsu_typical.lib``,
+               ``tlsu_part_fast.lib``           ``tlsu_fast.lib``
 netlist        ``tlsu_part.v``                  ``tlsu.v``
 DEF            ``tlsu_part.def``                ``tlsu.def``
-SPEF           ``tlsu_part.spef``               not written yet
+SPEF           ``tlsu_part.spef``               the sign-off run's extraction
+                                                at SS
 SDC            ``tlsu_part.sdc``, a copy of     ``constraints/tlsu.sdc`` in the
-               ``constraints/tlsu_part.sdc``    repository, not copied
+               ``constraints/tlsu_part.sdc``    repository
 ============== ================================ ================================
 
 ``make part-final part-views`` builds the partition from synthesis to its
@@ -39,8 +40,15 @@ FF), each written by a session of its own. The top is then built by
 ``make top-rtl top-views top-synth top-place top-cts top-grt top-route
 top-final``, in that order. ``top-views`` copies the partition's final views
 into the top's build, and ``top-rtl`` takes the RTL of one commit
-(``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. No make target writes
-the top's abstract, timing views or SPEF yet.
+(``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. While the top's
+routing keeps router violations, the layout tool's final report refuses to
+extract it, and ``top-gds`` merges the GDS from the final DEF all the same.
+``top-final-views`` then writes the top's abstract and timing views, one
+session a corner, on the parasitics that the top's sign-off run extracted.
+``make handoff`` gathers both levels' views under ``build/handoff`` with the
+macro map (``macro_map.tsv``: every partition and register file with its
+level, place and orientation), which ``scripts/check_macro_map.py`` holds to
+eight partitions of eight register files and no withdrawn macro.
 
 Both SDC files select their mode from ``SIGNOFF_MODE`` (``func`` when unset,
 or ``shift``). They take each port delay against the mean arrival of the clock
