@@ -1006,3 +1006,12 @@ other ports                      450 ps       400 ps
 Inside the block a 450 ps input leaves 429 ps to the first register after the
 30 ps setup uncertainty, a 360 ps input 519 ps, a 400 ps output 479 ps and a
 360 ps output 519 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 33500ab, the chain register of review row 20,
+which the top's layout asked for. From that commit on, an RTL change needs a
+reason from a sign-off report, a review or a failing test, and names it in its
+commit message and in the review table. The testbench, the models and the
+documents are not frozen.
