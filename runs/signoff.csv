@@ -1,7 +1,7 @@
 name,figure,value
 tlsu_part,bench_cycles,4589
 tlsu_part,bench_lines_per_cycle_miss,2
-tlsu_part,bench_return_latency_max,8
+tlsu_part,bench_return_latency_max,9
 tlsu_part,bench_rob_entries,32
 tlsu_part,bench_rows_in_flight_max,16
 tlsu_part,bench_tile_cycles_aligned,8
