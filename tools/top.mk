@@ -130,6 +130,7 @@ top-gds:
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
+	if [ -f $(TOP_RESULTS)/6_final.v ]; then cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/tlsu.v; fi
 
 # the top's abstract and one timing view for each corner, each in a session of its
 # own as for the partition; the final report refuses to extract a layout with
