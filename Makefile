@@ -35,9 +35,11 @@ top-withdrawn:
 signoff:
 	$(MAKE) --no-print-directory macros part-final part-views part-route-image
 	-$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-route top-final top-power top-route-image
+	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route top-route-more
+	$(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory top-power top-route-image
 	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
-	$(MAKE) --no-print-directory part-withdrawn top-withdrawn own-checks
+	$(MAKE) --no-print-directory part-withdrawn top-withdrawn own-checks handoff
 
 # hand-off views of both levels and the map of their macros, from a finished
 # make signoff; the layout tool refuses to extract the top while the router has
