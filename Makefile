@@ -39,7 +39,8 @@ signoff:
 	$(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory top-power top-route-image
 	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
-	$(MAKE) --no-print-directory part-withdrawn top-withdrawn own-checks handoff
+	$(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff
+	$(MAKE) --no-print-directory own-checks
 
 # hand-off views of both levels and the map of their macros, from a finished
 # make signoff; the layout tool refuses to extract the top while the router has
