@@ -21,3 +21,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 21-part-slew-ir,d947d53,tlsu_part,sign-off (passed),16.3,0.0,8.5,0,0,3599.0,25753
 18-top-routed,e97bdbd (netlist 33b9aa0),tlsu,detailed route (not closed),-27.2,,-41.3,1659,6309,12001.6,94620
 19-top-sixteen-slots,f6f72d9 (netlist 0d963f2),tlsu,detailed route (not closed),-136.8,,9.5,3497,15884,13419.1,102399
+22-top-pin-access (b21: edge pins cleared; chain register),f13f117 (netlist 33500ab),tlsu,detailed route (not closed),-91.7,,10.6,3360,3296,,
+22-top-pin-access (b23: return bus kept whole),2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-47.8,,12.7,3286,2236,,
+22-top-pin-access (b24: top scan chains),a9c7a5f with 2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-136.0,,2.3,4378,4999,13935.7,113963
