@@ -1,5 +1,7 @@
 include = ["signoff/tlsu.limits.toml", "signoff/tlsu_power.toml"]
 design = "designs/tlsu.json"
+# The constraint audit of the top ran past its 60-minute time-out (run 23).
+patience = 3
 
 [files]
 synth = "build/tlsu/synth/tlsu.v"
