@@ -1015,3 +1015,8 @@ which the top's layout asked for. From that commit on, an RTL change needs a
 reason from a sign-off report, a review or a failing test, and names it in its
 commit message and in the review table. The testbench, the models and the
 documents are not frozen.
+
+One change came after the freeze. The partition's assertions wait for a first
+reset (a74e51e), because the top's gate-level runs from random start states
+stopped on one of them before the reset came through. The change is for
+simulation only, and synthesis reads the same logic.
