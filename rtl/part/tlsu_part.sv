@@ -103,21 +103,9 @@ module tlsu_part #(
     command_bytes <= cmd_bytes;
   end
 
-  // The checks wait for a first reset. From a random start the reset input
-  // can be high for a few cycles before the top's reset comes through.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk_core) begin
-    if (reset_n === 1'b0) reset_seen <= 1'b1;
-  end
-`else
-  wire reset_seen = 1'b1;
-`endif
-
   // a line that arrives with the command of its entry still on the pins would
   // find the entry not waiting and be dropped as stray
-  a_command_before_line: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
+  a_command_before_line: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
     !(ret_valid && cmd_valid && !cmd_store && (ret_slot[6:1] == cmd_entry)));
 
   // load path
@@ -256,6 +244,6 @@ module tlsu_part #(
   );
 
   // a load row must not refill the row buffer of a store that is still in flight
-  a_load_store_apart: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen) !(buffer_load && store_busy));
+  a_load_store_apart: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(buffer_load && store_busy));
 
 endmodule

@@ -409,23 +409,11 @@ module tlsu_part_rob #(
                       | (coarse_valid & (coarse_row.entry == cmd_entry))
                       | (fine_valid & (fine_row.entry == cmd_entry));
 
-  // The checks wait for a first reset. From a random start the reset input
-  // can be high for a few cycles before the top's reset comes through.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset_n === 1'b0) reset_seen <= 1'b1;
-  end
-`else
-  wire reset_seen = 1'b1;
-`endif
-
-  a_command_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !load_command || (int'(cmd_entry) < ROB_ENTRIES));
-  a_command_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !load_command || !command_busy);
-  a_command_bytes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
-  a_command_esize: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !load_command || (cmd_esize != 2'd3));
-  a_command_column: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
-  a_buffer_one_writer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(row_write && buffer_write != 4'd0));
+  a_command_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || (int'(cmd_entry) < ROB_ENTRIES));
+  a_command_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || !command_busy);
+  a_command_bytes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
+  a_command_esize: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || (cmd_esize != 2'd3));
+  a_command_column: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
+  a_buffer_one_writer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(row_write && buffer_write != 4'd0));
 
 endmodule

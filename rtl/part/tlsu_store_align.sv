@@ -249,19 +249,7 @@ module tlsu_store_align (
                         | ((occupancy == 2'd1) & (port_slot == emit_slot))
                         | (push & (push_slot == port_slot));
 
-  // The checks wait for a first reset. From a random start the reset input
-  // can be high for a few cycles before the top's reset comes through.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset_n === 1'b0) reset_seen <= 1'b1;
-  end
-`else
-  wire reset_seen = 1'b1;
-`endif
-
-  a_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !push || (occupancy != 2'd2 || emit_last));
-  a_slice_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !trf_valid || port_row_known);
+  a_queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !push || (occupancy != 2'd2 || emit_last));
+  a_slice_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !trf_valid || port_row_known);
 
 endmodule
