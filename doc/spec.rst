@@ -1016,7 +1016,8 @@ reason from a sign-off report, a review or a failing test, and names it in its
 commit message and in the review table. The testbench, the models and the
 documents are not frozen.
 
-One change came after the freeze. The partition's assertions wait for a first
-reset (a74e51e), because the top's gate-level runs from random start states
-stopped on one of them before the reset came through. The change is for
-simulation only, and synthesis reads the same logic.
+The top's gate-level runs from random start states stop on the partition's
+assertion ``a_slice_row`` before the top's reset reaches the partition. A
+wait for a first reset behind ```ifndef SYNTHESIS`` (a74e51e) was taken back,
+because the sign-off's design check refuses code that one tool reads and
+another does not, so the RTL stands as frozen and the failure stays open.
