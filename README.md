@@ -9,63 +9,76 @@ fence, fault replay and an APB register file. It is implemented on ASAP7 at
 `tlsu_part`, each holding eight `fakeregfile_128x64` register files (64 in
 all, after the rebank from the withdrawn 64x256 shape).
 
-![top level, placed](runs/img/tlsu_place.png)
+![top level, routed](runs/img/tlsu_route.png)
 
 **Status: not signed off.** The partition `tlsu_part` is routed to GDS and
-its full sign-off run ends in SIGNOFF PASS (run 21, commit d947d53). The top is
-placed with setup met, but its detailed routing has not closed, so it has no
-GDS and no full sign-off run yet, and the design as a whole is not signed off.
+its full sign-off run ends in SIGNOFF PASS (run 21 layout, sign-off on RTL
+commit 33500ab). The top `tlsu` is routed to GDS over the partition's views,
+with its own scan chains, and has had a full sign-off run (run 23), which ends
+in SIGNOFF FAIL: detailed routing left 4,999 router violations (run 22), and
+timing, slew, IR drop, DRC, LVS shorts and wells, the gate-level runs from
+random start states and the size check miss, while the constraint audit ran
+past its time-out. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+RTL freeze is declared at commit 33500ab ([doc/spec.rst](doc/spec.rst)).
 
 ## Targets and results
 
-Figures from commit d947d53 (run 21) unless a row names another; each names its run.
+Partition figures are from its full sign-off on commit b335c6b (layout of run
+21, commit d947d53); top figures from run 23 (sign-off of the layout of run
+22, b24, on commit fec028e) unless a row names another.
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +16.3 ps (sign-off, run 21) | +51.8 ps placed; -115.6 ps in the unclosed detailed route (run 17) |
-| hold, SS and FF, both modes | >= 0 | +8.5 ps at FF (sign-off, run 21) | not routed |
-| SLVT share of cells | <= 32% | 1.8% (run 21) | 0% at synthesis (LVT and RVT only) |
-| static IR drop | 0.7% partition, 1.8% top | 0.41% VDD, 0.44% VSS, estimate (run 21) | not analysed |
+| clock | 1.1 GHz (0.909 ns) at SS | +16.3 ps (sign-off) | -553.8 ps, 193 endpoints (sign-off, run 23; nets broken by router shorts) |
+| hold, SS and FF, both modes | >= 0 | +8.5 ps at FF (sign-off) | -6.7 ps at FF, 6 endpoints (run 23) |
+| SLVT share of cells | <= 32% | 1.8% (run 21) | 0.0% (`vt-share` on run 23's layout; LVT 11.4%, RVT 88.6%) |
+| static IR drop | 0.7% partition, 1.8% top | 0.41% VDD, 0.44% VSS, estimate (run 21) | 7.06% VDD, 6.77% VSS, estimate (run 23) |
 | starting utilization | 50% | 50.0% (floorplan check, CI) | — |
-| top channels | <= 12 um | — | 12.0 um (top floorplan check, run 17) |
+| top channels | <= 12 um | — | 12.0 um (top floorplan check) |
 | return latency | <= 12 cycles | 9 cycles (bench `workload`, assertion in every run, commit 33500ab) | |
 | 16-row tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | L1D miss rate, 60-cycle misses | — | 2.0 lines a cycle, 16 rows in flight per partition (bench `misses`) | |
-| withdrawn macro `fakeram7_64x256` | none | none (`make part-withdrawn`) | none in the netlist (`make top-withdrawn`) |
-| DRC, LVS, router | clean | pass (run 21) | not routed |
-| cells | about 24,000 / 18,000 | 25,753 placed and routed (run 21) | 94,296 placed with buffers (run 17) |
+| withdrawn macro `fakeram7_64x256` | none | none (`make part-withdrawn`) | none (`make top-withdrawn`) |
+| DRC, LVS, router | clean | pass (run 21) | 4,999 router violations (run 22); LVS: 503 shorts, 5,160 n-wells without a tap (run 23); DRC: 643 in 325 of 1,624 windows; sign-off's routing check: 49,587 (run 23) |
+| scan | 41 chains at the top | 4 chains of 1,157 to 1,159 flops | 41 chains shift (routed netlist, 80 to 2,913 flops, `scan-shift`) |
+| cells | about 24,000 / 18,000 | 25,753 placed and routed (run 21) | 55,391 logic cells at sign-off (limit 54,000), 113,963 placed with buffers and hold cells (run 22) |
 
 The bench figures come from the sign-off command's bench check at both
 levels; the partition's figures from its full sign-off run recorded in
 [runs/signoff.csv](runs/signoff.csv). Figures that rest on the macro's
 typical-only timing view (paths through the register files, power and IR)
-are estimates.
+are estimates. The top's timing, slew and IR figures are read on a layout that
+the router left with shorts, so they describe that layout, not the design.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; the two Murphi
-protocol models (`make model`); the RTL of both levels with 16 tile slots and
-32 reorder entries per partition; the self-checking testbench (12 runs,
-passing at both levels, with coverage above 90% and 27 of 30 mutants caught
-at the top, 29 of 30 at the partition); constraints for the `func`
-and `shift` modes; the partition's flow to GDS with its abstract and a timing
-view for each corner; the partition's sign-off apart from the pending rows;
-placement of the top with setup met; the project's own checks
+protocol models (`make model`); the RTL of both levels, frozen at 33500ab; the
+self-checking testbench (12 runs, passing at both levels, with coverage above
+90%, which CI checks, and the mutant checks passing at both levels); constraints
+for the `func` and `shift` modes; the partition's flow to GDS with its abstract
+and a timing view for each corner, and its full sign-off; the top's flow to a
+merged GDS with its own scan chains 32 to 40, stitched by location; `make
+signoff` and `make handoff`; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below), last seen passing 10 of 10 steps in 18 minutes on a clean clone of
-commit 3df5168.
+commit b335c6b.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's detailed routing (38,069 router violations, run 17), clock tree
-  hold and skew, GDS and full sign-off;
-- the top's own scan chains 32 to 40 are not stitched (the flow has no top
-  scan step yet; the RTL ties those outputs low);
-- the top's own logic is about 54,000 synthesized cells against the estimate
-  of 18,000, mostly the store merge's two line buffers for each partition and
-  the port registers;
-- RTL freeze is not declared.
+- the top's detailed routing: 4,999 violations (run 22), most where nets that
+  cross a partition on the write pins' reserved tracks meet the partition's own
+  write pins at its east edge. The cure is a chain input on each partition's
+  west edge, so that the row-write chain runs straight through the partitions;
+  that changes the partition and is not done;
+- every check of the top's sign-off that reads the routed wires (timing,
+  slew, IR drop, LVS shorts), the n-well taps in the top's rows, and the
+  top's size (55,391 cells against the limit of 54,000 and the estimate of
+  18,000, mostly the store merge's two line buffers for each partition);
+- the top's IR drop of 7% (limit 1.8%), which the top's grid over the
+  partitions does not carry;
+- the locked planned sizes, which are twice the requirements' estimates.
 
 ## Documents
 
