@@ -55,7 +55,9 @@ refuses code that one tool reads and another does not, and was taken back:
    fail rtl/tool_switches: 3 places where one tool reads other code than another, assertions
      aside: rtl/part/tlsu_part_rob.sv:414 `ifndef SYNTHESIS, ...
 
-The failure stays open. Either the top times its gate-level runs over the
+A partial run on that change (``build/so/top_audit``) still stopped on the same
+assertion from the random start states, since the flag starts random there as
+well. The failure stays open. Either the top times its gate-level runs over the
 partition's routed netlist, which has no assertions, or the qualifier needs a
 form that every tool reads alike.
 
