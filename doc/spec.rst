@@ -1018,6 +1018,7 @@ documents are not frozen.
 
 The top's gate-level runs from random start states stop on the partition's
 assertion ``a_slice_row`` before the top's reset reaches the partition. A
-wait for a first reset behind ```ifndef SYNTHESIS`` (a74e51e) was taken back,
-because the sign-off's design check refuses code that one tool reads and
-another does not, so the RTL stands as frozen and the failure stays open.
+wait for a first reset in an ``ifndef SYNTHESIS`` block (a74e51e) was taken
+back. The sign-off's design check refuses code that one tool reads and another
+does not, and the flag started random in those runs as well. The RTL stands
+as frozen, and the failure stays open.
