@@ -24,3 +24,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 22-top-pin-access (b21: edge pins cleared; chain register),f13f117 (netlist 33500ab),tlsu,detailed route (not closed),-91.7,,10.6,3360,3296,,
 22-top-pin-access (b23: return bus kept whole),2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-47.8,,12.7,3286,2236,,
 22-top-pin-access (b24: top scan chains),a9c7a5f with 2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-136.0,,2.3,4378,4999,13935.7,113963
+23-top-signoff,fec028e (layout of run 22 b24),tlsu,sign-off (failed),-553.8,-38180,-6.7,,49587,16446.1,113955
