@@ -171,13 +171,31 @@ their timing views. Each register's figure is written to
 What has run
 ------------
 
-Only the partition has a final layout so far, and every check except
-``xcheck`` has run on it alone. The top's flat timing, scan shift, clock report
-and SLVT share wait for its routed layout and sign-off run. The scan shift has
-run on the top's placement instead (``scan-shift-placed``, netlist of RTL
-commit 0d963f2), where all 41 chains, of 80 to 2,780 flops, passed in 16
-minutes in the simulator of ``tools/sim.mk``. Verilator refuses that netlist,
-because the bus hook gives some cells the names of nets. As a trial, the
-flat timing script read the top's synthesized netlist with the eight copies of
-the routed partition, linked and annotated them, and failed, as it must, on
-the top's 63,044 driven nets without parasitics.
+``make own-checks`` ran on the partition's full sign-off run and on the top's
+first full sign-off run (run 23, the layout of run 22), with the results
+below, and ended with 4 checks passed and ``flat-timing`` failed. The top's
+floorplan and scan check (``make top-check``) passed its 64 items on the
+placement of run 22. Each check was also seen failing on a bad input in ``make
+check-selftest``.
+
+============== ================================== ==================================
+check          partition                          top
+============== ================================== ==================================
+vt-share       pass, SLVT 1.8%                    pass, SLVT 0.0%
+flat-timing    pass in both modes, setup +16.3    fails: setup -553.8 ps at SS in
+               ps at SS, hold +8.5 ps at FF       ``func``, hold -24.4 ps at SS and
+                                                  -22.5 ps at FF in both modes
+clock-report   insertion 305.6 to 373.9 ps at     insertion 562.8 to 630.7 ps at
+               SS, port register spread 61.7 ps   SS, port register spread 46.2 ps 
+scan-shift     pass, 4 chains of 1,157 to 1,158   pass, 41 chains of 80 to 2,913
+               flops                              flops
+xcheck         (the top's RTL)                    pass, 390 cycles, no unknown
+                                                  control output
+============== ================================== ==================================
+
+The top's flat timing reads the same nets that the router left shorted as the
+sign-off run does, and its setup figure is the same. Its hold figure is worse
+than the sign-off run's (-6.7 ps at FF) because it times the paths into the
+partitions over their routed netlist and wires rather than their timing views.
+The scan shift also passed on the top's routed netlist before the sign-off run
+(``scan-shift-netlist``, 41 chains of 80 to 2,913 flops).

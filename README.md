@@ -76,8 +76,15 @@ records:
   slew, IR drop, LVS shorts), the n-well taps in the top's rows, and the
   top's size (55,391 cells against the limit of 54,000 and the estimate of
   18,000, mostly the store merge's two line buffers for each partition);
-- the top's IR drop of 7% (limit 1.8%), which the top's grid over the
-  partitions does not carry;
+- the top's IR drop of 7% (limit 1.8%) at the partitions' supply nodes,
+  where the analysis draws each partition's whole current;
+- the top's flat timing over its partitions (setup -553.8 ps, hold -24.4 ps,
+  `make own-checks` on run 23), which reads the same shorted nets;
+- the top's gate-level runs from random start states, which stop on a
+  partition assertion before the top's reset reaches it;
+- `make signoff` has not been run end to end from a clean checkout; its steps
+  ran one by one in runs 21 to 23, and `make handoff` built both levels' views
+  and the macro map (8 partitions, 64 register files);
 - the locked planned sizes, which are twice the requirements' estimates.
 
 ## Documents
