@@ -186,7 +186,7 @@ flat-timing    pass in both modes, setup +16.3    fails: setup -553.8 ps at SS i
                ps at SS, hold +8.5 ps at FF       ``func``, hold -24.4 ps at SS and
                                                   -22.5 ps at FF in both modes
 clock-report   insertion 305.6 to 373.9 ps at     insertion 562.8 to 630.7 ps at
-               SS, port register spread 61.7 ps   SS, port register spread 46.2 ps 
+               SS, port register spread 61.7 ps   SS, port register spread 46.2 ps
 scan-shift     pass, 4 chains of 1,157 to 1,158   pass, 41 chains of 80 to 2,913
                flops                              flops
 xcheck         (the top's RTL)                    pass, 390 cycles, no unknown

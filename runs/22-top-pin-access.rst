@@ -1,5 +1,5 @@
 Top routing at the partition edges, the chain register and the scan chains
-=========================================================================
+==========================================================================
 
 Run 19 left the top's detailed routing at 15,884 violations. Read by place,
 12,700 of them stood on one line at each partition's outer edge (y = 495.2 um
