@@ -35,7 +35,7 @@ top-withdrawn:
 signoff:
 	$(MAKE) --no-print-directory macros part-final part-views part-route-image
 	-$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route top-route-more
+	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route
 	$(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory top-power top-route-image
 	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
