@@ -41,7 +41,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: part-synth part-floorplan part-place part-eqcheck part-eqcheck-placed part-check part-image part-early part-abstract
+.PHONY: part-synth part-floorplan part-place part-equiv part-equiv-placed part-check part-image part-early part-abstract
 .PHONY: part-cts part-grt part-route part-final part-views part-route-image part-signoff
 
 part-synth: $(PART_NETLIST)
@@ -228,14 +228,14 @@ $(PART_EQ)/in/ref_scan.v: $(PART_FILES) $(PART_SOURCES)
 	cd $(ROOT) && gatesyn ref --top tlsu_part $(addprefix --lib ,$(PART_LIBS)) \
 		--remove-port scan_out -o $@ -f $(PART_FILES)
 
-part-eqcheck: $(PART_NETLIST) $(PART_EQ)/in/ref.v
+part-equiv: $(PART_NETLIST) $(PART_EQ)/in/ref.v
 	rm -rf $(PART_EQ)/in/stages
 	cp -r $(PART_SYNTH)/stages $(PART_EQ)/in/stages
 	cp $(PART_NETLIST) $(PART_EQ)/in/synth.v
 	$(call part_eq_job,synth,ref)
 	cd $(PART_EQ) && eqcheck --config synth.yaml
 
-part-eqcheck-placed: $(PART_EQ)/in/ref_scan.v
+part-equiv-placed: $(PART_EQ)/in/ref_scan.v
 	rm -rf $(PART_EQ)/in/stages
 	cp -r $(PART_SYNTH)/stages $(PART_EQ)/in/stages
 	sed -e '/^module tlsu_part/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
