@@ -42,7 +42,7 @@ step "top: lock, design, bench, coverage, mutants" \
 step "partition: flow through global placement" make --no-print-directory part-place
 step "partition: floorplan and scan check" make --no-print-directory part-check
 step "partition: withdrawn shape" make --no-print-directory part-withdrawn
-step "partition: equivalence of the placed netlist" make --no-print-directory part-eqcheck-placed
+step "partition: equivalence of the placed netlist" make --no-print-directory part-equiv-placed
 step "partition: early sign-off" \
   signoff_step build/ci/part_early signoff/tlsu_part.toml --early build/tlsu_part/results/asap7/tlsu_part/base/3_place.def
 step "top: synthesis" make --no-print-directory top-rtl top-views top-synth
