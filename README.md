@@ -38,7 +38,7 @@ Partition figures are from its full sign-off, last run on commit 152a95f with th
 | return latency | <= 12 cycles | 9 cycles (bench `workload`, assertion in every run, commit 33500ab) | |
 | 16-row tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | L1D miss rate, 60-cycle misses | — | 2.0 lines a cycle, 16 rows in flight per partition (bench `misses`) | |
-| withdrawn macro `fakeram7_64x256` | none | none (synthesized and routed netlists and placed DEF in CI; `check_withdrawn.py`) | none in the synthesized netlist, placed and routed DEF (`make top-withdrawn`) |
+| withdrawn macro `fakeram7_64x256` | none | none in the synthesized netlist and placed DEF (CI) and the routed DEF (`check_withdrawn.py`) | none in the synthesized netlist, placed and routed DEF (`make top-withdrawn`) |
 | DRC, LVS, router | clean | pass (run 21) | 4,999 router violations (run 22); LVS: 503 shorts, 5,160 n-wells without a tap (run 23); DRC: 643 in 325 of 1,624 windows; sign-off's routing check: 49,587 (run 23) |
 | scan | 41 chains at the top | 4 chains of 1,157 to 1,158 flops (`scan-shift`) | 41 chains shift (routed netlist, 80 to 2,913 flops, `scan-shift`) |
 | cells | about 24,000 / 18,000 | 25,753 placed and routed (run 21) | 55,391 logic cells at sign-off (limit 54,000), 113,963 placed with buffers and hold cells (run 22) |
