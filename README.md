@@ -62,8 +62,7 @@ merged GDS with its own scan chains 32 to 40, stitched by location; `make
 signoff` and `make handoff`; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below), last seen passing 10 of 10 steps in 20 minutes on a clean clone of
-commit 543cae7; later commits touched only documents, the pending list and the
-`make signoff` target, which CI does not run.
+commit 391a92a; later commits touched only documents and the pending list.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
