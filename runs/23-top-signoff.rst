@@ -86,4 +86,13 @@ cells                            55,391 logic, 113,955 placed
 ================================ ==============================================
 
 Not run in this run: nothing was left out, but the four checks of the
-constraint audit ended in a time-out, which counts as a failure.
+constraint audit ended in a time-out, which counts as a failure. A partial run
+with ``patience = 3`` on the same layout (``build/so/top_audit``, 112 minutes)
+passed them all:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 6712 s
+   PASS  clocks       16 of 16 items passed, 6713 s
+   PASS  constrained  19 of 19 items passed, 6713 s
+   PASS  sdc          21 of 21 items passed, 6719 s

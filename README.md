@@ -17,8 +17,9 @@ commit 33500ab). The top `tlsu` is routed to GDS over the partition's views,
 with its own scan chains, and has had a full sign-off run (run 23), which ends
 in SIGNOFF FAIL: detailed routing left 4,999 router violations (run 22), and
 timing, slew, IR drop, DRC, LVS shorts and wells, the gate-level runs from
-random start states and the size check miss, while the constraint audit ran
-past its time-out. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+random start states and the size check miss. Its constraint audit ran past
+the time-out there, and passed in a partial run with three times as long (sdc,
+constrained, exceptions and clocks, 112 minutes). Every miss stands in [signoff/pending](signoff/pending) with its figure.
 RTL freeze is declared at commit 33500ab ([doc/spec.rst](doc/spec.rst)).
 
 ## Targets and results
