@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 110000
 
 [timing]
 
@@ -101,3 +101,11 @@ max = 8.0
 [[goal]]
 figure = "bench_return_latency_max"
 max = 12.0
+
+[[goal]]
+figure = "bench_store_tile_cycles_unaligned"
+max = 16.0
+
+[[goal]]
+figure = "bench_store_tile_cycles_aligned"
+max = 8.0
