@@ -40,7 +40,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   BUMP_SOURCES=$(TOP_BUILD)/power_sources.toml \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl
 
-.PHONY: top-rtl top-views top-synth top-place top-check top-image top-early top-route-trial
+.PHONY: top-rtl top-views top-synth top-units top-cells top-place top-check top-image top-early top-route-trial
 .PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image top-final-views
 
 # the fast and typical views and the GDS exist only once the partition is routed,
@@ -64,20 +64,57 @@ top-rtl:
 	git rev-parse --short $(TOP_RTL_COMMIT) > $(TOP_RTL)/commit.txt
 
 # slow corner, LVT and RVT, the partition by its timing view
+TOP_SYNTH_OPTIONS = --top tlsu --threads $(TOP_THREADS) \
+  $(foreach lib,$(TOP_LIBS),--lib $(lib)) --lib $(TOP_PART_LIB) \
+  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' \
+  --dont-use 'DFFHQx4*' --dont-use 'DFFLQ*' --dont-use 'DFFASRHQN*' \
+  --dont-use 'DHL*' --dont-use 'DLL*' --dont-use 'ICG*' \
+  --registers keep --same-polarity \
+  --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
+  --blackbox tlsu_part -f rtl/top.f
+
 top-synth: SHELL := /bin/bash
 top-synth:
 	test -f $(TOP_RTL)/commit.txt
 	mkdir -p $(TOP_BUILD)/synth
 	cp $(TOP_RTL)/commit.txt $(TOP_BUILD)/synth/commit.txt
-	set -o pipefail; cd $(TOP_RTL) && gatesyn --top tlsu --threads $(TOP_THREADS) \
-	  $(foreach lib,$(TOP_LIBS),--lib $(lib)) --lib $(TOP_PART_LIB) \
-	  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' \
-	  --dont-use 'DFFHQx4*' --dont-use 'DFFLQ*' --dont-use 'DFFASRHQN*' \
-	  --dont-use 'DHL*' --dont-use 'DLL*' --dont-use 'ICG*' \
-	  --registers keep --same-polarity \
-	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
+	set -o pipefail; cd $(TOP_RTL) && gatesyn $(TOP_SYNTH_OPTIONS) \
 	  --stages $(TOP_BUILD)/synth/stages --stat $(TOP_BUILD)/synth/cells.rpt \
-	  --blackbox tlsu_part -f rtl/top.f -o $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+	  -o $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+
+# The same synthesis with every module kept as written, for the cells and flops
+# of each unit. Kept apart, the units add up to some 1.5% more cells than the
+# flat netlist, which is optimised across their borders.
+TOP_UNITS := $(TOP_BUILD)/units
+
+top-units: SHELL := /bin/bash
+top-units:
+	test -f $(TOP_RTL)/commit.txt
+	mkdir -p $(TOP_UNITS)
+	cp $(TOP_RTL)/commit.txt $(TOP_UNITS)/commit.txt
+	set -o pipefail; cd $(TOP_RTL) && gatesyn $(TOP_SYNTH_OPTIONS) --hierarchical \
+	  --stat $(TOP_UNITS)/cells.rpt -o $(TOP_UNITS)/tlsu.v 2>&1 | tee $(TOP_UNITS)/synth.log
+	set -o pipefail; python3 $(ROOT)/scripts/cell_counts.py units $(TOP_UNITS)/tlsu.v --top tlsu --expand u_gen \
+	  | tee $(TOP_UNITS)/units.txt
+
+# each saved stage of the layout as DEF, then its cells by kind and by the stage
+# that made them, and what the hold cells delay
+TOP_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_1_place_gp_skip_io 3_3_place_gp \
+  3_4_place_resized 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_route
+TOP_CELLS := $(TOP_BUILD)/cells
+TOP_CELL_LEFS := $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--lef $(lef))
+
+top-cells: SHELL := /bin/bash
+top-cells:
+	mkdir -p $(TOP_CELLS)
+	$(foreach stage,$(TOP_STAGES),ODB_FILE=$(TOP_RESULTS)/$(stage).odb DEF_FILE=$(TOP_CELLS)/$(stage).def \
+	  laypnr -threads $(TOP_THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_CELLS)/$(stage).log 2>&1 &&) true
+	set -o pipefail; python3 $(ROOT)/scripts/cell_counts.py placed $(TOP_CELL_LEFS) \
+	  $(foreach stage,$(TOP_STAGES),--stage $(stage)=$(TOP_CELLS)/$(stage).def) | tee $(TOP_CELLS)/placed.txt
+	set -o pipefail; python3 $(ROOT)/scripts/cell_counts.py hold $(TOP_CELLS)/5_1_grt.def $(TOP_CELL_LEFS) \
+	  --earlier 4_1_cts=$(TOP_CELLS)/4_1_cts.def | tee $(TOP_CELLS)/hold.txt
+	set -o pipefail; $(foreach names,load_slew wire rebuffer,python3 $(ROOT)/scripts/cell_counts.py buffers \
+	  $(TOP_CELLS)/5_1_grt.def $(TOP_CELL_LEFS) --names '$(names)[0-9]' | tee $(TOP_CELLS)/$(names).txt &&) true
 
 # floorplan, partitions, grid, pins and placement
 top-place:
