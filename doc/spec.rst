@@ -944,23 +944,165 @@ estimate).
 Sizes
 -----
 
-================= ============ ============================================
-level             estimate     recorded
-================= ============ ============================================
-``tlsu_part``     24,000       13,909 cells synthesized at 32 entries
-                               (run 20), 25,589 routed at 64 entries with
-                               the clock tree, hold buffers and scan
-                               (run 15)
-``tlsu``          18,000       48,387 cells synthesized (run 11), 62,412
-                               placed without taps (run 13)
-unique            42,000
-placed in all     210,000
-================= ============ ============================================
+The requirements estimate 24,000 cells for a partition and 18,000 for the top.
+The top's function sets a larger size, because it holds the wide registers of
+the return, row-write, TRF-read and store paths, the store merge's two lines
+for each partition and the 16 tile slots. Its netlist at the RTL freeze has
+55,450 cells besides the eight partitions, so the top is planned at 110,000
+cells, about twice that netlist. Sign-off holds each level's synthesized
+netlist to 1.5 times its planned size, with buffers and tie cells left out.
 
-The estimates count about 5,500 scan flops a partition and the hold buffers at
-the macro inputs. The top's netlist holds 20,038 flops (run 11), most of them
-in the wide data registers of the return, store and row-write paths, and is
-more than twice its estimate.
+================= ========= ========= ==========================================
+level             estimate  planned   recorded
+================= ========= ========= ==========================================
+``tlsu_part``     24,000    48,000    13,951 synthesized, 25,753 placed and
+                                      routed (run 21)
+``tlsu``          18,000    110,000   55,450 synthesized (RTL 33500ab), 113,955
+                                      placed and routed (run 22)
+unique            42,000    158,000   69,401 synthesized, 139,708 placed
+placed in all     210,000   494,000   319,979
+================= ========= ========= ==========================================
+
+Placed counts leave out the partitions, taps, endcaps, fillers and decaps. The
+placed top is 3.6% over its planned size. The size check reads only the
+synthesized netlist, so this is not checked.
+
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The table gives the RTL of 33500ab synthesized with every module kept as
+written (``make top-units``). Kept apart, the units add up to 56,283 cells,
+833 more than the flat netlist, which synthesis optimizes across the unit
+borders. The store merge holds over a third of the cells and half of the
+flops, 8,192 of them in the fill and head registers of the eight partitions.
+
+============================================== ====== ====== ===========
+unit                                           cells  flops  clock gates
+============================================== ====== ====== ===========
+store merge (``u_store``)                      19,997 12,188 44
+tile control (``u_tile``)                      8,018  2,732  16
+address lanes (two ``u_lane`` in ``u_gen``)    7,800  1,919  0
+row-write chain (``u_wr``)                     5,914  2,234  2
+order check (``u_order``)                      4,305  944    0
+free lists (eight ``u_free`` in ``u_gen``)     2,521  392    0
+TRF read (``u_trd``)                           2,394  1,128  8
+return router (``u_ret``)                      2,130  1,048  2
+descriptor queue (``u_queue``)                 1,984  504    0
+address generator without lanes and free lists 645    190    0
+APB registers (``u_apb``)                      456    121    0
+top level, outside the units                   80     16     0
+reset control (``u_reset``)                    39     10     0
+total                                          56,283 23,426 72
+============================================== ====== ====== ===========
+
+The 16 flops outside the units are the input registers of scan chains 0 to 15.
+
+Placed top cells
+~~~~~~~~~~~~~~~~
+
+The routed top of run 22 (layout b24) has 134,897 instances. Without the eight
+partitions, 4,210 taps, 16,724 endcaps and 268,689 fillers and decaps, 113,955
+standard cells remain. Each is counted at the step whose saved database first
+holds its instance name (``make top-cells``).
+
+============================================ ===================== ========
+cells                                        added by              count
+============================================ ===================== ========
+synthesized logic                            synthesis             53,587
+row-write chain pin buffers and OR2 cells    bus placement         7,420
+port buffers                                 global placement      4,509
+timing buffers                               global placement      4,902
+scan chain ends (AND gates and buffers)      scan stitch           25
+``scan_en`` tree                             scan stitch           164
+slew, load and long-wire buffers             placement repair      1,145
+timing buffers and rebuilt logic             placement repair      1,600
+clock tree buffers                           clock tree            1,453
+timing buffers and rebuilt logic             post-CTS repair       1,830
+hold cells                                   post-CTS repair       18,768
+slew, load and long-wire buffers             global-route repair   1,238
+hold cells                                   global-route repair   17,314
+tie cells                                                          0
+total                                                              113,955
+============================================ ===================== ========
+
+After the floorplan 23,379 of the 23,395 synthesized flops are swapped for
+scan flops, which changes no count. Of the 55,450 synthesized cells, 1,863 are
+gone from the layout. The bus placement replaces 1,060 OR4 cells of the
+row-write chain, and the repairs remove or rebuild 802 buffers, inverters and
+gates. The floorplan replaces the synthesized tie cell with nine of its own,
+which the scan stitch takes away when it drives the scan outputs. Sign-off
+counts 55,391 cells of logic, without the synthesized buffers and tie cell, so
+the layout adds 58,564 cells, of which 36,082 are hold cells.
+
+Hold cells
+~~~~~~~~~~
+
+The hold cells of run 22 are counted below by the paths that they delay,
+traced through buffers to the driver and through further hold cells to the
+endpoints.
+
+================================ ============ ============= ========
+paths                            post-CTS     global route  total
+================================ ============ ============= ========
+scan shift only (QN to next SI)  9,716        6,319         16,035
+register to register             3,309        4,783         8,092
+from input ports                 4,868        1,129         5,997
+scan and functional              814          1,572         2,386
+to output ports                  29           2,096         2,125
+from partition outputs           32           1,415         1,447
+total                            18,768       17,314        36,082
+================================ ============ ============= ========
+
+At the fast corner the clock reaches the top's registers 310 to 370 ps after
+the port, through seven or eight buffer levels, a clock gate and two or three
+more levels. The constraints derate cells and wires by 5% early and late,
+and the repair's path reports take no credit for the clock path that launch
+and capture share. One register's clock pin
+(``u_store.g_part[1].data_inverted[384]``) is therefore 52.7 ps later as
+capture than as launch. With the 8 ps uncertainty and the repair's 10 ps
+margin, a flop that drives the next flop directly misses hold by some 20 ps.
+Every scan chain link is such a path, which gives the 16,035 cells on scan
+shift paths and many of those between registers.
+
+The ports have a minimum delay of 0 from the mean clock arrival, while
+registers behind a clock gate capture later than the mean. The return
+registers' clock arrives 63 ps after the reference pin's early arrival, so the
+1,024 ``l1d_ret_data`` bits take 2,943 hold cells, and the worst of them
+missed hold by 101.0 ps before the repair. ``sb_line`` takes 1,623 and
+``trf_rd_data`` 1,272. On the outputs, ``trf_wr_data`` and ``trf_wr_mask``
+take 1,661, because their registers launch early against the reference pin's
+late arrival. The partitions' clock runs on a branch of its own ahead of the
+top's registers (127 ps at the partition pin against about 370 ps at the store
+merge's registers), so ``st_data`` and ``st_be`` into the store merge take
+1,220. After the clock tree, hold was met with 10.0 ps to spare. On global
+routes 6,320 endpoints missed hold again (worst -71.1 ps, a ``skid_data`` scan
+input), and the global-route repair added 17,314 cells. These figures come from
+path reports at the fast corner on the clock-tree database and from the repair
+logs of run 22.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+All 339 long-wire buffers sit on the partitions' ``wr_data`` outputs, between
+the partitions' east edges and the row-write chain cells. Of the 2,044 slew
+and load buffers, 838 drive ``st_data`` and ``st_be`` from the partitions' outer
+edges to the store merge in the strips, and 706 the TRF read data, from the
+``trf_rd_data`` ports and the ``u_trd`` registers. The 7,388 timing buffers
+are spread over the design. The largest groups are on logic outputs (1,697),
+on the address generator's registers (1,398), on ``scan_en`` (986) and on
+``st_data`` (921). Functional timing holds ``scan_en`` constant, and the
+cause of its timing buffers was not traced.
+
+The following changes could remove cells, none of them tried. A row-write
+chain that the partitions carry from west to east would leave none of the
+7,420 chain cells and 339 long-wire buffers at the top. Stitching each scan
+chain along the built clock tree, so that neighbours share a branch, could
+remove most of the 16,035 scan hold cells, and it is a flow change. A minimum
+delay in the port budgets from the neighbouring units, or the port registers
+on an early branch of the tree, could remove most of the 8,122 port hold
+cells. The 1,447 cells on the partitions' outputs depend on how the branch
+that starts the partitions' own trees early balances against the top's tree.
+The 4,509 port buffers are the flow's default buffering of the ports.
 
 Targets
 -------
