@@ -30,6 +30,14 @@ module tlsu_part #(
   output logic [3:0]   done_row,
   output logic         done_fault,
 
+  input  logic         wr_in_valid,
+  input  logic [2:0]   wr_in_treg,
+  input  logic         wr_in_col,
+  input  logic [3:0]   wr_in_index,
+  input  logic [1:0]   wr_in_esize,
+  input  logic [6:0]   wr_in_count,
+  input  logic [511:0] wr_in_data,
+
   output logic         wr_valid,
   output logic [2:0]   wr_treg,
   output logic         wr_col,
@@ -179,10 +187,16 @@ module tlsu_part #(
     .out_data      (aligned_data)
   );
 
-  // row write outputs are held low between writes, because the top merges the
-  // partitions of a lane with a plain OR. the output register takes zeros in
-  // the cycle after a write, and wr_valid comes from a copy of its valid.
-  logic write_valid;
+  // row write register
+  // the own write is held low between writes, because the chain merges it
+  // with a plain OR. the register takes zeros in the cycle after a write.
+  logic         write_valid;
+  logic [2:0]   write_treg;
+  logic         write_col;
+  logic [3:0]   write_index;
+  logic [1:0]   write_esize;
+  logic [6:0]   write_count;
+  logic [511:0] write_data;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic select_valid_unused;
@@ -208,15 +222,33 @@ module tlsu_part #(
     .in_esize     (select_esize & {2{select_enable}}),
     .in_count     (select_count & {7{select_enable}}),
     .wr_valid     (select_valid_unused),
-    .wr_treg      (wr_treg),
-    .wr_col       (wr_col),
-    .wr_index     (wr_index),
-    .wr_esize     (wr_esize),
-    .wr_count     (wr_count),
-    .wr_data      (wr_data)
+    .wr_treg      (write_treg),
+    .wr_col       (write_col),
+    .wr_index     (write_index),
+    .wr_esize     (write_esize),
+    .wr_count     (write_count),
+    .wr_data      (write_data)
   );
 
-  assign wr_valid = write_valid;
+  // row write chain
+  // west pins to east pins without a register, so every partition of a lane
+  // shares the one cycle from the output registers to the chain register
+  assign wr_valid = wr_in_valid | write_valid;
+  assign wr_treg = wr_in_treg | write_treg;
+  assign wr_col = wr_in_col | write_col;
+  assign wr_index = wr_in_index | write_index;
+  assign wr_esize = wr_in_esize | write_esize;
+  assign wr_count = wr_in_count | write_count;
+  assign wr_data = wr_in_data | write_data;
+
+  a_write_idle_low: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+    write_valid || {write_treg, write_col, write_index, write_esize, write_count, write_data} == '0);
+
+  a_chain_idle_low: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+    wr_in_valid || {wr_in_treg, wr_in_col, wr_in_index, wr_in_esize, wr_in_count, wr_in_data} == '0);
+
+  // the partitions of a lane never write in the same cycle
+  a_single_writer: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(wr_in_valid && write_valid));
 
   // store path
 

@@ -1,16 +1,14 @@
 module tlsu_wr_chain (
   input  logic          clk_core,
-  // raw reset pin, read by assertions alone, so that no start state arms them before a reset
-  input  logic          pin_rst_n,
   input  logic          rst_core_n,
   input  logic          scan_en,
-  input  logic [7:0]    wr_valid,
-  input  logic [23:0]   wr_treg,
-  input  logic [7:0]    wr_col,
-  input  logic [31:0]   wr_index,
-  input  logic [15:0]   wr_esize,
-  input  logic [55:0]   wr_count,
-  input  logic [4095:0] wr_data,
+  input  logic [1:0]    wr_valid,
+  input  logic [5:0]    wr_treg,
+  input  logic [1:0]    wr_col,
+  input  logic [7:0]    wr_index,
+  input  logic [3:0]    wr_esize,
+  input  logic [13:0]   wr_count,
+  input  logic [1023:0] wr_data,
   output logic [1:0]    trf_wr_valid,
   output logic [5:0]    trf_wr_treg,
   output logic [1:0]    trf_wr_col,
@@ -23,8 +21,6 @@ module tlsu_wr_chain (
   localparam int WIDTH = 3 + 1 + 4 + 2 + 7 + 512;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic             chain_valid [5];
-    logic [WIDTH-1:0] chain [5];
     logic [2:0]       treg;
     logic             column;
     logic [3:0]       index;
@@ -41,22 +37,6 @@ module tlsu_wr_chain (
     logic [63:0]      write_mask;
     logic [511:0]     write_data;
 
-    // west to east through the lane's partitions, whose outputs are low between writes
-    assign chain_valid[0] = 1'b0;
-    assign chain[0] = '0;
-
-    for (genvar column_index = 0; column_index < 4; column_index++) begin : g_merge
-      localparam int P = 4 * lane + column_index;
-
-      logic [WIDTH-1:0] fields;
-
-      assign fields = {wr_treg[3*P +: 3], wr_col[P], wr_index[4*P +: 4], wr_esize[2*P +: 2], wr_count[7*P +: 7], wr_data[512*P +: 512]};
-      assign chain_valid[column_index+1] = chain_valid[column_index] | wr_valid[P];
-      assign chain[column_index+1] = chain[column_index] | fields;
-
-      idle_low: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) wr_valid[P] || fields == '0);
-    end
-
     // chain register
     // The chain is low between writes, so this register takes it in every
     // cycle and needs no clock gate. It is the ninth cycle of the return
@@ -69,12 +49,13 @@ module tlsu_wr_chain (
       if (!rst_core_n) begin
         chain_valid_q <= 1'b0;
       end else begin
-        chain_valid_q <= chain_valid[4];
+        chain_valid_q <= wr_valid[lane];
       end
     end
 
     always_ff @(posedge clk_core) begin
-      chain_q <= chain[4];
+      chain_q <= {wr_treg[3*lane +: 3], wr_col[lane], wr_index[4*lane +: 4], wr_esize[2*lane +: 2], wr_count[7*lane +: 7],
+                  wr_data[512*lane +: 512]};
     end
 
     assign {treg, column, index, esize, count, data} = chain_q;
@@ -162,9 +143,6 @@ module tlsu_wr_chain (
     assign trf_wr_esize[2*lane +: 2] = write_esize;
     assign trf_wr_mask[64*lane +: 64] = write_mask;
     assign trf_wr_data[512*lane +: 512] = write_data;
-
-    // the partitions of a lane never write in the same cycle
-    single_writer: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) (wr_valid[4*lane +: 4] & (wr_valid[4*lane +: 4] - 4'd1)) == 4'd0);
   end
 
 endmodule

@@ -30,6 +30,13 @@ module tb_tlsu_part;
   logic [3:0]   done_tile;
   logic [3:0]   done_row;
   logic         done_fault;
+  logic         wr_in_valid;
+  logic [2:0]   wr_in_treg;
+  logic         wr_in_col;
+  logic [3:0]   wr_in_index;
+  logic [1:0]   wr_in_esize;
+  logic [6:0]   wr_in_count;
+  logic [511:0] wr_in_data;
   logic         wr_valid;
   logic [2:0]   wr_treg;
   logic         wr_col;
@@ -94,6 +101,7 @@ module tb_tlsu_part;
   write_t load_expect [int];
   bit     stray_expect [int];
   slice_t store_expect [$];
+  write_t chain_expect [int];
 
   int cycle = 0;
   int checks = 0;
@@ -102,7 +110,13 @@ module tb_tlsu_part;
   int rows_faulted = 0;
   int strays = 0;
   int store_slices = 0;
+  int chain_writes = 0;
   bit reset_seen = 1'b0;
+
+  // +chain_collide sends a chain write in the cycle of each own write, and
+  // +chain_stale leaves the chain's fields set between its writes
+  bit chain_collide = $test$plusargs("chain_collide");
+  bit chain_stale = $test$plusargs("chain_stale");
 
   function automatic bit [511:0] random_line();
     bit [511:0] line;
@@ -189,9 +203,21 @@ module tb_tlsu_part;
         rows_faulted++;
       end
       entries[expect_row.entry].busy = 1'b0;
+    end else if (chain_expect.exists(cycle)) begin
+      write_t expect_row;
+      expect_row = chain_expect[cycle];
+      if (done_valid) begin
+        fail("unexpected done");
+      end
+      if (wr_valid !== 1'b1 || wr_treg !== expect_row.treg || wr_col !== expect_row.transpose || wr_index !== expect_row.row
+          || wr_esize !== expect_row.esize || wr_count !== expect_row.bytes || wr_data !== expect_row.data) begin
+        fail("chain write not passed through");
+      end
+      chain_writes++;
     end else if (wr_valid || done_valid) begin
       fail("unexpected write or done");
     end
+    chain_expect.delete(cycle);
     if (st_valid) begin
       slice_t expect_slice;
       if (store_expect.size() == 0) begin
@@ -231,6 +257,50 @@ module tb_tlsu_part;
     cmd_bytes = 7'($urandom());
     trf_valid = 1'b0;
     trf_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+    chain_inputs();
+  endtask
+
+  // writes of the partitions to the west, in cycles without an own write.
+  // they come from registers in those partitions, so the pins change just
+  // after the rising edge, together with the own write.
+  write_t chain_next;
+  bit     chain_next_valid;
+  bit     chain_next_stale;
+
+  always @(posedge clk_core) begin
+    {wr_in_valid, wr_in_treg, wr_in_col, wr_in_index, wr_in_esize, wr_in_count, wr_in_data} <= '0;
+    if (chain_next_stale) begin
+      wr_in_data <= random_line();
+    end
+    if (chain_next_valid) begin
+      wr_in_valid <= 1'b1;
+      wr_in_treg <= chain_next.treg;
+      wr_in_col <= chain_next.transpose;
+      wr_in_index <= chain_next.row;
+      wr_in_esize <= chain_next.esize;
+      wr_in_count <= chain_next.bytes;
+      wr_in_data <= chain_next.data;
+    end
+  end
+
+  task automatic chain_inputs();
+    bit own;
+    own = load_expect.exists(cycle + 1) && load_expect[cycle + 1].write;
+    chain_next_stale = chain_stale;
+    chain_next_valid = chain_collide ? own : !load_expect.exists(cycle + 1) && $urandom_range(0, 7) == 0;
+    if (!chain_next_valid) begin
+      return;
+    end
+    chain_next = '0;
+    chain_next.treg = 3'($urandom());
+    chain_next.transpose = 1'($urandom());
+    chain_next.row = 4'($urandom());
+    chain_next.esize = 2'($urandom());
+    chain_next.bytes = 7'($urandom());
+    chain_next.data = random_line();
+    if (!own) begin
+      chain_expect[cycle + 1] = chain_next;
+    end
   endtask
 
   task automatic next_cycle();
@@ -498,8 +568,8 @@ module tb_tlsu_part;
     if (scan_out !== 4'd0) begin
       fail("scan_out not zero");
     end
-    $display("part unit test: %0d rows written, %0d faulted, %0d strays, %0d store slices",
-             rows_written, rows_faulted, strays, store_slices);
+    $display("part unit test: %0d rows written, %0d faulted, %0d strays, %0d store slices, %0d chain writes passed",
+             rows_written, rows_faulted, strays, store_slices, chain_writes);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $fatal(1, "part unit test failed");

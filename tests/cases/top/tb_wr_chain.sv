@@ -12,6 +12,13 @@ module tb_wr_chain;
   logic [15:0]   wr_esize = '0;
   logic [55:0]   wr_count = '0;
   logic [4095:0] wr_data = '0;
+  logic [1:0]    chain_valid;
+  logic [5:0]    chain_treg;
+  logic [1:0]    chain_col;
+  logic [7:0]    chain_index;
+  logic [3:0]    chain_esize;
+  logic [13:0]   chain_count;
+  logic [1023:0] chain_data;
   logic [1:0]    trf_wr_valid;
   logic [5:0]    trf_wr_treg;
   logic [1:0]    trf_wr_col;
@@ -20,10 +27,45 @@ module tb_wr_chain;
   logic [127:0]  trf_wr_mask;
   logic [1023:0] trf_wr_data;
 
-  wire pin_rst_n = rst_core_n;
+  // each lane's partitions merge their writes with an OR on the way east
+  always_comb begin
+    chain_valid = '0;
+    chain_treg = '0;
+    chain_col = '0;
+    chain_index = '0;
+    chain_esize = '0;
+    chain_count = '0;
+    chain_data = '0;
+    for (int p = 0; p < 8; p++) begin
+      chain_valid[p/4] |= wr_valid[p];
+      chain_treg[3*(p/4) +: 3] |= wr_treg[3*p +: 3];
+      chain_col[p/4] |= wr_col[p];
+      chain_index[4*(p/4) +: 4] |= wr_index[4*p +: 4];
+      chain_esize[2*(p/4) +: 2] |= wr_esize[2*p +: 2];
+      chain_count[7*(p/4) +: 7] |= wr_count[7*p +: 7];
+      chain_data[512*(p/4) +: 512] |= wr_data[512*p +: 512];
+    end
+  end
 
-
-  tlsu_wr_chain dut (.*);
+  tlsu_wr_chain dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .scan_en      (scan_en),
+    .wr_valid     (chain_valid),
+    .wr_treg      (chain_treg),
+    .wr_col       (chain_col),
+    .wr_index     (chain_index),
+    .wr_esize     (chain_esize),
+    .wr_count     (chain_count),
+    .wr_data      (chain_data),
+    .trf_wr_valid (trf_wr_valid),
+    .trf_wr_treg  (trf_wr_treg),
+    .trf_wr_col   (trf_wr_col),
+    .trf_wr_index (trf_wr_index),
+    .trf_wr_esize (trf_wr_esize),
+    .trf_wr_mask  (trf_wr_mask),
+    .trf_wr_data  (trf_wr_data)
+  );
 
   always #455 clk_core = !clk_core;
 
@@ -54,7 +96,7 @@ module tb_wr_chain;
     return mask;
   endfunction
 
-  // the write of each lane sampled at the previous edge
+  // the write of each lane sampled at the previous edge, and the one before it, which the port shows
   logic [1:0]   sent_valid = '0;
   logic [2:0]   sent_treg [2];
   logic         sent_column [2];
@@ -62,36 +104,50 @@ module tb_wr_chain;
   logic [1:0]   sent_esize [2];
   logic [6:0]   sent_count [2];
   logic [511:0] sent_data [2];
+  logic [1:0]   due_valid = '0;
+  logic [2:0]   due_treg [2];
+  logic         due_column [2];
+  logic [3:0]   due_index [2];
+  logic [1:0]   due_esize [2];
+  logic [6:0]   due_count [2];
+  logic [511:0] due_data [2];
 
   logic started = 1'b0;
 
   always @(posedge clk_core) begin
     for (int lane = 0; lane < 2 && started; lane++) begin
-      if (trf_wr_valid[lane] !== sent_valid[lane]) begin
-        $error("lane %0d: trf_wr_valid %b, expected %b", lane, trf_wr_valid[lane], sent_valid[lane]);
+      if (trf_wr_valid[lane] !== due_valid[lane]) begin
+        $error("lane %0d: trf_wr_valid %b, expected %b", lane, trf_wr_valid[lane], due_valid[lane]);
         errors++;
-      end else if (sent_valid[lane]) begin
-        if (sent_column[lane]) begin
+      end else if (due_valid[lane]) begin
+        if (due_column[lane]) begin
           columns++;
         end else begin
           rows++;
         end
-        if (trf_wr_treg[3*lane +: 3] !== sent_treg[lane] || trf_wr_col[lane] !== sent_column[lane]
-            || trf_wr_index[4*lane +: 4] !== sent_index[lane] || trf_wr_esize[2*lane +: 2] !== sent_esize[lane]) begin
+        if (trf_wr_treg[3*lane +: 3] !== due_treg[lane] || trf_wr_col[lane] !== due_column[lane]
+            || trf_wr_index[4*lane +: 4] !== due_index[lane] || trf_wr_esize[2*lane +: 2] !== due_esize[lane]) begin
           $error("lane %0d: wrong treg, col, index or esize", lane);
           errors++;
         end
-        if (trf_wr_data[512*lane +: 512] !== sent_data[lane]) begin
+        if (trf_wr_data[512*lane +: 512] !== due_data[lane]) begin
           $error("lane %0d: wrong data", lane);
           errors++;
         end
-        if (trf_wr_mask[64*lane +: 64] !== expected_mask(sent_column[lane], sent_esize[lane], sent_count[lane])) begin
+        if (trf_wr_mask[64*lane +: 64] !== expected_mask(due_column[lane], due_esize[lane], due_count[lane])) begin
           $error("lane %0d: mask %h for col %b esize %0d count %0d", lane, trf_wr_mask[64*lane +: 64],
-                 sent_column[lane], sent_esize[lane], sent_count[lane]);
+                 due_column[lane], due_esize[lane], due_count[lane]);
           errors++;
         end
       end
     end
+    due_valid = sent_valid & {2{rst_core_n}};
+    due_treg = sent_treg;
+    due_column = sent_column;
+    due_index = sent_index;
+    due_esize = sent_esize;
+    due_count = sent_count;
+    due_data = sent_data;
     for (int lane = 0; lane < 2; lane++) begin
       sent_valid[lane] = 1'b0;
       for (int c = 0; c < 4; c++) begin
