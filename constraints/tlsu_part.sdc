@@ -44,12 +44,19 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
     # Every port faces a register of the top across up to 270 um of wire, which takes
-    # 300 ps of the cycle. Row writes also pass the chain merges of the columns east.
-    set_input_delay {*}$outside -max 300 $data_inputs
-    set_input_delay {*}$outside -min 0 $data_inputs
+    # 300 ps of the cycle.
+    set chain_inputs [get_ports wr_in_*]
+    set other_inputs [delete_from_list $data_inputs $chain_inputs]
+    set_input_delay {*}$outside -max 300 $other_inputs
+    set_input_delay {*}$outside -min 0 $other_inputs
 
-    set row_write [get_ports wr_*]
-    set_output_delay {*}$outside -max 420 $row_write
+    # The row-write chain crosses the four partitions of a lane within one cycle. These
+    # delays leave 200 ps from the own write register to wr_* and 150 ps from wr_in_*.
+    set_input_delay {*}$outside -max 50 $chain_inputs
+    set_input_delay {*}$outside -min 0 $chain_inputs
+
+    set row_write [get_ports {wr_valid wr_treg* wr_col wr_index* wr_esize* wr_count* wr_data*}]
+    set_output_delay {*}$outside -max 679 $row_write
     set_output_delay {*}$outside -min 0 $row_write
 
     set other_outputs [delete_from_list [all_outputs] $row_write]

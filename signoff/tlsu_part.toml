@@ -18,9 +18,16 @@ vars = { SIGNOFF_MODE = "shift" }
 
 # budgets derived from the top's (TLSU design specification, Partition port budgets)
 [[timing.port]]
+name = "wr_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "wr_*"
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.679]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
