@@ -284,3 +284,18 @@ Found after the plan
        is 9 cycles of the 12 allowed.
      - top run 19 (the failing paths), the testbench's return-latency
        assertion in every run (9 cycles exactly)
+   * - 21
+     - The row-write chain was merged by OR gates in the column channels, so
+       its wires crossed each partition on the reserved M6 tracks and met the
+       partition's own ``wr_*`` pins at its east edge. Detailed routing of the
+       top left about 1,100 violations at the second partition's east edge
+       alone.
+     - serious
+     - Each partition takes the chain of the partitions west of it on
+       ``wr_in_*`` at its west edge, ORs its own write into it and drives
+       ``wr_*`` at its east edge on the same tracks, without a register. The
+       channels hold no logic of the chain, and the return latency stays 9
+       cycles.
+     - top run 22 (the violations), the testbench's return-latency assertion
+       in every run (9 cycles exactly); the top's routing with the new chain
+       is open

@@ -52,8 +52,8 @@ tlsu_tile_ctrl     16 tile slots, start rules, completion, store
                    acknowledgements, fault record and report, replay and
                    reload, counters
 tlsu_ret_router    ``l1d_ret`` input register, per-partition valid from the tag
-tlsu_wr_chain      OR of each lane's four partitions, byte mask, ``trf_wr``
-                   register
+tlsu_wr_chain      chain register at the east end of each lane, byte mask,
+                   ``trf_wr`` register
 tlsu_store_merge   fill and head registers per partition, skid and output
                    registers per lane, ``l1d_st`` output
 tlsu_trf_read      ``trf_rd`` slice requests and data forwarding
@@ -72,10 +72,15 @@ the lane's rows with the stride doubled, lane 1 starting one stride on. The
 low half's carry one step late. The inner loop runs in the check register,
 where line B of a two-line row follows line A as line A plus one.
 
-The row-write chain merges the four partitions of a lane with a plain OR,
-because a partition drives every ``wr_*`` output low between writes. The chain
-forms the 64-bit byte mask from ``wr_count`` in the same cycle and registers
-the write onto ``trf_wr`` in the east strip.
+The row-write chain of a lane runs from west to east through its four
+partitions. Each partition ORs its own write into the chain that arrives on
+its ``wr_in_*`` pins and drives the result on its ``wr_*`` pins, and the first
+partition of a lane takes zeros. A plain OR is enough, because a partition
+holds its own write at 0 between writes and the partitions of a lane never
+write in the same cycle. The write chain registers the ``wr_*`` outputs of the
+last partition of each lane (``u_part3`` and ``u_part7``) in the east strip,
+forms the 64-bit byte mask from ``wr_count`` in the next cycle and registers
+the write onto ``trf_wr``.
 
 Signals between the control units and the datapath units of the top:
 
@@ -118,6 +123,8 @@ tlsu_store_align      rotates the four TRF slices of a store row to the row's
 
 The partition also holds ``tlsu_rob_ram`` and uses ``tlsu_clock_gate``. It
 registers its copy of the core reset and every ``cmd_*`` input at its pins.
+Between its ``wr_in_*`` and ``wr_*`` pins it ORs its own write into the
+row-write chain, without a register.
 The bypass register doubles as the row buffer of the store aligner, which is
 safe because the start rules keep loads and stores apart in time.
 
@@ -201,7 +208,8 @@ cycle stage
       and 8 bytes
 5     aligner's first register and its rotation by 4, 2 and 1 bytes
 6     aligner's output register and the element selector
-7     partition output register (``wr_*`` and ``done_*``) and the chain OR
+7     partition output register (``wr_*`` and ``done_*``) and the row-write
+      chain through the partitions east of it
 8     chain register in the east strip, and the byte mask
 9     ``trf_wr`` port register
 ===== ========================================================================
@@ -515,7 +523,16 @@ done_entry       out  6     entry freed
 done_tile        out  4     tile slot of the row
 done_row         out  4     row number
 done_fault       out  1     a line of the row faulted, and no write was made
-wr_valid         out  1     row or column write. The other ``wr_*`` outputs
+wr_in_valid      in   1     row or column write of a partition to the west,
+                            0 at the first partition of a lane
+wr_in_treg       in   3     its tile register
+wr_in_col        in   1     its column write
+wr_in_index      in   4     its row or column number
+wr_in_esize      in   2     its element size
+wr_in_count      in   7     its byte count
+wr_in_data       in   512   its write data
+wr_valid         out  1     row or column write, this partition's own or the
+                            one on ``wr_in_*``. The other ``wr_*`` outputs
                             are 0 while it is low.
 wr_treg          out  3     tile register
 wr_col           out  1     column write
@@ -548,13 +565,21 @@ in order, and rows of one partition are served in command order. For each
 store row the partition emits four slices of line A and, when the row needs
 two lines, four of line B, in slice order, one per cycle. The top sends a
 store row command only when the store merge has room for both lines of the
-row. The partition holds every ``wr_*`` output at 0 between writes by loading
-its output register with zeros in the cycle after a write.
+row.
 
-The ``ret_*`` pins lie on the west edge and the ``wr_*`` pins on the east edge,
-on the reserved M6 tracks. The other signal pins lie on the partition's outer
-edge on M5, facing the strip, and ``clk_core`` on the edge that faces the
-central channel.
+Each ``wr_*`` output is the OR of the ``wr_in_*`` input of the same name and
+the partition's own write register, with no register between the pins. The
+partition holds its own write at 0 between writes by loading the register with
+zeros in the cycle after a write. Three assertions guard the OR outside the
+partition's reset: the own write is 0 while its valid is low, every ``wr_in_*``
+input is 0 while ``wr_in_valid`` is low, and ``wr_in_valid`` and the own valid
+are never high in the same cycle.
+
+The ``ret_*`` and ``wr_in_*`` pins lie on the west edge and the ``wr_*`` pins
+on the east edge, on the reserved M6 tracks. Each ``wr_in_*`` pin takes the
+track of the ``wr_*`` pin of the same bit. The other signal pins lie on the
+partition's outer edge on M5, facing the strip, and ``clk_core`` on the edge
+that faces the central channel.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -562,21 +587,59 @@ Partition port budgets
 ==================== ============ ============
 ports                input delay  output delay
 ==================== ============ ============
-``wr_*``                          420 ps
+``wr_in_*``          50 ps
+``wr_*``                          679 ps
 other ports          300 ps       300 ps
 every port, shift    4.0 ns       4.0 ns
 ==================== ============ ============
 
-Every partition port faces a register of the top across up to about 270 um of
-wire. The top register's clock to output takes about 65 ps, and 270 um of
-repeated wire at about 70 ps per 100 um takes 189 ps, 254 ps in all. The 5%
-derate raises this to 267 ps, and 30 ps are added for the skew that sign-off
-allows among port registers, which gives 297 ps and a budget of 300 ps. A row
-write also passes the chain merges of the columns east of its partition and
-the mask logic in front of the ``trf_wr`` register, so the ``wr_*`` outputs
-take 420 ps. Inside the partition a 300 ps input leaves 579 ps to the first
-register after the setup uncertainty, and a 420 ps output leaves 459 ps from
+Every other partition port faces a register of the top across up to about
+270 um of wire. The top register's clock to output takes about 65 ps, and
+270 um of repeated wire at about 70 ps per 100 um takes 189 ps, 254 ps in
+all. The 5% derate raises this to 267 ps, and 30 ps are added for the skew
+that sign-off allows among port registers, which gives 297 ps and a budget of
+300 ps. Inside the partition a 300 ps input leaves 579 ps to the first
+register after the setup uncertainty, and a 300 ps output leaves 579 ps from
 the clock to the pin. Drivers and loads are those of the top's ports.
+
+The row-write chain of a lane crosses its four partitions in one cycle, from
+the own write register of the first partition to the chain register in the east
+strip. One constraint file serves the partition in every column, so each
+partition's share of the chain is set by its port delays alone. After the 30 ps
+setup uncertainty the cycle holds 879 ps. The output delay of 679 ps leaves 200
+ps from the clock to a ``wr_*`` pin, and with the input delay of 50 ps it
+leaves 150 ps from a ``wr_in_*`` pin to the ``wr_*`` pin of the same bit. No
+register takes ``wr_in_*``, so the input delay bounds that path alone.
+
+The whole chain at SS, with the 5% derates, counted from the mean clock
+arrival:
+
+======================== ============================================== ========
+step                     derivation                                     time
+======================== ============================================== ========
+own register to east pin first partition, partition budget              200.0 ps
+three channel hops       12 um of M6 each, 142 ohm and 2.11 fF at the   0.8 ps
+                         kit's 11.86 ohm/um and 0.176 fF/um, into a
+                         0.66 fF pin, 0.25 ps each before the derate
+three pass-throughs      partition budget                               450.0 ps
+east strip wire          up to 30 um of M6 (356 ohm, 5.28 fF) into a    7.5 ps
+                         0.51 fF flop input, 1.2 ps, and 6.3 ps at the
+                         output buffer (``BUFx2``, 3.4 ps/fF) for the
+                         1.8 fF above the partition's 4 fF load
+clock skew               partitions against the chain register, as      30.0 ps
+                         sign-off allows among port registers
+chain register setup     ``SDFHx1`` at 20 ps data slew                  40.0 ps
+total                                                                   728.3 ps
+======================== ============================================== ========
+
+The chain arrives 151 ps ahead of the 879 ps, and this margin stays with the
+top. A hop loads the partition's output with 2.77 fF, less than the 4 fF that
+its budget is timed with, so it adds no driver delay. The pin capacitance is
+estimated from the ``ret_data`` inputs of the partition's slow timing view
+(run 21), which has no ``wr_in_*`` pins yet. The partition times ``wr_in_*``
+with the top's ``BUFx4`` driver, while the real driver is the output buffer
+of the partition to the west, so the flat timing of the top checks the chain
+as a whole.
 
 Memories
 --------
@@ -817,9 +880,10 @@ north strip         core and store-buffer pins over the north-west corner,
                     TRF-read slice buses
 south strip         APB, ``pclk`` and scan pins, lane 1's slice buses
 west strip          L1D pins, return router, store merge
-east strip          TRF pins, the ends of the row-write chains, TRF read
-column channels     routing, repeaters, the chain merges and, in the middle
-                    one, the clock branch of the partitions
+east strip          TRF pins, the row-write chain registers and byte masks,
+                    TRF read
+column channels     routing, repeaters and, in the middle one, the clock
+                    branch of the partitions
 central channel     routing
 =================== ==========================================================
 
@@ -831,13 +895,16 @@ times over (run 13).
 Data flows from west to east through each partition row. Each lane's return
 bus (521 wires, the ``ret_*`` inputs) runs on reserved M6 tracks over its
 partition row and lands on each partition's west edge on those tracks, so one
-straight M6 wire per bit serves all four partitions. The partition's row
-writes (530 ``wr_*`` outputs) leave its east edge on other reserved tracks. At
-the east edge of the second and third partition of a row, the chain from the
-west (530 wires), the partition's own outputs (530) and the return bus for the
-partitions east of it (521) meet the partition's 1,102 reserved tracks, so the
-row-write chains cannot all run straight over the partitions (run 13). The
-command, done, store and TRF-read pins (about 340) face the strip.
+straight M6 wire per bit serves all four partitions. The row-write chain
+(530 wires) enters each partition's west edge on ``wr_in_*`` and leaves its
+east edge on ``wr_*``, on the same reserved tracks, which the return bus does
+not use. Between two partitions each chain wire is one straight M6 hop across
+the 12 um column channel, and the channels hold no logic of the chain. When
+the chain was merged in the channels instead, its wires crossed each partition
+on the reserved tracks and met the partition's own ``wr_*`` pins at its east
+edge, which left about 1,100 router violations at the east edge of the
+second partition alone (run 22). The command, done, store and TRF-read pins
+(about 340) face the strip.
 
 The macros sit in the middle of each partition in two columns of four, back to
 back, with their pins facing outward (R0 and MY) and a 5 um escape channel on
@@ -864,10 +931,12 @@ macro block           2 x 8.36 + 2 x 5 um wide, 4 x 33.6 um tall        26.7 x
                                                                         134.4 um
 ===================== ================================================= ===========
 
-The width of run 15 comes from the RTL at 64 reorder entries. No recorded
-layout of the partition at 32 entries exists yet, and the same rule will give
-it a narrower outline. The partition was placed at 52.6% utilization in run 03
-and reached 57.1% routed in run 15, with the clock tree and hold buffers.
+The ``wr_in_*`` inputs share the reserved tracks of the ``wr_*`` outputs on the
+opposite edge, so they add nothing to the height. The width of run 15 comes
+from the RTL at 64 reorder entries. No recorded layout of the partition at 32
+entries exists yet, and the same rule will give it a narrower outline. The
+partition was placed at 52.6% utilization in run 03 and reached 57.1% routed in
+run 15, with the clock tree and hold buffers.
 
 The top's outline follows from the partition's:
 
@@ -1014,7 +1083,8 @@ The RTL is frozen at commit 33500ab, the chain register of review row 20,
 which the top's layout asked for. From that commit on, an RTL change needs a
 reason from a sign-off report, a review or a failing test, and names it in its
 commit message and in the review table. The testbench, the models and the
-documents are not frozen.
+documents are not frozen. The row-write chain through the partitions (review
+row 21) is such a change, made for the router violations of the top's run 22.
 
 The top's gate-level runs from random start states stop on the partition's
 assertion ``a_slice_row`` before the top's reset reaches the partition. A
