@@ -60,6 +60,17 @@ foreach name $east y [lrange $east_tracks 0 [llength $east]-1] {
     dict set track_use $y east
 }
 
+# the chain of the partitions west enters on the track that it leaves by
+foreach name $east y [lrange $east_tracks 0 [llength $east]-1] {
+    set input [regsub {^wr_} $name wr_in_]
+    if {[llength [get_ports -quiet $input]] == 0} {
+        error "pins: no chain input $input for $name"
+    }
+    place_pin -pin_name $input -layer M6 -location [list [expr {$bus_pin_length / 2}] $y] \
+        -pin_size [list $bus_pin_length 0.032]
+    dict set track_use $y both
+}
+
 # command, done, store, trf and scan pins on the north edge
 set m5 [$tech findLayer M5]
 set track_x [lmap x [[$block findTrackGrid $m5] getGridX] {expr {$x / double($dbu)}}]
@@ -102,9 +113,11 @@ foreach y $reserved {
     set x_low 0.0
     set x_high $width
     if {[dict exists $track_use $y]} {
-        if {[dict get $track_use $y] eq "west"} {
+        set use [dict get $track_use $y]
+        if {$use eq "west" || $use eq "both"} {
             set x_low [expr {$bus_pin_length + $gap}]
-        } else {
+        }
+        if {$use eq "east" || $use eq "both"} {
             set x_high [expr {$width - $bus_pin_length - $gap}]
         }
     }
@@ -112,4 +125,4 @@ foreach y $reserved {
         [expr {round($x_low * $dbu)}] [expr {round(($y - 0.016) * $dbu)}] \
         [expr {round($x_high * $dbu)}] [expr {round(($y + 0.016) * $dbu)}]
 }
-puts "pins: [llength $west] west, [llength $east] east, [llength $north] north, [llength $reserved] reserved M6 tracks obstructed"
+puts "pins: [llength $west] + [llength $east] west, [llength $east] east, [llength $north] north, [llength $reserved] reserved M6 tracks obstructed"
