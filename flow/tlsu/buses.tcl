@@ -4,11 +4,9 @@ global rows taken row_ys site_width row_height
 set block [ord::get_db_block]
 set db [ord::get_db]
 set halo 1.08
-set chain_master [$db findMaster OR2x2_ASAP7_75t_R]
 # A return driver carries its bit's whole net, about 230 um of M6 to four
 # partition pins, since the repairs leave that net unsplit.
 set driver_master [$db findMaster INVx8_ASAP7_75t_R]
-set pin_master [$db findMaster BUFx6f_ASAP7_75t_R]
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -127,7 +125,6 @@ proc edge {inst side} {
 }
 
 set bus_nets {}
-set other_bits {}
 set chains 0
 set returns 0
 foreach lane {0 1} {
@@ -138,98 +135,27 @@ foreach lane {0 1} {
   lassign $lane_parts first second third last
 
   # row-write chain
-  # Synthesis merges the lane's four partitions in one OR4 a bit. The OR4 is
-  # split into OR2 cells beside the second, third and last partition. At the
-  # east edge of the second and third partition the reserved tracks cannot
-  # carry both the chain and the return bus past the partition's own write
-  # pins, so the chain leaves the row: each bit runs to the nearer of the outer
-  # strip and the central channel, and its OR2 cells stand there in a block
-  # beside the channel, nearest bits nearest the row.
-  set row_box [$first getBBox]
-  set row_bottom [microns [$row_box yMin]]
-  set row_top [microns [$row_box yMax]]
-  set chain_bits {}
-  foreach iterm [$first getITerms] {
-    set term [[$iterm getMTerm] getName]
-    if {![string match wr_* $term] || ![$iterm isOutputSignal]} {
-      continue
-    }
-    set inputs {}
-    foreach part $lane_parts {
-      lappend inputs [[$part findITerm $term] getNet]
-    }
-    # a bit that synthesis merged in another form is left to the placer
-    set gate_pins [net_loads [lindex $inputs 0] $first]
-    set gate [[lindex $gate_pins 0] getInst]
-    set merged [expr {[llength $gate_pins] == 1 && [string match OR4* [[$gate getMaster] getName]]}]
-    foreach net [lrange $inputs 1 end] {
-      set loads [net_loads $net NULL]
-      if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $gate} {
-        set merged 0
+  # Each partition merges the chain of the partitions west of it, so a chain
+  # bit crosses a column channel as one net from a partition's east pin to the
+  # next one's west pin on the same track. The nets are kept whole and on the
+  # bus layers, as the return bus is. The first partition's chain inputs are
+  # tied low.
+  foreach column {1 2 3} {
+    set part [lindex $lane_parts $column]
+    set west_part [lindex $lane_parts [expr {$column - 1}]]
+    foreach iterm [$part getITerms] {
+      set term [[$iterm getMTerm] getName]
+      if {![string match wr_in_* $term]} {
+        continue
       }
-    }
-    if {!$merged} {
-      lappend other_bits "$term of lane $lane"
-      continue
-    }
-    set y [pin_y $iterm]
-    set above [expr {$row_top - $y < $y - $row_bottom}]
-    set depth [expr {$above ? $row_top - $y : $y - $row_bottom}]
-    lappend chain_bits [list $depth $above $term $inputs $gate]
-  }
-
-  # The blocks keep 4 um from the row, where the partitions' own pins escape,
-  # and 1.6 um in the central channel, which has no such pins but holds both
-  # lanes' blocks in 12 um.
-  set gate_width [microns [$chain_master getWidth]]
-  set ranks {0 0 1 0}
-  foreach bit [lsort -real -index 0 $chain_bits] {
-    lassign $bit depth above term inputs gate
-    set rank [dict get $ranks $above]
-    dict incr ranks $above
-    set outer [expr {$above == ($lane == 0)}]
-    set clear [expr {$outer ? 4.0 : $halo + 0.5}]
-    set per_row [expr {$outer ? 16 : 32}]
-    set offset [expr {$clear + ($rank / $per_row) * [microns $row_height]}]
-    set y [expr {$above ? $row_top + $offset : $row_bottom - $offset}]
-    set x_offset [expr {$halo + ($rank % $per_row) * $gate_width}]
-    foreach gate_iterm [$gate getITerms] {
-      if {[$gate_iterm isOutputSignal]} {
-        set output [$gate_iterm getNet]
+      set net [$iterm getNet]
+      set source [$west_part findITerm [regsub {^wr_in_} $term wr_]]
+      if {$net eq "NULL" || [$source getNet] ne $net || [llength [$net getITerms]] != 2} {
+        utl::error FLW 918 "$term of [$part getName] is not one net from [$west_part getName]"
       }
+      lappend bus_nets $net
+      incr chains
     }
-    set base [regsub -all {[\[\]]} "wr_chain${lane}_$term" _]
-    odb::dbInst_destroy $gate
-
-    # each partition output gets a buffer at its pin, for the long way up the
-    # channel, since the partition's own driver is sized for its edge alone
-    set pin_y [expr {$above ? $row_top - $depth : $row_bottom + $depth}]
-    set buffered {}
-    foreach net $inputs part $lane_parts index {0 1 2 3} {
-      set buffer [odb::dbInst_create $block $pin_master "${base}_pin$index"]
-      set driven [odb::dbNet_create $block "${base}_buffered$index"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $driven
-      place_near $buffer [expr {[edge $part east] + $halo + 4.0}] $pin_y 1
-      $buffer setDoNotTouch 1
-      lappend buffered $driven
-    }
-    set inputs $buffered
-
-    set previous [lindex $inputs 0]
-    foreach stage {1 2 3} column_part [list $second $third $last] {
-      set merge [odb::dbInst_create $block $chain_master "${base}_$stage"]
-      [$merge findITerm A] connect $previous
-      [$merge findITerm B] connect [lindex $inputs $stage]
-      if {$stage < 3} {
-        set previous [odb::dbNet_create $block "${base}_merged$stage"]
-      } else {
-        set previous $output
-      }
-      [$merge findITerm Y] connect $previous
-      place_near $merge [expr {[edge $column_part east] + $x_offset}] $y 1
-    }
-    incr chains
   }
 
   # return bus, register and inverter west of the row on the bit's track
@@ -263,7 +189,4 @@ foreach net $bus_nets {
   $net setDoNotTouch 1
 }
 global_connect
-puts "buses: $chains chain bits as OR2 chains beside the rows, $returns return bits placed, [llength $bus_nets] return nets kept"
-if {[llength $other_bits] > 0} {
-  utl::warn FLW 917 "[llength $other_bits] chain bits not merged by an OR4, left as synthesized: [lrange $other_bits 0 4]"
-}
+puts "buses: $chains chain hops between partitions, $returns return bits placed, [llength $bus_nets] bus nets kept"

@@ -78,6 +78,62 @@ foreach order $chains {
 }
 set chains $checked
 
+# scan ports at the chain ends
+# The pin placer set the top's scan ports before the chains existed. Each moves to
+# the free M5 track on the south edge nearest the chain's first or last flop,
+# with one free track to the next pin.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set die_bottom [[$block getDieArea] yMin]
+set track_step [lindex [$m5_grid getGridX] 1]
+set track_step [expr {$track_step - [lindex [$m5_grid getGridX] 0]}]
+set track_origin [lindex [$m5_grid getGridX] 0]
+set moved_ports {}
+for {set chain $first_chain} {$chain < $first_chain + [llength $chains]} {incr chain} {
+    lappend moved_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set south_taken {}
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $moved_ports [$bterm getName]] >= 0} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == $die_bottom} {
+            lappend south_taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+proc place_south_port {name x taken_name track_step track_origin dbu} {
+    upvar 1 $taken_name south_taken
+    set track [expr {round(double($x - $track_origin) / $track_step)}]
+    for {set tries 0} {$tries < 400} {incr tries} {
+        foreach candidate [list [expr {$track + $tries}] [expr {$track - $tries}]] {
+            set candidate_x [expr {$track_origin + $candidate * $track_step}]
+            set free 1
+            foreach taken $south_taken {
+                if {abs($taken - $candidate_x) < 2 * $track_step} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                place_pin -pin_name $name -layer M5 -location [list [expr {$candidate_x / double($dbu)}] 0.042] \
+                    -pin_size {0.024 0.084}
+                lappend south_taken $candidate_x
+                return
+            }
+        }
+    }
+    error "scan: no free south track for $name"
+}
+set chain $first_chain
+foreach order $chains {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list [lindex $order 0] [lindex $order end]] {
+        place_south_port $name [lindex [$inst getLocation] 0] south_taken $track_step $track_origin $dbu
+    }
+    incr chain
+}
+
 # The cells that the buses hook placed by hand, the return registers among them, are
 # under dont_touch, which also bars new connections to them. It is lifted for the
 # stitch and the scan_en tree, and set again at the end.
