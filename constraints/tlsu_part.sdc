@@ -51,12 +51,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -min 0 $other_inputs
 
     # The row-write chain crosses the four partitions of a lane within one cycle. These
-    # delays leave 200 ps from the own write register to wr_* and 150 ps from wr_in_*.
-    set_input_delay {*}$outside -max 50 $chain_inputs
+    # delays leave 250 ps from the own write register to wr_* and 150 ps from wr_in_*.
+    set_input_delay {*}$outside -max 100 $chain_inputs
     set_input_delay {*}$outside -min 0 $chain_inputs
 
     set row_write [get_ports {wr_valid wr_treg* wr_col wr_index* wr_esize* wr_count* wr_data*}]
-    set_output_delay {*}$outside -max 679 $row_write
+    set_output_delay {*}$outside -max 629 $row_write
     set_output_delay {*}$outside -min 0 $row_write
 
     set other_outputs [delete_from_list [all_outputs] $row_write]

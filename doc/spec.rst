@@ -589,8 +589,8 @@ Partition port budgets
 ==================== ============ ============
 ports                input delay  output delay
 ==================== ============ ============
-``wr_in_*``          50 ps
-``wr_*``                          679 ps
+``wr_in_*``          100 ps
+``wr_*``                          629 ps
 other ports          300 ps       300 ps
 every port, shift    4.0 ns       4.0 ns
 ==================== ============ ============
@@ -608,8 +608,8 @@ The row-write chain of a lane crosses its four partitions in one cycle, from
 the own write register of the first partition to the chain register in the east
 strip. One constraint file serves the partition in every column, so each
 partition's share of the chain is set by its port delays alone. After the 30 ps
-setup uncertainty the cycle holds 879 ps. The output delay of 679 ps leaves 200
-ps from the clock to a ``wr_*`` pin, and with the input delay of 50 ps it
+setup uncertainty the cycle holds 879 ps. The output delay of 629 ps leaves 250
+ps from the clock to a ``wr_*`` pin, and with the input delay of 100 ps it
 leaves 150 ps from a ``wr_in_*`` pin to the ``wr_*`` pin of the same bit. No
 register takes ``wr_in_*``, so the input delay bounds that path alone.
 
@@ -619,7 +619,7 @@ arrival:
 ======================== ============================================== ========
 step                     derivation                                     time
 ======================== ============================================== ========
-own register to east pin first partition, partition budget              200.0 ps
+own register to east pin first partition, partition budget              250.0 ps
 three channel hops       12 um of M6 each, 142 ohm and 2.11 fF at the   0.8 ps
                          kit's 11.86 ohm/um and 0.176 fF/um, into a
                          0.66 fF pin, 0.25 ps each before the derate
@@ -631,14 +631,17 @@ east strip wire          up to 30 um of M6 (356 ohm, 5.28 fF) into a    7.5 ps
 clock skew               partitions against the chain register, as      30.0 ps
                          sign-off allows among port registers
 chain register setup     ``SDFHx1`` at 20 ps data slew                  40.0 ps
-total                                                                   728.3 ps
+total                                                                   778.3 ps
 ======================== ============================================== ========
 
-The chain arrives 151 ps ahead of the 879 ps, and this margin stays with the
+The chain arrives 101 ps ahead of the 879 ps, and this margin stays with the
 top. A hop loads the partition's output with 2.77 fF, less than the 4 fF that
 its budget is timed with, so it adds no driver delay. The pin capacitance is
 estimated from the ``ret_data`` inputs of the partition's slow timing view
-(run 21), which has no ``wr_in_*`` pins yet. The partition times ``wr_in_*``
+(run 21), which has no ``wr_in_*`` pins. The first split gave 200 ps to the
+own register and 50 ps to the input, and the first layout with the chain
+missed the 200 ps by 33 ps at global route (run 24), so 50 ps of the margin
+moved to the own register. The partition times ``wr_in_*``
 with the top's ``BUFx4`` driver, while the real driver is the output buffer
 of the partition to the west, so the flat timing of the top checks the chain
 as a whole.

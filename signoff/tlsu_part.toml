@@ -20,14 +20,14 @@ vars = { SIGNOFF_MODE = "shift" }
 [[timing.port]]
 name = "wr_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.050]
+input_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-output_ns = [0.0, 0.679]
+output_ns = [0.0, 0.629]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
