@@ -121,7 +121,7 @@ if {$utilization < 48.0 || $utilization > 58.0} {
 # pins: sides, layers and the reserved M6 tracks
 set m6 [$tech findLayer M6]
 set track_y [[$block findTrackGrid $m6] getGridY]
-set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
+set phase 0
 set track_index {}
 foreach y $track_y {
     dict set track_index $y [dict size $track_index]
@@ -129,7 +129,7 @@ foreach y $track_y {
 proc reserved_track {box} {
     global track_index phase
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    expr {[dict exists $track_index $y] && [dict get $track_index $y] % 3 == $phase}
+    expr {[dict exists $track_index $y] && [dict get $track_index $y] % 2 == $phase}
 }
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -147,7 +147,7 @@ foreach bterm [$block getBTerms] {
     }
     set direction [$bterm getIoType]
     if {[string match ret_* $name] && $direction eq "INPUT" || [string match wr_* $name]} {
-        set side [expr {[string match ret_* $name] ? "west" : "east"}]
+        set side [expr {[string match ret_* $name] || [string match wr_in_* $name] ? "west" : "east"}]
         set layer M6
     } elseif {$name eq "clk_core"} {
         set side south
@@ -183,7 +183,7 @@ foreach obstruction [$block getObstructions] {
         incr blocked
     }
 }
-set reserved [expr {([llength $track_y] - $phase + 2) / 3}]
+set reserved [expr {([llength $track_y] + 1) / 2}]
 if {$blocked != $reserved} {
     miss "$blocked M6 obstructions for $reserved reserved tracks"
 }

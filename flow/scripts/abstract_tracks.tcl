@@ -12,7 +12,6 @@ set half_width [expr {[$m6 getWidth] / 2}]
 # partition's own tracks are blocked, so the top can run its buses straight across
 # on the reserved ones; the supply straps stay open as pins for the top's vias.
 set track_y [[$block findTrackGrid $m6] getGridY]
-set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
 set straps {}
 foreach name {VDD VSS} {
     foreach pin [[$block findBTerm $name] getBPins] {
@@ -26,7 +25,7 @@ set run {}
 set index -1
 foreach y $track_y {
     incr index
-    if {$index % 3 == $phase || [dict exists $straps $y]} {
+    if {$index % 2 == 0 || [dict exists $straps $y]} {
         if {[llength $run]} {
             lappend runs $run
         }
@@ -46,13 +45,86 @@ foreach run $runs {
         [expr {([lindex $run end] + $half_width) / double($dbu)}]]
 }
 
+# The row-write chain enters and leaves on the same reserved track, so a top
+# wire over the partition on that track would meet both pins. Those tracks are
+# closed between the pins, as the partition's own layout closes them.
+set pin_reach 0.640
+set chain_tracks 0
+foreach bterm [$block getBTerms] {
+    if {![string match wr_in_* [$bterm getName]]} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
+                $pin_reach [expr {($y - $half_width) / double($dbu)}] \
+                [expr {$width - $pin_reach}] [expr {($y + $half_width) / double($dbu)}]]
+            incr chain_tracks
+        }
+    }
+}
+
+# supply pins at the partition's own cuts
+# A strap pin is one rectangle, and the top's drop analysis draws the whole
+# partition's current from the rectangle's centre, so run 23 read 7% at the
+# partitions where the straps' own cuts see about 1.4%. Each strap gets a short
+# pin over every pair of M5 to M6 cuts that feeds the partition's grid, which is
+# where the current leaves the strap in the layout.
+set m5 [$tech findLayer M5]
+set supply_ports {}
+foreach name {VDD VSS} {
+    set places {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+                set bottom [$via getBottomLayer]
+                set top [$via getTopLayer]
+            } else {
+                set bottom [$via getBottomLayer]
+                set top [$via getTopLayer]
+            }
+            if {$bottom ne $m5 || $top ne $m6} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            # cuts of one crossing lie within one M5 strap's width
+            dict set places [list $y [expr {int(floor($x / (0.2 * $dbu)))}]] [list $x $y]
+        }
+    }
+    set ports ""
+    dict for {key place} $places {
+        lassign $place x y
+        append ports [format "    PORT\n      LAYER M6 ;\n        RECT  %.3f %.3f %.3f %.3f ;\n    END\n" \
+            [expr {($x - 0.064 * $dbu) / double($dbu)}] [expr {($y - $half_width) / double($dbu)}] \
+            [expr {($x + 0.064 * $dbu) / double($dbu)}] [expr {($y + $half_width) / double($dbu)}]]
+    }
+    if {[dict size $places] == 0} {
+        error "abstract: no M5 to M6 cut on $name"
+    }
+    dict set supply_ports $name [list [dict size $places] $ports]
+}
+
 set handle [open $lef_file r]
 set lef [read $handle]
 close $handle
 if {![regsub {    LAYER M6 ;\n     RECT [^\n]*;\n} $lef $obstruction lef]} {
     error "abstract: no M6 blockage found in $lef_file"
 }
+foreach name {VDD VSS} {
+    lassign [dict get $supply_ports $name] count ports
+    if {![regsub "(  PIN $name\n.*?)(  END $name\n)" $lef "\\1[string map {& \\&} $ports]\\2" lef]} {
+        error "abstract: no pin $name in $lef_file"
+    }
+}
 set handle [open $lef_file w]
 puts -nonewline $handle $lef
 close $handle
-puts "abstract: M6 blocked in [llength $runs] bands, [expr {([llength $track_y] - $phase + 2) / 3}] reserved tracks and [dict size $straps] straps open"
+puts "abstract: [lindex [dict get $supply_ports VDD] 0] VDD and [lindex [dict get $supply_ports VSS] 0] VSS pins at the strap cuts"
+puts "abstract: $chain_tracks chain tracks closed between their pins"
+puts "abstract: M6 blocked in [llength $runs] bands, [expr {([llength $track_y] + 1) / 2}] reserved tracks and [dict size $straps] straps open"

@@ -3,20 +3,31 @@ set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # height from the top's buses
-# Every third M6 track is the top's. The return bus lands on the west edge and the
-# row-write chain leaves the east edge, each on a track of its own, so the height
-# holds one reserved track for every bus wire plus a spare share. It is also a whole
-# number of rows, and the M6 grid maps onto itself when the partition is mirrored.
+# Every other M6 track is the top's. The return bus lands on the west edge and the
+# row-write chain crosses from the west edge to the east edge, each bit on a track
+# of its own, and the reserved tracks are taken in threes, a return bit, a free
+# track and a chain bit, for each bit of the wider bus. A chain track holds pins
+# at both edges, and the top has no other layer to cross a partition east to
+# west, so the middle tracks and 8% more threes are kept free for its clock and
+# signal wires. With every third track and 8% spare, the top's clock
+# branches ran round the partitions and its tree spread over 350 ps on the global
+# routes (top run 24), and a third more pairs on every third track made the
+# partition too narrow beside its macros to route. The height is also a whole
+# number of rows with an odd number of M6 tracks, so that the M6 grid and the
+# reserved tracks map onto themselves when the partition is mirrored.
 set m6_pitch [expr {[[$tech findLayer M6] getPitch] / double($dbu)}]
 set row_height 0.27
-set bus_wires [expr {[llength [get_ports -filter "direction == input" ret_*]] + [llength [get_ports -filter "direction == output" wr_*]]}]
-set reserved_needed [expr {int(ceil($bus_wires * 1.04))}]
-set rows [expr {int(ceil($reserved_needed * 3 * $m6_pitch / $row_height))}]
+set return_wires [llength [get_ports -filter "direction == input" ret_*]]
+set chain_wires [llength [get_ports -filter "direction == output" wr_*]]
+set bus_wires [expr {$return_wires + $chain_wires}]
+set reserved_needed [expr {int(ceil(3 * max($return_wires, $chain_wires) * 1.08))}]
+set rows [expr {int(ceil($reserved_needed * 2 * $m6_pitch / $row_height))}]
 while {1} {
     set height [expr {$rows * $row_height}]
     set tracks [expr {int(round(($height - $m6_pitch / 2) / $m6_pitch)) + 1}]
-    set reserved [expr {$tracks / 3}]
-    if {round($height * 1000) % round($m6_pitch * 1000) == round($m6_pitch * 500) && $reserved >= $reserved_needed} {
+    set reserved [expr {($tracks + 1) / 2}]
+    if {round($height * 1000) % round($m6_pitch * 1000) == round($m6_pitch * 500) && $tracks % 2 == 1 &&
+        $reserved >= $reserved_needed} {
         break
     }
     incr rows

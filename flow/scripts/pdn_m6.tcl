@@ -7,12 +7,11 @@ set via [$tech findVia VIA56]
 set half_width [expr {[$m6 getWidth] / 2}]
 
 # M6 straps and supply pins
-# The straps are VDD and VSS pairs on the two partition tracks between reserved ones,
-# every 15th track period, so they stay off the top's tracks in both orientations.
+# The straps are VDD and VSS pairs on the partition tracks either side of a reserved
+# one, every 46 tracks, so they stay off the top's tracks in both orientations.
 # They are drawn here because the grid generator places no via between a minimum
 # width M6 wire and a wide M5 strap.
 set track_y [[$block findTrackGrid $m6] getGridY]
-set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
 set dbu [$block getDbUnitsPerMicron]
 set straps 0
 set floating 0
@@ -44,7 +43,7 @@ foreach name {VSS VDD} offset {1 2} {
             }
         }
     }
-    for {set k [expr {21 + ($phase + $offset) % 3}]} {$k < [llength $track_y]} {incr k 45} {
+    for {set k [expr {19 + 2 * $offset}]} {$k < [llength $track_y]} {incr k 46} {
         set y [lindex $track_y $k]
 
         # a strap past the ends of the M5 straps would float

@@ -10,19 +10,26 @@ proc port_names {pattern direction} {
 }
 
 # reserved M6 tracks
-# Every third M6 track belongs to the top. The phase is chosen so that the set maps
-# onto itself when the partition is mirrored about its middle (MX copies).
+# Every other M6 track belongs to the top, the first and last among them. The
+# track count is odd, so the set maps onto itself when the partition is mirrored
+# about its middle (MX copies).
 set m6 [$tech findLayer M6]
 set track_y [lmap y [[$block findTrackGrid $m6] getGridY] {expr {$y / double($dbu)}}]
-set phase [expr {(2 * ([llength $track_y] - 1)) % 3}]
+if {[llength $track_y] % 2 == 0} {
+    error "pins: [llength $track_y] M6 tracks, an odd count expected"
+}
 set reserved {}
-for {set k $phase} {$k < [llength $track_y]} {incr k 3} {
+for {set k 0} {$k < [llength $track_y]} {incr k 2} {
     lappend reserved [lindex $track_y $k]
 }
 
 # return bus on the west edge, row writes on the east edge
-# The two buses alternate on the reserved tracks, each centred on the edge, with the
-# wide data bus split around its control bits.
+# The reserved tracks are taken in threes, the first for a return bit and the
+# third for a chain bit, with the wide data buses split around their control
+# bits. The middle track of each three and the threes left over, spread evenly
+# over the height, are free for the top to cross the partition east to west.
+# The first and last threes stay free, since pins on the outermost tracks are
+# reached only from outside the die.
 set return_data [port_names ret_data* input]
 set return_control [port_names {ret_valid ret_fault ret_slot*} input]
 set half [expr {[llength $return_data] / 2}]
@@ -33,16 +40,23 @@ set write_control [lsort -dictionary [lsearch -all -inline -not [port_names wr_*
 set half [expr {[llength $write_data] / 2}]
 set east [concat [lrange $write_data 0 $half-1] $write_control [lrange $write_data $half end]]
 
-set even {}
-set odd {}
-foreach {first second} $reserved {
-    lappend even $first
-    if {$second ne ""} {
-        lappend odd $second
+set groups {}
+foreach {first middle third} $reserved {
+    if {$third ne ""} {
+        lappend groups [list $first $third]
     }
 }
-if {[llength $west] > [llength $even] || [llength $east] > [llength $odd]} {
+set used [expr {max([llength $west], [llength $east])}]
+set inner [expr {[llength $groups] - 2}]
+if {$used > $inner} {
     error "pins: [llength $west] + [llength $east] bus pins need more than [llength $reserved] reserved tracks"
+}
+set even {}
+set odd {}
+for {set index 0} {$index < $used} {incr index} {
+    lassign [lindex $groups [expr {1 + ($index * $inner + $inner / 2) / $used}]] first third
+    lappend even $first
+    lappend odd $third
 }
 set west_tracks [lrange $even [expr {([llength $even] - [llength $west]) / 2}] end]
 set east_tracks [lrange $odd [expr {([llength $odd] - [llength $east]) / 2}] end]
