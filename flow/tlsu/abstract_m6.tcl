@@ -68,6 +68,7 @@ set output {}
 set in_obs 0
 set layer ""
 set narrowed 0
+set bands 0
 set m5_replaced 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
@@ -88,14 +89,16 @@ foreach line $lines {
     set m5_replaced 1
     continue
   } elseif {$in_obs && $layer eq "M6" &&
-            [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1] &&
-            $y1 - $y0 > 2 * $m6_spacing + 1e-6} {
-    set line [format "%s%s %.3f %s %.3f ;" $lead $x0 [expr {$y0 + $m6_spacing}] $x1 [expr {$y1 - $m6_spacing}]]
-    incr narrowed
+            [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+    incr bands
+    if {$y1 - $y0 > 2 * $m6_spacing + 1e-6} {
+      set line [format "%s%s %.3f %s %.3f ;" $lead $x0 [expr {$y0 + $m6_spacing}] $x1 [expr {$y1 - $m6_spacing}]]
+      incr narrowed
+    }
   }
   lappend output $line
 }
-if {$narrowed == 0 || !$m5_replaced} {
+if {$bands == 0 || !$m5_replaced} {
   puts stderr "abstract_m6: no M6 blockage band or no M5 blockage in $source"
   exit 1
 }
@@ -103,4 +106,4 @@ if {$narrowed == 0 || !$m5_replaced} {
 set handle [open $target w]
 puts -nonewline $handle [join $output "\n"]
 close $handle
-puts "abstract_m6: $narrowed M6 bands narrowed, [llength $edge_pins] outer edge pins cleared on M5 in $target"
+puts "abstract_m6: $narrowed of $bands M6 bands narrowed, [llength $edge_pins] outer edge pins cleared on M5 in $target"

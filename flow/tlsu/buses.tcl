@@ -170,7 +170,7 @@ foreach lane {0 1} {
     }
     set inverter [[net_driver $net] getInst]
     set register_pin [net_driver [[$inverter findITerm A] getNet]]
-    if {![string match INV* [[$inverter getMaster] getName]] || $register_pin eq "NULL"} {
+    if {![string match *INV* [[$inverter getMaster] getName]] || $register_pin eq "NULL"} {
       utl::error FLW 916 "$term of lane $lane is not driven by a register and inverter"
     }
     set register [$register_pin getInst]

@@ -34,6 +34,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+# The partitions' taps are the RVT cell, and LVS counts a well as tapped only by
+# a tap master that the top also uses, so the top takes the same cell.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 export BUMP_SOURCES ?= $(PROJECT_ROOT)/build/tlsu/power_sources.toml
@@ -63,6 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_partitions.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# mean clock arrival at the partition's port registers behind its clock pin, at
+# SS (the partition's sign-off clock report), which the branch to the partitions'
+# clock pins is aligned to
+export PARTITION_CLOCK_LATENCY = 330
 
 # routing, fill and the merged layout
 # Global routing keeps some overflow in the column channels, which detailed

@@ -188,6 +188,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] partition_clock.tcl]
+tlsu_align_partition_clock {estimate_parasitics -placement}
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 

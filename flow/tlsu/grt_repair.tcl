@@ -2,6 +2,23 @@
 # The flow's own repair step is skipped so that hold can take the HB delay
 # cells after setup is repaired, as in cts_repair.tcl.
 estimate_parasitics -global_routing
+report_clock_latency -include_internal_latency
+
+# The tree was balanced on placement estimates, which let a branch run east
+# and west over a partition. Over the partitions the top has no free
+# horizontal layer, so the global routes take those branches round through the
+# strips, up to 300 um further, and the registers behind them clock up to
+# 200 ps late (top run 24). The tree is evened out again on the global routes
+# before any repair.
+repair_clock_tree -no_timing
+source [file join [file dirname [info script]] partition_clock.tcl]
+tlsu_align_partition_clock {estimate_parasitics -global_routing}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_latency -include_internal_latency
+
 repair_design_helper
 global_route -start_incremental
 detailed_placement
