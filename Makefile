@@ -31,13 +31,18 @@ top-withdrawn:
 	python3 scripts/check_withdrawn.py $(TOP_NETLIST) $(TOP_PLACED_DEF) $(wildcard $(TOP_BUILD)/final/tlsu.def)
 
 # every level from the committed files to GDS, the sign-off command on each,
-# then the project's own checks; a failing verdict does not stop the others
+# then the project's own checks; a failing verdict does not stop the others.
+# The partition's sign-off runs beside the top's layout, which needs only the
+# partition's views, and the top's sign-off waits for it, since it reads the
+# partition's report.
 signoff:
 	$(MAKE) --no-print-directory macros part-final part-views part-route-image
-	-$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route
-	$(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory top-power top-route-image
+	mkdir -p $(BUILD)/so
+	{ $(MAKE) --no-print-directory part-signoff > $(BUILD)/so/part_full.log 2>&1; echo $$? > $(BUILD)/so/part_full.rc; } & \
+	  $(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route \
+	  && { $(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds; } \
+	  && $(MAKE) --no-print-directory top-power top-route-image; \
+	  status=$$?; wait; tail -3 $(BUILD)/so/part_full.log; exit $$status
 	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
 	$(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff
 	$(MAKE) --no-print-directory own-checks
