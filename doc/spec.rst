@@ -881,13 +881,17 @@ region              content
 north strip         core and store-buffer pins over the north-west corner,
                     the clock pin near the middle, lane 0's store and
                     TRF-read slice buses
-south strip         APB, ``pclk`` and scan pins, lane 1's slice buses
+south strip         APB, ``pclk`` and scan pins (the partitions' under their
+                    own scan pins, the top's at its chain ends), lane 1's
+                    slice buses
 west strip          L1D pins, return router, store merge
 east strip          TRF pins, the row-write chain registers and byte masks,
                     TRF read
-column channels     routing, repeaters and, in the middle one, the clock
-                    branch of the partitions
-central channel     routing
+column channels     the row-write chain hops and routing; soft placement
+                    blockages keep logic out, repair and clock cells may
+                    stand there
+central channel     the partitions' clock branch and routing, under a soft
+                    placement blockage
 =================== ==========================================================
 
 Placement is free to put the control units where their paths lead. Holding
@@ -919,51 +923,59 @@ utilization:
 ===================== ================================================= ===========
 item                  derivation                                        result
 ===================== ================================================= ===========
-reserved M6 pitch     every third M6 track, 3 x 0.064 um                0.192 um
-bus wires             521 ``ret_*`` inputs and 530 ``wr_*`` outputs     1,051
-reserved tracks       one for each bus wire, and 4% spare               1,094
-partition height      1,094 x 0.192 um = 210.0 um, raised to whole      211.680 um
-                      rows of 0.27 um whose height is 0.032 um past a   (784 rows,
-                      multiple of the M6 pitch, so that the MX copies   1,102
-                      keep the M6 grid                                  reserved)
-partition width       cells 3,078.0 um2 (flops at the area of their     51.408 um
+reserved M6 tracks    every other M6 track, 2 x 0.064 um, the first     0.128 um
+                      and last among them
+bus wires             521 ``ret_*`` inputs and 530 ``wr_*`` outputs,    1,051
+                      the chain's ``wr_in_*`` on the tracks of
+                      ``wr_*``
+reserved tracks       threes of a return track, a free track and a      1,718
+                      chain track for the 530 bits of the wider bus,
+                      and 8% spare
+partition height      whole rows of 0.27 um with an odd number of M6    220.320 um
+                      tracks, 0.032 um past a multiple of the M6        (816 rows,
+                      pitch, so that the MX copies keep the M6 grid     3,443 tracks,
+                      and the reserved set                              1,722
+                                                                        reserved)
+partition width       cells 2,687.7 um2 (flops at the area of their     45.792 um
                       scan twins), macros 2,247.2 um2 and taps
-                      114.3 um2 at 50% utilization over the height, on
-                      a 0.432 um grid (run 15)
+                      95.2 um2 at 50% utilization over the height, on
+                      a 0.432 um grid (run 24)
+partition area        45.792 x 220.320 um                               10,089 um2
 macro block           2 x 8.36 + 2 x 5 um wide, 4 x 33.6 um tall        26.7 x
                                                                         134.4 um
 ===================== ================================================= ===========
 
-The ``wr_in_*`` inputs share the reserved tracks of the ``wr_*`` outputs on the
-opposite edge, so they add nothing to the height. The width of run 15 comes
-from the RTL at 64 reorder entries. No recorded layout of the partition at 32
-entries exists yet, and the same rule will give it a narrower outline. The
-partition was placed at 52.6% utilization in run 03 and reached 57.1% routed in
-run 15, with the clock tree and hold buffers.
+The ``wr_in_*`` inputs share the chain tracks of the ``wr_*`` outputs on the
+opposite edge. A chain track holds pins at both edges, so the abstract closes
+it between them, and the top's only way east or west over a partition is a
+free reserved track. With every third track reserved and 8% spare, the top's
+clock branches and signals that crossed a partition's rows ran round through
+the strips, and its tree spread by 350 ps on the global routes (run 24). With
+every other track reserved, each partition offers the top about 660 free tracks
+(the middle track of each three and the 44 spare threes), spread evenly over
+its height. The partition's own routing keeps the other half of M6, of which
+it used a third in global routing (run 24). Taller partitions with more spare
+tracks were narrower than the macro block allows, and failed global routing
+by 184,000 tracks (run 24).
 
 The top's outline follows from the partition's:
 
 ===================== ================================================= ===========
 item                  derivation                                        result
 ===================== ================================================= ===========
-column pitch          51.408 um and a 12 um channel, on the M5 pitch    63.408 um
-west and east strips  L1D and TRF pins and their registers              30.000 and
-                                                                        30.012 um
-north, south strips   the store, command and TRF-read traffic across    40 um
+column pitch          45.792 um and a 12 um channel, on the M5 pitch    57.792 um
+west and east strips  L1D and TRF pins and their registers              30 um
+north, south strips   the store, command and TRF-read traffic across    60 um
                       the partition columns
 central channel       12 um, on the M6 pitch                            12.000 um
-top width             30 + 4 x 51.408 + 3 x 12 + 30, on the site grid   301.644 um
-top height            40 + 211.68 + 12 + 211.68 + 40, on the row grid   515.430 um
+top width             30 + 3 x 57.792 + 45.792 + 30, on the site grid   279.180 um
+top height            60 + 220.32 + 12 + 220.32 + 60, on the row grid   572.940 um
 ===================== ================================================= ===========
 
-The south row is placed MX at y = 40.000 um, where the partition's M6 tracks
+The south row is placed MX at y = 60.032 um, where the partition's M6 tracks
 fall on the top's tracks after the flip, and the north row R0 at
-y = 263.680 um. The columns start at x = 30.000, 93.408, 156.816 and
-220.224 um. The strips were first 30 um (run 09). The cut west of the second
-partition column was then 930 tracks short in global routing, and at 40 um
-the route trial fell from 9,837 to 2,901 tracks of overflow (commit cfd0921).
-Detailed routing of the top has not closed at 40 um (run 17), so the strip
-width is not final.
+y = 292.352 um. The columns start at x = 30.000, 87.792, 145.584 and
+203.376 um.
 
 ======== ================================== ===================================
 layer    partition                          top
@@ -971,10 +983,10 @@ layer    partition                          top
 M1 to M4 cells, macro pins and rails        cells in the strips and channels,
                                             west and east pins
 M5       routing, straps, outer-edge pins   routing, north and south pins
-M6       routing and narrow straps off the  return buses on every third track
-         reserved tracks, west and east     over each partition, routing in
-         pins on reserved tracks            the strips and channels, west and
-                                            east pins
+M6       routing and narrow straps off the  return buses and free tracks on
+         reserved tracks, west and east     every other track over each
+         pins on reserved tracks            partition, routing in the strips
+                                            and channels, west and east pins
 M7       not used                           routing, joins partition power
 M8, M9   not used                           power, bumps on M9
 ======== ================================== ===================================
