@@ -253,6 +253,7 @@ module tlsu_tb;
 
   // measurements
   bit measuring;
+  bit measure_stores;
   int measure_first;
   int measure_last;
   int measure_lines;
@@ -411,7 +412,7 @@ module tlsu_tb;
         entry.enables = 0;
         entry.data = '0;
         return_queue[lane].push_back(entry);
-        if (measuring) begin
+        if (measuring && !measure_stores) begin
           if (measure_first < 0) measure_first = cycle;
           measure_last = cycle;
           measure_lines++;
@@ -430,6 +431,12 @@ module tlsu_tb;
         entry.enables = l1d_st_be[64*lane +: 64];
         entry.data = l1d_st_data[512*lane +: 512];
         ack_queue[lane].push_back(entry);
+        if (measuring && measure_stores) begin
+          if (measure_first < 0) measure_first = cycle;
+          measure_last = cycle;
+          measure_lines++;
+          measure_cycles.push_back(cycle);
+        end
       end
     end
 
@@ -892,8 +899,9 @@ module tlsu_tb;
     desc_gap_percent = 30;
   endtask
 
-  task automatic measure_start();
+  task automatic measure_start(bit stores = 0);
     measuring = 1;
+    measure_stores = stores;
     measure_first = -1;
     measure_last = -1;
     measure_lines = 0;
@@ -995,6 +1003,7 @@ module tlsu_tb;
       sb_drain_cycle[i] = 0;
     end
     measuring = 0;
+    measure_stores = 0;
     measure_first = -1;
     measure_last = -1;
     measure_lines = 0;

@@ -106,6 +106,8 @@
   task automatic test_workload();
     int unaligned_tiles = 96;
     int aligned_tiles = 128;
+    int unaligned_stores = 48;
+    int aligned_stores = 64;
     int mixed_tiles = 48;
     int k = 0;
     start_up();
@@ -132,6 +134,31 @@
     $display("FIGURE tile_cycles_aligned %0.2f", real'(measure_last - measure_first + 1) / aligned_tiles);
     if (measure_last - measure_first + 1 > 8 * aligned_tiles)
       fail($sformatf("aligned tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, aligned_tiles));
+
+    // disjoint store tiles back to back, measured on l1d_st
+    measure_start(1);
+    k = 0;
+    while (k < unaligned_stores) begin
+      send(make_desc(OP_STORE, gen.region + 48'(k * 2048 + 'h40000 + 8), 128, 16, 64, 0, k % 8));
+      k++;
+    end
+    wait_idle();
+    measuring = 0;
+    $display("FIGURE store_tile_cycles_unaligned %0.2f", real'(measure_last - measure_first + 1) / unaligned_stores);
+    if (measure_last - measure_first + 1 > 16 * unaligned_stores)
+      fail($sformatf("unaligned store tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, unaligned_stores));
+
+    measure_start(1);
+    k = 0;
+    while (k < aligned_stores) begin
+      send(make_desc(OP_STORE, gen.region + 48'(k * 1024 + 'h60000), 64, 16, 64, 0, k % 8));
+      k++;
+    end
+    wait_idle();
+    measuring = 0;
+    $display("FIGURE store_tile_cycles_aligned %0.2f", real'(measure_last - measure_first + 1) / aligned_stores);
+    if (measure_last - measure_first + 1 > 8 * aligned_stores)
+      fail($sformatf("aligned store tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, aligned_stores));
 
     // transposed loads and stores for the activity
     k = 0;
