@@ -101,6 +101,26 @@ package tlsu_model_pkg;
       return rows > 1 && distance < longint'(bytes);
     endfunction
 
+    // lines from the lowest row to the end of the highest, counted modulo the line space so that a range may wrap
+    function void line_range(output line_t first, output line_t count);
+      bit [47:0] low = stride[31] ? row_address(int'(rows) - 1) : base;
+      bit [47:0] high = stride[31] ? base : row_address(int'(rows) - 1);
+      bit [47:0] end_byte = high + 48'(bytes) - 48'd1;
+      first = line_t'(low[47:6]);
+      count = line_t'(end_byte[47:6]) - first + 42'd1;
+    endfunction
+
+    function bit overlaps(tlsu_desc other);
+      line_t first;
+      line_t count;
+      line_t other_first;
+      line_t other_count;
+      if (is_error() || other.is_error()) return 0;
+      line_range(first, count);
+      other.line_range(other_first, other_count);
+      return line_t'(other_first - first) < count || line_t'(first - other_first) < other_count;
+    endfunction
+
     function string image();
       string names[4] = '{"load", "store", "transpose", "op3"};
       return $sformatf("tag %0d %s treg %0d base %h stride %0d rows %0d bytes %0d esize %0d",
@@ -193,6 +213,7 @@ package tlsu_model_pkg;
     bit bad[16];
     bit finished[16];
     bit ok[16];
+    int slices_read[16];
     int last_back[16];
     data_t line_data[16][2];
 
@@ -230,6 +251,7 @@ package tlsu_model_pkg;
         bad[r] = 0;
         finished[r] = 0;
         ok[r] = 0;
+        slices_read[r] = 0;
         last_back[r] = -1;
         line_data[r][0] = '0;
         line_data[r][1] = '0;
@@ -297,7 +319,7 @@ package tlsu_model_pkg;
       return -1;
     endfunction
 
-    // an older tile that no longer holds back a store
+    // an older tile that no longer holds back a younger one of its range
     function bit complete_for_fence();
       return state == TILE_ERROR || state == TILE_CANCELLED || all_finished();
     endfunction
@@ -320,7 +342,20 @@ package tlsu_model_pkg;
         bad[r] = 0;
         finished[r] = 0;
         ok[r] = 0;
+        slices_read[r] = 0;
       end
+    endfunction
+
+    // TRF rows that a write of this tile touches: its own row, or for a transposed load one row per element
+    function bit writes_row(int row);
+      if (desc.op == OP_TRANSPOSE) return row < (int'(desc.bytes) + (1 << desc.esize) - 1) >> desc.esize;
+      return row < rows();
+    endfunction
+
+    function bit write_pending(int row);
+      if (is_store() || state == TILE_ERROR || state == TILE_CANCELLED || !writes_row(row)) return 0;
+      if (desc.op != OP_TRANSPOSE) return !ok[row];
+      return !all_ok();
     endfunction
   endclass
 
@@ -398,6 +433,10 @@ package tlsu_model_pkg;
     int rows_in_flight_max;
     int entry_max;
 
+    // the tile that last wrote each TRF row, to order store reads against load writes
+    int row_writer[8][16];
+    bit [5:0] row_writer_tag[8][16];
+
     bit fault_info_valid;
     bit [5:0] fault_info_tag;
     bit [3:0] fault_info_row;
@@ -423,6 +462,11 @@ package tlsu_model_pkg;
       completions[0] = 0;
       completions[1] = 0;
       completions[2] = 0;
+      for (int t = 0; t < 8; t++)
+        for (int r = 0; r < 16; r++) begin
+          row_writer[t][r] = -1;
+          row_writer_tag[t][r] = 0;
+        end
       clear();
     endfunction
 
@@ -560,8 +604,8 @@ package tlsu_model_pkg;
         foreach (tiles[i]) begin
           tlsu_tile older = tiles[i];
           if (older.id >= access.tile.id) break;
-          if (older.is_store() && !older.complete_for_fence())
-            fail($sformatf("load tag %0d requested line %h before store tag %0d was acknowledged",
+          if (older.is_store() && !older.complete_for_fence() && older.desc.overlaps(access.tile.desc))
+            fail($sformatf("load tag %0d requested line %h before the overlapping store tag %0d was acknowledged",
                            access.tile.desc.tag, line, older.desc.tag));
         end
         request_wait[lane] = access;
@@ -667,6 +711,11 @@ package tlsu_model_pkg;
       if ((data & expand_mask(entry.known)) != (entry.data & expand_mask(entry.known)))
         fail($sformatf("trf_wr lane %0d tag %0d row %0d data differs from memory", lane, tile.desc.tag, entry.row));
       regfile.write(treg, column, index, esize, mask, data);
+      for (int r = 0; r < 16; r++)
+        if (column ? |mask[4*r +: 4] : r == index) begin
+          row_writer[treg][r] = tile.id;
+          row_writer_tag[treg][r] = tile.desc.tag;
+        end
       writes_checked++;
       tile.pending_writes--;
       tile.last_write_cycle = cycle;
@@ -764,8 +813,9 @@ package tlsu_model_pkg;
         foreach (tiles[i]) begin
           tlsu_tile older = tiles[i];
           if (older.id >= access.tile.id) break;
-          if (!older.complete_for_fence())
-            fail($sformatf("store tag %0d sent line %h before tag %0d completed", access.tile.desc.tag, line, older.desc.tag));
+          if (!older.complete_for_fence() && older.desc.overlaps(access.tile.desc))
+            fail($sformatf("store tag %0d sent line %h before the overlapping tag %0d completed",
+                           access.tile.desc.tag, line, older.desc.tag));
         end
         if (access.tile.desc.overlapping() && access.row > 0) begin
           tlsu_tile tile = access.tile;
@@ -822,14 +872,34 @@ package tlsu_model_pkg;
       return stores.exists(lane * 512 + int'(tag));
     endfunction
 
+    // a read belongs to the oldest store of the tile register that has not read the row in full
     function void trf_read(int lane, int treg, int row);
-      bit found = 0;
+      tlsu_tile reader = null;
       if (lane != 4 * (row % 2) + (row / 2) % 4)
         fail($sformatf("trf_rd lane %0d reads row %0d of another partition", lane, row));
-      foreach (tiles[i])
-        if (tiles[i].is_store() && tiles[i].state == TILE_ACTIVE && int'(tiles[i].desc.treg) == treg && row < tiles[i].rows())
-          found = 1;
-      if (!found) fail($sformatf("trf_rd lane %0d treg %0d row %0d serves no store tile", lane, treg, row));
+      foreach (tiles[i]) begin
+        tlsu_tile tile = tiles[i];
+        if (tile.is_store() && tile.state == TILE_ACTIVE && int'(tile.desc.treg) == treg && row >= tile.pass_start &&
+            row < tile.rows() && tile.slices_read[row] < 4) begin
+          reader = tile;
+          break;
+        end
+      end
+      if (reader == null) begin
+        fail($sformatf("trf_rd lane %0d treg %0d row %0d serves no store tile", lane, treg, row));
+        return;
+      end
+      reader.slices_read[row]++;
+      if (row_writer[treg][row] > reader.id)
+        fail($sformatf("store tag %0d read TRF row %0d of treg %0d after the younger tag %0d wrote it",
+                       reader.desc.tag, row, treg, row_writer_tag[treg][row]));
+      foreach (tiles[i]) begin
+        tlsu_tile older = tiles[i];
+        if (older.id >= reader.id) break;
+        if (int'(older.desc.treg) == treg && older.write_pending(row))
+          fail($sformatf("store tag %0d read TRF row %0d of treg %0d before the older tag %0d wrote it",
+                         reader.desc.tag, row, treg, older.desc.tag));
+      end
     endfunction
 
     function void done(bit [5:0] tag, int status);
