@@ -44,20 +44,29 @@ package tlsu_bench_pkg;
       else waiting.push_back(desc);
     endfunction
 
-    // two loads of one tile register in flight would race in the TRF
-    function bit treg_loading(int treg, tlsu_model model);
+    // the engine holds a store behind an older load of its tile register, and the core keeps the other pairs apart
+    bit orders_store_after_load = 1;
+    bit orders_load_after_store = 0;
+
+    function bit clash(tlsu_desc desc, int treg, bit store);
+      if (desc.is_error() || int'(desc.treg) != treg) return 0;
+      if (store) return desc.op != OP_STORE && !orders_store_after_load;
+      return desc.op != OP_STORE || !orders_load_after_store;
+    endfunction
+
+    function bit treg_busy(int treg, bit store, tlsu_model model);
       foreach (waiting[i])
-        if (waiting[i].op != OP_STORE && int'(waiting[i].treg) == treg) return 1;
-      if (presenting && presented.op != OP_STORE && int'(presented.treg) == treg) return 1;
+        if (clash(waiting[i], treg, store)) return 1;
+      if (presenting && clash(presented, treg, store)) return 1;
       foreach (model.tiles[i])
-        if (!model.tiles[i].is_store() && int'(model.tiles[i].desc.treg) == treg) return 1;
+        if (clash(model.tiles[i].desc, treg, store)) return 1;
       return 0;
     endfunction
 
-    function int free_treg(tlsu_model model);
+    function int free_treg(tlsu_model model, bit store = 0);
       int start = $urandom_range(7, 0);
       for (int i = 0; i < 8; i++)
-        if (!treg_loading((start + i) % 8, model)) return (start + i) % 8;
+        if (!treg_busy((start + i) % 8, store, model)) return (start + i) % 8;
       return -1;
     endfunction
 
@@ -120,9 +129,9 @@ package tlsu_bench_pkg;
       return make_desc(transpose ? OP_TRANSPOSE : OP_LOAD, base(chance(25)), stride(bytes), rows(), bytes, esize, treg);
     endfunction
 
-    function tlsu_desc store();
+    function tlsu_desc store(int treg);
       int bytes = chance(40) ? 64 : $urandom_range(64, 1);
-      return make_desc(OP_STORE, base(chance(25)), stride(bytes), rows(), bytes, $urandom_range(2, 0), $urandom_range(7, 0));
+      return make_desc(OP_STORE, base(chance(25)), stride(bytes), rows(), bytes, $urandom_range(2, 0), treg);
     endfunction
 
     // kind 0 to 6 picks the rule, any other value a random one

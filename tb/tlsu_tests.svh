@@ -9,13 +9,22 @@
     desc = gen.load(transpose, treg);
   endtask
 
+  task automatic random_store(output tlsu_desc desc);
+    int treg = core.free_treg(model, 1);
+    while (treg < 0) begin
+      @(negedge clk_core);
+      treg = core.free_treg(model, 1);
+    end
+    desc = gen.store(treg);
+  endtask
+
   task automatic send_random(int count, int store_percent, int transpose_percent, int error_percent, int fault_percent = 0);
     int sent = 0;
     while (sent < count) begin
       tlsu_desc desc;
       int kind = $urandom_range(99, 0);
       if (kind < error_percent) desc = gen.error(-1);
-      else if (kind < error_percent + store_percent) desc = gen.store();
+      else if (kind < error_percent + store_percent) random_store(desc);
       else random_load(kind < error_percent + store_percent + transpose_percent, desc);
       if (!desc.is_error()) add_faults(desc, fault_percent);
       if (sb_random && !desc.is_error()) begin
@@ -60,6 +69,65 @@
     tlsu_tile tile = model.find_tag(desc.tag);
     return tile != null && tile.desc == desc;
   endfunction
+
+  // a tile has started once a line request or store line of it is offered
+  function automatic bit has_started(tlsu_desc desc);
+    tlsu_tile tile = model.find_tag(desc.tag);
+    if (tile == null || tile.desc != desc) return !core.holds(desc);
+    return tile.started;
+  endfunction
+
+  // the tile still holds younger tiles of its range
+  function automatic bit fencing(tlsu_desc desc);
+    tlsu_tile tile = model.find_tag(desc.tag);
+    return tile != null && tile.desc == desc && !tile.complete_for_fence();
+  endfunction
+
+  task automatic expect_overtake(tlsu_desc older, tlsu_desc younger, string what, int limit = 2000);
+    int waited = 0;
+    wait_accepted(younger);
+    while (fencing(older) && !has_started(younger) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!has_started(younger) || !fencing(older))
+      fail($sformatf("%s: tag %0d did not start while the older tag %0d of another range was in flight",
+                     what, younger.tag, older.tag));
+  endtask
+
+  task automatic expect_held(tlsu_desc older, tlsu_desc younger, string what, int limit = 3000);
+    int waited = 0;
+    wait_accepted(younger);
+    if (!fencing(older)) fail($sformatf("%s: tag %0d was not in flight when tag %0d was accepted", what, older.tag, younger.tag));
+    while (fencing(older) && waited < limit) begin
+      if (has_started(younger)) begin
+        fail($sformatf("%s: tag %0d started while the older tag %0d of its range was in flight", what, younger.tag, older.tag));
+        break;
+      end
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // L1D answers the older tile late, so the younger one meets it in flight
+  function automatic void delay_answers(tlsu_desc desc, int cycles);
+    for (int r = 0; r < int'(desc.rows); r++)
+      for (int h = 0; h < desc.line_count(r); h++)
+        if (desc.op == OP_STORE) ack_delay_lines[desc.row_line(r, h)] = cycles;
+        else return_delay_lines[desc.row_line(r, h)] = cycles;
+  endfunction
+
+  task automatic range_case(tlsu_desc older, tlsu_desc younger, bit overlap, string what);
+    if (older.overlaps(younger) != overlap) fail($sformatf("%s: bench built ranges that %s", what, overlap ? "do not overlap" : "overlap"));
+    delay_answers(older, 200);
+    send(older);
+    send(younger);
+    if (overlap) expect_held(older, younger, what);
+    else expect_overtake(older, younger, what);
+    wait_idle();
+    ack_delay_lines.delete();
+    return_delay_lines.delete();
+  endtask
 
   // LINES may or may not count a dropped return
   task automatic check_counters();
@@ -161,10 +229,11 @@
       fail($sformatf("aligned store tiles took %0d cycles for %0d tiles", measure_last - measure_first + 1, aligned_stores));
 
     // transposed loads and stores for the activity
+    // the stores read tile registers 6 and 7, which no load here writes, because disjoint tiles run together
     k = 0;
     while (k < mixed_tiles) begin
-      send(make_desc(OP_TRANSPOSE, gen.region + 48'(k * 1024 + 5), 96, 16, 16 << (k % 3), k % 3, k % 8));
-      if (k % 4 == 3) send(make_desc(OP_STORE, gen.region + 48'(k * 2048 + 128 * 1024 + 24), 64, 16, 64, 0, (k + 4) % 8));
+      send(make_desc(OP_TRANSPOSE, gen.region + 48'(k * 1024 + 5), 96, 16, 16 << (k % 3), k % 3, k % 6));
+      if (k % 4 == 3) send(make_desc(OP_STORE, gen.region + 48'(k * 2048 + 128 * 1024 + 24), 64, 16, 64, 0, 6 + k / 4 % 2));
       k++;
     end
     wait_idle();
@@ -330,6 +399,7 @@
   endtask
 
   task automatic test_order();
+    bit [47:0] area;
     tlsu_desc store;
     tlsu_desc load;
     tlsu_desc held;
@@ -355,6 +425,18 @@
     wait_idle();
     if (!rows_equal(model.regfile, 1, 2, 16, 64)) fail("load after store did not read the stored rows");
 
+    // a load of other lines passes a store that waits for l1d_st_ready
+    st_hold = 1;
+    store = make_desc(OP_STORE, gen.region + 48'h100040, 64, 4, 64, 0, 1);
+    load = make_desc(OP_LOAD, gen.region + 48'h100140, 64, 16, 64, 0, 2);
+    send(store);
+    send(load);
+    expect_overtake(store, load, "load beside a store held by l1d_st_ready");
+    wait_done(load, 300);
+    if (!in_flight(store)) fail("store completed while l1d_st_ready is low");
+    st_hold = 0;
+    wait_idle();
+
     // a store after an older tile held on the other lane
     hit_min = 2;
     hit_max = 10;
@@ -367,6 +449,16 @@
     if (!in_flight(store)) fail("store completed while an older load of its line waits on the other lane");
     req_ready_percent[0] = 100;
     wait_idle();
+
+    // the same for a store of other lines, whose lane 1 row leaves at once
+    req_ready_percent[0] = 0;
+    load = make_desc(OP_LOAD, gen.region + 48'h101000, 64, 1, 64, 0, 3);
+    store = make_desc(OP_STORE, gen.region + 48'h101080, 64, 2, 64, 0, 4);
+    send(load);
+    send(store);
+    expect_overtake(load, store, "store beside a load held on lane 0");
+    req_ready_percent[0] = 100;
+    wait_idle();
     st_ready_percent[0] = 0;
     store = make_desc(OP_STORE, gen.region + 48'h2000, 64, 1, 64, 0, 5);
     send(store);
@@ -375,6 +467,15 @@
     st_ready_percent[0] = 100;
     wait_idle();
     if (!row_in_memory(model, 6, 1, store, 0)) fail("younger store did not land last");
+
+    st_ready_percent[0] = 0;
+    store = make_desc(OP_STORE, gen.region + 48'h102000, 64, 1, 64, 0, 5);
+    younger = make_desc(OP_STORE, gen.region + 48'h102080, 64, 2, 64, 0, 6);
+    send(store);
+    send(younger);
+    expect_overtake(store, younger, "store beside an older store held on lane 0");
+    st_ready_percent[0] = 100;
+    wait_idle();
 
     // an older entry holds the tile until its valid falls
     held = make_desc(OP_LOAD, gen.region + 48'h3120, 128, 16, 64, 0, 1);
@@ -401,6 +502,21 @@
     wait_cycles(2);
     send(store);
     send(make_desc(OP_TRANSPOSE, gen.region + 48'h4000, 64, 8, 64, 2, 3));
+    wait_cycles(150);
+    if (!in_flight(store)) fail("store completed while an older store to its line is in the store buffer");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[12] = 0;
+    wait_idle();
+
+    store = make_desc(OP_STORE, gen.region + 48'h104000, 64, 8, 64, 0, 2);
+    load = make_desc(OP_TRANSPOSE, gen.region + 48'h104200, 64, 8, 64, 2, 3);
+    line = store.row_line(6, 0);
+    sb_line_next[12] = line;
+    sb_valid_next[12] = 1;
+    wait_cycles(2);
+    send(store);
+    send(load);
+    expect_overtake(store, load, "transposed load beside a store held by the store buffer");
     wait_cycles(150);
     if (!in_flight(store)) fail("store completed while an older store to its line is in the store buffer");
     model.memory.write(line, '1, {16{$urandom}});
@@ -481,11 +597,11 @@
     sb_valid_next = 0;
     wait_idle();
 
-    // the same with every queue entry taken: a store waits behind the held loads
+    // the same with every queue entry taken: a store of the lines of a held load waits
     req_hold = 1;
     k = 0;
     while (k < 8) begin
-      send(make_desc(k == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 2048 + 'h40000), 64, 4, 64, 0, k));
+      send(make_desc(k == 3 ? OP_STORE : OP_LOAD, gen.region + 48'((k == 3 ? 1 : k) * 2048 + 'h40000), 64, 4, 64, 0, k));
       k++;
     end
     wait_cycles(40);
@@ -507,6 +623,93 @@
     sb_valid_next = 0;
     wait_idle();
 
+    // a store of lines of its own passes the loads, which L1D answers late, and frees the queue
+    k = 0;
+    while (k < 8) begin
+      tlsu_desc desc = make_desc(k == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 2048 + 'h140000), 64, 4, 64, 0, k);
+      if (k == 3) store = desc;
+      else if (k == 0) held = desc;
+      if (k != 3) delay_answers(desc, 300);
+      send(desc);
+      k++;
+    end
+    expect_overtake(held, store, "store of its own lines behind loads answered late");
+    wait_done(store, 250);
+    if (!in_flight(held)) fail("loads answered late completed before the store beside them");
+    wait_idle();
+    return_delay_lines.delete();
+
+    // ranges that share one line but no byte, ranges that adjoin, and ranges that run downwards
+    area = gen.region + 48'h200000;
+    range_case(make_desc(OP_STORE, area + 48'h1000, 64, 4, 32, 0, 1), make_desc(OP_LOAD, area + 48'h10e0, 64, 4, 32, 0, 2), 1,
+               "load sharing the last line of a store");
+    range_case(make_desc(OP_STORE, area + 48'h1400, 64, 4, 32, 0, 1), make_desc(OP_LOAD, area + 48'h1500, 64, 4, 32, 0, 2), 0,
+               "load on the line after a store");
+    range_case(make_desc(OP_LOAD, area + 48'h2000, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h20e0, 64, 4, 32, 0, 4), 1,
+               "store sharing the last line of a load");
+    range_case(make_desc(OP_LOAD, area + 48'h2400, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h2500, 64, 4, 32, 0, 4), 0,
+               "store on the line after a load");
+    range_case(make_desc(OP_STORE, area + 48'h3020, 64, 4, 32, 0, 5), make_desc(OP_STORE, area + 48'h3000, 64, 1, 32, 0, 6), 1,
+               "store sharing the first line of a store");
+    range_case(make_desc(OP_STORE, area + 48'h3420, 64, 4, 32, 0, 5), make_desc(OP_STORE, area + 48'h33c0, 64, 1, 64, 0, 6), 0,
+               "store on the line before a store");
+    range_case(make_desc(OP_STORE, area + 48'h3800, 128, 4, 64, 0, 7), make_desc(OP_LOAD, area + 48'h3840, 64, 1, 64, 0, 0), 1,
+               "load on a line between the rows of a store");
+
+    // a store whose rows run downwards: line B of row 0 is its top, row 7 its bottom
+    range_case(make_desc(OP_STORE, area + 48'h4030, -128, 8, 64, 0, 1), make_desc(OP_LOAD, area + 48'h4070, 64, 1, 16, 0, 2), 1,
+               "load sharing the top line of a downward store");
+    range_case(make_desc(OP_STORE, area + 48'h4030, -128, 8, 64, 0, 1), make_desc(OP_LOAD, area + 48'h3c80, 64, 1, 16, 0, 2), 1,
+               "load sharing the bottom line of a downward store");
+    range_case(make_desc(OP_STORE, area + 48'h4030, -128, 8, 64, 0, 1), make_desc(OP_LOAD, area + 48'h4080, 64, 1, 64, 0, 2), 0,
+               "load above a downward store");
+    range_case(make_desc(OP_STORE, area + 48'h4030, -128, 8, 64, 0, 1), make_desc(OP_LOAD, area + 48'h3c40, 64, 1, 64, 0, 2), 0,
+               "load below a downward store");
+    range_case(make_desc(OP_STORE, area + 48'h5000, 64, 4, 64, 0, 3), make_desc(OP_LOAD, area + 48'h5180, -64, 4, 64, 0, 4), 1,
+               "downward load sharing the last line of a store");
+    range_case(make_desc(OP_STORE, area + 48'h5400, 64, 4, 64, 0, 3), make_desc(OP_LOAD, area + 48'h55c0, -64, 4, 64, 0, 4), 0,
+               "downward load on the line after a store");
+    range_case(make_desc(OP_LOAD, area + 48'h6030, -128, 8, 64, 0, 5), make_desc(OP_STORE, area + 48'h5c80, 64, 1, 16, 0, 6), 1,
+               "store sharing the bottom line of a downward load");
+    range_case(make_desc(OP_LOAD, area + 48'h6030, -128, 8, 64, 0, 5), make_desc(OP_STORE, area + 48'h5c40, 64, 1, 64, 0, 6), 0,
+               "store below a downward load");
+
+    // a store whose rows wrap past the top of the address space
+    range_case(make_desc(OP_STORE, 48'hffff_ffff_ff80, 64, 4, 64, 0, 7), make_desc(OP_LOAD, 48'h40, 64, 1, 64, 0, 0), 1,
+               "load on a line of a store past the wrap");
+    range_case(make_desc(OP_STORE, 48'hffff_ffff_ff80, 64, 4, 64, 0, 7), make_desc(OP_STORE, 48'hffff_ffff_ff40, 64, 1, 64, 0, 1), 0,
+               "store on the line before a store that wraps");
+
+    // a store of the tile register that an older load of other lines writes waits for the load, which copies the tile
+    load = make_desc(OP_LOAD, area + 48'h8000, 64, 16, 64, 0, 5);
+    store = make_desc(OP_STORE, area + 48'h8400, 64, 16, 64, 0, 5);
+    delay_answers(load, 200);
+    send(load);
+    send(store);
+    wait_accepted(store);
+    while (in_flight(load)) begin
+      if (has_started(store)) begin
+        fail("store of a tile register started while an older load of it was in flight");
+        break;
+      end
+      @(negedge clk_core);
+    end
+    wait_idle();
+    return_delay_lines.delete();
+    for (int r = 0; r < 16; r++)
+      if (!row_in_memory(model, 5, r, load, r) || !row_in_memory(model, 5, r, store, r)) begin
+        fail($sformatf("row %0d of the copy through tile register 5 differs", r));
+        break;
+      end
+    load = make_desc(OP_LOAD, area + 48'h9000, 64, 16, 64, 0, 5);
+    store = make_desc(OP_STORE, area + 48'h9400, 64, 16, 64, 0, 6);
+    delay_answers(load, 200);
+    send(load);
+    send(store);
+    expect_overtake(load, store, "store of another tile register beside a load");
+    wait_idle();
+    return_delay_lines.delete();
+
     // random entries over the lines of coming tiles
     traffic_random();
     sb_random = 1;
@@ -520,6 +723,8 @@
   endtask
 
   task automatic test_stores();
+    tlsu_desc store;
+    tlsu_desc load;
     start_up();
 
     // overlapping rows with random ready
@@ -533,6 +738,16 @@
     wait_idle();
     if (!rows_equal(model.regfile, 4, 4, 1, 64) || model.regfile.rows[4][0] != model.regfile.rows[3][15])
       fail("stride 0 store did not leave row 15 in memory");
+
+    // a load of the next line passes the stride 0 store
+    store = make_desc(OP_STORE, gen.region + 48'h101000, 0, 16, 64, 0, 3);
+    load = make_desc(OP_LOAD, gen.region + 48'h101040, 64, 1, 64, 0, 4);
+    delay_answers(store, 150);
+    send(store);
+    send(load);
+    expect_overtake(store, load, "load beside a stride 0 store");
+    wait_idle();
+    ack_delay_lines.delete();
     send(make_desc(OP_STORE, gen.region + 48'h2010, 32, 16, 64, 0, 5));
     send(make_desc(OP_STORE, gen.region + 48'h3000, -32, 12, 64, 0, 6));
     send(make_desc(OP_STORE, gen.region + 48'h4003, 16, 9, 48, 0, 7));
@@ -707,6 +922,20 @@
     wait_idle();
     if (!rows_equal(model.regfile, 3, 4, 8, 64)) fail("load after a replayed store did not read the stored rows");
 
+    // a load of other lines waits for the replay to be issued, not for its acknowledgements
+    first = make_desc(OP_STORE, gen.region + 48'h122008, 64, 8, 64, 0, 3);
+    second = make_desc(OP_LOAD, gen.region + 48'h122408, 64, 8, 64, 0, 4);
+    store_fault_lines[first.row_line(5, 1)] = 1;
+    send(first);
+    expect_fault(first.tag, 5, 1);
+    send(second);
+    fix_row(first, 5);
+    delay_answers(first, 200);
+    answer(0);
+    expect_overtake(first, second, "load beside a replayed store");
+    wait_idle();
+    ack_delay_lines.delete();
+
     // overlapping rows with a fault in the middle
     st_ready_percent[0] = 60;
     st_ready_percent[1] = 60;
@@ -719,6 +948,19 @@
     send(make_desc(OP_LOAD, gen.region + 48'h23000, 64, 5, 64, 0, 6));
     wait_idle();
 
+    first = make_desc(OP_STORE, gen.region + 48'h123000, 32, 8, 64, 0, 5);
+    second = make_desc(OP_LOAD, gen.region + 48'h123200, 64, 5, 64, 0, 6);
+    store_fault_lines[first.row_line(3, 1)] = 1;
+    ack_delay_lines[first.row_line(0, 0)] = 100;
+    send(first);
+    send(second);
+    expect_overtake(first, second, "load beside a store of overlapping rows");
+    expect_fault(first.tag, 3, 1);
+    fix_row(first, 3);
+    answer(0);
+    wait_idle();
+    ack_delay_lines.delete();
+
     // cancelled store, then a load of its lines
     first = make_desc(OP_STORE, gen.region + 48'h24000, 64, 6, 64, 0, 7);
     store_fault_lines[first.row_line(1, 0)] = 1;
@@ -728,6 +970,20 @@
     fix_row(first, 1);
     answer(1);
     wait_idle();
+
+    first = make_desc(OP_STORE, gen.region + 48'h124000, 64, 6, 64, 0, 7);
+    second = make_desc(OP_LOAD, gen.region + 48'h124180, 64, 6, 64, 0, 0);
+    store_fault_lines[first.row_line(1, 0)] = 1;
+    ack_delay_lines[first.row_line(1, 0)] = 150;
+    send(first);
+    send(second);
+    expect_overtake(first, second, "load beside a store whose fault comes late");
+    wait_done(second, 300);
+    expect_fault(first.tag, 1, 1);
+    fix_row(first, 1);
+    answer(1);
+    wait_idle();
+    ack_delay_lines.delete();
 
     // rounds of four tiles, two of them faulting, so the reports go through every slot order
     hit_min = 10;
@@ -810,6 +1066,8 @@
   endtask
 
   task automatic test_reset_core();
+    tlsu_desc store;
+    tlsu_desc load;
     bit [31:0] value;
     bit error;
     int waits;
@@ -895,6 +1153,21 @@
     apb_check(REG_STATUS, 0, 32'h7);
     check_counters();
     if (core_resets != 5) fail($sformatf("%0d core resets seen, expected 5", core_resets));
+
+    // the range of a store ended by a core reset holds no tile after it
+    traffic_defaults();
+    store = make_desc(OP_STORE, gen.region + 48'h130000, 64, 16, 64, 0, 3);
+    load = make_desc(OP_LOAD, gen.region + 48'h130000, 64, 16, 64, 0, 4);
+    delay_answers(store, 400);
+    send(store);
+    wait_cycles(80);
+    if (!fencing(store)) fail("store was not waiting for its acknowledgements at the core reset");
+    core_reset_pulse(4);
+    ack_delay_lines.delete();
+    send(load, 1);
+    wait_ready(200);
+    wait_done(load, 300);
+    check_counters();
   endtask
 
   task automatic test_reset_apb();
@@ -1162,6 +1435,14 @@
     send(store);
     send(make_desc(OP_LOAD, gen.region + 48'h1010, 32, 16, 64, 0, 7));
     wait_idle();
+    store = make_desc(OP_STORE, gen.region + 48'h101010, 32, 16, 64, 0, 6);
+    load = make_desc(OP_LOAD, gen.region + 48'h101250, 32, 16, 64, 0, 7);
+    delay_answers(store, 200);
+    send(store);
+    send(load);
+    expect_overtake(store, load, "load of other two-line rows beside a store");
+    wait_idle();
+    ack_delay_lines.delete();
     send_random(20, 30, 30, 0);
     wait_idle();
     check_counters();
