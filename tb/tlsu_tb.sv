@@ -188,6 +188,7 @@ module tlsu_tb;
   int since_release;
   bit judging;
   int core_resets;
+  bit partition_checks;
 
   // core side
   tlsu_core_queue core;
@@ -655,6 +656,10 @@ module tlsu_tb;
       since_release = 0;
     end else if (reset_low > 0) begin
       $display("[%0d] core reset released after %0d cycles", cycle, reset_low);
+      if (!partition_checks && reset_low >= 8) begin
+        $asserton(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
+        partition_checks = 1;
+      end
       reset_low = 0;
       since_release = 0;
       first_ready_after_reset = -1;
@@ -971,6 +976,7 @@ module tlsu_tb;
     since_release = 0;
     judging = 0;
     core_resets = 0;
+    partition_checks = 0;
     desc_gap_percent = 0;
     accepted_count = 0;
     last_accept_cycle = -1;
@@ -1029,6 +1035,8 @@ module tlsu_tb;
   `include "tlsu_tests.svh"
 
   initial begin
+    // a partition's assertions wait for its registered reset, which starts random until the core reset reaches it
+    $assertoff(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
     init_bench();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
