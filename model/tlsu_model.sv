@@ -607,6 +607,9 @@ package tlsu_model_pkg;
           if (older.is_store() && !older.complete_for_fence() && older.desc.overlaps(access.tile.desc))
             fail($sformatf("load tag %0d requested line %h before the overlapping store tag %0d was acknowledged",
                            access.tile.desc.tag, line, older.desc.tag));
+          if (older.is_store() && !older.complete_for_fence() && older.desc.treg == access.tile.desc.treg)
+            fail($sformatf("load tag %0d requested line %h before store tag %0d of its tile register completed",
+                           access.tile.desc.tag, line, older.desc.tag));
         end
         request_wait[lane] = access;
       end
@@ -815,6 +818,10 @@ package tlsu_model_pkg;
           if (older.id >= access.tile.id) break;
           if (!older.complete_for_fence() && older.desc.overlaps(access.tile.desc))
             fail($sformatf("store tag %0d sent line %h before the overlapping tag %0d completed",
+                           access.tile.desc.tag, line, older.desc.tag));
+          if (!older.is_store() && (older.state == TILE_ACTIVE || older.state == TILE_REPORTED) && !older.all_ok() &&
+              older.desc.treg == access.tile.desc.treg)
+            fail($sformatf("store tag %0d sent line %h before load tag %0d of its tile register wrote its last row",
                            access.tile.desc.tag, line, older.desc.tag));
         end
         if (access.tile.desc.overlapping() && access.row > 0) begin

@@ -44,9 +44,9 @@ package tlsu_bench_pkg;
       else waiting.push_back(desc);
     endfunction
 
-    // the engine holds a store behind an older load of its tile register, and the core keeps the other pairs apart
+    // the engine orders a load and a store of one tile register, and the core keeps two loads of one apart
     bit orders_store_after_load = 1;
-    bit orders_load_after_store = 0;
+    bit orders_load_after_store = 1;
 
     function bit clash(tlsu_desc desc, int treg, bit store);
       if (desc.is_error() || int'(desc.treg) != treg) return 0;

@@ -109,20 +109,31 @@
     end
   endtask
 
-  // L1D answers the older tile late, so the younger one meets it in flight
-  function automatic void delay_answers(tlsu_desc desc, int cycles);
+  function automatic bit uses_partition(tlsu_desc desc, int part);
     for (int r = 0; r < int'(desc.rows); r++)
+      if (model.partition_of(r) == part) return 1;
+    return 0;
+  endfunction
+
+  // L1D answers the older tile late, except in the partitions of a spared store, which waits for the load rows there
+  function automatic void delay_answers(tlsu_desc desc, int cycles, tlsu_desc spared = null);
+    for (int r = 0; r < int'(desc.rows); r++) begin
+      if (spared != null && uses_partition(spared, model.partition_of(r))) continue;
       for (int h = 0; h < desc.line_count(r); h++)
         if (desc.op == OP_STORE) ack_delay_lines[desc.row_line(r, h)] = cycles;
         else return_delay_lines[desc.row_line(r, h)] = cycles;
+    end
   endfunction
 
-  task automatic range_case(tlsu_desc older, tlsu_desc younger, bit overlap, string what);
-    if (older.overlaps(younger) != overlap) fail($sformatf("%s: bench built ranges that %s", what, overlap ? "do not overlap" : "overlap"));
-    delay_answers(older, 200);
+  // a load and a store of one tile register are held as if their ranges overlapped
+  task automatic range_case(tlsu_desc older, tlsu_desc younger, bit held, string what);
+    bit register_pair = older.treg == younger.treg && (older.op == OP_STORE) != (younger.op == OP_STORE);
+    if ((older.overlaps(younger) || register_pair) != held) fail($sformatf("%s: bench built a case that is %s", what, held ? "free" : "held"));
+    if (older.op != OP_STORE && younger.op == OP_STORE) delay_answers(older, 200, younger);
+    else delay_answers(older, 200);
     send(older);
     send(younger);
-    if (overlap) expect_held(older, younger, what);
+    if (held) expect_held(older, younger, what);
     else expect_overtake(older, younger, what);
     wait_idle();
     ack_delay_lines.delete();
@@ -623,13 +634,13 @@
     sb_valid_next = 0;
     wait_idle();
 
-    // a store of lines of its own passes the loads, which L1D answers late, and frees the queue
+    // a store of lines of its own passes loads that L1D answers late in other partitions
     k = 0;
+    store = make_desc(OP_STORE, gen.region + 48'h141800, 64, 2, 64, 0, 3);
     while (k < 8) begin
-      tlsu_desc desc = make_desc(k == 3 ? OP_STORE : OP_LOAD, gen.region + 48'(k * 2048 + 'h140000), 64, 4, 64, 0, k);
-      if (k == 3) store = desc;
-      else if (k == 0) held = desc;
-      if (k != 3) delay_answers(desc, 300);
+      tlsu_desc desc = k == 3 ? store : make_desc(OP_LOAD, gen.region + 48'(k * 2048 + 'h140000), 64, 4, 64, 0, k);
+      if (k == 0) held = desc;
+      if (k != 3) delay_answers(desc, 300, store);
       send(desc);
       k++;
     end
@@ -645,9 +656,9 @@
                "load sharing the last line of a store");
     range_case(make_desc(OP_STORE, area + 48'h1400, 64, 4, 32, 0, 1), make_desc(OP_LOAD, area + 48'h1500, 64, 4, 32, 0, 2), 0,
                "load on the line after a store");
-    range_case(make_desc(OP_LOAD, area + 48'h2000, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h20e0, 64, 4, 32, 0, 4), 1,
+    range_case(make_desc(OP_LOAD, area + 48'h2000, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h20e0, 64, 2, 32, 0, 4), 1,
                "store sharing the last line of a load");
-    range_case(make_desc(OP_LOAD, area + 48'h2400, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h2500, 64, 4, 32, 0, 4), 0,
+    range_case(make_desc(OP_LOAD, area + 48'h2400, 64, 4, 32, 0, 3), make_desc(OP_STORE, area + 48'h2500, 64, 2, 32, 0, 4), 0,
                "store on the line after a load");
     range_case(make_desc(OP_STORE, area + 48'h3020, 64, 4, 32, 0, 5), make_desc(OP_STORE, area + 48'h3000, 64, 1, 32, 0, 6), 1,
                "store sharing the first line of a store");
@@ -680,10 +691,10 @@
     range_case(make_desc(OP_STORE, 48'hffff_ffff_ff80, 64, 4, 64, 0, 7), make_desc(OP_STORE, 48'hffff_ffff_ff40, 64, 1, 64, 0, 1), 0,
                "store on the line before a store that wraps");
 
-    // a store of the tile register that an older load of other lines writes waits for the load, which copies the tile
+    // a load and a store of one tile register are ordered whatever their ranges, and the pair copies rows through it
     load = make_desc(OP_LOAD, area + 48'h8000, 64, 16, 64, 0, 5);
-    store = make_desc(OP_STORE, area + 48'h8400, 64, 16, 64, 0, 5);
-    delay_answers(load, 200);
+    store = make_desc(OP_STORE, area + 48'h8400, 64, 2, 64, 0, 5);
+    delay_answers(load, 200, store);
     send(load);
     send(store);
     wait_accepted(store);
@@ -696,17 +707,38 @@
     end
     wait_idle();
     return_delay_lines.delete();
-    for (int r = 0; r < 16; r++)
-      if (!row_in_memory(model, 5, r, load, r) || !row_in_memory(model, 5, r, store, r)) begin
+    for (int r = 0; r < 2; r++)
+      if (!row_in_memory(model, 5, r, load, r) || !row_in_memory(model, 5, r, store, r))
         fail($sformatf("row %0d of the copy through tile register 5 differs", r));
-        break;
-      end
     load = make_desc(OP_LOAD, area + 48'h9000, 64, 16, 64, 0, 5);
-    store = make_desc(OP_STORE, area + 48'h9400, 64, 16, 64, 0, 6);
-    delay_answers(load, 200);
+    store = make_desc(OP_STORE, area + 48'h9400, 64, 2, 64, 0, 6);
+    delay_answers(load, 200, store);
     send(load);
     send(store);
     expect_overtake(load, store, "store of another tile register beside a load");
+    wait_idle();
+    return_delay_lines.delete();
+
+    range_case(make_desc(OP_STORE, area + 48'hb000, 64, 4, 64, 0, 3), make_desc(OP_LOAD, area + 48'hb400, 64, 4, 64, 0, 3), 1,
+               "load of the tile register of an older store");
+    range_case(make_desc(OP_STORE, area + 48'hb800, 64, 4, 64, 0, 3), make_desc(OP_LOAD, area + 48'hbc00, 64, 4, 64, 0, 4), 0,
+               "load of another tile register beside a store");
+
+    // a store row waits for the load rows of its own partition, because the partition's bypass register is its row buffer
+    load = make_desc(OP_LOAD, area + 48'ha000, 64, 1, 64, 0, 1);
+    store = make_desc(OP_STORE, area + 48'ha400, 64, 2, 64, 0, 2);
+    delay_answers(load, 200);
+    send(load);
+    send(store);
+    expect_overtake(load, store, "store row of another partition beside a load");
+    while (fencing(load)) begin
+      tlsu_tile tile = model.find_tag(store.tag);
+      if (tile != null && tile.desc == store && tile.sent[0][0]) begin
+        fail("store row 0 left before the load row of its partition returned");
+        break;
+      end
+      @(negedge clk_core);
+    end
     wait_idle();
     return_delay_lines.delete();
 
