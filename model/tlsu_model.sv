@@ -288,9 +288,10 @@ package tlsu_model_pkg;
       return 0;
     endfunction
 
-    function bit pass_sent();
+    // a store row is issued with its row command, which its first TRF read follows by a cycle
+    function bit pass_issued();
       for (int r = pass_start; r < rows(); r++)
-        if (!row_sent(r)) return 0;
+        if (!row_sent(r) && !(is_store() && slices_read[r] > 0)) return 0;
       return 1;
     endfunction
 
@@ -555,7 +556,7 @@ package tlsu_model_pkg;
         if (other == tile) continue;
         if (other.state == TILE_REPORTED && other.report_cycle <= cycle - 2)
           fail($sformatf("%s: tag %0d started while the fault of tag %0d is unanswered", port, tile.desc.tag, other.desc.tag));
-        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_sent() && other.id < tile.id)
+        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_issued() && other.id < tile.id)
           fail($sformatf("%s: tag %0d started before the replay of tag %0d was sent", port, tile.desc.tag, other.desc.tag));
       end
       tile.started = 1;

@@ -334,13 +334,6 @@ module tlsu_tb;
       fail("a valid or ready output is unknown");
 
     for (int lane = 0; lane < 2; lane++)
-      model.request_port(lane, l1d_req_valid[lane], l1d_req_ready[lane], l1d_req_line[42*lane +: 42],
-                         l1d_req_tag[9*lane +: 9], sb_valid, sb_line);
-    for (int lane = 0; lane < 2; lane++)
-      model.store_port(lane, l1d_st_valid[lane], l1d_st_ready[lane], l1d_st_line[42*lane +: 42],
-                       l1d_st_tag[9*lane +: 9], l1d_st_be[64*lane +: 64], l1d_st_data[512*lane +: 512], sb_valid, sb_line);
-
-    for (int lane = 0; lane < 2; lane++)
       if (trf_wr_valid[lane]) begin
         int latency = model.trf_write(lane, int'(trf_wr_treg[3*lane +: 3]), trf_wr_col[lane], int'(trf_wr_index[4*lane +: 4]),
                                       int'(trf_wr_esize[2*lane +: 2]), trf_wr_mask[64*lane +: 64], trf_wr_data[512*lane +: 512]);
@@ -358,6 +351,13 @@ module tlsu_tb;
 
     for (int lane = 0; lane < 8; lane++)
       if (trf_rd_valid[lane]) model.trf_read(lane, int'(trf_rd_treg[3*lane +: 3]), int'(trf_rd_row[4*lane +: 4]));
+
+    for (int lane = 0; lane < 2; lane++)
+      model.request_port(lane, l1d_req_valid[lane], l1d_req_ready[lane], l1d_req_line[42*lane +: 42],
+                         l1d_req_tag[9*lane +: 9], sb_valid, sb_line);
+    for (int lane = 0; lane < 2; lane++)
+      model.store_port(lane, l1d_st_valid[lane], l1d_st_ready[lane], l1d_st_line[42*lane +: 42],
+                       l1d_st_tag[9*lane +: 9], l1d_st_be[64*lane +: 64], l1d_st_data[512*lane +: 512], sb_valid, sb_line);
 
     if (core_done_valid) begin
       tlsu_tile tile = model.find_tag(core_done_tag);

@@ -125,6 +125,12 @@
     end
   endfunction
 
+  // a store of overlapping rows holds its lane until its last row is sent, so only that row is answered late
+  function automatic void delay_last_row(tlsu_desc desc, int cycles);
+    int last = int'(desc.rows) - 1;
+    for (int h = 0; h < desc.line_count(last); h++) ack_delay_lines[desc.row_line(last, h)] = cycles;
+  endfunction
+
   // a load and a store of one tile register are held as if their ranges overlapped
   task automatic range_case(tlsu_desc older, tlsu_desc younger, bit held, string what);
     bit register_pair = older.treg == younger.treg && (older.op == OP_STORE) != (younger.op == OP_STORE);
@@ -774,7 +780,7 @@
     // a load of the next line passes the stride 0 store
     store = make_desc(OP_STORE, gen.region + 48'h101000, 0, 16, 64, 0, 3);
     load = make_desc(OP_LOAD, gen.region + 48'h101040, 64, 1, 64, 0, 4);
-    delay_answers(store, 150);
+    delay_last_row(store, 40);
     send(store);
     send(load);
     expect_overtake(store, load, "load beside a stride 0 store");
@@ -983,13 +989,13 @@
     first = make_desc(OP_STORE, gen.region + 48'h123000, 32, 8, 64, 0, 5);
     second = make_desc(OP_LOAD, gen.region + 48'h123200, 64, 5, 64, 0, 6);
     store_fault_lines[first.row_line(3, 1)] = 1;
-    ack_delay_lines[first.row_line(0, 0)] = 100;
+    delay_last_row(first, 150);
     send(first);
-    send(second);
-    expect_overtake(first, second, "load beside a store of overlapping rows");
     expect_fault(first.tag, 3, 1);
+    send(second);
     fix_row(first, 3);
     answer(0);
+    expect_overtake(first, second, "load beside the replay of a store of overlapping rows");
     wait_idle();
     ack_delay_lines.delete();
 
@@ -1469,7 +1475,7 @@
     wait_idle();
     store = make_desc(OP_STORE, gen.region + 48'h101010, 32, 16, 64, 0, 6);
     load = make_desc(OP_LOAD, gen.region + 48'h101250, 32, 16, 64, 0, 7);
-    delay_answers(store, 200);
+    delay_last_row(store, 100);
     send(store);
     send(load);
     expect_overtake(store, load, "load of other two-line rows beside a store");
