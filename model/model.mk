@@ -10,7 +10,8 @@ MODEL_TIMEOUT ?= 300
 MODEL_RUMUR = rumur --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off
 MODEL_CC = cc -std=c11 -O2 -mcx16
 
-# switches that bring back a rejected rule, each of which must end in an error
+# switches that bring back a rejected rule, each of which must end in an
+# error
 MODEL_VARIANTS := \
 	tlsu_msg:early_store_start \
 	tlsu_msg:fence_counts_faulted_acks \
@@ -20,10 +21,20 @@ MODEL_VARIANTS := \
 	tlsu_msg:replays_in_any_order \
 	tlsu_msg:core_drains_younger \
 	tlsu_msg:younger_by_acceptance \
+	tlsu_msg:fence_compares_base_lines \
+	tlsu_msg:fence_ignores_negative_stride \
+	tlsu_msg:touching_ranges_disjoint \
+	tlsu_msg:fence_ignores_ranges \
 	tlsu_cycle:untagged_acks \
 	tlsu_cycle:set_from_input_register \
 	tlsu_cycle:store_compares_line_a_only \
-	tlsu_cycle:core_drains_younger
+	tlsu_cycle:core_drains_younger \
+	tlsu_cycle:early_store_start \
+	tlsu_cycle:early_load_start \
+	tlsu_cycle:fence_compares_base_lines \
+	tlsu_cycle:fence_ignores_negative_stride \
+	tlsu_cycle:touching_ranges_disjoint \
+	tlsu_cycle:fence_ignores_ranges
 
 MODEL_BINS := $(addprefix $(MODEL_BUILD)/,$(MODELS))
 
@@ -52,6 +63,12 @@ model: $(MODEL_BINS)
 	  fi; \
 	done
 
+MODEL_FAILURE := Assertion failed\|invariant .* failed\|liveness property .* violated
+
+# the fence without ranges holds no data error, and must instead leave the
+# covers of tiles that run beside older ones unreached after a full search
+MODEL_COVER_VARIANTS := fence_ignores_ranges
+
 # the check order assertions are switched off so that each run shows what
 # goes wrong in memory rather than which rule was broken
 model-variants: | model-tool
@@ -64,9 +81,11 @@ model-variants: | model-tool
 	  $(MODEL_RUMUR) --output $$base.c $$base.m || exit 1; \
 	  $(MODEL_CC) -o $$base $$base.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; rc=$$?; \
-	  if [ $$rc -eq 1 ] && grep -q "Assertion failed\|invariant .* failed\|liveness property .* violated" $$base.log; then \
+	  failure="$(MODEL_FAILURE)"; \
+	  case " $(MODEL_COVER_VARIANTS) " in *" $$s "*) failure="cover .* not hit";; esac; \
+	  if [ $$rc -eq 1 ] && grep -q "$$failure" $$base.log; then \
 	    echo "model: $$m $$s fails as expected:"; \
-	    grep -m 1 "Assertion failed\|invariant .* failed\|liveness property .* violated" $$base.log; \
+	    grep -m 1 "$$failure" $$base.log; \
 	  else \
 	    echo "model: $$m $$s did not fail on a property (exit $$rc), see $$base.log" >&2; exit 1; \
 	  fi; \

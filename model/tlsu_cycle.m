@@ -1,22 +1,28 @@
 -- addresses count 32-byte cells, two to a line, so rows can need line b or
 -- overlap by half a line. the program is two descriptors, one with aligned
--- rows and the other of five shapes: aligned rows, one two-line row, stride
--- 0, stride 32 with 64-byte rows, and three 32-byte rows of which rows 0 and
--- 2 share lane 0. row r owns partition r and descriptor d owns slot d, so the
--- queue and slots never fill.
+-- rows in lines 0 and 1 and the other of eight shapes. five lie in lines 0
+-- and 1: aligned rows, one two-line row, stride 0, stride 32 with 64-byte
+-- rows, and three 32-byte rows of which rows 0 and 2 share lane 0. the other
+-- three reach line 2: two 32-byte rows of stride -32 in line 2 alone, aligned
+-- rows in lines 1 and 2, and aligned rows of stride -64 from line 2 to line
+-- 1. row r owns partition r and descriptor d owns slot d, so the queue and
+-- slots never fill.
 --
 -- each cycle has at most one l1d event (a return or an acknowledgement) and
 -- one core event. l1d reads a line in the cycle it returns it and writes a
 -- store line in the cycle it acknowledges it. a store row command puts its
 -- lines into the store merge at once, so the trf read latency is left out.
--- a row sees its returns and acknowledgements one cycle later, and its entry
--- is free for the cycle after that.
+-- the merge holds two lines a lane and takes a row once its lines fit, so a
+-- one-line row can follow a line that waits for l1d. a row sees its returns
+-- and acknowledgements one cycle later, and its entry is free for the cycle
+-- after that.
 --
 -- the set is loaded from the snoop port in the cycle the descriptor or its
 -- replay is accepted, and the compare uses the registered copy. a two-line
 -- store row is compared line by line and sent as one command after line b.
 -- core reset, fault handler stores and apb are left to the message model,
--- and the core follows the same rules as there.
+-- and the core follows the same rules as there. the tile registers are left
+-- out.
 
 const
   desc_count: 2;
@@ -29,6 +35,13 @@ const
   set_from_input_register: false;
   store_compares_line_a_only: false;
   core_drains_younger: false;
+  early_store_start: false;
+  early_load_start: false;
+  fence_ignores_ranges: false;
+  fence_compares_base_lines: false;
+  fence_ignores_negative_stride: false;
+  touching_ranges_disjoint: false;
+  check_order: true;
 
   tile_base: 1 + scalar_count;
   value_count: tile_base + desc_count * 3;
@@ -41,9 +54,11 @@ type
   rows_t: 0..3;
   half_t: 0..1;
   entry_t: 0..entry_count - 1;
-  cell_t: 0..3;
-  line_t: 0..1;
-  shape_t: 0..4;
+  cell_t: 0..5;
+  line_t: 0..2;
+  bound_t: 0..3;
+  shape_t: 0..7;
+  stride_t: -2..2;
   sb_t: 0..sb_size - 1;
   value_t: 0..value_count - 1;
   order_t: 0..2;
@@ -142,21 +157,29 @@ end;
 
 function shape_base(s: shape_t): cell_t;
 begin
-  if s = 1 then return 1; else return 0; end;
+  switch s
+    case 1: return 1;
+    case 5: return 5;
+    case 6: return 2;
+    case 7: return 4;
+    else return 0;
+  end;
 end;
 
-function shape_stride(s: shape_t): 0..2;
+function shape_stride(s: shape_t): stride_t;
 begin
   switch s
-    case 0: return 2;
+    case 0, 6: return 2;
     case 3, 4: return 1;
+    case 5: return -1;
+    case 7: return -2;
     else return 0;
   end;
 end;
 
 function shape_bytes(s: shape_t): 1..2;
 begin
-  if s = 4 then return 1; else return 2; end;
+  if s = 4 | s = 5 then return 1; else return 2; end;
 end;
 
 function rows(d: desc_t): rows_t;
@@ -192,7 +215,63 @@ end;
 function overlapping(d: desc_t): boolean;
 begin
   return desc[d].op = op_store & rows(d) > 1 &
-         shape_stride(desc[d].shape) < shape_bytes(desc[d].shape);
+         shape_stride(desc[d].shape) * shape_stride(desc[d].shape) <
+           shape_bytes(desc[d].shape) * shape_bytes(desc[d].shape);
+end;
+
+-- tile ranges in lines
+
+function range_low(d: desc_t): line_t;
+var last: cell_t;
+begin
+  last := first_cell(d, rows(d) - 1);
+  if last < first_cell(d, 0) then return last / 2; else return first_cell(d, 0) / 2; end;
+end;
+
+function range_high(d: desc_t): line_t;
+var last: cell_t;
+begin
+  last := first_cell(d, rows(d) - 1);
+  if last < first_cell(d, 0) then return last_cell(d, 0) / 2; else return last_cell(d, rows(d) - 1) / 2; end;
+end;
+
+function ranges_overlap(a: desc_t; b: desc_t): boolean;
+begin
+  return range_low(a) <= range_high(b) & range_low(b) <= range_high(a);
+end;
+
+-- the fence's view of the ranges, which the switches can get wrong
+
+function fence_low(d: desc_t): line_t;
+begin
+  if fence_ignores_negative_stride then return first_cell(d, 0) / 2; else return range_low(d); end;
+end;
+
+function fence_high(d: desc_t): bound_t;
+var stride: stride_t;
+begin
+  if fence_ignores_negative_stride then
+    stride := shape_stride(desc[d].shape);
+    if stride < 0 then stride := -stride; end;
+    return (first_cell(d, 0) + (rows(d) - 1) * stride + shape_bytes(desc[d].shape) - 1) / 2;
+  else
+    return range_high(d);
+  end;
+end;
+
+function fence_meets(a: desc_t; b: desc_t): boolean;
+begin
+  if fence_ignores_ranges then
+    return true;
+  elsif fence_compares_base_lines then
+    return first_cell(a, 0) / 2 = first_cell(b, 0) / 2;
+  elsif touching_ranges_disjoint &
+        fence_low(a) != fence_high(a) & fence_low(b) != fence_high(b) &
+        (fence_high(a) = fence_low(b) | fence_high(b) = fence_low(a)) then
+    return false;
+  else
+    return fence_low(a) <= fence_high(b) & fence_low(b) <= fence_high(a);
+  end;
 end;
 
 function tile_value(d: desc_t; r: row_t): value_t;
@@ -210,6 +289,19 @@ end;
 function needed(d: desc_t; r: row_t; h: half_t): boolean;
 begin
   return r < rows(d) & (h = 0 | two_lines(d, r));
+end;
+
+function in_flight(d: desc_t): boolean;
+begin
+  return desc[d].state = d_active &
+         exists r: row_t do exists h: half_t do needed(d, r, h) & desc[d].lines[r][h] = l_out end end;
+end;
+
+function fence_waits(q: desc_t): boolean;
+begin
+  return desc[q].state = d_queued & addr_gen = desc_count &
+         !(exists o: desc_t do o < q & desc[o].state = d_queued end) &
+         !(exists o: desc_t do desc[o].state = d_active & desc[o].fault != f_none end);
 end;
 
 function row_finished(d: desc_t; r: row_t): boolean;
@@ -449,6 +541,7 @@ var
   found: boolean;
   issued: boolean;
   low: row_t;
+  place: half_t;
 begin
   next := desc;
   next_rob := rob;
@@ -458,14 +551,18 @@ begin
   -- port checks on this cycle's outputs
   for l: lane_t do
     if request[l].valid then
-      assert !(exists q: desc_t do q < request[l].desc & incomplete(q) & desc[q].op = op_store end)
-        "load line requested before an older store tile completed";
+      assert !check_order |
+             !(exists q: desc_t do q < request[l].desc & incomplete(q) & desc[q].op = op_store &
+               ranges_overlap(q, request[l].desc) end)
+        "load line requested before an older overlapping store tile completed";
       assert !request_blocked(request[l].desc, row_line(request[l].desc, request[l].row, request[l].half))
         "line request issued while it matches an entry of its set";
     end;
     if store_merge[l][0].valid then
-      assert !(exists q: desc_t do q < store_merge[l][0].desc & incomplete(q) end)
-        "store line issued before an older tile completed";
+      assert !check_order |
+             !(exists q: desc_t do q < store_merge[l][0].desc & incomplete(q) &
+               ranges_overlap(q, store_merge[l][0].desc) end)
+        "store line issued before an older overlapping tile completed";
       assert !request_blocked(store_merge[l][0].desc, row_line(store_merge[l][0].desc, store_merge[l][0].row, store_merge[l][0].half))
         "store line issued while it matches an entry of its set";
     end;
@@ -613,9 +710,11 @@ begin
          !(exists o: desc_t do desc[o].state = d_active & desc[o].fault != f_none end) then
         found := true;
         if desc[q].op = op_load then
-          go := !exists o: desc_t do desc[o].state = d_active & desc[o].op = op_store end;
+          go := early_load_start |
+                !exists o: desc_t do desc[o].state = d_active & desc[o].op = op_store & fence_meets(o, q) end;
         else
-          go := !exists o: desc_t do desc[o].state = d_active end;
+          go := early_store_start |
+                !exists o: desc_t do desc[o].state = d_active & fence_meets(o, q) end;
         end;
         if go then
           desc[q].state := d_active;
@@ -665,16 +764,18 @@ begin
           end;
         else
           -- a store row goes out as one command once its lines passed the
-          -- compare, and only into an empty store merge
+          -- compare, and only when the store merge has room for its lines
           if go & h = 0 & two_lines(d, r) & !store_compares_line_a_only then
             lane_half[l] := 1;
-          elsif go & !store_merge[l][0].valid then
+          elsif go & (!store_merge[l][0].valid | !two_lines(d, r) & !store_merge[l][1].valid) then
             for hh: half_t do
               if needed(d, r, hh) then
-                next_merge[l][hh].valid := true;
-                next_merge[l][hh].desc := d;
-                next_merge[l][hh].row := r;
-                next_merge[l][hh].half := hh;
+                place := 0;
+                if next_merge[l][0].valid then place := 1; end;
+                next_merge[l][place].valid := true;
+                next_merge[l][place].desc := d;
+                next_merge[l][place].row := r;
+                next_merge[l][place].half := hh;
                 next[d].lines[r][hh] := l_out;
               end;
             end;
@@ -848,6 +949,51 @@ cover "a load waits behind a store tile"
 cover "a younger store waits behind a tile"
   exists d: desc_t do exists e: sb_t do
     incomplete(d) & sb[e].valid & !desc[d].port_set[e]
+  end end;
+
+cover "two rows wait in one store merge"
+  exists l: lane_t do
+    store_merge[l][1].valid & store_merge[l][1].row != store_merge[l][0].row
+  end;
+
+cover "lines of two store tiles wait in one store merge"
+  exists l: lane_t do
+    store_merge[l][1].valid & store_merge[l][1].desc != store_merge[l][0].desc
+  end;
+
+cover "a store runs beside an older load in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_load & desc[d].state = d_active & desc[d].op = op_store
+  end end;
+
+cover "a store runs beside an older store in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & desc[d].state = d_active & desc[d].op = op_store
+  end end;
+
+cover "a load runs beside an older store in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & desc[d].state = d_active & desc[d].op = op_load
+  end end;
+
+cover "a tile runs beside an older store of negative stride"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & shape_stride(desc[q].shape) < 0 &
+    desc[d].state = d_active
+  end end;
+
+cover "a tile waits on an older range that meets its own in one line"
+  exists q: desc_t do exists d: desc_t do
+    q < d & desc[q].state = d_active & fence_waits(d) &
+    (desc[q].op = op_store | desc[d].op = op_store) &
+    range_low(q) != range_high(q) & range_low(d) != range_high(d) &
+    (range_high(q) = range_low(d) | range_high(d) = range_low(q))
+  end end;
+
+cover "a tile waits on an older store of negative stride"
+  exists q: desc_t do exists d: desc_t do
+    q < d & desc[q].state = d_active & desc[q].op = op_store & shape_stride(desc[q].shape) < 0 &
+    fence_waits(d) & ranges_overlap(q, d)
   end end;
 
 assume "program" program_aligned;

@@ -1,8 +1,11 @@
--- lines are whole lines and every row needs one, so a store tile whose rows
--- share a line stands for abs(stride) < bytes. row r runs on lane r and owns
--- a partition, descriptor d owns tile slot d, and the queue and slots never
--- fill. transposed loads order as loads and are left out, with apb and all
--- timing, which the cycle model covers.
+-- lines are whole lines and every row needs one. row r of a descriptor is
+-- line base + r * step, so a store tile of step 0 stands for
+-- abs(stride) < bytes and step -1 for a negative stride. of three lines, a
+-- tile takes line 0 or line 2 alone, lines 0 and 1 upwards or lines 2 and 1
+-- downwards, so two ranges can be disjoint, equal, nested or meet in line
+-- 1. row r runs on lane r and owns a partition, descriptor d owns tile slot
+-- d, and the queue and slots never fill. transposed loads order as loads
+-- and are left out, with apb, the tile registers and all timing.
 --
 -- l1d reads a line when it returns it and writes a store line when it
 -- acknowledges it, in any order and after any delay.
@@ -21,10 +24,10 @@
 const
   desc_count: 2;
   row_count: 2;
-  line_count: 2;
+  line_count: 3;
   sb_size: 2;
   entry_count: 2;
-  scalar_count: 2;
+  scalar_count: 1;
   handler_count: 1;
   fault_count: 2;
   reset_count: 1;
@@ -37,6 +40,10 @@ const
   replays_in_any_order: false;
   core_drains_younger: false;
   younger_by_acceptance: false;
+  fence_ignores_ranges: false;
+  fence_compares_base_lines: false;
+  fence_ignores_negative_stride: false;
+  touching_ranges_disjoint: false;
   check_order: true;
 
   handler_base: 1 + scalar_count;
@@ -46,7 +53,9 @@ const
 type
   desc_t: 0..desc_count - 1;
   row_t: 0..row_count - 1;
-  line_t: scalarset(line_count);
+  line_t: 0..line_count - 1;
+  step_t: -1..1;
+  bound_t: 0..line_count;
   sb_t: 0..sb_size - 1;
   entry_t: 0..entry_count - 1;
   epoch_t: 0..reset_count;
@@ -60,14 +69,14 @@ type
   desc_rec: record
     state: desc_state_t;
     op: op_t;
-    line: array [row_t] of line_t;
+    base: line_t;
+    step: step_t;
     snoop_set: array [sb_t] of boolean;
     row: array [row_t] of row_state_t;
     fault: fault_state_t;
     fault_row: row_t;
     expect: array [row_t] of value_t;
     before: array [line_t] of value_t;
-    from_row: row_t;
   end;
 
   sb_rec: record
@@ -76,6 +85,7 @@ type
     value: value_t;
     age: sb_t;
     handler: boolean;
+    fault_of: desc_t;
     after: array [desc_t] of boolean;
   end;
 
@@ -115,7 +125,7 @@ var
 
 function row_line(d: desc_t; r: row_t): line_t;
 begin
-  return desc[d].line[r];
+  return desc[d].base + r * desc[d].step;
 end;
 
 function tile_value(d: desc_t; r: row_t): value_t;
@@ -125,7 +135,60 @@ end;
 
 function overlapping(d: desc_t): boolean;
 begin
-  return desc[d].op = op_store & exists r: row_t do r > 0 & desc[d].line[r] = desc[d].line[0] end;
+  return desc[d].op = op_store & desc[d].step = 0;
+end;
+
+-- tile ranges
+
+function range_low(d: desc_t): line_t;
+begin
+  if desc[d].step < 0 then return row_line(d, row_count - 1); else return desc[d].base; end;
+end;
+
+function range_high(d: desc_t): line_t;
+begin
+  if desc[d].step > 0 then return row_line(d, row_count - 1); else return desc[d].base; end;
+end;
+
+function ranges_overlap(a: desc_t; b: desc_t): boolean;
+begin
+  return range_low(a) <= range_high(b) & range_low(b) <= range_high(a);
+end;
+
+-- the fence's view of the ranges, which the switches can get wrong
+
+function fence_high(d: desc_t): bound_t;
+begin
+  if fence_ignores_negative_stride then
+    return desc[d].base + (row_count - 1) * (desc[d].step * desc[d].step);
+  else
+    return range_high(d);
+  end;
+end;
+
+function fence_low(d: desc_t): line_t;
+begin
+  if fence_ignores_negative_stride then return desc[d].base; else return range_low(d); end;
+end;
+
+function fence_meets(a: desc_t; b: desc_t): boolean;
+begin
+  if fence_ignores_ranges then
+    return true;
+  elsif fence_compares_base_lines then
+    return desc[a].base = desc[b].base;
+  elsif touching_ranges_disjoint &
+        fence_low(a) != fence_high(a) & fence_low(b) != fence_high(b) &
+        (fence_high(a) = fence_low(b) | fence_high(b) = fence_low(a)) then
+    return false;
+  else
+    return fence_low(a) <= fence_high(b) & fence_low(b) <= fence_high(a);
+  end;
+end;
+
+function in_flight(d: desc_t): boolean;
+begin
+  return desc[d].state = d_active & exists r: row_t do desc[d].row[r] = r_sent end;
 end;
 
 function incomplete(d: desc_t): boolean;
@@ -162,14 +225,16 @@ begin
   return forall r: row_t do desc[d].row[r] = r_ok | desc[d].row[r] = r_bad end;
 end;
 
-function store_tile_active(): boolean;
+function store_fence(d: desc_t): boolean;
 begin
-  return exists d: desc_t do desc[d].state = d_active & desc[d].op = op_store end;
+  return exists q: desc_t do
+    q < d & desc[q].state = d_active & desc[q].op = op_store & fence_meets(q, d)
+  end;
 end;
 
-function tile_active(): boolean;
+function tile_fence(d: desc_t): boolean;
 begin
-  return exists d: desc_t do desc[d].state = d_active end;
+  return exists q: desc_t do q < d & desc[q].state = d_active & fence_meets(q, d) end;
 end;
 
 function tag_in_flight(r: row_t; e: entry_t): boolean;
@@ -232,7 +297,7 @@ begin
     if from_tile(program_mem[l], d) then program_mem[l] := mem[l]; end;
   end;
   for q: desc_t do
-    if q > d & incomplete(q) then
+    if desc[q].state = d_queued then
       for l: line_t do
         if from_tile(desc[q].before[l], d) then desc[q].before[l] := mem[l]; end;
       end;
@@ -283,21 +348,20 @@ end;
 
 -- core sends a descriptor
 
-ruleset d: desc_t; op: op_t; first: line_t; second: line_t do
+ruleset d: desc_t; op: op_t; base: line_t; step: step_t do
   rule "descriptor accepted"
-    desc[d].state = d_idle & forall q: desc_t do q < d -> desc[q].state != d_idle end
+    desc[d].state = d_idle & forall q: desc_t do q < d -> desc[q].state != d_idle end &
+    (step = 0 -> base != 1) & (step = 1 -> base = 0) & (step = -1 -> base = line_count - 1)
   ==>
   begin
     desc[d].state := d_queued;
     desc[d].op := op;
-    for r: row_t do
-      if r % 2 = 0 then desc[d].line[r] := first; else desc[d].line[r] := second; end;
-    end;
+    desc[d].base := base;
+    desc[d].step := step;
     take_set(d);
     for r: row_t do desc[d].row[r] := r_todo; end;
     desc[d].fault := f_none;
     desc[d].before := program_mem;
-    desc[d].from_row := 0;
     apply_tile(d, 0);
   end;
 end;
@@ -320,6 +384,12 @@ ruleset line: line_t; handler: boolean do
     sb[slot].line := line;
     sb[slot].age := sb_used() - 1;
     sb[slot].handler := handler;
+    undefine sb[slot].fault_of;
+    for d: desc_t do
+      if handler & desc[d].state = d_active & desc[d].fault = f_reported then
+        sb[slot].fault_of := d;
+      end;
+    end;
     if younger_by_acceptance then
       for d: desc_t do sb[slot].after[d] := incomplete(d); end;
     end;
@@ -364,11 +434,12 @@ ruleset d: desc_t do
     desc[d].state = d_queued &
     (forall q: desc_t do q < d -> desc[q].state != d_queued end) &
     !generator_busy() & !fault_open() &
-    (desc[d].op = op_load -> (fence_counts_faulted_acks | !store_tile_active())) &
-    (desc[d].op = op_store -> (early_store_start | !tile_active()))
+    (desc[d].op = op_load -> (fence_counts_faulted_acks | !store_fence(d))) &
+    (desc[d].op = op_store -> (early_store_start | !tile_fence(d)))
   ==>
   begin
     desc[d].state := d_active;
+    undefine desc[d].before;
   end;
 end;
 
@@ -396,19 +467,20 @@ ruleset d: desc_t; r: row_t do
     !(exists e: sb_t do desc[d].snoop_set[e] & sb[e].line = row_line(d, r) end) &
     (overlapping(d) & r > 0 -> (desc[d].row[r - 1] = r_ok | desc[d].row[r - 1] = r_bad)) &
     (fence_counts_faulted_acks & desc[d].op = op_load ->
-      forall q: desc_t do (q < d & desc[q].state = d_active & desc[q].op = op_store) ->
-        rows_finished(q) end)
+      forall q: desc_t do (q < d & desc[q].state = d_active & desc[q].op = op_store &
+                           fence_meets(q, d)) -> rows_finished(q) end)
   ==>
   var slot: entry_t;
       found: boolean;
   begin
     if check_order then
       if desc[d].op = op_load then
-        assert forall q: desc_t do q < d -> !(incomplete(q) & desc[q].op = op_store) end
-          "load line requested before an older store tile completed";
+        assert forall q: desc_t do
+                 q < d -> !(incomplete(q) & desc[q].op = op_store & ranges_overlap(q, d)) end
+          "load line requested before an older overlapping store tile completed";
       else
-        assert forall q: desc_t do q < d -> !incomplete(q) end
-          "store line issued before an older tile completed";
+        assert forall q: desc_t do q < d -> !(incomplete(q) & ranges_overlap(q, d)) end
+          "store line issued before an older overlapping tile completed";
       end;
     end;
 
@@ -525,6 +597,7 @@ ruleset d: desc_t; cancel: boolean do
     desc[d].state = d_active & desc[d].fault = f_reported &
     (!cancel -> forall e: sb_t do sb[e].valid -> (desc[d].snoop_set[e] | sb[e].handler) end)
   ==>
+  var found: boolean;
   begin
     if cancel then
       if desc[d].op = op_store then
@@ -532,22 +605,26 @@ ruleset d: desc_t; cancel: boolean do
       end;
       clear_desc(d, d_done);
     else
-      -- the handler's stores fall between the rows below the faulting row
-      -- and the rest of the tile, and before every queued younger descriptor
-      for r: row_t do
-        if desc[d].op = op_store & r >= desc[d].from_row & r < desc[d].fault_row then
-          desc[d].before[row_line(d, r)] := tile_value(d, r);
+      -- the handler's stores of this report follow every tile that has
+      -- started, younger ones too, since those never hold them in a set.
+      -- no program store younger than the tile exists at a replay, so the
+      -- order before them is the first queued descriptor's snapshot, or else
+      -- the current one.
+      found := false;
+      for q: desc_t do
+        if q > d & desc[q].state = d_queued & !found then
+          program_mem := desc[q].before;
+          found := true;
         end;
       end;
       for age: sb_t do
         for e: sb_t do
-          if sb[e].valid & sb[e].age = age & sb[e].handler & !desc[d].snoop_set[e] then
-            desc[d].before[sb[e].line] := sb[e].value;
+          if sb[e].valid & sb[e].age = age & sb[e].handler & sb[e].fault_of = d &
+             !desc[d].snoop_set[e] then
+            program_mem[sb[e].line] := sb[e].value;
           end;
         end;
       end;
-      desc[d].from_row := desc[d].fault_row;
-      program_mem := desc[d].before;
       apply_tile(d, desc[d].fault_row);
       if !replay_keeps_set then
         take_set(d);
@@ -558,7 +635,6 @@ ruleset d: desc_t; cancel: boolean do
             take_set(q);
           end;
           desc[q].before := program_mem;
-          desc[q].from_row := 0;
           apply_tile(q, 0);
         end;
         if q > d & desc[q].state = d_active & desc[q].fault = f_replay & !replay_retakes_queued_only then
@@ -604,7 +680,7 @@ end;
 cover "a row waits on a snoop match"
   exists d: desc_t do exists r: row_t do exists e: sb_t do
     desc[d].state = d_active & desc[d].row[r] = r_todo & desc[d].snoop_set[e] &
-    sb[e].line = desc[d].line[r]
+    sb[e].line = row_line(d, r)
   end end end;
 
 cover "a younger store waits behind a tile"
@@ -623,6 +699,47 @@ cover "two tiles are faulted"
 
 cover "both entries of a partition are in use"
   exists r: row_t do forall e: entry_t do rob[r][e].busy end end;
+
+cover "a store runs beside an older load in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_load & desc[d].state = d_active & desc[d].op = op_store
+  end end;
+
+cover "a store runs beside an older store in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & desc[d].state = d_active & desc[d].op = op_store
+  end end;
+
+cover "a load runs beside an older store in flight"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & desc[d].state = d_active & desc[d].op = op_load
+  end end;
+
+cover "a load runs beside an older store tile with a faulted line"
+  exists q: desc_t do exists d: desc_t do
+    q < d & desc[q].state = d_active & desc[q].op = op_store & desc[q].fault != f_none &
+    in_flight(d) & desc[d].op = op_load
+  end end;
+
+cover "a tile runs beside an older store of negative stride"
+  exists q: desc_t do exists d: desc_t do
+    q < d & in_flight(q) & desc[q].op = op_store & desc[q].step < 0 & desc[d].state = d_active
+  end end;
+
+cover "a tile waits on an older range that meets its own in one line"
+  exists q: desc_t do exists d: desc_t do
+    q < d & desc[q].state = d_active & desc[d].state = d_queued &
+    (desc[q].op = op_store | desc[d].op = op_store) &
+    range_low(q) != range_high(q) & range_low(d) != range_high(d) &
+    (range_high(q) = range_low(d) | range_high(d) = range_low(q)) &
+    !generator_busy() & !fault_open()
+  end end;
+
+cover "a tile waits on an older store of negative stride"
+  exists q: desc_t do exists d: desc_t do
+    q < d & desc[q].state = d_active & desc[q].op = op_store & desc[q].step < 0 &
+    desc[d].state = d_queued & ranges_overlap(q, d) & !generator_busy() & !fault_open()
+  end end;
 
 invariant "one owner per reorder entry"
   forall r: row_t do forall e: entry_t do
