@@ -1462,6 +1462,24 @@
     sb_valid_next[6] = 0;
     wait_idle();
 
+    // a younger load of other lines waits on a program store that the core drains only once an older store tile completes
+    store = make_desc(OP_STORE, gen.region + 48'h140000, 64, 16, 64, 0, 1);
+    load = make_desc(OP_LOAD, gen.region + 48'h141000, 64, 16, 64, 0, 2);
+    line = load.row_line(0, 0);
+    delay_answers(store, 60);
+    send(store);
+    wait_accepted(store);
+    sb_line_next[9] = line;
+    sb_valid_next[9] = 1;
+    wait_cycles(2);
+    send(load);
+    wait_done(store, 600);
+    if (!in_flight(load)) fail("load passed a program store of its set");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[9] = 0;
+    wait_done(load, 600);
+    ack_delay_lines.delete();
+
     // both lanes ask for one line in one cycle
     send(make_desc(OP_LOAD, gen.region + 48'hc00, 4, 16, 4, 0, 4));
     send(make_desc(OP_TRANSPOSE, gen.region + 48'hc00, 0, 16, 16, 0, 5));
