@@ -5,8 +5,9 @@
 -- rows, and three 32-byte rows of which rows 0 and 2 share lane 0. the other
 -- three reach line 2: two 32-byte rows of stride -32 in line 2 alone, aligned
 -- rows in lines 1 and 2, and aligned rows of stride -64 from line 2 to line
--- 1. row r owns partition r and descriptor d owns slot d, so the queue and
--- slots never fill.
+-- 1. these three are left out of programs of two loads, because a load never
+-- waits on a load. row r owns partition r and descriptor d owns slot d, so
+-- the queue and slots never fill.
 --
 -- each cycle has at most one l1d event (a return or an acknowledgement) and
 -- one core event. l1d reads a line in the cycle it returns it and writes a
@@ -142,7 +143,7 @@ var
   faults_used: 0..fault_count;
   core_event: event_t;
   core_arg: cell_t;
-  program_aligned: boolean;
+  program_used: boolean;
 
 -- tile shapes
 
@@ -417,7 +418,8 @@ begin
       desc[d].shape := shape1;
     end;
   end;
-  program_aligned := shape0 = 0 | shape1 = 0;
+  program_used := (shape0 = 0 | shape1 = 0) &
+                  (op0 = op_store | op1 = op_store | shape0 < 5 & shape1 < 5);
   addr_gen := desc_count;
   undefine lane_row;
   undefine lane_half;
@@ -996,7 +998,7 @@ cover "a tile waits on an older store of negative stride"
     fence_waits(d) & ranges_overlap(q, d)
   end end;
 
-assume "program" program_aligned;
+assume "program" program_used;
 
 invariant "a done tile holds no entry and has no line in flight"
   forall d: desc_t do
