@@ -373,44 +373,86 @@ Protocol models
 ---------------
 
 The ordering, fence, tag, replay and core reset rules were model-checked in
-Murphi before the RTL of the control units was written. ``make model`` checks
-two models, and ``make model-variants`` brings back each rule that was
-rejected and expects it to fail.
+Murphi before the RTL of the control units was written, and again before the
+fence was changed to compare address ranges. ``make model`` checks two models,
+and ``make model-variants`` brings back each rule that was rejected and
+expects it to fail.
 
-The message model has two descriptors of two rows, two lines, two store-buffer
-entries, two reorder entries per partition, two program stores, one fault
-handler store, two faults and one core reset. Every row needs one whole line,
-and a store tile whose rows share a line stands for overlapping rows. Each row
-has a lane and a partition of its own, each descriptor a tile slot of its own,
-and the queue and slots never fill. L1D returns lines and acknowledges store
-lines in any order after any delay. After a core reset the core runs its
-program again, so a hang before the reset is still found. Transposed loads,
-which order as loads, APB and all timing are left out.
+The message model has two descriptors of two rows, three lines, two
+store-buffer entries, two reorder entries per partition, one program store,
+one fault handler store, two faults and one core reset. Every row needs one
+whole line, and row ``r`` of a tile lies in line ``base + r x step``. A tile
+takes line 0 or line 2 alone, lines 0 and 1 upwards, or lines 2 and 1
+downwards as a negative stride does, so two ranges can be disjoint, equal,
+nested or meet in line 1. A store tile whose rows share a line stands for
+overlapping rows. Each row has a lane and a partition of its own, each
+descriptor a tile slot of its own, and the queue and slots never fill. L1D
+returns lines and acknowledges store lines in any order after any delay. After
+a core reset the core runs its program again, so a hang before the reset is
+still found. Transposed loads, which order as loads, APB and all timing are
+left out. A run with two program stores was stopped after 200 s at more than
+10 million states with over a million still queued, so the model has one. The
+cases of two buffered stores remain through the fault handler's store.
 
 The cycle model follows the address generator, order check, free lists, store
-merge and replay clock by clock. Addresses count 32-byte halves of a line, so
-a row can need line B or overlap the next row by half a line. The program is
-two descriptors, one of aligned rows and one of five shapes (aligned rows, one
-two-line row, stride 0, stride 32 with 64-byte rows, and three 32-byte rows of
-which rows 0 and 2 share lane 0). It has one store-buffer entry, two reorder
-entries, one fault, and at most one L1D event and one core event a cycle. A
-row sees its returns and acknowledgements a cycle later, and its entry is free
-the cycle after that. A store row command puts its lines into the store merge
-at once, so the TRF read latency is left out. Core reset, fault handler stores
-and APB are left to the message model.
+merge and replay clock by clock. Addresses count 32-byte halves of three
+lines, so a row can need line B or overlap the next row by half a line. The
+program is two descriptors, one of aligned rows in lines 0 and 1, and one of
+eight shapes:
+
+* aligned rows in lines 0 and 1, one two-line row, stride 0, stride 32 with
+  64-byte rows, and three 32-byte rows of which rows 0 and 2 share lane 0, all
+  of which overlap the aligned tile;
+* two 32-byte rows of stride -32 in line 2 alone, which are disjoint from it;
+* aligned rows in lines 1 and 2, and aligned rows of stride -64 from line 2
+  down to line 1, which meet it in line 1.
+
+The last three shapes come only in programs with a store, because a load never
+waits on a load.
+
+The model has one store-buffer entry, two program stores, two reorder entries,
+one fault, and at most one L1D event and one core event a cycle. A row sees its
+returns and acknowledgements a cycle later, and its entry is free the cycle
+after that. A store row command puts its lines into the store merge at once,
+so the TRF read latency is left out. The merge holds two lines a lane and
+takes a row once its lines fit, so a one-line row can follow a line that waits
+for L1D. Core reset, fault handler stores and APB are left to the message
+model.
+
+Neither model holds the tile registers or a partition's hold between its load
+rows and store rows. The tile-register rule holds a tile until an older one
+completes, and the older tile does not wait on it. The partition's hold can be
+left out only because it counts a load row from its line request, after the
+order check, to its last return. A load row counted from its reorder entry can
+wait at the order check on a program store that is younger than an older store
+tile. The core holds that store until the tile completes, while the tile's row
+to that partition waits for the load row, which is a deadlock.
 
 Both models check that a reorder entry and a tag have one owner at a time,
 that load data is the newest older store, that a store line lands after every
 older store to its line, that memory follows program order when the engine is
 idle, and that every descriptor completes, which is how they find a deadlock.
-The run of ``make model`` on the models of commit 5444f41, which have not
-changed since, found no error:
+Their covers show that a tile of a disjoint range starts while an older tile is
+in flight, for a store behind a load, a store behind a store, a load behind a
+store and a tile behind a store of negative stride. The message model also
+shows a load in flight beside an older store tile with a faulted line. Both
+show a tile held by an older range that meets its own in one line, and one
+held by a store of negative stride. The cycle model shows two rows, and lines
+of two store tiles, waiting in one lane's store merge.
+
+A fault handler's store is not in the set of a younger tile that started
+before the fault was reported, so the core holds the store until that tile
+completes. The message model orders such a store after every tile that had
+started, younger ones included, and ahead of the replayed rows and every
+queued descriptor. Memory matched that order whenever the engine was idle.
+
+The run of ``make model`` on the models of commit 24466fa found no error:
 
 =============== ========== ============ ======
 model           states     rules fired  time
 =============== ========== ============ ======
-message model   2,652,352  9,187,258    113 s
-cycle model     610,801    2,353,890    145 s
+message model   3,551,076  12,442,054   160 s
+cycle model     833,397    3,063,510    212 s
 =============== ========== ============ ======
 
 The run of ``make model-variants`` on the same models saw each rejected rule
@@ -423,14 +465,32 @@ fail. These are the rules that the models forced:
    * - rejected rule (model)
      - failure
      - rule kept
-   * - a store starts while an older tile is in flight (message)
+   * - a store starts while an older tile of an overlapping range is in
+       flight (both)
+     - load data is not the newest older store (message), a store line is
+       written before an older tile store (cycle)
+     - a store waits on every older tile whose range overlaps its own
+   * - a load starts while an older store tile of an overlapping range is in
+       flight (cycle)
      - load data is not the newest older store
-     - a store starts only when every slot is free
+     - a load waits on every older store tile whose range overlaps its own
    * - a faulted acknowledgement counts for the fence (message)
      - load data is not the newest older store
      - a faulted store tile keeps its slot until its replay is acknowledged
+   * - the fence compares the lines of row 0 only (both)
+     - load data is not the newest older store
+     - the fence compares ranges from the lowest row to the end of the highest
+   * - the range of a negative stride is taken upwards from row 0 (both)
+     - load data is not the newest older store
+     - a negative stride's range runs down from row 0 to the last row
+   * - ranges that meet in one line count as disjoint (both)
+     - load data is not the newest older store
+     - ranges that share a line overlap
+   * - the fence ignores ranges, as before the change (both)
+     - no tile of a disjoint range starts while an older tile is in flight
+     - a tile waits only on older tiles whose ranges overlap its own
    * - a replay keeps the set of acceptance (message)
-     - memory does not follow program order
+     - load data is not the newest older store
      - the set is taken again at the replay
    * - a replay retakes the sets of queued descriptors only (message)
      - deadlock
@@ -448,7 +508,7 @@ fail. These are the rules that the models forced:
      - deadlock
      - "younger" read against the descriptor's current set
    * - untagged acknowledgements (cycle)
-     - memory does not follow program order
+     - a completed tile still has a store line in flight
      - acknowledgements carry the store tag
    * - the set is loaded from the snoop input register (cycle)
      - a line is requested while it matches an entry of its set
@@ -457,11 +517,18 @@ fail. These are the rules that the models forced:
      - a store line leaves while it matches an entry of its set
      - every line of a store row is compared, and the command follows the last
 
+The three wrong range rules fail on a store and a load whose ranges meet in
+line 1, one in lines 0 and 1 and the other running down from line 2 to line 1.
+The cycle model finds the rule of row 0's lines with aligned rows in lines 1
+and 2 instead.
+
 The RTL keeps these rules and narrows one of them. Because it reports a fault
 only from the oldest live slot and not while a replay waits or is being
 issued, no younger replay is waiting when a replay is accepted. Each failure
 that the models found is also a case of the testbench, in its protocol, order,
-fault and reset_core runs.
+fault and reset_core runs. Each ordering case of the testbench has a twin of
+a disjoint range that must start while the older tile is in flight, and the
+order run holds tiles whose ranges share one line or run downwards.
 
 Open points
 ~~~~~~~~~~~
