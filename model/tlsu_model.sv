@@ -814,6 +814,7 @@ package tlsu_model_pkg;
         access.data = data;
         access.first_cycle = cycle;
         check_start(access.tile, "l1d_st");
+        claim_reads(access.tile, access.row);
         foreach (tiles[i]) begin
           tlsu_tile older = tiles[i];
           if (older.id >= access.tile.id) break;
@@ -880,7 +881,23 @@ package tlsu_model_pkg;
       return stores.exists(lane * 512 + int'(tag));
     endfunction
 
-    // a read belongs to the oldest store of the tile register that has not read the row in full
+    // stores of one tile register read it in either order, so reads booked on another such store move to the one whose line leaves
+    function void claim_reads(tlsu_tile tile, int row);
+      if (tile.slices_read[row] >= 4) return;
+      foreach (tiles[i]) begin
+        tlsu_tile other = tiles[i];
+        if (other == tile || !other.is_store() || other.desc.treg != tile.desc.treg) continue;
+        if (row < other.pass_start || row >= other.rows() || other.sent[row][0] || other.sent[row][1]) continue;
+        if (other.slices_read[row] == 4) begin
+          other.slices_read[row] = tile.slices_read[row];
+          tile.slices_read[row] = 4;
+          return;
+        end
+      end
+      fail($sformatf("l1d_st line of tag %0d row %0d left before its TRF reads", tile.desc.tag, row));
+    endfunction
+
+    // a read is booked on the oldest store of the tile register that has not read the row in full
     function void trf_read(int lane, int treg, int row);
       tlsu_tile reader = null;
       if (lane != 4 * (row % 2) + (row / 2) % 4)
@@ -898,6 +915,7 @@ package tlsu_model_pkg;
         return;
       end
       reader.slices_read[row]++;
+      if (!reader.pass_started) check_start(reader, "trf_rd");
       if (row_writer[treg][row] > reader.id)
         fail($sformatf("store tag %0d read TRF row %0d of treg %0d after the younger tag %0d wrote it",
                        reader.desc.tag, row, treg, row_writer_tag[treg][row]));

@@ -70,7 +70,7 @@
     return tile != null && tile.desc == desc;
   endfunction
 
-  // a tile has started once a line request or store line of it is offered
+  // a tile has started once a line request of it is offered, or a TRF read of a store row is seen
   function automatic bit has_started(tlsu_desc desc);
     tlsu_tile tile = model.find_tag(desc.tag);
     if (tile == null || tile.desc != desc) return !core.holds(desc);
