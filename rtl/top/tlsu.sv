@@ -73,6 +73,10 @@ module tlsu (
   // lists and CONFIG take the same value
   localparam int RobEntries = 32;
 
+  // store lines between a row's send and their acceptance by L1D, which the
+  // store merge holds in its line buffer and output register
+  localparam int StoreLines = 18;
+
   // resets
   logic          ctrl_rst_n;
   logic          west_rst_n;
@@ -96,6 +100,10 @@ module tlsu (
   logic [5:0]    head_tag;
   logic [15:0]   head_set;
   logic          head_overlap;
+  logic          head_ranged;
+  logic [41:0]   head_first;
+  logic [41:0]   head_last;
+  logic          head_wraps;
   logic          queue_busy;
   logic          queue_pop;
 
@@ -139,7 +147,7 @@ module tlsu (
   logic [1:0]    stq_two;
   logic [7:0]    stq_tile;
   logic [7:0]    stq_row;
-  logic [7:0]    st_room;
+  logic [1:0]    st_accepted;
   logic [7:0]    trd_start;
   logic [23:0]   trd_treg;
   logic [31:0]   trd_row;
@@ -250,6 +258,10 @@ module tlsu (
     .head_tag        (head_tag),
     .head_set        (head_set),
     .head_overlap    (head_overlap),
+    .head_ranged     (head_ranged),
+    .head_first      (head_first),
+    .head_last       (head_last),
+    .head_wraps      (head_wraps),
     .busy            (queue_busy)
   );
 
@@ -271,7 +283,8 @@ module tlsu (
   );
 
   tlsu_addr_gen #(
-    .RobEntries(RobEntries)
+    .RobEntries(RobEntries),
+    .StoreLines(StoreLines)
   ) u_gen (
     .clk_core      (clk_core),
     .pin_rst_n     (rst_core_n),
@@ -302,7 +315,7 @@ module tlsu (
     .check_line    (check_line),
     .check_tile    (check_tile),
     .check_hit     (check_hit),
-    .st_room       (st_room),
+    .st_accepted   (st_accepted),
     .cmd_valid     (cmd_valid),
     .cmd_entry     (cmd_entry),
     .cmd_store     (cmd_store),
@@ -347,6 +360,10 @@ module tlsu (
     .head_tag          (head_tag),
     .head_set          (head_set),
     .head_overlap      (head_overlap),
+    .head_ranged       (head_ranged),
+    .head_first        (head_first),
+    .head_last         (head_last),
+    .head_wraps        (head_wraps),
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
@@ -369,6 +386,7 @@ module tlsu (
     .gen_first_row     (gen_first_row),
     .gen_overlap       (gen_overlap),
     .stq_push          (stq_push),
+    .stq_tile          (stq_tile),
     .stq_row           (stq_row),
     .stq_two           (stq_two),
     .store_row_done    (store_row_done),
@@ -420,7 +438,9 @@ module tlsu (
     .ret_data     (ret_data)
   );
 
-  tlsu_store_merge u_store (
+  tlsu_store_merge #(
+    .StoreLines(StoreLines)
+  ) u_store (
     .clk_core    (clk_core),
     .pin_rst_n   (rst_core_n),
     .rst_core_n  (west_rst_n),
@@ -437,7 +457,7 @@ module tlsu (
     .stq_two     (stq_two),
     .stq_tile    (stq_tile),
     .stq_row     (stq_row),
-    .st_room     (st_room),
+    .st_accepted (st_accepted),
     .l1d_st_valid(l1d_st_valid),
     .l1d_st_ready(l1d_st_ready),
     .l1d_st_line (l1d_st_line),

@@ -1,5 +1,6 @@
 module tlsu_addr_gen #(
-  parameter int RobEntries = 32
+  parameter int RobEntries = 32,
+  parameter int StoreLines = 18
 ) (
   input  logic         clk_core,
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
@@ -31,7 +32,7 @@ module tlsu_addr_gen #(
   output logic [83:0]  check_line,
   output logic [7:0]   check_tile,
   input  logic [31:0]  check_hit,
-  input  logic [7:0]   st_room,
+  input  logic [1:0]   st_accepted,
   output logic [7:0]   cmd_valid,
   output logic [47:0]  cmd_entry,
   output logic [7:0]   cmd_store,
@@ -87,6 +88,24 @@ module tlsu_addr_gen #(
   logic [3:0]  serial_row;
   logic        serial_busy;
   logic [1:0]  serial_send;
+  logic [1:0]  table_write;
+  logic [3:0]  table_write_row [2];
+  logic [41:0] table_write_line [2];
+  logic [1:0]  table_write_two;
+  logic [5:0]  table_write_offset [2];
+  logic [3:0]  table_write_tile [2];
+  logic [2:0]  table_write_treg [2];
+  logic [1:0]  table_write_esize [2];
+  logic [6:0]  table_write_bytes [2];
+  logic [15:0] table_valid;
+  logic [41:0] table_line [16];
+  logic [15:0] table_two;
+  logic [5:0]  table_offset [16];
+  logic [3:0]  table_tile;
+  logic [2:0]  table_treg;
+  logic [1:0]  table_esize;
+  logic [6:0]  table_bytes;
+  logic        table_ready;
 
   // credits
   logic [7:0]  credit_valid;
@@ -197,11 +216,13 @@ module tlsu_addr_gen #(
   end
 
   // serial order of overlapping store rows
+  // only one such tile is live at a time, and other tiles may be loaded
+  // while its rows are sent, so only its own load starts the count
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       serial_row <= 4'd0;
       serial_busy <= 1'b0;
-    end else if (gen_load) begin
+    end else if (gen_load && gen_op == 2'd1 && gen_overlap) begin
       serial_row <= gen_first_row;
       serial_busy <= 1'b0;
     end else if (|serial_send) begin
@@ -211,6 +232,48 @@ module tlsu_addr_gen #(
       serial_busy <= 1'b0;
     end
   end
+
+  // row table of that tile, indexed by row. a lane writes a row once its
+  // lines are clear of the snoop set, and the row next in order leaves on
+  // its own lane
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 16; r++) begin
+      if (!rst_n) begin
+        table_valid[r] <= 1'b0;
+      end else if (table_write[r % 2] && table_write_row[r % 2] == 4'(r)) begin
+        table_valid[r] <= 1'b1;
+      end else if (|serial_send && serial_row == 4'(r)) begin
+        table_valid[r] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 16; r++) begin
+      if (table_write[r % 2] && table_write_row[r % 2] == 4'(r)) begin
+        table_line[r] <= table_write_line[r % 2];
+        table_two[r] <= table_write_two[r % 2];
+        table_offset[r] <= table_write_offset[r % 2];
+      end
+    end
+  end
+
+  // the fields of the tile are the same in every row
+  always_ff @(posedge clk_core) begin
+    if (table_write[0]) begin
+      table_tile <= table_write_tile[0];
+      table_treg <= table_write_treg[0];
+      table_esize <= table_write_esize[0];
+      table_bytes <= table_write_bytes[0];
+    end else if (table_write[1]) begin
+      table_tile <= table_write_tile[1];
+      table_treg <= table_write_treg[1];
+      table_esize <= table_write_esize[1];
+      table_bytes <= table_write_bytes[1];
+    end
+  end
+
+  assign table_ready = table_valid[serial_row] && !serial_busy;
 
   // credit registers
   always_ff @(posedge clk_core) begin
@@ -246,67 +309,84 @@ module tlsu_addr_gen #(
   // lanes
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     tlsu_addr_lane #(
-      .Lane(1'(lane))
+      .Lane(1'(lane)),
+      .StoreLines(StoreLines)
     ) u_lane (
-      .clk_core      (clk_core),
-      .pin_rst_n     (pin_rst_n),
-      .rst_n         (rst_n),
-      .port_rst_n    (port_rst_n),
-      .flush         (flush),
-      .flush_safe    (lane_flush_safe[lane]),
-      .next_valid    (next_valid && !next_taken[lane]),
-      .next_take     (lane_take[lane]),
-      .next_base     (next_base),
-      .next_stride   (next_stride),
-      .next_step     (next_step),
-      .next_rows     (next_rows),
-      .next_bytes    (next_bytes),
-      .next_first_row(next_first_row),
-      .next_store    (next_store),
-      .next_transpose(next_transpose),
-      .next_overlap  (next_overlap),
-      .next_esize    (next_esize),
-      .next_treg     (next_treg),
-      .next_tile     (next_tile),
-      .committed     (committed),
-      .commit_open   (commit_open && (order_count != 5'd0)),
-      .commit_tile   (commit_slot),
-      .commit        (lane_commit[lane]),
-      .free_available(free_available[4*lane +: 4]),
-      .free_entry    (free_entry[24*lane +: 24]),
-      .free_take     (free_take[4*lane +: 4]),
-      .snoop_valid   (snoop_valid),
-      .check_line    (check_line[42*lane +: 42]),
-      .check_tile    (check_tile[4*lane +: 4]),
-      .check_hit     (check_hit[16*lane +: 16]),
-      .st_room       (st_room[4*lane +: 4]),
-      .serial_row    (serial_row),
-      .serial_busy   (serial_busy),
-      .serial_send   (serial_send[lane]),
-      .cmd_valid     (lane_cmd_valid[lane]),
-      .cmd_entry     (lane_cmd_entry[lane]),
-      .cmd_store     (lane_cmd_store[lane]),
-      .cmd_transpose (lane_cmd_transpose[lane]),
-      .cmd_tile      (lane_cmd_tile[lane]),
-      .cmd_row       (lane_cmd_row[lane]),
-      .cmd_treg      (lane_cmd_treg[lane]),
-      .cmd_esize     (lane_cmd_esize[lane]),
-      .cmd_offset    (lane_cmd_offset[lane]),
-      .cmd_bytes     (lane_cmd_bytes[lane]),
-      .stq_push      (stq_push[lane]),
-      .stq_part      (stq_part[2*lane +: 2]),
-      .stq_line      (stq_line[42*lane +: 42]),
-      .stq_two       (stq_two[lane]),
-      .stq_tile      (stq_tile[4*lane +: 4]),
-      .stq_row       (stq_row[4*lane +: 4]),
-      .trd_start     (lane_trd_start[lane]),
-      .trd_treg      (lane_trd_treg[lane]),
-      .trd_row       (lane_trd_row[lane]),
-      .l1d_req_valid (l1d_req_valid[lane]),
-      .l1d_req_ready (l1d_req_ready[lane]),
-      .l1d_req_line  (l1d_req_line[42*lane +: 42]),
-      .l1d_req_tag   (l1d_req_tag[9*lane +: 9]),
-      .idle          (lane_idle[lane])
+      .clk_core           (clk_core),
+      .pin_rst_n          (pin_rst_n),
+      .rst_n              (rst_n),
+      .port_rst_n         (port_rst_n),
+      .flush              (flush),
+      .flush_safe         (lane_flush_safe[lane]),
+      .next_valid         (next_valid && !next_taken[lane]),
+      .next_take          (lane_take[lane]),
+      .next_base          (next_base),
+      .next_stride        (next_stride),
+      .next_step          (next_step),
+      .next_rows          (next_rows),
+      .next_bytes         (next_bytes),
+      .next_first_row     (next_first_row),
+      .next_store         (next_store),
+      .next_transpose     (next_transpose),
+      .next_overlap       (next_overlap),
+      .next_esize         (next_esize),
+      .next_treg          (next_treg),
+      .next_tile          (next_tile),
+      .committed          (committed),
+      .commit_open        (commit_open && (order_count != 5'd0)),
+      .commit_tile        (commit_slot),
+      .commit             (lane_commit[lane]),
+      .free_available     (free_available[4*lane +: 4]),
+      .free_entry         (free_entry[24*lane +: 24]),
+      .free_take          (free_take[4*lane +: 4]),
+      .snoop_valid        (snoop_valid),
+      .check_line         (check_line[42*lane +: 42]),
+      .check_tile         (check_tile[4*lane +: 4]),
+      .check_hit          (check_hit[16*lane +: 16]),
+      .st_accepted        (st_accepted[lane]),
+      .table_write        (table_write[lane]),
+      .table_write_row    (table_write_row[lane]),
+      .table_write_line   (table_write_line[lane]),
+      .table_write_two    (table_write_two[lane]),
+      .table_write_offset (table_write_offset[lane]),
+      .table_write_tile   (table_write_tile[lane]),
+      .table_write_treg   (table_write_treg[lane]),
+      .table_write_esize  (table_write_esize[lane]),
+      .table_write_bytes  (table_write_bytes[lane]),
+      .table_ready        (table_ready && serial_row[0] == 1'(lane)),
+      .table_row          (serial_row),
+      .table_line         (table_line[serial_row]),
+      .table_two          (table_two[serial_row]),
+      .table_offset       (table_offset[serial_row]),
+      .table_tile         (table_tile),
+      .table_treg         (table_treg),
+      .table_esize        (table_esize),
+      .table_bytes        (table_bytes),
+      .table_send         (serial_send[lane]),
+      .cmd_valid          (lane_cmd_valid[lane]),
+      .cmd_entry          (lane_cmd_entry[lane]),
+      .cmd_store          (lane_cmd_store[lane]),
+      .cmd_transpose      (lane_cmd_transpose[lane]),
+      .cmd_tile           (lane_cmd_tile[lane]),
+      .cmd_row            (lane_cmd_row[lane]),
+      .cmd_treg           (lane_cmd_treg[lane]),
+      .cmd_esize          (lane_cmd_esize[lane]),
+      .cmd_offset         (lane_cmd_offset[lane]),
+      .cmd_bytes          (lane_cmd_bytes[lane]),
+      .stq_push           (stq_push[lane]),
+      .stq_part           (stq_part[2*lane +: 2]),
+      .stq_line           (stq_line[42*lane +: 42]),
+      .stq_two            (stq_two[lane]),
+      .stq_tile           (stq_tile[4*lane +: 4]),
+      .stq_row            (stq_row[4*lane +: 4]),
+      .trd_start          (lane_trd_start[lane]),
+      .trd_treg           (lane_trd_treg[lane]),
+      .trd_row            (lane_trd_row[lane]),
+      .l1d_req_valid      (l1d_req_valid[lane]),
+      .l1d_req_ready      (l1d_req_ready[lane]),
+      .l1d_req_line       (l1d_req_line[42*lane +: 42]),
+      .l1d_req_tag        (l1d_req_tag[9*lane +: 9]),
+      .idle               (lane_idle[lane])
     );
   end
 
@@ -330,7 +410,7 @@ module tlsu_addr_gen #(
     end
   end
 
-  assign idle = (&lane_idle) && !next_valid;
+  assign idle = (&lane_idle) && !next_valid && (table_valid == 16'd0);
 
 `ifndef SYNTHESIS
   load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) gen_load |-> (gen_ready || flush));

@@ -1,5 +1,6 @@
 module tlsu_addr_lane #(
-  parameter logic Lane = 1'b0
+  parameter logic Lane = 1'b0,
+  parameter int StoreLines = 18
 ) (
   input  logic        clk_core,
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
@@ -33,10 +34,26 @@ module tlsu_addr_lane #(
   output logic [41:0] check_line,
   output logic [3:0]  check_tile,
   input  logic [15:0] check_hit,
-  input  logic [3:0]  st_room,
-  input  logic [3:0]  serial_row,
-  input  logic        serial_busy,
-  output logic        serial_send,
+  input  logic        st_accepted,
+  output logic        table_write,
+  output logic [3:0]  table_write_row,
+  output logic [41:0] table_write_line,
+  output logic        table_write_two,
+  output logic [5:0]  table_write_offset,
+  output logic [3:0]  table_write_tile,
+  output logic [2:0]  table_write_treg,
+  output logic [1:0]  table_write_esize,
+  output logic [6:0]  table_write_bytes,
+  input  logic        table_ready,
+  input  logic [3:0]  table_row,
+  input  logic [41:0] table_line,
+  input  logic        table_two,
+  input  logic [5:0]  table_offset,
+  input  logic [3:0]  table_tile,
+  input  logic [2:0]  table_treg,
+  input  logic [1:0]  table_esize,
+  input  logic [6:0]  table_bytes,
+  output logic        table_send,
   output logic [3:0]  cmd_valid,
   output logic [5:0]  cmd_entry,
   output logic        cmd_store,
@@ -71,6 +88,7 @@ module tlsu_addr_lane #(
     logic [1:0]  part;
     logic [3:0]  row;
     logic        store;
+    logic        overlap;
     logic        transpose;
     logic [5:0]  offset;
     logic [6:0]  bytes;
@@ -88,12 +106,25 @@ module tlsu_addr_lane #(
     logic [5:0]  entry;
     logic [3:0]  row;
     logic        store;
+    logic        overlap;
     logic [5:0]  offset;
     logic [6:0]  bytes;
     logic [2:0]  treg;
     logic [1:0]  esize;
     logic [3:0]  tile;
   } line_t;
+
+  typedef struct packed {
+    logic [1:0]  part;
+    logic [41:0] line;
+    logic        two;
+    logic [3:0]  tile;
+    logic [3:0]  row;
+    logic [2:0]  treg;
+    logic [1:0]  esize;
+    logic [5:0]  offset;
+    logic [6:0]  bytes;
+  } store_row_t;
 
   // tile registers
   logic [47:0] tile_step;
@@ -164,10 +195,27 @@ module tlsu_addr_lane #(
   logic        issue_blocked;
   logic        issue_go;
   logic        store_ok;
-  logic        serial_ok;
   logic        store_send;
+  logic        store_ahead;
   logic        request_push;
-  logic [1:0]  holdoff [4];
+  logic        send;
+  logic [1:0]  send_delay;
+  store_row_t  send_record;
+  logic        leave;
+  store_row_t  leave_record;
+
+  // store pacing
+  logic [3:0]  holdoff [4];
+  logic [18:0] finish_busy;
+  logic [18:0] finish_next;
+  logic [2:0]  issue_pick;
+  logic [2:0]  table_pick;
+  logic [4:0]  lines_out;
+  logic [4:0]  lines_next;
+  logic        room_one;
+  logic        room_two;
+  logic [3:1]  wait_valid;
+  store_row_t  wait_record [1:3];
 
   // output stage
   logic        skid_valid;
@@ -268,6 +316,7 @@ module tlsu_addr_lane #(
   assign row_record.part = row_index[2:1];
   assign row_record.row = row_index[3:0];
   assign row_record.store = tile_store;
+  assign row_record.overlap = tile_overlap;
   assign row_record.transpose = tile_transpose;
   assign row_record.offset = row_offset;
   assign row_record.bytes = tile_bytes;
@@ -323,8 +372,7 @@ module tlsu_addr_lane #(
   // the registered snoop valid is applied here as well as in the update
   // below, so a line leaves one cycle after its last matching entry drops
   assign issue_blocked = |(issue_hit & snoop_valid);
-  assign serial_ok = !tile_overlap || ((issue_stage.row == serial_row) && !serial_busy);
-  assign store_ok = st_room[issue_stage.part] && (holdoff[issue_stage.part] == 2'd0) && serial_ok;
+  assign store_ok = issue_pick[2] && (issue_stage.two ? room_two : room_one) && !table_send;
 
   always_comb begin
     issue_go = 1'b0;
@@ -332,15 +380,58 @@ module tlsu_addr_lane #(
       if (!issue_stage.store) begin
         issue_go = !skid_valid;
       end else begin
-        issue_go = !issue_stage.last || store_ok;
+        issue_go = !issue_stage.last || issue_stage.overlap || store_ok;
       end
     end
   end
 
   assign issue_open = !issue_valid || issue_go;
   assign request_push = issue_go && !issue_stage.store;
-  assign store_send = issue_go && issue_stage.store && issue_stage.last;
-  assign serial_send = store_send && tile_overlap;
+  assign store_send = issue_go && issue_stage.store && issue_stage.last && !issue_stage.overlap;
+
+  // rows of a store whose rows overlap leave the issue register for the row
+  // table once their lines are clear of the snoop set, so that younger tiles
+  // go on. the table sends them one at a time in row order, each after the
+  // previous row is acknowledged, and ahead of this lane's other commands
+  assign table_write = issue_go && issue_stage.store && issue_stage.last && issue_stage.overlap;
+  assign table_write_row = issue_stage.row;
+  assign table_write_line = issue_stage.half ? issue_line_a : issue_stage.line;
+  assign table_write_two = issue_stage.two;
+  assign table_write_offset = issue_stage.offset;
+  assign table_write_tile = issue_stage.tile;
+  assign table_write_treg = issue_stage.treg;
+  assign table_write_esize = issue_stage.esize;
+  assign table_write_bytes = issue_stage.bytes;
+
+  assign table_send = table_ready && table_pick[2] && (table_two ? room_two : room_one);
+
+  // the row sent this cycle
+  assign send = store_send || table_send;
+  assign send_delay = table_send ? table_pick[1:0] : issue_pick[1:0];
+
+  always_comb begin
+    if (table_send) begin
+      send_record.part = table_row[2:1];
+      send_record.line = table_line;
+      send_record.two = table_two;
+      send_record.tile = table_tile;
+      send_record.row = table_row;
+      send_record.treg = table_treg;
+      send_record.esize = table_esize;
+      send_record.offset = table_offset;
+      send_record.bytes = table_bytes;
+    end else begin
+      send_record.part = issue_stage.part;
+      send_record.line = issue_stage.half ? issue_line_a : issue_stage.line;
+      send_record.two = issue_stage.two;
+      send_record.tile = issue_stage.tile;
+      send_record.row = issue_stage.row;
+      send_record.treg = issue_stage.treg;
+      send_record.esize = issue_stage.esize;
+      send_record.offset = issue_stage.offset;
+      send_record.bytes = issue_stage.bytes;
+    end
+  end
 
   // check stage
   // a spare register behind the issue register takes the line when the
@@ -351,7 +442,8 @@ module tlsu_addr_lane #(
   assign check_free = !check_valid || check_go;
   assign row_start = !second_line;
   assign head_entry_ok = queue_head.store || !row_start || free_available[queue_head.part];
-  assign check_load = check_free && queue_ready && head_allowed && head_entry_ok;
+  assign check_load = check_free && queue_ready && head_allowed && head_entry_ok
+                    && (queue_head.store || !row_start || (!store_ahead && !table_ready && !wait_valid[1]));
   assign load_start = check_load && row_start && !queue_head.store;
   assign queue_pop = check_load && check_next.last;
 
@@ -370,6 +462,7 @@ module tlsu_addr_lane #(
   assign check_next.entry = second_line ? row_entry : free_entry[6*queue_head.part +: 6];
   assign check_next.row = queue_head.row;
   assign check_next.store = queue_head.store;
+  assign check_next.overlap = queue_head.overlap;
   assign check_next.offset = queue_head.offset;
   assign check_next.bytes = queue_head.bytes;
   assign check_next.treg = queue_head.treg;
@@ -450,18 +543,129 @@ module tlsu_addr_lane #(
     end
   end
 
+  // load commands share the command bus with store rows, so a load row
+  // starts only while no store line is in the check, issue or spare
+  // register, no row of the row table waits for this lane and no delayed
+  // store row leaves
+  assign store_ahead = (check_valid && check_stage.store) || (issue_valid && issue_stage.store) || (spare_valid && spare_stage.store);
+
   // store pacing
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < 4; c++) begin
-      if (!rst_n) begin
-        holdoff[c] <= 2'd0;
-      end else if (store_send && (issue_stage.part == 2'(c))) begin
-        holdoff[c] <= 2'd3;
-      end else if (holdoff[c] != 2'd0) begin
-        holdoff[c] <= holdoff[c] - 2'd1;
+  // a partition emits the lines of a store row at a fixed time after its TRF
+  // read starts, provided that the read starts 4 cycles after that of a
+  // one-line row and 8 after that of a two-line row, because the partition
+  // holds one row buffer. the store merge then completes line A 10 cycles
+  // after the read starts and line B 14, and takes one line a lane a cycle,
+  // so each row is given free completion cycles here, by starting its read
+  // up to 3 cycles late. a two-line row takes the cycle right after one
+  // already given, or else the latest, so that four rows complete their line
+  // A in four cycles and their line B in the next four. rows sent every
+  // second cycle then leave no idle cycle on l1d_st, from a burst's first
+  // line to its last.
+  function automatic logic [2:0] pick_delay(input logic two, input logic [3:0] holdoff_left,
+                                            input logic [18:0] busy, input logic [3:1] read_waits);
+    logic [3:0] free;
+    logic [3:0] joins;
+    logic [2:0] pick;
+    for (int d = 0; d < 4; d++) begin
+      free[d] = !busy[11 + d] && (!two || !busy[15 + d]) && (holdoff_left <= 4'(d)) && (d == 3 || !read_waits[d + 1]);
+      joins[d] = free[d] && busy[10 + d];
+    end
+    pick = 3'b000;
+    for (int d = 3; d >= 0; d--) begin
+      if (free[d]) begin
+        pick = {1'b1, 2'(d)};
+      end
+    end
+    if (two && free[3]) begin
+      pick = 3'b111;
+    end
+    for (int d = 3; d >= 0; d--) begin
+      if (two && joins[d]) begin
+        pick = {1'b1, 2'(d)};
+      end
+    end
+    return pick;
+  endfunction
+
+  assign issue_pick = pick_delay(issue_stage.two, holdoff[issue_stage.part], finish_busy, wait_valid);
+  assign table_pick = pick_delay(table_two, holdoff[table_row[2:1]], finish_busy, wait_valid);
+
+  always_comb begin
+    finish_next = finish_busy >> 1;
+    for (int d = 0; d < 4; d++) begin
+      if (send && send_delay == 2'(d)) begin
+        finish_next[10 + d] = 1'b1;
+        finish_next[14 + d] = finish_next[14 + d] || send_record.two;
       end
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      finish_busy <= 19'd0;
+    end else begin
+      finish_busy <= finish_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        holdoff[c] <= 4'd0;
+      end else if (send && (send_record.part == 2'(c))) begin
+        holdoff[c] <= (send_record.two ? 4'd7 : 4'd3) + {2'd0, send_delay};
+      end else if (holdoff[c] != 4'd0) begin
+        holdoff[c] <= holdoff[c] - 4'd1;
+      end
+    end
+  end
+
+  // lines sent and not yet taken by L1D, against the store merge's room
+  assign lines_next = lines_out + (send ? (send_record.two ? 5'd2 : 5'd1) : 5'd0) - {4'd0, st_accepted};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lines_out <= 5'd0;
+      room_one <= 1'b0;
+      room_two <= 1'b0;
+    end else begin
+      lines_out <= lines_next;
+      room_one <= lines_next <= 5'(StoreLines - 1);
+      room_two <= lines_next <= 5'(StoreLines - 2);
+    end
+  end
+
+  // delayed store rows, register k holding the one that leaves k cycles
+  // after the next. a row's command, store merge entry and TRF read start
+  // leave together
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      wait_valid <= 3'd0;
+    end else begin
+      for (int k = 1; k < 4; k++) begin
+        if (send && send_delay == 2'(k)) begin
+          wait_valid[k] <= 1'b1;
+        end else if (k < 3) begin
+          wait_valid[k] <= wait_valid[k + 1];
+        end else begin
+          wait_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 1; k < 4; k++) begin
+      if (send && send_delay == 2'(k)) begin
+        wait_record[k] <= send_record;
+      end else if (k < 3) begin
+        wait_record[k] <= wait_record[k + 1];
+      end
+    end
+  end
+
+  assign leave = wait_valid[1] || (send && send_delay == 2'd0);
+  assign leave_record = wait_valid[1] ? wait_record[1] : send_record;
 
   // partition command
   // a load row's command leaves with its first line into the check stage,
@@ -481,17 +685,17 @@ module tlsu_addr_lane #(
       cmd_bytes <= 7'd0;
     end else begin
       cmd_valid <= 4'd0;
-      if (store_send) begin
-        cmd_valid[issue_stage.part] <= 1'b1;
+      if (leave) begin
+        cmd_valid[leave_record.part] <= 1'b1;
         cmd_entry <= 6'd0;
         cmd_store <= 1'b1;
         cmd_transpose <= 1'b0;
-        cmd_tile <= issue_stage.tile;
-        cmd_row <= issue_stage.row;
-        cmd_treg <= issue_stage.treg;
-        cmd_esize <= issue_stage.esize;
-        cmd_offset <= issue_stage.offset;
-        cmd_bytes <= issue_stage.bytes;
+        cmd_tile <= leave_record.tile;
+        cmd_row <= leave_record.row;
+        cmd_treg <= leave_record.treg;
+        cmd_esize <= leave_record.esize;
+        cmd_offset <= leave_record.offset;
+        cmd_bytes <= leave_record.bytes;
       end else if (load_start) begin
         cmd_valid[queue_head.part] <= 1'b1;
         cmd_entry <= check_next.entry;
@@ -507,7 +711,7 @@ module tlsu_addr_lane #(
     end
   end
 
-  // store queue and TRF read start
+  // store merge entry and TRF read start
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stq_push <= 1'b0;
@@ -520,17 +724,17 @@ module tlsu_addr_lane #(
       trd_treg <= 3'd0;
       trd_row <= 4'd0;
     end else begin
-      stq_push <= store_send;
+      stq_push <= leave;
       trd_start <= 4'd0;
-      if (store_send) begin
-        stq_part <= issue_stage.part;
-        stq_line <= issue_stage.half ? issue_line_a : issue_stage.line;
-        stq_two <= issue_stage.two;
-        stq_tile <= issue_stage.tile;
-        stq_row <= issue_stage.row;
-        trd_start[issue_stage.part] <= 1'b1;
-        trd_treg <= issue_stage.treg;
-        trd_row <= issue_stage.row;
+      if (leave) begin
+        stq_part <= leave_record.part;
+        stq_line <= leave_record.line;
+        stq_two <= leave_record.two;
+        stq_tile <= leave_record.tile;
+        stq_row <= leave_record.row;
+        trd_start[leave_record.part] <= 1'b1;
+        trd_treg <= leave_record.treg;
+        trd_row <= leave_record.row;
       end
     end
   end
@@ -575,12 +779,14 @@ module tlsu_addr_lane #(
     end
   end
 
-  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !spare_valid && !skid_valid && !l1d_req_valid;
+  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !spare_valid && !skid_valid && !l1d_req_valid && (lines_out == 5'd0);
 
 `ifndef SYNTHESIS
-  one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(store_send && load_start));
-  store_rows_drained: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
-    (next_take && tile_store) |-> (!queue_ready && !check_valid && !issue_valid));
+  one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(leave && load_start));
+  one_row_sent: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(store_send && table_send));
+  one_read_start: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    !(send && ((send_delay == 2'd0 && wait_valid[1]) || (send_delay == 2'd1 && wait_valid[2]) || (send_delay == 2'd2 && wait_valid[3]))));
+  store_lines_kept: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) lines_out <= 5'(StoreLines));
   skid_never_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) request_push |-> !skid_valid);
   line_b_follows_a: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (check_load && second_line) |-> check_go);
   flush_only_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) flush |-> flush_safe);

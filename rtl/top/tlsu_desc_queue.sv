@@ -31,6 +31,10 @@ module tlsu_desc_queue (
   output logic [5:0]  head_tag,
   output logic [15:0] head_set,
   output logic        head_overlap,
+  output logic        head_ranged,
+  output logic [41:0] head_first,
+  output logic [41:0] head_last,
+  output logic        head_wraps,
   output logic        busy
 );
 
@@ -53,6 +57,10 @@ module tlsu_desc_queue (
   logic [15:0]      set_kept [Depth];
   logic [Depth-1:0] entry_fresh;
   logic [Depth-1:0] entry_overlap;
+  logic [Depth-1:0] entry_ranged;
+  logic [Depth-1:0] entry_wraps;
+  logic [41:0]      entry_first [Depth];
+  logic [41:0]      entry_last [Depth];
   logic [1:0]       head_index;
   logic [1:0]       tail_index;
   logic [2:0]       count;
@@ -133,6 +141,114 @@ module tlsu_desc_queue (
                          || ((&stride[31:7]) && (reach > 8'd128));
       end
     end
+  end
+
+  // line range
+  // the lines from the lowest row to the end of the highest, formed in two
+  // steps after the write. a range may wrap past either end of the address
+  // space, and then ends on a line below its first
+  logic        span_valid;
+  logic [1:0]  span_index;
+  logic [1:0]  range_index;
+  logic [35:0] span;
+  logic [36:0] low_offset;
+  logic [36:0] high_offset;
+  // only the line bits and the wrap are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [49:0] low_address;
+  logic [49:0] high_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        range_wraps;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      span_valid <= 1'b0;
+    end else begin
+      span_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (push) begin
+      span_index <= tail_index;
+    end
+  end
+
+  assign span = $signed(entry[span_index].stride) * $signed({1'b0, entry[span_index].rows[3:0] - 4'd1});
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      range_index <= 2'd0;
+    end else if (span_valid) begin
+      range_index <= span_index;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (span_valid) begin
+      if (entry[span_index].stride[31]) begin
+        low_offset <= {span[35], span};
+        high_offset <= 37'(entry[span_index].bytes) - 37'd1;
+      end else begin
+        low_offset <= 37'd0;
+        high_offset <= {1'b0, span} + 37'(entry[span_index].bytes) - 37'd1;
+      end
+    end
+  end
+
+  assign low_address = {2'b00, entry[range_index].base} + {{13{low_offset[36]}}, low_offset};
+  assign high_address = {2'b00, entry[range_index].base} + {{13{high_offset[36]}}, high_offset};
+  assign range_wraps = low_address[49] || high_address[48];
+
+  logic range_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      range_valid <= 1'b0;
+    end else begin
+      range_valid <= span_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < Depth; i++) begin
+      if (!rst_n) begin
+        entry_ranged[i] <= 1'b0;
+      end else if ((push && (tail_index == 2'(i))) || (pop && (head_index == 2'(i)))) begin
+        entry_ranged[i] <= 1'b0;
+      end else if (range_valid && (range_index == 2'(i))) begin
+        entry_ranged[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < Depth; i++) begin
+      if (range_valid && (range_index == 2'(i))) begin
+        entry_first[i] <= low_address[47:6];
+        entry_last[i] <= high_address[47:6];
+        entry_wraps[i] <= range_wraps;
+      end
+    end
+  end
+
+  // head range, a register, so that the start rules compare registers alone
+  logic [1:0] head_next;
+
+  assign head_next = head_index + {1'b0, pop};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_ranged <= 1'b0;
+    end else begin
+      head_ranged <= entry_ranged[head_next];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    head_first <= entry_first[head_next];
+    head_last <= entry_last[head_next];
+    head_wraps <= entry_wraps[head_next];
   end
 
   // pointers

@@ -1,4 +1,6 @@
-module tlsu_store_merge (
+module tlsu_store_merge #(
+  parameter int StoreLines = 18
+) (
   input  logic          clk_core,
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic          pin_rst_n,
@@ -16,7 +18,7 @@ module tlsu_store_merge (
   input  logic [1:0]    stq_two,
   input  logic [7:0]    stq_tile,
   input  logic [7:0]    stq_row,
-  output logic [7:0]    st_room,
+  output logic [1:0]    st_accepted,
   output logic [1:0]    l1d_st_valid,
   input  logic [1:0]    l1d_st_ready,
   output logic [83:0]   l1d_st_line,
@@ -25,75 +27,64 @@ module tlsu_store_merge (
   output logic [1023:0] l1d_st_data
 );
 
-  logic [7:0]   head_full;
-  logic [7:0]   head_half;
-  logic [511:0] head_data [8];
-  logic [63:0]  head_be [8];
-  logic [41:0]  row_line [8];
-  logic [3:0]   row_tile [8];
-  logic [3:0]   row_number [8];
-  logic [7:0]   take;
+  // the output register holds one line and the buffer the rest
+  localparam int BufferLines = StoreLines - 1;
+  localparam int PointerBits = $clog2(BufferLines);
+
+  typedef struct packed {
+    logic [41:0] line;
+    logic [3:0]  tile;
+    logic [3:0]  row;
+    logic        two;
+  } row_t;
+
+  logic [7:0]   fill_done;
+  logic [7:0]   fill_half;
+  logic [7:0]   fill_last;
+  logic [511:0] fill_data [8];
+  logic [63:0]  fill_be [8];
+  row_t         head_row [8];
 
   // line assembly per partition
   for (genvar p = 0; p < 8; p++) begin : g_part
     localparam int LANE = p / 4;
     localparam int COLUMN = p % 4;
 
-    logic         push;
-    logic [1:0]   push_lines;
-    logic [1:0]   pending;
-    logic [1:0]   pending_next;
-    logic         room;
-    logic         row_two;
-    logic [41:0]  line;
-    logic [3:0]   tile;
-    logic [3:0]   row;
-    logic [1:0]   slice;
-    logic         slice_last;
-    logic [511:0] fill_data;
-    logic [63:0]  fill_be;
-    logic         fill_full;
-    logic         fill_half;
-    logic         move;
-    logic         head_clk;
-    logic         full;
-    logic         half;
-    logic [511:0] data_inverted;
-    logic [63:0]  be_inverted;
+    logic       push;
+    logic       pop;
+    logic [1:0] slice;
+    row_t       rows [4];
+    logic [1:0] write_index;
+    logic [1:0] read_index;
+    logic [2:0] count;
 
     assign push = stq_push[LANE] && stq_part[2*LANE +: 2] == 2'(COLUMN);
-    assign push_lines = stq_two[LANE] ? 2'd2 : 2'd1;
+    assign pop = fill_done[p] && fill_last[p];
     assign slice = st_slice[2*p +: 2];
-    assign slice_last = st_valid[p] && slice == 2'd3;
-    assign move = fill_full && !full;
 
-    // row information, one row at a time
+    // rows sent to the partition, oldest first
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
-        row_two <= 1'b0;
-        line <= '0;
-        tile <= '0;
-        row <= '0;
-      end else if (push) begin
-        row_two <= stq_two[LANE];
-        line <= stq_line[42*LANE +: 42];
-        tile <= stq_tile[4*LANE +: 4];
-        row <= stq_row[4*LANE +: 4];
+      if (push) begin
+        rows[write_index].line <= stq_line[42*LANE +: 42];
+        rows[write_index].tile <= stq_tile[4*LANE +: 4];
+        rows[write_index].row <= stq_row[4*LANE +: 4];
+        rows[write_index].two <= stq_two[LANE];
       end
     end
 
-    // lines counted from the push until they leave for the output register
-    assign pending_next = pending + (push ? push_lines : 2'd0) - (take[p] ? 2'd1 : 2'd0);
-
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
-        pending <= 2'd0;
-        room <= 1'b0;
+        write_index <= 2'd0;
+        read_index <= 2'd0;
+        count <= 3'd0;
       end else begin
-        pending <= pending_next;
-        room <= pending_next == 2'd0;
+        write_index <= write_index + 2'(push);
+        read_index <= read_index + 2'(pop);
+        count <= count + 3'(push) - 3'(pop);
       end
     end
+
+    assign head_row[p] = rows[read_index];
 
     // fill register, one gate per slice
     for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -114,177 +105,144 @@ module tlsu_store_merge (
         slice_be <= st_be[16*p +: 16];
       end
 
-      assign fill_data[128*s +: 128] = slice_data;
-      assign fill_be[16*s +: 16] = slice_be;
+      assign fill_data[p][128*s +: 128] = slice_data;
+      assign fill_be[p][16*s +: 16] = slice_be;
     end
 
+    // a line is complete for one cycle only, because the partition sends the
+    // next line's first slice right behind it
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
-        fill_full <= 1'b0;
-        fill_half <= 1'b0;
-      end else if (slice_last) begin
-        fill_full <= 1'b1;
-        fill_half <= st_half[p];
-      end else if (move) begin
-        fill_full <= 1'b0;
+        fill_done[p] <= 1'b0;
+      end else begin
+        fill_done[p] <= st_valid[p] && slice == 2'd3;
       end
     end
 
-    // head register, offered to the lane
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
-        full <= 1'b0;
-        half <= 1'b0;
-      end else if (move) begin
-        full <= 1'b1;
-        half <= fill_half;
-      end else if (take[p]) begin
-        full <= 1'b0;
+      if (st_valid[p] && slice == 2'd3) begin
+        fill_half[p] <= st_half[p];
+        fill_last[p] <= st_last[p];
       end
     end
 
-    tlsu_clock_gate u_head_gate (
-      .clk       (clk_core),
-      .reset_n   (rst_core_n),
-      .enable    (move),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
-
-    // held inverted, because the kit's flops have only an inverted output and
-    // a true copy of the fill register would need an inverter on every bit
-    always_ff @(posedge head_clk) begin
-      data_inverted <= ~fill_data;
-      be_inverted <= ~fill_be;
-    end
-
-    assign st_room[p] = room;
-    assign head_full[p] = full;
-    assign head_half[p] = half;
-    assign head_data[p] = ~data_inverted;
-    assign head_be[p] = ~be_inverted;
-    assign row_line[p] = line;
-    assign row_tile[p] = tile;
-    assign row_number[p] = row;
-
-    room_kept: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !push || room);
-    fill_free: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !st_valid[p] || (pending != 2'd0 && (!fill_full || move)));
-    last_slice: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !st_valid[p] || st_last[p] == (slice == 2'd3 && (st_half[p] || !row_two)));
+    row_room: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !push || count != 3'd4 || pop);
+    row_known: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !st_valid[p] || count != 3'd0);
+    last_slice: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1)
+      !st_valid[p] || st_last[p] == (slice == 2'd3 && (st_half[p] || !head_row[p].two)));
   end
 
-  // round robin issue per lane
+  // line buffer and output register per lane
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [3:0]   ready_lines;
-    logic [1:0]   last_grant;
-    logic [1:0]   candidate;
-    logic [3:0]   grant;
-    logic [1:0]   grant_column;
-    logic         issue;
-    logic [41:0]  selected_line;
-    logic [3:0]   selected_tile;
-    logic [3:0]   selected_row;
-    logic         selected_half;
-    logic [63:0]  selected_be;
-    logic [511:0] selected_data;
-    logic [41:0]  next_line;
-    logic [8:0]   next_tag;
-    logic         skid_valid;
-    logic         skid_clk;
-    logic [41:0]  skid_line;
-    logic [8:0]   skid_tag;
-    logic [63:0]  skid_be;
-    logic [511:0] skid_data;
-    logic         out_take;
-    logic         valid;
-    logic         line_clk;
-    logic [41:0]  line;
-    logic [8:0]   tag;
-    logic [63:0]  be;
-    logic [511:0] data;
+    logic [3:0]             done;
+    logic                   in_valid;
+    logic [41:0]            in_line;
+    logic [8:0]             in_tag;
+    logic [63:0]            in_be;
+    logic [511:0]           in_data;
+    row_t                   in_row;
+    logic                   in_half;
+    logic [41:0]            buffer_line [BufferLines];
+    logic [8:0]             buffer_tag [BufferLines];
+    logic [63:0]            buffer_be [BufferLines];
+    logic [511:0]           buffer_data [BufferLines];
+    logic [PointerBits-1:0] write_index;
+    logic [PointerBits-1:0] read_index;
+    logic [PointerBits:0]   count;
+    logic                   empty;
+    logic                   out_take;
+    logic                   out_load;
+    logic                   valid;
+    logic                   line_clk;
+    logic [41:0]            line;
+    logic [8:0]             tag;
+    logic [63:0]            be;
+    logic [511:0]           data;
 
-    assign ready_lines = head_full[4*lane +: 4];
-
-    // the nearest candidate after the last grant is written last and wins
-    always_comb begin
-      grant = 4'b0000;
-      for (int step = 4; step >= 1; step--) begin
-        candidate = last_grant + 2'(step);
-        if (ready_lines[candidate]) begin
-          grant = 4'b0001 << candidate;
-        end
-      end
-    end
-
-    assign grant_column = {grant[2] | grant[3], grant[1] | grant[3]};
+    // the address generator spaces the rows so that at most one line of the
+    // lane completes a cycle
+    assign done = fill_done[4*lane +: 4];
+    assign in_valid = |done;
 
     always_comb begin
-      selected_line = '0;
-      selected_tile = '0;
-      selected_row = '0;
-      selected_half = 1'b0;
-      selected_be = '0;
-      selected_data = '0;
+      in_row = '0;
+      in_half = 1'b0;
+      in_be = '0;
+      in_data = '0;
       for (int c = 0; c < 4; c++) begin
-        selected_line = selected_line | (row_line[4*lane+c] & {42{grant[c]}});
-        selected_tile = selected_tile | (row_tile[4*lane+c] & {4{grant[c]}});
-        selected_row = selected_row | (row_number[4*lane+c] & {4{grant[c]}});
-        selected_half = selected_half | (head_half[4*lane+c] & grant[c]);
-        selected_be = selected_be | (head_be[4*lane+c] & {64{grant[c]}});
-        selected_data = selected_data | (head_data[4*lane+c] & {512{grant[c]}});
+        in_row = in_row | (head_row[4*lane+c] & {$bits(row_t){done[c]}});
+        in_half = in_half | (fill_half[4*lane+c] & done[c]);
+        in_be = in_be | (fill_be[4*lane+c] & {64{done[c]}});
+        in_data = in_data | (fill_data[4*lane+c] & {512{done[c]}});
       end
     end
 
-    // a head leaves while the skid register is empty
-    assign issue = !skid_valid && |ready_lines;
-    assign take[4*lane +: 4] = grant & {4{!skid_valid}};
-    assign next_line = selected_line + 42'(selected_half);
-    assign next_tag = {selected_tile, selected_row, selected_half};
+    assign in_line = in_row.line + 42'(in_half);
+    assign in_tag = {in_row.tile, in_row.row, in_half};
 
-    always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
-        last_grant <= 2'd3;
-      end else if (issue) begin
-        last_grant <= grant_column;
+    // every completed line is written to the buffer. when the buffer is
+    // empty the output register takes the line at once and the read index
+    // moves past it in the same cycle
+    for (genvar entry = 0; entry < BufferLines; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [41:0]  entry_line;
+      logic [8:0]   entry_tag;
+      logic [63:0]  entry_be;
+      logic [511:0] entry_data;
+
+      tlsu_clock_gate u_entry_gate (
+        .clk       (clk_core),
+        .reset_n   (rst_core_n),
+        .enable    (in_valid && write_index == PointerBits'(entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_line <= in_line;
+        entry_tag <= in_tag;
+        entry_be <= in_be;
+        entry_data <= in_data;
       end
+
+      assign buffer_line[entry] = entry_line;
+      assign buffer_tag[entry] = entry_tag;
+      assign buffer_be[entry] = entry_be;
+      assign buffer_data[entry] = entry_data;
     end
 
-    // skid register, loaded with every line that leaves
-    tlsu_clock_gate u_skid_gate (
-      .clk       (clk_core),
-      .reset_n   (rst_core_n),
-      .enable    (issue),
-      .scan_en   (scan_en),
-      .gated_clk (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_line <= next_line;
-      skid_tag <= next_tag;
-      skid_be <= selected_be;
-      skid_data <= selected_data;
-    end
-
-    // output register, loaded when empty or taken
-    // l1d_st_ready comes late from the west edge, so it steers only the output
-    // register and the skid valid, and the heads see the registered skid state
+    // l1d_st_ready comes late from the west edge, so it steers only the
+    // output register, the read index and the count
+    assign empty = count == '0;
     assign out_take = !valid || l1d_st_ready[lane];
+    assign out_load = out_take && (!empty || in_valid);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
+        write_index <= '0;
+        read_index <= '0;
+        count <= '0;
         valid <= 1'b0;
-        skid_valid <= 1'b0;
+        st_accepted[lane] <= 1'b0;
       end else begin
-        if (out_take) begin
-          valid <= skid_valid || issue;
+        if (in_valid) begin
+          write_index <= (write_index == PointerBits'(BufferLines - 1)) ? '0 : write_index + 1'b1;
         end
-        skid_valid <= (skid_valid || issue) && !out_take;
+        if (out_load) begin
+          read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
+        end
+        count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
+        if (out_take) begin
+          valid <= !empty || in_valid;
+        end
+        st_accepted[lane] <= valid && l1d_st_ready[lane];
       end
     end
 
     tlsu_clock_gate u_line_gate (
       .clk       (clk_core),
       .reset_n   (rst_core_n),
-      .enable    (out_take && (skid_valid || issue)),
+      .enable    (out_load),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -294,19 +252,19 @@ module tlsu_store_merge (
         line <= '0;
         tag <= '0;
         be <= '0;
-      end else if (skid_valid) begin
-        line <= skid_line;
-        tag <= skid_tag;
-        be <= skid_be;
+      end else if (empty) begin
+        line <= in_line;
+        tag <= in_tag;
+        be <= in_be;
       end else begin
-        line <= next_line;
-        tag <= next_tag;
-        be <= selected_be;
+        line <= buffer_line[read_index];
+        tag <= buffer_tag[read_index];
+        be <= buffer_be[read_index];
       end
     end
 
     always_ff @(posedge line_clk) begin
-      data <= skid_valid ? skid_data : selected_data;
+      data <= empty ? in_data : buffer_data[read_index];
     end
 
     assign l1d_st_valid[lane] = valid;
@@ -315,8 +273,10 @@ module tlsu_store_merge (
     assign l1d_st_be[64*lane +: 64] = be;
     assign l1d_st_data[512*lane +: 512] = data;
 
+    one_line_a_cycle: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) $onehot0(done));
+    buffer_room: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1)
+      !in_valid || count != (PointerBits + 1)'(BufferLines) || out_load);
     enables_set: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !valid || |be);
-    skid_behind_output: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !skid_valid || valid);
   end
 
 endmodule

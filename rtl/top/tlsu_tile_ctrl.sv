@@ -17,6 +17,10 @@ module tlsu_tile_ctrl (
   input  logic [5:0]   head_tag,
   input  logic [15:0]  head_set,
   input  logic         head_overlap,
+  input  logic         head_ranged,
+  input  logic [41:0]  head_first,
+  input  logic [41:0]  head_last,
+  input  logic         head_wraps,
   input  logic         queue_busy,
   output logic         queue_pop,
   input  logic         gen_ready,
@@ -39,6 +43,7 @@ module tlsu_tile_ctrl (
   output logic [3:0]   gen_first_row,
   output logic         gen_overlap,
   input  logic [1:0]   stq_push,
+  input  logic [7:0]   stq_tile,
   input  logic [7:0]   stq_row,
   input  logic [1:0]   stq_two,
   output logic         store_row_done,
@@ -90,6 +95,9 @@ module tlsu_tile_ctrl (
     logic [2:0]  treg;
     logic [5:0]  tag;
     logic        overlap;
+    logic [41:0] first;
+    logic [41:0] last;
+    logic        wraps;
   } tile_t;
 
   // tile slots
@@ -98,6 +106,9 @@ module tlsu_tile_ctrl (
   logic [15:0] slot_valid;
   logic [15:0] slot_cancel;
   logic [15:0] slot_store;
+  logic [15:0] slot_serial;
+  logic [15:0] slot_meets;
+  logic [15:0] slot_same_treg;
   logic [15:0] slot_all_done;
   logic [15:0] slot_faulted;
   logic [15:0] slot_finish;
@@ -118,7 +129,7 @@ module tlsu_tile_ctrl (
 
   // start
   logic        slots_empty;
-  logic        store_active;
+  logic        load_held;
   logic        store_held;
   logic [15:0] head_spare_rows;
   logic        fault_held;
@@ -165,14 +176,9 @@ module tlsu_tile_ctrl (
   logic        fault_seen;
   logic        rows_open;
 
-  // store rows of the one store tile
-  logic [3:0]  store_slot;
-  logic [15:0] store_sent;
-  logic [15:0] store_two;
-  logic [15:0] store_ack_a;
-  logic [15:0] store_ack_b;
-  logic [15:0] store_finish;
-  logic [15:0] store_fault;
+  // store lines awaiting their acknowledgement, per slot and row
+  logic [15:0] wait_a [16];
+  logic [15:0] wait_b [16];
 
   // input registers
   logic [7:0]  credit_valid;
@@ -187,8 +193,6 @@ module tlsu_tile_ctrl (
   logic [7:0]  stray_seen;
   logic [3:0]  stray_sum;
   logic [1:0]  ack_good;
-  logic [15:0] expect_a;
-  logic [15:0] expect_b;
   logic [2:0]  line_events;
   logic [4:0]  lines_step;
 
@@ -209,9 +213,11 @@ module tlsu_tile_ctrl (
   // acknowledgements, checked
   logic [1:0]  ack_taken;
   logic [1:0]  ack_dropped;
+  logic [3:0]  ack_tile [2];
   logic [3:0]  ack_row [2];
   logic [1:0]  ack_half;
   logic [1:0]  ack_faulted;
+  logic [1:0]  ack_finish;
 
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
     logic [3:0] index;
@@ -267,6 +273,7 @@ module tlsu_tile_ctrl (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       slot_store[s] = slot_tile[s].op == OpStore;
+      slot_serial[s] = slot_store[s] && slot_tile[s].overlap;
       slot_finish[s] = slot_valid[s] && (slot_cancel[s] || (slot_all_done[s] && !slot_faulted[s]));
       slot_open[s] = slot_valid[s] && !slot_all_done[s];
     end
@@ -311,19 +318,28 @@ module tlsu_tile_ctrl (
   assign ring_room = (oldest != tail) || slots_empty;
 
   // start rules
-  // a store tile holds the only live slot, so a load is judged on it as it is
-  // after this cycle's completion. a store waits until every slot is free
-  assign store_held = store_active && !finish_any;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      store_active <= 1'b0;
-    end else if (start_new && (head_op == OpStore)) begin
-      store_active <= 1'b1;
-    end else if (finish_any) begin
-      store_active <= 1'b0;
+  // the head waits behind a live slot whose line range shares a line with its
+  // own, a load only behind stores. a range that wraps holds the top line of
+  // the address space, so two that wrap always meet, and one that wraps meets
+  // another that starts at or below its last line or ends at or above its
+  // first. loads and stores of one tile register also wait for each other,
+  // as the TRF reads of a store must see the writes of older loads and none
+  // of younger ones. a store of overlapping rows waits behind another, as
+  // both would use the one row table
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      logic head_reaches;
+      logic slot_reaches;
+      head_reaches = slot_tile[s].first <= head_last;
+      slot_reaches = head_first <= slot_tile[s].last;
+      slot_meets[s] = ((head_wraps || head_reaches) && (slot_tile[s].wraps || slot_reaches))
+                   || (head_wraps && head_reaches) || (slot_tile[s].wraps && slot_reaches);
+      slot_same_treg[s] = slot_tile[s].treg == head_treg;
     end
   end
+
+  assign load_held = |(slot_valid & slot_store & (slot_meets | slot_same_treg));
+  assign store_held = |(slot_valid & (slot_meets | (~slot_store & slot_same_treg) | (slot_serial & {16{head_overlap}})));
 
   // a faulting line is known here only once the partition reports its row,
   // 7 or more cycles later, and without the tile. starts stop at the faulting
@@ -343,7 +359,7 @@ module tlsu_tile_ctrl (
   // after a replay no new tile starts until the generator is idle again, so
   // no younger tile puts out a line ahead of the replayed rows
   assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
-  assign fence_ok = (head_op == OpStore) ? slots_empty : !store_held;
+  assign fence_ok = head_ranged && ((head_op == OpStore) ? !store_held : !load_held);
   assign start_replay = replay_pending && gen_flush_safe;
   assign start_restart = gen_ready && restart_active && !fault_held;
 
@@ -422,6 +438,9 @@ module tlsu_tile_ctrl (
   assign head_tile.treg = head_treg;
   assign head_tile.tag = head_tag;
   assign head_tile.overlap = head_overlap;
+  assign head_tile.first = head_first;
+  assign head_tile.last = head_last;
+  assign head_tile.wraps = head_wraps;
 
   assign reload = replay_pending || restart_active;
 
@@ -442,24 +461,24 @@ module tlsu_tile_ctrl (
   assign set_load_value = head_set;
 
   // store rows
-  // an acknowledgement that names no outstanding line of the store tile is
-  // dropped and counted as stray. it is checked in one cycle and applied in
-  // the next, and a line found good is not expected again meanwhile
-  assign expect_a = store_sent & ~store_ack_a;
-  assign expect_b = store_sent & store_two & ~store_ack_b;
-
-  // the tag is {tile, row, half}. a lane's rows have their own parity, so
-  // only the lane's own waiting acknowledgement can name the same line
+  // an acknowledgement that names no waiting store line is dropped and
+  // counted as stray. it is checked in one cycle and applied in the next, and
+  // a line found good is not expected again meanwhile. a lane's rows have
+  // their own parity, so only the lane's own waiting acknowledgement can name
+  // the same line
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0] tile;
       logic [3:0] row;
       logic       half;
+      logic       expected;
       logic       waiting;
+      tile = ack_tag[lane][8:5];
       row = ack_tag[lane][4:1];
       half = ack_tag[lane][0];
-      waiting = ack_taken[lane] && (ack_row[lane] == row) && (ack_half[lane] == half);
-      ack_good[lane] = ack_valid[lane] && store_active && (ack_tag[lane][8:5] == store_slot) &&
-                       (row[0] == 1'(lane)) && (half ? expect_b[row] : expect_a[row]) && !waiting;
+      expected = half ? wait_b[tile][row] : wait_a[tile][row];
+      waiting = ack_taken[lane] && (ack_tile[lane] == tile) && (ack_row[lane] == row) && (ack_half[lane] == half);
+      ack_good[lane] = ack_valid[lane] && (row[0] == 1'(lane)) && expected && !waiting;
     end
   end
 
@@ -475,56 +494,51 @@ module tlsu_tile_ctrl (
 
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < 2; lane++) begin
+      ack_tile[lane] <= ack_tag[lane][8:5];
       ack_row[lane] <= ack_tag[lane][4:1];
       ack_half[lane] <= ack_tag[lane][0];
       ack_faulted[lane] <= ack_fault[lane];
     end
   end
 
+  // the row finishes with the acknowledgement of its last waiting line
   always_comb begin
-    for (int r = 0; r < 16; r++) begin
-      store_finish[r] = store_sent[r] && store_ack_a[r] && (store_ack_b[r] || !store_two[r]);
-      store_fault[r] = 1'b0;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (ack_taken[lane] && ack_faulted[lane] && (ack_row[lane] == 4'(r))) begin
-          store_fault[r] = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      ack_finish[lane] = ack_taken[lane] &&
+                         !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || (start_new && (tail == 4'(s)))) begin
+        wait_a[s] <= 16'd0;
+        wait_b[s] <= 16'd0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (stq_push[lane] && (stq_tile[4*lane +: 4] == 4'(s))) begin
+            wait_a[s][stq_row[4*lane +: 4]] <= 1'b1;
+            wait_b[s][stq_row[4*lane +: 4]] <= stq_two[lane];
+          end
+          if (ack_taken[lane] && (ack_tile[lane] == 4'(s))) begin
+            if (ack_half[lane]) begin
+              wait_b[s][ack_row[lane]] <= 1'b0;
+            end else begin
+              wait_a[s][ack_row[lane]] <= 1'b0;
+            end
+          end
         end
       end
     end
   end
 
-  assign store_row_done = |store_finish;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      store_sent <= 16'd0;
-      store_two <= 16'd0;
-      store_ack_a <= 16'd0;
-      store_ack_b <= 16'd0;
-    end else begin
-      store_sent <= store_sent & ~store_finish;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (stq_push[lane]) begin
-          store_sent[stq_row[4*lane +: 4]] <= 1'b1;
-          store_two[stq_row[4*lane +: 4]] <= stq_two[lane];
-          store_ack_a[stq_row[4*lane +: 4]] <= 1'b0;
-          store_ack_b[stq_row[4*lane +: 4]] <= 1'b0;
-        end
-        if (ack_taken[lane] && !ack_half[lane]) begin
-          store_ack_a[ack_row[lane]] <= 1'b1;
-        end
-        if (ack_taken[lane] && ack_half[lane]) begin
-          store_ack_b[ack_row[lane]] <= 1'b1;
-        end
+  // only one tile of overlapping rows is live, and its rows go one at a time
+  always_comb begin
+    store_row_done = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (ack_finish[lane] && slot_serial[ack_tile[lane]]) begin
+        store_row_done = 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      store_slot <= 4'd0;
-    end else if (start_new && (head_op == OpStore)) begin
-      store_slot <= tail;
     end
   end
 
@@ -539,9 +553,9 @@ module tlsu_tile_ctrl (
         logic store_hit;
         part = 3'(4 * (r % 2) + (r / 2) % 4);
         credit_hit = credit_valid[part] && (credit_tile[part] == 4'(s)) && (credit_row[part] == 4'(r));
-        store_hit = store_slot == 4'(s);
-        done_set[s][r] = credit_hit || (store_hit && store_finish[r]);
-        fault_set[s][r] = (credit_hit && credit_fault[part]) || (store_hit && store_fault[r]);
+        store_hit = ack_taken[r % 2] && (ack_tile[r % 2] == 4'(s)) && (ack_row[r % 2] == 4'(r));
+        done_set[s][r] = credit_hit || (store_hit && ack_finish[r % 2]);
+        fault_set[s][r] = (credit_hit && credit_fault[part]) || (store_hit && ack_faulted[r % 2]);
       end
     end
   end
