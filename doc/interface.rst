@@ -121,6 +121,11 @@ other without a gap when L1D is always ready. A tile starts at most every
 second cycle, so aligned tiles of one to three rows leave idle request
 cycles between them.
 
+Store tiles move at the same rate, one store line per cycle and lane, so a
+16-row store tile puts its lines on ``l1d_st`` in 8 cycles when aligned and
+in 16 otherwise. Back-to-back store tiles of disjoint ranges follow each other
+without a gap while ``l1d_st_ready`` is high.
+
 Return latency
 ~~~~~~~~~~~~~~
 
@@ -242,16 +247,28 @@ Ordering
 case                                        outcome
 =========================================== =============================================
 two lanes request one line                  both served, order free
-load tile after an older store tile         no line of the load is requested until every
-                                            line of every older store tile is acknowledged
+load tile after an older store tile whose   no line of the load is requested until every
+range overlaps its own                      line of that store tile is acknowledged
                                             without a fault
-store tile after any older tile             no line of the store is issued until every
-                                            older tile has completed (all load lines
-                                            returned, all store lines acknowledged)
+store tile after an older tile whose range  no TRF read or line of the store is issued
+overlaps its own                            until that tile has completed (all load lines
+                                            returned and written, all store lines
+                                            acknowledged)
+load tile after an older store tile of its  no line of the load is requested until the
+tile register                               store has completed
+store tile after an older load tile of its  no TRF read of the store is issued until the
+tile register                               load has completed
+tiles of disjoint ranges and other tile     no order; rows of both may be in flight
+registers
 load tile after an older load tile          no order; rows of both may be in flight
+two store tiles of one tile register        no order; their TRF reads may come in either
+                                            order
 overlapping rows in one store tile          rows are issued one at a time in row order,
 (``abs(stride) < bytes``)                   each after every line of the previous row is
-                                            acknowledged, so the later row's bytes win
+                                            acknowledged, so the later row's bytes win;
+                                            younger tiles of disjoint ranges may pass it
+two store tiles of overlapping rows         the younger starts once the older has
+                                            completed
 snoop match                                 the line waits until the matching entry leaves
                                             the descriptor's set
 younger store enters the store buffer       ignored by older descriptors
@@ -262,6 +279,13 @@ fault during a replay                       reported again, with the new lowest 
 APB access during a core reset              core-side registers: PSLVERR at once, no effect
 APB access in the first cycle after a reset served normally
 =========================================== =============================================
+
+A tile's range is the set of lines from the line of its lowest byte to the
+line of its highest. For a stride of 0 or more these bytes are ``base`` and
+``base + (rows-1) * stride + bytes - 1``, for a negative stride
+``base + (rows-1) * stride`` and ``base + bytes - 1``, in 48-bit arithmetic,
+and a range that runs past either end of the address space wraps. Two ranges
+overlap when they share at least one line. Transposed loads order as loads.
 
 A store tile whose line faulted stays incomplete until its replay is
 acknowledged without a fault, so a younger load of the same lines waits for
@@ -277,7 +301,9 @@ When every issued row of the tile has finished, the fault is reported on
 No tile starts from the cycle after the first faulting return until the fault
 is answered and the replayed rows are issued; a tile that had already been
 loaded for issue may still start up to two cycles after the faulting
-return.
+return. A tile that has started goes on, and a store tile's first TRF read
+can come several cycles after its start, later still while ``l1d_st_ready``
+holds earlier store lines back.
 On a replay (``cancel`` = 0) the tile is issued again from the faulting row to
 its last row; rows after the faulting row may already be written and are
 written again. On a cancel the tile completes with status 2. When several

@@ -39,13 +39,15 @@ module             function
 tlsu_reset_ctrl    core reset stretch and its registered copies for each
                    region and partition, port drain
 tlsu_desc_queue    four-entry descriptor queue with the rule checks, snoop sets
-                   of queued descriptors and the overlap flag
+                   of queued descriptors, the overlap flag and the line range
+                   of each descriptor
 tlsu_order_check   snoop input registers, the snoop set of each tile slot and
                    the one-cycle line compare for both lanes
-tlsu_addr_gen      next-tile register, start order, store row pacing, free lists
-                   and the two lanes
+tlsu_addr_gen      next-tile register, start order, row table of a store with
+                   overlapping rows, free lists and the two lanes
 tlsu_addr_lane     one lane's row loop, row queue, check and issue registers,
-                   row commands and ``l1d_req`` output stage
+                   store row pacing and line credit, row commands and
+                   ``l1d_req`` output stage
 tlsu_free_list     free list of one partition's reorder entries, inside
                    ``tlsu_addr_gen``
 tlsu_tile_ctrl     16 tile slots, start rules, completion, store
@@ -54,8 +56,8 @@ tlsu_tile_ctrl     16 tile slots, start rules, completion, store
 tlsu_ret_router    ``l1d_ret`` input register, per-partition valid from the tag
 tlsu_wr_chain      OR of each lane's four partitions, byte mask, ``trf_wr``
                    register
-tlsu_store_merge   fill and head registers per partition, skid and output
-                   registers per lane, ``l1d_st`` output
+tlsu_store_merge   fill register and row queue per partition, line buffer and
+                   output register per lane, ``l1d_st`` output
 tlsu_trf_read      ``trf_rd`` slice requests and data forwarding
 tlsu_apb_regs      APB register file in the ``pclk`` domain and its crossings
 tlsu_sync          two-flop synchronizer wrapper
@@ -82,14 +84,15 @@ Signals between the control units and the datapath units of the top:
 ================= ========= ================================================
 signal            width     description
 ================= ========= ================================================
-stq_push          2         per lane: a store row command was sent
+stq_push          2         per lane: a store row command was sent to its
+                            partition
 stq_part          4         per lane: partition column ``c`` of that row
 stq_line          84        per lane: address of the row's line A
 stq_two           2         per lane: the row needs line B too
 stq_tile          8         per lane: tile slot
 stq_row           8         per lane: row number
-st_room           8         per partition: the store merge holds no line of
-                            that partition, so a row of two lines fits
+st_accepted       2         per lane: a store line was accepted on
+                            ``l1d_st`` in the last cycle
 trd_start         8         per partition: issue the four TRF slice reads of a
                             store row
 trd_treg          24        per partition: tile register
@@ -138,12 +141,51 @@ A descriptor is judged one cycle ahead from registers and is then loaded into
 the address generator's next-tile register, at most every second cycle. It is
 loaded only when these start rules hold, which make the tile-store fence:
 
-* a load or transposed load is loaded only when no slot holds a store tile;
-* a store is loaded only when every slot is free;
+* a load or transposed load waits while a live store tile has a line range
+  that overlaps its own, or reads its tile register;
+* a store waits while a live tile of any kind has a line range that overlaps
+  its own, and while a live load or transposed load writes its tile register;
+* a store whose rows overlap waits while another such store is live;
 * no descriptor is loaded while a tile is faulted and not yet answered, from a
   faulting return until every started tile has finished its rows, while an
   answered replay waits to be issued or is being issued, and while unstarted
   tiles are being loaded again after a replay.
+
+Every live tile is older than the descriptor, and it keeps its slot until it
+completes, so a load waits until the line stores of the overlapping store
+tiles are acknowledged without a fault, and a store until the overlapping
+tiles have returned their lines and written their rows, or had their line
+stores acknowledged without a fault. Tiles of disjoint ranges and of other
+tile registers start at the full rate. The tile-register rule keeps the TRF
+reads of a store after the writes of older loads of its register and ahead of
+those of younger ones. Two stores of one tile register only read the TRF and
+are not ordered.
+
+A tile's line range runs from the line of its lowest byte to the line of its
+highest, in 48-bit addresses:
+
+===================== ====================================== ==================
+stride                lowest byte                            highest byte
+===================== ====================================== ==================
+0 or positive         ``base``                               ``base + (rows-1)
+                                                             x stride + bytes
+                                                             - 1``
+negative              ``base + (rows-1) x stride``           ``base + bytes -
+                                                             1``
+===================== ====================================== ==================
+
+Two ranges overlap when they share a line, so ranges that meet in one line
+overlap. The range covers the gaps between rows of a wide stride. A range
+that runs past either end of the address space wraps, and ends on a line
+below its first. Two such ranges always overlap, as both hold the top line.
+
+The queue forms the range of a descriptor in two cycles after its write, the
+span ``(rows-1) x stride`` first and then the two line addresses, and keeps
+the head's range in a register. A tile's range is copied into its slot when it
+is loaded. The start rules compare the head's range with the ranges of the 16
+slots, two 42-bit compares each, from registers to the registered judgement.
+A descriptor that enters an empty queue can be loaded in the fifth cycle
+after it is accepted.
 
 Each lane takes the next tile from the next-tile register as its row loop
 reaches its last row, so the two lanes can work on different tiles. The row
@@ -151,13 +193,19 @@ loop only queues row addresses. A tile starts when its first row enters the
 check register of a lane, and only there does a row take its reorder entry and
 send its load command. Tiles start in load order, and none starts while the
 last start rule holds new descriptors back, so a tile loaded ahead of time has
-no effect until it starts.
+no effect until it starts. The rows of a lane pass its check and issue
+registers in order, whatever their tile.
 
 A slot is freed when every row of its tile has finished without a fault, or
 when the core cancels it. Store tiles whose rows overlap
 (``abs(stride) < bytes``) issue one row at a time, each after every line of
-the previous row is acknowledged. The overlap flag is formed in the queue in
-the cycle after the descriptor is written.
+the previous row is acknowledged. Such a row leaves its lane's issue register
+for a row table of 16 rows once its lines are clear of the snoop set, and the
+table sends the rows in row order, each on its own lane ahead of that lane's
+other rows. Younger tiles of other ranges therefore pass the waiting rows. The
+overlap flag is formed in the queue in the cycle after the descriptor is
+written, and only one such store is live at a time because the table and its
+row count serve one tile.
 
 A load tile completes at the earliest two cycles after its last TRF write.
 The partition reports a row on ``done_*`` in the cycle its write leaves the
@@ -232,9 +280,12 @@ no stage.
 Store path
 ----------
 
-Cycles are counted from the cycle in which a store row command is on the
-partition's pins (cycle 0). In the same cycle ``trd_start`` reaches the TRF
-read unit and ``stq_*`` the store merge.
+A store row is sent from its lane's issue register, or from the row table,
+and its row command, its entry in the store merge and its TRF read start then
+leave together, in the next cycle or up to 3 cycles later. Cycles are counted
+from the cycle in which the row command is on the partition's pins (cycle 0).
+In the same cycle ``trd_start`` reaches the TRF read unit and ``stq_*`` the
+store merge.
 
 ===== ========================================================================
 cycle stage
@@ -244,27 +295,64 @@ cycle stage
 3     TRF drives slice 0 on ``trf_rd_data``
 4     TRF read input register in the east strip, slice 0 on the partition's
       ``trf_*`` pins
-5     partition input register. The aligner rotates the slice into the row
+5     partition input register. The aligner rotates the slice into its row
       buffer and emits slice 0 of line A with its byte enables.
 6     partition output register, slice 0 of line A on ``st_*``
 7     slice 0 in the store merge's fill register
-10    slice 3 of line A in the fill register
-11    line A in the head register, offered to its lane
-12    line A on ``l1d_st``
-16    line B on ``l1d_st``, for a row that needs two lines
+10    slice 3 of line A in the fill register. The line enters the lane's line
+      buffer, or the output register when the buffer is empty.
+11    line A on ``l1d_st``
+15    line B on ``l1d_st``, for a row that needs two lines
 ===== ========================================================================
 
 Each TRF slice enters the row buffer rotated by ``o[3:0]``. Slice ``s`` of
 line A then needs the rotated TRF slice ``s - o[5:4]`` and the one before it,
 and a slice still in the input register is taken from there, so line A
 follows the TRF slices without a wait. Line B follows line A without a gap,
-because all four TRF slices are in by then. The figures are the earliest.
+because all four TRF slices are in by then. The partition cannot hold a line
+back, and its aligner keeps a single row buffer, so the lane times every row
+of a partition:
 
-A head register passes its line to the lane's output register when the lane's
-skid register is empty. While ``l1d_st_ready`` is low, one more line of the
-lane leaves its head into the skid register and waits there first, and further
-lines wait in their head registers. ``l1d_st_ready`` therefore steers only the
-output register and the skid valid. The four partitions of a lane take turns.
+* a row's TRF read starts at least 4 cycles after that of the partition's
+  previous row when that row needs one line, and at least 8 when it needs two,
+  so that no slice of the next row overwrites the row buffer while line B
+  still reads it. The partition then emits each row at the time of the
+  table above, and its lines stream without a gap;
+* the fill register holds a complete line for one cycle only, because the
+  next line's first slice follows it. The line buffer takes one line a cycle,
+  so the lane keeps a register of the completion cycles that it has given
+  out, 18 cycles ahead, and gives each row a free cycle for line A and for
+  line B by starting its TRF read up to 3 cycles late. A two-line row takes
+  the cycle right after one already given, or else the latest of the four, so
+  that four rows complete their line A in four cycles and their line B in the
+  next four. Rows that leave every second cycle then keep ``l1d_st`` busy
+  from the first line of a burst to its last. A one-line row takes the
+  earliest free cycle;
+* a row is sent only when the lane's line buffer and output register have
+  room for its lines. The lane counts a line from its row's send until the
+  store merge reports, a cycle late, that ``l1d_st`` accepted it, against 18
+  lines a lane.
+
+The credit covers every line that can reach the merge while ``l1d_st_ready``
+stays low, so no line is lost. At full rate a line holds its credit for 14
+cycles plus its row's delay of up to 3 cycles, and the 18 lines keep one line
+a cycle moving. With 17 lines the unaligned store tiles of the workload run
+took 17.17 cycles each. The line buffer holds 17 lines of 512 data bits, 64
+byte enables, the 42-bit line address and the 9-bit tag, and the output
+register one more.
+
+The merge keeps a row queue of four rows for each partition, filled as the
+row commands leave and emptied as the row's last line completes, which names
+the line and tag of each completed line. ``l1d_st_ready`` comes late from the
+west edge, so it steers only the output register, the buffer's read index and
+its count. The buffer writes every completed line, and when the output
+register takes the line directly its read index moves on in the same cycle.
+
+Load and store rows share a lane's command bus. A load row starts only while
+no store line is in the lane's check, issue or spare register, no row of the
+row table waits for the lane and no delayed store row leaves. The load and
+store paths of a partition keep separate row buffers, so rows of both may be
+in flight in one partition.
 
 Order check
 -----------
@@ -281,8 +369,9 @@ cycle stage
       set count.
 2     the line and the entries it matched move to the issue register, and a
       line with no match left goes on
-3     a load line is on ``l1d_req``, and a store row has its row command on
-      the partition's pins (store path, cycle 0)
+3     a load line is on ``l1d_req``, and a store row that was sent with its
+      last line has its row command on the partition's pins (store path,
+      cycle 0), or up to 3 cycles later
 ===== ========================================================================
 
 The snoop set of a descriptor accepted in cycle ``a`` is written from the
@@ -298,9 +387,11 @@ registered flag. A line also waits while earlier lines of its lane wait for
 ``l1d_req_ready``, behind a skid register that ``l1d_req_ready`` steers alone.
 
 A store row is compared line by line on its lane, one line per cycle, line A
-first, and its command leaves with its last line. A set can only lose entries
-between acceptance and replay, so a line that was clear when its command was
-sent is still clear when it leaves on ``l1d_st`` 12 or more cycles later.
+first, and it is sent with its last line, or later from the row table. A set
+can only lose entries between acceptance and replay, and a replay takes the
+sets of started tiles only for the replayed tile, which has no row waiting
+then. A line that was clear when its last line passed the compare is therefore
+still clear when it leaves on ``l1d_st`` 11 or more cycles later.
 
 The compare fans the two lanes' 42-bit line addresses out to 16 comparators
 each. In LVT or SLVT cells it meets the cycle with about 20 ps to spare
@@ -316,15 +407,33 @@ tiles follow each other without a gap while L1D is ready and each lane has at
 least two line requests in every tile. Aligned tiles of one to three rows
 leave idle request cycles.
 
-Store rows are paced by the store merge, which holds two lines per partition
-(a fill register and a head register) and takes one row of a partition at a
-time. A partition's next store row command follows the previous one by 13
-cycles when that row needs one line and by 17 when it needs two, because the
-merge has room again only once the last line has left its head register. A
-16-row store tile therefore sends its row commands in about 17 cycles when
-aligned and 24 otherwise, against 8 and 16 for a load tile. Because a store
-starts only when every slot is free, and a load only when no slot holds a
-store, a store tile never overlaps another tile.
+Store rows are sent at the same rate, one line per cycle and lane. A
+partition takes a row of one line every 4 cycles and a row of two lines every
+8, which is the rate of a lane of four partitions, and the lane gives each row
+completion cycles so that the store lines leave on ``l1d_st`` without a gap
+while L1D is ready. Store tiles of disjoint ranges follow each other as load
+tiles do. The workload run of ``make bench`` on commit 1134fa2 streams 64
+aligned and 48 unaligned 16-row store tiles of disjoint ranges with
+``l1d_st_ready`` high and counts the cycles from the first store line on
+``l1d_st`` to the last:
+
+========================= ============== ==============
+figure (cycles a tile)    commit fd82c83 commit 1134fa2
+========================= ============== ==============
+store tile, aligned       43.58          8.00
+store tile, unaligned     56.42          16.00
+load tile, aligned        8.00           8.00
+load tile, unaligned      16.00          16.00
+return latency (cycles)   9              9
+========================= ============== ==============
+
+Before the change a partition took its next store row only once the merge
+held no line of it, 13 to 17 cycles apart, and a store started only when every
+slot was free, so an L1D round trip lay between store tiles. The first line of
+a burst of two-line rows leaves up to 3 cycles later than it could, so that
+the lines that follow leave without a gap. A load row that follows store rows
+in a lane waits until the last of them has left the lane's check, issue and
+spare registers.
 
 The load rate holds only while reorder entries are free. An entry is held
 from its row command until the row's write, and a partition receives at most
@@ -366,7 +475,7 @@ the port in the cycle of acceptance. Because a fault is reported only while no
 replay waits or is being issued, no other replay is pending at that point.
 
 A faulted store tile keeps its slot until its replayed rows are acknowledged
-without a fault, and no load starts while it does. On a cancel the slot is
+without a fault, and no load of an overlapping range starts while it does. On a cancel the slot is
 freed and the tile completes with status 2.
 
 Protocol models
