@@ -284,3 +284,24 @@ Found after the plan
        is 9 cycles of the 12 allowed.
      - top run 19 (the failing paths), the testbench's return-latency
        assertion in every run (9 cycles exactly)
+   * - 21
+     - Back-to-back 16-row store tiles of disjoint ranges took 43.58 cycles
+       each aligned and 56.42 unaligned in the ``workload`` run, against goals
+       of 8 and 16. The store merge took a partition's next row only once it
+       held no line of that partition, 13 to 17 cycles apart, and a store
+       started only when every tile slot was free, so an L1D round trip lay
+       between store tiles (commit fd82c83).
+     - serious
+     - The fence holds a tile only behind older tiles whose line ranges
+       overlap its own, and loads and stores of one tile register behind each
+       other. The partition's store aligner keeps its own row buffer. A lane
+       times a partition's store rows 4 or 8 cycles apart, gives each row free
+       completion cycles by starting its TRF read up to 3 cycles late, and
+       counts 18 lines of credit against a line buffer per lane. Rows of a
+       store with overlapping rows wait in a row table, which younger tiles
+       pass.
+     - ``workload`` (8.00 and 16.00 cycles a tile at commit 1134fa2), the
+       ordering cases and their twins of disjoint ranges in ``stores``,
+       ``fault`` and ``protocol``, and the protocol models of commit 24466fa.
+       At 1134fa2 ``order`` fails on a check of the partition's former
+       load-store hold.
