@@ -115,16 +115,14 @@ tlsu_byte_align       rotates one 512-bit line by the row's offset in two
                       stages
 tlsu_elem_select      row write, or for a transposed load a column write of up
                       to 16 elements, and the partition output register
-tlsu_store_align      rotates the four TRF slices of a store row into its own
-                      row buffer, forms the row's lines at their offset with
-                      byte enables and emits ``st_*``
+tlsu_store_align      rotates the four TRF slices of a store row to the row's
+                      line offset, forms byte enables and emits ``st_*``
 ===================== =========================================================
 
 The partition also holds ``tlsu_rob_ram`` and uses ``tlsu_clock_gate``. It
 registers its copy of the core reset and every ``cmd_*`` input at its pins.
-The store aligner has a row buffer of its own, apart from the bypass register
-of the load path, so load and store rows of one partition may be in flight
-together.
+The bypass register doubles as the row buffer of the store aligner, which is
+safe because the start rules keep loads and stores apart in time.
 
 Tile slots and start
 --------------------

@@ -110,6 +110,10 @@ module tlsu_part #(
 
   // load path
 
+  logic [3:0]   buffer_write;
+  logic [127:0] buffer_slice;
+  logic [511:0] buffer_data;
+  logic         buffer_load;
   logic [511:0] row_data;
   logic [5:0]   row_rotate;
   logic         coarse_enable;
@@ -143,6 +147,10 @@ module tlsu_part #(
     .cmd_esize        (command_esize),
     .cmd_offset       (command_offset),
     .cmd_bytes        (command_bytes),
+    .buffer_write     (buffer_write),
+    .buffer_slice     (buffer_slice),
+    .buffer_data      (buffer_data),
+    .buffer_load      (buffer_load),
     .row_data         (row_data),
     .row_rotate       (row_rotate),
     .coarse_enable    (coarse_enable),
@@ -212,6 +220,8 @@ module tlsu_part #(
 
   // store path
 
+  logic store_busy;
+
   tlsu_store_align u_store (
     .clk          (clk_core),
     .reset_n      (reset_n),
@@ -221,6 +231,10 @@ module tlsu_part #(
     .cmd_bytes    (command_bytes),
     .trf_valid    (trf_valid),
     .trf_data     (trf_data),
+    .buffer_write (buffer_write),
+    .buffer_slice (buffer_slice),
+    .buffer_data  (buffer_data),
+    .busy         (store_busy),
     .st_valid     (st_valid),
     .st_data      (st_data),
     .st_be        (st_be),
@@ -228,5 +242,8 @@ module tlsu_part #(
     .st_half      (st_half),
     .st_last      (st_last)
   );
+
+  // a load row must not refill the row buffer of a store that is still in flight
+  a_load_store_apart: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(buffer_load && store_busy));
 
 endmodule

@@ -22,6 +22,11 @@ module tlsu_part_rob #(
   input  logic [5:0]   cmd_offset,
   input  logic [6:0]   cmd_bytes,
 
+  input  logic [3:0]   buffer_write,
+  input  logic [127:0] buffer_slice,
+  output logic [511:0] buffer_data,
+  output logic         buffer_load,
+
   output logic [511:0] row_data,
   output logic [5:0]   row_rotate,
   output logic         coarse_enable,
@@ -239,27 +244,32 @@ module tlsu_part_rob #(
   );
 
   // bypass register
-
-  logic [511:0] bypass_data;
+  // store rows use it as their row buffer, one TRF slice at a time. this is
+  // safe because the tile start rules keep loads and stores apart in time.
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_bypass
     logic         slice_clk;
+    logic [127:0] slice_next;
     logic [127:0] slice_data;
+
+    assign slice_next = buffer_write[slice] ? buffer_slice : line_data[128*slice +: 128];
 
     tlsu_clock_gate u_slice_gate (
       .clk       (clk),
       .reset_n   (reset_n),
-      .enable    (row_write),
+      .enable    (row_write | buffer_write[slice]),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      slice_data <= line_data[128*slice +: 128];
+      slice_data <= slice_next;
     end
 
-    assign bypass_data[128*slice +: 128] = slice_data;
+    assign buffer_data[128*slice +: 128] = slice_data;
   end
+
+  assign buffer_load = row_write;
 
   logic       bypass_valid;
   logic       bypass_write;
@@ -304,7 +314,7 @@ module tlsu_part_rob #(
     for (genvar position = 0; position < 8; position++) begin : g_select
       localparam int LOW = 64 * bank + 8 * position;
 
-      assign read_next[LOW +: 8] = bank_select[position] ? bypass_data[LOW +: 8] : array_data[LOW +: 8];
+      assign read_next[LOW +: 8] = bank_select[position] ? buffer_data[LOW +: 8] : array_data[LOW +: 8];
     end
   end
 
@@ -404,5 +414,6 @@ module tlsu_part_rob #(
   a_command_bytes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !cmd_valid || (cmd_bytes != 7'd0 && cmd_bytes <= 7'd64));
   a_command_esize: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !load_command || (cmd_esize != 2'd3));
   a_command_column: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load_command && cmd_transpose) || (cmd_bytes <= (7'd16 << cmd_esize)));
+  a_buffer_one_writer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(row_write && buffer_write != 4'd0));
 
 endmodule

@@ -10,6 +10,10 @@ module tlsu_store_align (
   input  logic         trf_valid,
   input  logic [127:0] trf_data,
 
+  output logic [3:0]   buffer_write,
+  output logic [127:0] buffer_slice,
+  input  logic [511:0] buffer_data,
+  output logic         busy,
 
   output logic         st_valid,
   output logic [127:0] st_data,
@@ -80,27 +84,11 @@ module tlsu_store_align (
   assign slice_doubled = {slice_data, slice_data};
   assign slice_rotated = slice_doubled[255 - 8*slice_shift -: 128];
 
-  // row buffer, one gate per slice
-  logic [511:0] buffer_data;
-
-  for (genvar slice = 0; slice < 4; slice++) begin : g_buffer
-    logic         buffer_clk;
-    logic [127:0] buffer_slice;
-
-    tlsu_clock_gate u_buffer_gate (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .enable    (slice_valid & (slice_index == 2'(slice))),
-      .scan_en   (scan_en),
-      .gated_clk (buffer_clk)
-    );
-
-    always_ff @(posedge buffer_clk) begin
-      buffer_slice <= slice_rotated;
-    end
-
-    assign buffer_data[128*slice +: 128] = buffer_slice;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_write
+    assign buffer_write[slice] = slice_valid & (slice_index == 2'(slice));
   end
+
+  assign buffer_slice = slice_rotated;
 
   // slices leave in order, line A first and then line B when the row needs it
 
@@ -250,6 +238,8 @@ module tlsu_store_align (
     st_half <= emit_half;
     st_last <= emit_last;
   end
+
+  assign busy = occupancy != 2'd0;
 
   // checks
 
