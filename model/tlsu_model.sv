@@ -551,16 +551,39 @@ package tlsu_model_pkg;
       end
       tile.pass_started = 1;
       if (tile.started) return;
+
+      // a store's first TRF read can come several cycles after its start, so only a store taken after the report is judged
       foreach (tiles[i]) begin
         tlsu_tile other = tiles[i];
+        bit judged;
         if (other == tile) continue;
-        if (other.state == TILE_REPORTED && other.report_cycle <= cycle - 2)
+        judged = !tile.is_store() || tile.accept_cycle >= other.report_cycle;
+        if (other.state == TILE_REPORTED && other.report_cycle <= cycle - 2 && judged)
           fail($sformatf("%s: tag %0d started while the fault of tag %0d is unanswered", port, tile.desc.tag, other.desc.tag));
-        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_issued() && other.id < tile.id)
+        if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_issued() && other.id < tile.id && judged)
           fail($sformatf("%s: tag %0d started before the replay of tag %0d was sent", port, tile.desc.tag, other.desc.tag));
       end
+      if (tile.is_store()) check_store_fence(tile, port);
       tile.started = 1;
       tile.first_request_cycle = cycle;
+    endfunction
+
+    // a store starts once the older tiles of its range and the older loads of its tile register have completed
+    function void check_store_fence(tlsu_tile tile, string port);
+      foreach (tiles[i]) begin
+        tlsu_tile older = tiles[i];
+        if (older.id >= tile.id) break;
+        if (older.state != TILE_ACTIVE && older.state != TILE_REPORTED) continue;
+        if (older.is_store() ? older.all_finished() : older.all_ok()) continue;
+        if (older.desc.overlaps(tile.desc))
+          fail($sformatf("%s: store tag %0d started before the overlapping tag %0d completed", port, tile.desc.tag, older.desc.tag));
+        else if (!older.is_store() && older.desc.treg == tile.desc.treg)
+          fail($sformatf("%s: store tag %0d started before load tag %0d of its tile register completed", port, tile.desc.tag,
+                         older.desc.tag));
+        if (older.is_store() && older.desc.overlapping() && tile.desc.overlapping())
+          fail($sformatf("%s: store tag %0d of overlapping rows started while store tag %0d of overlapping rows is live", port,
+                         tile.desc.tag, older.desc.tag));
+      end
     endfunction
 
     function tlsu_access pair_request(int lane, line_t line);

@@ -95,11 +95,17 @@
                      what, younger.tag, older.tag));
   endtask
 
+  // a store waits until an older load has written its rows, a load until an older store is acknowledged
+  function automatic bit holds(tlsu_desc older, tlsu_desc younger);
+    if (older.op != OP_STORE && younger.op == OP_STORE) return in_flight(older);
+    return fencing(older);
+  endfunction
+
   task automatic expect_held(tlsu_desc older, tlsu_desc younger, string what, int limit = 3000);
     int waited = 0;
     wait_accepted(younger);
-    if (!fencing(older)) fail($sformatf("%s: tag %0d was not in flight when tag %0d was accepted", what, older.tag, younger.tag));
-    while (fencing(older) && waited < limit) begin
+    if (!holds(older, younger)) fail($sformatf("%s: tag %0d was not in flight when tag %0d was accepted", what, older.tag, younger.tag));
+    while (holds(older, younger) && waited < limit) begin
       if (has_started(younger)) begin
         fail($sformatf("%s: tag %0d started while the older tag %0d of its range was in flight", what, younger.tag, older.tag));
         break;
@@ -763,6 +769,7 @@
   task automatic test_stores();
     tlsu_desc store;
     tlsu_desc load;
+    tlsu_desc younger;
     start_up();
 
     // overlapping rows with random ready
@@ -776,6 +783,23 @@
     wait_idle();
     if (!rows_equal(model.regfile, 4, 4, 1, 64) || model.regfile.rows[4][0] != model.regfile.rows[3][15])
       fail("stride 0 store did not leave row 15 in memory");
+
+    // a store of overlapping rows waits for an older one on other lines, and a store of plain rows passes it
+    store = make_desc(OP_STORE, gen.region + 48'h110000, 32, 8, 64, 0, 5);
+    younger = make_desc(OP_STORE, gen.region + 48'h111000, 16, 4, 64, 0, 6);
+    delay_last_row(store, 100);
+    send(store);
+    send(younger);
+    expect_held(store, younger, "store of overlapping rows behind another");
+    wait_idle();
+    store = make_desc(OP_STORE, gen.region + 48'h112000, 32, 8, 64, 0, 5);
+    younger = make_desc(OP_STORE, gen.region + 48'h113000, 64, 4, 64, 0, 6);
+    delay_last_row(store, 100);
+    send(store);
+    send(younger);
+    expect_overtake(store, younger, "store of plain rows beside a store of overlapping rows");
+    wait_idle();
+    ack_delay_lines.delete();
 
     // a load of the next line passes the stride 0 store
     store = make_desc(OP_STORE, gen.region + 48'h101000, 0, 16, 64, 0, 3);
