@@ -148,6 +148,7 @@ module tlsu (
   logic [7:0]    stq_tile;
   logic [7:0]    stq_row;
   logic [1:0]    st_accepted;
+  logic [7:0]    st_row_done;
   logic [7:0]    trd_start;
   logic [23:0]   trd_treg;
   logic [31:0]   trd_row;
@@ -316,6 +317,9 @@ module tlsu (
     .check_tile    (check_tile),
     .check_hit     (check_hit),
     .st_accepted   (st_accepted),
+    .st_row_done   (st_row_done),
+    .ret_valid     (ret_valid),
+    .ret_slot      (ret_slot),
     .cmd_valid     (cmd_valid),
     .cmd_entry     (cmd_entry),
     .cmd_store     (cmd_store),
@@ -458,6 +462,7 @@ module tlsu (
     .stq_tile    (stq_tile),
     .stq_row     (stq_row),
     .st_accepted (st_accepted),
+    .st_row_done (st_row_done),
     .l1d_st_valid(l1d_st_valid),
     .l1d_st_ready(l1d_st_ready),
     .l1d_st_line (l1d_st_line),

@@ -33,6 +33,9 @@ module tlsu_addr_gen #(
   output logic [7:0]   check_tile,
   input  logic [31:0]  check_hit,
   input  logic [1:0]   st_accepted,
+  input  logic [7:0]   st_row_done,
+  input  logic [7:0]   ret_valid,
+  input  logic [13:0]  ret_slot,
   output logic [7:0]   cmd_valid,
   output logic [47:0]  cmd_entry,
   output logic [7:0]   cmd_store,
@@ -310,6 +313,7 @@ module tlsu_addr_gen #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     tlsu_addr_lane #(
       .Lane(1'(lane)),
+      .RobEntries(RobEntries),
       .StoreLines(StoreLines)
     ) u_lane (
       .clk_core           (clk_core),
@@ -344,6 +348,9 @@ module tlsu_addr_gen #(
       .check_tile         (check_tile[4*lane +: 4]),
       .check_hit          (check_hit[16*lane +: 16]),
       .st_accepted        (st_accepted[lane]),
+      .st_row_done        (st_row_done[4*lane +: 4]),
+      .ret_valid          (ret_valid[4*lane +: 4]),
+      .ret_slot           (ret_slot[7*lane +: 7]),
       .table_write        (table_write[lane]),
       .table_write_row    (table_write_row[lane]),
       .table_write_line   (table_write_line[lane]),

@@ -1,5 +1,6 @@
 module tlsu_addr_lane #(
   parameter logic Lane = 1'b0,
+  parameter int RobEntries = 32,
   parameter int StoreLines = 18
 ) (
   input  logic        clk_core,
@@ -35,6 +36,9 @@ module tlsu_addr_lane #(
   output logic [3:0]  check_tile,
   input  logic [15:0] check_hit,
   input  logic        st_accepted,
+  input  logic [3:0]  st_row_done,
+  input  logic [3:0]  ret_valid,
+  input  logic [6:0]  ret_slot,
   output logic        table_write,
   output logic [3:0]  table_write_row,
   output logic [41:0] table_write_line,
@@ -204,6 +208,12 @@ module tlsu_addr_lane #(
   logic        leave;
   store_row_t  leave_record;
 
+  // load and store rows of one partition
+  logic [2*RobEntries-1:0] lines_awaited [4];
+  logic [3:0]  load_waits;
+  logic [2:0]  store_rows [4];
+  logic [3:0]  store_busy;
+
   // store pacing
   logic [3:0]  holdoff [4];
   logic [18:0] finish_busy;
@@ -372,13 +382,13 @@ module tlsu_addr_lane #(
   // the registered snoop valid is applied here as well as in the update
   // below, so a line leaves one cycle after its last matching entry drops
   assign issue_blocked = |(issue_hit & snoop_valid);
-  assign store_ok = issue_pick[2] && (issue_stage.two ? room_two : room_one) && !table_send;
+  assign store_ok = issue_pick[2] && (issue_stage.two ? room_two : room_one) && !load_waits[issue_stage.part] && !table_send;
 
   always_comb begin
     issue_go = 1'b0;
     if (issue_valid && !issue_blocked) begin
       if (!issue_stage.store) begin
-        issue_go = !skid_valid;
+        issue_go = !skid_valid && !store_busy[issue_stage.part];
       end else begin
         issue_go = !issue_stage.last || issue_stage.overlap || store_ok;
       end
@@ -403,7 +413,8 @@ module tlsu_addr_lane #(
   assign table_write_esize = issue_stage.esize;
   assign table_write_bytes = issue_stage.bytes;
 
-  assign table_send = table_ready && table_pick[2] && (table_two ? room_two : room_one);
+  assign table_send = table_ready && table_pick[2] && (table_two ? room_two : room_one) && !load_waits[table_row[2:1]]
+                    && !(issue_valid && !issue_stage.store && issue_stage.part == table_row[2:1]);
 
   // the row sent this cycle
   assign send = store_send || table_send;
@@ -540,6 +551,44 @@ module tlsu_addr_lane #(
   always_ff @(posedge clk_core) begin
     if (issue_go && !issue_stage.half) begin
       issue_line_a <= issue_stage.line;
+    end
+  end
+
+  // the partition's bypass register is also the store aligner's row buffer,
+  // so a store row is sent to a partition only while none of its requested
+  // load lines is still to return, and a load line of a partition is
+  // requested only while none of its store rows is in flight. a load row is
+  // counted from its line request and not from its reorder entry, because a
+  // row that has its entry may wait at the order check on a store that the
+  // core holds behind an older store tile
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int slot = 0; slot < 2 * RobEntries; slot++) begin
+        if (!rst_n) begin
+          lines_awaited[c][slot] <= 1'b0;
+        end else if (request_push && issue_stage.part == 2'(c) && {issue_stage.entry, issue_stage.half} == 7'(slot)) begin
+          lines_awaited[c][slot] <= 1'b1;
+        end else if (ret_valid[c] && ret_slot == 7'(slot)) begin
+          lines_awaited[c][slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      load_waits[c] = |lines_awaited[c];
+      store_busy[c] = store_rows[c] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        store_rows[c] <= 3'd0;
+      end else begin
+        store_rows[c] <= store_rows[c] + 3'(send && send_record.part == 2'(c)) - 3'(st_row_done[c]);
+      end
     end
   end
 
@@ -786,6 +835,7 @@ module tlsu_addr_lane #(
   one_row_sent: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(store_send && table_send));
   one_read_start: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     !(send && ((send_delay == 2'd0 && wait_valid[1]) || (send_delay == 2'd1 && wait_valid[2]) || (send_delay == 2'd2 && wait_valid[3]))));
+  store_rows_counted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (st_row_done & ~store_busy) == 4'd0);
   store_lines_kept: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) lines_out <= 5'(StoreLines));
   skid_never_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) request_push |-> !skid_valid);
   line_b_follows_a: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (check_load && second_line) |-> check_go);

@@ -19,6 +19,7 @@ module tlsu_store_merge #(
   input  logic [7:0]    stq_tile,
   input  logic [7:0]    stq_row,
   output logic [1:0]    st_accepted,
+  output logic [7:0]    st_row_done,
   output logic [1:0]    l1d_st_valid,
   input  logic [1:0]    l1d_st_ready,
   output logic [83:0]   l1d_st_line,
@@ -85,6 +86,14 @@ module tlsu_store_merge #(
     end
 
     assign head_row[p] = rows[read_index];
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        st_row_done[p] <= 1'b0;
+      end else begin
+        st_row_done[p] <= pop;
+      end
+    end
 
     // fill register, one gate per slice
     for (genvar s = 0; s < 4; s++) begin : g_slice
