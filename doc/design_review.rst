@@ -294,14 +294,16 @@ Found after the plan
      - serious
      - The fence holds a tile only behind older tiles whose line ranges
        overlap its own, and loads and stores of one tile register behind each
-       other. The partition's store aligner keeps its own row buffer. A lane
+       other. A partition's store rows wait for its requested load lines and
+       its load lines for its store rows, because both use its bypass
+       register, and a row buffer of its own would take the partition past
+       its die-area goal. A lane
        times a partition's store rows 4 or 8 cycles apart, gives each row free
        completion cycles by starting its TRF read up to 3 cycles late, and
        counts 18 lines of credit against a line buffer per lane. Rows of a
        store with overlapping rows wait in a row table, which younger tiles
        pass.
-     - ``workload`` (8.00 and 16.00 cycles a tile at commit 1134fa2), the
-       ordering cases and their twins of disjoint ranges in ``stores``,
-       ``fault`` and ``protocol``, and the protocol models of commit 24466fa.
-       At 1134fa2 ``order`` fails on a check of the partition's former
-       load-store hold.
+     - ``workload`` (8.00 and 16.00 cycles a tile at commit b18fb6e), the
+       ordering cases and their twins of disjoint ranges in ``order``,
+       ``stores``, ``fault`` and ``protocol``, and the protocol models of
+       commit 24466fa

@@ -280,6 +280,13 @@ APB access during a core reset              core-side registers: PSLVERR at once
 APB access in the first cycle after a reset served normally
 =========================================== =============================================
 
+Where a store and a load of disjoint ranges use one partition, the store's
+row to that partition waits until the load's requested lines for that
+partition have returned, and the load's next line request to it waits until
+the store's row has left the partition's store aligner. This orders nothing
+at the ports, but a store can wait up to one L1D round trip behind a load of
+another range.
+
 A tile's range is the set of lines from the line of its lowest byte to the
 line of its highest. For a stride of 0 or more these bytes are ``base`` and
 ``base + (rows-1) * stride + bytes - 1``, for a negative stride

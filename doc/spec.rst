@@ -122,7 +122,9 @@ tlsu_store_align      rotates the four TRF slices of a store row to the row's
 The partition also holds ``tlsu_rob_ram`` and uses ``tlsu_clock_gate``. It
 registers its copy of the core reset and every ``cmd_*`` input at its pins.
 The bypass register doubles as the row buffer of the store aligner, which is
-safe because the start rules keep loads and stores apart in time.
+safe because the top keeps a partition's load lines and store rows apart in
+time (Store path). A row buffer of its own would take the partition's outline
+past its die-area goal at the starting utilization of 50%.
 
 Tile slots and start
 --------------------
@@ -154,7 +156,10 @@ completes, so a load waits until the line stores of the overlapping store
 tiles are acknowledged without a fault, and a store until the overlapping
 tiles have returned their lines and written their rows, or had their line
 stores acknowledged without a fault. Tiles of disjoint ranges and of other
-tile registers start at the full rate. The tile-register rule keeps the TRF
+tile registers start at the full rate. A store row to a partition still waits
+for the load lines of that partition (Store path), which holds a store behind
+a load of another range by up to one L1D round trip where both use one
+partition. The tile-register rule keeps the TRF
 reads of a store after the writes of older loads of its register and ahead of
 those of younger ones. Two stores of one tile register only read the TRF and
 are not ordered.
@@ -335,7 +340,7 @@ The credit covers every line that can reach the merge while ``l1d_st_ready``
 stays low, so no line is lost. At full rate a line holds its credit for 14
 cycles plus its row's delay of up to 3 cycles, and the 18 lines keep one line
 a cycle moving. With 17 lines the unaligned store tiles of the workload run
-took 17.17 cycles each. The line buffer holds 17 lines of 512 data bits, 64
+took 17.17 cycles each (RTL of commit 1134fa2 with 17 lines). The line buffer holds 17 lines of 512 data bits, 64
 byte enables, the 42-bit line address and the 9-bit tag, and the output
 register one more.
 
@@ -348,9 +353,26 @@ register takes the line directly its read index moves on in the same cycle.
 
 Load and store rows share a lane's command bus. A load row starts only while
 no store line is in the lane's check, issue or spare register, no row of the
-row table waits for the lane and no delayed store row leaves. The load and
-store paths of a partition keep separate row buffers, so rows of both may be
-in flight in one partition.
+row table waits for the lane and no delayed store row leaves.
+
+The store aligner's row buffer is the partition's bypass register, which a
+returning load line also writes. The lane therefore keeps each partition's
+load lines and store rows apart:
+
+* a store row is sent to a partition only while none of the partition's
+  requested load lines is still to return. The lane keeps a bit for each
+  ``{entry, half}`` of the partition, set when the line is requested and
+  cleared when it returns into the return router's input register;
+* a load line of a partition is requested only while none of the partition's
+  store rows is in flight, from the row's send until the store merge has
+  completed its last line;
+* a row of the row table also waits while the lane's issue register holds a
+  load line of its partition.
+
+A load row is counted from its line request and not from its reorder entry. A
+row that has its entry can wait at the order check on a program store that
+the core holds until an older store tile completes, and that tile's row to
+the same partition would then wait on the load row for ever.
 
 Order check
 -----------
@@ -410,13 +432,13 @@ partition takes a row of one line every 4 cycles and a row of two lines every
 8, which is the rate of a lane of four partitions, and the lane gives each row
 completion cycles so that the store lines leave on ``l1d_st`` without a gap
 while L1D is ready. Store tiles of disjoint ranges follow each other as load
-tiles do. The workload run of ``make bench`` on commit 1134fa2 streams 64
+tiles do. The workload run of ``make bench`` on commit b18fb6e streams 64
 aligned and 48 unaligned 16-row store tiles of disjoint ranges with
 ``l1d_st_ready`` high and counts the cycles from the first store line on
 ``l1d_st`` to the last:
 
 ========================= ============== ==============
-figure (cycles a tile)    commit fd82c83 commit 1134fa2
+figure (cycles a tile)    commit fd82c83 commit b18fb6e
 ========================= ============== ==============
 store tile, aligned       43.58          8.00
 store tile, unaligned     56.42          16.00
@@ -432,6 +454,15 @@ a burst of two-line rows leaves up to 3 cycles later than it could, so that
 the lines that follow leave without a gap. A load row that follows store rows
 in a lane waits until the last of them has left the lane's check, issue and
 spare registers.
+
+Loads and stores of one partition do not overlap, because the partition's
+bypass register is also the store aligner's row buffer and the die-area goal
+leaves no room for a second one. A store row waits until the partition's
+requested load lines have returned, at most one L1D round trip, and a load
+line waits until the partition's store rows have left the store aligner,
+about 20 cycles after their send. This costs time only where a stream turns
+from loads to stores or back in one partition. A stream of store tiles, or
+of load tiles, keeps the full rate.
 
 The load rate holds only while reorder entries are free. An entry is held
 from its row command until the row's write, and a partition receives at most
