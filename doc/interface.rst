@@ -308,9 +308,11 @@ When every issued row of the tile has finished, the fault is reported on
 No tile starts from the cycle after the first faulting return until the fault
 is answered and the replayed rows are issued; a tile that had already been
 loaded for issue may still start up to two cycles after the faulting
-return. A tile that has started goes on, and a store tile's first TRF read
-can come several cycles after its start, later still while ``l1d_st_ready``
-holds earlier store lines back.
+return. A tile that has started goes on, also ahead of a later replay in its
+lanes. Its first line request or TRF read can come several cycles after its
+start, and later still while ``l1d_req_ready`` or ``l1d_st_ready`` holds
+earlier lines back, or while the other kind of row is in flight in its
+partition.
 On a replay (``cancel`` = 0) the tile is issued again from the faulting row to
 its last row; rows after the faulting row may already be written and are
 written again. On a cancel the tile completes with status 2. When several
