@@ -297,5 +297,27 @@ Found after the plan
        channels hold no logic of the chain, and the return latency stays 9
        cycles.
      - top run 22 (the violations), the testbench's return-latency assertion
-       in every run (9 cycles exactly); the top's routing with the new chain
-       is open
+       in every run (9 cycles exactly), top run 24 (a clean detailed route)
+   * - 22
+     - Back-to-back 16-row store tiles of disjoint ranges took 43.58 cycles
+       each aligned and 56.42 unaligned in the ``workload`` run, against goals
+       of 8 and 16. The store merge took a partition's next row only once it
+       held no line of that partition, 13 to 17 cycles apart, and a store
+       started only when every tile slot was free, so an L1D round trip lay
+       between store tiles (commit fd82c83).
+     - serious
+     - The fence holds a tile only behind older tiles whose line ranges
+       overlap its own, and loads and stores of one tile register behind each
+       other. A partition's store rows wait for its requested load lines and
+       its load lines for its store rows, because both use its bypass
+       register, and a row buffer of its own would take the partition past
+       its die-area goal. A lane
+       times a partition's store rows 4 or 8 cycles apart, gives each row free
+       completion cycles by starting its TRF read up to 3 cycles late, and
+       counts 18 lines of credit against a line buffer per lane. Rows of a
+       store with overlapping rows wait in a row table, which younger tiles
+       pass.
+     - ``workload`` (8.00 and 16.00 cycles a tile at commit b18fb6e), the
+       ordering cases and their twins of disjoint ranges in ``order``,
+       ``stores``, ``fault`` and ``protocol``, and the protocol models of
+       commit 24466fa

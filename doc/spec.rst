@@ -39,13 +39,15 @@ module             function
 tlsu_reset_ctrl    core reset stretch and its registered copies for each
                    region and partition, port drain
 tlsu_desc_queue    four-entry descriptor queue with the rule checks, snoop sets
-                   of queued descriptors and the overlap flag
+                   of queued descriptors, the overlap flag and the line range
+                   of each descriptor
 tlsu_order_check   snoop input registers, the snoop set of each tile slot and
                    the one-cycle line compare for both lanes
-tlsu_addr_gen      next-tile register, start order, store row pacing, free lists
-                   and the two lanes
+tlsu_addr_gen      next-tile register, start order, row table of a store with
+                   overlapping rows, free lists and the two lanes
 tlsu_addr_lane     one lane's row loop, row queue, check and issue registers,
-                   row commands and ``l1d_req`` output stage
+                   store row pacing and line credit, row commands and
+                   ``l1d_req`` output stage
 tlsu_free_list     free list of one partition's reorder entries, inside
                    ``tlsu_addr_gen``
 tlsu_tile_ctrl     16 tile slots, start rules, completion, store
@@ -54,8 +56,8 @@ tlsu_tile_ctrl     16 tile slots, start rules, completion, store
 tlsu_ret_router    ``l1d_ret`` input register, per-partition valid from the tag
 tlsu_wr_chain      chain register at the east end of each lane, byte mask,
                    ``trf_wr`` register
-tlsu_store_merge   fill and head registers per partition, skid and output
-                   registers per lane, ``l1d_st`` output
+tlsu_store_merge   fill register and row queue per partition, line buffer and
+                   output register per lane, ``l1d_st`` output
 tlsu_trf_read      ``trf_rd`` slice requests and data forwarding
 tlsu_apb_regs      APB register file in the ``pclk`` domain and its crossings
 tlsu_sync          two-flop synchronizer wrapper
@@ -87,14 +89,15 @@ Signals between the control units and the datapath units of the top:
 ================= ========= ================================================
 signal            width     description
 ================= ========= ================================================
-stq_push          2         per lane: a store row command was sent
+stq_push          2         per lane: a store row command was sent to its
+                            partition
 stq_part          4         per lane: partition column ``c`` of that row
 stq_line          84        per lane: address of the row's line A
 stq_two           2         per lane: the row needs line B too
 stq_tile          8         per lane: tile slot
 stq_row           8         per lane: row number
-st_room           8         per partition: the store merge holds no line of
-                            that partition, so a row of two lines fits
+st_accepted       2         per lane: a store line was accepted on
+                            ``l1d_st`` in the last cycle
 trd_start         8         per partition: issue the four TRF slice reads of a
                             store row
 trd_treg          24        per partition: tile register
@@ -126,7 +129,9 @@ registers its copy of the core reset and every ``cmd_*`` input at its pins.
 Between its ``wr_in_*`` and ``wr_*`` pins it ORs its own write into the
 row-write chain, without a register.
 The bypass register doubles as the row buffer of the store aligner, which is
-safe because the start rules keep loads and stores apart in time.
+safe because the top keeps a partition's load lines and store rows apart in
+time (Store path). A row buffer of its own would take the partition's outline
+past its die-area goal at the starting utilization of 50%.
 
 Tile slots and start
 --------------------
@@ -143,12 +148,54 @@ A descriptor is judged one cycle ahead from registers and is then loaded into
 the address generator's next-tile register, at most every second cycle. It is
 loaded only when these start rules hold, which make the tile-store fence:
 
-* a load or transposed load is loaded only when no slot holds a store tile;
-* a store is loaded only when every slot is free;
+* a load or transposed load waits while a live store tile has a line range
+  that overlaps its own, or reads its tile register;
+* a store waits while a live tile of any kind has a line range that overlaps
+  its own, and while a live load or transposed load writes its tile register;
+* a store whose rows overlap waits while another such store is live;
 * no descriptor is loaded while a tile is faulted and not yet answered, from a
   faulting return until every started tile has finished its rows, while an
   answered replay waits to be issued or is being issued, and while unstarted
   tiles are being loaded again after a replay.
+
+Every live tile is older than the descriptor, and it keeps its slot until it
+completes, so a load waits until the line stores of the overlapping store
+tiles are acknowledged without a fault, and a store until the overlapping
+tiles have returned their lines and written their rows, or had their line
+stores acknowledged without a fault. Tiles of disjoint ranges and of other
+tile registers start at the full rate. A store row to a partition still waits
+for the load lines of that partition (Store path), which holds a store behind
+a load of another range by up to one L1D round trip where both use one
+partition. The tile-register rule keeps the TRF
+reads of a store after the writes of older loads of its register and ahead of
+those of younger ones. Two stores of one tile register only read the TRF and
+are not ordered.
+
+A tile's line range runs from the line of its lowest byte to the line of its
+highest, in 48-bit addresses:
+
+===================== ====================================== ==================
+stride                lowest byte                            highest byte
+===================== ====================================== ==================
+0 or positive         ``base``                               ``base + (rows-1)
+                                                             x stride + bytes
+                                                             - 1``
+negative              ``base + (rows-1) x stride``           ``base + bytes -
+                                                             1``
+===================== ====================================== ==================
+
+Two ranges overlap when they share a line, so ranges that meet in one line
+overlap. The range covers the gaps between rows of a wide stride. A range
+that runs past either end of the address space wraps, and ends on a line
+below its first. Two such ranges always overlap, as both hold the top line.
+
+The queue forms the range of a descriptor in two cycles after its write, the
+span ``(rows-1) x stride`` first and then the two line addresses, and keeps
+the head's range in a register. A tile's range is copied into its slot when it
+is loaded. The start rules compare the head's range with the ranges of the 16
+slots, two 42-bit compares each, from registers to the registered judgement.
+A descriptor that enters an empty queue can be loaded in the fifth cycle
+after it is accepted.
 
 Each lane takes the next tile from the next-tile register as its row loop
 reaches its last row, so the two lanes can work on different tiles. The row
@@ -156,13 +203,19 @@ loop only queues row addresses. A tile starts when its first row enters the
 check register of a lane, and only there does a row take its reorder entry and
 send its load command. Tiles start in load order, and none starts while the
 last start rule holds new descriptors back, so a tile loaded ahead of time has
-no effect until it starts.
+no effect until it starts. The rows of a lane pass its check and issue
+registers in order, whatever their tile.
 
 A slot is freed when every row of its tile has finished without a fault, or
 when the core cancels it. Store tiles whose rows overlap
 (``abs(stride) < bytes``) issue one row at a time, each after every line of
-the previous row is acknowledged. The overlap flag is formed in the queue in
-the cycle after the descriptor is written.
+the previous row is acknowledged. Such a row leaves its lane's issue register
+for a row table of 16 rows once its lines are clear of the snoop set, and the
+table sends the rows in row order, each on its own lane ahead of that lane's
+other rows. Younger tiles of other ranges therefore pass the waiting rows. The
+overlap flag is formed in the queue in the cycle after the descriptor is
+written, and only one such store is live at a time because the table and its
+row count serve one tile.
 
 A load tile completes at the earliest two cycles after its last TRF write.
 The partition reports a row on ``done_*`` in the cycle its write leaves the
@@ -238,9 +291,12 @@ no stage.
 Store path
 ----------
 
-Cycles are counted from the cycle in which a store row command is on the
-partition's pins (cycle 0). In the same cycle ``trd_start`` reaches the TRF
-read unit and ``stq_*`` the store merge.
+A store row is sent from its lane's issue register, or from the row table,
+and its row command, its entry in the store merge and its TRF read start then
+leave together, in the next cycle or up to 3 cycles later. Cycles are counted
+from the cycle in which the row command is on the partition's pins (cycle 0).
+In the same cycle ``trd_start`` reaches the TRF read unit and ``stq_*`` the
+store merge.
 
 ===== ========================================================================
 cycle stage
@@ -250,27 +306,81 @@ cycle stage
 3     TRF drives slice 0 on ``trf_rd_data``
 4     TRF read input register in the east strip, slice 0 on the partition's
       ``trf_*`` pins
-5     partition input register. The aligner rotates the slice into the row
+5     partition input register. The aligner rotates the slice into its row
       buffer and emits slice 0 of line A with its byte enables.
 6     partition output register, slice 0 of line A on ``st_*``
 7     slice 0 in the store merge's fill register
-10    slice 3 of line A in the fill register
-11    line A in the head register, offered to its lane
-12    line A on ``l1d_st``
-16    line B on ``l1d_st``, for a row that needs two lines
+10    slice 3 of line A in the fill register. The line enters the lane's line
+      buffer, or the output register when the buffer is empty.
+11    line A on ``l1d_st``
+15    line B on ``l1d_st``, for a row that needs two lines
 ===== ========================================================================
 
 Each TRF slice enters the row buffer rotated by ``o[3:0]``. Slice ``s`` of
 line A then needs the rotated TRF slice ``s - o[5:4]`` and the one before it,
 and a slice still in the input register is taken from there, so line A
 follows the TRF slices without a wait. Line B follows line A without a gap,
-because all four TRF slices are in by then. The figures are the earliest.
+because all four TRF slices are in by then. The partition cannot hold a line
+back, and its aligner keeps a single row buffer, so the lane times every row
+of a partition:
 
-A head register passes its line to the lane's output register when the lane's
-skid register is empty. While ``l1d_st_ready`` is low, one more line of the
-lane leaves its head into the skid register and waits there first, and further
-lines wait in their head registers. ``l1d_st_ready`` therefore steers only the
-output register and the skid valid. The four partitions of a lane take turns.
+* a row's TRF read starts at least 4 cycles after that of the partition's
+  previous row when that row needs one line, and at least 8 when it needs two,
+  so that no slice of the next row overwrites the row buffer while line B
+  still reads it. The partition then emits each row at the time of the
+  table above, and its lines stream without a gap;
+* the fill register holds a complete line for one cycle only, because the
+  next line's first slice follows it. The line buffer takes one line a cycle,
+  so the lane keeps a register of the completion cycles that it has given
+  out, 18 cycles ahead, and gives each row a free cycle for line A and for
+  line B by starting its TRF read up to 3 cycles late. A two-line row takes
+  the cycle right after one already given, or else the latest of the four, so
+  that four rows complete their line A in four cycles and their line B in the
+  next four. Rows that leave every second cycle then keep ``l1d_st`` busy
+  from the first line of a burst to its last. A one-line row takes the
+  earliest free cycle;
+* a row is sent only when the lane's line buffer and output register have
+  room for its lines. The lane counts a line from its row's send until the
+  store merge reports, a cycle late, that ``l1d_st`` accepted it, against 18
+  lines a lane.
+
+The credit covers every line that can reach the merge while ``l1d_st_ready``
+stays low, so no line is lost. At full rate a line holds its credit for 14
+cycles plus its row's delay of up to 3 cycles, and the 18 lines keep one line
+a cycle moving. With 17 lines the unaligned store tiles of the workload run
+took 17.17 cycles each (RTL of commit 1134fa2 with 17 lines). The line buffer holds 17 lines of 512 data bits, 64
+byte enables, the 42-bit line address and the 9-bit tag, and the output
+register one more.
+
+The merge keeps a row queue of four rows for each partition, filled as the
+row commands leave and emptied as the row's last line completes, which names
+the line and tag of each completed line. ``l1d_st_ready`` comes late from the
+west edge, so it steers only the output register, the buffer's read index and
+its count. The buffer writes every completed line, and when the output
+register takes the line directly its read index moves on in the same cycle.
+
+Load and store rows share a lane's command bus. A load row starts only while
+no store line is in the lane's check, issue or spare register, no row of the
+row table waits for the lane and no delayed store row leaves.
+
+The store aligner's row buffer is the partition's bypass register, which a
+returning load line also writes. The lane therefore keeps each partition's
+load lines and store rows apart:
+
+* a store row is sent to a partition only while none of the partition's
+  requested load lines is still to return. The lane keeps a bit for each
+  ``{entry, half}`` of the partition, set when the line is requested and
+  cleared when it returns into the return router's input register;
+* a load line of a partition is requested only while none of the partition's
+  store rows is in flight, from the row's send until the store merge has
+  completed its last line;
+* a row of the row table also waits while the lane's issue register holds a
+  load line of its partition.
+
+A load row is counted from its line request and not from its reorder entry. A
+row that has its entry can wait at the order check on a program store that
+the core holds until an older store tile completes, and that tile's row to
+the same partition would then wait on the load row for ever.
 
 Order check
 -----------
@@ -287,8 +397,9 @@ cycle stage
       set count.
 2     the line and the entries it matched move to the issue register, and a
       line with no match left goes on
-3     a load line is on ``l1d_req``, and a store row has its row command on
-      the partition's pins (store path, cycle 0)
+3     a load line is on ``l1d_req``, and a store row that was sent with its
+      last line has its row command on the partition's pins (store path,
+      cycle 0), or up to 3 cycles later
 ===== ========================================================================
 
 The snoop set of a descriptor accepted in cycle ``a`` is written from the
@@ -304,9 +415,11 @@ registered flag. A line also waits while earlier lines of its lane wait for
 ``l1d_req_ready``, behind a skid register that ``l1d_req_ready`` steers alone.
 
 A store row is compared line by line on its lane, one line per cycle, line A
-first, and its command leaves with its last line. A set can only lose entries
-between acceptance and replay, so a line that was clear when its command was
-sent is still clear when it leaves on ``l1d_st`` 12 or more cycles later.
+first, and it is sent with its last line, or later from the row table. A set
+can only lose entries between acceptance and replay, and a replay takes the
+sets of started tiles only for the replayed tile, which has no row waiting
+then. A line that was clear when its last line passed the compare is therefore
+still clear when it leaves on ``l1d_st`` 11 or more cycles later.
 
 The compare fans the two lanes' 42-bit line addresses out to 16 comparators
 each. In LVT or SLVT cells it meets the cycle with about 20 ps to spare
@@ -322,15 +435,42 @@ tiles follow each other without a gap while L1D is ready and each lane has at
 least two line requests in every tile. Aligned tiles of one to three rows
 leave idle request cycles.
 
-Store rows are paced by the store merge, which holds two lines per partition
-(a fill register and a head register) and takes one row of a partition at a
-time. A partition's next store row command follows the previous one by 13
-cycles when that row needs one line and by 17 when it needs two, because the
-merge has room again only once the last line has left its head register. A
-16-row store tile therefore sends its row commands in about 17 cycles when
-aligned and 24 otherwise, against 8 and 16 for a load tile. Because a store
-starts only when every slot is free, and a load only when no slot holds a
-store, a store tile never overlaps another tile.
+Store rows are sent at the same rate, one line per cycle and lane. A
+partition takes a row of one line every 4 cycles and a row of two lines every
+8, which is the rate of a lane of four partitions, and the lane gives each row
+completion cycles so that the store lines leave on ``l1d_st`` without a gap
+while L1D is ready. Store tiles of disjoint ranges follow each other as load
+tiles do. The workload run of ``make bench`` on commit b18fb6e streams 64
+aligned and 48 unaligned 16-row store tiles of disjoint ranges with
+``l1d_st_ready`` high and counts the cycles from the first store line on
+``l1d_st`` to the last:
+
+========================= ============== ==============
+figure (cycles a tile)    commit fd82c83 commit b18fb6e
+========================= ============== ==============
+store tile, aligned       43.58          8.00
+store tile, unaligned     56.42          16.00
+load tile, aligned        8.00           8.00
+load tile, unaligned      16.00          16.00
+return latency (cycles)   9              9
+========================= ============== ==============
+
+Before the change a partition took its next store row only once the merge
+held no line of it, 13 to 17 cycles apart, and a store started only when every
+slot was free, so an L1D round trip lay between store tiles. The first line of
+a burst of two-line rows leaves up to 3 cycles later than it could, so that
+the lines that follow leave without a gap. A load row that follows store rows
+in a lane waits until the last of them has left the lane's check, issue and
+spare registers.
+
+Loads and stores of one partition do not overlap, because the partition's
+bypass register is also the store aligner's row buffer and the die-area goal
+leaves no room for a second one. A store row waits until the partition's
+requested load lines have returned, at most one L1D round trip, and a load
+line waits until the partition's store rows have left the store aligner,
+about 20 cycles after their send. This costs time only where a stream turns
+from loads to stores or back in one partition. A stream of store tiles, or
+of load tiles, keeps the full rate.
 
 The load rate holds only while reorder entries are free. An entry is held
 from its row command until the row's write, and a partition receives at most
@@ -372,51 +512,93 @@ the port in the cycle of acceptance. Because a fault is reported only while no
 replay waits or is being issued, no other replay is pending at that point.
 
 A faulted store tile keeps its slot until its replayed rows are acknowledged
-without a fault, and no load starts while it does. On a cancel the slot is
+without a fault, and no load of an overlapping range starts while it does. On a cancel the slot is
 freed and the tile completes with status 2.
 
 Protocol models
 ---------------
 
 The ordering, fence, tag, replay and core reset rules were model-checked in
-Murphi before the RTL of the control units was written. ``make model`` checks
-two models, and ``make model-variants`` brings back each rule that was
-rejected and expects it to fail.
+Murphi before the RTL of the control units was written, and again before the
+fence was changed to compare address ranges. ``make model`` checks two models,
+and ``make model-variants`` brings back each rule that was rejected and
+expects it to fail.
 
-The message model has two descriptors of two rows, two lines, two store-buffer
-entries, two reorder entries per partition, two program stores, one fault
-handler store, two faults and one core reset. Every row needs one whole line,
-and a store tile whose rows share a line stands for overlapping rows. Each row
-has a lane and a partition of its own, each descriptor a tile slot of its own,
-and the queue and slots never fill. L1D returns lines and acknowledges store
-lines in any order after any delay. After a core reset the core runs its
-program again, so a hang before the reset is still found. Transposed loads,
-which order as loads, APB and all timing are left out.
+The message model has two descriptors of two rows, three lines, two
+store-buffer entries, two reorder entries per partition, one program store,
+one fault handler store, two faults and one core reset. Every row needs one
+whole line, and row ``r`` of a tile lies in line ``base + r x step``. A tile
+takes line 0 or line 2 alone, lines 0 and 1 upwards, or lines 2 and 1
+downwards as a negative stride does, so two ranges can be disjoint, equal,
+nested or meet in line 1. A store tile whose rows share a line stands for
+overlapping rows. Each row has a lane and a partition of its own, each
+descriptor a tile slot of its own, and the queue and slots never fill. L1D
+returns lines and acknowledges store lines in any order after any delay. After
+a core reset the core runs its program again, so a hang before the reset is
+still found. Transposed loads, which order as loads, APB and all timing are
+left out. A run with two program stores was stopped after 200 s at more than
+10 million states with over a million still queued, so the model has one. The
+cases of two buffered stores remain through the fault handler's store.
 
 The cycle model follows the address generator, order check, free lists, store
-merge and replay clock by clock. Addresses count 32-byte halves of a line, so
-a row can need line B or overlap the next row by half a line. The program is
-two descriptors, one of aligned rows and one of five shapes (aligned rows, one
-two-line row, stride 0, stride 32 with 64-byte rows, and three 32-byte rows of
-which rows 0 and 2 share lane 0). It has one store-buffer entry, two reorder
-entries, one fault, and at most one L1D event and one core event a cycle. A
-row sees its returns and acknowledgements a cycle later, and its entry is free
-the cycle after that. A store row command puts its lines into the store merge
-at once, so the TRF read latency is left out. Core reset, fault handler stores
-and APB are left to the message model.
+merge and replay clock by clock. Addresses count 32-byte halves of three
+lines, so a row can need line B or overlap the next row by half a line. The
+program is two descriptors, one of aligned rows in lines 0 and 1, and one of
+eight shapes:
+
+* aligned rows in lines 0 and 1, one two-line row, stride 0, stride 32 with
+  64-byte rows, and three 32-byte rows of which rows 0 and 2 share lane 0, all
+  of which overlap the aligned tile;
+* two 32-byte rows of stride -32 in line 2 alone, which are disjoint from it;
+* aligned rows in lines 1 and 2, and aligned rows of stride -64 from line 2
+  down to line 1, which meet it in line 1.
+
+The last three shapes come only in programs with a store, because a load never
+waits on a load.
+
+The model has one store-buffer entry, two program stores, two reorder entries,
+one fault, and at most one L1D event and one core event a cycle. A row sees its
+returns and acknowledgements a cycle later, and its entry is free the cycle
+after that. A store row command puts its lines into the store merge at once,
+so the TRF read latency is left out. The merge holds two lines a lane and
+takes a row once its lines fit, so a one-line row can follow a line that waits
+for L1D. Core reset, fault handler stores and APB are left to the message
+model.
+
+Neither model holds the tile registers or a partition's hold between its load
+rows and store rows. The tile-register rule holds a tile until an older one
+completes, and the older tile does not wait on it. The partition's hold can be
+left out only because it counts a load row from its line request, after the
+order check, to its last return. A load row counted from its reorder entry can
+wait at the order check on a program store that is younger than an older store
+tile. The core holds that store until the tile completes, while the tile's row
+to that partition waits for the load row, which is a deadlock.
 
 Both models check that a reorder entry and a tag have one owner at a time,
 that load data is the newest older store, that a store line lands after every
 older store to its line, that memory follows program order when the engine is
 idle, and that every descriptor completes, which is how they find a deadlock.
-The run of ``make model`` on the models of commit 5444f41, which have not
-changed since, found no error:
+Their covers show that a tile of a disjoint range starts while an older tile is
+in flight, for a store behind a load, a store behind a store, a load behind a
+store and a tile behind a store of negative stride. The message model also
+shows a load in flight beside an older store tile with a faulted line. Both
+show a tile held by an older range that meets its own in one line, and one
+held by a store of negative stride. The cycle model shows two rows, and lines
+of two store tiles, waiting in one lane's store merge.
+
+A fault handler's store is not in the set of a younger tile that started
+before the fault was reported, so the core holds the store until that tile
+completes. The message model orders such a store after every tile that had
+started, younger ones included, and ahead of the replayed rows and every
+queued descriptor. Memory matched that order whenever the engine was idle.
+
+The run of ``make model`` on the models of commit 24466fa found no error:
 
 =============== ========== ============ ======
 model           states     rules fired  time
 =============== ========== ============ ======
-message model   2,652,352  9,187,258    113 s
-cycle model     610,801    2,353,890    145 s
+message model   3,551,076  12,442,054   160 s
+cycle model     833,397    3,063,510    212 s
 =============== ========== ============ ======
 
 The run of ``make model-variants`` on the same models saw each rejected rule
@@ -429,14 +611,32 @@ fail. These are the rules that the models forced:
    * - rejected rule (model)
      - failure
      - rule kept
-   * - a store starts while an older tile is in flight (message)
+   * - a store starts while an older tile of an overlapping range is in
+       flight (both)
+     - load data is not the newest older store (message), a store line is
+       written before an older tile store (cycle)
+     - a store waits on every older tile whose range overlaps its own
+   * - a load starts while an older store tile of an overlapping range is in
+       flight (cycle)
      - load data is not the newest older store
-     - a store starts only when every slot is free
+     - a load waits on every older store tile whose range overlaps its own
    * - a faulted acknowledgement counts for the fence (message)
      - load data is not the newest older store
      - a faulted store tile keeps its slot until its replay is acknowledged
+   * - the fence compares the lines of row 0 only (both)
+     - load data is not the newest older store
+     - the fence compares ranges from the lowest row to the end of the highest
+   * - the range of a negative stride is taken upwards from row 0 (both)
+     - load data is not the newest older store
+     - a negative stride's range runs down from row 0 to the last row
+   * - ranges that meet in one line count as disjoint (both)
+     - load data is not the newest older store
+     - ranges that share a line overlap
+   * - the fence ignores ranges, as before the change (both)
+     - no tile of a disjoint range starts while an older tile is in flight
+     - a tile waits only on older tiles whose ranges overlap its own
    * - a replay keeps the set of acceptance (message)
-     - memory does not follow program order
+     - load data is not the newest older store
      - the set is taken again at the replay
    * - a replay retakes the sets of queued descriptors only (message)
      - deadlock
@@ -454,7 +654,7 @@ fail. These are the rules that the models forced:
      - deadlock
      - "younger" read against the descriptor's current set
    * - untagged acknowledgements (cycle)
-     - memory does not follow program order
+     - a completed tile still has a store line in flight
      - acknowledgements carry the store tag
    * - the set is loaded from the snoop input register (cycle)
      - a line is requested while it matches an entry of its set
@@ -463,11 +663,18 @@ fail. These are the rules that the models forced:
      - a store line leaves while it matches an entry of its set
      - every line of a store row is compared, and the command follows the last
 
+The three wrong range rules fail on a store and a load whose ranges meet in
+line 1, one in lines 0 and 1 and the other running down from line 2 to line 1.
+The cycle model finds the rule of row 0's lines with aligned rows in lines 1
+and 2 instead.
+
 The RTL keeps these rules and narrows one of them. Because it reports a fault
 only from the oldest live slot and not while a replay waits or is being
 issued, no younger replay is waiting when a replay is accepted. Each failure
 that the models found is also a case of the testbench, in its protocol, order,
-fault and reset_core runs.
+fault and reset_core runs. Each ordering case of the testbench has a twin of
+a disjoint range that must start while the older tile is in flight, and the
+order run holds tiles whose ranges share one line or run downwards.
 
 Open points
 ~~~~~~~~~~~

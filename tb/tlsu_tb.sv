@@ -188,6 +188,7 @@ module tlsu_tb;
   int since_release;
   bit judging;
   int core_resets;
+  bit partition_checks;
 
   // core side
   tlsu_core_queue core;
@@ -253,6 +254,7 @@ module tlsu_tb;
 
   // measurements
   bit measuring;
+  bit measure_stores;
   int measure_first;
   int measure_last;
   int measure_lines;
@@ -332,13 +334,6 @@ module tlsu_tb;
       fail("a valid or ready output is unknown");
 
     for (int lane = 0; lane < 2; lane++)
-      model.request_port(lane, l1d_req_valid[lane], l1d_req_ready[lane], l1d_req_line[42*lane +: 42],
-                         l1d_req_tag[9*lane +: 9], sb_valid, sb_line);
-    for (int lane = 0; lane < 2; lane++)
-      model.store_port(lane, l1d_st_valid[lane], l1d_st_ready[lane], l1d_st_line[42*lane +: 42],
-                       l1d_st_tag[9*lane +: 9], l1d_st_be[64*lane +: 64], l1d_st_data[512*lane +: 512], sb_valid, sb_line);
-
-    for (int lane = 0; lane < 2; lane++)
       if (trf_wr_valid[lane]) begin
         int latency = model.trf_write(lane, int'(trf_wr_treg[3*lane +: 3]), trf_wr_col[lane], int'(trf_wr_index[4*lane +: 4]),
                                       int'(trf_wr_esize[2*lane +: 2]), trf_wr_mask[64*lane +: 64], trf_wr_data[512*lane +: 512]);
@@ -356,6 +351,13 @@ module tlsu_tb;
 
     for (int lane = 0; lane < 8; lane++)
       if (trf_rd_valid[lane]) model.trf_read(lane, int'(trf_rd_treg[3*lane +: 3]), int'(trf_rd_row[4*lane +: 4]));
+
+    for (int lane = 0; lane < 2; lane++)
+      model.request_port(lane, l1d_req_valid[lane], l1d_req_ready[lane], l1d_req_line[42*lane +: 42],
+                         l1d_req_tag[9*lane +: 9], sb_valid, sb_line);
+    for (int lane = 0; lane < 2; lane++)
+      model.store_port(lane, l1d_st_valid[lane], l1d_st_ready[lane], l1d_st_line[42*lane +: 42],
+                       l1d_st_tag[9*lane +: 9], l1d_st_be[64*lane +: 64], l1d_st_data[512*lane +: 512], sb_valid, sb_line);
 
     if (core_done_valid) begin
       tlsu_tile tile = model.find_tag(core_done_tag);
@@ -411,7 +413,7 @@ module tlsu_tb;
         entry.enables = 0;
         entry.data = '0;
         return_queue[lane].push_back(entry);
-        if (measuring) begin
+        if (measuring && !measure_stores) begin
           if (measure_first < 0) measure_first = cycle;
           measure_last = cycle;
           measure_lines++;
@@ -430,6 +432,12 @@ module tlsu_tb;
         entry.enables = l1d_st_be[64*lane +: 64];
         entry.data = l1d_st_data[512*lane +: 512];
         ack_queue[lane].push_back(entry);
+        if (measuring && measure_stores) begin
+          if (measure_first < 0) measure_first = cycle;
+          measure_last = cycle;
+          measure_lines++;
+          measure_cycles.push_back(cycle);
+        end
       end
     end
 
@@ -648,6 +656,10 @@ module tlsu_tb;
       since_release = 0;
     end else if (reset_low > 0) begin
       $display("[%0d] core reset released after %0d cycles", cycle, reset_low);
+      if (!partition_checks && reset_low >= 8) begin
+        $asserton(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
+        partition_checks = 1;
+      end
       reset_low = 0;
       since_release = 0;
       first_ready_after_reset = -1;
@@ -892,8 +904,9 @@ module tlsu_tb;
     desc_gap_percent = 30;
   endtask
 
-  task automatic measure_start();
+  task automatic measure_start(bit stores = 0);
     measuring = 1;
+    measure_stores = stores;
     measure_first = -1;
     measure_last = -1;
     measure_lines = 0;
@@ -963,6 +976,7 @@ module tlsu_tb;
     since_release = 0;
     judging = 0;
     core_resets = 0;
+    partition_checks = 0;
     desc_gap_percent = 0;
     accepted_count = 0;
     last_accept_cycle = -1;
@@ -995,6 +1009,7 @@ module tlsu_tb;
       sb_drain_cycle[i] = 0;
     end
     measuring = 0;
+    measure_stores = 0;
     measure_first = -1;
     measure_last = -1;
     measure_lines = 0;
@@ -1020,6 +1035,8 @@ module tlsu_tb;
   `include "tlsu_tests.svh"
 
   initial begin
+    // a partition's assertions wait for its registered reset, which starts random until the core reset reaches it
+    $assertoff(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
     init_bench();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
