@@ -657,7 +657,7 @@ module tlsu_tb;
     end else if (reset_low > 0) begin
       $display("[%0d] core reset released after %0d cycles", cycle, reset_low);
       if (!partition_checks && reset_low >= 8) begin
-        $asserton(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
+        $asserton;
         partition_checks = 1;
       end
       reset_low = 0;
@@ -1035,8 +1035,8 @@ module tlsu_tb;
   `include "tlsu_tests.svh"
 
   initial begin
-    // a partition's assertions wait for its registered reset, which starts random until the core reset reaches it
-    $assertoff(0, dut.u_part0, dut.u_part1, dut.u_part2, dut.u_part3, dut.u_part4, dut.u_part5, dut.u_part6, dut.u_part7);
+    // assertions wait for the first core reset, since a partition's registered reset starts random until that reset reaches it
+    $assertoff;
     init_bench();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
