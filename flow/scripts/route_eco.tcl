@@ -29,7 +29,11 @@ read_routed_wires $results/5_2_route_eco_before
 
 # constraints against the routed tree, scan_en free as in the layout steps
 set ::clock_tree_built 1
-read_sdc $::env(PART_SDC_FILE)
+if {[info exists ::env(PART_SDC_FILE)]} {
+    read_sdc $::env(PART_SDC_FILE)
+} else {
+    read_sdc $::env(TOP_SDC_FILE)
+}
 unset_case_analysis [get_ports scan_en]
 report_slack before
 

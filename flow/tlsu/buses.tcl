@@ -4,9 +4,10 @@ global rows taken row_ys site_width row_height
 set block [ord::get_db_block]
 set db [ord::get_db]
 set halo 1.08
-# A return driver carries its bit's whole net, about 230 um of M6 to four
-# partition pins, since the repairs leave that net unsplit.
+# A return driver carries its bit's net over the first two partitions, about
+# 115 um of M6, since the repairs leave that net unsplit.
 set driver_master [$db findMaster INVx8_ASAP7_75t_R]
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -181,6 +182,23 @@ foreach lane {0 1} {
     $inverter setDoNotTouch 1
     $register setDoNotTouch 1
     lappend bus_nets $net
+
+    # One driver for the whole row left the far partitions' pins at up to
+    # 452 ps of slew at SS against their 217 ps limit (top run 24), most of it
+    # the wire's own. A buffer in the channel west of the third partition, on
+    # the bit's track, drives the third and fourth partitions.
+    set repeater [odb::dbInst_create $block $repeater_master ret_repeater_${lane}_$returns]
+    set far [odb::dbNet_create $block ret_repeated_${lane}_$returns]
+    foreach part [list $third $last] {
+      set pin [$part findITerm $term]
+      $pin disconnect
+      $pin connect $far
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far
+    place_near $repeater [expr {([edge $second east] + [edge $third west]) / 2}] $y 1
+    $repeater setDoNotTouch 1
+    lappend bus_nets $far
     incr returns
   }
 }

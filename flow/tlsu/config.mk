@@ -79,6 +79,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 
+# routed repair, timed on extracted wires, by the partition's script
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -288,6 +288,37 @@ for {set index 0} {$index < [llength $tree]} {incr index} {
 }
 puts "scan: scan_en tree of [llength $tree] nets, $added buffers added here"
 
+# port buffers
+# Placement's port buffering passed by the scan outputs that the pin step placed
+# by hand and one store acknowledgement input (top run 24). Each signal port whose
+# net still meets logic gets its buffer here.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $name in {clk_core pclk}} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer$port_buffers -net_name port_buffered$port_buffers
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+            -buffer_name port_buffer$port_buffers -net_name port_buffered$port_buffers
+    }
+    incr port_buffers
+}
+puts "scan: $port_buffers ports given a buffer"
+
 foreach inst $held {
     $inst setDoNotTouch 1
 }
