@@ -137,9 +137,18 @@ top-grt:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_1_grt.odb
 	grep -A 12 'Final congestion report' $(TOP_BUILD)/logs/asap7/tlsu/base/5_1_grt.log | tail -12
 
+# detailed route, then the repair on extracted wires (the router's output stays
+# as 5_2_route_pre_eco.odb), then the fillers
 top-route:
-	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/5_2_route.odb
 	grep -E 'Number of violations|DRT-0198' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route.log | tail -3
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	  run RUN_SCRIPT=$(PART_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
+	grep -E '^eco:|DRT-0199' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_eco.log | tail -4
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
+	  $(TOP_RESULTS)/5_route.odb
 
 # further rounds on 5_2_route.odb in place, then the fillers again
 TOP_ROUTE_SECONDS ?= 2400
