@@ -34,7 +34,8 @@ top-withdrawn:
 # then the project's own checks; a failing verdict does not stop the others.
 # The partition's sign-off runs beside the top's layout, which needs only the
 # partition's views, and the top's sign-off waits for it, since it reads the
-# partition's report.
+# partition's report. The top's sign-off keeps to four jobs, since at about
+# 150,000 cells more of them at once outgrow the machine's memory.
 signoff:
 	$(MAKE) --no-print-directory macros part-final part-views part-route-image
 	mkdir -p $(BUILD)/so
@@ -43,7 +44,7 @@ signoff:
 	  && { $(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds; } \
 	  && $(MAKE) --no-print-directory top-power top-route-image; \
 	  status=$$?; wait; tail -3 $(BUILD)/so/part_full.log; exit $$status
-	-signoff run signoff/tlsu.toml -j 8 --out $(BUILD)/so/top_full
+	-signoff run signoff/tlsu.toml -j 4 --out $(BUILD)/so/top_full
 	$(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff
 	$(MAKE) --no-print-directory own-checks
 
