@@ -770,6 +770,9 @@
     tlsu_desc store;
     tlsu_desc load;
     tlsu_desc younger;
+    line_t line;
+    int waited;
+    bit passed;
     start_up();
 
     // overlapping rows with random ready
@@ -810,6 +813,36 @@
     expect_overtake(store, load, "load beside a stride 0 store");
     wait_idle();
     ack_delay_lines.delete();
+
+    // a load line held on a program store in the issue register, beside a table row of its partition
+    // the core drains the program store only after the store tile completes, so the table row must not wait on the load line
+    store = make_desc(OP_STORE, gen.region + 48'h120000, 32, 6, 64, 0, 5);
+    load = make_desc(OP_LOAD, gen.region + 48'h121000, 64, 6, 64, 0, 6);
+    line = load.row_line(4, 0);
+    if (store.overlaps(load) || model.partition_of(4) != 2) fail("bench built a load that meets the store or misses partition 2");
+    for (int h = 0; h < store.line_count(3); h++) ack_delay_lines[store.row_line(3, h)] = 80;
+    send(store);
+    wait_accepted(store);
+    sb_line_next[4] = line;
+    sb_valid_next[4] = 1;
+    wait_cycles(2);
+    send(load);
+    wait_accepted(load);
+    waited = 0;
+    passed = 0;
+    while (in_flight(store) && waited < 1500) begin
+      if (has_started(load)) passed = 1;
+      @(negedge clk_core);
+      waited++;
+    end
+    if (in_flight(store)) fail("store of overlapping rows did not complete beside a load held on a younger program store");
+    if (!passed) fail("load did not start while the older store of overlapping rows was in flight");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[4] = 0;
+    wait_done(load, 600);
+    wait_idle();
+    ack_delay_lines.delete();
+
     send(make_desc(OP_STORE, gen.region + 48'h2010, 32, 16, 64, 0, 5));
     send(make_desc(OP_STORE, gen.region + 48'h3000, -32, 12, 64, 0, 6));
     send(make_desc(OP_STORE, gen.region + 48'h4003, 16, 9, 48, 0, 7));
