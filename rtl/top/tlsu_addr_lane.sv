@@ -388,7 +388,7 @@ module tlsu_addr_lane #(
     issue_go = 1'b0;
     if (issue_valid && !issue_blocked) begin
       if (!issue_stage.store) begin
-        issue_go = !skid_valid && !store_busy[issue_stage.part];
+        issue_go = !skid_valid && !store_busy[issue_stage.part] && !(table_send && table_row[2:1] == issue_stage.part);
       end else begin
         issue_go = !issue_stage.last || issue_stage.overlap || store_ok;
       end
@@ -402,7 +402,10 @@ module tlsu_addr_lane #(
   // rows of a store whose rows overlap leave the issue register for the row
   // table once their lines are clear of the snoop set, so that younger tiles
   // go on. the table sends them one at a time in row order, each after the
-  // previous row is acknowledged, and ahead of this lane's other commands
+  // previous row is acknowledged, and ahead of this lane's other commands.
+  // a load line of the same partition in the issue register gives way to
+  // the table row and never holds it, because that line may wait on a
+  // program store that the core drains only once this store tile completes
   assign table_write = issue_go && issue_stage.store && issue_stage.last && issue_stage.overlap;
   assign table_write_row = issue_stage.row;
   assign table_write_line = issue_stage.half ? issue_line_a : issue_stage.line;
@@ -413,8 +416,7 @@ module tlsu_addr_lane #(
   assign table_write_esize = issue_stage.esize;
   assign table_write_bytes = issue_stage.bytes;
 
-  assign table_send = table_ready && table_pick[2] && (table_two ? room_two : room_one) && !load_waits[table_row[2:1]]
-                    && !(issue_valid && !issue_stage.store && issue_stage.part == table_row[2:1]);
+  assign table_send = table_ready && table_pick[2] && (table_two ? room_two : room_one) && !load_waits[table_row[2:1]];
 
   // the row sent this cycle
   assign send = store_send || table_send;
