@@ -921,10 +921,20 @@ is 1 and both clocks run at 10 ns.
 ``clk_core`` enters at the north edge near the middle. The top's registers
 hang on one tree, and the partitions' clock pins, on the edge of each
 partition that faces the central channel, are fed from a branch of their own
-down the middle column channel. The branch reaches the partition pins at
-about 250 ps at SS, and the partitions' own trees add 303 to 320 ps, which
-brings their registers close to the 545 to 566 ps of the top's registers
-(runs 15 and 17, before the top is routed).
+down the middle column channel. The partitions' own trees add about 330 ps
+at SS behind the pin (the partition's sign-off clock report), and both levels'
+port budgets count from the mean arrival at their own registers, so the branch
+is aligned twice: after the top's tree is built, and again on the global
+routes, where the top's tree is slower than the placement estimates. Each time
+buffers are added at the root of the branch until the pins arrive within one
+buffer's delay of the registers' mean less 330 ps. The first alignment took the
+hold cells at global route from 19,034 to 9,768 (run 24).
+
+The top has no horizontal layer over a partition but the free M6 tracks, so the
+tree, balanced on placement estimates, can send a branch round a partition on
+the global routes. The flow evens out the tree on the global routes before any
+repair, and soft placement blockages keep registers out of the column and
+central channels, which would otherwise be joined across the partitions.
 
 Internal resets are active low and synchronous, because no ASAP7 scan flop has
 an asynchronous reset. ``tlsu_reset_ctrl`` samples ``rst_core_n``, stretches
@@ -1064,8 +1074,17 @@ After the floorplan every top register becomes a scan flop, except the sixteen
 south-edge flops, which take ``scan_in`` at D and stay plain flops. After the
 first global placement the flops of each clock are cut by x into two strips per
 chain, and a chain runs up one strip and down the next, so that both of its
-ends lie at the south edge, where the scan pins are. No chain ends on the first
-stage of a synchronizer, which would then be read outside it.
+ends lie at the south edge. Each of these chains then takes its scan ports on
+the free M5 track of the south edge nearest its first and last flop, and the
+partition chains' ports stand under their partition's scan pins. No chain ends
+on the first stage of a synchronizer, which would then be read outside it.
+
+After the clock tree each top chain keeps its flops and its two ends, and the
+flops between are ordered leaf by leaf, nearest first, so that a shift link
+mostly joins two flops of one leaf buffer, where the 5% derate applies to a
+short unshared path. Stitched by place alone, most shift links needed a hold
+cell: the order by leaves took the hold cells after the tree from 18,768 to
+9,280, and those at the scan inputs from about 16,000 to 793 (run 24).
 
 The placement of the partition on the RTL of commit f3702e9, at 32 reorder
 entries, has 4,630 scan flops, and its stitch log gives chains of 1,157,
@@ -1208,6 +1227,15 @@ larger share because its current, about 375 mW over about 0.16 mm2
 (2.4 W/mm2), crosses M9 and M8 from the bumps over the whole block. A
 partition's current runs only from the top's M7 through its own short M6 and
 M5 straps.
+
+The drop analysis of the top draws a hardened block's current from the centre
+of each of its supply pin shapes. With one pin shape for each of the
+partition's full-width M6 straps, it drew the current from the straps'
+midpoints, and run 23 read 7.06% at the partitions while the top's own cells
+saw 1.36%. The partition's abstract now gives each strap a short pin over every
+pair of its M5 cuts (about 1,400 a net), which is where the current leaves the
+strap in the layout. A rerun of the analysis on run 23's layout with such pins
+read 1.42% VDD and 1.32% VSS (an estimate, outside sign-off).
 
 The top is fed from C4 bumps at 40 um pitch, VDD and VSS alternating, each
 modelled by the M9 points under its pad. At 301.6 x 515.4 um the bump rule

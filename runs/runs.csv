@@ -25,3 +25,10 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 22-top-pin-access (b23: return bus kept whole),2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-47.8,,12.7,3286,2236,,
 22-top-pin-access (b24: top scan chains),a9c7a5f with 2a0705e (netlist 33500ab),tlsu,detailed route (not closed),-136.0,,2.3,4378,4999,13935.7,113963
 23-top-signoff,fec028e (layout of run 22 b24),tlsu,sign-off (failed),-553.8,-38180,-6.7,,49587,16446.1,113955
+24-chain-through-partitions (p24b: chain in the partition),44c2e20,tlsu_part,detailed route,-0.5,,-3.1,0,0,10059.2,27052
+24-chain-through-partitions (p24d: every other M6 track reserved),9675fed,tlsu_part,detailed route,-0.3,,-1.1,1306,0,10089.3,27840
+24-chain-through-partitions (t24a: chain hops),f17eef9 (netlist 0615d21),tlsu,global route,-88.9,,,776,,,
+24-chain-through-partitions (t24b: ports and taps),f17eef9 (netlist 0615d21),tlsu,detailed route (not closed),,,,,11949,,
+24-chain-through-partitions (t24c: clock branch aligned),93988a8 (netlist 0615d21),tlsu,global route,-34.4,,,780,,,
+24-chain-through-partitions (t24d: chain tracks closed),93988a8 (netlist 0615d21),tlsu,global route,-219.5,,-70.6,670,,,
+24-chain-through-partitions (t24g: every other track reserved),93988a8 (netlist 0615d21),tlsu,detailed route,-76.7,,,1275,0,,
