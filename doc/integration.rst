@@ -90,9 +90,8 @@ about 250 ps on a branch of their own and the partitions' own trees adding
 Placement and pins
 ------------------
 
-At 40 um north and south strips the block is 301.644 x 515.430 um, as the
-design specification derives under Floorplan. Detailed routing of the top has
-not closed at that size (run 17), so the outline may still grow. The block
+With 60 um north and south strips the block is 279.180 x 572.940 um, as the
+design specification derives under Floorplan (run 24). The block
 routes signals on M1 to M7 and carries its supply on M8 and M9, with the bumps
 on M9, so no chip routing layer is free over it and signals reach it only at
 its edge pins.
@@ -111,19 +110,24 @@ south  ``apb_*``, ``pclk``, ``scan_*``       M5            166
 The pin counts are those of run 09, and the ports have not changed since.
 
 Inside the block the partitions stand in two rows of four. The north row
-(``u_part0`` to ``u_part3``) is placed R0 at y = 263.680 um and the south row
-(``u_part4`` to ``u_part7``) MX at y = 40.000 um, where the partition's M6
+(``u_part0`` to ``u_part3``) is placed R0 at y = 292.352 um and the south row
+(``u_part4`` to ``u_part7``) MX at y = 60.032 um, where the partition's M6
 grid falls on the top's after the flip. The columns start at x = 30.000,
-93.408, 156.816 and 220.224 um, 12 um apart. Every third M6 track over a
-partition (1,102 tracks) belongs to the top, which runs each lane's return bus
-on them (runs 08 and 13). The partition's abstract blocks M1 to M5 over its
-whole outline and M6 only in bands over its own tracks, so the reserved tracks
-and its 148 M6 supply straps stay open to the top.
+87.792, 145.584 and 203.376 um, 12 um apart. Every other M6 track over a
+partition (1,722 tracks) belongs to the top. They are taken in threes: a track
+for a return bit, which the lane's return bus runs along over the whole row, a
+free track, and a track for a row-write chain bit. The partition's abstract
+blocks M1 to M5 over its whole outline and M6 over its own tracks and over each
+chain track between its two pins, so the return tracks, the free tracks and
+its 150 M6 supply straps stay open to the top.
 
-A partition's ``ret_*`` pins lie on its west edge and its ``wr_*`` pins on its
-east edge, each on a reserved M6 track. Its other signal pins lie on M5 on the
-edge that faces the outer strip after placement, and ``clk_core`` on the edge
-that faces the central channel.
+A partition's ``ret_*`` and ``wr_in_*`` pins lie on its west edge and its
+``wr_*`` pins on its east edge, each on a reserved M6 track; ``wr_in_*`` and
+``wr_*`` of one bit share a track. Its other signal pins lie on M5 on the edge
+that faces the outer strip after placement, and ``clk_core`` on the edge that
+faces the central channel. The partition chains' scan ports stand on the
+block's south edge under their partition's pins, and the top chains' at their
+chain ends.
 
 Power
 -----
@@ -134,8 +138,8 @@ straps of 1.6 um, 4 um apart, alternating between the nets. The partitions'
 M6 supply straps are joined from M7. C4 bumps stand at 40 um pitch, centred on
 the block, with 16 um pads, VDD where column plus row is even. Each bump
 column has a VDD strap 2 um to its left and a VSS strap 2 um to its right on
-M9, so a pad of either net covers two straps of its own net. At 515.430 um
-the bump rule gives 8 x 13 bumps. The grid step writes one source point on
+M9, so a pad of either net covers two straps of its own net. At 279.180 x
+572.940 um the bump rule gives 7 x 14 bumps. The grid step writes one source point on
 each strap under a pad to ``build/tlsu/power_sources.toml``, and
 ``make top-power`` copies them to ``signoff/tlsu_power.toml`` for sign-off.
 
