@@ -321,3 +321,63 @@ Found after the plan
        ordering cases and their twins of disjoint ranges in ``order``,
        ``stores``, ``fault`` and ``protocol``, and the protocol models of
        commit 24466fa
+   * - 23
+     - The store path at two lines a cycle (commit 1134fa2) lets tiles of
+       disjoint ranges run side by side, but a partition's bypass register is
+       also its store aligner's row buffer, and the lane sent a store row to a
+       partition whatever its load rows were doing. A one-row store tile
+       whose row 0 needs two lines is followed by a one-row load tile of
+       another range and tile register, and both rows go to ``u_part0``. The
+       load's line is on ``l1d_req`` in cycle 3, counted from the store row's
+       command on the partition's pins. An L1D hit that returns it in cycle 7
+       loads it into the bypass register at the end of cycle 9, and slices 1
+       to 3 of the store's line B then leave for L1D with the load's bytes. A
+       younger store row behind an older load row whose line misses fails in
+       the same way.
+     - serious
+     - A store row is sent to a partition only while none of that partition's
+       requested load lines is still to return, and a load line is requested
+       only while none of the partition's store rows is in flight, from its
+       send until the store merge has completed its last line (commit
+       b18fb6e). Both waits end on L1D returns or on the partition's own
+       pipeline. A row buffer of its own would take the partition past its
+       die-area goal.
+     - the partition's assertion ``a_load_store_apart``, which stops
+       ``order``, ``random`` (seed 1) and ``protocol`` at commit 1134fa2 on
+       the current partition and passes in them at commit b18fb6e. A
+       directed case of a load behind a store row with a short L1D return is
+       open.
+   * - 24
+     - The hold of row 23 deadlocks through the row table. A row of the table
+       waits while the lane's issue register holds a load line of its
+       partition, even a line that the order check holds there. A store tile
+       of overlapping rows (stride 32, 64-byte rows, six rows) sends its rows
+       from the table, and a younger load tile of another range and tile
+       register passes them. A program store X entered the store buffer
+       between the two descriptors, so it is in the load's snoop set, and the
+       core holds it until the store tile completes. Row 4 of the load is one
+       line on X's line, goes to ``u_part2`` and waits in the issue register
+       on X. Row 4 of the store, also for ``u_part2``, then waits on that
+       line, the store tile never completes and X never drains.
+     - serious
+     - The table row goes first. A load line in the issue register waits in
+       the cycle that the table sends a row to its partition and then for
+       that row like any other store row, so the table no longer waits on
+       the issue register. The protocol models leave the partition's hold
+       out, so they cannot find this case.
+     - open
+
+The same review found sound the slices and tie-offs of the row-write chain,
+and its budget at SS. From the first partition's own register, 250 ps, three
+pass-throughs of 150 ps, 0.8 ps for the three 12 um hops, 7.5 ps in the east
+strip, 30 ps of skew and 40 ps of setup come to 778.3 ps of the 879 ps. The
+derivation leaves out the 5% derate on the top's own clock paths, about
+290 ps to a partition's clock pin and 620 ps to the chain register (run 19),
+which can take up to 46 ps of the 101 ps left. In the store path it found
+sound the line ranges and their overlap compare (ranges that share one line,
+negative strides, ranges that wrap at 2^48), the resets of the new registers,
+a store behind a faulted tile, the reload after a replay and a core reset with
+ranges in the queue and the slots. The store merge holds every line that the
+18-line credit lets a lane send while ``l1d_st_ready`` is low, in its 17-line
+buffer and output register, and the credit returns a line two cycles after
+``l1d_st`` takes it.
