@@ -366,6 +366,23 @@ Found after the plan
        the issue register. The protocol models leave the partition's hold
        out, so they cannot find this case.
      - open
+   * - 25
+     - With the chain through the partitions each chain track carries pins at
+       both edges, so no top wire can cross a partition on it, and with every
+       third M6 track reserved and 4% spare a partition offered the top about
+       50 east-west tracks. The top's clock branches that joined registers on
+       either side of a partition ran round through the strips on the global
+       routes, up to 300 um further, and its tree spread by 350 ps (top run 24,
+       t24d and t24f).
+     - serious
+     - Every other M6 track over a partition is the top's, taken in threes (a
+       return bit, a free track, a chain bit), with the spare threes spread
+       over the height: about 660 free east-west tracks at the same outline.
+       The requirements name every third track, so this is a change of the
+       plan, listed in ``signoff/pending``. A taller partition on every third
+       track with more spare was too narrow beside its macros to route.
+     - top run 24 (t24g: a clean detailed route), the partition's clean route
+       and sign-off timing (run 24)
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three
