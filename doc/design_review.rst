@@ -363,9 +363,12 @@ Found after the plan
      - The table row goes first. A load line in the issue register waits in
        the cycle that the table sends a row to its partition and then for
        that row like any other store row, so the table no longer waits on
-       the issue register. The protocol models leave the partition's hold
-       out, so they cannot find this case.
-     - open
+       the issue register (commit 840b5e2). The protocol models leave the
+       partition's hold out, so they cannot find this case.
+     - the case of this row in ``stores``, in which the core drains X only
+       once the store tile completes. At commit 14f66cc the store tile had
+       not completed after 1,500 cycles, and at commit 840b5e2 it completes
+       and the load passes it
    * - 25
      - With the chain through the partitions each chain track carries pins at
        both edges, so no top wire can cross a partition on it, and with every

@@ -374,13 +374,15 @@ load lines and store rows apart:
 * a load line of a partition is requested only while none of the partition's
   store rows is in flight, from the row's send until the store merge has
   completed its last line;
-* a row of the row table also waits while the lane's issue register holds a
-  load line of its partition.
+* a load line in the lane's issue register is not requested in the cycle in
+  which the row table sends a row to its partition, and it then waits for
+  that row as for any other store row.
 
-A load row is counted from its line request and not from its reorder entry. A
-row that has its entry can wait at the order check on a program store that
-the core holds until an older store tile completes, and that tile's row to
-the same partition would then wait on the load row for ever.
+The row table never waits on the issue register. A load line held there at
+the order check can wait on a program store that the core holds until an
+older store tile completes, and a row of that tile to the same partition
+would otherwise wait on the load line for ever. For the same reason a load
+row is counted from its line request and not from its reorder entry.
 
 Order check
 -----------
