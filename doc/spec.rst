@@ -1267,8 +1267,8 @@ Sizes
 
 The requirements estimate 24,000 cells for a partition and 18,000 for the top.
 The top's function sets a larger size, because it holds the wide registers of
-the return, row-write, TRF-read and store paths, the store merge's two lines
-for each partition and the 16 tile slots. Its netlist at the RTL freeze has
+the return, row-write, TRF-read and store paths, the store merge's line
+buffers and the 16 tile slots. Its netlist at the RTL freeze has
 55,450 cells besides the eight partitions, so the top is planned at 110,000
 cells, about twice that netlist. Sign-off holds each level's synthesized
 netlist to 1.5 times its planned size, with buffers and tie cells left out.
@@ -1287,6 +1287,14 @@ placed in all     210,000   494,000   319,979
 Placed counts leave out the partitions, taps, endcaps, fillers and decaps. The
 placed top is 3.6% over its planned size. The size check reads only the
 synthesized netlist, so this is not checked.
+
+The store path at two lines a cycle (review row 22) doubles the top's netlist.
+At commit 5c60052 synthesis gives 106,928 cells, 44,251 of them registers,
+against 55,458 and 23,395 at the RTL freeze. Most of the growth is the store
+merge's line buffer of 17 lines a lane with its byte enables, and the per-slot
+and per-row store state of the tile control. The netlist stays under the
+165,000 cells that sign-off allows at the planned 110,000, and the tables below
+are those of the RTL freeze.
 
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
