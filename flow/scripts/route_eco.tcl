@@ -34,6 +34,10 @@ if {[info exists ::env(PART_SDC_FILE)]} {
 } else {
     read_sdc $::env(TOP_SDC_FILE)
 }
+# The constraint files leave the clocks ideal; the routed tree is timed as it
+# stands. At the top, ideal clocks read -8.3 ns of setup against the port
+# budgets, which count from the tree's mean arrival (top run 25).
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 report_slack before
 
