@@ -35,16 +35,18 @@ top-withdrawn:
 # The partition's sign-off runs beside the top's layout, which needs only the
 # partition's views, and the top's sign-off waits for it, since it reads the
 # partition's report. The top's sign-off keeps to four jobs, since at about
-# 150,000 cells more of them at once outgrow the machine's memory.
+# 150,000 cells more of them at once outgrow the machine's memory. Both runs
+# record their figures in runs/signoff.csv, which the sign-off writes only
+# for a level that passes; commit the file after the run.
 signoff:
 	$(MAKE) --no-print-directory macros part-final part-views part-route-image
 	mkdir -p $(BUILD)/so
-	{ $(MAKE) --no-print-directory part-signoff > $(BUILD)/so/part_full.log 2>&1; echo $$? > $(BUILD)/so/part_full.rc; } & \
+	{ $(MAKE) --no-print-directory part-signoff SIGNOFF_RECORD=--record > $(BUILD)/so/part_full.log 2>&1; echo $$? > $(BUILD)/so/part_full.rc; } & \
 	  $(MAKE) --no-print-directory top-rtl top-views top-synth top-place top-cts top-grt top-route \
 	  && { $(MAKE) --no-print-directory top-final || $(MAKE) --no-print-directory top-gds; } \
 	  && $(MAKE) --no-print-directory top-power top-route-image; \
 	  status=$$?; wait; tail -3 $(BUILD)/so/part_full.log; exit $$status
-	-signoff run signoff/tlsu.toml -j 4 --out $(BUILD)/so/top_full
+	-signoff run signoff/tlsu.toml -j 4 --out $(BUILD)/so/top_full --record
 	$(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff
 	$(MAKE) --no-print-directory own-checks
 
