@@ -181,7 +181,7 @@ part-route-image:
 # the whole sign-off of the partition, one run on the machine at a time
 part-signoff:
 	@if pgrep -f "[s]ignoff run" > /dev/null; then echo "a sign-off run is already going"; exit 1; fi
-	signoff run signoff/tlsu_part.toml -j $(PART_THREADS) --out $(BUILD)/so/part_full
+	signoff run signoff/tlsu_part.toml -j $(PART_THREADS) --out $(BUILD)/so/part_full $(SIGNOFF_RECORD)
 
 part-check:
 	DEF_FILE=$(PART_RESULTS)/3_place.def FLOW_CONFIG=$(PART_CONFIG) \
