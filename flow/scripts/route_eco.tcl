@@ -27,18 +27,22 @@ proc report_slack {when} {
 }
 read_routed_wires $results/5_2_route_eco_before
 
-# constraints against the routed tree, scan_en free as in the layout steps
+# constraints against the routed tree
+# A partition leaves scan_en free, as its layout steps do, so that shift paths get
+# hold repair. The top's scan_en tree is built for the 10 ns shift period, and
+# timed against the 909 ps clock it read -8.3 ns over its 67,000 scan enables
+# (top run 25), so the top keeps the case analysis of its constraints.
 set ::clock_tree_built 1
 if {[info exists ::env(PART_SDC_FILE)]} {
     read_sdc $::env(PART_SDC_FILE)
 } else {
     read_sdc $::env(TOP_SDC_FILE)
 }
-# The constraint files leave the clocks ideal; the routed tree is timed as it
-# stands. At the top, ideal clocks read -8.3 ns of setup against the port
-# budgets, which count from the tree's mean arrival (top run 25).
+# the constraint files leave the clocks ideal
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(ECO_FREE_SCAN_EN)] && $::env(ECO_FREE_SCAN_EN)} {
+    unset_case_analysis [get_ports scan_en]
+}
 report_slack before
 
 # repair what the estimates missed, then route the changed nets

@@ -49,4 +49,5 @@ export POST_GLOBAL_ROUTE_TCL = $(scripts)/global_route_again.tcl
 
 # routed repair, timed on extracted wires
 export ECO_HOLD_MARGIN = 5
+export ECO_FREE_SCAN_EN = 1
 export ECO_SLEW_MARGIN = 20
