@@ -190,6 +190,11 @@ module tlsu_tb;
   int core_resets;
   bit partition_checks;
 
+  // TRF read request, last cycle
+  bit read_hold_armed;
+  bit [23:0] read_treg_last;
+  bit [31:0] read_row_last;
+
   // core side
   tlsu_core_queue core;
   tlsu_generator gen;
@@ -323,6 +328,22 @@ module tlsu_tb;
     if (trf_rd_valid !== 8'h00) fail("trf_rd_valid high during core reset");
     if (core_done_valid !== 1'b0) fail("core_done_valid high during core reset");
     if (core_fault_valid !== 1'b0) fail("core_fault_valid high during core reset");
+  endtask
+
+  // a lane's tile register and row change only with the first slice of a row
+  task automatic check_read_hold();
+    for (int lane = 0; lane < 8; lane++) begin
+      bit first_slice = trf_rd_valid[lane] === 1'b1 && trf_rd_slice[2*lane +: 2] === 2'd0;
+      if (read_hold_armed && !first_slice && trf_rd_treg[3*lane +: 3] !== read_treg_last[3*lane +: 3])
+        fail($sformatf("trf_rd_treg lane %0d moved from %0d to %0d outside a first slice", lane,
+                       read_treg_last[3*lane +: 3], trf_rd_treg[3*lane +: 3]));
+      if (read_hold_armed && !first_slice && trf_rd_row[4*lane +: 4] !== read_row_last[4*lane +: 4])
+        fail($sformatf("trf_rd_row lane %0d moved from %0d to %0d outside a first slice", lane,
+                       read_row_last[4*lane +: 4], trf_rd_row[4*lane +: 4]));
+    end
+    read_treg_last = trf_rd_treg;
+    read_row_last = trf_rd_row;
+    read_hold_armed = 1;
   endtask
 
   // engine outputs, checked against the state before this edge's inputs
@@ -678,6 +699,8 @@ module tlsu_tb;
         if (trf_wr_valid[lane] === 1'b1)
           model.regfile.write(int'(trf_wr_treg[3*lane +: 3]), trf_wr_col[lane], int'(trf_wr_index[4*lane +: 4]),
                               int'(trf_wr_esize[2*lane +: 2]), trf_wr_mask[64*lane +: 64], trf_wr_data[512*lane +: 512]);
+    if (judging && !in_reset && since_release > RESET_CLOSED) check_read_hold();
+    else read_hold_armed = 0;
     if (!in_reset) take_inputs();
 
     drive_store_buffer(in_reset);
