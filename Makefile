@@ -23,6 +23,7 @@ check-selftest:
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tests/formal/formal.mk
 
 part-withdrawn:
 	python3 scripts/check_withdrawn.py $(PART_NETLIST) $(PART_RESULTS)/3_place.def $(wildcard $(PART_FINAL)/tlsu_part.def)
