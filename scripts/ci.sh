@@ -39,6 +39,7 @@ step "partition: lock, design, bench, coverage, mutants" \
   signoff_step build/ci/part_function signoff/tlsu_part.toml --only lock,design,bench,coverage,mutants
 step "top: lock, design, bench, coverage, mutants" \
   signoff_step build/ci/top_function signoff/tlsu.toml --only lock,design,bench,coverage,mutants
+step "mutant proofs and their counterexamples" make --no-print-directory mutant-proofs
 step "partition: flow through global placement" make --no-print-directory part-place
 step "partition: floorplan and scan check" make --no-print-directory part-check
 step "partition: withdrawn shape" make --no-print-directory part-withdrawn
