@@ -199,3 +199,108 @@ than the sign-off run's (-6.7 ps at FF) because it times the paths into the
 partitions over their routed netlist and wires rather than their timing views.
 The scan shift also passed on the top's routed netlist before the sign-off run
 (``scan-shift-netlist``, 41 chains of 80 to 2,913 flops).
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check runs the testbench on single changes to
+the RTL. A mutant that no run catches is answered either by a check in the
+testbench or by a proof that it changes no observed signal after a reset. The
+design is never changed to remove a mutant. Each mutant below was applied by
+hand to a copy of the current RTL and the twelve bench runs were repeated on
+it. Mutant 1 was applied to entry 21 of every partition, not of partition 3
+alone.
+
+======== ========================== ======================================== ==========================================
+mutant   line                       change                                   outcome
+======== ========================== ======================================== ==========================================
+top 0    ``tlsu_free_list.sv:44``   the highest free entry of group 3 reads  open, survives the bench
+                                    as 5 for 7, in the free list of
+                                    partition 6
+top 1    ``tlsu_clock_gate.sv:12``  the field gate of reorder entry 21 in    open, survives the bench
+                                    partition 3 stays shut during reset
+top 24   ``tlsu_tile_ctrl.sv:227``  the oldest-slot pointer reads slot 9 as  open, survives the bench
+         (was 221)                  1 where it wraps
+top 105  ``tlsu_trf_read.sv:37``    the tile register of TRF read lane 1     caught, fails 6 of 12 runs on the store
+                                    follows its input outside a start        data and TRF read checks, and 11 of 12 on
+                                                                             the read hold check
+top 106  ``tlsu_addr_lane.sv:393``  line A of a store row in lane 0 waits    caught by the workload run, whose
+         (was 335)                  for the store conditions of line B       unaligned store tiles take 17.17 cycles
+                                                                             against at most 16
+part 12  ``tlsu_part_rob.sv:387``   ``done_valid`` loses its reset           proved, ``done_credit``
+part 107 ``tlsu_part.sv:217``       the row write register is loaded in      proved, ``row_write_select``
+         (was 203)                  every cycle
+======== ========================== ======================================== ==========================================
+
+The read hold check in the testbench follows the TRF read rule of the
+interface. From 52 cycles after a core reset, a lane's ``trf_rd_treg`` or
+``trf_rd_row`` that changes in a cycle without a first slice fails the run.
+
+Open mutants
+~~~~~~~~~~~~
+
+Mutant 0 gives entry 29 of partition 6 where the design gives 31. The free
+list picks its highest entry only for the second of two row starts of one
+partition in consecutive cycles. In lane 1 the rows go to partitions 4 to 7 in
+turn, so partition 6 gets such a pair only from a replay from row 5 or 13 that
+starts directly behind a tile whose last odd row is 5 or 13. No run does this,
+and the entry would show only in ``l1d_req_tag`` unless the pick repeats while
+entry 29 is held.
+
+Mutant 1 leaves the fields of one reorder entry unchanged through a reset,
+where the design loads the command inputs into them. Every load command writes
+its entry's fields before a line can be taken for it. The fields still pass
+unqualified through the row pipeline to ``done_tile`` and ``done_row``, so a
+proof would have to follow them into the top, and none is made.
+
+Mutant 24 moves the pointer to slot 1 for one cycle when it wraps past the
+last live slot with slot 9 as the lowest live one. The tail is then above
+slot 9, so the ring's room is unchanged, and a fault report from slot 9 waits
+one cycle. Reaching this needs a tile in slots 10 to 15 that finishes after
+the younger tiles of slots 0 to 8 while slot 9 is live, and a check of fault
+report timing to the cycle, which the testbench does not make.
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` runs ``tests/formal/mutant_proof.sh`` for each case
+and ends with a count, and CI runs it. The script copies the RTL, changes the
+quoted text in the copy and reads both copies with Yosys and ``read_slang``,
+without assertions. Each copy is flattened and cut at the named signals, which
+become inputs shared by both copies, and keeps only the observed signals as
+outputs. A miter of the two runs in SymbiYosys by k-induction, with the
+harness ``tests/formal/CASE.sv`` holding the reset rule and the assertions.
+The script exits with 0 on a proof, 1 on a counterexample and 2 when neither
+is found or a step fails, also when the text to change is not found exactly
+once or a cut signal is missing. Every case is also run with a second change
+that does alter the observed signals, and the target fails unless that run
+ends in a counterexample.
+
+==================== ================================ ============================== ==========================
+case                 observed signals                 cut inputs                     reset rule
+==================== ================================ ============================== ==========================
+``row_write_select`` the partition's ``wr_*`` ports,  ``aligned_data``,              low for two edges or more
+                     the row write register, its      ``select_*``,                  each time, free otherwise
+                     reset and ``select_enable``      ``u_rob.coarse_write``
+``done_credit``      ``credit_valid`` of ``u_gen``    ``u_rob.coarse_valid`` of      free after the first two
+                     and ``u_tile``, the reset        every partition                edges
+                     copies and each partition's
+                     reset
+==================== ================================ ============================== ==========================
+
+In ``row_write_select`` the register takes zeros in the cycle after every
+write, so it is zero whenever ``write_valid`` is low out of reset, and loading
+it in every cycle changes nothing. A reset of a single cycle would leave a row
+in it, so the proof assumes two or more. The top holds every partition in
+reset for 48 cycles or more. The harness also asserts that the register is
+zero between writes. The second change drops ``write_valid`` from the enable,
+which leaves the last row in the register, and gives a counterexample at step
+9.
+
+In ``done_credit`` the whole top is read. A partition enters reset one cycle
+after the top's units, so a ``done_valid`` that the lost reset leaves high for
+one cycle reaches the credit registers while they are still in reset. The
+script checks that ``done_valid`` has no other reader than these two
+registers. The second change sets ``done_valid`` during reset, which the top
+takes as a credit once it is released, and gives a counterexample at step 52.
+The four runs take about four minutes.

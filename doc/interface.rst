@@ -238,7 +238,10 @@ trf_rd_data[1023:0]         in  slice data ``[128p +: 128]``
 =========================== === ===========================================
 
 The data of a read sampled at edge ``E`` is sampled by the block at edge
-``E + 2``. Lane ``p`` serves the store rows of partition ``p``.
+``E + 2``. Lane ``p`` serves the store rows of partition ``p``. Outside a core
+reset, a lane's ``trf_rd_treg`` and ``trf_rd_row`` change only in a cycle that
+reads slice 0 of a row, and hold their values through the other slices and
+while the lane is idle.
 
 Ordering
 --------
