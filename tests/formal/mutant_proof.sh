@@ -3,7 +3,7 @@
 # proves that a changed copy of the RTL drives the observed signals exactly as
 # the RTL does after a reset. exits 0 on a proof, 1 on a counterexample and 2
 # when neither is found or the proof cannot run
-set -u
+set -u -f
 cd "$(dirname "$0")/../.."
 
 name=${1:?case}
