@@ -232,8 +232,8 @@ part 107 ``tlsu_part.sv:217``       the row write register is loaded in      pro
          (was 203)                  every cycle
 ======== ========================== ======================================== ==========================================
 
-The read hold check in the testbench follows the TRF read rule of the
-interface. From 52 cycles after a core reset, a lane's ``trf_rd_treg`` or
+The read hold check in the testbench follows the rule in TLSU interface, TRF
+read (east). From 52 cycles after a core reset, a lane's ``trf_rd_treg`` or
 ``trf_rd_row`` that changes in a cycle without a first slice fails the run.
 
 Open mutants
