@@ -552,12 +552,12 @@ package tlsu_model_pkg;
       tile.pass_started = 1;
       if (tile.started) return;
 
-      // a store's first TRF read can come several cycles after its start, so only a store taken after the report is judged
+      // a tile's first line request or TRF read can come several cycles after its start, so only a tile taken after the report is judged
       foreach (tiles[i]) begin
         tlsu_tile other = tiles[i];
         bit judged;
         if (other == tile) continue;
-        judged = !tile.is_store() || tile.accept_cycle >= other.report_cycle;
+        judged = tile.accept_cycle >= other.report_cycle;
         if (other.state == TILE_REPORTED && other.report_cycle <= cycle - 2 && judged)
           fail($sformatf("%s: tag %0d started while the fault of tag %0d is unanswered", port, tile.desc.tag, other.desc.tag));
         if (other.state == TILE_ACTIVE && other.pass > 0 && !other.pass_issued() && other.id < tile.id && judged)
