@@ -131,7 +131,7 @@
     end
   endfunction
 
-  // a store of overlapping rows holds its lane until its last row is sent, so only that row is answered late
+  // younger tiles may pass the waiting rows of a store of overlapping rows but need not, so only its last row is answered late
   function automatic void delay_last_row(tlsu_desc desc, int cycles);
     int last = int'(desc.rows) - 1;
     for (int h = 0; h < desc.line_count(last); h++) ack_delay_lines[desc.row_line(last, h)] = cycles;
