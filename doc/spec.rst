@@ -1481,16 +1481,18 @@ Inside the block a 450 ps input leaves 429 ps to the first register after the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 33500ab, the chain register of review row 20,
-which the top's layout asked for. From that commit on, an RTL change needs a
-reason from a sign-off report, a review or a failing test, and names it in its
-commit message and in the review table. The testbench, the models and the
-documents are not frozen. The row-write chain through the partitions (review
-row 21) is such a change, made for the router violations of the top's run 22.
+The RTL is frozen again at commit 840b5e2. The changes since the first freeze
+at 33500ab are the row-write chain through the partitions (review row 21), the
+store path at two lines a cycle with the range fence (row 22), the hold
+between a partition's store rows and load lines (row 23) and the row table's
+precedence over a waiting load line (row 24). From that commit on, an RTL
+change needs a reason from a sign-off report, a review or a failing test, and
+names it in its commit message and in the review table. The testbench, the
+models and the documents are not frozen.
 
-The top's gate-level runs from random start states stop on the partition's
-assertion ``a_slice_row`` before the top's reset reaches the partition. A
-wait for a first reset in an ``ifndef SYNTHESIS`` block (a74e51e) was taken
-back. The sign-off's design check refuses code that one tool reads and another
-does not, and the flag started random in those runs as well. The RTL stands
-as frozen, and the failure stays open.
+The top's gate-level runs from random start states stopped on the partition's
+assertion ``a_slice_row`` before the top's reset reached the partition (run
+23). The testbench now turns every assertion off at time 0 with ``$assertoff``
+and on with ``$asserton`` once the first core reset of eight cycles or more is
+released, which both simulators honour and which leaves the design's logic and
+RTL as they are.
