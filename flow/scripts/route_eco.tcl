@@ -25,7 +25,15 @@ proc report_slack {when} {
         [sta::worst_slack -max] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
         [sta::max_slew_violation_count] [expr {100 * [sta::max_slew_check_slack_limit]}]]
 }
-read_routed_wires $results/5_2_route_eco_before
+# The extractor refuses a layout with shorts. Where the router left a few,
+# they are routed again first (top run 25: three violations, two shorts).
+if {[catch {read_routed_wires $results/5_2_route_eco_before} message]} {
+    puts "eco: extraction refused ($message); the router's violations are routed again"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_pre_drc.rpt -verbose 1
+    read_routed_wires $results/5_2_route_eco_before
+}
 
 # constraints against the routed tree
 # A partition leaves scan_en free, as its layout steps do, so that shift paths get
@@ -64,8 +72,11 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     # saved ahead of the extraction, which may drop the router's patches
     write_db $results/5_2_route_eco.odb
     puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
-    read_routed_wires $results/5_2_route_eco_after
-    report_slack after
+    if {[catch {read_routed_wires $results/5_2_route_eco_after} message]} {
+        puts "eco: extraction after the repair refused ($message)"
+    } else {
+        report_slack after
+    }
 } else {
     puts "eco: nothing to repair"
     file copy -force $results/5_2_route.odb $results/5_2_route_eco.odb
