@@ -106,18 +106,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks at both
-levels, the partition's flow through global placement with its floorplan,
-scan, withdrawn-shape and equivalence checks, the top's synthesis, and the
-early sign-off of both levels. It ends with a line `ci: N passed, N failed`.
+It runs the project's own checks on their bad inputs, the sign-off command's
+lock, design, bench, coverage and mutants checks at both levels, the formal
+proofs that two surviving mutants change no output (with a counterexample for
+a change that does), the partition's flow through global placement with its
+floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
+and the early sign-off of both levels. It ends with a line
+`ci: N passed, N failed`.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
-`make part-final part-views` and the `top-*` targets (the layouts), and
-`make signoff` (every level from the committed files to GDS, then the
-sign-off command and the project's own checks). Build output goes to
-`build/`, which may be a link to a cache folder; a stage is redone when the
-content of its inputs changes.
+`make mutant-proofs`, `make part-final part-views` and the `top-*` targets
+(the layouts), and `make signoff` (every level from the committed files to
+GDS, then the sign-off command and the project's own checks; about two and a
+half hours, see run 25). Build output goes to `build/`, which may be a link to
+a cache folder; a stage is redone when the content of its inputs changes.
 
 ## Required tools
 
