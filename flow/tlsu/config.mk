@@ -85,3 +85,7 @@ export ECO_SLEW_MARGIN = 20
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# hooks that hold the layout tool's own commands, named by the make include
+export TOP_PLACE_REPAIR_TOOL_TCL
+export TOP_CLOCK_TREE_TOOL_TCL

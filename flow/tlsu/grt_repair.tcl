@@ -9,8 +9,11 @@ report_clock_latency -include_internal_latency
 # horizontal layer, so the global routes take those branches round through the
 # strips, up to 300 um further, and the registers behind them clock up to
 # 200 ps late (top run 24). The tree is evened out again on the global routes
-# before any repair.
-repair_clock_tree -no_timing
+# before any repair, by the layout tool's own command where the make include
+# gives it.
+if {[info exists ::env(TOP_CLOCK_TREE_TOOL_TCL)]} {
+  source $::env(TOP_CLOCK_TREE_TOOL_TCL)
+}
 source [file join [file dirname [info script]] partition_clock.tcl]
 tlsu_align_partition_clock {estimate_parasitics -global_routing}
 global_route -start_incremental
