@@ -341,6 +341,7 @@
   endtask
 
   task automatic test_misses();
+    tlsu_desc store;
     bit [31:0] config_value;
     int entries;
     int latency = 60;
@@ -404,6 +405,15 @@
     wait_idle();
     $display("at most %0d rows of one partition in flight, highest reorder entry %0d", model.rows_in_flight_max, model.entry_max);
     if (model.entry_max < entries - 1) fail($sformatf("highest reorder entry %0d under long misses", model.entry_max));
+
+    // a store to every partition once the loads of the high entries have returned
+    traffic_defaults();
+    store = make_desc(OP_STORE, gen.region + 48'hb0000, 64, 16, 64, 0, 1);
+    send(store);
+    wait_done(store, 400);
+    hit_min = 320;
+    hit_max = 340;
+    returns_in_order = 0;
 
     // the same with faults on late rows, answered by the core model
     auto_replay = 1;
@@ -1168,6 +1178,7 @@
     int waits;
     int dropped;
     int ticket;
+    int requests_before;
     apb_op_t op;
     start_up();
     apb_write(REG_SCRATCH, 32'h5a5a_1234);
@@ -1248,6 +1259,41 @@
     apb_check(REG_STATUS, 0, 32'h7);
     check_counters();
     if (core_resets != 5) fail($sformatf("%0d core resets seen, expected 5", core_resets));
+
+    // rows queued in lane 0 while its requests are held, then a core reset
+    traffic_defaults();
+    req_ready_percent[0] = 0;
+    requests_before = model.requests_seen;
+    send(make_desc(OP_LOAD, gen.region + 48'h140000, 64, 16, 64, 0, 5));
+    send(make_desc(OP_LOAD, gen.region + 48'h150000, 64, 16, 64, 0, 6));
+    wait_cycles(60);
+    if (model.requests_seen == requests_before) fail("no line request before the held lane 0 was reset");
+    core_reset_pulse(4);
+    req_ready_percent[0] = 100;
+    wait_ready(200);
+    requests_before = model.requests_seen;
+    send(make_desc(OP_LOAD, gen.region + 48'h160000, 64, 16, 64, 0, 5));
+    send(make_desc(OP_STORE, gen.region + 48'h170000, 64, 16, 64, 0, 7));
+    send(make_desc(OP_LOAD, gen.region + 48'h180000, 64, 16, 64, 0, 6));
+    wait_idle(2000);
+    if (model.requests_seen != requests_before + 32)
+      fail($sformatf("%0d line requests for two aligned tiles after the core reset, expected 32",
+                     model.requests_seen - requests_before));
+
+    // load lines outstanding in every reorder entry at a core reset hold no store row after it
+    hit_min = 900;
+    hit_max = 900;
+    for (int k = 0; k < 16; k++)
+      send(make_desc(OP_LOAD, gen.region + 48'h190000 + 48'(k * 2048 + 12), 64, 16, 64, 0, k % 8));
+    wait_cycles(700);
+    if (model.entry_max < 31) fail($sformatf("highest reorder entry %0d at the core reset", model.entry_max));
+    core_reset_pulse(4);
+    traffic_defaults();
+    wait_ready(200);
+    store = make_desc(OP_STORE, gen.region + 48'h1a0000, 64, 16, 64, 0, 4);
+    send(store);
+    wait_done(store, 400);
+    wait_idle();
 
     // the range of a store ended by a core reset holds no tile after it
     traffic_defaults();
