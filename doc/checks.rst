@@ -209,7 +209,10 @@ testbench or by a proof that it changes no observed signal after a reset. The
 design is never changed to remove a mutant. Each mutant below was applied by
 hand to a copy of the current RTL and the twelve bench runs were repeated on
 it. Mutant 1 was applied to entry 21 of every partition, not of partition 3
-alone.
+alone. Numbers with a c are of the draw in control logic. The mutants of the
+awaited flags change the logic of one flag, whose slot the sign-off report
+does not give, so they were tried on the slots named. Mutants 20, 21, c94 and
+c105 were run in the misses and reset_core runs alone.
 
 ======== ========================== ======================================== ==========================================
 mutant   line                       change                                   outcome
@@ -227,6 +230,18 @@ top 105  ``tlsu_trf_read.sv:37``    the tile register of TRF read lane 1     cau
 top 106  ``tlsu_addr_lane.sv:393``  line A of a store row in lane 0 waits    caught by the workload run, whose
          (was 335)                  for the store conditions of line B       unaligned store tiles take 17.17 cycles
                                                                              against at most 16
+top 20   ``tlsu_addr_lane.sv:573``  a line return to a slot of reorder       caught by the misses run, whose store to
+                                    entry 16 or above in lane 1 clears the   every partition after the long misses
+                                    flag of the slot 32 below                hangs (tried on slot 40 of partition 2)
+top 21   ``tlsu_addr_lane.sv:345``  the row queue count of lane 0 loses its  caught by the reset_core run, which resets
+                                    core reset                               rows queued behind a held lane 0 and then
+                                                                             sees line requests of no tile
+top c94  ``tlsu_addr_lane.sv:573``  a line return never clears the awaited   caught by the misses run as top 20 (tried
+                                    flag of one slot in lane 1               on slot 40 of partition 2)
+top c105 ``tlsu_addr_lane.sv:570``  the awaited flags of lane 1 lose their   caught by the reset_core run, whose store
+                                    core reset                               after a reset with every reorder entry
+                                                                             waiting for lines hangs (tried on slot 40
+                                                                             of partition 1 and slot 63 of partition 3)
 part 12  ``tlsu_part_rob.sv:387``   ``done_valid`` loses its reset           proved, ``done_credit``
 part 107 ``tlsu_part.sv:217``       the row write register is loaded in      proved, ``row_write_select``
          (was 203)                  every cycle
