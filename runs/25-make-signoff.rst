@@ -50,3 +50,49 @@ The repair now routes such violations again before it extracts. Run on that
 database, it cleared them and took setup from -185.3 ps to -121.0 ps and hold
 from -2.1 ps to +11.6 ps at FF, but left 104 pins over the slew limit, all on
 the first segment of lane 0's return bus (see below).
+
+Attempt 3 (commit bbd3fda)
+--------------------------
+
+This run went through. Its steps and times, from the start of ``make
+signoff`` at 09:55:49:
+
+=========================================== ============ ==========================
+step                                        ends after   result
+=========================================== ============ ==========================
+partition flow to GDS, views and picture    6 min        clean route
+partition sign-off (beside the top's flow)  22 min       SIGNOFF PASS, 28 checks
+top synthesis                               8 min        106,928 cells
+top placement, tree, global route           17 min       1,070 tracks of overflow
+top detailed route and routed repair        22 min       3 violations, routed again
+top GDS, grid sources, picture              23 min
+top sign-off (four jobs)                    @@TOPEND@@
+withdrawn shapes, hand-off views, own       @@OWNEND@@
+checks
+=========================================== ============ ==========================
+
+@@TOPRESULT@@
+
+Partition
+~~~~~~~~~
+
+The partition passed every check with its figures recorded: setup +32.4 ps at
+SS, hold +5.8 ps at FF, IR drop 0.38%, 14,591 cells synthesized and 28,111
+placed, on an outline of 10,089 um2 (goal 10,200). Its port-register skew,
+which passed by 0.07 ps in run 21 (45.38 ps against 45.45 ps, with a
+``wr_data`` register clocked 45 ps after the mean), is now 22.4 ps. The port
+registers of ``wr_*`` now drive the chain's OR gates, which the placer puts
+beside them, and the tree of the new layout no longer puts a branch of them on
+a late leaf; the margin comes from the layout, not from a constraint, and no
+step of the flow holds it.
+
+Return bus
+~~~~~~~~~~
+
+The repeater in the channel west of the third partition took the return bus's
+far pins within the limit, but 102 pins of lane 0 miss it on the segment from
+the driver to the repeater, worst at the repeater's input (569 ps at SS). The
+extracted segment of one such bit (``ret_data[495]``, 111 um) carries about
+6.5 kOhm and 79 fF, so the M6 wire over the partitions is far more resistive
+than the 11.9 ohm/um of the layout's estimates. The cure is a repeater in each
+column channel on the bit's track; it is not done.

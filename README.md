@@ -11,82 +11,55 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-**Status: not signed off.** The partition `tlsu_part` is routed to GDS and
-its full sign-off run ends in SIGNOFF PASS (run 21 layout, sign-off on RTL
-commit 33500ab). The top `tlsu` is routed to GDS over the partition's views,
-with its own scan chains, and has had a full sign-off run (run 23), which ends
-in SIGNOFF FAIL: detailed routing left 4,999 router violations (run 22), and
-timing, slew, IR drop, DRC, LVS shorts and wells, the gate-level runs from
-random start states and the size check miss. Its constraint audit ran past
-the time-out there, and passed in a partial run with three times as long (sdc,
-constrained, exceptions and clocks, 112 minutes). Every miss stands in [signoff/pending](signoff/pending) with its figure.
-RTL freeze is declared at commit 33500ab ([doc/spec.rst](doc/spec.rst)).
+**Status: not signed off.** The figures below come from one `make signoff`
+run from a clean checkout of commit bbd3fda (run 25), whose RTL is the RTL
+freeze at 840b5e2. The partition `tlsu_part` gives SIGNOFF PASS (28 checks
+passed). The top `tlsu` gives @@TOPVERDICT@@. Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. Later commits
+changed only tests, documents, the pending list and two hook files of the
+top's flow that hold the layout tool's own commands (same commands, moved).
 
 ## Targets and results
 
-Partition figures are from its full sign-off, last run on commit 152a95f with the RTL of 33500ab (layout of run
-21, commit d947d53); top figures from run 23 (sign-off of the layout of run
-22, b24, on commit fec028e) unless a row names another.
-
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +16.3 ps (sign-off) | -553.8 ps, 193 endpoints (sign-off, run 23; nets broken by router shorts) |
-| hold, SS and FF, both modes | >= 0 | +8.5 ps at FF (sign-off) | -6.7 ps at FF, 6 endpoints (run 23) |
-| SLVT share of cells | <= 32% | 1.8% (run 21) | 0.0% (`vt-share` on run 23's layout; LVT 11.4%, RVT 88.6%) |
-| static IR drop | 0.7% partition, 1.8% top | 0.41% VDD, 0.44% VSS, estimate (run 21) | 7.06% VDD, 6.77% VSS, estimate (run 23) |
-| starting utilization | 50% | 50.0% (floorplan check, CI) | — |
-| top channels | <= 12 um | — | 12.0 um (top floorplan check) |
-| return latency | <= 12 cycles | 9 cycles (bench `workload`, assertion in every run, commit 33500ab) | |
-| 16-row tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
-| L1D miss rate, 60-cycle misses | — | 2.0 lines a cycle, 16 rows in flight per partition (bench `misses`) | |
-| withdrawn macro `fakeram7_64x256` | none | none in the synthesized netlist and placed DEF (CI) and the routed DEF (`check_withdrawn.py`) | none in the synthesized netlist, placed and routed DEF (`make top-withdrawn`) |
-| DRC, LVS, router | clean | pass (run 21) | 4,999 router violations (run 22); LVS: 503 shorts, 5,160 n-wells without a tap (run 23); DRC: 643 in 325 of 1,624 windows; sign-off's routing check: 49,587 (run 23) |
-| scan | 41 chains at the top | 4 chains of 1,157 to 1,158 flops (`scan-shift`) | 41 chains shift (routed netlist, 80 to 2,913 flops, `scan-shift`) |
-| cells | about 24,000 / 18,000 | 25,753 placed and routed (run 21) | 55,391 logic cells at sign-off (limit 54,000), 113,963 placed with buffers and hold cells (run 22) |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | @@SETUP@@ |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | @@HOLD@@ |
+| slew | 320 ps at SS | pass | @@SLEW@@ |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | @@IR@@ |
+| starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
+| top channels | <= 12 um | — | 12.0 um |
+| return latency | <= 12 cycles | 9 cycles (bench) | |
+| 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
+| 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`; 56.42 / 43.58 before the store change) | |
+| DRC, LVS, router | clean | pass | @@LAYOUT@@ |
+| gate-level runs from random start states | pass | pass | pass |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | @@TMUT@@ |
+| cells | planned 48,000 / 110,000 | 14,591 synthesized, 28,111 placed | 106,928 synthesized (@@TPLACED@@ placed) |
 
-The bench figures come from the sign-off command's bench check at both
-levels; the partition's figures from its full sign-off run recorded in
-[runs/signoff.csv](runs/signoff.csv). Figures that rest on the macro's
-typical-only timing view (paths through the register files, power and IR)
-are estimates. The top's timing, slew and IR figures are read on a layout that
-the router left with shorts, so they describe that layout, not the design.
+Figures that rest on the register file's typical-only timing view (paths
+through the macros, power and IR) are estimates. The partition's figures are
+recorded in [runs/signoff.csv](runs/signoff.csv); the top is not recorded,
+since the sign-off writes figures only for a level that passes.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review; the two Murphi
-protocol models (`make model`); the RTL of both levels, frozen at 33500ab; the
-self-checking testbench (12 runs, passing at both levels, with coverage above
-90%, which CI checks, and the mutant checks passing at both levels); constraints
-for the `func` and `shift` modes; the partition's flow to GDS with its abstract
-and a timing view for each corner, and its full sign-off; the top's flow to a
-merged GDS with its own scan chains 32 to 40, stitched by location; `make
-signoff` and `make handoff`; the project's own checks
-([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
-(below), last seen passing 10 of 10 steps in 20 minutes on a clean clone of
-commit 391a92a; later commits touched only documents and the pending list.
+Closed: the specification, interface and design review (rows 21 to 25 for the
+changes after the first freeze); the two Murphi protocol models with line
+ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
+with the row-write chain through the partitions and the store path at two
+lines a cycle; the self-checking testbench (12 runs, with a disjoint-range
+twin for every ordering case); the partition's layout and its sign-off; the
+top's layout to a clean detailed route and GDS, with its chains ordered by
+clock leaf and its scan ports at the chain ends; LVS, IR drop and the
+gate-level runs of the top; `make signoff` end to end (run 25); the project's
+own checks ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad
+input; CI (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's detailed routing: 4,999 violations (run 22), most where nets that
-  cross a partition on the write pins' reserved tracks meet the partition's own
-  write pins at its east edge. The cure is a chain input on each partition's
-  west edge, so that the row-write chain runs straight through the partitions;
-  that changes the partition and is not done;
-- every check of the top's sign-off that reads the routed wires (timing,
-  slew, IR drop, LVS shorts), the n-well taps in the top's rows, and the
-  top's size (55,391 cells against the limit of 54,000 and the estimate of
-  18,000, mostly the store merge's two line buffers for each partition);
-- the top's IR drop of 7% (limit 1.8%) at the partitions' supply nodes,
-  where the analysis draws each partition's whole current;
-- the top's flat timing over its partitions (setup -553.8 ps, hold -24.4 ps,
-  `make own-checks` on run 23), which reads the same shorted nets;
-- the top's gate-level runs from random start states, which stop on a
-  partition assertion before the top's reset reaches it;
-- `make signoff` has not been run end to end from a clean checkout; its steps
-  ran one by one in runs 21 to 23, and `make handoff` built both levels' views
-  and the macro map (8 partitions, 64 register files);
-- the locked planned sizes, which are twice the requirements' estimates.
+@@OPEN@@
 
 ## Documents
 
