@@ -66,12 +66,12 @@ top synthesis                               8 min        106,928 cells
 top placement, tree, global route           17 min       1,070 tracks of overflow
 top detailed route and routed repair        22 min       3 violations, routed again
 top GDS, grid sources, picture              23 min
-top sign-off (four jobs)                    @@TOPEND@@
-withdrawn shapes, hand-off views, own       @@OWNEND@@
+top sign-off (four jobs)                    (run 25 still running)
+withdrawn shapes, hand-off views, own       (run 25 still running)
 checks
 =========================================== ============ ==========================
 
-@@TOPRESULT@@
+(run 25 still running)
 
 Partition
 ~~~~~~~~~

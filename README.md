@@ -14,7 +14,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 **Status: not signed off.** The figures below come from one `make signoff`
 run from a clean checkout of commit bbd3fda (run 25), whose RTL is the RTL
 freeze at 840b5e2. The partition `tlsu_part` gives SIGNOFF PASS (28 checks
-passed). The top `tlsu` gives @@TOPVERDICT@@. Every miss stands in
+passed). The top `tlsu` gives (run 25 still running). Every miss stands in
 [signoff/pending](signoff/pending) with its figure and cause. Later commits
 changed only tests, documents, the pending list and two hook files of the
 top's flow that hold the layout tool's own commands (same commands, moved).
@@ -23,19 +23,19 @@ top's flow that hold the layout tool's own commands (same commands, moved).
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | @@SETUP@@ |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | @@HOLD@@ |
-| slew | 320 ps at SS | pass | @@SLEW@@ |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | @@IR@@ |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | (run 25 still running) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | (run 25 still running) |
+| slew | 320 ps at SS | pass | (run 25 still running) |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | (run 25 still running) |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
 | return latency | <= 12 cycles | 9 cycles (bench) | |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`; 56.42 / 43.58 before the store change) | |
-| DRC, LVS, router | clean | pass | @@LAYOUT@@ |
+| DRC, LVS, router | clean | pass | (run 25 still running) |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | @@TMUT@@ |
-| cells | planned 48,000 / 110,000 | 14,591 synthesized, 28,111 placed | 106,928 synthesized (@@TPLACED@@ placed) |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | (run 25 still running) |
+| cells | planned 48,000 / 110,000 | 14,591 synthesized, 28,111 placed | 106,928 synthesized ((run 25 still running) placed) |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -59,7 +59,7 @@ input; CI (below).
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-@@OPEN@@
+(run 25 still running)
 
 ## Documents
 
