@@ -1294,7 +1294,37 @@ against 55,458 and 23,395 at the RTL freeze. Most of the growth is the store
 merge's line buffer of 17 lines a lane with its byte enables, and the per-slot
 and per-row store state of the tile control. The netlist stays under the
 165,000 cells that sign-off allows at the planned 110,000, and the tables below
-are those of the RTL freeze.
+the next one are those of the first RTL freeze.
+
+The routed top of run 25 (commit bbd3fda, ``make top-cells``) holds 163,166
+standard cells besides the partitions, taps, endcaps and fillers:
+
+=================================== ========= ==========================================
+kind                                cells     cause
+=================================== ========= ==========================================
+synthesized logic                   105,412   the RTL at 840b5e2
+tie cells                           1,060     the first partitions' chain inputs
+port buffers                        about     placement's and the scan step's
+                                    5,470
+scan ports and ``scan_en`` tree     519
+clock tree                          4,084
+repair buffers, placement           11,971    timing, slew and long wires
+repair, after the tree and on       3,474     timing, slew
+global routes
+repair on extracted wires           187       slew
+hold cells after the tree           9,697     input ports 5,539, scan links 3,084
+hold cells on global routes         17,761    register to register 10,384, output
+                                              ports 2,617, partition outputs 1,168
+hold cells on extracted wires       2,161
+other                               2,380
+=================================== ========= ==========================================
+
+The hold cells on global routes follow the tree's spread there: the tree is
+balanced on placement estimates, and branches that the global routes lead round
+a partition arrive up to 200 ps late (run 24). Ordering the scan chains by clock
+leaf took the scan links from about 16,000 hold cells to 6,207. The input ports'
+hold cells follow from their minimum delay of 0 against registers behind clock
+gates, which capture after the mean arrival that the budgets count from.
 
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
