@@ -1304,19 +1304,19 @@ kind                                cells     cause
 =================================== ========= ==========================================
 synthesized logic                   105,412   the RTL at 840b5e2
 tie cells                           1,060     the first partitions' chain inputs
-port buffers                        about     placement's and the scan step's
-                                    5,470
+port buffers                        5,467     placement's 4,350, the scan step's
+                                              1,117
+return bus repeaters                1,027     one a bit, west of the third partition
 scan ports and ``scan_en`` tree     519
 clock tree                          4,084
-repair buffers, placement           11,971    timing, slew and long wires
-repair, after the tree and on       3,474     timing, slew
+repair buffers, placement           12,504    timing, slew and long wires
+repair, after the tree and on       3,287     timing, slew
 global routes
 repair on extracted wires           187       slew
 hold cells after the tree           9,697     input ports 5,539, scan links 3,084
 hold cells on global routes         17,761    register to register 10,384, output
                                               ports 2,617, partition outputs 1,168
 hold cells on extracted wires       2,161
-other                               2,380
 =================================== ========= ==========================================
 
 The hold cells on global routes follow the tree's spread there: the tree is
