@@ -133,7 +133,7 @@ foreach lane {0 1} {
   foreach column {0 1 2 3} {
     lappend lane_parts [dict get $partitions [expr {4 * $lane + $column}]]
   }
-  lassign $lane_parts first second third last
+  set first [lindex $lane_parts 0]
 
   # row-write chain
   # Each partition merges the chain of the partitions west of it, so a chain
@@ -169,36 +169,54 @@ foreach lane {0 1} {
     if {[llength [net_loads $net NULL]] != 4} {
       continue
     }
-    set inverter [[net_driver $net] getInst]
-    set register_pin [net_driver [[$inverter findITerm A] getNet]]
-    if {![string match *INV* [[$inverter getMaster] getName]] || $register_pin eq "NULL"} {
-      utl::error FLW 916 "$term of lane $lane is not driven by a register and inverter"
-    }
-    set register [$register_pin getInst]
+    # The driver is the register's inverter, or a buffer that the repair on
+    # ideal clocks put between it and the partitions.
+    set driver [[net_driver $net] getInst]
+    set driver_name [[$driver getMaster] getName]
     set y [pin_y $iterm]
-    $inverter swapMaster $driver_master
-    place_near $inverter [expr {[edge $first west] - $halo}] $y -1
-    place_near $register [expr {[edge $first west] - $halo - 0.5}] $y -1
-    $inverter setDoNotTouch 1
-    $register setDoNotTouch 1
+    if {[string match *INV* $driver_name]} {
+      set register_pin [net_driver [[$driver findITerm A] getNet]]
+      if {$register_pin eq "NULL"} {
+        utl::error FLW 916 "$term of lane $lane is not driven by a register and inverter"
+      }
+      set register [$register_pin getInst]
+      $driver swapMaster $driver_master
+      place_near $driver [expr {[edge $first west] - $halo}] $y -1
+      place_near $register [expr {[edge $first west] - $halo - 0.5}] $y -1
+      $register setDoNotTouch 1
+    } elseif {[string match *BUF* $driver_name]} {
+      $driver swapMaster $repeater_master
+      place_near $driver [expr {[edge $first west] - $halo}] $y -1
+    } else {
+      utl::error FLW 916 "$term of lane $lane is driven by $driver_name, not by an inverter or buffer"
+    }
+    $driver setDoNotTouch 1
     lappend bus_nets $net
 
     # One driver for the whole row left the far partitions' pins at up to
     # 452 ps of slew at SS against their 217 ps limit (top run 24), most of it
-    # the wire's own. A buffer in the channel west of the third partition, on
-    # the bit's track, drives the third and fourth partitions.
-    set repeater [odb::dbInst_create $block $repeater_master ret_repeater_${lane}_$returns]
-    set far [odb::dbNet_create $block ret_repeated_${lane}_$returns]
-    foreach part [list $third $last] {
-      set pin [$part findITerm $term]
-      $pin disconnect
-      $pin connect $far
+    # the wire's own, and one buffer west of the third partition still left
+    # 569 ps at its own input (run 25): the extracted M6 over two partitions
+    # carries about 6.5 kOhm. A buffer in each column channel, on the bit's
+    # track, drives the next partition and the next buffer.
+    set segment $net
+    foreach column {1 2 3} {
+      set part [lindex $lane_parts $column]
+      set west_part [lindex $lane_parts [expr {$column - 1}]]
+      set repeater [odb::dbInst_create $block $repeater_master ret_repeater_${lane}_${column}_$returns]
+      set next [odb::dbNet_create $block ret_repeated_${lane}_${column}_$returns]
+      foreach far_part [lrange $lane_parts $column end] {
+        set pin [$far_part findITerm $term]
+        $pin disconnect
+        $pin connect $next
+      }
+      [$repeater findITerm A] connect $segment
+      [$repeater findITerm Y] connect $next
+      place_near $repeater [expr {([edge $west_part east] + [edge $part west]) / 2}] $y 1
+      $repeater setDoNotTouch 1
+      lappend bus_nets $next
+      set segment $next
     }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $far
-    place_near $repeater [expr {([edge $second east] + [edge $third west]) / 2}] $y 1
-    $repeater setDoNotTouch 1
-    lappend bus_nets $far
     incr returns
   }
 }
