@@ -21,10 +21,29 @@ proc read_routed_wires {name} {
     read_spef $name.spef
 }
 proc report_slack {when} {
+    scan_en_free
+    set slew_pins [sta::max_slew_violation_count]
+    set slew_slack [sta::max_slew_check_slack_limit]
+    scan_en_held
     puts [format "eco: %s setup_wns_ps %.1f hold_wns_ps slow %.1f fast %.1f slew_pins_over %d slew_slack_pct %.1f" $when \
         [sta::worst_slack -max] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast] \
-        [sta::max_slew_violation_count] [expr {100 * [sta::max_slew_check_slack_limit]}]]
+        $slew_pins [expr {100 * $slew_slack}]]
+    return $slew_slack
 }
+# Under the case analysis the scan_en tree carries no transition, so its slew
+# is read and repaired with the port free (top run 26: 60 scan enables at up
+# to 401 ps on extracted wires).
+proc scan_en_free {} {
+    if {$::scan_en_case} {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+proc scan_en_held {} {
+    if {$::scan_en_case} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+set ::scan_en_case 0
 # The extractor refuses a layout with shorts. Where the router left a few,
 # they are routed again first (top run 25: three violations, two shorts).
 if {[catch {read_routed_wires $results/5_2_route_eco_before} message]} {
@@ -50,8 +69,10 @@ if {[info exists ::env(PART_SDC_FILE)]} {
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_FREE_SCAN_EN)] && $::env(ECO_FREE_SCAN_EN)} {
     unset_case_analysis [get_ports scan_en]
+} else {
+    set ::scan_en_case 1
 }
-report_slack before
+set slew_slack [report_slack before]
 
 # repair what the estimates missed, then route the changed nets
 # Nets of 100 um and more that passed the repair on global routes can still
@@ -60,10 +81,12 @@ report_slack before
 set margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
-    [sta::max_slew_check_slack_limit] < $slew_margin / 100.0} {
+    $slew_slack < $slew_margin / 100.0} {
     set cells [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental
+    scan_en_free
     repair_design -slew_margin $slew_margin
+    scan_en_held
     repair_timing -hold_margin $margin -verbose
     detailed_placement
     global_route -end_incremental
