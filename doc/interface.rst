@@ -308,6 +308,10 @@ A fault on a load line (``l1d_ret_fault``) or a store acknowledgement
 (``l1d_st_ack_fault``) marks its row faulted. The tile's other rows finish.
 When every issued row of the tile has finished, the fault is reported on
 ``core_fault_*`` with the lowest faulting row, and ``core_replay_ready`` rises.
+A faulted tile whose rows have all finished when the last older tile completes
+is reported 3 cycles after that completion, so ``core_fault_valid`` is high in
+the third cycle after the cycle of the older tile's ``core_done_valid``. This
+holds while no earlier fault is unanswered and no replay is being issued.
 No tile starts from the cycle after the first faulting return until the fault
 is answered and the replayed rows are issued; a tile that had already been
 loaded for issue may still start up to two cycles after the faulting
