@@ -163,6 +163,9 @@ module tlsu_tb;
   localparam int RESET_ACTS = 4;
   localparam int APB_CORE_WAITS = 8;
 
+  // a faulted tile whose rows have all finished is reported this many cycles after the last older completion
+  localparam int FAULT_AFTER_OLDER = 3;
+
   // CTRL reaches the core side at most 8 pclk periods after the internal reset ends
   localparam int READY_AFTER_RESET = RESET_STRETCH + 92;
 
@@ -210,6 +213,7 @@ module tlsu_tb;
   int fault_pending_row;
   bit fault_pending_store;
   int fault_pending_cycle;
+  int done_cycle[64];
   bit replay_request;
   bit replay_cancel_request;
   bit replay_presenting;
@@ -383,6 +387,7 @@ module tlsu_tb;
     if (core_done_valid) begin
       tlsu_tile tile = model.find_tag(core_done_tag);
       model.done(core_done_tag, int'(core_done_status));
+      done_cycle[core_done_tag] = cycle;
       if (tile != null) core.reserved[core_done_tag] = 0;
     end
 
@@ -1012,6 +1017,7 @@ module tlsu_tb;
     fault_pending_row = 0;
     fault_pending_store = 0;
     fault_pending_cycle = 0;
+    for (int i = 0; i < 64; i++) done_cycle[i] = -1;
     replay_request = 0;
     replay_cancel_request = 0;
     replay_presenting = 0;

@@ -1143,6 +1143,9 @@
           send(desc);
         end
         expect_fault(second.tag, 0, 0);
+        if (fault_pending_cycle - done_cycle[first.tag] != FAULT_AFTER_OLDER)
+          fail($sformatf("fault of tag %0d reported %0d cycles after the completion of the older tag %0d, expected %0d",
+                         second.tag, fault_pending_cycle - done_cycle[first.tag], first.tag, FAULT_AFTER_OLDER));
         fix_row(second, 0);
         answer(0);
         wait_idle();
