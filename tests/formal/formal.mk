@@ -3,8 +3,8 @@
 
 .PHONY: mutant-proofs
 
-MUTANT_PROOFS := row_write_select done_credit
-MUTANT_COUNTERS := row_write_select:dropped done_credit:set
+MUTANT_PROOFS := row_write_select done_credit entry_fields
+MUTANT_COUNTERS := row_write_select:dropped done_credit:set entry_fields:open
 
 mutant-proofs:
 	@failed=0; \

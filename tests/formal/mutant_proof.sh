@@ -50,6 +50,22 @@ case $name in
     depth=64
     shown='w:u_gen.credit_valid w:u_tile.credit_valid w:u_reset.hold_count w:u_reset.reset_sample_n w:ctrl_rst_n w:west_rst_n w:part_rst_n w:u_part*.reset_n w:u_part*.u_rob.fine_valid'
     ;;
+  entry_fields)
+    top=tlsu_part_rob
+    list=rtl/part.f
+    file=rtl/part/tlsu_part_rob.sv
+    original=$'      tlsu_clock_gate u_fields_gate (\n        .clk       (clk),\n        .reset_n   (reset_n),'
+    case $change in
+      mutant) changed=$'      tlsu_clock_gate u_fields_gate (\n        .clk       (clk),\n        .reset_n   (reset_n || entry == 21),' ;;
+      open) changed=$'      tlsu_clock_gate u_fields_gate (\n        .clk       (clk),\n        .reset_n   (reset_n && entry != 21),' ;;
+      *) echo "unknown change $change"; exit 2 ;;
+    esac
+    keep='o:*'
+    cut='w:array_data'
+    shown='w:awaiting_a w:awaiting_b w:entry_fault w:entry_fields w:line_valid w:line_slot w:line_fault w:line_data w:array_read w:array_read_address w:array_write'
+    multiclock=on
+    depth=14
+    ;;
   *)
     echo "unknown case $name"
     exit 2
