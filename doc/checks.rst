@@ -209,6 +209,8 @@ testbench or by a proof that it changes no observed signal after a reset. The
 design is never changed to remove a mutant. Each mutant below was applied by
 hand to a copy of the current RTL and the twelve bench runs were repeated on
 it. Mutant 1 was applied to entry 21 of every partition, not of partition 3
+alone. Mutant 24 was applied to the wrap of the pointer alone, where the function
+is called for ``slot_valid``, and mutant 0 to the free list of partition 6
 alone. Numbers with a c are of the draw in control logic. The mutants of the
 awaited flags change the logic of one flag, whose slot the sign-off report
 does not give, so they were tried on the slots named. Mutants 20, 21, c94 and
@@ -217,13 +219,17 @@ c105 were run in the misses and reset_core runs alone.
 ======== ========================== ======================================== ==========================================
 mutant   line                       change                                   outcome
 ======== ========================== ======================================== ==========================================
-top 0    ``tlsu_free_list.sv:44``   the highest free entry of group 3 reads  open, survives the bench
-                                    as 5 for 7, in the free list of
-                                    partition 6
-top 1    ``tlsu_clock_gate.sv:12``  the field gate of reorder entry 21 in    open, survives the bench
-                                    partition 3 stays shut during reset
-top 24   ``tlsu_tile_ctrl.sv:227``  the oldest-slot pointer reads slot 9 as  open, survives the bench
-         (was 221)                  1 where it wraps
+top 0    ``tlsu_free_list.sv:44``   the highest free entry of group 3 reads  open, survives the bench: partition 6
+                                    as 5 for 7, in the free list of          never has two row starts in consecutive
+                                    partition 6                              cycles, so the entry is never used, but
+                                                                             no proof is made (see below)
+top 1    ``tlsu_clock_gate.sv:12``  the field gate of reorder entry 21 in    proved, ``entry_fields`` (``bash
+                                    partition 3 stays shut during reset      tests/formal/mutant_proof.sh
+                                                                             entry_fields``)
+top 24   ``tlsu_tile_ctrl.sv:227``  the oldest-slot pointer reads slot 9 as  caught by the fault run
+         (was 221)                  1 where it wraps                         (``+test=fault``), whose report behind a
+                                                                             late oldest tile comes 4 cycles after
+                                                                             that tile's completion against 3
 top 105  ``tlsu_trf_read.sv:37``    the tile register of TRF read lane 1     caught, fails 6 of 12 runs on the store
                                     follows its input outside a start        data and TRF read checks, and 11 of 12 on
                                                                              the read hold check
@@ -251,29 +257,36 @@ The read hold check in the testbench follows the rule in TLSU interface, TRF
 read (east). From 52 cycles after a core reset, a lane's ``trf_rd_treg`` or
 ``trf_rd_row`` that changes in a cycle without a first slice fails the run.
 
+The fault timing check follows the rule in TLSU interface, Faults and replay.
+In the fault run, 30 rounds each hold the oldest tile for 400 cycles while one
+of the 15 tiles behind it faults, and every report must come 3 cycles after
+the oldest tile's completion. With mutant 24 the pointer rests on slot 1 for
+a cycle when it wraps to slot 9, so a report from slot 9 comes a cycle late.
+The run fails with::
+
+    [20165] BENCH ERROR fault of tag 6 reported 4 cycles after the completion of the older tag 26, expected 3
+
+The other eleven runs pass on that mutant.
+
 Open mutants
 ~~~~~~~~~~~~
 
 Mutant 0 gives entry 29 of partition 6 where the design gives 31. The free
 list picks its highest entry only for the second of two row starts of one
-partition in consecutive cycles. In lane 1 the rows go to partitions 4 to 7 in
-turn, so partition 6 gets such a pair only from a replay from row 5 or 13 that
-starts directly behind a tile whose last odd row is 5 or 13. No run does this,
-and the entry would show only in ``l1d_req_tag`` unless the pick repeats while
-entry 29 is held.
-
-Mutant 1 leaves the fields of one reorder entry unchanged through a reset,
-where the design loads the command inputs into them. Every load command writes
-its entry's fields before a line can be taken for it. The fields still pass
-unqualified through the row pipeline to ``done_tile`` and ``done_row``, so a
-proof would have to follow them into the top, and none is made.
-
-Mutant 24 moves the pointer to slot 1 for one cycle when it wraps past the
-last live slot with slot 9 as the lowest live one. The tail is then above
-slot 9, so the ring's room is unchanged, and a fault report from slot 9 waits
-one cycle. Reaching this needs a tile in slots 10 to 15 that finishes after
-the younger tiles of slots 0 to 8 while slot 9 is live, and a check of fault
-report timing to the cycle, which the testbench does not make.
+partition in consecutive cycles, and its entry output differs from the
+design's only in the cycle after a row start of its partition. In lane 1 the
+rows of partition 6 are rows 5 and 13, so such a pair needs a tile whose
+first queued row is 5 or 13 directly behind a row 5 or 13 of another tile.
+Only a replay starts a tile past its first row. A replay is issued only when
+no started tile has rows left in either lane's row loop or queue, and it
+empties the queues, so its first row start comes several cycles after any
+earlier one. The mutant therefore changes no output. A miter of the top would
+need invariants on the row queue, the next-tile register and the replay
+control before k-induction could close, and none is written. With the mutant
+applied by hand all twelve runs pass, and a monitor in that copy counted no
+pair of consecutive row starts in partition 6 in any run, against 37 in
+partition 0 and 13 in partition 4, whose rows 8 and 9 are followed by row 0 or
+1 of the next tile.
 
 Proofs
 ~~~~~~
@@ -301,6 +314,12 @@ case                 observed signals                 cut inputs                
                      and ``u_tile``, the reset        every partition                edges
                      copies and each partition's
                      reset
+``entry_fields``     every output of                  ``array_data``                 low for two edges or more
+                     ``tlsu_part_rob``, its row                                      each time, free otherwise
+                     fields only with their valid,
+                     the entries' flags and fields,
+                     the line register and the
+                     array's inputs
 ==================== ================================ ============================== ==========================
 
 In ``row_write_select`` the register takes zeros in the cycle after every
@@ -318,4 +337,24 @@ one cycle reaches the credit registers while they are still in reset. The
 script checks that ``done_valid`` has no other reader than these two
 registers. The second change sets ``done_valid`` during reset, which the top
 takes as a credit once it is released, and gives a counterexample at step 52.
-The four runs take about four minutes.
+
+In ``entry_fields`` the reorder buffer alone is read, with the change made to
+entry 21 in the one module that every partition uses. An entry waits for a
+line only after its load command, which loads its fields in both copies, and
+a reset clears every wait flag. The fields therefore agree whenever a line of
+the entry is taken. Outside a row they still reach ``done_entry``,
+``done_tile``, ``done_row``, the select fields and the aligner's input, so
+the harness compares the two copies itself rather than through the miter's
+trigger. These signals are compared only with ``done_valid``,
+``select_enable`` and ``coarse_enable``, as the partition and the top read
+them. The partition masks the select fields with ``select_enable``, and the
+top registers the done fields into credit registers that the free lists and
+the tile control read only with the registered ``done_valid``. The array is
+cut at its read data, and its inputs are compared in every cycle. The harness
+also asserts that the fields of every waiting entry agree, with which the
+induction closes at 13 steps. The second change holds the gate's reset low for
+entry 21, so its fields follow every command, and gives a counterexample at
+step 7.
+
+The six runs take about eleven minutes, of which the proof of
+``entry_fields`` takes six.
