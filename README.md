@@ -81,7 +81,7 @@ The test command, which CI runs, is
 
 It runs the project's own checks on their bad inputs, the sign-off command's
 lock, design, bench, coverage and mutants checks at both levels, the formal
-proofs that two surviving mutants change no output (with a counterexample for
+proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
