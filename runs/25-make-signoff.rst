@@ -66,12 +66,31 @@ top synthesis                               8 min        106,928 cells
 top placement, tree, global route           17 min       1,070 tracks of overflow
 top detailed route and routed repair        22 min       3 violations, routed again
 top GDS, grid sources, picture              23 min
-top sign-off (four jobs)                    (run 25 still running)
-withdrawn shapes, hand-off views, own       (run 25 still running)
+top sign-off (four jobs)                    cut off      see below
+withdrawn shapes, hand-off views, own       not reached
 checks
 =========================================== ============ ==========================
 
-(run 25 still running)
+The machine was shut down about 110 minutes into the run, while the top's
+sign-off was still running, and the build folder was lost with it. Until then
+the top's sign-off had given these verdicts:
+
+* passed: lock, design, bench (16 items), coverage, structure, equiv, rtl,
+  crossings, placement, macros, grid, power, corners and parasitics;
+* failed only on a stale pending row, since the check itself passed: size,
+  lvs, ir (1.37% on VDD and 1.34% on VSS at the top, with the abstract's
+  supply pins at every strap) and gatesim;
+* open, on the pending list: setup -111.3 ps at SS in ``func`` over 510
+  endpoints, worst from ``u_queue.head_first[1]`` to ``u_tile.new_ready_kept``
+  (the fence's range compare over 16 slots), with hold met (+11.2 ps at FF);
+  and 102 pins over the slew limit, all on the return bus's first segment
+  (below);
+* not yet reported: drc, routing, mutants, levels, goals, record and the
+  constraint checks (sdc, constrained, exceptions, clocks).
+
+The top had 106,928 cells after synthesis and 163,166 placed standard cells
+after the routed repair (specification, Sizes). The partition's figures below
+are from this attempt's complete partition run.
 
 Partition
 ~~~~~~~~~
