@@ -4,6 +4,10 @@ set name tlsu_part
 if {[info exists ::env(VIEW_NAME)]} {
     set name $::env(VIEW_NAME)
 }
+set abstract 1
+if {[info exists ::env(VIEW_ABSTRACT)]} {
+    set abstract $::env(VIEW_ABSTRACT)
+}
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -23,6 +27,6 @@ write_timing_model -library_name ${name}_$corner $folder/${name}_$corner.lib
 puts [format "views: %s corner, setup %.1f ps, hold %.1f ps inside %s" \
     $corner [sta::worst_slack -max] [sta::worst_slack -min] $name]
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $abstract} {
     write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }
