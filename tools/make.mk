@@ -42,7 +42,7 @@ endef
 FORCE:
 
 .PHONY: part-synth part-floorplan part-place part-equiv part-equiv-placed part-check part-image part-early part-abstract
-.PHONY: part-cts part-grt part-route part-final part-views part-route-image part-signoff
+.PHONY: part-cts part-grt part-route part-final part-views part-final-views part-route-image part-signoff
 
 part-synth: $(PART_NETLIST)
 
@@ -155,9 +155,9 @@ part-final: part-route
 part-views:
 	mkdir -p $(PART_FINAL) $(PART_BUILD)/abstract
 	grep -v '^set_driving_cell' $(PART_SDC) > $(PART_FINAL)/views.sdc
-	$(call part_view,slow,$(PART_LIBS))
-	$(call part_view,typical,$(PART_TYPICAL_LIBS))
-	$(call part_view,fast,$(PART_FAST_LIBS))
+	$(call part_view,slow,$(PART_LIBS),$(PART_FINAL)/tlsu_part.spef,$(PART_FINAL),views_slow,1)
+	$(call part_view,typical,$(PART_TYPICAL_LIBS),$(PART_FINAL)/tlsu_part.spef,$(PART_FINAL),views_typical,1)
+	$(call part_view,fast,$(PART_FAST_LIBS),$(PART_FINAL)/tlsu_part.spef,$(PART_FINAL),views_fast,1)
 	ABSTRACT_DB=$(PART_RESULTS)/6_final.odb ABSTRACT_LEF=$(PART_FINAL)/tlsu_part.lef \
 		laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks_final.log 2>&1 \
 		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks_final.log; exit 1)
@@ -166,12 +166,26 @@ part-views:
 	ln -sf ../final/tlsu_part_slow.lib $(PART_BUILD)/abstract/tlsu_part_ss.lib
 
 define part_view
-	cd $(PART_FINAL) && VIEW_CORNER=$(1) LIB_FILES="$(2)" VIEW_DB=$(PART_RESULTS)/6_final.odb \
-		VIEW_SDC=$(PART_FINAL)/views.sdc VIEW_SPEF=$(PART_FINAL)/tlsu_part.spef VIEW_FOLDER=$(PART_FINAL) \
-		laypnr -threads $(PART_THREADS) -exit $(PART_SCRIPTS)/write_views.tcl > $(PART_BUILD)/logs/views_$(1).log 2>&1 \
-		|| (tail -20 $(PART_BUILD)/logs/views_$(1).log; exit 1)
-	grep '^views:' $(PART_BUILD)/logs/views_$(1).log
+	cd $(4) && VIEW_CORNER=$(1) LIB_FILES="$(2)" VIEW_DB=$(PART_RESULTS)/6_final.odb \
+		VIEW_SDC=$(PART_FINAL)/views.sdc VIEW_SPEF=$(3) VIEW_FOLDER=$(4) VIEW_ABSTRACT=$(6) \
+		laypnr -threads $(PART_THREADS) -exit $(PART_SCRIPTS)/write_views.tcl > $(PART_BUILD)/logs/$(5).log 2>&1 \
+		|| (tail -20 $(PART_BUILD)/logs/$(5).log; exit 1)
+	grep '^views:' $(PART_BUILD)/logs/$(5).log
 endef
+
+# the hand-off views, each corner on the wires that the sign-off run extracted
+# for it; the abstract stays that of part-views, on which the top was laid out
+PART_SO ?= $(BUILD)/so/part_full
+PART_HANDOFF_VIEWS := $(PART_BUILD)/handoff
+
+part-final-views:
+	test -f $(PART_RESULTS)/6_final.odb
+	test -f $(PART_FINAL)/views.sdc
+	test -f $(PART_SO)/parasitics/SS.spef -a -f $(PART_SO)/parasitics/TT.spef -a -f $(PART_SO)/parasitics/FF.spef
+	mkdir -p $(PART_HANDOFF_VIEWS) $(PART_BUILD)/logs
+	$(call part_view,slow,$(PART_LIBS),$(PART_SO)/parasitics/SS.spef,$(PART_HANDOFF_VIEWS),handoff_views_slow,0)
+	$(call part_view,typical,$(PART_TYPICAL_LIBS),$(PART_SO)/parasitics/TT.spef,$(PART_HANDOFF_VIEWS),handoff_views_typical,0)
+	$(call part_view,fast,$(PART_FAST_LIBS),$(PART_SO)/parasitics/FF.spef,$(PART_HANDOFF_VIEWS),handoff_views_fast,0)
 
 part-route-image:
 	cd $(PART_RESULTS) && IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \

@@ -182,13 +182,13 @@ top-gds:
 
 # the top's abstract and one timing view for each corner, each in a session of its
 # own as for the partition; the final report refuses to extract a layout with
-# shorts, so the wires are those that the sign-off run extracted
-TOP_SPEF ?= $(BUILD)/so/top_full/parasitics/SS.spef
+# shorts, so each corner's wires are those that the sign-off run extracted for it
+TOP_SO ?= $(BUILD)/so/top_full
 TOP_FINAL := $(TOP_BUILD)/final
 
 top-final-views:
 	test -f $(TOP_RESULTS)/6_final.odb
-	test -f $(TOP_SPEF)
+	test -f $(TOP_SO)/parasitics/SS.spef -a -f $(TOP_SO)/parasitics/TT.spef -a -f $(TOP_SO)/parasitics/FF.spef
 	mkdir -p $(TOP_FINAL) $(TOP_BUILD)/logs
 	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_FINAL)/views.sdc
 	$(call top_view,slow,SS)
@@ -198,7 +198,7 @@ top-final-views:
 define top_view
 	cd $(TOP_FINAL) && VIEW_NAME=tlsu VIEW_CORNER=$(1) VIEW_DB=$(TOP_RESULTS)/6_final.odb \
 	  LIB_FILES="$(filter-out %/fakeregfile_128x64.lib,$(call part_corner_libs,$(2))) $(TOP_VIEWS)/tlsu_part_$(1).lib" \
-	  VIEW_SDC=$(TOP_FINAL)/views.sdc VIEW_SPEF=$(TOP_SPEF) VIEW_FOLDER=$(TOP_FINAL) \
+	  VIEW_SDC=$(TOP_FINAL)/views.sdc VIEW_SPEF=$(TOP_SO)/parasitics/$(2).spef VIEW_FOLDER=$(TOP_FINAL) \
 	  laypnr -threads $(TOP_THREADS) -exit $(PART_SCRIPTS)/write_views.tcl > $(TOP_BUILD)/logs/views_$(1).log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/views_$(1).log; exit 1)
 	grep '^views:' $(TOP_BUILD)/logs/views_$(1).log
