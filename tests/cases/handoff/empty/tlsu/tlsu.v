@@ -1,0 +1,2 @@
+module tlsu(input clk_core);
+endmodule
