@@ -107,6 +107,13 @@ expect pass says "PASS scan/flops" "FAIL scan/" env TOP_DEF=tests/cases/scan/tls
 expect pass fails_with "FAIL scan/chain36" env TOP_DEF=$selftest/chains_broken.def \
   TOP_CONFIG=flow/tlsu/config.mk TOP_LEFS="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef" $chain_check
 
+# the sign-off's constraints in the libraries' units: 0.909 ns read as 909 ps
+mode_sdc="env MODE_OUT=$selftest/mode.sdc MODE_LIBS=$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+  MODE_NETLIST=tests/cases/handoff/good/tlsu/tlsu.v MODE_TOP=tlsu sta -no_init -exit scripts/mode_sdc.tcl"
+expect pass says "mode sdc: clk_core 909.0 ps" "FAIL" env MODE_RUN=tests/cases/handoff/run $mode_sdc
+expect pass fails_with "sets no units" env MODE_RUN=tests/cases/handoff/run_without_units $mode_sdc
+expect pass fails_with "cannot read" env MODE_RUN=tests/cases/handoff/no_run $mode_sdc
+
 expect pass make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest
 expect pass fails_with "unknown control output" make --no-print-directory xcheck CHECKS_DIR=$PWD/$selftest \
   XCHECK_PLUSARGS=+unknown_input

@@ -1,0 +1,1 @@
+set_cmd_units -time ns -capacitance fF -resistance kohm

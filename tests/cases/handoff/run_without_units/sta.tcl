@@ -1,0 +1,2 @@
+read_sdc $::so::sdc
+write_sdc effective.sdc
