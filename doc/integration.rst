@@ -13,25 +13,70 @@ power and test the block, and what is still open.
 Hand-off views
 --------------
 
-Every view is built from the repository by make, into ``build/``.
+``make handoff`` gathers both levels from a finished ``make signoff`` into
+``build/handoff`` (``HANDOFF``), one folder for each level. The table names
+the top's files. The partition's, in ``tlsu_part/``, are named alike
+(``tlsu_part.gds``, ``tlsu_part_SS.spef`` and so on), and the partition's
+stage is given in parentheses where it differs.
 
-============== ================================ ================================
-view           partition, in                    top, in ``build/tlsu/final``
-               ``build/tlsu_part/final``
-============== ================================ ================================
-GDS            ``tlsu_part.gds``                ``tlsu.gds``, with the partition
-                                                GDS merged in
-LEF abstract   ``tlsu_part.lef``                ``tlsu.lef``
-Liberty        ``tlsu_part_slow.lib``,          ``tlsu_slow.lib``,
-               ``tlsu_part_typical.lib``,       ``tlsu_typical.lib``,
-               ``tlsu_part_fast.lib``           ``tlsu_fast.lib``
-netlist        ``tlsu_part.v``                  ``tlsu.v``
-DEF            ``tlsu_part.def``                ``tlsu.def``
-SPEF           ``tlsu_part.spef``               the sign-off run's extraction
-                                                at SS
-SDC            ``tlsu_part.sdc``, a copy of     ``constraints/tlsu.sdc`` in the
-               ``constraints/tlsu_part.sdc``    repository
-============== ================================ ================================
+============== ============================== =================================
+view           top, in ``tlsu/``              written by
+============== ============================== =================================
+GDS            ``tlsu.gds``, with the         ``top-final`` (``part-final``)
+               partition's GDS merged in
+LEF abstract   ``tlsu.lef``                   ``top-final-views``
+                                              (``part-views``)
+Liberty        ``tlsu_slow.lib``,             ``top-final-views``
+               ``tlsu_typical.lib``,          (``part-final-views``), each
+               ``tlsu_fast.lib``              on its corner's SPEF
+netlist        ``tlsu.v``                     ``top-final`` (``part-final``)
+SPEF           ``tlsu_SS.spef``,              the level's sign-off run
+               ``tlsu_TT.spef``,
+               ``tlsu_FF.spef``
+SDC            ``tlsu_func.sdc``,             ``scripts/mode_sdc.tcl``, from
+               ``tlsu_shift.sdc``             the level's sign-off run at SS
+limits         ``tlsu.limits.toml``           copied from ``signoff/``
+============== ============================== =================================
+
+Beside the two folders stand the macro map (``macro_map.tsv``: every
+partition and register file with its level, place and orientation), which
+``scripts/check_macro_map.py`` holds to eight partitions of eight register
+files and no withdrawn macro, and the manifest (``manifest.tsv``). The
+manifest has a row for every other file with its path, size in bytes,
+SHA-256, the commit of the repository (``git rev-parse --short HEAD``) and
+whether its tree was clean, and the build stage or sign-off run folder that
+made the file. ``scripts/handoff_manifest.py`` writes it and stops the target
+on a missing or empty file and on a file that no stage or run accounts for.
+
+The sign-off runs are read from ``build/so/top_full`` and
+``build/so/part_full`` (``TOP_SO`` and ``PART_SO``). Each extracts its level
+afresh from the final layout, and because ASAP7 has one set of extraction
+rules, one extraction (``parasitics/SS.log`` in the run folder) writes the
+same parasitics to all three SPEF files. The layout tool's final report
+refuses to extract the top while its routing keeps router violations, so
+both levels take their wires from sign-off. ``top-final-views`` and
+``part-final-views`` write each corner's timing view in a session of its own
+on that corner's SPEF. The partition's hand-off views are written apart, in
+``build/tlsu_part/handoff``, since the top was laid out and signed off with
+the views of ``part-views`` in ``build/tlsu_part/final``, which rest on the
+flow's own extraction. The top's views model the partitions by the latter,
+and the partition's abstract is the one of ``part-views``, with M6 blocked
+on the partition's own tracks only.
+
+``constraints/tlsu.sdc`` and ``constraints/tlsu_part.sdc`` select their mode
+from ``SIGNOFF_MODE`` (``func`` when unset, or ``shift``) and take each port
+delay against the mean clock arrival at the level's registers through the
+procedure ``at_mean_arrival`` of the machine's sign-off command. The hand-off
+SDC of a mode is instead the constraints as the sign-off's timer held them
+at SS in that mode: the clocks, the case analysis on ``scan_en``, and every
+port delay against the register that the sign-off chose for its clock. The
+sign-off records them (``timing/MODE/SS/effective.sdc`` in the run folder)
+in ns with no unit command, so ``scripts/mode_sdc.tcl`` reads them in ns and
+writes them again in the libraries' units (ps and fF), which a timer reads
+with the ASAP7 libraries alone. The first line of the file names the target
+and the run folder. At TT and FF the sign-off chooses other reference
+registers near the mean, and the hand-off SDC keeps the SS choice for every
+corner.
 
 ``make part-final part-views`` builds the partition from synthesis to its
 views. ``part-final`` writes the GDS, DEF, netlist, SPEF and SDC, and
@@ -41,20 +86,8 @@ FF), each written by a session of its own. The top is then built by
 top-final``, in that order. ``top-views`` copies the partition's final views
 into the top's build, and ``top-rtl`` takes the RTL of one commit
 (``TOP_RTL_COMMIT``, ``HEAD`` by default) for synthesis. While the top's
-routing keeps router violations, the layout tool's final report refuses to
-extract it, and ``top-gds`` merges the GDS from the final DEF all the same.
-``top-final-views`` then writes the top's abstract and timing views, one
-session a corner, on the parasitics that the top's sign-off run extracted.
-``make handoff`` gathers both levels' views under ``build/handoff`` with the
-macro map (``macro_map.tsv``: every partition and register file with its
-level, place and orientation), which ``scripts/check_macro_map.py`` holds to
-eight partitions of eight register files and no withdrawn macro.
-
-Both SDC files select their mode from ``SIGNOFF_MODE`` (``func`` when unset,
-or ``shift``). They take each port delay against the mean arrival of the clock
-at the level's registers through the procedure ``at_mean_arrival`` of the
-machine's sign-off command. A timer elsewhere needs that procedure as well,
-or each delay must be written against a reference pin of its own choosing.
+routing keeps router violations, ``top-gds`` merges the GDS from the final
+DEF.
 
 The kit has no layout of ``fakeregfile_128x64``, and the merged GDS of either
 level holds an empty cell of that name. The chip's GDS merge must supply the
@@ -250,4 +283,4 @@ Beyond that list, these steps have no recorded run:
 * the top's IR analysis and its sign-off;
 * flat timing of the top over the routed partitions, and the scan shift
   simulation of the routed top;
-* the top's abstract, timing views and SPEF, which no make target writes yet.
+* ``make handoff`` after a full sign-off of both levels.
