@@ -78,6 +78,15 @@ and the run folder. At TT and FF the sign-off chooses other reference
 registers near the mean, and the hand-off SDC keeps the SS choice for every
 corner.
 
+A timer that reads the hand-off SDC with the kit's own Liberty loses clocks
+in ``shift``. The kit's clock gates (``ICGx*``) give their falling-only arc
+the condition ``(ENA) + (!ENA * SE)``, which disables the default arc, so a
+gate held open by ``scan_en`` at 1 passes no rising edge. Every register
+behind such a gate is then unclocked, and with it every port delay that
+refers to one, as the partition's reference register does. The sign-off
+times with copies of the kit's ``SEQ`` libraries without that condition, and
+the chip's timer must do the same.
+
 ``make part-final part-views`` builds the partition from synthesis to its
 views. ``part-final`` writes the GDS, DEF, netlist, SPEF and SDC, and
 ``part-views`` the abstract and one timing view for each corner (SS, TT and
