@@ -45,14 +45,14 @@ expect pass fails_with "names fakeram7_64x256" python3 scripts/check_macro_map.p
 expect pass fails_with "cannot read" python3 scripts/check_macro_map.py tests/cases/macro_map/missing.tsv
 
 manifest="python3 scripts/handoff_manifest.py --out $selftest/manifest.tsv"
-expect pass $manifest tests/cases/handoff/good --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu_SS.spef \
+expect pass $manifest tests/cases/handoff/good --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu.lef \
   --run handoff macro_map.tsv
-expect pass fails_with "tlsu/tlsu_SS.spef is empty" $manifest tests/cases/handoff/empty \
-  --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu_SS.spef
+expect pass fails_with "tlsu/tlsu.lef is empty" $manifest tests/cases/handoff/empty \
+  --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu.lef
 expect pass fails_with "tlsu/tlsu.gds is missing" $manifest tests/cases/handoff/good \
-  --run top-final tlsu/tlsu.v tlsu/tlsu.gds --run signoff tlsu/tlsu_SS.spef --run handoff macro_map.tsv
+  --run top-final tlsu/tlsu.v tlsu/tlsu.gds --run signoff tlsu/tlsu.lef --run handoff macro_map.tsv
 expect pass fails_with "macro_map.tsv is in the folder but no run lists it" $manifest tests/cases/handoff/good \
-  --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu_SS.spef
+  --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu.lef
 
 expect pass fails_with "instances without a cell" env FLAT_MODE=func FLAT_CORNER=SS \
   FLAT_PART=tests/cases/flat/unknown_cell FLAT_OUT=$selftest/flat sta -no_init -exit scripts/flat_timing.tcl
