@@ -1129,8 +1129,12 @@ times over (run 13).
 
 Data flows from west to east through each partition row. Each lane's return
 bus (521 wires, the ``ret_*`` inputs) runs on reserved M6 tracks over its
-partition row and lands on each partition's west edge on those tracks, so one
-straight M6 wire per bit serves all four partitions. The row-write chain
+partition row and lands on each partition's west edge on those tracks. Each
+bit is driven from the west strip and repeated by a ``BUFx12f`` in each column
+channel on the bit's track, so that every segment is one straight M6 wire over
+one partition. One wire over the whole row left the far pins at up to 452 ps of
+slew at SS (run 24), and one repeater west of the third partition left 569 ps
+at its own input on the extracted wires (run 25). The row-write chain
 (530 wires) enters each partition's west edge on ``wr_in_*`` and leaves its
 east edge on ``wr_*``, on the same reserved tracks, which the return bus does
 not use. Between two partitions each chain wire is one straight M6 hop across
@@ -1296,27 +1300,28 @@ and per-row store state of the tile control. The netlist stays under the
 165,000 cells that sign-off allows at the planned 110,000, and the tables below
 the next one are those of the first RTL freeze.
 
-The routed top of run 25 (commit bbd3fda, ``make top-cells``) holds 163,166
-standard cells besides the partitions, taps, endcaps and fillers:
+The routed top of run 25, attempt 4 (commit 6a33af4, ``make top-cells``) holds
+164,340 standard cells besides the partitions, taps, endcaps and fillers:
 
 =================================== ========= ==========================================
 kind                                cells     cause
 =================================== ========= ==========================================
-synthesized logic                   105,412   the RTL at 840b5e2
+synthesized logic                   105,178   the RTL at 840b5e2
 tie cells                           1,060     the first partitions' chain inputs
-port buffers                        5,467     placement's 4,350, the scan step's
-                                              1,117
-return bus repeaters                1,027     one a bit, west of the third partition
-scan ports and ``scan_en`` tree     519
-clock tree                          4,084
-repair buffers, placement           12,504    timing, slew and long wires
-repair, after the tree and on       3,287     timing, slew
+port buffers                        5,452     placement's 4,349, the scan step's
+                                              1,103
+return bus repeaters                3,081     one a bit in each column channel
+scan ports and ``scan_en`` tree     517
+clock tree                          3,881
+repair buffers, placement           11,848    timing, slew and long wires
+repair, after the tree and on       5,455     timing, slew
 global routes
-repair on extracted wires           187       slew
-hold cells after the tree           9,697     input ports 5,539, scan links 3,084
-hold cells on global routes         17,761    register to register 10,384, output
-                                              ports 2,617, partition outputs 1,168
-hold cells on extracted wires       2,161
+repair on extracted wires           167       slew
+hold cells after the tree           10,052    input ports 5,966, scan links 2,839
+hold cells on global routes         15,969    register to register 8,877, scan links
+                                              3,488, partition outputs 1,711, output
+                                              ports 1,540
+hold cells on extracted wires       1,680
 =================================== ========= ==========================================
 
 The hold cells on global routes follow the tree's spread there: the tree is
