@@ -12,30 +12,33 @@ all, after the rebank from the withdrawn 64x256 shape).
 ![top level, routed](runs/img/tlsu_route.png)
 
 **Status: not signed off.** The figures below come from one `make signoff`
-run from a clean checkout of commit bbd3fda (run 25), whose RTL is the RTL
-freeze at 840b5e2. The partition `tlsu_part` gives SIGNOFF PASS (28 checks
-passed). The top `tlsu` gives (run 25 still running). Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. Later commits
-changed only tests, documents, the pending list and two hook files of the
-top's flow that hold the layout tool's own commands (same commands, moved).
+run from a clean checkout of commit 6a33af4 (run 25, attempt 4), whose RTL is
+the RTL freeze at 840b5e2. The partition `tlsu_part` gives SIGNOFF PASS (28
+checks passed). The top `tlsu` misses setup at SS in `func` by 66.6 ps on 485
+of 94,102 endpoints, and its DRC verdict on the routed GDS was still being
+computed when this was written; every other check of the top reported so far
+passed. Every miss stands in [signoff/pending](signoff/pending) with its
+figure and cause. Later commits changed the hand-off target, tests and
+documents, not the design or its layout scripts.
 
 ## Targets and results
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | (run 25 still running) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | (run 25 still running) |
-| slew | 320 ps at SS | pass | (run 25 still running) |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | (run 25 still running) |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 endpoints (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | met |
+| slew, capacitance | 320 ps at SS | pass | pass |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
 | return latency | <= 12 cycles | 9 cycles (bench) | |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`; 56.42 / 43.58 before the store change) | |
-| DRC, LVS, router | clean | pass | (run 25 still running) |
+| router, LVS | clean | pass | pass (no router violation) |
+| DRC | no class beyond a stock block's | pass | not yet reported |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | (run 25 still running) |
-| cells | planned 48,000 / 110,000 | 14,591 synthesized, 28,111 placed | 106,928 synthesized ((run 25 still running) placed) |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | not yet reported |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,141 synthesized, 164,340 placed |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -50,16 +53,25 @@ ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
 with the row-write chain through the partitions and the store path at two
 lines a cycle; the self-checking testbench (12 runs, with a disjoint-range
 twin for every ordering case); the partition's layout and its sign-off; the
-top's layout to a clean detailed route and GDS, with its chains ordered by
-clock leaf and its scan ports at the chain ends; LVS, IR drop and the
-gate-level runs of the top; `make signoff` end to end (run 25); the project's
-own checks ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad
-input; CI (below).
+top's layout to a clean detailed route and GDS, with its return bus repeated
+in every column channel, its chains ordered by clock leaf and its scan ports
+at the chain ends; the top's LVS, IR drop, slew and gate-level runs; the
+project's own checks ([doc/checks.rst](doc/checks.rst)), each seen failing on
+a bad input; CI (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-(run 25 still running)
+- the top's setup at SS in `func`, -66.6 ps on 485 endpoints. The worst path
+  carries seven hold cells (548 ps) that the layout's repairs put on segments
+  shared with short paths; three attempts did not close it (runs 25 and 26);
+- the top's DRC verdict on the routed GDS (run 25, attempt 4, not yet
+  reported);
+- every other M6 track over a partition is reserved for the top, where the
+  requirements name every third (review row 25);
+- the top's record in runs/signoff.csv, written only for a level that passes;
+- top mutant 0, argued unreachable but neither caught nor proved
+  ([doc/checks.rst](doc/checks.rst)).
 
 ## Documents
 
