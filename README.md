@@ -34,7 +34,8 @@ documents, not the design or its layout scripts.
 | return latency | <= 12 cycles | 9 cycles (bench) | |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`; 56.42 / 43.58 before the store change) | |
-| router, LVS | clean | pass | pass (no router violation) |
+| LVS | clean | pass | pass |
+| routing (router and sign-off check) | clean | pass | no router violation; the sign-off check not yet reported |
 | DRC | no class beyond a stock block's | pass | not yet reported |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | not yet reported |
