@@ -96,7 +96,7 @@ Partition
 ~~~~~~~~~
 
 The partition passed every check with its figures recorded: setup +32.4 ps at
-SS, hold +5.8 ps at FF, IR drop 0.38%, 14,591 cells synthesized and 28,111
+SS, hold +5.8 ps at FF, IR drop 0.38%, 14,597 cells synthesized and 28,111
 placed, on an outline of 10,089 um2 (goal 10,200). Its port-register skew,
 which passed by 0.07 ps in run 21 (45.38 ps against 45.45 ps, with a
 ``wr_data`` register clocked 45 ps after the mean), is now 22.4 ps. The port
@@ -114,4 +114,49 @@ the driver to the repeater, worst at the repeater's input (569 ps at SS). The
 extracted segment of one such bit (``ret_data[495]``, 111 um) carries about
 6.5 kOhm and 79 fF, so the M6 wire over the partitions is far more resistive
 than the 11.9 ohm/um of the layout's estimates. The cure is a repeater in each
-column channel on the bit's track; it is not done.
+column channel on the bit's track, which run 26 made.
+
+Attempt 4 (commit 6a33af4)
+--------------------------
+
+This attempt ran on the layout scripts of run 26: a return-bus repeater in
+every column channel, and the routed repair reading and repairing slew with
+``scan_en`` free. A first start on c17e4e7 was stopped after 20 minutes,
+because the partition's sign-off refused to start while a sign-off run of run
+26 was still going (the command runs one at a time on a machine); nothing else
+ran beside this attempt.
+
+=========================================== ============ ==========================
+step                                        ends after   result
+=========================================== ============ ==========================
+partition flow to GDS, views and picture    3 min        clean route
+partition sign-off (beside the top's flow)  17 min       SIGNOFF PASS, 28 checks
+top flow to GDS, grid sources, picture      17 min       no router violation
+top sign-off (four jobs)                    (running)
+withdrawn shapes, hand-off views, own       (running)
+checks
+=========================================== ============ ==========================
+
+The partition's figures equal those of attempt 3, and the sign-off rewrote
+runs/signoff.csv with the same values. The top's routed repair read:
+
+::
+
+   eco: before setup_wns_ps -101.3 hold_wns_ps slow 3.3 fast -3.2 slew_pins_over 110 slew_slack_pct -31.4
+   eco: 1847 cells added
+   eco: after setup_wns_ps -76.9 hold_wns_ps slow 26.1 fast 11.1 slew_pins_over 0 slew_slack_pct 6.8
+
+The top's sign-off gave, as far as it has reported:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 2884 s
+   OPEN  slack        35 of 36 items passed, 2895 s
+           fail setup/func/SS: -0.066589 ns (at least 0), u_store.g_part[3].rows[1][18]$_DFFE_PP_/QN
+             to u_store.g_lane[0].g_entry[7].entry_line[13]$_DFF_P_/D; 485 of 94102 endpoints miss, by 9.829 ns in all
+   PASS  ir           2 of 2 items passed, 3148 s
+   PASS  lvs          7 of 7 items passed, 3260 s
+
+The other checks passed: lock, size, design, structure, crossings, equiv,
+bench, coverage, placement, grid, power, macros, parasitics, corners and
+gatesim. The static drop is 1.37% on VDD and 1.35% on VSS.
