@@ -39,7 +39,7 @@ endef
 inputs = $(CHECKS_DIR)/inputs/$(1)
 
 # each check runs even after another has failed
-OWN_CHECKS := vt-share flat-timing clock-report scan-shift xcheck
+OWN_CHECKS := vt-share flat-timing clock-report scan-shift xcheck model-check
 
 .PHONY: own-checks
 
@@ -96,6 +96,54 @@ flat-timing-part flat-timing-top: flat-timing-%:
 	  grep -E '^(PASS|FAIL) flat-timing' $$log || echo "FAIL flat-timing: $$run ended without a verdict: $$(tail -n 1 $$log)"; \
 	  test "$$(cat $(CHECKS_DIR)/flat_$*/$$run.status)" = 0 || failed=1; \
 	done; grep -h '^flat:' $(CHECKS_DIR)/flat_$*/func.SS.log; test $$failed -eq 0
+
+# each level's boundary by its timing view in a harness against its routed netlist
+# and SPEF, and at the top the path classes over the partitions' views against the
+# flat netlist; MODEL_INPUTS names a folder laid out as the copies in part/ and top/
+MODEL_CORNERS := SS FF
+MODEL_JOBS ?= 2
+MODEL_THRESHOLD ?= 10
+MODEL_TOP_VIEWS ?= $(BUILD)/tlsu/final
+MODEL_INPUTS ?=
+model_inputs = $(or $(MODEL_INPUTS),$(CHECKS_DIR)/inputs)/$(1)
+model_sides_part = model netlist
+model_sides_top = model netlist flat
+model_level_part = tlsu_part
+model_level_top = tlsu
+model_views_part = $(PART_VIEWS)
+model_views_top = $(MODEL_TOP_VIEWS)
+
+.PHONY: model-check model-check-part model-check-top
+
+model-check:
+	$(call levels_note,model-check)
+	@failed=0; for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory model-check-$$level || failed=1; \
+	done; test $$failed -eq 0
+
+model-check-part model-check-top: model-check-%:
+	$(if $(MODEL_INPUTS),,$(call take_inputs,part $(filter top,$*),model-check))
+	@rm -rf $(CHECKS_DIR)/model_$* && mkdir -p $(CHECKS_DIR)/model_$*
+	@printf '%s\n' $(foreach side,$(model_sides_$*),$(foreach corner,$(MODEL_CORNERS),$(side).$(corner))) | \
+	  xargs -P $(MODEL_JOBS) -I RUN sh -c 'cd $(CHECKS_DIR)/model_$* && side=$${0%.*} corner=$${0#*.} && \
+	  view=$$(if [ $$corner = SS ]; then echo slow; else echo fast; fi) && \
+	  MODEL_SIDE=$$side MODEL_LEVEL=$(model_level_$*) MODEL_CORNER=$$corner MODEL_OUT=. \
+	  MODEL_NETLIST=$(call model_inputs,$*)/layout/final.v MODEL_SPEF=$(call model_inputs,$*)/parasitics/$$corner.spef \
+	  MODEL_LIB=$(model_views_$*)/$(model_level_$*)_$$view.lib MODEL_PART_LIB=$(PART_VIEWS)/tlsu_part_$$view.lib \
+	  MODEL_PART_NETLIST=$(call model_inputs,part)/layout/final.v \
+	  MODEL_PART_SPEF=$(call model_inputs,part)/parasitics/$$corner.spef \
+	  timeout $(FLAT_TIMEOUT) sta -no_init -exit $(ROOT)/scripts/model_check.tcl > $$0.log 2>&1; \
+	  echo $$? > $$0.status' RUN
+	@failed=0; for run in $(foreach side,$(model_sides_$*),$(foreach corner,$(MODEL_CORNERS),$(side).$(corner))); do \
+	  log=$(CHECKS_DIR)/model_$*/$$run.log; \
+	  if [ "$$(cat $(CHECKS_DIR)/model_$*/$$run.status)" != 0 ]; then \
+	    grep -E '^FAIL model-check' $$log || echo "FAIL model-check: $$run ended without a report: $$(tail -n 1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+	@python3 $(ROOT)/scripts/model_compare.py $(CHECKS_DIR)/model_$* --level $(model_level_$*) \
+	  --corners $(MODEL_CORNERS) --threshold $(MODEL_THRESHOLD) $(if $(filter top,$*),--flat) \
+	  --out $(CHECKS_DIR)/model_$*/report.txt
 
 # clock insertion delay and port register skew at each corner; the limits are the
 # sign-off command's, so this only reports
