@@ -52,6 +52,28 @@ expect pass fails_with "cannot read" env FLAT_MODE=func FLAT_CORNER=SS \
 expect pass fails_with "cannot read" env CLOCK_CORNER=SS CLOCK_LEVEL=tests/cases/flat/no_parasitics \
   CLOCK_OUT=$selftest/clock openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# a model of a small netlist, right, 100 ps optimistic in setup, without a pin, and
+# without the netlist's parasitics
+model_check() {
+  local out=$selftest/$1 lib=$2 spef=$3 side
+  rm -rf $out && mkdir -p $out
+  for side in netlist model; do
+    env MODEL_SIDE=$side MODEL_LEVEL=tiny MODEL_CORNER=SS MODEL_OUT=$out MODEL_SDC=tests/cases/model/tiny.sdc \
+      MODEL_NETLIST=tests/cases/model/tiny.v MODEL_SPEF=$spef MODEL_LIB=$lib \
+      sta -no_init -exit scripts/model_check.tcl || return 1
+  done
+  python3 scripts/model_compare.py $out --level tiny --corners SS
+}
+sed '/setup_rising/,/hold_rising/ s/"42.4"/"-60"/' tests/cases/model/tiny.lib > $selftest/model_optimistic.lib
+sed 's/pin (q)/pin (q_out)/' tests/cases/model/tiny.lib > $selftest/model_renamed.lib
+expect pass model_check model_good tests/cases/model/tiny.lib tests/cases/model/tiny.spef
+expect pass fails_with "ps more optimistic than the netlist" model_check model_optimistic \
+  $selftest/model_optimistic.lib tests/cases/model/tiny.spef
+expect pass fails_with "ports of tiny differ" model_check model_renamed $selftest/model_renamed.lib \
+  tests/cases/model/tiny.spef
+expect pass fails_with "cannot read" model_check model_no_parasitics tests/cases/model/tiny.lib \
+  tests/cases/model/missing.spef
+
 # chain 3 cut short by one flop in a copy
 sed '/d_third/,/QN/ s/\.SI(d1)/.SI(d0)/' tests/cases/scan/tlsu_part.v > $selftest/scan_broken.v
 expect pass make --no-print-directory scan-shift-netlist SCAN_NETLIST=tests/cases/scan/tlsu_part.v \
