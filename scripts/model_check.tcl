@@ -279,7 +279,7 @@ if {$level eq "tlsu" && $side ne "model"} {
     set top_registers {}
     set part_outputs {}
     if {$side eq "flat"} {
-        set copies [get_full_name [get_cells -filter "ref_name == tlsu_part" *]]
+        set copies [lmap copy [get_cells -filter "ref_name == tlsu_part" *] {get_full_name $copy}]
         foreach cell [all_registers -cells] {
             set name [get_full_name $cell]
             if {[lindex [split $name /] 0] in $copies} {
