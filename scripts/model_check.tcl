@@ -273,56 +273,58 @@ if {$side ne "flat"} {
     puts "model-check: $level $side $corner, [llength $inputs] inputs, [llength $outputs] outputs, [dict size $through] port-to-port paths"
 }
 
-# path classes of the top, with the partitions as views or as netlists
+# path classes of the top, with the partitions as views or as netlists; a
+# partition is entered and left through its pins, which on the flat side also
+# reaches its clock gates and macros
 if {$level eq "tlsu" && $side ne "model"} {
-    set part_registers {}
     set top_registers {}
+    set part_inputs {}
     set part_outputs {}
     if {$side eq "flat"} {
         set copies [lmap copy [get_cells -filter "ref_name == tlsu_part" *] {get_full_name $copy}]
         foreach cell [all_registers -cells] {
-            set name [get_full_name $cell]
-            if {[lindex [split $name /] 0] in $copies} {
-                lappend part_registers $cell
-            } else {
+            if {[lindex [split [get_full_name $cell] /] 0] ni $copies} {
                 lappend top_registers $cell
             }
         }
         foreach copy $copies {
+            lappend part_inputs {*}[get_pins -filter "direction == input" $copy/*]
             lappend part_outputs {*}[get_pins -filter "direction == output" $copy/*]
         }
     } else {
         foreach cell [all_registers -cells] {
             if {[get_property $cell ref_name] eq "tlsu_part"} {
-                lappend part_registers $cell
+                lappend part_inputs {*}[get_pins -filter "direction == input" -of_objects $cell]
                 lappend part_outputs {*}[get_pins -filter "direction == output" -of_objects $cell]
             } else {
                 lappend top_registers $cell
             }
         }
     }
+    set part_inputs [lmap pin $part_inputs {
+        if {[regexp {/(clk_core|scan_en)$} [get_full_name $pin]]} {
+            continue
+        }
+        set pin
+    }]
     set top_inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ni $held} {
             lappend top_inputs $port
         }
     }
-    set top_outputs [all_outputs]
-    puts "model-check: $level $side $corner, [llength $part_registers] partition registers, [llength $top_registers] top registers"
-    foreach {class from to through} [list \
-            into $top_registers $part_registers {} \
-            into_from_ports $top_inputs $part_registers {} \
-            out_of $part_registers $top_registers {} \
-            out_to_ports $part_registers $top_outputs {} \
-            between $part_registers $part_registers $part_outputs \
-            top $top_registers $top_registers {}] {
+    puts "model-check: $level $side $corner, [llength $top_registers] top registers,\
+        [llength $part_inputs] partition inputs, [llength $part_outputs] partition outputs"
+    foreach {class options} [list \
+            into [list -from $top_registers -through $part_inputs] \
+            into_from_ports [list -from $top_inputs -through $part_inputs] \
+            out_of [list -through $part_outputs -to $top_registers] \
+            out_to_ports [list -through $part_outputs -to [all_outputs]] \
+            between [list -through $part_outputs -through $part_inputs] \
+            top [list -from $top_registers -to $top_registers]] {
         foreach {check side_name} {setup max hold min} {
-            set arguments [list -from $from -to $to -path_delay $side_name -group_path_count 1 \
+            set path_ends [find_timing_paths {*}$options -path_delay $side_name -group_path_count 1 \
                 -endpoint_path_count 1 -sort_by_slack]
-            if {[llength $through]} {
-                lappend arguments -through $through
-            }
-            set path_ends [find_timing_paths {*}$arguments]
             if {[llength $path_ends] == 0} {
                 puts $report [join [list class $class $check - - -] \t]
                 continue
