@@ -10,9 +10,9 @@ CHECKS = ("setup", "hold")
 CLASSES = {
     "into": "top registers into partitions",
     "into_from_ports": "top inputs into partitions",
-    "out_of": "partitions to top registers",
-    "out_to_ports": "partitions to top outputs",
-    "between": "partition to partition",
+    "out_of": "out of partitions to top registers",
+    "out_to_ports": "out of partitions to top outputs",
+    "between": "out of a partition into another",
     "top": "top registers to top registers",
 }
 
