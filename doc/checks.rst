@@ -32,7 +32,10 @@ make variable       default                                content
 ``TOP_SIGNOFF``     ``build/so/top_full``                  the top's sign-off folder, as written
                                                            by ``make signoff``
 ``PART_VIEWS``      ``build/tlsu_part/final``              the partition's timing views, which the
-                                                           top's clock report reads
+                                                           top's clock report and the model check
+                                                           read
+``MODEL_TOP_VIEWS`` ``build/tlsu/final``                   the top's timing views, written by
+                                                           ``top-final-views``
 ``PART_STITCH_LOG`` the partition's global placement log   chain lengths from the stitch script
 ``TOP_STITCH_LOG``  the top's global placement log         the same for the top's chains
 ``CHECK_LEVELS``    the levels with a final netlist        ``part``, ``top`` or both
@@ -56,6 +59,10 @@ target              checks                                            fails when
                     of each level                                     no standard cell
 ``clock-report``    insertion delay and port register skew of each    an input is missing (the sign-off
                     clock at SS, TT and FF                            command judges the limits)
+``model-check``     each level's boundary by its timing view against  a port's view is more than 10 ps
+                    its routed netlist at SS and FF, and the top's    optimistic, a netlist path has none in
+                    path classes over the partitions' views against   the view, or a file is missing
+                    the flat netlist
 =================== ================================================= ==========================================
 
 Flat timing
@@ -168,6 +175,38 @@ gates are left out, and at the top the partitions count as macros through
 their timing views. Each register's figure is written to
 ``build/checks/clock_LEVEL/CORNER.tsv``.
 
+Timing models
+~~~~~~~~~~~~~
+
+``scripts/model_check.tcl`` runs in OpenROAD's ``sta``, one session for each
+corner (SS and FF) and each side of the comparison, in ``func`` mode with the
+level's own constraints. On the netlist side the level's final netlist is read
+with its SPEF as in the flat timing (``scripts/flat_design.tcl``), and at the
+top the partitions are linked to their timing views. On the model side a
+harness holds one instance of the level's timing view, with a port for each
+port of the netlist, and takes the same constraints, so the same input and
+output delays, driving cell and loads. A port of the netlist that the view
+lacks, or that has another direction there, fails the session. At the top two
+more sessions time the flat netlist over the eight partition copies.
+
+Each input's setup and hold slack to the registers, each output's from the
+registers, and every port-to-port path are taken on both sides. Ports held by
+case analysis and clock ports are left out. The budgets count from the clock
+arrival at a register near the mean, which in the harness is the model's own
+clock pin, ahead of the tree inside. The model's slacks are therefore moved by
+the difference between the two reference pins' arrivals, late for setup and
+early for hold, before they are compared. ``scripts/model_compare.py`` then
+lists the worst slack of each port group on both sides, the difference and
+the worst port, and at the top the worst slack of each path class over the
+views against the flat netlist, in ``build/checks/model_LEVEL/report.txt``.
+A group is the first two words of a port name of three words or more, and the
+first word otherwise (``l1d_ret_*``, ``wr_in_*``, ``wr_*``). The check fails
+when any single port's slack by the view exceeds its slack by the netlist by
+more than ``MODEL_THRESHOLD`` (10 ps), or when a path of the netlist has none
+in the view. A path in the view alone is marked in the table but does not
+fail. ``MODEL_INPUTS`` names a folder laid out as the copied inputs, with
+``part/`` and ``top/``, to check layouts without a sign-off run.
+
 What has run
 ------------
 
@@ -199,6 +238,12 @@ than the sign-off run's (-6.7 ps at FF) because it times the paths into the
 partitions over their routed netlist and wires rather than their timing views.
 The scan shift also passed on the top's routed netlist before the sign-off run
 (``scan-shift-netlist``, 41 chains of 80 to 2,913 flops).
+
+``model-check``, added later, has not run within ``own-checks``. It ran on the
+layout of run 26a with ``MODEL_INPUTS`` and the top's views written for it,
+passed at the top and failed at the partition, on eleven ports whose view is
+10 to 25 ps optimistic in hold. The figures stand in TLSU integration notes,
+Timing models against the netlist.
 
 Surviving mutants
 -----------------

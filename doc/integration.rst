@@ -226,6 +226,180 @@ partition routed and signed off again. Its timing view must also cover the
 SS and FF corners, since the kit's view is typical only and every figure that
 rests on it is an estimate.
 
+Timing models against the netlist
+---------------------------------
+
+A chip timer sees each level through its Liberty view, which the layout tool's
+``write_timing_model`` writes from the routed database, one session a corner,
+with the level's SPEF, propagated clocks and the level's constraints less the
+driving cells, and with the case analysis on ``scan_en`` removed so that every
+scan arc is in the view. ``make model-check`` (TLSU own sign-off checks, Timing
+models) times each level's boundary by its view, in a harness with the level's
+own port budgets, and by its routed netlist with SPEF, in ``func``. The figures
+below are of run 26a, the layout of commit 0e89ddd with the return-bus
+repeaters of 506d03d. They were taken on the partition's final views and
+netlist and on the top's routed database and netlist with the SPEF of its
+sign-off run, with the top's views written by ``top-final-views``'s method
+into a folder of their own.
+
+Slacks are in ps, and the view's are moved onto the netlist's budget
+reference. The budgets count from a register near the mean clock arrival,
+which in the netlist lies behind the tree and in the harness is the view's
+clock pin. In the partition that register's clock arrives at 377.6 ps (late)
+and 322.9 ps (early) at SS and at 217.0 and 186.8 ps at FF, and in the top at
+621.1 and 535.7 ps at SS and at 383.9 and 331.3 ps at FF, against 3 to 12 ps
+at the view's clock pin. The worst port is the netlist's.
+
+============== ========= ===== ======= ========== ======= ======= ========== ======= ===================
+group          direction check SS view SS netlist SS diff FF view FF netlist FF diff worst port at SS
+============== ========= ===== ======= ========== ======= ======= ========== ======= ===================
+``cmd_*``      in        setup +286.0  +285.7     +0.3    +438.8  +438.6     +0.2    ``cmd_bytes[1]``
+``cmd_*``      in        hold  +102.7  +103.1     -0.4    +35.0   +35.3      -0.3    ``cmd_entry[2]``
+``ret_*``      in        setup +72.6   +81.4      -8.7    +269.9  +275.8     -5.9    ``ret_valid``
+``ret_*``      in        hold  +62.4   +61.8      +0.7    +22.6   +22.4      +0.2    ``ret_slot[1]``
+``rst_core_*`` in        setup +287.8  +287.4     +0.3    +441.3  +441.1     +0.2    ``rst_core_n``
+``rst_core_*`` in        hold  +120.8  +121.2     -0.5    +42.1   +42.4      -0.3    ``rst_core_n``
+``scan_*``     in        setup +289.4  +289.1     +0.4    +437.3  +437.0     +0.3    ``scan_in[3]``
+``scan_*``     in        hold  +112.0  +112.4     -0.4    +36.7   +37.0      -0.2    ``scan_in[0]``
+``trf_*``      in        setup +145.9  +157.1     -11.2   +368.9  +374.6     -5.7    ``trf_valid``
+``trf_*``      in        hold  +91.2   +91.7      -0.5    +29.3   +29.6      -0.3    ``trf_data[8]``
+``wr_in_*``    in to out setup +52.7   +53.1      -0.4    +96.9   +96.9      -0.1    ``wr_in_data[195]``
+``wr_in_*``    in to out hold  +57.4   +57.3      +0.1    +29.0   +28.4      +0.7    ``wr_in_data[302]``
+``done_*``     out       setup +345.2  +346.2     -1.1    +473.7  +474.2     -0.5    ``done_row[1]``
+``done_*``     out       hold  +118.1  +118.3     -0.2    +54.5   +54.3      +0.2    ``done_entry[4]``
+``ret_*``      out       setup +380.4  +381.3     -0.9    +488.3  +488.8     -0.5    ``ret_stray``
+``ret_*``      out       hold  +155.3  +155.5     -0.2    +70.1   +69.9      +0.2    ``ret_stray``
+``scan_*``     out       setup +382.3  +383.1     -0.8    +486.3  +486.9     -0.5    ``scan_out[0]``
+``scan_*``     out       hold  +111.6  +111.3     +0.3    +50.4   +50.2      +0.2    ``scan_out[2]``
+``st_*``       out       setup +256.1  +257.1     -1.0    +433.5  +434.1     -0.6    ``st_data[23]``
+``st_*``       out       hold  +136.0  +136.3     -0.3    +62.3   +62.1      +0.2    ``st_data[121]``
+``wr_*``       out       setup +28.3   +29.2      -0.9    +124.4  +124.8     -0.3    ``wr_data[137]``
+``wr_*``       out       hold  +90.6   +84.0      +6.6    +36.6   +36.4      +0.2    ``wr_data[153]``
+============== ========= ===== ======= ========== ======= ======= ========== ======= ===================
+
+================= ========= ===== ======= ========== ======= ======= ========== ======= =======================
+group             direction check SS view SS netlist SS diff FF view FF netlist FF diff worst port at SS
+================= ========= ===== ======= ========== ======= ======= ========== ======= =======================
+``apb_*``         in        setup +5117.4 +5138.7    -21.3   +5569.6 +5579.3    -9.6    ``apb_paddr[11]``
+``apb_*``         in        hold  +33.1   +34.5      -1.4    +11.2   +12.4      -1.3    ``apb_presetn``
+``core_desc_*``   in        setup -51.9   -51.7      -0.2    +165.8  +165.9     -0.1    ``core_desc_valid``
+``core_desc_*``   in        hold  +67.6   +68.1      -0.5    +21.1   +21.2      -0.1    ``core_desc_base[6]``
+``core_replay_*`` in        setup +8.8    +9.8       -1.0    +169.5  +171.1     -1.6    ``core_replay_cancel``
+``core_replay_*`` in        hold  +77.1   +76.5      +0.6    +30.6   +30.9      -0.3    ``core_replay_cancel``
+``l1d_req_*``     in        setup +10.6   +11.0      -0.4    +191.6  +191.7     -0.1    ``l1d_req_ready[0]``
+``l1d_req_*``     in        hold  +47.1   +50.0      -2.8    +29.7   +29.9      -0.2    ``l1d_req_ready[0]``
+``l1d_ret_*``     in        setup +87.3   +87.1      +0.2    +265.6  +265.6     +0.0    ``l1d_ret_tag[16]``
+``l1d_ret_*``     in        hold  +35.5   +35.4      +0.1    +21.2   +21.3      -0.1    ``l1d_ret_tag[2]``
+``l1d_st_*``      in        setup -38.4   -38.3      -0.0    +174.3  +174.3     +0.0    ``l1d_st_ready[1]``
+``l1d_st_*``      in        hold  +34.7   +33.1      +1.6    +27.3   +27.2      +0.1    ``l1d_st_ack_tag[10]``
+``rst_core_*``    in        setup +64.3   +65.9      -1.6    +238.9  +240.7     -1.8    ``rst_core_n``
+``rst_core_*``    in        hold  +107.3  +105.7     +1.6    +40.8   +38.6      +2.1    ``rst_core_n``
+``sb_*``          in        setup +3.7    +3.6       +0.2    +226.1  +226.1     +0.0    ``sb_line[481]``
+``sb_*``          in        hold  +101.2  +101.5     -0.3    +31.0   +31.0      +0.0    ``sb_line[331]``
+``scan_*``        in        setup -15.3   -14.8      -0.5    +218.5  +218.4     +0.1    ``scan_in[8]``
+``scan_*``        in        hold  +30.9   +30.9      +0.0    +16.7   +18.0      -1.3    ``scan_in[0]``
+``trf_rd_*``      in        setup +16.9   +17.0      -0.1    +228.8  +228.8     -0.1    ``trf_rd_data[308]``
+``trf_rd_*``      in        hold  +83.3   +82.7      +0.6    +23.4   +23.4      +0.0    ``trf_rd_data[827]``
+``apb_*``         out       setup +5741.1 +5742.7    -1.6    +5868.2 +5869.7    -1.5    ``apb_prdata[0]``
+``apb_*``         out       hold  +128.0  +126.7     +1.3    +56.2   +55.1      +1.1    ``apb_prdata[4]``
+``core_desc_*``   out       setup +209.3  +210.4     -1.2    +330.8  +331.3     -0.5    ``core_desc_ready``
+``core_desc_*``   out       hold  +226.4  +227.1     -0.7    +120.8  +120.9     -0.1    ``core_desc_ready``
+``core_done_*``   out       setup +149.3  +149.9     -0.6    +304.4  +305.0     -0.6    ``core_done_status[1]``
+``core_done_*``   out       hold  +216.2  +216.7     -0.5    +125.3  +125.3     +0.0    ``core_done_tag[1]``
+``core_fault_*``  out       setup +140.9  +141.4     -0.5    +293.1  +293.8     -0.7    ``core_fault_row[3]``
+``core_fault_*``  out       hold  +166.6  +167.0     -0.4    +81.1   +81.5      -0.4    ``core_fault_tag[3]``
+``core_replay_*`` out       setup +268.2  +269.0     -0.8    +384.4  +384.8     -0.5    ``core_replay_ready``
+``core_replay_*`` out       hold  +169.5  +169.3     +0.2    +74.7   +74.7      -0.1    ``core_replay_ready``
+``l1d_req_*``     out       setup +135.0  +136.4     -1.4    +343.9  +344.6     -0.7    ``l1d_req_tag[13]``
+``l1d_req_*``     out       hold  +176.0  +176.5     -0.5    +79.0   +79.0      -0.0    ``l1d_req_tag[2]``
+``l1d_st_*``      out       setup +41.3   +42.0      -0.7    +184.9  +185.5     -0.6    ``l1d_st_data[93]``
+``l1d_st_*``      out       hold  +113.1  +113.2     -0.1    +51.3   +51.4      -0.1    ``l1d_st_line[46]``
+``scan_*``        out       setup -349.5  -          -       +58.6   -          -       -
+``scan_*``        out       hold  +119.9  -          -       +57.1   -          -       -
+``trf_rd_*``      out       setup +161.8  +163.2     -1.5    +355.1  +355.8     -0.7    ``trf_rd_treg[23]``
+``trf_rd_*``      out       hold  +130.5  +130.6     -0.0    +61.2   +61.4      -0.1    ``trf_rd_slice[13]``
+``trf_wr_*``      out       setup +191.2  +192.6     -1.4    +391.4  +391.9     -0.6    ``trf_wr_mask[106]``
+``trf_wr_*``      out       hold  +139.7  +139.9     -0.2    +64.5   +64.7      -0.1    ``trf_wr_data[431]``
+================= ========= ===== ======= ========== ======= ======= ========== ======= =======================
+
+The group worsts of both views agree with their netlists to within 3 ps
+except in the six rows of the partition's ``ret_*``, ``trf_*`` and ``wr_*``
+ports and the top's ``apb_*`` inputs, so the chip can be timed with the views.
+Port by port, the differences over 10 ps are these:
+
+* At the partition's inputs ``ret_fault``, ``ret_slot[1]``, ``[3]`` to
+  ``[6]`` and ``trf_valid`` the view is 11 to 16 ps pessimistic in setup at
+  SS, and at ``ret_fault`` and four of the ``ret_slot`` bits 10 to 12 ps
+  optimistic in hold at SS. These pins carry 20 to 25 fF in the view, against
+  0.7 fF for a ``ret_data`` bit, since the wire to their many loads is lumped
+  into one capacitance. The driver's delay and slew into that capacitance, at
+  which the view's setup and hold tables are read, differ from those into the
+  netlist's RC network.
+* At some of the partition's ``wr_data`` outputs both arcs of the view are
+  later than the netlist's paths from the row-write register, whose ``QN``
+  rises slowly (102 ps at SS). The view is 10 to 18 ps pessimistic in setup
+  at SS on 56 of the 530 ``wr_*`` outputs, and 12 to 25 ps optimistic in hold
+  at SS at ``wr_data[88]``, ``[98]``, ``[114]``, ``[210]`` and ``[217]`` and
+  11.9 ps at FF at ``wr_data[210]``. The cause inside the model writer was not
+  traced.
+* The top's ``apb_*`` inputs are up to 21.3 ps pessimistic in setup at SS,
+  with more than 5 ns of slack.
+* The top gates every ``scan_out`` with ``scan_en``, so in ``func`` the
+  netlist holds them at 0 and times no path to them. The top's view keeps its
+  clock-to-``scan_out`` arcs, and case analysis on ``scan_en`` at the chip
+  does not remove them, because the view holds no logic function through
+  which the constant could reach ``scan_out``. By the
+  view ``scan_out`` misses its 400 ps output budget by up to 349.5 ps at SS.
+  In ``func`` the chip must set a false path to the block's ``scan_out``
+  pins.
+
+At the top the same check compares the top timed over the partitions' views
+(the sessions above) with the flat timing over their netlists, read as the
+flat-timing check reads them (TLSU own sign-off checks, Flat timing). Each
+class below is the worst path that enters or leaves a partition through its
+pins, from top registers or inputs, or to top registers, and so it covers the
+clock gates and register files behind the pins too. The paths out of a
+partition into another are those of the row-write chain, from one
+partition's row-write register through the feedthrough of the next ones to
+the top's chain register. No path runs from a partition to a top output. The
+flat timing counts the top's port budgets from a register near the mean over
+the partitions' registers too (652.0 ps late at SS, against 621.1 ps), so the
+paths from top inputs are compared as the boundary above, on the flat
+timing's reference.
+
+================================== ===== ======== ======= ======= ======== ======= =======
+class                              check SS views SS flat SS diff FF views FF flat FF diff
+================================== ===== ======== ======= ======= ======== ======= =======
+top registers into partitions      setup +7.1     +15.2   -8.1    +373.8   +374.3  -0.5
+top registers into partitions      hold  +102.2   +102.3  -0.1    +28.6    +28.6   +0.1
+top inputs into partitions         setup -6.4     -6.5    +0.1    +218.8   +218.8  +0.0
+top inputs into partitions         hold  +101.8   +102.0  -0.2    +36.5    +36.5   -0.0
+out of partitions to top registers setup -10.9    -10.0   -0.9    +417.9   +417.9  -0.0
+out of partitions to top registers hold  +42.4    +42.6   -0.2    +28.8    +28.8   -0.0
+out of a partition into another    setup +10.2    +13.0   -2.8    +446.5   +448.6  -2.1
+out of a partition into another    hold  +111.3   +180.5  -69.2   +59.3    +98.8   -39.6
+top registers to top registers     setup -66.5    -66.5   +0.0    +353.5   +353.5  +0.0
+top registers to top registers     hold  +24.2    +24.2   +0.0    +10.1    +10.1   +0.0
+================================== ===== ======== ======= ======= ======== ======= =======
+
+The views agree with the flat timing to within 3 ps except in two classes,
+and in both they are pessimistic. Into the partitions in setup at SS the views
+are 8.1 ps pessimistic, on the path from the return router's valid register
+to the line gate's enable behind ``ret_valid`` of ``u_part3``, one of the
+heavily loaded pins above. The top's last repeater drives the pin's lumped
+22 fF in the view at 82 ps of slew (FF), where in the flat timing it drives
+the wire at 24 ps and the partition's input buffer sees the wire's delay. In
+hold, the row-write chain through the partitions' feedthrough is 69.2 ps
+pessimistic by the views at SS and 39.6 ps at FF, with at least 59 ps of
+slack left by the views.
+
+``model-check`` fails on run 26a, on the eleven partition ports above whose
+view is more than 10 ps optimistic in hold. At the corner where it differs each of
+them keeps at least 61 ps of hold slack by the netlist, so none hides a hold
+violation at the top.
+The negative setup slacks of ``core_desc_*``, ``l1d_st_*`` and ``scan_*``
+inputs at SS are the netlist's as much as the view's.
+
 Not signed off
 --------------
 
