@@ -248,7 +248,9 @@ which in the netlist lies behind the tree and in the harness is the view's
 clock pin. In the partition that register's clock arrives at 377.6 ps (late)
 and 322.9 ps (early) at SS and at 217.0 and 186.8 ps at FF, and in the top at
 621.1 and 535.7 ps at SS and at 383.9 and 331.3 ps at FF, against 3 to 12 ps
-at the view's clock pin. The worst port is the netlist's.
+at the view's clock pin. The worst port is the netlist's. The first table is
+the partition's boundary, and the second the top's, over the partitions'
+views.
 
 ============== ========= ===== ======= ========== ======= ======= ========== ======= ===================
 group          direction check SS view SS netlist SS diff FF view FF netlist FF diff worst port at SS
@@ -323,8 +325,10 @@ group             direction check SS view SS netlist SS diff FF view FF netlist 
 ================= ========= ===== ======= ========== ======= ======= ========== ======= =======================
 
 The group worsts of both views agree with their netlists to within 3 ps
-except in the six rows of the partition's ``ret_*``, ``trf_*`` and ``wr_*``
-ports and the top's ``apb_*`` inputs, so the chip can be timed with the views.
+except in four rows, the partition's ``ret_*`` and ``trf_*`` inputs in setup
+and ``wr_*`` outputs in hold and the top's ``apb_*`` inputs in setup, and
+except for the top's ``scan_*`` outputs, which the view alone times. The chip
+can therefore be timed with the views.
 Port by port, the differences over 10 ps are these:
 
 * At the partition's inputs ``ret_fault``, ``ret_slot[1]``, ``[3]`` to
@@ -348,10 +352,9 @@ Port by port, the differences over 10 ps are these:
   netlist holds them at 0 and times no path to them. The top's view keeps its
   clock-to-``scan_out`` arcs, and case analysis on ``scan_en`` at the chip
   does not remove them, because the view holds no logic function through
-  which the constant could reach ``scan_out``. By the
-  view ``scan_out`` misses its 400 ps output budget by up to 349.5 ps at SS.
-  In ``func`` the chip must set a false path to the block's ``scan_out``
-  pins.
+  which the constant could reach ``scan_out``. By the view ``scan_out``
+  misses its 400 ps output budget by up to 349.5 ps at SS. In ``func`` the
+  chip must set a false path to the block's ``scan_out`` pins.
 
 At the top the same check compares the top timed over the partitions' views
 (the sessions above) with the flat timing over their netlists, read as the
@@ -386,9 +389,10 @@ The views agree with the flat timing to within 3 ps except in two classes,
 and in both they are pessimistic. Into the partitions in setup at SS the views
 are 8.1 ps pessimistic, on the path from the return router's valid register
 to the line gate's enable behind ``ret_valid`` of ``u_part3``, one of the
-heavily loaded pins above. The top's last repeater drives the pin's lumped
-22 fF in the view at 82 ps of slew (FF), where in the flat timing it drives
-the wire at 24 ps and the partition's input buffer sees the wire's delay. In
+heavily loaded pins above. The view lumps the wire behind the pin into
+22 fF, which the top's last repeater drives at 82 ps of slew at FF, while in
+the flat timing the repeater drives the wire at 24 ps and the wire's delay
+falls on the partition's input buffer. At FF the two come out within 0.5 ps. In
 hold, the row-write chain through the partitions' feedthrough is 69.2 ps
 pessimistic by the views at SS and 39.6 ps at FF, with at least 59 ps of
 slack left by the views.
