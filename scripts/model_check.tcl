@@ -275,15 +275,20 @@ if {$side ne "flat"} {
 
 # path classes of the top, with the partitions as views or as netlists; a
 # partition is entered and left through its pins, which on the flat side also
-# reaches its clock gates and macros
+# reaches its clock gates and macros. A path from one partition into the next
+# starts at the first one's registers, since the flat side matches both pins
+# of a wire that runs straight from one partition to the next as one point.
 if {$level eq "tlsu" && $side ne "model"} {
     set top_registers {}
+    set part_registers {}
     set part_inputs {}
     set part_outputs {}
     if {$side eq "flat"} {
         set copies [lmap copy [get_cells -filter "ref_name == tlsu_part" *] {get_full_name $copy}]
         foreach cell [all_registers -cells] {
-            if {[lindex [split [get_full_name $cell] /] 0] ni $copies} {
+            if {[lindex [split [get_full_name $cell] /] 0] in $copies} {
+                lappend part_registers $cell
+            } else {
                 lappend top_registers $cell
             }
         }
@@ -294,6 +299,7 @@ if {$level eq "tlsu" && $side ne "model"} {
     } else {
         foreach cell [all_registers -cells] {
             if {[get_property $cell ref_name] eq "tlsu_part"} {
+                lappend part_registers $cell
                 lappend part_inputs {*}[get_pins -filter "direction == input" -of_objects $cell]
                 lappend part_outputs {*}[get_pins -filter "direction == output" -of_objects $cell]
             } else {
@@ -320,7 +326,7 @@ if {$level eq "tlsu" && $side ne "model"} {
             into_from_ports [list -from $top_inputs -through $part_inputs] \
             out_of [list -through $part_outputs -to $top_registers] \
             out_to_ports [list -through $part_outputs -to [all_outputs]] \
-            between [list -through $part_outputs -through $part_inputs] \
+            between [list -from $part_registers -through $part_inputs] \
             top [list -from $top_registers -to $top_registers]] {
         foreach {check side_name} {setup max hold min} {
             set path_ends [find_timing_paths {*}$options -path_delay $side_name -group_path_count 1 \
