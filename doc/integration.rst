@@ -385,17 +385,20 @@ top registers to top registers     setup -66.5    -66.5   +0.0    +353.5   +353.
 top registers to top registers     hold  +24.2    +24.2   +0.0    +10.1    +10.1   +0.0
 ================================== ===== ======== ======= ======= ======== ======= =======
 
-The views agree with the flat timing to within 3 ps except in two classes,
-and in both they are pessimistic. Into the partitions in setup at SS the views
-are 8.1 ps pessimistic, on the path from the return router's valid register
-to the line gate's enable behind ``ret_valid`` of ``u_part3``, one of the
-heavily loaded pins above. The view lumps the wire behind the pin into
-22 fF, which the top's last repeater drives at 82 ps of slew at FF, while in
-the flat timing the repeater drives the wire at 24 ps and the wire's delay
-falls on the partition's input buffer. At FF the two come out within 0.5 ps. In
-hold, the row-write chain through the partitions' feedthrough is 69.2 ps
-pessimistic by the views at SS and 39.6 ps at FF, with at least 59 ps of
-slack left by the views.
+The views agree with the flat timing to within 3 ps except in two classes.
+Into the partitions in setup at SS they are 8.1 ps pessimistic, on the path
+from the return router's valid register to the line gate's enable behind
+``ret_valid`` of ``u_part3``, one of the heavily loaded pins above. The view
+lumps the wire behind the pin into 22 fF, which the top's last repeater drives
+at 82 ps of slew at FF, while in the flat timing the repeater drives the wire
+at 24 ps and the wire's delay falls on the partition's input buffer. At FF the
+two come out within 0.5 ps. The hold row of the paths from one partition into
+another differs by 69.2 ps at SS and 39.6 ps at FF because the flat query of
+this run missed every path whose wire runs straight from one partition's pin
+to the next one's. The views' worst such path, from the row-write register of
+``u_part6`` through ``u_part7`` on bit 380, times 59.35 ps flat at FF against
+59.29 ps by the views, and the query now starts these paths at the first
+partition's registers. The flat figures of that row were not taken again.
 
 ``model-check`` fails on run 26a, on the eleven partition ports above whose
 view is more than 10 ps optimistic in hold. At the corner where it differs each of
