@@ -32,7 +32,8 @@ top-withdrawn:
 	python3 scripts/check_withdrawn.py $(TOP_NETLIST) $(TOP_PLACED_DEF) $(wildcard $(TOP_BUILD)/final/tlsu.def)
 
 # every level from the committed files to GDS, the sign-off command on each,
-# then the project's own checks; a failing verdict does not stop the others.
+# then the project's own checks; a failing verdict does not stop the others,
+# and a failing hand-off step does not stop the own checks.
 # The partition's sign-off runs beside the top's layout, which needs only the
 # partition's views, and the top's sign-off waits for it, since it reads the
 # partition's report. The top's sign-off keeps to four jobs, since at about
@@ -48,8 +49,8 @@ signoff:
 	  && $(MAKE) --no-print-directory top-power top-route-image; \
 	  status=$$?; wait; tail -3 $(BUILD)/so/part_full.log; exit $$status
 	-signoff run signoff/tlsu.toml -j 4 --out $(BUILD)/so/top_full --record
-	$(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff
-	$(MAKE) --no-print-directory own-checks
+	status=0; $(MAKE) --no-print-directory part-withdrawn top-withdrawn handoff || status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=$$?; exit $$status
 
 # hand-off views of both levels, the map of their macros and a manifest, from a
 # finished make signoff. The layout tool refuses to extract the top while the
