@@ -133,43 +133,73 @@ Placement and pins
 ------------------
 
 With 60 um north and south strips the block is 279.180 x 572.940 um, as the
-design specification derives under Floorplan (run 24). The block
-routes signals on M1 to M7 and carries its supply on M8 and M9, with the bumps
-on M9, so no chip routing layer is free over it and signals reach it only at
-its edge pins.
+design specification derives under Floorplan. The block routes signals on M1
+to M7 and carries its supply on M8 and M9, with the bumps on M9, so no chip
+routing layer is free over it and signals reach it only at its edge pins.
 
-====== ===================================== ============= ======
-edge   ports                                 layers        pins
-====== ===================================== ============= ======
-west   ``l1d_*``                             M4, M6        2,432
-east   ``trf_*``                             M4, M6        2,278
-north  ``core_*``, ``sb_*``, ``rst_core_n``  M5            821
-       west of the middle, ``clk_core`` at
-       the middle
-south  ``apb_*``, ``pclk``, ``scan_*``       M5            166
-====== ===================================== ============= ======
+The pins of the final layout of attempt 4 (``build/tlsu/final/tlsu.def``) are
+counted below by edge and layer. The ports have not changed since run 09.
 
-The pin counts are those of run 09, and the ports have not changed since.
+====== ====================================== ====== ===== ====== ======
+edge   ports                                  M4     M5    M6     pins
+====== ====================================== ====== ===== ====== ======
+west   ``l1d_*``                              1,434        998    2,432
+east   ``trf_*``                              1,327        951    2,278
+north  ``core_*``, ``sb_*``, ``rst_core_n``          821          821
+       from x = 0.780 to 131.532 um,
+       ``clk_core`` at x = 135.660 um
+south  ``scan_*`` from x = 6.972 to                  166          166
+       270.348 um, ``apb_*`` and ``pclk``
+       from x = 270.444 to 278.316 um
+all                                           2,761  987   1,949  5,697
+====== ====================================== ====== ===== ====== ======
+
+Every pin stands centred on a routing track of its layer, with at least one
+free track to the next pin on that layer, and it touches the die edge.
+
+===== ========== =========================== ====================== ==============
+layer direction  tracks                      closest pins           pin shape
+===== ========== =========================== ====================== ==============
+M4    horizontal y = 0.012 + 0.048 k um      0.096 um               0.084 x 0.024 um
+M5    vertical   x = 0.012 + 0.048 k um      0.096 um               0.024 x 0.084 um
+M6    horizontal y = 0.016 + 0.064 k um      0.128 um               0.069 x 0.032 um
+===== ========== =========================== ====================== ==============
+
+``clk_core`` lies within 4 um of the middle of the north edge (x = 139.590
+um). The pins of scan chains 0 to 31 stand on the south edge under their
+partition's scan pins, and those of chains 32 to 40 at their chain ends.
 
 Inside the block the partitions stand in two rows of four. The north row
 (``u_part0`` to ``u_part3``) is placed R0 at y = 292.352 um and the south row
 (``u_part4`` to ``u_part7``) MX at y = 60.032 um, where the partition's M6
 grid falls on the top's after the flip. The columns start at x = 30.000,
-87.792, 145.584 and 203.376 um, 12 um apart. Every other M6 track over a
-partition (1,722 tracks) belongs to the top. They are taken in threes: a track
-for a return bit, which the lane's return bus runs along over the whole row, a
-free track, and a track for a row-write chain bit. The partition's abstract
-blocks M1 to M5 over its whole outline and M6 over its own tracks and over each
-chain track between its two pins, so the return tracks, the free tracks and
-its 150 M6 supply straps stay open to the top.
+87.792, 145.584 and 203.376 um, 12 um apart.
 
-A partition's ``ret_*`` and ``wr_in_*`` pins lie on its west edge and its
-``wr_*`` pins on its east edge, each on a reserved M6 track; ``wr_in_*`` and
-``wr_*`` of one bit share a track. Its other signal pins lie on M5 on the edge
-that faces the outer strip after placement, and ``clk_core`` on the edge that
-faces the central channel. The partition chains' scan ports stand on the
-block's south edge under their partition's pins, and the top chains' at their
-chain ends.
+The partition is 45.792 x 220.32 um. Its pins in the abstract of attempt 4
+(``build/tlsu_part/final/tlsu_part.lef``) are given below by edge in the
+partition's own frame. After placement the north edge faces the outer strip
+and the south edge the central channel.
+
+====== ============================================= ===== ======
+edge   pins                                          layer pins
+====== ============================================= ===== ======
+west   ``ret_*`` (521), ``wr_in_*`` (530)            M6    1,051
+east   ``wr_*``                                      M6    530
+north  ``cmd_*``, ``done_*``, ``st_*``, ``trf_*``,   M5    340
+       ``scan_*``, ``rst_core_n``, ``ret_stray``
+south  ``clk_core``                                  M5    1
+====== ============================================= ===== ======
+
+The partition's M6 tracks lie 0.064 um apart, and every other one of them
+(1,722 tracks) belongs to the top. These are taken in threes, 0.384 um apart:
+a track for a return bit, which the lane's return bus runs along over the
+whole row, a free track, and a track for a row-write chain bit. ``wr_in_*``
+and ``wr_*`` of one bit share a track. The M6 pins are 0.512 um long. The
+north pins stand on every other M5 track (0.096 um) from x = 6.588 to 39.132
+um and are 0.256 um long. The abstract blocks M1 to M5 over the whole
+outline and M6 over the partition's own tracks and over each of the 530 chain
+tracks between its two pins, so the return tracks, the free tracks and the
+partition's 150 M6 supply straps stay open to the top.
 
 Power
 -----
