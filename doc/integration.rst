@@ -119,15 +119,55 @@ in ``shift``.
 
 The port budgets are those of the design specification, Targets. Each input
 and output delay is counted from the mean arrival of the port's clock at the
-block's registers, with a minimum delay of 0, a ``BUFx4_ASAP7_75t_R`` driver
+level's registers, with a minimum delay of 0, a ``BUFx4_ASAP7_75t_R`` driver
 on every input and 4 fF on every output. In ``shift`` every port takes 4.0
 ns each way. The ports of scan chain 40 belong to ``pclk`` with the APB ports.
 Because the budgets start at the registers' mean clock arrival, the chip's
 tree must reach the block's clock pin earlier than the chip's own registers by
-the block's insertion delay. After the top's clock tree that delay was 545 to
-566 ps at SS for the top's registers, with the partitions' clock pins at
-about 250 ps on a branch of their own and the partitions' own trees adding
-303 to 320 ps (runs 15 and 17, before the top is routed, estimates).
+the block's insertion delay. A port register clocked away from the mean takes
+the difference out of its port's budget, and the sign-off holds every port
+register within 5% of the period (45.45 ps in ``func``) of the mean.
+
+The sign-off of the partition in attempt 4 (``build/so/part_full``, check
+``clocks``) gives these figures for ``clk_core`` behind the partition's clock
+pin, in ``func``:
+
+================================================ ======== ======== ========
+figure                                           SS       TT       FF
+================================================ ======== ======== ========
+mean arrival at the partition's registers        344.4 ps 252.3 ps 199.4 ps
+port register furthest from the mean (of 1,390)  +22.4 ps +20.0 ps +18.4 ps
+================================================ ======== ======== ========
+
+The furthest port register is ``u_rob.line_data[302]`` at every corner. The
+top aligns the branch to the partitions' clock pins to its own registers'
+mean arrival less 330 ps, so that both levels count their budgets from nearly
+the same edge. In attempt 4 the flow aligned the branch after the top's clock
+tree and again on the global routes, each time with two buffers at its root.
+Its estimates of the mean arrival at SS were:
+
+===================== ================= =====================
+stage                 top's registers   partitions' clock pins
+===================== ================= =====================
+after the clock tree  620.7 ps          286.0 ps
+global routes         673.9 ps          333.4 ps
+===================== ================= =====================
+
+The top's sign-off figures of attempt 4, the mean arrival and the port
+register furthest from it at each corner, come with its report
+(``build/so/top_full/report.json``) when the run ends.
+
+The project's clock report (Own sign-off checks, Clock report) runs after the
+top's sign-off and has not yet run on attempt 4. Its last figures come from
+``make own-checks`` in run 23, on earlier layouts of both levels (the top of
+run 22). They are given here for their size only.
+
+========== ============================= ===================================
+level      insertion delay at SS         spread of the port registers at SS
+========== ============================= ===================================
+partition  305.6 to 373.9 ps             61.7 ps
+top        562.8 to 630.7 ps             46.2 ps
+========== ============================= ===================================
 
 Placement and pins
 ------------------
