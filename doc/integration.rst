@@ -247,23 +247,58 @@ Power
 The block's grid has M1 and M2 rails, M5 and M6 straps in the strips and
 channels, M7 straps of 0.544 um in VDD and VSS pairs every 8 um, and M8 and M9
 straps of 1.6 um, 4 um apart, alternating between the nets. The partitions'
-M6 supply straps are joined from M7. C4 bumps stand at 40 um pitch, centred on
-the block, with 16 um pads, VDD where column plus row is even. Each bump
-column has a VDD strap 2 um to its left and a VSS strap 2 um to its right on
-M9, so a pad of either net covers two straps of its own net. At 279.180 x
-572.940 um the bump rule gives 7 x 14 bumps. The grid step writes one source point on
-each strap under a pad to ``build/tlsu/power_sources.toml``, and
-``make top-power`` copies them to ``signoff/tlsu_power.toml`` for sign-off.
+M6 supply straps are joined from M7. The block takes its supply from C4 bumps
+on M9, and ``flow/tlsu/geometry.tcl`` places them as follows.
+
+================ ==========================================================
+item             value
+================ ==========================================================
+bumps            7 columns by 14 rows, 98 in all, 49 VDD and 49 VSS
+pitch and pad    40 um, 16 um pads, centred on the block
+bump centres     x = 19.520 + 40 i um (i = 0 to 6), y = 26.400 + 40 j um
+                 (j = 0 to 13)
+net              VDD where i + j is even, so the south-west bump is VDD
+M9 straps        VDD at x = 17.520 + 8 k um, VSS at x = 21.520 + 8 k um
+M8 straps        VDD at y = 24.400 + 8 k um, VSS at y = 28.400 + 8 k um
+================ ==========================================================
+
+Each bump column thus has a VDD strap 2 um to its left and a VSS strap 2 um
+to its right on M9, and so on M8 for the rows, so a pad of either net covers
+two straps of its own net on each layer. The grid step
+(``flow/tlsu/bumps.tcl``) writes a source point on each M9 strap under a pad
+of its net, at the pad's centre and 6 um to either side, 294 for each net, to
+``build/tlsu/power_sources.toml``. ``make top-power`` copies them to
+``signoff/tlsu_power.toml`` for sign-off. The committed file matches the one
+that attempt 4 of run 25 wrote.
 
 Static IR drop is limited to 2.5% per rail at TT (0.7 V), 0.7% inside a
-partition and 1.8% at the top. The IR analysis counts 3 mW for each register
-file at full rate, 192 mW for the 64, and the block about 375 mW (estimate).
-The partition's sign-off counts more for each bank, the configured 3 mW and
-the power that the macro's Liberty gives its pins, about 9 mW in all, and
-78.1 mW for a partition (run 16, estimate). Eight partitions at that figure
-come to 625 mW, so the chip's supply should not rest on the 375 mW figure
-until the top's power has been analyzed. The routed partition drops 0.39% on
-VDD and 0.37% on VSS (run 16). The top's IR analysis has not run.
+partition and 1.8% at the top. The partition is analyzed alone with ideal
+supplies at its 75 M6 strap pins of each net. The top is analyzed from the
+bump points with each partition as its abstract, whose supply pins stand at
+the strap cuts into the partition's grid (1,370 for VDD and 1,326 for VSS).
+
+========= ========= ========= ======== =====================================
+level     VDD       VSS       limit    run
+========= ========= ========= ======== =====================================
+partition 0.38%     0.37%     0.7%     attempt 4 of run 25
+          (2.68 mV) (2.59 mV)          (``build/so/part_full``, check ``ir``)
+top       1.37%     1.34%     1.8%     attempt 3 of run 25, on the layout
+                                       before the return-bus repeaters
+========= ========= ========= ======== =====================================
+
+The top's figure of attempt 4 comes with its sign-off report
+(``build/so/top_full``, check ``ir``) when the run ends.
+
+On the workload of the testbench at TT the partition of attempt 4 takes
+79.0 mW, of which 72.4 mW is its eight register files (check ``power``). The
+analysis counts for each of them the 3 mW of the partition's limits file and
+the power that the macro's Liberty gives its pins, so every power and IR
+figure that rests on the register files is an estimate. The eight partitions
+take 632 mW at that figure, which at 0.7 V is 0.90 A, or 18.4 mA on average
+for each of the 49 VDD bumps before the top's own cells are counted. The
+top's power, and with it the current per bump, comes with the top's sign-off
+report of attempt 4 (check ``power``). Run 23 read 665 mW for the block, of
+it 626 mW in the partitions, on an earlier layout.
 
 Scan
 ----
