@@ -303,37 +303,43 @@ it 626 mW in the partitions, on an earlier layout.
 Scan
 ----
 
-The block has 41 scan chains, shifted at 10 ns on both clocks with ``scan_en``
-at 1.
+The block has 41 scan chains and no other test port. Test mode is entered by
+holding ``scan_en`` at 1 and running both clocks at 10 ns. ``scan_en`` then
+selects the scan input of every scan flop and holds every clock gate open, so
+every register shifts, and it releases ``scan_out[40:0]``, which is 0 while
+``scan_en`` is 0. With ``scan_en`` back at 0 the block runs functional cycles,
+which the ``func`` constraints time. A shift leaves the reset logic and every
+other register as loaded, so both resets must be applied after a test before
+the block is used.
+
+The lengths below are those of the stitch logs of attempt 4 of run 25, in the
+global placement of each level.
 
 ========= ========== ===================================== ==================
-chains    clock      content                               length
+chains    clock      content                               flops
 ========= ========== ===================================== ==================
-0 to 15   clk_core   chains of ``u_part0`` to ``u_part3``  partition chain
-                     (partition ``p`` holds ``4p`` to      and one flop
+0 to 15   clk_core   chains of ``u_part0`` to ``u_part3``  1,158 and 1,159
+                     (partition ``p`` holds ``4p`` to
                      ``4p+3``), each behind one flop at
                      the south edge
-16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  partition chain
-32 to 39  clk_core   the top's own registers               2,779 to 2,780
+16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  1,157 and 1,158
+32 to 39  clk_core   the top's own registers               5,519 to 5,520
 40        pclk       the APB register file and the         80
                      ``pclk`` halves of the synchronizers
 ========= ========== ===================================== ==================
 
-The placement of the partition on the RTL of commit f3702e9 (32 reorder
-entries) stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158 flops
-(stitch log). The scan flops (``SDFHx``) have an inverting output, so whether
-a chain of the top inverts its pattern depends on its length and on the flop
-at the south edge. ``make scan-shift`` traces every chain in a level's final
-netlist and reports its length and whether it inverts.
+The partition stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158
+flops. Chains 32 to 40 are stitched by location after the first global
+placement, and each starts and ends at the south edge. The RTL of both
+levels declares the scan ports but has no chains, which the layouts stitch,
+so scan patterns can be simulated on the final netlists alone.
+The longest chains set the load, 5,520 shifts or 55.2 us at 10 ns.
 
-The lengths of chains 32 to 40 are those of the top's placement on the RTL of
-commit 0d963f2. Their flops are stitched by location after the first global
-placement, and each chain starts and ends at the south edge.
-``scan_out[31:0]`` is ANDed with ``scan_en`` in the top's RTL, and the layout
-puts the same gate on ``scan_out[40:32]``, which the RTL ties to 0, so every
-scan output is 0 in ``func``. The top's floorplan check (``make top-check``)
-walks chains 32 to 40 in the placed DEF, and ``make scan-shift-placed`` shifts
-all 41 chains of the placed top over the routed partition.
+The scan flops (``SDFHx``) have an inverting output, so whether a chain
+inverts its pattern depends on its flops. ``make scan-shift`` traces every
+chain in a level's final netlist and reports its length and whether it
+inverts. It runs among the project's own checks after the top's sign-off and
+has not yet run on attempt 4.
 
 Resets
 ------
