@@ -345,13 +345,41 @@ Resets
 ------
 
 ``rst_core_n`` is active low and synchronous to ``clk_core``, within the
-450 ps input budget. A pulse of any length resets the engine. Inside the block
-the reset lasts until 48 cycles after ``rst_core_n`` is sampled high, the
-ports stay closed 4 cycles more, and ``core_desc_ready`` then waits for the
-``pclk`` side to send ``CTRL`` again, within 8 ``pclk`` periods.
-``apb_presetn`` is active low and synchronous to ``pclk``, and it may be
-asserted alone, in traffic, for one ``pclk`` period or more. Either reset
-alone leaves the other domain consistent (TLSU interface, Clocks and resets).
+450 ps input budget, and ``apb_presetn`` is active low and synchronous to
+``pclk``. Each may be asserted alone, in traffic. A pulse on ``rst_core_n``
+resets the engine however short it is, provided that a rising edge of
+``clk_core`` samples it, and ``apb_presetn`` lasts one ``pclk`` period or
+more. Either reset alone leaves the other domain consistent. The table gives
+what each does at the ports (TLSU interface, Core reset and APB reset, and
+the design specification, Clocks and resets).
+
+============== ===================================== =====================================
+reset alone    while it lasts                        when it ends
+============== ===================================== =====================================
+rst_core_n     every tile in flight ends without a   the internal reset ends 48 cycles
+               completion. ``core_desc_ready``,      after ``rst_core_n`` is sampled high
+               ``core_replay_ready``,                and the ports stay not ready for 4
+               ``l1d_req_valid``, ``l1d_st_valid``,  more. ``core_desc_ready`` then rises
+               ``trf_wr_valid``, ``trf_rd_valid``,   once the ``pclk`` side has sent
+               ``core_done_valid`` and               ``CTRL`` again with ``ENABLE`` set,
+               ``core_fault_valid`` are low.         within 8 ``pclk`` periods.
+               Returns, acknowledgements, snoop
+               entries and TRF read data are
+               ignored. An APB access to a
+               core-side register, and a write to
+               ``CTRL``, ends with PSLVERR and has
+               no effect. ``CTRL`` and ``SCRATCH``
+               keep their values.
+apb_presetn    ``CTRL`` and ``SCRATCH`` are          the core side receives the reset
+               cleared and no APB transfer is        value of ``CTRL`` (``ENABLE`` = 0),
+               taken. The core side goes on with     so ``core_desc_ready`` goes low. Tiles
+               its copy of ``CTRL``.                 already accepted complete.
+============== ===================================== =====================================
+
+The internal core reset lasts at least 48 ``clk_core`` cycles, so that the
+``pclk`` side always sees it, up to three ``pclk`` periods late at either end.
+An APB access to a core-side register in that window is either served or ends
+with PSLVERR.
 
 L1D must be reset by the same ``rst_core_n`` as the engine, drop every
 outstanding request and store line of the engine, and send no return or
