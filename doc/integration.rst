@@ -394,18 +394,23 @@ Array macro abstract
 --------------------
 
 The layout and sign-off of the partition read a copy of the kit's abstract of
-``fakeregfile_128x64``, made by ``flow/scripts/macro_lef.tcl``. The kit's
-abstract starts the M4 supply rails 0.024 um from the pin column, inside the
-end-of-line keep-out of half the pins, and with it 3,072 violations at the
-bank pins did not close in detailed routing (run 15). The copy starts the rails
-0.12 um from the pin edge and keeps the kit's pins, size and obstructions.
+``fakeregfile_128x64`` (8.360 x 33.600 um), made by
+``flow/scripts/macro_lef.tcl``. The macro's signal pins are 0.024 um long on
+M4 at its west edge, and its supply runs on 44 M4 rails of each net. The kit's
+abstract starts the rails at x = 0.048 um, 0.024 um past the pins' inner ends
+and inside the end-of-line keep-out of the pins beside them, and with it 3,072
+violations at the bank pins did not close in detailed routing (run 15). The
+copy starts the 88 rails at x = 0.120 um, 0.096 um past the pins, and keeps
+the kit's pins, size and obstructions (M4 blocked from x = 0.100 um). With it
+the partition of attempt 4 of run 25 routes with no violation.
 
 A real register file's abstract must be checked against this copy before it
-replaces the kit's. Its pins must stand at least as far from its supply
-shapes, and any change of pin, obstruction or supply shape needs the
-partition routed and signed off again. Its timing view must also cover the
-SS and FF corners, since the kit's view is typical only and every figure that
-rests on it is an estimate.
+replaces the kit's. Its M4 supply shapes must start at least 0.096 um past
+the inner ends of its pins, as the copy's do, and any change of pin,
+obstruction or supply shape from the copy needs the partition routed and
+signed off again. Its timing view must also cover the SS and FF
+corners, since the kit's view is typical only and every figure that rests on
+it is an estimate.
 
 Not signed off
 --------------
