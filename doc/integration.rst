@@ -8,7 +8,9 @@ TRF on the east, the core and its store buffer on the north, and APB and scan
 on the south. Its ports, registers, ordering rules and reset behaviour are
 specified in the TLSU interface, and its structure in the TLSU design
 specification. These notes give what the chip needs to place, connect, clock,
-power and test the block, and what is still open.
+power and test the block, and what is still open. Each figure names the run
+it comes from. Most come from attempt 4 of run 25, a ``make signoff`` from a
+clean checkout of commit 6a33af4, whose layouts are the ones in sign-off.
 
 Hand-off views
 --------------
@@ -415,25 +417,41 @@ it is an estimate.
 Not signed off
 --------------
 
-Neither level has passed sign-off. The last full sign-off of the partition
-(run 16, at 64 reorder entries) failed only on the items that stand in
-``signoff/pending``:
+The partition passed sign-off in attempt 4 of run 25 (SIGNOFF PASS, 28 checks
+passed, ``build/so/part_full``), with setup +32.4 ps at SS, hold +5.8 ps at
+FF, IR drop 0.38% and 29 of 30 mutants caught. The top's layout of that
+attempt routes with no router violation. Its detailed routing ended with
+none, the routed repair added 1,847 cells and routed them again to none, and
+the layout tool's final report extracted the top and wrote its GDS.
 
-* the gate-level runs of the top-level testbench, 12 runs on the synthesized
-  and 12 on the routed netlist, each of which failed at 0 ns from random
-  (seeds 2 and 3) and all-ones register states on the top assertion
-  ``credit_for_live_row`` before any reset. Commit bff45a2 makes the top's assertions wait for the
-  reset pin as well, and sign-off has not been run again since;
-* the mutants, of which 22 of 30 (73.3%) were caught against at least 85%.
-  Most survivors lay in reorder entries that four tile slots left unused,
-  which the 16 slots now reach, and the others in the reset of ``done_valid``
-  and the row-write hold.
+The top's sign-off verdict is given in the README.
 
-Beyond that list, these steps have no recorded run:
+The items that stand in ``signoff/pending`` are open:
 
-* the partition at 32 reorder entries, from layout to sign-off;
-* detailed routing of the top, which has not closed (run 17);
-* the top's IR analysis and its sign-off;
-* flat timing of the top over the routed partitions, and the scan shift
-  simulation of the routed top;
-* ``make handoff`` after a full sign-off of both levels.
+* the DRC deck's verdict on the top's GDS of attempt 4. The deck last judged
+  the top in run 23 (643 violations in 325 of 1,624 windows), on a layout
+  that the router had left with violations;
+* the top's setup at SS in ``func``, which missed by 66.5 ps over 482 of
+  94,102 endpoints in run 26, worst from ``u_store.g_part[3].rows[1][18]`` to
+  ``u_store.g_lane[0].g_entry[7].entry_line[13]``, a path of 898 ps on which
+  seven hold cells of the layout's repairs take 548 ps. Hold was met at both
+  corners in both modes. The routed repair of attempt 4 read -76.9 ps on its
+  own extraction, and the three cures tried in runs 25 and 26 did not close
+  it;
+* the top's row in ``runs/signoff.csv``, which the sign-off writes only for a
+  level that passes;
+* the top's flat timing over its eight routed partitions, which last ran in
+  run 23 on the layout of run 22 and missed setup by 553.8 ps at SS in
+  ``func`` and hold by 24.4 ps at SS and 22.5 ps at FF;
+* every other M6 track over a partition reserved for the top, where the
+  requirements name every third. With every third track the top's clock
+  branches ran round the strips and its tree spread by 350 ps on the global
+  routes (run 24).
+
+Beyond that list, these steps of ``make signoff`` follow the top's sign-off
+and have no result on attempt 4 yet: the withdrawn-shape checks of both
+levels, ``make handoff``, and the project's own checks (SLVT share, flat
+timing, clock report, scan shift and the four-state run). The figures of
+these notes that such a step gives are marked with the earlier run they come
+from. Every figure that rests on the register file's stand-in abstract and
+typical-only timing view stays an estimate until a real macro replaces it.
