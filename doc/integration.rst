@@ -146,14 +146,14 @@ top aligns the branch to the partitions' clock pins to its own registers'
 mean arrival less 330 ps, so that both levels count their budgets from nearly
 the same edge. In attempt 4 the flow aligned the branch after the top's clock
 tree and again on the global routes, each time with two buffers at its root.
-Its estimates of the mean arrival at SS were:
+Its estimates at SS were:
 
-===================== ================= =====================
-stage                 top's registers   partitions' clock pins
-===================== ================= =====================
-after the clock tree  620.7 ps          286.0 ps
-global routes         673.9 ps          333.4 ps
-===================== ================= =====================
+===================== ======================= ======================
+stage                 top's registers, mean   partitions' clock pins
+===================== ======================= ======================
+after the clock tree  620.7 ps                286.0 ps
+global routes         673.9 ps                333.4 ps
+===================== ======================= ======================
 
 The top's sign-off figures of attempt 4, the mean arrival and the port
 register furthest from it at each corner, come with its report
@@ -207,8 +207,7 @@ M5    vertical   x = 0.012 + 0.048 k um      0.096 um               0.024 x 0.08
 M6    horizontal y = 0.016 + 0.064 k um      0.128 um               0.069 x 0.032 um
 ===== ========== =========================== ====================== ==============
 
-``clk_core`` lies within 4 um of the middle of the north edge (x = 139.590
-um). The pins of scan chains 0 to 31 stand on the south edge under their
+The pins of scan chains 0 to 31 stand on the south edge under their
 partition's scan pins, and those of chains 32 to 40 at their chain ends.
 
 Inside the block the partitions stand in two rows of four. The north row
@@ -305,8 +304,9 @@ it 626 mW in the partitions, on an earlier layout.
 Scan
 ----
 
-The block has 41 scan chains and no other test port. Test mode is entered by
-holding ``scan_en`` at 1 and running both clocks at 10 ns. ``scan_en`` then
+The block has 41 scan chains, and its only test ports are ``scan_en``,
+``scan_in[40:0]`` and ``scan_out[40:0]``. Test mode is entered by holding
+``scan_en`` at 1 and running both clocks at 10 ns. ``scan_en`` then
 selects the scan input of every scan flop and holds every clock gate open, so
 every register shifts, and it releases ``scan_out[40:0]``, which is 0 while
 ``scan_en`` is 0. With ``scan_en`` back at 0 the block runs functional cycles,
@@ -334,8 +334,8 @@ The partition stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158
 flops. Chains 32 to 40 are stitched by location after the first global
 placement, and each starts and ends at the south edge. The RTL of both
 levels declares the scan ports but has no chains, which the layouts stitch,
-so scan patterns can be simulated on the final netlists alone.
-The longest chains set the load, 5,520 shifts or 55.2 us at 10 ns.
+so scan patterns can be simulated on the final netlists alone. The longest
+chains set the load, 5,520 shifts or 55.2 us at 10 ns.
 
 The scan flops (``SDFHx``) have an inverting output, so whether a chain
 inverts its pattern depends on its flops. ``make scan-shift`` traces every
@@ -410,9 +410,9 @@ A real register file's abstract must be checked against this copy before it
 replaces the kit's. Its M4 supply shapes must start at least 0.096 um past
 the inner ends of its pins, as the copy's do, and any change of pin,
 obstruction or supply shape from the copy needs the partition routed and
-signed off again. Its timing view must also cover the SS and FF
-corners, since the kit's view is typical only and every figure that rests on
-it is an estimate.
+signed off again. Its timing view must also cover the SS and FF corners,
+since the kit's view is typical only and every figure that rests on it is an
+estimate.
 
 Not signed off
 --------------
