@@ -278,28 +278,29 @@ supplies at its 75 M6 strap pins of each net. The top is analyzed from the
 bump points with each partition as its abstract, whose supply pins stand at
 the strap cuts into the partition's grid (1,370 for VDD and 1,326 for VSS).
 
-========= ========= ========= ======== =====================================
-level     VDD       VSS       limit    run
-========= ========= ========= ======== =====================================
-partition 0.38%     0.37%     0.7%     attempt 4 of run 25
-          (2.68 mV) (2.59 mV)          (``build/so/part_full``, check ``ir``)
-top       1.37%     1.34%     1.8%     attempt 3 of run 25, on the layout
-                                       before the return-bus repeaters
-========= ========= ========= ======== =====================================
+========= ========= ========= ======== ==================================
+level     VDD       VSS       limit    from
+========= ========= ========= ======== ==================================
+partition 0.38%     0.37%     0.7%     ``build/so/part_full``, check
+          (2.68 mV) (2.59 mV)          ``ir``
+top       1.37%     1.35%     1.8%     ``build/so/top_full/ir/VDD.log``
+          (9.62 mV) (9.42 mV)          and ``VSS.log``
+========= ========= ========= ======== ==================================
 
-The top's figure of attempt 4 comes with its sign-off report
-(``build/so/top_full``, check ``ir``) when the run ends.
+Both rows are of attempt 4 of run 25. The two levels together drop 1.75% on
+VDD and 1.72% on VSS, within the 2.5%. The top's figures are those of the
+analysis logs of its ``ir`` check, and the check's verdict comes with the
+top's sign-off report when the run ends. Attempt 3, on the layout before the
+return-bus repeaters, read 1.37% and 1.34% at the top.
 
 On the workload of the testbench at TT the partition of attempt 4 takes
 79.0 mW, of which 72.4 mW is its eight register files (check ``power``). The
 analysis counts for each of them the 3 mW of the partition's limits file and
 the power that the macro's Liberty gives its pins, so every power and IR
-figure that rests on the register files is an estimate. The eight partitions
-take 632 mW at that figure, which at 0.7 V is 0.90 A, or 18.4 mA on average
-for each of the 49 VDD bumps before the top's own cells are counted. The
-top's power, and with it the current per bump, comes with the top's sign-off
-report of attempt 4 (check ``power``). Run 23 read 665 mW for the block, of
-it 626 mW in the partitions, on an earlier layout.
+figure that rests on the register files is an estimate. The top's IR analysis
+of attempt 4 draws 685 mW in all, 0.98 A at 0.7 V, which comes to 20.0 mA on
+average for each of the 49 VDD bumps and likewise for the VSS bumps. The
+power check's own figure comes with the top's sign-off report.
 
 Scan
 ----
