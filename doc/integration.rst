@@ -429,22 +429,22 @@ The top's sign-off verdict is given in the README.
 
 The items that stand in ``signoff/pending`` are open:
 
-* the DRC deck's verdict on the top's GDS of attempt 4. The deck last judged
-  the top in run 23 (643 violations in 325 of 1,624 windows), on a layout
-  that the router had left with violations;
-* the top's setup at SS in ``func``, which missed by 66.5 ps over 482 of
-  94,102 endpoints in run 26, worst from ``u_store.g_part[3].rows[1][18]`` to
+* The DRC deck's verdict on the top's GDS of attempt 4 is awaited. The deck
+  last judged the top in run 23 (643 violations in 325 of 1,624 windows), on
+  a layout that the router had left with violations.
+* The top missed setup at SS in ``func`` by 66.5 ps over 482 of 94,102
+  endpoints in run 26, worst from ``u_store.g_part[3].rows[1][18]`` to
   ``u_store.g_lane[0].g_entry[7].entry_line[13]``, a path of 898 ps on which
   seven hold cells of the layout's repairs take 548 ps. Hold was met at both
   corners in both modes. The routed repair of attempt 4 read -76.9 ps on its
   own extraction, and the three cures tried in runs 25 and 26 did not close
-  it;
-* the top's row in ``runs/signoff.csv``, which the sign-off writes only for a
-  level that passes;
-* the top's flat timing over its eight routed partitions, which last ran in
-  run 23 on the layout of run 22 and missed setup by 553.8 ps at SS in
-  ``func`` and hold by 24.4 ps at SS and 22.5 ps at FF;
-* every other M6 track over a partition reserved for the top, where the
+  the miss.
+* The top has no row in ``runs/signoff.csv``, which the sign-off writes only
+  for a level that passes.
+* The top's flat timing over its eight routed partitions last ran in run 23,
+  on the layout of run 22, and missed setup by 553.8 ps at SS in ``func`` and
+  hold by 24.4 ps at SS and 22.5 ps at FF.
+* Every other M6 track over a partition is reserved for the top, where the
   requirements name every third. With every third track the top's clock
   branches ran round the strips and its tree spread by 350 ps on the global
   routes (run 24).
