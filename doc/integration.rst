@@ -8,7 +8,9 @@ TRF on the east, the core and its store buffer on the north, and APB and scan
 on the south. Its ports, registers, ordering rules and reset behaviour are
 specified in the TLSU interface, and its structure in the TLSU design
 specification. These notes give what the chip needs to place, connect, clock,
-power and test the block, and what is still open.
+power and test the block, and what is still open. Each figure names the run
+it comes from. Most come from attempt 4 of run 25, a ``make signoff`` from a
+clean checkout of commit 6a33af4, whose layouts are the ones in sign-off.
 
 Hand-off views
 --------------
@@ -119,57 +121,126 @@ in ``shift``.
 
 The port budgets are those of the design specification, Targets. Each input
 and output delay is counted from the mean arrival of the port's clock at the
-block's registers, with a minimum delay of 0, a ``BUFx4_ASAP7_75t_R`` driver
+level's registers, with a minimum delay of 0, a ``BUFx4_ASAP7_75t_R`` driver
 on every input and 4 fF on every output. In ``shift`` every port takes 4.0
 ns each way. The ports of scan chain 40 belong to ``pclk`` with the APB ports.
 Because the budgets start at the registers' mean clock arrival, the chip's
 tree must reach the block's clock pin earlier than the chip's own registers by
-the block's insertion delay. After the top's clock tree that delay was 545 to
-566 ps at SS for the top's registers, with the partitions' clock pins at
-about 250 ps on a branch of their own and the partitions' own trees adding
-303 to 320 ps (runs 15 and 17, before the top is routed, estimates).
+the block's insertion delay. A port register clocked away from the mean takes
+the difference out of its port's budget, and the sign-off holds every port
+register within 5% of the period (45.45 ps in ``func``) of the mean.
+
+The sign-off of the partition in attempt 4 (``build/so/part_full``, check
+``clocks``) gives these figures for ``clk_core`` behind the partition's clock
+pin, in ``func``:
+
+================================================ ======== ======== ========
+figure                                           SS       TT       FF
+================================================ ======== ======== ========
+mean arrival at the partition's registers        344.4 ps 252.3 ps 199.4 ps
+port register furthest from the mean (of 1,390)  +22.4 ps +20.0 ps +18.4 ps
+================================================ ======== ======== ========
+
+The furthest port register is ``u_rob.line_data[302]`` at every corner. The
+top aligns the branch to the partitions' clock pins to its own registers'
+mean arrival less 330 ps, so that both levels count their budgets from nearly
+the same edge. In attempt 4 the flow aligned the branch after the top's clock
+tree and again on the global routes, each time with two buffers at its root.
+Its estimates at SS were:
+
+===================== ======================= ======================
+stage                 top's registers, mean   partitions' clock pins
+===================== ======================= ======================
+after the clock tree  620.7 ps                286.0 ps
+global routes         673.9 ps                333.4 ps
+===================== ======================= ======================
+
+The top's sign-off figures of attempt 4, the mean arrival and the port
+register furthest from it at each corner, come with its report
+(``build/so/top_full/report.json``) when the run ends.
+
+The project's clock report (Own sign-off checks, Clock report) runs after the
+top's sign-off and has not yet run on attempt 4. Its last figures come from
+``make own-checks`` in run 23, on earlier layouts of both levels (the top of
+run 22). They are given here for their size only.
+
+========== ============================= ===================================
+level      insertion delay at SS         spread of the port registers at SS
+========== ============================= ===================================
+partition  305.6 to 373.9 ps             61.7 ps
+top        562.8 to 630.7 ps             46.2 ps
+========== ============================= ===================================
 
 Placement and pins
 ------------------
 
 With 60 um north and south strips the block is 279.180 x 572.940 um, as the
-design specification derives under Floorplan (run 24). The block
-routes signals on M1 to M7 and carries its supply on M8 and M9, with the bumps
-on M9, so no chip routing layer is free over it and signals reach it only at
-its edge pins.
+design specification derives under Floorplan. The block routes signals on M1
+to M7 and carries its supply on M8 and M9, with the bumps on M9, so no chip
+routing layer is free over it and signals reach it only at its edge pins.
 
-====== ===================================== ============= ======
-edge   ports                                 layers        pins
-====== ===================================== ============= ======
-west   ``l1d_*``                             M4, M6        2,432
-east   ``trf_*``                             M4, M6        2,278
-north  ``core_*``, ``sb_*``, ``rst_core_n``  M5            821
-       west of the middle, ``clk_core`` at
-       the middle
-south  ``apb_*``, ``pclk``, ``scan_*``       M5            166
-====== ===================================== ============= ======
+The pins of the final layout of attempt 4 (``build/tlsu/final/tlsu.def``) are
+counted below by edge and layer. The ports have not changed since run 09.
 
-The pin counts are those of run 09, and the ports have not changed since.
+====== ====================================== ====== ===== ====== ======
+edge   ports                                  M4     M5    M6     pins
+====== ====================================== ====== ===== ====== ======
+west   ``l1d_*``                              1,434        998    2,432
+east   ``trf_*``                              1,327        951    2,278
+north  ``core_*``, ``sb_*``, ``rst_core_n``          821          821
+       from x = 0.780 to 131.532 um,
+       ``clk_core`` at x = 135.660 um
+south  ``scan_*`` from x = 6.972 to                  166          166
+       270.348 um, ``apb_*`` and ``pclk``
+       from x = 270.444 to 278.316 um
+all                                           2,761  987   1,949  5,697
+====== ====================================== ====== ===== ====== ======
+
+Every pin stands centred on a routing track of its layer, with at least one
+free track to the next pin on that layer, and it touches the die edge.
+
+===== ========== =========================== ====================== ==============
+layer direction  tracks                      closest pins           pin shape
+===== ========== =========================== ====================== ==============
+M4    horizontal y = 0.012 + 0.048 k um      0.096 um               0.084 x 0.024 um
+M5    vertical   x = 0.012 + 0.048 k um      0.096 um               0.024 x 0.084 um
+M6    horizontal y = 0.016 + 0.064 k um      0.128 um               0.069 x 0.032 um
+===== ========== =========================== ====================== ==============
+
+The pins of scan chains 0 to 31 stand on the south edge under their
+partition's scan pins, and those of chains 32 to 40 at their chain ends.
 
 Inside the block the partitions stand in two rows of four. The north row
 (``u_part0`` to ``u_part3``) is placed R0 at y = 292.352 um and the south row
 (``u_part4`` to ``u_part7``) MX at y = 60.032 um, where the partition's M6
 grid falls on the top's after the flip. The columns start at x = 30.000,
-87.792, 145.584 and 203.376 um, 12 um apart. Every other M6 track over a
-partition (1,722 tracks) belongs to the top. They are taken in threes: a track
-for a return bit, which the lane's return bus runs along over the whole row, a
-free track, and a track for a row-write chain bit. The partition's abstract
-blocks M1 to M5 over its whole outline and M6 over its own tracks and over each
-chain track between its two pins, so the return tracks, the free tracks and
-its 150 M6 supply straps stay open to the top.
+87.792, 145.584 and 203.376 um, 12 um apart.
 
-A partition's ``ret_*`` and ``wr_in_*`` pins lie on its west edge and its
-``wr_*`` pins on its east edge, each on a reserved M6 track; ``wr_in_*`` and
-``wr_*`` of one bit share a track. Its other signal pins lie on M5 on the edge
-that faces the outer strip after placement, and ``clk_core`` on the edge that
-faces the central channel. The partition chains' scan ports stand on the
-block's south edge under their partition's pins, and the top chains' at their
-chain ends.
+The partition is 45.792 x 220.32 um. Its pins in the abstract of attempt 4
+(``build/tlsu_part/final/tlsu_part.lef``) are given below by edge in the
+partition's own frame. After placement the north edge faces the outer strip
+and the south edge the central channel.
+
+====== ============================================= ===== ======
+edge   pins                                          layer pins
+====== ============================================= ===== ======
+west   ``ret_*`` (521), ``wr_in_*`` (530)            M6    1,051
+east   ``wr_*``                                      M6    530
+north  ``cmd_*``, ``done_*``, ``st_*``, ``trf_*``,   M5    340
+       ``scan_*``, ``rst_core_n``, ``ret_stray``
+south  ``clk_core``                                  M5    1
+====== ============================================= ===== ======
+
+The partition's M6 tracks lie 0.064 um apart, and every other one of them
+(1,722 tracks) belongs to the top. These are taken in threes, 0.384 um apart:
+a track for a return bit, which the lane's return bus runs along over the
+whole row, a free track, and a track for a row-write chain bit. ``wr_in_*``
+and ``wr_*`` of one bit share a track. The M6 pins are 0.512 um long. The
+north pins stand on every other M5 track (0.096 um) from x = 6.588 to 39.132
+um and are 0.256 um long. The abstract blocks M1 to M5 over the whole
+outline and M6 over the partition's own tracks and over each of the 530 chain
+tracks between its two pins, so the return tracks, the free tracks and the
+partition's 150 M6 supply straps stay open to the top.
 
 Power
 -----
@@ -177,70 +248,141 @@ Power
 The block's grid has M1 and M2 rails, M5 and M6 straps in the strips and
 channels, M7 straps of 0.544 um in VDD and VSS pairs every 8 um, and M8 and M9
 straps of 1.6 um, 4 um apart, alternating between the nets. The partitions'
-M6 supply straps are joined from M7. C4 bumps stand at 40 um pitch, centred on
-the block, with 16 um pads, VDD where column plus row is even. Each bump
-column has a VDD strap 2 um to its left and a VSS strap 2 um to its right on
-M9, so a pad of either net covers two straps of its own net. At 279.180 x
-572.940 um the bump rule gives 7 x 14 bumps. The grid step writes one source point on
-each strap under a pad to ``build/tlsu/power_sources.toml``, and
-``make top-power`` copies them to ``signoff/tlsu_power.toml`` for sign-off.
+M6 supply straps are joined from M7. The block takes its supply from C4 bumps
+on M9, and ``flow/tlsu/geometry.tcl`` places them as follows.
+
+================ ==========================================================
+item             value
+================ ==========================================================
+bumps            7 columns by 14 rows, 98 in all, 49 VDD and 49 VSS
+pitch and pad    40 um, 16 um pads, centred on the block
+bump centres     x = 19.520 + 40 i um (i = 0 to 6), y = 26.400 + 40 j um
+                 (j = 0 to 13)
+net              VDD where i + j is even, so the south-west bump is VDD
+M9 straps        VDD at x = 17.520 + 8 k um, VSS at x = 21.520 + 8 k um
+M8 straps        VDD at y = 24.400 + 8 k um, VSS at y = 28.400 + 8 k um
+================ ==========================================================
+
+Each bump column thus has a VDD strap 2 um to its left and a VSS strap 2 um
+to its right on M9, and so on M8 for the rows, so a pad of either net covers
+two straps of its own net on each layer. The grid step
+(``flow/tlsu/bumps.tcl``) writes a source point on each M9 strap under a pad
+of its net, at the pad's centre and 6 um to either side, 294 for each net, to
+``build/tlsu/power_sources.toml``. ``make top-power`` copies them to
+``signoff/tlsu_power.toml`` for sign-off. The committed file matches the one
+that attempt 4 of run 25 wrote.
 
 Static IR drop is limited to 2.5% per rail at TT (0.7 V), 0.7% inside a
-partition and 1.8% at the top. The IR analysis counts 3 mW for each register
-file at full rate, 192 mW for the 64, and the block about 375 mW (estimate).
-The partition's sign-off counts more for each bank, the configured 3 mW and
-the power that the macro's Liberty gives its pins, about 9 mW in all, and
-78.1 mW for a partition (run 16, estimate). Eight partitions at that figure
-come to 625 mW, so the chip's supply should not rest on the 375 mW figure
-until the top's power has been analyzed. The routed partition drops 0.39% on
-VDD and 0.37% on VSS (run 16). The top's IR analysis has not run.
+partition and 1.8% at the top. The partition is analyzed alone with ideal
+supplies at its 75 M6 strap pins of each net. The top is analyzed from the
+bump points with each partition as its abstract, whose supply pins stand at
+the strap cuts into the partition's grid (1,370 for VDD and 1,326 for VSS).
+
+========= ========= ========= ======== ==================================
+level     VDD       VSS       limit    from
+========= ========= ========= ======== ==================================
+partition 0.38%     0.37%     0.7%     ``build/so/part_full``, check
+          (2.68 mV) (2.59 mV)          ``ir``
+top       1.37%     1.35%     1.8%     ``build/so/top_full/ir/VDD.log``
+          (9.62 mV) (9.42 mV)          and ``VSS.log``
+========= ========= ========= ======== ==================================
+
+Both rows are of attempt 4 of run 25. The two levels together drop 1.75% on
+VDD and 1.72% on VSS, within the 2.5%. The top's figures are those of the
+analysis logs of its ``ir`` check, and the check's verdict comes with the
+top's sign-off report when the run ends. Attempt 3, on the layout before the
+return-bus repeaters, read 1.37% and 1.34% at the top.
+
+On the workload of the testbench at TT the partition of attempt 4 takes
+79.0 mW, of which 72.4 mW is its eight register files (check ``power``). The
+analysis counts for each of them the 3 mW of the partition's limits file and
+the power that the macro's Liberty gives its pins, so every power and IR
+figure that rests on the register files is an estimate. The top's IR analysis
+of attempt 4 draws 685 mW in all, 0.98 A at 0.7 V, which comes to 20.0 mA on
+average for each of the 49 VDD bumps and likewise for the VSS bumps. The
+power check's own figure comes with the top's sign-off report.
 
 Scan
 ----
 
-The block has 41 scan chains, shifted at 10 ns on both clocks with ``scan_en``
-at 1.
+The block has 41 scan chains, and its only test ports are ``scan_en``,
+``scan_in[40:0]`` and ``scan_out[40:0]``. Test mode is entered by holding
+``scan_en`` at 1 and running both clocks at 10 ns. ``scan_en`` then
+selects the scan input of every scan flop and holds every clock gate open, so
+every register shifts, and it releases ``scan_out[40:0]``, which is 0 while
+``scan_en`` is 0. With ``scan_en`` back at 0 the block runs functional cycles,
+which the ``func`` constraints time. A shift leaves the reset logic and every
+other register as loaded, so both resets must be applied after a test before
+the block is used.
+
+The lengths below are those of the stitch logs of attempt 4 of run 25, in the
+global placement of each level.
 
 ========= ========== ===================================== ==================
-chains    clock      content                               length
+chains    clock      content                               flops
 ========= ========== ===================================== ==================
-0 to 15   clk_core   chains of ``u_part0`` to ``u_part3``  partition chain
-                     (partition ``p`` holds ``4p`` to      and one flop
+0 to 15   clk_core   chains of ``u_part0`` to ``u_part3``  1,158 and 1,159
+                     (partition ``p`` holds ``4p`` to
                      ``4p+3``), each behind one flop at
                      the south edge
-16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  partition chain
-32 to 39  clk_core   the top's own registers               2,779 to 2,780
+16 to 31  clk_core   chains of ``u_part4`` to ``u_part7``  1,157 and 1,158
+32 to 39  clk_core   the top's own registers               5,519 to 5,520
 40        pclk       the APB register file and the         80
                      ``pclk`` halves of the synchronizers
 ========= ========== ===================================== ==================
 
-The placement of the partition on the RTL of commit f3702e9 (32 reorder
-entries) stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158 flops
-(stitch log). The scan flops (``SDFHx``) have an inverting output, so whether
-a chain of the top inverts its pattern depends on its length and on the flop
-at the south edge. ``make scan-shift`` traces every chain in a level's final
-netlist and reports its length and whether it inverts.
+The partition stitches its chains 0 to 3 with 1,157, 1,158, 1,157 and 1,158
+flops. Chains 32 to 40 are stitched by location after the first global
+placement, and each starts and ends at the south edge. The RTL of both
+levels declares the scan ports but has no chains, which the layouts stitch,
+so scan patterns can be simulated on the final netlists alone. The longest
+chains set the load, 5,520 shifts or 55.2 us at 10 ns.
 
-The lengths of chains 32 to 40 are those of the top's placement on the RTL of
-commit 0d963f2. Their flops are stitched by location after the first global
-placement, and each chain starts and ends at the south edge.
-``scan_out[31:0]`` is ANDed with ``scan_en`` in the top's RTL, and the layout
-puts the same gate on ``scan_out[40:32]``, which the RTL ties to 0, so every
-scan output is 0 in ``func``. The top's floorplan check (``make top-check``)
-walks chains 32 to 40 in the placed DEF, and ``make scan-shift-placed`` shifts
-all 41 chains of the placed top over the routed partition.
+The scan flops (``SDFHx``) have an inverting output, so whether a chain
+inverts its pattern depends on its flops. ``make scan-shift`` traces every
+chain in a level's final netlist and reports its length and whether it
+inverts. It runs among the project's own checks after the top's sign-off and
+has not yet run on attempt 4.
 
 Resets
 ------
 
 ``rst_core_n`` is active low and synchronous to ``clk_core``, within the
-450 ps input budget. A pulse of any length resets the engine. Inside the block
-the reset lasts until 48 cycles after ``rst_core_n`` is sampled high, the
-ports stay closed 4 cycles more, and ``core_desc_ready`` then waits for the
-``pclk`` side to send ``CTRL`` again, within 8 ``pclk`` periods.
-``apb_presetn`` is active low and synchronous to ``pclk``, and it may be
-asserted alone, in traffic, for one ``pclk`` period or more. Either reset
-alone leaves the other domain consistent (TLSU interface, Clocks and resets).
+450 ps input budget, and ``apb_presetn`` is active low and synchronous to
+``pclk``. Each may be asserted alone, in traffic. A pulse on ``rst_core_n``
+resets the engine however short it is, provided that a rising edge of
+``clk_core`` samples it, and ``apb_presetn`` lasts one ``pclk`` period or
+more. Either reset alone leaves the other domain consistent. The table gives
+what each does at the ports (TLSU interface, Core reset and APB reset, and
+the design specification, Clocks and resets).
+
+============== ===================================== =====================================
+reset alone    while it lasts                        when it ends
+============== ===================================== =====================================
+rst_core_n     every tile in flight ends without a   the internal reset ends 48 cycles
+               completion. ``core_desc_ready``,      after ``rst_core_n`` is sampled high
+               ``core_replay_ready``,                and the ports stay not ready for 4
+               ``l1d_req_valid``, ``l1d_st_valid``,  more. ``core_desc_ready`` then rises
+               ``trf_wr_valid``, ``trf_rd_valid``,   once the ``pclk`` side has sent
+               ``core_done_valid`` and               ``CTRL`` again with ``ENABLE`` set,
+               ``core_fault_valid`` are low.         within 8 ``pclk`` periods.
+               Returns, acknowledgements, snoop
+               entries and TRF read data are
+               ignored. An APB access to a
+               core-side register, and a write to
+               ``CTRL``, ends with PSLVERR and has
+               no effect. ``CTRL`` and ``SCRATCH``
+               keep their values.
+apb_presetn    ``CTRL`` and ``SCRATCH`` are          the core side receives the reset
+               cleared and no APB transfer is        value of ``CTRL`` (``ENABLE`` = 0),
+               taken. The core side goes on with     so ``core_desc_ready`` goes low. Tiles
+               its copy of ``CTRL``.                 already accepted complete.
+============== ===================================== =====================================
+
+The internal core reset lasts at least 48 ``clk_core`` cycles, so that the
+``pclk`` side always sees it, up to three ``pclk`` periods late at either end.
+An APB access to a core-side register in that window is either served or ends
+with PSLVERR.
 
 L1D must be reset by the same ``rst_core_n`` as the engine, drop every
 outstanding request and store line of the engine, and send no return or
@@ -255,18 +397,23 @@ Array macro abstract
 --------------------
 
 The layout and sign-off of the partition read a copy of the kit's abstract of
-``fakeregfile_128x64``, made by ``flow/scripts/macro_lef.tcl``. The kit's
-abstract starts the M4 supply rails 0.024 um from the pin column, inside the
-end-of-line keep-out of half the pins, and with it 3,072 violations at the
-bank pins did not close in detailed routing (run 15). The copy starts the rails
-0.12 um from the pin edge and keeps the kit's pins, size and obstructions.
+``fakeregfile_128x64`` (8.360 x 33.600 um), made by
+``flow/scripts/macro_lef.tcl``. The macro's signal pins are 0.024 um long on
+M4 at its west edge, and its supply runs on 44 M4 rails of each net. The kit's
+abstract starts the rails at x = 0.048 um, 0.024 um past the pins' inner ends
+and inside the end-of-line keep-out of the pins beside them, and with it 3,072
+violations at the bank pins did not close in detailed routing (run 15). The
+copy starts the 88 rails at x = 0.120 um, 0.096 um past the pins, and keeps
+the kit's pins, size and obstructions (M4 blocked from x = 0.100 um). With it
+the partition of attempt 4 of run 25 routes with no violation.
 
 A real register file's abstract must be checked against this copy before it
-replaces the kit's. Its pins must stand at least as far from its supply
-shapes, and any change of pin, obstruction or supply shape needs the
-partition routed and signed off again. Its timing view must also cover the
-SS and FF corners, since the kit's view is typical only and every figure that
-rests on it is an estimate.
+replaces the kit's. Its M4 supply shapes must start at least 0.096 um past
+the inner ends of its pins, as the copy's do, and any change of pin,
+obstruction or supply shape from the copy needs the partition routed and
+signed off again. Its timing view must also cover the SS and FF corners,
+since the kit's view is typical only and every figure that rests on it is an
+estimate.
 
 Timing models against the netlist
 ---------------------------------
@@ -452,25 +599,41 @@ inputs at SS are the netlist's as much as the view's.
 Not signed off
 --------------
 
-Neither level has passed sign-off. The last full sign-off of the partition
-(run 16, at 64 reorder entries) failed only on the items that stand in
-``signoff/pending``:
+The partition passed sign-off in attempt 4 of run 25 (SIGNOFF PASS, 28 checks
+passed, ``build/so/part_full``), with setup +32.4 ps at SS, hold +5.8 ps at
+FF, IR drop 0.38% and 29 of 30 mutants caught. The top's layout of that
+attempt routes with no router violation. Its detailed routing ended with
+none, the routed repair added 1,847 cells and routed them again to none, and
+the layout tool's final report extracted the top and wrote its GDS.
 
-* the gate-level runs of the top-level testbench, 12 runs on the synthesized
-  and 12 on the routed netlist, each of which failed at 0 ns from random
-  (seeds 2 and 3) and all-ones register states on the top assertion
-  ``credit_for_live_row`` before any reset. Commit bff45a2 makes the top's assertions wait for the
-  reset pin as well, and sign-off has not been run again since;
-* the mutants, of which 22 of 30 (73.3%) were caught against at least 85%.
-  Most survivors lay in reorder entries that four tile slots left unused,
-  which the 16 slots now reach, and the others in the reset of ``done_valid``
-  and the row-write hold.
+The top's sign-off verdict is given in the README.
 
-Beyond that list, these steps have no recorded run:
+The items that stand in ``signoff/pending`` are open:
 
-* the partition at 32 reorder entries, from layout to sign-off;
-* detailed routing of the top, which has not closed (run 17);
-* the top's IR analysis and its sign-off;
-* flat timing of the top over the routed partitions, and the scan shift
-  simulation of the routed top;
-* ``make handoff`` after a full sign-off of both levels.
+* The DRC deck's verdict on the top's GDS of attempt 4 is awaited. The deck
+  last judged the top in run 23 (643 violations in 325 of 1,624 windows), on
+  a layout that the router had left with violations.
+* The top missed setup at SS in ``func`` by 66.5 ps over 482 of 94,102
+  endpoints in run 26, worst from ``u_store.g_part[3].rows[1][18]`` to
+  ``u_store.g_lane[0].g_entry[7].entry_line[13]``, a path of 898 ps on which
+  seven hold cells of the layout's repairs take 548 ps. Hold was met at both
+  corners in both modes. The routed repair of attempt 4 read -76.9 ps on its
+  own extraction, and the three cures tried in runs 25 and 26 did not close
+  the miss.
+* The top has no row in ``runs/signoff.csv``, which the sign-off writes only
+  for a level that passes.
+* The top's flat timing over its eight routed partitions last ran in run 23,
+  on the layout of run 22, and missed setup by 553.8 ps at SS in ``func`` and
+  hold by 24.4 ps at SS and 22.5 ps at FF.
+* Every other M6 track over a partition is reserved for the top, where the
+  requirements name every third. With every third track the top's clock
+  branches ran round the strips and its tree spread by 350 ps on the global
+  routes (run 24).
+
+Beyond that list, these steps of ``make signoff`` follow the top's sign-off
+and have no result on attempt 4 yet: the withdrawn-shape checks of both
+levels, ``make handoff``, and the project's own checks (SLVT share, flat
+timing, clock report, scan shift and the four-state run). The figures of
+these notes that such a step gives are marked with the earlier run they come
+from. Every figure that rests on the register file's stand-in abstract and
+typical-only timing view stays an estimate until a real macro replaces it.
