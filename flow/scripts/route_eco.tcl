@@ -74,6 +74,175 @@ if {[info exists ::env(ECO_FREE_SCAN_EN)] && $::env(ECO_FREE_SCAN_EN)} {
 }
 set slew_slack [report_slack before]
 
+# hold cells that the routed wires no longer need
+# The hold repairs after the tree and on global routes read a tree that arrives
+# later at the gated store registers than it does on the routed wires, and put
+# their cells on the segments that the long paths into the same registers
+# share (top run 27: 157 ps of hold slack left at FF on the worst setup path,
+# behind 163 ps of hold cells). A hold cell on a path near a setup miss is taken
+# out, endpoint side first, where the hold slack through it at each corner
+# exceeds an upper bound of its delay there and the margin.
+proc worst_slack_of {paths} {
+    set worst 1e6
+    foreach path $paths {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
+}
+proc hold_cell_delay_bound {master corner} {
+    set bounds {slow {HB1 60 HB2 95 HB3 125 HB4 145 BUF 45} fast {HB1 22 HB2 32 HB3 42 HB4 62 BUF 20}}
+    foreach {prefix bound} [dict get $bounds $corner] {
+        if {[string match $prefix* $master]} {
+            return $bound
+        }
+    }
+    return -1
+}
+proc hold_slack_through {pin corner} {
+    return [worst_slack_of [find_timing_paths -path_delay min -corner $corner -through $pin]]
+}
+proc recover_hold_cells {setup_bound margin} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                     -slack_max $setup_bound] {
+        foreach pin [[$end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || ![$pin is_driver]} {
+                continue
+            }
+            set name [get_full_name $inst]
+            if {![string match hold* $name] || [lsearch -exact $candidates $name] >= 0} {
+                continue
+            }
+            lappend candidates $name
+        }
+    }
+    set removed 0
+    foreach name $candidates {
+        set inst [get_cells -quiet $name]
+        if {[llength $inst] != 1} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        set output [get_pins $name/Y]
+        set keep 0
+        foreach corner {slow fast} {
+            set bound [hold_cell_delay_bound $master $corner]
+            if {$bound < 0 || [hold_slack_through $output $corner] - $bound < $margin} {
+                set keep 1
+                break
+            }
+        }
+        if {!$keep} {
+            remove_buffers $inst
+            incr removed
+        }
+    }
+    puts "eco: hold cells on paths within $setup_bound ps of a setup miss: [llength $candidates], removed $removed"
+    return $removed
+}
+
+# capture clocks moved later by a buffer at the register
+# The tree reaches some registers up to 100 ps before the registers that feed
+# them (top run 27: u_tile.new_ready_kept at 526 ps behind a launch at 628 ps),
+# and no sizing makes up a miss of that kind. A register or clock gate that
+# misses setup gets buffers in front of its clock pin, one at a time, while the
+# paths launched behind that pin and the hold paths into it keep the margin at
+# each corner.
+# the registers that a clock gate reaches through clock buffers and gates
+proc clocked_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[$load findITerm GCLK] ne "NULL"} {
+                if {$pin eq "CLK"} {
+                    lappend nets [[$load findITerm GCLK] getNet]
+                }
+            } elseif {$pin eq "CLK"} {
+                lappend registers [$load getName]
+            } elseif {$pin eq "A" && [$load findITerm Y] ne "NULL"} {
+                lappend nets [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+proc clock_room {registers data} {
+    set pins [concat [get_pins -quiet [lmap name $registers {string cat $name /D}]] [list $data]]
+    set room [worst_slack_of [find_timing_paths -path_delay max -from [get_cells $registers]]]
+    foreach corner {slow fast} {
+        set room [expr {min($room, [worst_slack_of [find_timing_paths -path_delay min -corner $corner -to $pins]])}]
+    }
+    return $room
+}
+proc drop_clock_buffer {buffer clock} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    set source [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    $clock disconnect
+    $clock connect $source
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+proc skew_capture_clocks {margin} {
+    set moved 0
+    set buffers 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0] {
+        set data [lindex [[$end path] pins] 0]
+        set inst [$data instance]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [get_full_name $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[string match */D [get_full_name $data]] && [$db_inst findITerm GCLK] eq "NULL"} {
+            set registers [list $name]
+        } elseif {[string match */ENA [get_full_name $data]] && [$db_inst findITerm GCLK] ne "NULL"} {
+            set registers [clocked_registers $db_inst]
+        } else {
+            continue
+        }
+        if {[llength $registers] == 0 || [llength $registers] > 600} {
+            continue
+        }
+        set clock [$db_inst findITerm CLK]
+        lassign [$db_inst getLocation] x y
+        set count 0
+        while {$count < 6} {
+            set slack [worst_slack_of [find_timing_paths -path_delay max -to $data]]
+            if {$slack >= $margin} {
+                break
+            }
+            set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+                -load_pins [get_pins $name/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_skew -net_name clock_skew]]
+            if {[clock_room $registers $data] < $margin ||
+                [worst_slack_of [find_timing_paths -path_delay max -to $data]] <= $slack} {
+                drop_clock_buffer $buffer $clock
+                break
+            }
+            incr count
+            incr buffers
+        }
+        if {$count > 0} {
+            incr moved
+        }
+    }
+    puts "eco: capture clocks moved later: $moved registers and gates, $buffers buffers"
+}
+
 # repair what the estimates missed, then route the changed nets
 # Nets of 100 um and more that passed the repair on global routes can still
 # reach the slew limit on extracted wires, so slew is repaired here with a
@@ -84,6 +253,14 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     $slew_slack < $slew_margin / 100.0} {
     set cells [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental
+    if {[info exists ::env(ECO_HOLD_RECOVERY)] && $::env(ECO_HOLD_RECOVERY)} {
+        recover_hold_cells $::env(ECO_HOLD_RECOVERY_SETUP) [expr {2 * $margin}]
+        report_slack recovered
+    }
+    if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)} {
+        skew_capture_clocks [expr {2 * $margin}]
+        report_slack skewed
+    }
     scan_en_free
     repair_design -slew_margin $slew_margin
     scan_en_held

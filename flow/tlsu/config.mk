@@ -82,6 +82,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 # routed repair, timed on extracted wires, by the partition's script
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 20
+# hold cells taken back and capture clocks moved later on the routed wires
+# (run 27); off in the release run
+export ECO_HOLD_RECOVERY ?= 0
+export ECO_HOLD_RECOVERY_SETUP = 20
+export ECO_CLOCK_SKEW ?= 0
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
