@@ -9,8 +9,10 @@ on the south. Its ports, registers, ordering rules and reset behaviour are
 specified in the TLSU interface, and its structure in the TLSU design
 specification. These notes give what the chip needs to place, connect, clock,
 power and test the block, and what is still open. Each figure names the run
-it comes from. Most come from attempt 4 of run 25, a ``make signoff`` from a
-clean checkout of commit 6a33af4, whose layouts are the ones in sign-off.
+it comes from. Most come from the release run (attempt 5 of run 25), a
+``make signoff`` from a clean checkout of commit 24898a9, whose layouts are the
+ones in sign-off. Its layouts, repairs and sign-off figures equal those of
+attempt 4 (commit 6a33af4) wherever both reported them.
 
 Hand-off views
 --------------
@@ -130,7 +132,7 @@ the block's insertion delay. A port register clocked away from the mean takes
 the difference out of its port's budget, and the sign-off holds every port
 register within 5% of the period (45.45 ps in ``func``) of the mean.
 
-The sign-off of the partition in attempt 4 (``build/so/part_full``, check
+The sign-off of the partition in the release run (``build/so/part_full``, check
 ``clocks``) gives these figures for ``clk_core`` behind the partition's clock
 pin, in ``func``:
 
@@ -144,7 +146,7 @@ port register furthest from the mean (of 1,390)  +22.4 ps +20.0 ps +18.4 ps
 The furthest port register is ``u_rob.line_data[302]`` at every corner. The
 top aligns the branch to the partitions' clock pins to its own registers'
 mean arrival less 330 ps, so that both levels count their budgets from nearly
-the same edge. In attempt 4 the flow aligned the branch after the top's clock
+the same edge. In the release run the flow aligned the branch after the top's clock
 tree and again on the global routes, each time with two buffers at its root.
 Its estimates at SS were:
 
@@ -179,7 +181,7 @@ design specification derives under Floorplan. The block routes signals on M1
 to M7 and carries its supply on M8 and M9, with the bumps on M9, so no chip
 routing layer is free over it and signals reach it only at its edge pins.
 
-The pins of the final layout of attempt 4 (``build/tlsu/final/tlsu.def``) are
+The pins of the final layout of the release run (``build/tlsu/final/tlsu.def``) are
 counted below by edge and layer. The ports have not changed since run 09.
 
 ====== ====================================== ====== ===== ====== ======
@@ -216,7 +218,7 @@ Inside the block the partitions stand in two rows of four. The north row
 grid falls on the top's after the flip. The columns start at x = 30.000,
 87.792, 145.584 and 203.376 um, 12 um apart.
 
-The partition is 45.792 x 220.32 um. Its pins in the abstract of attempt 4
+The partition is 45.792 x 220.32 um. Its pins in the abstract of the release run
 (``build/tlsu_part/final/tlsu_part.lef``) are given below by edge in the
 partition's own frame. After placement the north edge faces the outer strip
 and the south edge the central channel.
@@ -270,7 +272,7 @@ two straps of its own net on each layer. The grid step
 of its net, at the pad's centre and 6 um to either side, 294 for each net, to
 ``build/tlsu/power_sources.toml``. ``make top-power`` copies them to
 ``signoff/tlsu_power.toml`` for sign-off. The committed file matches the one
-that attempt 4 of run 25 wrote.
+that the release run wrote.
 
 Static IR drop is limited to 2.5% per rail at TT (0.7 V), 0.7% inside a
 partition and 1.8% at the top. The partition is analyzed alone with ideal
@@ -287,18 +289,17 @@ top       1.37%     1.35%     1.8%     ``build/so/top_full/ir/VDD.log``
           (9.62 mV) (9.42 mV)          and ``VSS.log``
 ========= ========= ========= ======== ==================================
 
-Both rows are of attempt 4 of run 25. The two levels together drop 1.75% on
-VDD and 1.72% on VSS, within the 2.5%. The top's figures are those of the
-analysis logs of its ``ir`` check, and the check's verdict comes with the
-top's sign-off report when the run ends. Attempt 3, on the layout before the
-return-bus repeaters, read 1.37% and 1.34% at the top.
+Both rows are of the release run, whose ``ir`` check passed at both levels.
+The two levels together drop 1.75% on VDD and 1.72% on VSS, within the 2.5%.
+Attempt 3, on the layout before the return-bus repeaters, read 1.37% and
+1.34% at the top.
 
-On the workload of the testbench at TT the partition of attempt 4 takes
+On the workload of the testbench at TT the partition of the release run takes
 79.0 mW, of which 72.4 mW is its eight register files (check ``power``). The
 analysis counts for each of them the 3 mW of the partition's limits file and
 the power that the macro's Liberty gives its pins, so every power and IR
 figure that rests on the register files is an estimate. The top's IR analysis
-of attempt 4 draws 685 mW in all, 0.98 A at 0.7 V, which comes to 20.0 mA on
+of the release run draws 685 mW in all, 0.98 A at 0.7 V, which comes to 20.0 mA on
 average for each of the 49 VDD bumps and likewise for the VSS bumps. The
 power check's own figure comes with the top's sign-off report.
 
@@ -315,7 +316,7 @@ which the ``func`` constraints time. A shift leaves the reset logic and every
 other register as loaded, so both resets must be applied after a test before
 the block is used.
 
-The lengths below are those of the stitch logs of attempt 4 of run 25, in the
+The lengths below are those of the stitch logs of the release run, in the
 global placement of each level.
 
 ========= ========== ===================================== ==================
@@ -405,7 +406,7 @@ and inside the end-of-line keep-out of the pins beside them, and with it 3,072
 violations at the bank pins did not close in detailed routing (run 15). The
 copy starts the 88 rails at x = 0.120 um, 0.096 um past the pins, and keeps
 the kit's pins, size and obstructions (M4 blocked from x = 0.100 um). With it
-the partition of attempt 4 of run 25 routes with no violation.
+the partition of the release run routes with no violation.
 
 A real register file's abstract must be checked against this copy before it
 replaces the kit's. Its M4 supply shapes must start at least 0.096 um past
