@@ -42,7 +42,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   TOP_PLACE_REPAIR_TOOL_TCL=$(ROOT)/tools/top_place_repair.tcl \
   TOP_CLOCK_TREE_TOOL_TCL=$(ROOT)/tools/top_clock_tree.tcl
 
-.PHONY: top-rtl top-views top-synth top-units top-cells top-place top-check top-image top-early top-route-trial
+.PHONY: top-rtl top-views top-synth top-equiv top-units top-cells top-place top-check top-image top-early top-route-trial
 .PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image top-final-views
 
 # the fast and typical views and the GDS exist only once the partition is routed,
@@ -83,6 +83,41 @@ top-synth:
 	set -o pipefail; cd $(TOP_RTL) && gatesyn $(TOP_SYNTH_OPTIONS) \
 	  --stages $(TOP_BUILD)/synth/stages --stat $(TOP_BUILD)/synth/cells.rpt \
 	  -o $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+
+# the synthesized netlist proved against the RTL, with the partition as a box;
+# two clocks, so the job leaves crossings to the sign-off's crossings check.
+# The stages name the partition without its ports, so each gets the box.
+TOP_EQ := $(or $(realpath $(BUILD)),$(BUILD))/tlsu/eqcheck
+
+top-equiv:
+	test -f $(TOP_RTL)/commit.txt
+	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
+	cd $(TOP_RTL) && gatesyn ref --top tlsu $(addprefix --lib ,$(TOP_LIBS)) --blackbox tlsu_part \
+	  --findings $(TOP_EQ)/in/ref.findings -o $(TOP_EQ)/in/ref.v -f rtl/top.f
+	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQ)/in/stages
+	for stage in $(TOP_EQ)/in/stages/*.v; do cat $(TOP_EQ)/in/ref.v.boxes >> $$stage; done
+	cp $(TOP_NETLIST) $(TOP_EQ)/in/synth.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/synth.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'tlsu'" \
+	  "verilog_design2_top: 'tlsu'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(TOP_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {rst_core_n: 0, apb_presetn: 0}" \
+	  "reset_cycles: 4" \
+	  "hints: ['in/stages']" \
+	  "threads: $(TOP_THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: synth.json" \
+	  "log_file: synth.log" > $(TOP_EQ)/synth.yaml
+	cd $(TOP_EQ) && eqcheck --config synth.yaml
 
 # The same synthesis with every module kept as written, for the cells and flops
 # of each unit. Kept apart, the units add up to some 1.5% more cells than the
