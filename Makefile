@@ -25,8 +25,9 @@ check-selftest:
 -include model/model.mk
 -include tests/formal/formal.mk
 
+# the placed DEF is written by part-place alone, which make signoff does not run
 part-withdrawn:
-	python3 scripts/check_withdrawn.py $(PART_NETLIST) $(PART_RESULTS)/3_place.def $(wildcard $(PART_FINAL)/tlsu_part.def)
+	python3 scripts/check_withdrawn.py $(PART_NETLIST) $(wildcard $(PART_RESULTS)/3_place.def) $(wildcard $(PART_FINAL)/tlsu_part.def)
 
 top-withdrawn:
 	python3 scripts/check_withdrawn.py $(TOP_NETLIST) $(TOP_PLACED_DEF) $(wildcard $(TOP_BUILD)/final/tlsu.def)
