@@ -32,3 +32,11 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 24-chain-through-partitions (t24c: clock branch aligned),93988a8 (netlist 0615d21),tlsu,global route,-34.4,,,780,,,
 24-chain-through-partitions (t24d: chain tracks closed),93988a8 (netlist 0615d21),tlsu,global route,-219.5,,-70.6,670,,,
 24-chain-through-partitions (t24g: every other track reserved),93988a8 (netlist 0615d21),tlsu,detailed route,-76.7,,,1275,0,,
+25-make-signoff (attempt 5; release run),24898a9,tlsu_part,sign-off (passed),32.4,0.0,5.8,616,0,10088.9,28111
+25-make-signoff (attempt 5; release run),24898a9,tlsu,sign-off (failed),-66.6,-9829,10.1,979,0,159953.4,164340
+26-top-return-repeaters (26a: repeaters in every channel),0e89ddd (with 506d03d),tlsu,sign-off --only slack and electrical,-66.5,,,979,,,
+26-top-return-repeaters (26b: SLVT in the repairs),0e89ddd,tlsu,global route (stopped),-192.5,,,,,,
+26-top-return-repeaters (26c: hold cells off failing paths),598d3be,tlsu,routed repair (flow's timing),-77.0,,11.1,979,0,,
+27-top-routed-skew (exp1: hold cells taken back),before baa9362,tlsu,routed repair (flow's timing),-76.8,-7408,11.1,979,0,,
+27-top-routed-skew (exp2: both steps with a delay estimate),before baa9362,tlsu,routed repair (flow's timing),-55.7,-1239,11.1,979,0,,
+27-top-routed-skew (exp4: both steps as committed),baa9362,tlsu,routed repair (flow's timing),-39.3,-566,11.1,979,0,,

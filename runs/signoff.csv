@@ -1,4 +1,22 @@
 name,figure,value
+tlsu,bench_cycles,5403
+tlsu,bench_lines_per_cycle_miss,2
+tlsu,bench_return_latency_max,9
+tlsu,bench_rob_entries,32
+tlsu,bench_rows_in_flight_max,16
+tlsu,bench_store_tile_cycles_aligned,8
+tlsu,bench_store_tile_cycles_unaligned,16
+tlsu,bench_tile_cycles_aligned,8
+tlsu,bench_tile_cycles_unaligned,16
+tlsu,cell_area_um2,28101.8
+tlsu,core_area_um2,158117
+tlsu,die_area_um2,159953
+tlsu,hold_slack_ns,0.010127
+tlsu,period_ns,0.909
+tlsu,power_mw,684.768
+tlsu,setup_slack_ns,-0.066589
+tlsu,synth_cells,107133
+tlsu,wire_length_um,2.20377e+06
 tlsu_part,bench_cycles,5403
 tlsu_part,bench_lines_per_cycle_miss,2
 tlsu_part,bench_return_latency_max,9
