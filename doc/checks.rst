@@ -210,40 +210,37 @@ fail. ``MODEL_INPUTS`` names a folder laid out as the copied inputs, with
 What has run
 ------------
 
-``make own-checks`` ran on the partition's full sign-off run and on the top's
-first full sign-off run (run 23, the layout of run 22), with the results
-below, and ended with 4 checks passed and ``flat-timing`` failed. The top's
-floorplan and scan check (``make top-check``) passed its 64 items on the
-placement of run 22. Each check was also seen failing on a bad input in ``make
-check-selftest``.
+``make own-checks`` ran at the end of the release run (run 25, attempt 5) on
+both levels' sign-off folders, with the results below. Each check was also
+seen failing on a bad input in ``make check-selftest``.
 
 ============== ================================== ==================================
 check          partition                          top
 ============== ================================== ==================================
-vt-share       pass, SLVT 1.8%                    pass, SLVT 0.0%
-flat-timing    pass in both modes, setup +16.3    fails: setup -553.8 ps at SS in
-               ps at SS, hold +8.5 ps at FF       ``func``, hold -24.4 ps at SS and
-                                                  -22.5 ps at FF in both modes
-clock-report   insertion 305.6 to 373.9 ps at     insertion 562.8 to 630.7 ps at
-               SS, port register spread 61.7 ps   SS, port register spread 46.2 ps
-scan-shift     pass, 4 chains of 1,157 to 1,158   pass, 41 chains of 80 to 2,913
-               flops                              flops
-xcheck         (the top's RTL)                    pass, 390 cycles, no unknown
-                                                  control output
+vt-share       pass, SLVT 11.0% of 28,111 cells   pass, SLVT 0.0% of 164,340 cells
+flat-timing    pass in both modes, setup +30.7    fails: setup -79.8 ps at SS in
+               ps at SS, hold +5.8 ps at FF       ``func`` (TNS -17.15 ns); hold
+                                                  +24.2 ps at SS and +5.8 ps at FF,
+                                                  shift setup +398.0 ps
+clock-report   insertion 331.9 to 367.2 ps at     insertion 547.1 to 650.4 ps at
+               SS, port register skew 34.9 ps     SS, port register skew 60.4 ps
+scan-shift     pass, 4 chains of 1,157 to 1,158   the 9 chains traced match the
+               flops                              stitch log; the shift had not
+                                                  reported when this was written
+xcheck         (the top's RTL)                    not reported when this was
+                                                  written
+model-check    not reported when this was         not reported when this was
+               written (run 26a: fails on 11      written (run 26a: passes)
+               ports, Timing models)
 ============== ================================== ==================================
 
-The top's flat timing reads the same nets that the router left shorted as the
-sign-off run does, and its setup figure is the same. Its hold figure is worse
-than the sign-off run's (-6.7 ps at FF) because it times the paths into the
-partitions over their routed netlist and wires rather than their timing views.
-The scan shift also passed on the top's routed netlist before the sign-off run
-(``scan-shift-netlist``, 41 chains of 80 to 2,913 flops).
-
-``model-check``, added later, has not run within ``own-checks``. It ran on the
-layout of run 26a with ``MODEL_INPUTS`` and the top's views written for it,
-passed at the top and failed at the partition, on eleven ports whose view is
-10 to 25 ps optimistic in hold. The figures stand in TLSU integration notes,
-Timing models against the netlist.
+The top's flat setup miss is the sign-off's miss (-66.6 ps by the
+partitions' timing views) read through the partitions' netlists and wires.
+Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of
+run 22 (run 23), is now met, and its worst hold paths lie inside the
+partitions. The clock report's port register skew is the spread of the
+registers on port paths, which the sign-off's own limit (5% of the period
+from the mean) judges separately.
 
 Surviving mutants
 -----------------

@@ -157,21 +157,24 @@ after the clock tree  620.7 ps                286.0 ps
 global routes         673.9 ps                333.4 ps
 ===================== ======================= ======================
 
-The top's sign-off figures of attempt 4, the mean arrival and the port
-register furthest from it at each corner, come with its report
-(``build/so/top_full/report.json``) when the run ends.
+The top's ``clocks`` check did not finish in the release run, because the
+constraint audit that it rests on ran past its 180-minute time-out, so the
+sign-off gives no such figures for the top.
 
-The project's clock report (Own sign-off checks, Clock report) runs after the
-top's sign-off and has not yet run on attempt 4. Its last figures come from
-``make own-checks`` in run 23, on earlier layouts of both levels (the top of
-run 22). They are given here for their size only.
+The project's clock report (Own sign-off checks, Clock report) ran at the end
+of the release run on both levels' sign-off folders:
 
-========== ============================= ===================================
-level      insertion delay at SS         spread of the port registers at SS
-========== ============================= ===================================
-partition  305.6 to 373.9 ps             61.7 ps
-top        562.8 to 630.7 ps             46.2 ps
-========== ============================= ===================================
+========== ====== ============================= ==========================
+level      corner insertion delay, mean         skew of the port registers
+========== ====== ============================= ==========================
+partition  SS     331.9 to 367.2 ps, 344.4 ps   34.9 ps
+partition  FF     185.9 to 220.2 ps, 199.4 ps   29.8 ps
+top        SS     547.1 to 650.4 ps, 578.4 ps   60.4 ps
+top        FF     330.7 to 420.4 ps, 357.6 ps   41.0 ps
+========== ====== ============================= ==========================
+
+The top's figures count its own 44,171 registers of ``clk_core``. ``pclk``
+reaches its 80 registers in 120.8 to 126.7 ps at SS.
 
 Placement and pins
 ------------------
@@ -600,41 +603,49 @@ inputs at SS are the netlist's as much as the view's.
 Not signed off
 --------------
 
-The partition passed sign-off in attempt 4 of run 25 (SIGNOFF PASS, 28 checks
+The partition passed sign-off in the release run (SIGNOFF PASS, 28 checks
 passed, ``build/so/part_full``), with setup +32.4 ps at SS, hold +5.8 ps at
-FF, IR drop 0.38% and 29 of 30 mutants caught. The top's layout of that
-attempt routes with no router violation. Its detailed routing ended with
-none, the routed repair added 1,847 cells and routed them again to none, and
-the layout tool's final report extracted the top and wrote its GDS.
-
-The top's sign-off verdict is given in the README.
+FF, IR drop 0.38% and 29 of 30 mutants caught. The top's layout of that run
+routes with no router violation. Its detailed routing ended with none, the
+routed repair added 1,847 cells and routed them again to none, and the layout
+tool's final report extracted the top and wrote its GDS. The top's sign-off
+ended in SIGNOFF FAIL with 21 checks passed, among them LVS, DRC (no class
+beyond a stock block's in the 325 windows drawn), IR drop, slew, the bench
+and the gate-level runs.
 
 The items that stand in ``signoff/pending`` are open:
 
-* The DRC deck's verdict on the top's GDS of attempt 4 is awaited. The deck
-  last judged the top in run 23 (643 violations in 325 of 1,624 windows), on
-  a layout that the router had left with violations.
-* The top missed setup at SS in ``func`` by 66.5 ps over 482 of 94,102
-  endpoints in run 26, worst from ``u_store.g_part[3].rows[1][18]`` to
+* The top misses setup at SS in ``func`` by 66.6 ps over 485 of 94,102
+  endpoints, worst from ``u_store.g_part[3].rows[1][18]`` to
   ``u_store.g_lane[0].g_entry[7].entry_line[13]``, a path of 898 ps on which
-  seven hold cells of the layout's repairs take 548 ps. Hold was met at both
-  corners in both modes. The routed repair of attempt 4 read -76.9 ps on its
-  own extraction, and the three cures tried in runs 25 and 26 did not close
-  the miss.
-* The top has no row in ``runs/signoff.csv``, which the sign-off writes only
-  for a level that passes.
-* The top's flat timing over its eight routed partitions last ran in run 23,
-  on the layout of run 22, and missed setup by 553.8 ps at SS in ``func`` and
-  hold by 24.4 ps at SS and 22.5 ps at FF.
+  seven hold cells of the layout's repairs take 548 ps. Hold is met at both
+  corners in both modes (+10.1 ps at FF). The routed-repair steps of run 27
+  read -39.3 ps by the flow's own timing and are not part of the release.
+* The top's rtl check left 40,920 registers unmatched to the RTL, after it had
+  passed on the same RTL and netlist in attempt 4. Its cause is not
+  established, and the equivalence job ``top-equiv`` ended undecided.
+* The top's routing check found 2,712 shorts and 207 spacing violations on
+  M5 at the partitions' outer edges, between the top's wires and the M5
+  shapes of the partition's final abstract. An integrator's router that reads
+  that abstract will see the same conflicts at those edges.
+* The constraint audit behind the top's clocks, sdc, constrained and
+  exceptions checks did not finish within 180 minutes.
+* The top's flat timing over its eight routed partitions (``make
+  own-checks`` in the release run) misses setup by 79.8 ps at SS in
+  ``func``, the miss above read through the partitions' netlists. Its hold
+  is met, +24.2 ps at SS and +5.8 ps at FF, both inside the partitions.
+* The model check of the timing views (``model-check``) had not reported
+  on the release run when these notes were written. Its figures below are
+  those of run 26a, a layout of the top before the routed repair read slew
+  with ``scan_en`` free, and its partition rows stand in the pending list.
 * Every other M6 track over a partition is reserved for the top, where the
   requirements name every third. With every third track the top's clock
   branches ran round the strips and its tree spread by 350 ps on the global
   routes (run 24).
 
-Beyond that list, these steps of ``make signoff`` follow the top's sign-off
-and have no result on attempt 4 yet: the withdrawn-shape checks of both
-levels, ``make handoff``, and the project's own checks (SLVT share, flat
-timing, clock report, scan shift and the four-state run). The figures of
-these notes that such a step gives are marked with the earlier run they come
-from. Every figure that rests on the register file's stand-in abstract and
-typical-only timing view stays an estimate until a real macro replaces it.
+``make handoff`` did not run within ``make signoff`` in the release run,
+because the partition's withdrawn-shape check stopped on a file that the
+target does not write. It was run by hand on the same build, and the Makefile
+was mended. Every figure that rests on the register file's stand-in abstract
+and typical-only timing view stays an estimate until a real macro replaces
+it.

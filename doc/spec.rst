@@ -1493,6 +1493,72 @@ routing layers                   partition M1 to M6, top M1 to M7, power on
 withdrawn macro                  no ``fakeram7_64x256`` at either level
 ================================ =============================================
 
+Where each requirement is met
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target, hand-over item and known risk of the customer's requirements,
+with the place where it is met or missed. The release run is attempt 5 of run
+25, a ``make signoff`` from a clean checkout, and its figures are the sign-off
+command's unless a project check is named.
+
+======================================= ============================================ ==============================
+requirement                             result                                       where, run
+======================================= ============================================ ==============================
+setup in both modes at SS, 30 ps        partition +32.4 ps; top -66.6 ps in          sign-off ``slack``, release
+uncertainty                             ``func`` on 485 of 94,102 endpoints (open)   run; run 27 for the cure
+hold in both modes at SS and FF, 8 ps   met at both levels; partition +5.8 ps at FF  sign-off ``slack``, release
+uncertainty                                                                          run
+return latency at most 12 cycles,       9 cycles at both levels                      bench ``workload``, release
+unchanged by the rebank                                                              run
+store-order check in one cycle          one cycle by design (Order check), and the   bench ``order``, release run;
+                                        order check's registers are not among the    run 27
+                                        top's setup misses by the flow's timing
+SLVT at most 32% at each level          partition 11.0%, top 0.0%                    ``vt-share``, release run
+input delays: L1D return 360 ps, core   constrained as given (Top port budgets);     sign-off ``slack``, release
+descriptor and snoop 450 ps             the top's miss includes paths from           run; run 27
+                                        ``core_desc_bytes`` by the flow's reading
+output delays: L1D store data 400 ps,   constrained as given; the top's miss         sign-off ``slack``, release
+TRF write 360 ps                        includes a few ``l1d_st_data`` bits by the   run; run 27
+                                        flow's reading
+partition starting utilization 50%      50%, outline 10,089 um2 (goal 10,200 um2)    ``make part-check`` in CI,
+                                                                                     sign-off goals
+plain channels at most 12 um            12.0 um                                      Floorplan, ``make top-check``
+static IR drop 2.5% per rail            partition 0.38%, top 1.37% VDD and 1.35%     sign-off ``ir``, release run
+                                        VSS, 1.75% in all against 2.5%
+no instance of the withdrawn shape      none at either level                         sign-off ``macros``, withdrawn
+                                                                                     check, macro map, release run
+two lines a cycle; a 16-row tile in 16  16 and 8 cycles for loads and for stores     bench ``workload``, sign-off
+cycles unaligned, 8 aligned                                                          goals, release run
+reorder entries 64 planned, 32 to 128   32 entries, with 2.0 lines a cycle held      bench ``misses``, release run
+accepted                                over long misses
+at least 64 lines per partition, eight  eight ``fakeregfile_128x64`` per partition,  macro map, release run
+128x64 1R1W macros                      128 lines
+3 mW per 128x64 for IR                  3.0 mW per macro on top of its Liberty       sign-off ``power`` and ``ir``
+                                        power (about 9 mW in all)
+clk_core 1.1 GHz at SS; pclk 100 MHz    both constrained; the crossings pass         sign-off ``crossings``,
+asynchronous                                                                         release run
+scan shift at 100 MHz, full scan, clock shift mode timed at both levels; 4 partition sign-off ``slack``,
+gating                                  chains and 41 top chains shift               ``scan-shift``, release run
+top a rectangle, partitions in two rows 279.180 x 572.940 um, rows of four           Floorplan, macro map
+of four
+edges: L1D west, TRF east, core north,  as required                                  integration notes, Placement
+APB and scan south                                                                   and pins, release run
+layers: partitions M1 to M6, top M1 to  as required; the top's routing check found   sign-off ``routing``,
+M7, power on M8 and M9                  2,919 M5 violations at the partitions' edges release run (open)
+every third M6 track over a partition   every other track is reserved (open)         pending ``reserved-tracks``,
+reserved for the top                                                                 run 24
+risk: aligners and macro pin fields     the partition routes with no violation and   sign-off ``drc``,
+congest the partition                   passes DRC                                   ``routing``, release run
+risk: the SRAM read, its wire and bank  partition setup met (+32.4 ps)               sign-off ``slack``, release
+select in one cycle                                                                  run
+risk: two addresses fan out to 16       one cycle, registers not among the top's     bench ``order``, release run;
+comparators                             setup misses by the flow's timing            run 27
+hand-over: GDS, LEF and timing model at built at both levels, with netlist, SPEF     ``make handoff`` by hand on
+both levels, macro map, limits          and SDC                                      the release run's build
+done when both levels sign off          partition SIGNOFF PASS; top not signed off   release run; Open items in
+                                        (SIGNOFF FAIL)                               the release note
+======================================= ============================================ ==============================
+
 Top port budgets in ``func``. In ``shift`` every port takes 4.0 ns each way.
 Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF.
 

@@ -132,8 +132,8 @@ step                                        ends after   result
 partition flow to GDS, views and picture    3 min        clean route
 partition sign-off (beside the top's flow)  17 min       SIGNOFF PASS, 28 checks
 top flow to GDS, grid sources, picture      17 min       no router violation
-top sign-off (four jobs)                    (running)
-withdrawn shapes, hand-off views, own       (running)
+top sign-off (four jobs)                    cut off      see below
+withdrawn shapes, hand-off views, own       not reached
 checks
 =========================================== ============ ==========================
 
@@ -146,7 +146,9 @@ runs/signoff.csv with the same values. The top's routed repair read:
    eco: 1847 cells added
    eco: after setup_wns_ps -76.9 hold_wns_ps slow 26.1 fast 11.1 slew_pins_over 0 slew_slack_pct 6.8
 
-The top's sign-off gave, as far as it has reported:
+The machine was shut down about 135 minutes into the top's sign-off, while
+its DRC had judged 153 of 325 windows, and the build folder was lost with it.
+The top's sign-off gave, as far as it had reported:
 
 ::
 
@@ -160,3 +162,94 @@ The top's sign-off gave, as far as it has reported:
 The other checks passed: lock, size, design, structure, crossings, equiv,
 bench, coverage, placement, grid, power, macros, parasitics, corners and
 gatesim. The static drop is 1.37% on VDD and 1.35% on VSS.
+
+Attempt 5 (commit 24898a9), the release run
+-------------------------------------------
+
+This attempt ran on the scripts of attempt 4, with one change to the target
+itself: a failing hand-off step no longer stops the own checks, and the
+target's status keeps the first failure. Its steps and times, from the start
+at 15:35:
+
+=========================================== ============ ==========================
+step                                        ends after   result
+=========================================== ============ ==========================
+partition flow to GDS, views and picture    4 min        clean route
+top synthesis                               5 min        107,141 cells
+top placement                               8 min
+top tree and global route                   16 min       979 tracks of overflow
+top detailed route and routed repair        21 min       no router violation
+partition sign-off (beside the top's flow)  21 min       SIGNOFF PASS, 28 checks
+top GDS, grid sources, picture              23 min
+top sign-off (four jobs)                    5 h 52 min   SIGNOFF FAIL, 21 passed
+withdrawn shapes, hand-off views, own       after 6 h    withdrawn check stopped,
+checks                                                   views not built, own
+                                                         checks ran (below)
+=========================================== ============ ==========================
+
+The partition's figures and the top's routed repair equal those of attempt 4:
+
+::
+
+   SIGNOFF PASS tlsu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   eco: before setup_wns_ps -101.3 hold_wns_ps slow 3.3 fast -3.2 slew_pins_over 110 slew_slack_pct -31.4
+   eco: 1847 cells added
+   eco: after setup_wns_ps -76.9 hold_wns_ps slow 26.1 fast 11.1 slew_pins_over 0 slew_slack_pct 6.8
+
+The top's sign-off gave:
+
+::
+
+   PASS  lock, size, design, structure, placement, equiv, bench, crossings,
+         coverage, power, parasitics, electrical, corners, grid, gatesim,
+         macros, ir, lvs, mutants, levels, goals
+   OPEN  slack        35 of 36 items passed, 3300 s
+           fail setup/func/SS: -0.066589 ns (at least 0), u_store.g_part[3].rows[1][18]$_DFFE_PP_/QN
+             to u_store.g_lane[0].g_entry[7].entry_line[13]$_DFF_P_/D; 485 of 94102 endpoints miss, by 9.829 ns in all
+   FAIL  rtl          3 of 6 items passed, 10025 s
+           note: 539 registers of the RTL have no partner: ret_valid[2], ret_valid[1], ...
+           note: 397 registers of the final netlist have no partner: u_gen.g_lane[0].u_lane.cmd_esize[0], ...
+   ERROR sdc, exceptions, constrained, clocks   0 of 1 items passed, 14245 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+   FAIL  drc          3 of 4 items passed, 18858 s
+           fail pending/*: nothing fails under the pending row tlsu:drc: remove the row
+           note: the deck ran on 325 of the die's 1624 windows; --seed draws others
+   FAIL  routing      5 of 7 items passed, 19750 s
+           fail rules/Metal_Spacing/M5: 207 ... _012325_ and inst:u_part7 at 224.700 59.978 um ...
+           fail rules/Short/M5: 2712 ... _044252_ and inst:u_part3 at 242.220 512.684 um ...
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tlsu:record: remove the row
+   SIGNOFF FAIL tlsu (not signed off): 21 passed; failed: rtl, routing, drc, clocks, sdc,
+     constrained, exceptions, record; open: slack
+
+Hold is met at both corners in both modes (+10.1 ps at FF). The DRC deck
+found nothing beyond the classes that stock blocks break, so the DRC row of
+the pending list was stale, and the sign-off now writes the top's figures to
+``runs/signoff.csv`` although the level fails, so the record row was stale
+too. Both rows are taken out. The rtl check passed in attempt 4 on the same
+RTL and the same netlist; here it matched almost no register of the top to
+the RTL, and its cause is not established. The routing check had not reported
+in any earlier attempt. Its 2,919 violations lie at the partitions' outer
+edges, about 360 at each partition, where the top's wires meet the
+partition's M5 shapes in the final abstract that the check reads, while the
+router worked against the M6-narrowed copy and reported none. The constraint
+audit, which timed out at 60 minutes in run 23, timed out at 180 minutes here.
+For part of that time the runs of run 27, the non-sign-off steps of CI and a
+top equivalence job ran beside it on the machine's other cores.
+
+After the sign-off the partition's withdrawn-shape check stopped on
+``3_place.def``, which only ``part-place`` writes, and so ``make handoff`` did
+not run. The check now reads the placed DEF only where it exists, and
+``make handoff`` was run by hand on the release run's build: it wrote
+both levels' views in about three minutes, the macro map passed its check (8
+partitions, 64 register files, no withdrawn macro), and the manifest lists 25
+files of 1,871 MB from commit 24898a9. The manifest marks the tree as not
+clean, because the run itself rewrote ``runs/signoff.csv`` and the top's
+picture in the checkout.
+
+The project's own checks: SLVT share passed at both levels (11.0% and 0.0%), flat timing
+passed at the partition and missed setup by 79.8 ps at the top with hold met,
+the clock report gave the insertion delays in the TLSU integration notes, and
+the partition's four chains shifted. The top's scan shift, the four-state run
+and the model check had not reported when this record was written (Own sign-off
+checks, What has run).

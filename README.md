@@ -11,40 +11,47 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-**Status: not signed off.** The figures below come from one `make signoff`
-run from a clean checkout of commit 6a33af4 (run 25, attempt 4), whose RTL is
-the RTL freeze at 840b5e2. The partition `tlsu_part` gives SIGNOFF PASS (28
-checks passed). The top `tlsu` misses setup at SS in `func` by 66.6 ps on 485
-of 94,102 endpoints, and its DRC verdict on the routed GDS was still being
-computed when this was written; every other check of the top reported so far
-passed. Every miss stands in [signoff/pending](signoff/pending) with its
-figure and cause. Later commits changed the hand-off target, tests and
-documents, not the design or its layout scripts.
+**Release 1.0, not signed off at the top.** Every figure below comes from the
+release run, one `make signoff` from a clean checkout of commit 24898a9
+(attempt 5 of run 25), whose RTL is the RTL freeze at 840b5e2. The partition
+`tlsu_part` gives SIGNOFF PASS (28 checks passed). The top `tlsu` gives
+SIGNOFF FAIL with 21 checks passed. It misses setup at SS in
+`func` by 66.6 ps (open); its rtl check left most registers unmatched to the
+RTL; its routing check found 2,919 M5 violations at the partitions' outer
+edges, where the router had reported none; and the constraint audit behind
+the clocks, sdc, constrained and exceptions checks did not finish within 180
+minutes. The drc and record checks failed only on pending rows that nothing
+failed under any more: the DRC deck found no class beyond a stock block's in
+the 325 windows it drew, and the top's figures are now recorded. Every miss stands in [signoff/pending](signoff/pending) with
+its figure and cause, and [doc/release.rst](doc/release.rst) lists what the
+release contains and what stays open. Later commits changed documents, tests
+and optional layout steps that the release run did not use (run 27).
 
 ## Targets and results
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 endpoints (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | met |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF |
 | slew, capacitance | 320 ps at SS | pass | pass |
 | static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
-| return latency | <= 12 cycles | 9 cycles (bench) | |
-| 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | |
-| 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`; 56.42 / 43.58 before the store change) | |
+| return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) |
+| 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
+| 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
+| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check) |
 | LVS | clean | pass | pass |
-| routing (router and sign-off check) | clean | pass | no router violation; the sign-off check not yet reported |
-| DRC | no class beyond a stock block's | pass | not yet reported |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges (open) |
+| DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the two survivors proved to change no output (`make mutant-proofs`) | not yet reported |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,141 synthesized, 164,340 placed |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
-recorded in [runs/signoff.csv](runs/signoff.csv); the top is not recorded,
-since the sign-off writes figures only for a level that passes.
+recorded in [runs/signoff.csv](runs/signoff.csv), and the release run
+recorded the top's there too.
 
 ## What is closed and what is open
 
@@ -54,34 +61,48 @@ ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
 with the row-write chain through the partitions and the store path at two
 lines a cycle; the self-checking testbench (12 runs, with a disjoint-range
 twin for every ordering case); the partition's layout and its sign-off; the
-top's layout to a clean detailed route and GDS, with its return bus repeated
-in every column channel, its chains ordered by clock leaf and its scan ports
-at the chain ends; the top's LVS, IR drop, slew and gate-level runs; the
-project's own checks ([doc/checks.rst](doc/checks.rst)), each seen failing on
-a bad input; CI (below).
+top's layout to a detailed route with no router violation and to GDS, with its
+return bus repeated in every column channel, its chains ordered by clock leaf
+and its scan ports at the chain ends; the top's LVS, DRC, IR drop, slew,
+bench, coverage, mutants and gate-level runs; the project's own checks
+([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
+(below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's setup at SS in `func`, -66.6 ps on 485 endpoints. The worst path
-  carries seven hold cells (548 ps) that the layout's repairs put on segments
-  shared with short paths; three attempts did not close it (runs 25 and 26);
-- the top's DRC verdict on the routed GDS (run 25, attempt 4, not yet
-  reported);
+- the top's setup at SS in `func`, -66.6 ps on 485 endpoints. Three attempts
+  did not close it (runs 25 and 26). A fourth, in the routed repair, takes
+  back hold cells that the routed wires do not need and clocks the capturing
+  registers later; it read -39.3 ps by the flow's own timing and has not been
+  through sign-off (run 27). The misses left are store-port paths whose input
+  and output budgets leave little for one cycle of logic;
+- the top's rtl check, which left 40,920 registers unmatched to the RTL in the
+  release run after passing on the same RTL and netlist in attempt 4; the
+  project's own equivalence job (`make top-equiv`) ended undecided;
+- the top's routing check: 2,919 M5 violations at the partitions' outer
+  edges against the partition's final abstract;
+- the top's constraint audit (clocks, sdc, constrained, exceptions), which did
+  not finish within 180 minutes;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
-- the top's record in runs/signoff.csv, written only for a level that passes;
+- the top's flat timing and the model check of the timing views, with their
+  figures in [signoff/pending](signoff/pending);
 - top mutant 0, argued unreachable but neither caught nor proved
-  ([doc/checks.rst](doc/checks.rst)).
+  ([doc/checks.rst](doc/checks.rst));
+- the hand-off views: in the release run the partition's withdrawn-shape check
+  stopped on a missing placed DEF before `make handoff` ran, which was then run
+  by hand on the release run's build (since fixed in the Makefile).
 
 ## Documents
 
 | document | content |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, registers, ordering and reset behaviour of the top |
-| [doc/spec.rst](doc/spec.rst) | the design specification: units, pipelines, memories, clocks, floorplan, power and the protocol models |
+| [doc/spec.rst](doc/spec.rst) | the design specification: units, pipelines, memories, clocks, floorplan, power, the protocol models and where each requirement is met |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration: views, budgets, placement, power, scan |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration: views, budgets, placement, power, scan, resets |
+| [doc/release.rst](doc/release.rst) | release 1.0: contents, verdicts, open items and weaknesses |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beside the sign-off command |
 | [runs/](runs/) | the table of runs ([runs.csv](runs/runs.csv)) and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
@@ -103,9 +124,11 @@ and the early sign-off of both levels. It ends with a line
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
 `make mutant-proofs`, `make part-final part-views` and the `top-*` targets
-(the layouts), and `make signoff` (every level from the committed files to
-GDS, then the sign-off command and the project's own checks; about two and a
-half hours, see run 25). Build output goes to `build/`, which may be a link to
+(the layouts), `make signoff` (every level from the committed files to GDS,
+then the sign-off command, the hand-off views and the project's own checks;
+about six hours to the end of the top's sign-off in the release run, most of
+it the top's DRC) and `make handoff` (the views alone, from a
+finished `make signoff`). Build output goes to `build/`, which may be a link to
 a cache folder; a stage is redone when the content of its inputs changes.
 
 ## Required tools
