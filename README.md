@@ -22,10 +22,12 @@ edges, where the router had reported none; and the constraint audit behind
 the clocks, sdc, constrained and exceptions checks did not finish within 180
 minutes. The drc and record checks failed only on pending rows that nothing
 failed under any more: the DRC deck found no class beyond a stock block's in
-the 325 windows it drew, and the top's figures are now recorded. Every miss stands in [signoff/pending](signoff/pending) with
-its figure and cause, and [doc/release.rst](doc/release.rst) lists what the
-release contains and what stays open. Later commits changed documents, tests
-and optional layout steps that the release run did not use (run 27).
+the 325 windows it drew, and the top's figures are now recorded. Every miss
+stands in [signoff/pending](signoff/pending) with its figure and cause, and
+[doc/release.rst](doc/release.rst) lists what the release contains and what
+stays open. Later commits changed documents, the withdrawn-shape and hand-off
+steps of `make signoff`, an equivalence job of the top and optional layout steps
+that the release run did not use (run 27).
 
 ## Targets and results
 
