@@ -85,8 +85,10 @@ record        not compared, figures written    figures written; failed on a stal
                                                pending row
 ============= ================================ ========================================
 
-The stale rows of ``drc`` and ``record`` are taken out of the pending list
-after the run. After the sign-off, the partition's withdrawn-shape check
+After the release run, ``signoff run signoff/tlsu_part.toml --release`` on
+its build gave SIGNOFF PASS with 29 checks passed, ``record`` among them,
+since nothing is open at the partition. The stale rows of ``drc`` and
+``record`` are taken out of the pending list after the run. After the sign-off, the partition's withdrawn-shape check
 stopped on a placed DEF that ``make signoff`` does not write, which stopped
 ``make handoff`` too. ``make handoff`` was then run by hand on the release
 run's build, and the Makefile was mended. The project's own checks ran in the

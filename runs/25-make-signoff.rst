@@ -253,3 +253,7 @@ the clock report gave the insertion delays in the TLSU integration notes, and
 the partition's four chains shifted. The top's scan shift, the four-state run
 and the model check had not reported when this record was written (Own sign-off
 checks, What has run).
+
+The partition's release bars were then run on the same build
+(``signoff run signoff/tlsu_part.toml --release``, 35 minutes beside the own
+checks) and gave ``SIGNOFF PASS tlsu_part: 29 passed``.

@@ -14,7 +14,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
 (attempt 5 of run 25), whose RTL is the RTL freeze at 840b5e2. The partition
-`tlsu_part` gives SIGNOFF PASS (28 checks passed). The top `tlsu` gives
+`tlsu_part` gives SIGNOFF PASS (28 checks passed, and 29 with `--release`). The top `tlsu` gives
 SIGNOFF FAIL with 21 checks passed. It misses setup at SS in
 `func` by 66.6 ps (open); its rtl check left most registers unmatched to the
 RTL; its routing check found 2,919 M5 violations at the partitions' outer
