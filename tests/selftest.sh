@@ -44,6 +44,14 @@ expect pass fails_with "u_part1 holds 9 register files" python3 scripts/check_ma
 expect pass fails_with "names fakeram7_64x256" python3 scripts/check_macro_map.py tests/cases/macro_map/withdrawn.tsv
 expect pass fails_with "cannot read" python3 scripts/check_macro_map.py tests/cases/macro_map/missing.tsv
 
+mkdir -p $selftest/abstract
+python3 tests/cases/abstract/make_gds.py $selftest/abstract
+abstract="python3 scripts/check_abstract.py --lef tests/cases/abstract/block.lef --layer M5=50/0"
+expect pass $abstract --gds $selftest/abstract/good.gds
+expect pass fails_with "lie outside the abstract" $abstract --gds $selftest/abstract/bad.gds
+expect pass fails_with "cannot read" $abstract --gds $selftest/abstract/missing.gds
+expect pass fails_with "has no shape on M6" $abstract --gds $selftest/abstract/good.gds --layer M6=60/0
+
 manifest="python3 scripts/handoff_manifest.py --out $selftest/manifest.tsv"
 expect pass $manifest tests/cases/handoff/good --run top-final tlsu/tlsu.v --run signoff tlsu/tlsu.lef \
   --run handoff macro_map.tsv

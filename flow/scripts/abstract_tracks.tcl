@@ -116,6 +116,54 @@ close $handle
 if {![regsub {    LAYER M6 ;\n     RECT [^\n]*;\n} $lef $obstruction lef]} {
     error "abstract: no M6 blockage found in $lef_file"
 }
+
+# M5 at the outer edge
+# The row of M5 pins on the partition's outer (north) edge, one every 0.096 um,
+# is reached by the top straight on M5 from the strip. The partition's own M5
+# wires between those pins keep one spacing from them, so the blockage stops at
+# the pins' foot and keeps one spacing round each pin above it, as the layout
+# does; the one blockage over the whole outline, which also covered the pins and
+# reached 0.023 um past the edge, made every top wire on such a pin a short to
+# the abstract (2,712 shorts on M5 in the release run's routing check, while the
+# top had been routed against this cut-out form). The wide blockage beyond the
+# row's ends keeps a track more from the end pins, since wide shapes take a
+# larger spacing.
+set m5_spacing 0.024
+set wide_spacing [expr {$m5_spacing + 0.048}]
+set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $m5 && [$box yMax] == [[$block getDieArea] yMax]} {
+                lappend edge_pins [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+if {[llength $edge_pins] == 0} {
+    error "abstract: no M5 pin on the outer edge"
+}
+set edge_pins [lsort -real -index 0 $edge_pins]
+set band_bottom [tcl::mathfunc::min {*}[lmap pin $edge_pins {lindex $pin 1}]]
+set m5_obstruction "    LAYER M5 ;\n"
+append m5_obstruction [format "     RECT 0 -0.023 %.3f %.3f ;\n" $width $band_bottom]
+set left 0.0
+set gap $wide_spacing
+foreach pin $edge_pins {
+    lassign $pin x0 y0 x1 y1
+    if {$x0 - $gap > $left + 1e-6} {
+        append m5_obstruction [format "     RECT %.3f %.3f %.3f %.3f ;\n" $left $band_bottom [expr {$x0 - $gap}] [expr {$height + 0.023}]]
+    }
+    set left [expr {$x1 + $m5_spacing}]
+    set gap $m5_spacing
+}
+set left [expr {$left - $m5_spacing + $wide_spacing}]
+append m5_obstruction [format "     RECT %.3f %.3f %.3f %.3f ;\n" $left $band_bottom $width [expr {$height + 0.023}]]
+if {![regsub {    LAYER M5 ;\n     RECT [^\n]*;\n} $lef $m5_obstruction lef]} {
+    error "abstract: no single M5 blockage found in $lef_file"
+}
 foreach name {VDD VSS} {
     lassign [dict get $supply_ports $name] count ports
     if {![regsub "(  PIN $name\n.*?)(  END $name\n)" $lef "\\1[string map {& \\&} $ports]\\2" lef]} {
@@ -127,4 +175,5 @@ puts -nonewline $handle $lef
 close $handle
 puts "abstract: [lindex [dict get $supply_ports VDD] 0] VDD and [lindex [dict get $supply_ports VSS] 0] VSS pins at the strap cuts"
 puts "abstract: $chain_tracks chain tracks closed between their pins"
+puts "abstract: M5 blockage cut round [llength $edge_pins] outer edge pins"
 puts "abstract: M6 blocked in [llength $runs] bands, [expr {([llength $track_y] + 1) / 2}] reserved tracks and [dict size $straps] straps open"

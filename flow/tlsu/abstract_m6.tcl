@@ -4,7 +4,6 @@
 # tracks would still touch it, the reserved tracks keep their distance, and the
 # global router finds the same capacity. A band of one track stays as it is.
 set m6_spacing 0.032
-set m5_spacing 0.024
 
 lassign $argv source target
 set handle [open $source]
@@ -19,49 +18,10 @@ foreach line $lines {
   }
 }
 
-# outer edge pins
-set pin_layer ""
-set in_obs 0
-set edge_pins {}
-foreach line $lines {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obs 1
-  } elseif {!$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} {
-  } elseif {!$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-    if {$pin_layer eq "M5" && abs($y1 - $height) < 1e-6} {
-      lappend edge_pins [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-set edge_pins [lsort -real -index 0 $edge_pins]
-if {$height == 0.0 || [llength $edge_pins] == 0} {
-  puts stderr "abstract_m6: no size or no M5 pin on the outer edge in $source"
-  exit 1
-}
-
-# The partition's row of M5 pins on its outer edge, one every 0.096 um, lay
-# under the blockage, so the router could reach them only by vias from the
-# reserved M6 track next to the edge, and those vias clashed by the thousand
-# (top run 22). The blockage now stops at the pins' foot and keeps
-# one spacing from each pin above it, so that each pin is reached straight on
-# M5 from the strip, and that M6 track is closed.
-set band_bottom [tcl::mathfunc::min {*}[lmap pin $edge_pins {lindex $pin 1}]]
-set m5_blockage [list [format "     RECT 0 -0.023 %s %.3f ;" $width $band_bottom]]
-# The wide blockage beyond the row's ends keeps a track more from the end pins,
-# since the router holds wide shapes to a larger spacing.
-set wide_spacing [expr {$m5_spacing + 0.048}]
-set left 0.0
-set gap $wide_spacing
-foreach pin $edge_pins {
-  lassign $pin x0 y0 x1 y1
-  if {$x0 - $gap > $left + 1e-6} {
-    lappend m5_blockage [format "     RECT %.3f %.3f %.3f %.3f ;" $left $band_bottom [expr {$x0 - $gap}] [expr {$height + 0.023}]]
-  }
-  set left [expr {$x1 + $m5_spacing}]
-  set gap $m5_spacing
-}
-set left [expr {$left - $m5_spacing + $wide_spacing}]
-lappend m5_blockage [format "     RECT %.3f %.3f %s %.3f ;" $left $band_bottom $width [expr {$height + 0.023}]]
+# The partition's own abstract already cuts its M5 blockage round the outer
+# edge pins, so that the top reaches each pin straight on M5 from the strip.
+# The reserved M6 track over those pins stays closed here, since vias dropped
+# onto it clashed by the thousand (top run 22).
 set m6_edge [list [format "     RECT 0 %.3f %s %.3f ;" [expr {$height - 0.192}] $width [expr {$height - 0.112}]]]
 
 set output {}
@@ -69,7 +29,7 @@ set in_obs 0
 set layer ""
 set narrowed 0
 set bands 0
-set m5_replaced 0
+set m5_rects 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
@@ -81,13 +41,7 @@ foreach line $lines {
       continue
     }
   } elseif {$in_obs && $layer eq "M5" && [regexp {^\s*RECT\s} $line]} {
-    if {$m5_replaced} {
-      puts stderr "abstract_m6: more than one M5 blockage in $source"
-      exit 1
-    }
-    lappend output {*}$m5_blockage
-    set m5_replaced 1
-    continue
+    incr m5_rects
   } elseif {$in_obs && $layer eq "M6" &&
             [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
     incr bands
@@ -98,12 +52,12 @@ foreach line $lines {
   }
   lappend output $line
 }
-if {$bands == 0 || !$m5_replaced} {
-  puts stderr "abstract_m6: no M6 blockage band or no M5 blockage in $source"
+if {$bands == 0 || $m5_rects < 2} {
+  puts stderr "abstract_m6: no M6 blockage band, or an M5 blockage not cut round the outer edge pins, in $source"
   exit 1
 }
 
 set handle [open $target w]
 puts -nonewline $handle [join $output "\n"]
 close $handle
-puts "abstract_m6: $narrowed of $bands M6 bands narrowed, [llength $edge_pins] outer edge pins cleared on M5 in $target"
+puts "abstract_m6: $narrowed of $bands M6 bands narrowed, the M6 track over the outer edge pins closed in $target"
