@@ -162,6 +162,7 @@ part-views:
 		laypnr -exit $(PART_SCRIPTS)/abstract_tracks.tcl > $(PART_BUILD)/logs/abstract_tracks_final.log 2>&1 \
 		|| (tail -5 $(PART_BUILD)/logs/abstract_tracks_final.log; exit 1)
 	grep '^abstract:' $(PART_BUILD)/logs/abstract_tracks_final.log
+	python3 $(ROOT)/scripts/check_abstract.py --lef $(PART_FINAL)/tlsu_part.lef --gds $(PART_FINAL)/tlsu_part.gds --layer M5=50/0
 	ln -sf ../final/tlsu_part.lef $(PART_BUILD)/abstract/tlsu_part.lef
 	ln -sf ../final/tlsu_part_slow.lib $(PART_BUILD)/abstract/tlsu_part_ss.lib
 
