@@ -83,10 +83,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 20
 # hold cells taken back and capture clocks moved later on the routed wires
-# (run 27); off in the release run
-export ECO_HOLD_RECOVERY ?= 0
+# (run 27, run 28); the release run (run 25) had them off
+export ECO_HOLD_RECOVERY ?= 1
 export ECO_HOLD_RECOVERY_SETUP = 20
-export ECO_CLOCK_SKEW ?= 0
+export ECO_CLOCK_SKEW ?= 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
