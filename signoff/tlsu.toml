@@ -1,7 +1,10 @@
 include = ["signoff/tlsu.limits.toml", "signoff/tlsu_power.toml"]
 design = "designs/tlsu.json"
-# The constraint audit of the top ran past its 60-minute time-out (run 23).
-patience = 3
+# The constraint audit of the top ran past its 60-minute time-out (run 23), and
+# past 180 minutes (patience 3) in the release run, when it had written its
+# before-port rows for 3,008 of the top's 5,697 port bits; at that rate the
+# whole audit needs some 6 hours (run 25, attempt 5).
+patience = 8
 
 [files]
 synth = "build/tlsu/synth/tlsu.v"
