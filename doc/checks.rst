@@ -63,7 +63,25 @@ target              checks                                            fails when
                     its routed netlist at SS and FF, and the top's    optimistic, a netlist path has none in
                     path classes over the partitions' views against   the view, or a file is missing
                     the flat netlist
+``part-views``      every M5 shape of the partition's GDS lies        a shape lies outside them, or a file,
+(abstract)          inside its abstract's M5 blockage or pins         the cell or the layer's shapes are
+                                                                      missing
 =================== ================================================= ==========================================
+
+Abstract against layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is routed against the partition's abstract, and the sign-off's routing
+check reads it, so a blockage that leaves out some of the partition's metal
+lets a top wire run into it unseen, and one that covers more than the metal
+shows shorts that the layout does not have. ``scripts/check_abstract.py``
+reads the abstract's pin and blockage rectangles on a layer and the GDS flat,
+and fails when any drawn shape on that layer lies outside them. ``make
+part-views`` runs it on M5 after writing the partition's abstract, since M5 is
+where the abstract is cut round the outer-edge pins (run 28). On M6 the same
+check finds 58 short pieces of the partition's metal outside the abstract,
+the chain outputs' wire ends next to their east-edge pins; that is listed as a
+weakness in the release note, and M6 is not checked in ``part-views``.
 
 Flat timing
 ~~~~~~~~~~~
