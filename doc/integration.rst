@@ -242,10 +242,21 @@ a track for a return bit, which the lane's return bus runs along over the
 whole row, a free track, and a track for a row-write chain bit. ``wr_in_*``
 and ``wr_*`` of one bit share a track. The M6 pins are 0.512 um long. The
 north pins stand on every other M5 track (0.096 um) from x = 6.588 to 39.132
-um and are 0.256 um long. The abstract blocks M1 to M5 over the whole
-outline and M6 over the partition's own tracks and over each of the 530 chain
-tracks between its two pins, so the return tracks, the free tracks and the
-partition's 150 M6 supply straps stay open to the top.
+um and are 0.256 um long. The abstract blocks M1 to M4 over the whole
+outline, M5 over the whole outline but round the north pins, and M6 over the
+partition's own tracks and over each of the 530 chain tracks between its two
+pins, so the return tracks, the free tracks and the partition's 150 M6 supply
+straps stay open to the top. From commit 0cd7e2f on, the M5 blockage stops at
+the north pins' foot (0.256 um inside the edge) and keeps one M5 spacing
+(0.024 um) round each pin above it, as the partition's own M5 wires do; a top
+wire reaches each north pin straight down on M5. The abstract of the release
+run's hand-off has one M5 blockage over the whole outline, over those pins
+too, so a router that reads it sees each top wire on a north pin as a short
+(2,919 markers in the release run's routing check); use the abstract of a
+later build. ``scripts/check_abstract.py`` shows every M5 shape of the
+partition's GDS inside the newer abstract (run 28). On M6, 58 wire ends of
+the chain outputs lie just inside the east-edge pins' open track ends, outside
+the abstract (TLSU release 1.0, Weaknesses that stay open).
 
 Power
 -----
@@ -627,7 +638,9 @@ The items that stand in ``signoff/pending`` are open:
 * The top's routing check found 2,712 shorts and 207 spacing violations on
   M5 at the partitions' outer edges, between the top's wires and the M5
   shapes of the partition's final abstract. An integrator's router that reads
-  that abstract will see the same conflicts at those edges.
+  that abstract will see the same conflicts at those edges. The abstract of
+  later builds is cut round those pins, and the routing check passes on the
+  layout of run 28 (Placement and pins above).
 * The constraint audit behind the top's clocks, sdc, constrained and
   exceptions checks did not finish within 180 minutes.
 * The top's flat timing over its eight routed partitions (``make

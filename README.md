@@ -11,6 +11,8 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
+*The top as routed in run 28 (commit 144565e): the release run's layout after the routed repair's two further steps.*
+
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
 (attempt 5 of run 25), whose RTL is the RTL freeze at 840b5e2. The partition
@@ -25,16 +27,30 @@ failed under any more: the DRC deck found no class beyond a stock block's in
 the 325 windows it drew, and the top's figures are now recorded. Every miss
 stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
-stays open. Later commits changed documents, the withdrawn-shape and hand-off
-steps of `make signoff`, an equivalence job of the top and optional layout steps
-that the release run did not use (run 27).
+stays open.
+
+**Since the release (run 28, commit 144565e, not a whole sign-off run).** The
+partition's abstract now cuts its M5 blockage round the outer-edge pins, as
+the top's layout copy already did, and the routed repair takes back hold
+cells and clocks failing capture registers later. On the release run's build
+with these changes, the sign-off command run with `--only` on routing, slack,
+electrical, rtl, equiv, structure, placement, corners and parasitics gave:
+routing clean (the 2,919 M5 violations are gone), rtl and equiv pass, hold met
+(+10.1 ps at FF), and setup at SS in `func` -37.2 ps on 19 endpoints, whose
+worst path is a late store-port input into a clock gate's enable, a cause in
+the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). The
+constraint audit is marked as the command's limit: it needs some six hours on
+this design. DRC, LVS, IR, power, gatesim and the constraint audit have not
+been run on that layout, so the top has no new verdict.
 
 ## Targets and results
 
+Release run (commit 24898a9) unless a row names run 28 (commit 144565e, sign-off checks with `--only`).
+
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 28: -37.2 ps on 19 (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 28: +10.1 ps |
 | slew, capacitance | 320 ps at SS | pass | pass |
 | static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
@@ -44,7 +60,7 @@ that the release run did not use (run 27).
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check) |
 | LVS | clean | pass | pass |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges (open) |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; run 28: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
@@ -66,26 +82,30 @@ twin for every ordering case); the partition's layout and its sign-off; the
 top's layout to a detailed route with no router violation and to GDS, with its
 return bus repeated in every column channel, its chains ordered by clock leaf
 and its scan ports at the chain ends; the top's LVS, DRC, IR drop, slew,
-bench, coverage, mutants and gate-level runs; the project's own checks
+bench, coverage, mutants and gate-level runs in the release run; the top's
+routing check and rtl check on the layout of run 28; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's setup at SS in `func`, -66.6 ps on 485 endpoints. Three attempts
-  did not close it (runs 25 and 26). A fourth, in the routed repair, takes
-  back hold cells that the routed wires do not need and clocks the capturing
-  registers later; it read -39.3 ps by the flow's own timing and has not been
-  through sign-off (run 27). The misses left are store-port paths whose input
-  and output budgets leave little for one cycle of logic;
-- the top's rtl check, which left 40,920 registers unmatched to the RTL in the
-  release run after passing on the same RTL and netlist in attempt 4; the
-  project's own equivalence job (`make top-equiv`) ended undecided;
-- the top's routing check: 2,919 M5 violations at the partitions' outer
-  edges against the partition's final abstract;
-- the top's constraint audit (clocks, sdc, constrained, exceptions), which did
-  not finish within 180 minutes;
+- the top's setup at SS in `func`: -66.6 ps on 485 endpoints in the release
+  run, -37.2 ps on 19 in run 28 after a fourth attempt, in the routed repair,
+  that takes back hold cells the routed wires do not need and clocks the
+  capturing registers later. The worst path left runs from `l1d_st_ready`
+  into the store line gate's enable, a gate clocked 266 ps before the port
+  reference, so the fix is in the RTL (register the ready before the gate, or
+  hold the line registers by their data enables);
+- the top's whole sign-off on the layout of run 28, which has not been run;
+- the top's rtl check failed in the release run (40,920 registers unmatched)
+  and passed alone on the same build and on run 28's layout, so its verdict
+  inside a whole run is uncertain;
+- the top's constraint audit (clocks, sdc, constrained, exceptions), which
+  needs some six hours and was ended by its 180-minute time-out: a limit of
+  the command, with the early sign-off run in CI, the own flat timing and the
+  own clock report standing in, and patience raised to 8 for the next whole
+  run;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
 - the top's flat timing and the model check of the timing views, with their
