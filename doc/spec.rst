@@ -1505,7 +1505,8 @@ command's unless a project check is named.
 requirement                             result                                       where, run
 ======================================= ============================================ ==============================
 setup in both modes at SS, 30 ps        partition +32.4 ps; top -66.6 ps in          sign-off ``slack``, release
-uncertainty                             ``func`` on 485 of 94,102 endpoints (open)   run; run 27 for the cure
+uncertainty                             ``func`` on 485 of 94,102 endpoints, -37.2   run; run 28 (``--only``)
+                                        ps on 19 in run 28 (open)
 hold in both modes at SS and FF, 8 ps   met at both levels; partition +5.8 ps at FF  sign-off ``slack``, release
 uncertainty                                                                          run
 return latency at most 12 cycles,       9 cycles at both levels                      bench ``workload``, release
@@ -1544,7 +1545,8 @@ of four
 edges: L1D west, TRF east, core north,  as required                                  integration notes, Placement
 APB and scan south                                                                   and pins, release run
 layers: partitions M1 to M6, top M1 to  as required; the top's routing check found   sign-off ``routing``,
-M7, power on M8 and M9                  2,919 M5 violations at the partitions' edges release run (open)
+M7, power on M8 and M9                  2,919 M5 violations at the partitions' edges release run; run 28
+                                        in the release run and none in run 28        (``--only``)
 every third M6 track over a partition   every other track is reserved (open)         pending ``reserved-tracks``,
 reserved for the top                                                                 run 24
 risk: aligners and macro pin fields     the partition routes with no violation and   sign-off ``drc``,
