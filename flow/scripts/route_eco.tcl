@@ -195,9 +195,56 @@ proc drop_clock_buffer {buffer clock} {
         odb::dbNet_destroy $net
     }
 }
+# registers on port paths, by name: paths from the inputs end at them, paths to
+# the outputs start at them; clock sources are not inputs here
+proc port_registers {} {
+    set sources {}
+    foreach clock [all_clocks] {
+        lappend sources {*}[get_property $clock sources]
+    }
+    set registers {}
+    set inputs [delete_from_list [all_inputs] $sources]
+    foreach end [find_timing_paths -from $inputs -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1] {
+        dict set registers [get_full_name [[get_property $end endpoint] instance]] 1
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1] {
+        dict set registers [get_full_name [[get_property $end startpoint] instance]] 1
+    }
+    return $registers
+}
+proc clock_arrival {name} {
+    return [get_property [get_pins $name/CLK] arrival_max_rise]
+}
+# how far the latest of the named registers that stand on port paths lies past
+# the port registers' mean clock arrival (late arrival at the slow corner)
+proc port_offset {registers} {
+    set offset -1e9
+    foreach name $registers {
+        if {[dict exists $::port_registers $name]} {
+            set offset [expr {max($offset, [clock_arrival $name] - $::port_mean)}]
+        }
+    }
+    return $offset
+}
 proc skew_capture_clocks {margin} {
     set moved 0
     set buffers 0
+    # Port budgets count from the port registers' mean clock arrival, and
+    # sign-off holds each such register within 5% of the period of that mean
+    # (ASAP7). Run 28 clocked u_tile.ack_valid[0] 90.7 ps past it, so a buffer
+    # stays only while every port register that it delays keeps the margin
+    # inside that window.
+    set ::port_registers [port_registers]
+    set arrivals [lmap name [dict keys $::port_registers] {
+        if {[llength [get_pins -quiet $name/CLK]] == 0} continue
+        clock_arrival $name
+    }]
+    set ::port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+    set port_window [expr {$::env(ECO_PORT_WINDOW_PCT) / 100.0 * $period - $margin}]
+    puts [format "eco: %d port registers, mean clock arrival %.1f ps, window %.1f ps" \
+        [llength $arrivals] $::port_mean $port_window]
+    set held 0
     foreach end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0] {
         set data [lindex [[$end path] pins] 0]
         set inst [$data instance]
@@ -233,6 +280,11 @@ proc skew_capture_clocks {margin} {
                 drop_clock_buffer $buffer $clock
                 break
             }
+            if {[port_offset $registers] > $port_window} {
+                drop_clock_buffer $buffer $clock
+                incr held
+                break
+            }
             incr count
             incr buffers
         }
@@ -240,7 +292,7 @@ proc skew_capture_clocks {margin} {
             incr moved
         }
     }
-    puts "eco: capture clocks moved later: $moved registers and gates, $buffers buffers"
+    puts "eco: capture clocks moved later: $moved registers and gates, $buffers buffers; $held held back at the port window"
 }
 
 # repair what the estimates missed, then route the changed nets

@@ -87,6 +87,9 @@ export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_RECOVERY ?= 1
 export ECO_HOLD_RECOVERY_SETUP = 20
 export ECO_CLOCK_SKEW ?= 1
+# port registers stay within this share of the period of their mean clock
+# arrival, the sign-off's window on ASAP7, less the margin
+export ECO_PORT_WINDOW_PCT = 5
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
