@@ -202,8 +202,9 @@ not on the pending list because no sign-off check fails on them:
   core's reading of "younger" against a replayed snoop set is unconfirmed
   (design specification, Open points).
 * The routed-repair steps of run 27 are not part of the release. They are on
-  since commit 144565e and have been through the sign-off's slack, routing and
-  rtl checks but not through a whole run (run 28).
+  since commit 144565e (with the port registers held in the sign-off's window
+  since f7b9254) and have been through the sign-off's slack, routing and rtl
+  checks but not through a whole run (run 28).
 * The partition's abstract leaves 58 short pieces of its M6 metal uncovered,
   the chain outputs' wire ends in the 0.128 um that each chain track keeps
   open next to its east-edge pin. Each belongs to the pin's net; a top wire of
@@ -213,24 +214,27 @@ not on the pending list because no sign-off check fails on them:
   failed inside the release run and passed alone and in attempt 4 (run 28).
   A whole run may fail it again for reasons outside the design.
 * The top's setup miss that is left comes from the RTL: ``l1d_st_ready`` feeds
-  the enable of each lane's store line gate, whose clock arrives 266 ps before
+  the enable of each lane's store line gate, whose clock arrives 260 ps before
   the port reference because it sits at the root of the line registers'
   branch (run 28).
 
 After the release
 -----------------
 
-Run 28 (commit 144565e) took three of the top's misses at their cause, on a
-copy of the release run's build, and judged them by the sign-off command with
+Run 28 (commits 144565e and f7b9254) took three of the top's misses at their
+cause, on a copy of the release run's build, and judged them by the sign-off command with
 ``--only``; it is not a whole sign-off run and gives the top no verdict.
 
 * Routing: the partition's own abstract now cuts its M5 blockage round the
   340 north pins, as the top's layout copy already did. The routing check
   passes on the top's layout, where the release run read 2,712 shorts and 207
   spacing violations.
-* Setup: the routed repair's two steps of run 27 are on. The slack check reads
-  -37.2 ps at SS in ``func`` over 19 endpoints (TNS -0.15 ns), where the
-  release run read -66.6 ps over 485; hold +10.1 ps at FF.
+* Setup: the routed repair's two steps of run 27 are on, and its clock step
+  keeps the port registers within the sign-off's window of their mean clock
+  arrival, which its first version broke for five of them (run 28a, found by
+  the own clock report). The slack check reads -32.3 ps at SS in ``func`` over
+  22 endpoints (TNS -0.22 ns, run 28b), where the release run read -66.6 ps
+  over 485; hold +10.1 ps at FF.
 * rtl: the check passes on the release run's build when run alone, and on the
   repaired layout; its pending row was removed with the routing row.
 * Constraint audit: it needs some six hours on this design, so its four rows

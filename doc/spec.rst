@@ -1505,8 +1505,8 @@ command's unless a project check is named.
 requirement                             result                                       where, run
 ======================================= ============================================ ==============================
 setup in both modes at SS, 30 ps        partition +32.4 ps; top -66.6 ps in          sign-off ``slack``, release
-uncertainty                             ``func`` on 485 of 94,102 endpoints, -37.2   run; run 28 (``--only``)
-                                        ps on 19 in run 28 (open)
+uncertainty                             ``func`` on 485 of 94,102 endpoints, -32.3   run; run 28b (``--only``)
+                                        ps on 22 in run 28b (open)
 hold in both modes at SS and FF, 8 ps   met at both levels; partition +5.8 ps at FF  sign-off ``slack``, release
 uncertainty                                                                          run
 return latency at most 12 cycles,       9 cycles at both levels                      bench ``workload``, release

@@ -123,8 +123,8 @@ same build and commit, passed:
 Attempt 4 of the release run had passed it too. On identical RTL and netlist
 the verdict thus depends on the run, not on the design.
 
-Sign-off checks on the repaired layout
---------------------------------------
+Sign-off checks on the repaired layout (28a)
+--------------------------------------------
 
 The layout of commit 144565e (the release run's build with the new partition
 abstract and the routed repair's two steps) was judged by one run of the
@@ -171,6 +171,72 @@ Not run on this layout: the whole sign-off (DRC, LVS, grid, IR, power,
 gatesim, crossings, macros, the constraint audit and the project checks), so
 the top has no verdict from it. The ECO moved and added clock buffers and
 took out hold cells, so LVS, IR and power may differ from the release run's.
+
+Port registers and the clock step (28b)
+---------------------------------------
+
+The project's clock report on that layout (28a) found the registers on port
+paths spread over 120.2 ps at SS, where the release run's spread 60.4 ps:
+
+::
+
+   clock-report: tlsu SS clk_core: 44171 registers, insertion min 547.2 max 692.2 mean 579.9 ps, 5948 on port paths with skew 120.2 ps
+
+   port registers past the mean (579.4 ps) by more than 45.45 ps, release run -> 28a:
+   u_tile.ack_valid[0]        569.85 -> 670.03 ps   (+90.7 from the mean)
+   north_scan_in[9]           585.59 -> 639.34 ps   (+60.0)
+   u_queue.count[2]           573.01 -> 628.70 ps   (+49.3)
+   u_queue.core_desc_ready    573.14 -> 628.61 ps   (+49.2)
+   u_queue.count[1]           573.10 -> 628.52 ps   (+49.2)
+
+Port budgets count from the port registers' mean clock arrival, and the
+sign-off's clocks check holds each such register within 5% of the period of
+that mean on ASAP7 (45.45 ps in ``func``). The clock step had moved these
+five past it, so a whole run's clocks check would have failed on them. The
+step now keeps a buffer only while every port register that it delays stays
+within that window less the margin (35.5 ps, ``ECO_PORT_WINDOW_PCT``). Run
+again on the same router database (28b, commit f7b9254):
+
+::
+
+   eco: 6029 port registers, mean clock arrival 616.3 ps, window 35.5 ps
+   eco: capture clocks moved later: 317 registers and gates, 568 buffers; 19 held back at the port window
+   eco: after setup_wns_ps -39.3 hold_wns_ps slow 26.8 fast 11.1 slew_pins_over 0 slew_slack_pct 0.7
+
+A timing run of the layout tool on that result, at SS alone with the repair's
+extraction, puts none of the 5,948 port registers of ``clk_core`` more than
+35 ps from their mean arrival (579.7 ps, the midpoint of early and late
+arrival, as the clock report takes it).
+
+The same nine sign-off checks on that layout (28b), 78 minutes:
+
+::
+
+   PASS  structure    6 of 6 items passed, 112 s
+   PASS  placement    4 of 4 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  electrical   13 of 13 items passed, 2169 s
+   PASS  parasitics   3 of 3 items passed, 2169 s
+   PASS  corners      11 of 11 items passed, 2182 s
+   OPEN  slack        35 of 36 items passed, 2184 s
+           fail setup/func/SS: -0.032317 ns (at least 0), l1d_st_ready[1] to u_store.g_lane[1].u_line_gate.u_cell/ENA; 22 of 94102 endpoints miss, by 0.2158 ns in all
+   PASS  rtl          7 of 7 items passed, 4064 s
+   PASS  routing      6 of 6 items passed, 4630 s
+
+=============================== ===================== ===================== =====================
+figure                          release run (run 25)  28a (144565e)         28b (f7b9254)
+=============================== ===================== ===================== =====================
+setup at SS, ``func``           -66.6 ps              -37.2 ps              -32.3 ps
+setup endpoints missed          485                   19                    22
+setup TNS                       -9.83 ns              -0.15 ns              -0.22 ns
+hold at SS / FF, ``func``       +24.2 / +10.1 ps      +24.7 / +10.1 ps      +24.7 / +10.1 ps
+setup at SS, ``shift``          +398.0 ps             +398.0 ps             +398.0 ps
+placed cells                    164,340               163,725               163,666
+=============================== ===================== ===================== =====================
+
+In the sign-off's reading the worst path is the same as in the flow's, with
+the store line gate clocked at 359.3 ps against the port reference of 619.7
+ps (260 ps early) and 128 ps of enable logic where 96 ps are left.
 
 The constraint audit
 --------------------

@@ -40,5 +40,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 27-top-routed-skew (exp1: hold cells taken back),before baa9362,tlsu,routed repair (flow's timing),-76.8,-7408,11.1,979,0,,
 27-top-routed-skew (exp2: both steps with a delay estimate),before baa9362,tlsu,routed repair (flow's timing),-55.7,-1239,11.1,979,0,,
 27-top-routed-skew (exp4: both steps as committed),baa9362,tlsu,routed repair (flow's timing),-39.3,-566,11.1,979,0,,
-28-top-edge-abstract (routed repair with both steps),144565e,tlsu,routed repair (flow's timing),-39.3,-566,11.1,979,0,,
-28-top-edge-abstract (sign-off --only on the repaired layout),144565e,tlsu,final (sign-off checks with --only),-37.2,-150,10.1,979,,159953.4,163725
+28-top-edge-abstract (28a: routed repair with both steps),144565e,tlsu,routed repair (flow's timing),-39.3,-566,11.1,979,0,,
+28-top-edge-abstract (28a: sign-off --only),144565e,tlsu,final (sign-off checks with --only),-37.2,-150,10.1,979,,159953.4,163725
+28-top-edge-abstract (28b: port registers kept in the window; sign-off --only),f7b9254,tlsu,final (sign-off checks with --only),-32.3,-216,10.1,979,,159953.4,163666

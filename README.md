@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 28 (commit 144565e): the release run's layout after the routed repair's two further steps.*
+*The top as routed in run 28b (commit f7b9254): the release run's layout after the routed repair's two further steps.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,14 +29,14 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (run 28, commit 144565e, not a whole sign-off run).** The
+**Since the release (run 28b, commit f7b9254, not a whole sign-off run).** The
 partition's abstract now cuts its M5 blockage round the outer-edge pins, as
 the top's layout copy already did, and the routed repair takes back hold
 cells and clocks failing capture registers later. On the release run's build
 with these changes, the sign-off command run with `--only` on routing, slack,
 electrical, rtl, equiv, structure, placement, corners and parasitics gave:
 routing clean (the 2,919 M5 violations are gone), rtl and equiv pass, hold met
-(+10.1 ps at FF), and setup at SS in `func` -37.2 ps on 19 endpoints, whose
+(+10.1 ps at FF), and setup at SS in `func` -32.3 ps on 22 endpoints, whose
 worst path is a late store-port input into a clock gate's enable, a cause in
 the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). The
 constraint audit is marked as the command's limit: it needs some six hours on
@@ -45,12 +45,12 @@ been run on that layout, so the top has no new verdict.
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 28 (commit 144565e, sign-off checks with `--only`).
+Release run (commit 24898a9) unless a row names run 28b (commit f7b9254, sign-off checks with `--only`).
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 28: -37.2 ps on 19 (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 28: +10.1 ps |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 28b: -32.3 ps on 22 (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 28b: +10.1 ps |
 | slew, capacitance | 320 ps at SS | pass | pass |
 | static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
@@ -91,10 +91,10 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
 - the top's setup at SS in `func`: -66.6 ps on 485 endpoints in the release
-  run, -37.2 ps on 19 in run 28 after a fourth attempt, in the routed repair,
+  run, -32.3 ps on 22 in run 28b after a fourth attempt, in the routed repair,
   that takes back hold cells the routed wires do not need and clocks the
   capturing registers later. The worst path left runs from `l1d_st_ready`
-  into the store line gate's enable, a gate clocked 266 ps before the port
+  into the store line gate's enable, a gate clocked 260 ps before the port
   reference, so the fix is in the RTL (register the ready before the gate, or
   hold the line registers by their data enables);
 - the top's whole sign-off on the layout of run 28, which has not been run;
