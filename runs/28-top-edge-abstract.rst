@@ -252,3 +252,19 @@ are marked as the command's limit, with the early run of the sign-off
 command (sdc, constrained and exceptions on the synthesized netlist with ideal
 clocks, in CI), the own flat timing (no unclocked register, no unconstrained
 endpoint) and the own clock report standing in.
+
+The sign-off command's early run of the top on its synthesized netlist, with
+the partition's slow timing view, ideal clocks and no parasitics, judges the
+same three constraint checks in minutes. On this build (run 28) it passed:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 325 s
+   PASS  constrained  19 of 19 items passed, 327 s
+   PASS  sdc          21 of 21 items passed, 336 s
+   figures: timed_endpoints=1.0511e+05 exceptions=5 excepted_endpoints=280 max_delays_ns=0.909
+
+CI runs the same early run without the partition's view, which leaves the
+paths through the partitions unjudged. What only the whole run judges (clock
+latencies, reference pins and the port registers' window) stays open; the own
+clock report covers the last of these.
