@@ -268,3 +268,32 @@ CI runs the same early run without the partition's view, which leaves the
 paths through the partitions unjudged. What only the whole run judges (clock
 latencies, reference pins and the port registers' window) stays open; the own
 clock report covers the last of these.
+
+Further checks on the layout of 28b
+-----------------------------------
+
+The sign-off's LVS check with ``--only lvs`` (21 minutes):
+
+::
+
+   PASS  lvs          7 of 7 items passed, 1274 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: tlsu_part
+
+The project's flat timing over the eight partitions' routed netlists, on the
+sign-off folder of 28b:
+
+::
+
+   FAIL flat-timing: tlsu func SS setup WNS -63.0 ps TNS -2133.1 ps
+   PASS flat-timing: tlsu func SS hold WNS +24.7 ps TNS 0.0 ps
+   PASS flat-timing: tlsu func FF hold WNS +5.8 ps TNS 0.0 ps
+   PASS flat-timing: tlsu shift SS setup WNS +398.0 ps TNS 0.0 ps
+   PASS flat-timing: tlsu shift SS hold WNS +24.7 ps TNS 0.0 ps
+   PASS flat-timing: tlsu shift FF hold WNS +5.8 ps TNS 0.0 ps
+
+Its worst paths are the sign-off's two store line gates from
+``l1d_st_ready`` (-63.0 and -60.2 ps), then ``core_desc_bytes[1]`` into
+``u_queue.entry[*][105]`` (-49.5 ps and less): some 30 ps worse by the flat
+reading than by the partitions' views, as in the release run (-79.8 ps flat
+against -66.6 ps). On 28a it read -65.2 ps.
