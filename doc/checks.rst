@@ -252,6 +252,13 @@ model-check    not reported when this was         not reported when this was
                ports, Timing models)
 ============== ================================== ==================================
 
+On the layout of run 28b (commit f7b9254) the top's checks read: flat timing
+setup -63.0 ps at SS in ``func`` with hold met (+24.7 ps at SS, +5.8 ps at
+FF) and shift setup +398.0 ps; clock report insertion 547.2 to 693.1 ps at
+SS, port register skew 59.1 ps, every port register within 29.7 ps of their
+mean; SLVT 0.0% of 163,666 cells. The scan shift, four-state run and model
+check were not run on that layout.
+
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
 Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of

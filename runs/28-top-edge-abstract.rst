@@ -297,3 +297,17 @@ Its worst paths are the sign-off's two store line gates from
 ``u_queue.entry[*][105]`` (-49.5 ps and less): some 30 ps worse by the flat
 reading than by the partitions' views, as in the release run (-79.8 ps flat
 against -66.6 ps). On 28a it read -65.2 ps.
+
+The project's clock report on the same folder:
+
+::
+
+   clock-report: tlsu SS clk_core: 44171 registers, insertion min 547.2 max 693.1 mean 579.9 ps, 5948 on port paths with skew 59.1 ps
+   clock-report: tlsu TT clk_core: 44171 registers, insertion min 412.9 max 514.5 mean 438.8 ps, 5948 on port paths with skew 41.3 ps
+   clock-report: tlsu FF clk_core: 44171 registers, insertion min 330.7 max 420.5 mean 358.4 ps, 5948 on port paths with skew 41.4 ps
+
+The port registers lie within -29.4 and +29.7 ps of their mean at SS (579.3
+ps), -17.9 and +23.4 ps at TT and -19.1 and +22.3 ps at FF, inside the
+sign-off's 45.45 ps; in 28a the farthest was +90.7 ps. SLVT stays at 0.0% of
+the 163,666 cells (``vt-share``). The sign-off's grid check passed (7 of 7
+items, ``--only grid,ir,power``).
