@@ -38,10 +38,14 @@ electrical, rtl, equiv, structure, placement, corners and parasitics gave:
 routing clean (the 2,919 M5 violations are gone), rtl and equiv pass, hold met
 (+10.1 ps at FF), and setup at SS in `func` -32.3 ps on 22 endpoints, whose
 worst path is a late store-port input into a clock gate's enable, a cause in
-the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). The
-constraint audit is marked as the command's limit: it needs some six hours on
-this design. DRC, LVS, IR, power, gatesim and the constraint audit have not
-been run on that layout, so the top has no new verdict.
+the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). LVS
+and the grid check pass on that layout too; the own flat timing reads
+-63.0 ps with hold met, and the own clock report keeps every port register
+within 29.7 ps of their mean. The constraint audit is marked as the command's
+limit: it needs some six hours on this design, and the early run of the top
+with the partition's timing view passes sdc, constrained and exceptions.
+DRC, IR, power, gatesim, crossings and the whole run's constraint audit have
+not been run on that layout, so the top has no new verdict.
 
 ## Targets and results
 
@@ -59,7 +63,7 @@ Release run (commit 24898a9) unless a row names run 28b (commit f7b9254, sign-of
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check) |
-| LVS | clean | pass | pass |
+| LVS | clean | pass | pass; run 28b: pass |
 | routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; run 28: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
