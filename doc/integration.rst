@@ -631,10 +631,15 @@ The items that stand in ``signoff/pending`` are open:
   ``u_store.g_lane[0].g_entry[7].entry_line[13]``, a path of 898 ps on which
   seven hold cells of the layout's repairs take 548 ps. Hold is met at both
   corners in both modes (+10.1 ps at FF). The routed-repair steps of run 27
-  read -39.3 ps by the flow's own timing and are not part of the release.
-* The top's rtl check left 40,920 registers unmatched to the RTL, after it had
-  passed on the same RTL and netlist in attempt 4. Its cause is not
-  established, and the equivalence job ``top-equiv`` ended undecided.
+  read -39.3 ps by the flow's own timing and are not part of the release. On
+  the layout of run 28b, which has them, the sign-off's slack check reads
+  -32.3 ps over 22 endpoints, worst from ``l1d_st_ready`` into the store line
+  gate's enable, which the ready reaches in the cycle it arrives: a cause in
+  the RTL, not in the port budget.
+* The top's rtl check passed alone on the release run's build and on the
+  layout of run 28b.
+* The top's rtl check left 40,920 registers unmatched to the RTL in the
+  release run, after it had passed on the same RTL and netlist in attempt 4.
 * The top's routing check found 2,712 shorts and 207 spacing violations on
   M5 at the partitions' outer edges, between the top's wires and the M5
   shapes of the partition's final abstract. An integrator's router that reads
