@@ -309,5 +309,16 @@ The project's clock report on the same folder:
 The port registers lie within -29.4 and +29.7 ps of their mean at SS (579.3
 ps), -17.9 and +23.4 ps at TT and -19.1 and +22.3 ps at FF, inside the
 sign-off's 45.45 ps; in 28a the farthest was +90.7 ps. SLVT stays at 0.0% of
-the 163,666 cells (``vt-share``). The sign-off's grid check passed (7 of 7
-items, ``--only grid,ir,power``).
+the 163,666 cells (``vt-share``). The sign-off's grid, power and IR checks
+(``--only grid,ir,power``, 32 minutes) passed:
+
+::
+
+   PASS  grid         7 of 7 items passed, 446 s
+   PASS  power        4 of 4 items passed, 1214 s
+   PASS  ir           2 of 2 items passed, 1903 s
+   figures: power_mw=685.52, ir_drop_pct 1.374 (release run: 684.8 mW, 1.37%)
+
+Not run on the layout of 28b: DRC, gatesim, crossings, macros, the function
+checks (unchanged RTL and bench), the whole run's constraint audit, the own
+scan shift, four-state run and model check, and the hand-off views.

@@ -38,14 +38,14 @@ electrical, rtl, equiv, structure, placement, corners and parasitics gave:
 routing clean (the 2,919 M5 violations are gone), rtl and equiv pass, hold met
 (+10.1 ps at FF), and setup at SS in `func` -32.3 ps on 22 endpoints, whose
 worst path is a late store-port input into a clock gate's enable, a cause in
-the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). LVS
-and the grid check pass on that layout too; the own flat timing reads
+the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). LVS,
+grid, power (685.5 mW) and IR (1.37%) pass on that layout too; the own flat timing reads
 -63.0 ps with hold met, and the own clock report keeps every port register
 within 29.7 ps of their mean. The constraint audit is marked as the command's
 limit: it needs some six hours on this design, and the early run of the top
 with the partition's timing view passes sdc, constrained and exceptions.
-DRC, IR, power, gatesim, crossings and the whole run's constraint audit have
-not been run on that layout, so the top has no new verdict.
+DRC, gatesim, crossings and the whole run's constraint audit have not been
+run on that layout, so the top has no new verdict.
 
 ## Targets and results
 
