@@ -241,6 +241,11 @@ cause, on a copy of the release run's build, and judged them by the sign-off com
   are now marked as the command's limit, with stand-ins, and the top's
   patience is 8.
 
+On the layout of run 28b, LVS, grid, power (685.5 mW) and IR (1.37%) pass
+as well, the own flat timing reads setup -63.0 ps with hold met, and the own
+clock report keeps every port register within 29.7 ps of their mean. DRC,
+gatesim, crossings and the whole run's constraint audit were not run on it.
+
 The hand-off views of the release run were not rebuilt from this layout, and
 its partition abstract is the older one with a single M5 blockage (TLSU
 integration notes, Placement and pins).
