@@ -161,6 +161,7 @@ module tlsu_store_merge #(
     logic                   empty;
     logic                   out_take;
     logic                   out_load;
+    logic                   has_line;
     logic                   valid;
     logic                   line_clk;
     logic [41:0]            line;
@@ -221,10 +222,14 @@ module tlsu_store_merge #(
     end
 
     // l1d_st_ready comes late from the west edge, so it steers only the
-    // output register, the read index and the count
+    // output register, the read index and the count, and reaches the output
+    // register as a data enable rather than through its clock gate, which
+    // sits at the root of the register's clock branch and is clocked well
+    // ahead of it
     assign empty = count == '0;
+    assign has_line = !empty || in_valid;
     assign out_take = !valid || l1d_st_ready[lane];
-    assign out_load = out_take && (!empty || in_valid);
+    assign out_load = out_take && has_line;
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -248,10 +253,12 @@ module tlsu_store_merge #(
       end
     end
 
+    // the gate opens whenever a line is there to load, from registers alone;
+    // the registers behind it load only when the output register is taken
     tlsu_clock_gate u_line_gate (
       .clk       (clk_core),
       .reset_n   (rst_core_n),
-      .enable    (out_load),
+      .enable    (has_line),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -261,19 +268,23 @@ module tlsu_store_merge #(
         line <= '0;
         tag <= '0;
         be <= '0;
-      end else if (empty) begin
-        line <= in_line;
-        tag <= in_tag;
-        be <= in_be;
-      end else begin
-        line <= buffer_line[read_index];
-        tag <= buffer_tag[read_index];
-        be <= buffer_be[read_index];
+      end else if (out_take) begin
+        if (empty) begin
+          line <= in_line;
+          tag <= in_tag;
+          be <= in_be;
+        end else begin
+          line <= buffer_line[read_index];
+          tag <= buffer_tag[read_index];
+          be <= buffer_be[read_index];
+        end
       end
     end
 
     always_ff @(posedge line_clk) begin
-      data <= empty ? in_data : buffer_data[read_index];
+      if (out_take) begin
+        data <= empty ? in_data : buffer_data[read_index];
+      end
     end
 
     assign l1d_st_valid[lane] = valid;
