@@ -162,6 +162,9 @@ module tlsu_store_merge #(
     logic                   out_take;
     logic                   out_load;
     logic                   has_line;
+    logic [PointerBits-1:0] read_next;
+    logic [PointerBits:0]   count_held;
+    logic [PointerBits:0]   count_taken;
     logic                   valid;
     logic                   line_clk;
     logic [41:0]            line;
@@ -231,6 +234,11 @@ module tlsu_store_merge #(
     assign out_take = !valid || l1d_st_ready[lane];
     assign out_load = out_take && has_line;
 
+    // both counts come from registers, so that the ready only picks one
+    assign read_next = (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
+    assign count_held = count + (PointerBits + 1)'(in_valid);
+    assign count_taken = count_held - (PointerBits + 1)'(has_line);
+
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         write_index <= '0;
@@ -243,9 +251,9 @@ module tlsu_store_merge #(
           write_index <= (write_index == PointerBits'(BufferLines - 1)) ? '0 : write_index + 1'b1;
         end
         if (out_load) begin
-          read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
+          read_index <= read_next;
         end
-        count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
+        count <= out_take ? count_taken : count_held;
         if (out_take) begin
           valid <= !empty || in_valid;
         end
