@@ -161,10 +161,6 @@ module tlsu_store_merge #(
     logic                   empty;
     logic                   out_take;
     logic                   out_load;
-    logic                   has_line;
-    logic [PointerBits-1:0] read_next;
-    logic [PointerBits:0]   count_held;
-    logic [PointerBits:0]   count_taken;
     logic                   valid;
     logic                   line_clk;
     logic [41:0]            line;
@@ -225,19 +221,10 @@ module tlsu_store_merge #(
     end
 
     // l1d_st_ready comes late from the west edge, so it steers only the
-    // output register, the read index and the count, and reaches the output
-    // register as a data enable rather than through its clock gate, which
-    // sits at the root of the register's clock branch and is clocked well
-    // ahead of it
+    // output register, the read index and the count
     assign empty = count == '0;
-    assign has_line = !empty || in_valid;
     assign out_take = !valid || l1d_st_ready[lane];
-    assign out_load = out_take && has_line;
-
-    // both counts come from registers, so that the ready only picks one
-    assign read_next = (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
-    assign count_held = count + (PointerBits + 1)'(in_valid);
-    assign count_taken = count_held - (PointerBits + 1)'(has_line);
+    assign out_load = out_take && (!empty || in_valid);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -251,9 +238,9 @@ module tlsu_store_merge #(
           write_index <= (write_index == PointerBits'(BufferLines - 1)) ? '0 : write_index + 1'b1;
         end
         if (out_load) begin
-          read_index <= read_next;
+          read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
         end
-        count <= out_take ? count_taken : count_held;
+        count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
         if (out_take) begin
           valid <= !empty || in_valid;
         end
@@ -261,12 +248,10 @@ module tlsu_store_merge #(
       end
     end
 
-    // the gate opens whenever a line is there to load, from registers alone;
-    // the registers behind it load only when the output register is taken
     tlsu_clock_gate u_line_gate (
       .clk       (clk_core),
       .reset_n   (rst_core_n),
-      .enable    (has_line),
+      .enable    (out_load),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -276,23 +261,19 @@ module tlsu_store_merge #(
         line <= '0;
         tag <= '0;
         be <= '0;
-      end else if (out_take) begin
-        if (empty) begin
-          line <= in_line;
-          tag <= in_tag;
-          be <= in_be;
-        end else begin
-          line <= buffer_line[read_index];
-          tag <= buffer_tag[read_index];
-          be <= buffer_be[read_index];
-        end
+      end else if (empty) begin
+        line <= in_line;
+        tag <= in_tag;
+        be <= in_be;
+      end else begin
+        line <= buffer_line[read_index];
+        tag <= buffer_tag[read_index];
+        be <= buffer_be[read_index];
       end
     end
 
     always_ff @(posedge line_clk) begin
-      if (out_take) begin
-        data <= empty ? in_data : buffer_data[read_index];
-      end
+      data <= empty ? in_data : buffer_data[read_index];
     end
 
     assign l1d_st_valid[lane] = valid;
