@@ -386,6 +386,30 @@ Found after the plan
        track with more spare was too narrow beside its macros to route.
      - top run 24 (t24g: a clean detailed route), the partition's clean route
        and sign-off timing (run 24)
+   * - 26
+     - The store line gate of each lane takes ``l1d_st_ready`` into its
+       enable. The gate sits at the root of the line registers' clock branch
+       and is clocked about 260 ps before the port reference, so the 450 ps
+       input budget leaves its enable logic 96 ps where it takes 128 ps
+       (-32.3 ps in the sign-off's slack check, run 28b).
+     - moderate
+     - Tried and withdrawn. The gate opened on a line to load, from registers
+       alone, and the ready held the 627 registers behind it by their data
+       enables (commits 591d7f0 and 906a051). A review of that change worked
+       a stall with lines arriving, an empty buffer taking a line with the
+       ready, a ready with nothing to load, a reset in mid-traffic, scan
+       shift and random start states. It found no difference in a transfer,
+       only ``l1d_st_data`` in the first cycle of a reset while
+       ``l1d_st_valid`` is low, and the registers with ``scan_en`` high. On
+       two full layouts the ready's tree to the registers behind the same
+       early gate missed by up to 91.8 ps, so the RTL is again that of the
+       freeze (commit 82351d4). The miss stays listed. A remedy that moves
+       the ready past the early clock registers it ahead of the output
+       register with a skid register, a change of the store port's timing.
+     - the testbench's 12 runs on both commits, the review's lockstep
+       simulation of the old and new store merge on random inputs (not kept
+       in the repository), top runs 29 and 30, the sign-off's slack check on
+       run 28b
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three

@@ -43,3 +43,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 28-top-edge-abstract (28a: routed repair with both steps),144565e,tlsu,routed repair (flow's timing),-39.3,-566,11.1,979,0,,
 28-top-edge-abstract (28a: sign-off --only),144565e,tlsu,final (sign-off checks with --only),-37.2,-150,10.1,979,,159953.4,163725
 28-top-edge-abstract (28b: port registers kept in the window; sign-off --only),f7b9254,tlsu,final (sign-off checks with --only),-32.3,-216,10.1,979,,159953.4,163666
+29-store-data-enable (run 29: ready as the line registers' data enable),591d7f0,tlsu,final (flow's timing),-107.4,-13440,11.2,1468,0,,
+29-store-data-enable (run 30: count formed ahead of the ready),906a051,tlsu,final (flow's timing),-91.8,-58508,11.5,1282,0,,
