@@ -295,6 +295,29 @@ proc skew_capture_clocks {margin} {
     puts "eco: capture clocks moved later: $moved registers and gates, $buffers buffers; $held held back at the port window"
 }
 
+# clock gates with a failing enable on the low-threshold cell
+# A gate at the root of a wide branch is clocked well ahead of its registers,
+# so a late enable misses its check by the gate's own setup time (top run 28:
+# the store line gate, 73 ps of a 32 ps miss). The low-threshold cell has the
+# same footprint and pins and some 20 ps less setup on the enable.
+proc fast_clock_gates {} {
+    set swapped 0
+    foreach inst [get_cells -hierarchical *] {
+        set master [get_property $inst ref_name]
+        if {![regexp {^(ICGx[0-9a-zA-Z]+_ASAP7_75t)_R$} $master -> stem]} {
+            continue
+        }
+        set enable [get_pins -of_objects $inst -filter "name == ENA"]
+        set path [find_timing_paths -to $enable -path_delay max]
+        if {$path eq "" || [get_property $path slack] >= 0} {
+            continue
+        }
+        replace_cell $inst ${stem}_L
+        incr swapped
+    }
+    puts "eco: clock gates with a failing enable on the low-threshold cell: $swapped"
+}
+
 # repair what the estimates missed, then route the changed nets
 # Nets of 100 um and more that passed the repair on global routes can still
 # reach the slew limit on extracted wires, so slew is repaired here with a
@@ -305,6 +328,10 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     $slew_slack < $slew_margin / 100.0} {
     set cells [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental
+    if {[info exists ::env(ECO_FAST_GATES)] && $::env(ECO_FAST_GATES)} {
+        fast_clock_gates
+        report_slack gates
+    }
     if {[info exists ::env(ECO_HOLD_RECOVERY)] && $::env(ECO_HOLD_RECOVERY)} {
         recover_hold_cells $::env(ECO_HOLD_RECOVERY_SETUP) [expr {2 * $margin}]
         report_slack recovered
