@@ -43,7 +43,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   TOP_CLOCK_TREE_TOOL_TCL=$(ROOT)/tools/top_clock_tree.tcl
 
 .PHONY: top-rtl top-views top-synth top-equiv top-units top-cells top-place top-check top-image top-early top-route-trial
-.PHONY: top-cts top-grt top-route top-route-more top-final top-gds top-power top-route-image top-final-views
+.PHONY: top-cts top-grt top-route top-route-eco top-route-more top-final top-gds top-power top-route-image top-final-views
 
 # the fast and typical views and the GDS exist only once the partition is routed,
 # which CI does not do; synthesis and the early run need the slow view alone
@@ -183,6 +183,19 @@ top-route:
 	  run RUN_SCRIPT=$(PART_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
 	grep -E '^eco:|DRT-0199' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_eco.log | tail -4
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
+	  $(TOP_RESULTS)/5_route.odb
+
+# the routed repair alone again, from the router's own database, then the
+# fillers; the final stage follows with top-final
+top-route-eco:
+	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	cp $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
+	  run RUN_SCRIPT=$(PART_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
+	grep -E '^eco:|DRT-0199' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_eco.log | tail -8
 	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
 	  $(TOP_RESULTS)/5_route.odb
