@@ -212,8 +212,12 @@ top-route-more:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
 	  $(TOP_RESULTS)/5_route.odb
 
+# the routed stages are taken as they stand: a checkout newer than its build
+# would otherwise send the flow back to the floorplan, and the routed repair
+# is not one of its stages
 top-final:
-	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
+	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
