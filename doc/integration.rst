@@ -437,7 +437,12 @@ A chip timer sees each level through its Liberty view, which the layout tool's
 ``write_timing_model`` writes from the routed database, one session a corner,
 with the level's SPEF, propagated clocks and the level's constraints less the
 driving cells, and with the case analysis on ``scan_en`` removed so that every
-scan arc is in the view. ``make model-check`` (TLSU own sign-off checks, Timing
+scan arc is in the view. The writing session then times the top's
+``scan_en`` tree, which is built for the 10 ns shift period, against the
+909 ps clock, and its log reads setup -12.5 ns at SS (``scan_en`` to
+``u_part1/scan_en``, layout of run 28b). That figure is of neither mode, and a
+chip timer that holds ``scan_en`` by case analysis in ``func`` times none of
+those arcs. ``make model-check`` (TLSU own sign-off checks, Timing
 models) times each level's boundary by its view, in a harness with the level's
 own port budgets, and by its routed netlist with SPEF, in ``func``. The figures
 below are of run 26a, the layout of commit 0e89ddd with the return-bus
