@@ -89,6 +89,8 @@ export ECO_HOLD_RECOVERY_SETUP = 20
 export ECO_CLOCK_SKEW ?= 1
 # clock gates whose enable misses setup take the low-threshold cell (run 31)
 export ECO_FAST_GATES ?= 1
+# output ports repaired to this slew in ps (run 31b)
+export ECO_OUTPUT_SLEW ?= 100
 # port registers stay within this share of the period of their mean clock
 # arrival, the sign-off's window on ASAP7, less the margin
 export ECO_PORT_WINDOW_PCT = 5
