@@ -324,17 +324,6 @@ proc fast_clock_gates {} {
 # margin, and a slew miss alone starts the repair.
 set margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
-
-# slew limit on the output ports
-# The constraints give the outputs no slew limit, so the repair left a slow
-# port net alone (top run 31: l1d_st_data[374] at 136 ps behind 19 fF of
-# wire, 17 ps short of its output budget).
-if {[info exists ::env(ECO_OUTPUT_SLEW)]} {
-    set_max_transition $::env(ECO_OUTPUT_SLEW) [all_outputs]
-}
-if {[info exists ::env(ECO_TOOL_TCL)]} {
-    source $::env(ECO_TOOL_TCL)
-}
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     $slew_slack < $slew_margin / 100.0} {
     set cells [llength [[ord::get_db_block] getInsts]]

@@ -89,9 +89,6 @@ export ECO_HOLD_RECOVERY_SETUP = 20
 export ECO_CLOCK_SKEW ?= 1
 # clock gates whose enable misses setup take the low-threshold cell (run 31)
 export ECO_FAST_GATES ?= 1
-# a slew limit on the output ports (ECO_OUTPUT_SLEW, in ps) is left off: at
-# 100 ps it buffered 1,566 port nets and the final layout read -34.0 ps
-# against -17.3 ps without it (runs 31b and 31)
 # port registers stay within this share of the period of their mean clock
 # arrival, the sign-off's window on ASAP7, less the margin
 export ECO_PORT_WINDOW_PCT = 5
