@@ -40,8 +40,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   BUMP_SOURCES=$(TOP_BUILD)/power_sources.toml \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(ROOT)/tools/top_buses.tcl \
   TOP_PLACE_REPAIR_TOOL_TCL=$(ROOT)/tools/top_place_repair.tcl \
-  TOP_CLOCK_TREE_TOOL_TCL=$(ROOT)/tools/top_clock_tree.tcl \
-  ECO_TOOL_TCL=$(ROOT)/tools/top_route_eco.tcl
+  TOP_CLOCK_TREE_TOOL_TCL=$(ROOT)/tools/top_clock_tree.tcl
 
 .PHONY: top-rtl top-views top-synth top-equiv top-units top-cells top-place top-check top-image top-early top-route-trial
 .PHONY: top-cts top-grt top-route top-route-eco top-route-more top-final top-gds top-power top-route-image top-final-views
