@@ -45,3 +45,7 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 28-top-edge-abstract (28b: port registers kept in the window; sign-off --only),f7b9254,tlsu,final (sign-off checks with --only),-32.3,-216,10.1,979,,159953.4,163666
 29-store-data-enable (run 29: ready as the line registers' data enable),591d7f0,tlsu,final (flow's timing),-107.4,-13440,11.2,1468,0,,
 29-store-data-enable (run 30: count formed ahead of the ready),906a051,tlsu,final (flow's timing),-91.8,-58508,11.5,1282,0,,
+31-fast-clock-gates (run 31: clock gates with a failing enable on the low-threshold cell; final layout),721ce2c,tlsu,final (flow's timing),-17.3,-90,,979,0,,
+31-fast-clock-gates (run 31: sign-off --only),721ce2c,tlsu,final (sign-off checks with --only),-13.2,-28,10.1,979,,,163380
+31-fast-clock-gates (run 31b: 100 ps slew limit on the output ports; dropped),426a4f6,tlsu,final (flow's timing),-34.0,-487,,979,0,,
+31-fast-clock-gates (run 31c: area weighed as in the placement repair; dropped),b320623,tlsu,final (flow's timing),-17.2,-100,,979,0,,

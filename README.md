@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 28b (commit f7b9254): the release run's layout after the routed repair's two further steps.*
+*The top as routed in run 31 (commit 721ce2c): the release run's router database after the routed repair with its three further steps.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,32 +29,35 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (run 28b, commit f7b9254, not a whole sign-off run).** The
+**Since the release (run 31, commit 721ce2c, not a whole sign-off run).** The
 partition's abstract now cuts its M5 blockage round the outer-edge pins, as
 the top's layout copy already did, and the routed repair takes back hold
-cells and clocks failing capture registers later. On the release run's build
-with these changes, the sign-off command run with `--only` on routing, slack,
-electrical, rtl, equiv, structure, placement, corners and parasitics gave:
-routing clean (the 2,919 M5 violations are gone), rtl and equiv pass, hold met
-(+10.1 ps at FF), and setup at SS in `func` -32.3 ps on 22 endpoints, whose
-worst path is a late store-port input into a clock gate's enable, a cause in
-the RTL ([runs/28-top-edge-abstract.rst](runs/28-top-edge-abstract.rst)). LVS,
-grid, power (685.5 mW) and IR (1.37%) pass on that layout too; the own flat timing reads
--63.0 ps with hold met, and the own clock report keeps every port register
-within 29.7 ps of their mean. The constraint audit is marked as the command's
-limit: it needs some six hours on this design, and the early run of the top
-with the partition's timing view passes sdc, constrained and exceptions.
-DRC, gatesim, crossings and the whole run's constraint audit have not been
-run on that layout, so the top has no new verdict.
+cells, clocks failing capture registers later and puts clock gates whose
+enable misses setup on the low-threshold cell of the same footprint. On the
+release run's router database with these changes, the sign-off command run
+with `--only` on routing, slack, electrical, rtl, equiv, structure, placement,
+corners, parasitics, gatesim, macros, crossings, lvs, grid, ir and power
+gave: setup at SS in `func` -13.2 ps on 4 endpoints (TNS -0.028 ns), whose
+worst path is a late store-port input into a clock gate's enable; the rtl
+check failing as in the release run (the next states of 41,459 of 43,956
+registers read as different, where alone it passed on run 28's layout); and
+every other check passing, hold met (+10.1 ps at FF), power 685 mW and IR
+1.37% ([runs/31-fast-clock-gates.rst](runs/31-fast-clock-gates.rst)). Two
+full layouts with an RTL change that took the store port's ready off that
+gate missed by more and were withdrawn
+([runs/29-store-data-enable.rst](runs/29-store-data-enable.rst)), so the RTL
+is still the freeze at 840b5e2. DRC, the bench, coverage and mutants, and the
+whole run's constraint audit have not been run on the layout of run 31, so the
+top has no new verdict.
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 28b (commit f7b9254, sign-off checks with `--only`).
+Release run (commit 24898a9) unless a row names run 31 (commit 721ce2c, sign-off checks with `--only`).
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 28b: -32.3 ps on 22 (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 28b: +10.1 ps |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 31: -13.2 ps on 4 (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 31: +10.1 ps |
 | slew, capacitance | 320 ps at SS | pass | pass |
 | static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
@@ -63,8 +66,8 @@ Release run (commit 24898a9) unless a row names run 28b (commit f7b9254, sign-of
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check) |
-| LVS | clean | pass | pass; run 28b: pass |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; run 28: pass |
+| LVS | clean | pass | pass; run 31: pass |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28 and 31: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
@@ -95,13 +98,12 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
 - the top's setup at SS in `func`: -66.6 ps on 485 endpoints in the release
-  run, -32.3 ps on 22 in run 28b after a fourth attempt, in the routed repair,
-  that takes back hold cells the routed wires do not need and clocks the
-  capturing registers later. The worst path left runs from `l1d_st_ready`
-  into the store line gate's enable, a gate clocked 260 ps before the port
-  reference, so the fix is in the RTL (register the ready before the gate, or
-  hold the line registers by their data enables);
-- the top's whole sign-off on the layout of run 28, which has not been run;
+  run, -13.2 ps on 4 in run 31 after six attempts in the routed repair and two
+  on full layouts. The worst path left runs from `l1d_st_ready` into the
+  store line gate's enable, a gate clocked 261 ps before the port reference.
+  Holding the line registers by data enables was tried and withdrawn (runs 29
+  and 30); registering the ready with a skid register is the remedy left;
+- the top's whole sign-off on the layout of run 31, which has not been run;
 - the top's rtl check failed in the release run (40,920 registers unmatched)
   and passed alone on the same build and on run 28's layout, so its verdict
   inside a whole run is uncertain;
