@@ -318,6 +318,81 @@ proc fast_clock_gates {} {
     puts "eco: clock gates with a failing enable on the low-threshold cell: $swapped"
 }
 
+# cells of the paths left failing on the super-low-threshold cell
+# After the repair a few paths are left whose cells are sized as far as the
+# rows allow (top run 31: a port buffer, an OR2x6 and an AO21x2 between
+# l1d_st_ready and the store line gate, 116 ps). On the routed database a cell
+# takes the super-low-threshold cell of the same footprint and pins, which
+# needs no new wire, and the extracted wires stay as read. A swap stays only
+# while the hold paths through the cell keep the margin at both corners. Clock
+# gates are left as they are, since a faster gate clocks its registers earlier.
+proc fast_path_master {master} {
+    if {[string match ICG* $master] || ![regexp {^(.+_ASAP7_75t)_(R|L)$} $master -> stem]} {
+        return ""
+    }
+    set name ${stem}_SL
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [llength [get_lib_cells -quiet */$name]] == 0} {
+        return ""
+    }
+    return $name
+}
+proc load_fast_cells {} {
+    foreach {variable corner} {SLOW_LIB_FILES slow FAST_LIB_FILES fast} {
+        foreach lib $::env($variable) {
+            if {[regsub {_LVT_} [file tail $lib] {_SLVT_} name] && [file exists [file join [file dirname $lib] $name]]} {
+                read_liberty -corner $corner [file join [file dirname $lib] $name]
+            }
+        }
+    }
+    if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+        set lef [file join $::env(PLATFORM_DIR) lef asap7sc7p5t_28_SL_1x_220121a.lef]
+        read_lef -library $lef
+    }
+}
+proc fast_paths {margin rounds} {
+    set swapped 0
+    set kept 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set names {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $margin] {
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                if {$inst ne "NULL" && [$pin is_driver]} {
+                    dict set names [get_full_name $inst] 1
+                }
+            }
+        }
+        set count 0
+        foreach name [dict keys $names] {
+            set inst [get_cells $name]
+            set master [get_property $inst ref_name]
+            set fast [fast_path_master $master]
+            if {$fast eq ""} {
+                continue
+            }
+            replace_cell $inst $fast
+            set hold 1e6
+            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                foreach corner {slow fast} {
+                    set hold [expr {min($hold, [hold_slack_through $pin $corner])}]
+                }
+            }
+            if {$hold < $margin} {
+                replace_cell $inst $master
+                incr kept
+            } else {
+                incr count
+            }
+        }
+        incr swapped $count
+        if {$count == 0} {
+            break
+        }
+    }
+    puts "eco: cells of paths within $margin ps of a miss on the super-low-threshold cell: $swapped, $kept kept for hold"
+}
+
 # repair what the estimates missed, then route the changed nets
 # Nets of 100 um and more that passed the repair on global routes can still
 # reach the slew limit on extracted wires, so slew is repaired here with a
@@ -355,6 +430,12 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
         puts "eco: extraction after the repair refused ($message)"
     } else {
         report_slack after
+        if {[info exists ::env(ECO_FAST_PATHS)] && $::env(ECO_FAST_PATHS)} {
+            load_fast_cells
+            fast_paths $::env(ECO_FAST_PATH_MARGIN) 4
+            report_slack fast
+            write_db $results/5_2_route_eco.odb
+        }
     }
 } else {
     puts "eco: nothing to repair"

@@ -89,6 +89,11 @@ export ECO_HOLD_RECOVERY_SETUP = 20
 export ECO_CLOCK_SKEW ?= 1
 # clock gates whose enable misses setup take the low-threshold cell (run 31)
 export ECO_FAST_GATES ?= 1
+# after the routed repair, the cells of paths within the margin of a miss on
+# the super-low-threshold cell of the same footprint, where hold allows; the
+# final stage then takes the three threshold flavours (run 33)
+export ECO_FAST_PATHS ?= 1
+export ECO_FAST_PATH_MARGIN = 5
 # port registers stay within this share of the period of their mean clock
 # arrival, the sign-off's window on ASAP7, less the margin
 export ECO_PORT_WINDOW_PCT = 5
