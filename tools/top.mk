@@ -215,9 +215,13 @@ top-route-more:
 # the routed stages are taken as they stand: a checkout newer than its build
 # would otherwise send the flow back to the floorplan, and the routed repair
 # is not one of its stages
+# the routed repair may put cells of failing paths on the super-low-threshold
+# flavour, so the final stage reads all three, for its report and the GDS merge
+TOP_FINAL_VT := LVT RVT SLVT
+
 top-final:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
-	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" finish
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
@@ -226,7 +230,7 @@ top-final:
 # The final report refuses to extract a layout with shorts, after it has
 # written 6_final.def; this merges the GDS from that DEF all the same.
 top-gds:
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-gds
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/tlsu.gds
