@@ -185,7 +185,7 @@ top-route:
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
 	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  $(TOP_RESULTS)/5_route.odb
+	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # the routed repair alone again, from the router's own database, then the
 # fillers; the final stage follows with top-final
@@ -198,7 +198,7 @@ top-route-eco:
 	grep -E '^eco:|DRT-0199' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_eco.log | tail -8
 	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  $(TOP_RESULTS)/5_route.odb
+	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # further rounds on 5_2_route.odb in place, then the fillers again
 TOP_ROUTE_SECONDS ?= 2400
@@ -210,7 +210,7 @@ top-route-more:
 	grep -E 'Number of violations|DRT-9910' $(TOP_BUILD)/logs/route_more.log | tail -2
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  $(TOP_RESULTS)/5_route.odb
+	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # the routed stages are taken as they stand: a checkout newer than its build
 # would otherwise send the flow back to the floorplan, and the routed repair
