@@ -359,13 +359,12 @@ proc fast_paths {margin rounds} {
             foreach pin [[$end path] pins] {
                 set inst [$pin instance]
                 if {$inst ne "NULL" && [$pin is_driver]} {
-                    dict set names [get_full_name $inst] 1
+                    dict set names [get_full_name $inst] $inst
                 }
             }
         }
         set count 0
-        foreach name [dict keys $names] {
-            set inst [get_cells $name]
+        foreach inst [dict values $names] {
             set master [get_property $inst ref_name]
             set fast [fast_path_master $master]
             if {$fast eq ""} {
