@@ -356,11 +356,22 @@ proc fast_paths {margin rounds} {
         set names {}
         foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                          -slack_max $margin] {
+            # the path's pins begin with the launch clock's tree, which stays
+            set start [get_property $end startpoint]
+            set data 0
             foreach pin [[$end path] pins] {
+                if {!$data} {
+                    set data [expr {$pin eq $start}]
+                    continue
+                }
                 set inst [$pin instance]
                 if {$inst ne "NULL" && [$pin is_driver]} {
                     dict set names [get_full_name $inst] $inst
                 }
+            }
+            # a register that launches the path also changes its own checks
+            if {[$start instance] ne "NULL"} {
+                dict set names [get_full_name [$start instance]] [$start instance]
             }
         }
         set count 0
@@ -372,9 +383,12 @@ proc fast_paths {margin rounds} {
             }
             replace_cell $inst $fast
             set hold 1e6
-            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-                foreach corner {slow fast} {
+            foreach corner {slow fast} {
+                foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
                     set hold [expr {min($hold, [hold_slack_through $pin $corner])}]
+                }
+                foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+                    set hold [expr {min($hold, [worst_slack_of [find_timing_paths -path_delay min -corner $corner -to $pin]])}]
                 }
             }
             if {$hold < $margin} {
@@ -389,7 +403,7 @@ proc fast_paths {margin rounds} {
             break
         }
     }
-    puts "eco: cells of paths within $margin ps of a miss on the super-low-threshold cell: $swapped, $kept kept for hold"
+    puts "eco: cells of paths within $margin ps of a miss on the super-low-threshold cell: $swapped, $kept kept for hold, in $round rounds"
 }
 
 # repair what the estimates missed, then route the changed nets
