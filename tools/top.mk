@@ -31,6 +31,11 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(TOP_PART_LEF)
 
+# the routed repair may put cells of failing paths on the super-low-threshold
+# flavour, so the stages after it read all three: the fillers match each
+# cell's implant, and the final report and the GDS merge need every cell
+TOP_FINAL_VT := LVT RVT SLVT
+
 TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
@@ -185,7 +190,7 @@ top-route:
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
 	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	  -o $(TOP_RESULTS)/5_1_grt.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # the routed repair alone again, from the router's own database, then the
 # fillers; the final stage follows with top-final
@@ -198,7 +203,7 @@ top-route-eco:
 	grep -E '^eco:|DRT-0199' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_eco.log | tail -8
 	cp $(TOP_RESULTS)/5_2_route_eco.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	  -o $(TOP_RESULTS)/5_1_grt.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # further rounds on 5_2_route.odb in place, then the fillers again
 TOP_ROUTE_SECONDS ?= 2400
@@ -210,15 +215,11 @@ top-route-more:
 	grep -E 'Number of violations|DRT-9910' $(TOP_BUILD)/logs/route_more.log | tail -2
 	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  -o $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	  -o $(TOP_RESULTS)/5_1_grt.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # the routed stages are taken as they stand: a checkout newer than its build
 # would otherwise send the flow back to the floorplan, and the routed repair
 # is not one of its stages
-# the routed repair may put cells of failing paths on the super-low-threshold
-# flavour, so the final stage reads all three, for its report and the GDS merge
-TOP_FINAL_VT := LVT RVT SLVT
-
 top-final:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
 	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" finish
