@@ -349,6 +349,17 @@ proc load_fast_cells {} {
         read_lef -library $lef
     }
 }
+# a cell that drives a clock net is part of a tree, which the step leaves as
+# built (its first try put the trunk on the fast cell and missed by 32 ps)
+proc drives_clock {inst} {
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
 proc fast_paths {margin rounds} {
     set swapped 0
     set kept 0
@@ -378,7 +389,7 @@ proc fast_paths {margin rounds} {
         foreach inst [dict values $names] {
             set master [get_property $inst ref_name]
             set fast [fast_path_master $master]
-            if {$fast eq ""} {
+            if {$fast eq "" || [drives_clock $inst]} {
                 continue
             }
             replace_cell $inst $fast
