@@ -29,6 +29,7 @@ TOP_LIBS := $(foreach vt,LVT RVT, \
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(TOP_PART_LEF)
 
 # the routed repair may put cells of failing paths on the super-low-threshold
