@@ -367,13 +367,12 @@ proc fast_paths {margin rounds} {
         set names {}
         foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                          -slack_max $margin] {
-            # the path's pins begin with the launch clock's tree, which stays
+            # the path's pins run from the endpoint back to the startpoint
+            # and on into the launch clock's tree, which stays
             set start [get_property $end startpoint]
-            set data 0
             foreach pin [[$end path] pins] {
-                if {!$data} {
-                    set data [expr {$pin eq $start}]
-                    continue
+                if {$pin eq $start} {
+                    break
                 }
                 set inst [$pin instance]
                 if {$inst ne "NULL" && [$pin is_driver]} {
