@@ -34,7 +34,9 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 # the routed repair may put cells of failing paths on the super-low-threshold
 # flavour, so the stages after it read all three: the fillers match each
-# cell's implant, and the final report and the GDS merge need every cell
+# cell's implant, and the final report and the GDS merge need every cell. The
+# merge's technology file names the abstracts that the floorplan read, so the
+# final stage writes it again (run 33: 1,566 cells missing from the GDS).
 TOP_FINAL_VT := LVT RVT SLVT
 
 TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -222,6 +224,7 @@ top-route-more:
 # would otherwise send the flow back to the floorplan, and the routed repair
 # is not one of its stages
 top-final:
+	rm -f $(TOP_BUILD)/objects/asap7/tlsu/base/klayout.lyt
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
 	  -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" finish
 	mkdir -p $(TOP_BUILD)/final
@@ -232,6 +235,7 @@ top-final:
 # The final report refuses to extract a layout with shorts, after it has
 # written 6_final.def; this merges the GDS from that DEF all the same.
 top-gds:
+	rm -f $(TOP_BUILD)/objects/asap7/tlsu/base/klayout.lyt
 	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-gds
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/tlsu.def
