@@ -393,7 +393,8 @@ Found after the plan
        input budget leaves its enable logic 96 ps where it takes 128 ps
        (-32.3 ps in the sign-off's slack check, run 28b).
      - moderate
-     - Tried and withdrawn. The gate opened on a line to load, from registers
+     - Closed in the layout (run 33); the RTL change tried first was
+       withdrawn. The gate opened on a line to load, from registers
        alone, and the ready held the 627 registers behind it by their data
        enables (commits 591d7f0 and 906a051). A review of that change worked
        a stall with lines arriving, an empty buffer taking a line with the
@@ -403,13 +404,18 @@ Found after the plan
        ``l1d_st_valid`` is low, and the registers with ``scan_en`` high. On
        two full layouts the ready's tree to the registers behind the same
        early gate missed by up to 91.8 ps, so the RTL is again that of the
-       freeze (commit 82351d4). The miss stays listed. A remedy that moves
-       the ready past the early clock registers it ahead of the output
-       register with a skid register, a change of the store port's timing.
+       freeze (commit 82351d4). The miss was then closed in the layout, with
+       the RTL unchanged: the routed repair puts the gate on the
+       low-threshold cell (run 31, -13.2 ps) and the cells of the last
+       failing paths on the super-low-threshold cell of the same footprint
+       (run 33), and the sign-off's slack check reads +0.1 ps at SS in
+       ``func``. The path keeps no margin; a skid register ahead of the
+       output register would give it one, at the price of a change of the
+       store port's timing.
      - the testbench's 12 runs on both commits, the review's lockstep
        simulation of the old and new store merge on random inputs (not kept
        in the repository), top runs 29 and 30, the sign-off's slack check on
-       run 28b
+       runs 28b, 31 and 33
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three

@@ -1505,8 +1505,8 @@ command's unless a project check is named.
 requirement                             result                                       where, run
 ======================================= ============================================ ==============================
 setup in both modes at SS, 30 ps        partition +32.4 ps; top -66.6 ps in          sign-off ``slack``, release
-uncertainty                             ``func`` on 485 of 94,102 endpoints, -32.3   run; run 28b (``--only``)
-                                        ps on 22 in run 28b (open)
+uncertainty                             ``func`` on 485 of 94,102 endpoints in the   run; run 33 (``--only``)
+                                        release run, met by +0.1 ps in run 33
 hold in both modes at SS and FF, 8 ps   met at both levels; partition +5.8 ps at FF  sign-off ``slack``, release
 uncertainty                                                                          run
 return latency at most 12 cycles,       9 cycles at both levels                      bench ``workload``, release
@@ -1514,7 +1514,7 @@ unchanged by the rebank                                                         
 store-order check in one cycle          one cycle by design (Order check), and the   bench ``order``, release run;
                                         order check's registers are not among the    run 27
                                         top's setup misses by the flow's timing
-SLVT at most 32% at each level          partition 11.0%, top 0.0%                    ``vt-share``, release run
+SLVT at most 32% at each level          partition 11.0%, top 0.0% (0.3% in run 33)   ``vt-share``, release run
 input delays: L1D return 360 ps, core   constrained as given (Top port budgets);     sign-off ``slack``, release
 descriptor and snoop 450 ps             the top's miss includes paths from           run; run 27
                                         ``core_desc_bytes`` by the flow's reading
