@@ -259,6 +259,15 @@ SS, port register skew 59.1 ps, every port register within 29.7 ps of their
 mean; SLVT 0.0% of 163,666 cells. The scan shift, four-state run and model
 check were not run on that layout.
 
+On the layout of run 33 (commit 876eb78) the top's checks read: SLVT 0.3% of
+163,380 cells; clock report insertion 547.3 to 687.9 ps at SS, port register
+skew 59.5 ps; flat timing setup -25.7 ps at SS in ``func`` over 5 endpoints,
+where the sign-off's slack check reads +0.1 ps on the same path, since the
+constraints' helper takes a port reference 25.8 ps later from the flat
+netlist's port registers (pending ``flat-timing``); hold met (+22.7 ps at SS,
++5.8 ps at FF) and shift setup +398.0 ps. The scan shift, four-state run and
+model check were not run on that layout.
+
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
 Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of

@@ -639,8 +639,12 @@ The items that stand in ``signoff/pending`` are open:
   read -39.3 ps by the flow's own timing and are not part of the release. On
   the layout of run 28b, which has them, the sign-off's slack check reads
   -32.3 ps over 22 endpoints, worst from ``l1d_st_ready`` into the store line
-  gate's enable, which the ready reaches in the cycle it arrives: a cause in
-  the RTL, not in the port budget.
+  gate's enable, which the ready reaches in the cycle it arrives. On the
+  layout of run 33, whose routed repair puts the cells of that path and of
+  the other late paths on the super-low-threshold cell, every timing item of
+  the slack check passes, setup by +0.1 ps on that same enable. An
+  integrator who drives ``l1d_st_ready`` later than the 450 ps input budget
+  will miss there first.
 * The top's rtl check passed alone on the release run's build and on the
   layout of run 28b.
 * The top's rtl check left 40,920 registers unmatched to the RTL in the

@@ -246,6 +246,25 @@ as well, the own flat timing reads setup -63.0 ps with hold met, and the own
 clock report keeps every port register within 29.7 ps of their mean. DRC,
 gatesim, crossings and the whole run's constraint audit were not run on it.
 
-The hand-off views of the release run were not rebuilt from this layout, and
-its partition abstract is the older one with a single M5 blockage (TLSU
-integration notes, Placement and pins).
+Run 31 (commit 721ce2c) put clock gates whose enable misses setup on the
+low-threshold cell, and the slack check read -13.2 ps over four endpoints.
+Run 33 (commit 876eb78) laid both levels out again from an empty build, at
+the release run's router database for the top, and added a last step to the
+routed repair: the cells of the paths still within 5 ps of a miss take the
+super-low-threshold cell of the same footprint where hold keeps its margin
+(557 cells, 0.3% of the top). The sign-off command with ``--only`` on 19
+checks then read every timing item passing: setup +0.1 ps at SS in
+``func``, on the store line gate's enable, and hold +9.4 ps at FF. The slack
+check failed only on the pending row of the miss, which was removed, and LVS
+on a GDS merge that had not read the new cells' abstracts, since mended
+(run 33). Every other of the 19 checks passed, the rtl check among them. The
+partition's sign-off on the same empty build passed with the release run's
+figures. DRC and the whole run's constraint audit were not run on run 33,
+and no whole ``make signoff`` has run since the release, so these runs give
+the top no verdict.
+
+The hand-off views of the release run were not rebuilt from the layout of run
+28, and its partition abstract is the older one with a single M5 blockage
+(TLSU integration notes, Placement and pins). ``make handoff`` on the build of
+run 33 wrote the views of both levels from its sign-off folders (manifest of
+25 files, commit 56c2830); they are not part of release 1.0.

@@ -49,3 +49,10 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 31-fast-clock-gates (run 31: sign-off --only),721ce2c,tlsu,final (sign-off checks with --only),-13.2,-28,10.1,979,,,163380
 31-fast-clock-gates (run 31b: 100 ps slew limit on the output ports; dropped),426a4f6,tlsu,final (flow's timing),-34.0,-487,,979,0,,
 31-fast-clock-gates (run 31c: area weighed as in the placement repair; dropped),b320623,tlsu,final (flow's timing),-17.2,-100,,979,0,,
+33-fast-paths (run 32: empty build; the partition's sign-off),2156520,tlsu_part,final (sign-off),32.4,0,5.8,,,10089,
+33-fast-paths (run 32: empty build; the top's routed repair as in run 31),2156520,tlsu,routed repair (flow's timing),-20.5,,11.1,979,0,,
+33-fast-paths (try 2: clock buffers swapped too),73eeeff,tlsu,routed repair (flow's timing),4.0,,-16.3,979,,,
+33-fast-paths (try 3: reference clock tree swapped),b63960f,tlsu,routed repair (flow's timing),-32.4,,4.2,979,,,
+33-fast-paths (try 4: launching registers only),4ca84a1,tlsu,routed repair (flow's timing),-20.5,,9.7,979,,,
+33-fast-paths (try 5: as meant; final layout),876eb78,tlsu,final (flow's timing),1.1,0,9.7,979,0,,
+33-fast-paths (try 5: sign-off --only),876eb78,tlsu,final (sign-off checks with --only),0.1,0,9.4,979,,159953.4,163380

@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 31 (commit 721ce2c): the release run's router database after the routed repair with its three further steps.*
+*The top as routed in run 33 (commit 876eb78): the router database of an empty build, the same as the release run's, after the routed repair with its four further steps.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,49 +29,51 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (run 31, commit 721ce2c, not a whole sign-off run).** The
-partition's abstract now cuts its M5 blockage round the outer-edge pins, as
-the top's layout copy already did, and the routed repair takes back hold
-cells, clocks failing capture registers later and puts clock gates whose
-enable misses setup on the low-threshold cell of the same footprint. On the
-release run's router database with these changes, the sign-off command run
-with `--only` on routing, slack, electrical, rtl, equiv, structure, placement,
-corners, parasitics, gatesim, macros, crossings, lvs, grid, ir and power
-gave: setup at SS in `func` -13.2 ps on 4 endpoints (TNS -0.028 ns), whose
-worst path is a late store-port input into a clock gate's enable; the rtl
-check failing as in the release run (the next states of 41,459 of 43,956
-registers read as different, where alone it passed on run 28's layout); and
-every other check passing, hold met (+10.1 ps at FF), power 685 mW and IR
-1.37% ([runs/31-fast-clock-gates.rst](runs/31-fast-clock-gates.rst)). Two
-full layouts with an RTL change that took the store port's ready off that
-gate missed by more and were withdrawn
-([runs/29-store-data-enable.rst](runs/29-store-data-enable.rst)), so the RTL
-is still the freeze at 840b5e2. DRC, the bench, coverage and mutants, and the
-whole run's constraint audit have not been run on the layout of run 31, so the
-top has no new verdict.
+**Since the release (run 33, commit 876eb78, not a whole sign-off run).**
+The top's setup is met. The routed repair now puts clock gates whose enable
+misses setup on the low-threshold cell (run 31) and, as its last step, the
+cells of the paths still within 5 ps of a miss on the super-low-threshold
+cell of the same footprint, with no new wires and only where hold keeps its
+margin (557 cells, 0.3% of the top). Both levels were laid out again from an
+empty build. The partition gave SIGNOFF PASS with the release run's figures,
+and the top's router database came out as the release run's. On the top's
+layout the sign-off command, run with `--only` on 19 checks (lock, size,
+design, structure, placement, crossings, equiv, rtl, gatesim, macros, grid,
+routing, power, ir, lvs, corners, parasitics, slack, electrical), gave every
+timing item passing: setup +0.1 ps at SS in `func`, on the store port's
+`l1d_st_ready` into the store line gate's enable, which keeps no margin, and
+hold +9.4 ps at FF. The slack check failed only on the pending row of the
+miss, since removed. LVS failed because the GDS merge had not read the
+super-low-threshold cells' abstracts; with the merge mended, a second run
+on lvs and slack passed both (7 of 7 and 36 of 36 items).
+Every other check passed, rtl among them, with power 685.5 mW and IR drop
+1.37% ([runs/33-fast-paths.rst](runs/33-fast-paths.rst)). The RTL is still
+the freeze at 840b5e2. DRC and the whole run's constraint audit have not
+been run on this layout, and no whole `make signoff` has run since the
+release, so the top has no new verdict.
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 31 (commit 721ce2c, sign-off checks with `--only`).
+Release run (commit 24898a9) unless a row names run 33 (commit 876eb78, sign-off checks with `--only`).
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 31: -13.2 ps on 4 (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 31: +10.1 ps |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 33: +0.1 ps (met, no margin) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 33: +9.4 ps |
 | slew, capacitance | 320 ps at SS | pass | pass |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 33: the same |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
 | return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
-| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check) |
-| LVS | clean | pass | pass; run 31: pass |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28 and 31: pass |
+| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 33: 0.3% |
+| LVS | clean | pass | pass; run 33: pass (second run) |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31 and 33: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 33: 107,130 and 163,380 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -97,16 +99,17 @@ routing check and rtl check on the layout of run 28; the project's own checks
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's setup at SS in `func`: -66.6 ps on 485 endpoints in the release
-  run, -13.2 ps on 4 in run 31 after six attempts in the routed repair and two
-  on full layouts. The worst path left runs from `l1d_st_ready` into the
-  store line gate's enable, a gate clocked 261 ps before the port reference.
-  Holding the line registers by data enables was tried and withdrawn (runs 29
-  and 30); registering the ready with a skid register is the remedy left;
-- the top's whole sign-off on the layout of run 31, which has not been run;
-- the top's rtl check failed in the release run (40,920 registers unmatched)
-  and passed alone on the same build and on run 28's layout, so its verdict
-  inside a whole run is uncertain;
+- the top's whole sign-off: no whole `make signoff` has run since the
+  release, and the layout of run 33 has not been through DRC, the whole
+  run's constraint audit or the bench, coverage and mutants checks (which
+  CI runs on the unchanged RTL);
+- the top's setup is met with no margin (+0.1 ps on the store line gate's
+  enable from `l1d_st_ready`, run 33); the RTL remedy that would give it one,
+  a skid register ahead of the store output register, changes the store
+  port's timing and was not made;
+- the top's rtl check failed inside the release run and run 31 and passed
+  inside run 33 and alone on run 28's layout, so its verdict inside a whole
+  run is uncertain;
 - the top's constraint audit (clocks, sdc, constrained, exceptions), which
   needs some six hours and was ended by its 180-minute time-out: a limit of
   the command, with the early sign-off run in CI, the own flat timing and the
@@ -120,7 +123,10 @@ records:
   ([doc/checks.rst](doc/checks.rst));
 - the hand-off views: in the release run the partition's withdrawn-shape check
   stopped on a missing placed DEF before `make handoff` ran, which was then run
-  by hand on the release run's build (since fixed in the Makefile).
+  by hand on the release run's build (since fixed in the Makefile). On run 33,
+  `make handoff` built the views of both levels from the run's sign-off
+  folders (its manifest: 25 files, commit 56c2830, clean), but not inside a
+  whole `make signoff`.
 
 ## Documents
 
