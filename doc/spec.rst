@@ -1333,11 +1333,11 @@ gates, which capture after the mean arrival that the budgets count from.
 
 The layout of run 33 (commit 876eb78) holds 163,380 standard cells. Its routed
 repair on the release run's router database takes back 1,788 hold cells on
-paths near a setup miss, delays the clocks of 308 capturing registers and
-gates with 568 buffers, ends with 887 cells more than the router left, and
-puts 24 clock gates on the
-low-threshold cell and the 557 cells of the last failing paths on the
-super-low-threshold cell of the same footprint (0.3% of the cells).
+paths near a setup miss, delays the clocks of 308 capturing registers and gates
+with 568 buffers, ends with 887 cells more than the router left, and puts 24
+clock gates on the low-threshold cell and the 557 cells of the last failing
+paths on the super-low-threshold cell of the same footprint (0.3% of the
+cells).
 
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
