@@ -153,7 +153,9 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`.
+`ci: N passed, N failed`. On a clean clone of commit 3738d94, with an empty
+HOME, it gave `ci: 11 passed, 0 failed` in 55 minutes; the commits after it
+change only the specification and this README.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
