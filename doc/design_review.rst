@@ -41,8 +41,8 @@ Review of the plan
      - Latency is counted from the last line that a write needs. Each
        partition emits one full 64-byte row or column write per cycle into the
        row-write chain of its lane, and the TRF takes one row or column write
-       per lane per cycle. The pipeline is a fixed 8 cycles with no shared
-       resource (9 since row 20).
+       per lane per cycle. The pipeline is a fixed 9 cycles with no shared
+       resource.
      - latency check on every TRF write in every testbench run, ``transpose``
        (short and back-to-back tiles, every byte count of every element size,
        both lines of a row back within a few cycles, returns out of order),

@@ -364,10 +364,11 @@ Resets
 
 ``rst_core_n`` is active low and synchronous to ``clk_core``, within the
 450 ps input budget, and ``apb_presetn`` is active low and synchronous to
-``pclk``. Each may be asserted alone, in traffic. A pulse on ``rst_core_n``
-resets the engine however short it is, provided that a rising edge of
-``clk_core`` samples it, and ``apb_presetn`` lasts one ``pclk`` period or
-more. Either reset alone leaves the other domain consistent. The table gives
+``pclk``. Each may be asserted alone, in traffic. At power-up both resets are
+asserted, and they may start and end in either order. A pulse on
+``rst_core_n`` resets the engine however short it is, provided that a rising
+edge of ``clk_core`` samples it, and ``apb_presetn`` lasts one ``pclk`` period
+or more. Either reset alone leaves the other domain consistent. The table gives
 what each does at the ports (TLSU interface, Core reset and APB reset, and
 the design specification, Clocks and resets).
 
@@ -377,10 +378,11 @@ reset alone    while it lasts                        when it ends
 rst_core_n     every tile in flight ends without a   the internal reset ends 48 cycles
                completion. ``core_desc_ready``,      after ``rst_core_n`` is sampled high
                ``core_replay_ready``,                and the ports stay not ready for 4
-               ``l1d_req_valid``, ``l1d_st_valid``,  more. ``core_desc_ready`` then rises
-               ``trf_wr_valid``, ``trf_rd_valid``,   once the ``pclk`` side has sent
-               ``core_done_valid`` and               ``CTRL`` again with ``ENABLE`` set,
-               ``core_fault_valid`` are low.         within 8 ``pclk`` periods.
+               ``l1d_req_valid``, ``l1d_st_valid``,  more. ``core_desc_ready`` then
+               ``trf_wr_valid``, ``trf_rd_valid``,   rises, if ``CTRL.ENABLE`` is set,
+               ``core_done_valid`` and               once the ports are open and at most
+               ``core_fault_valid`` are low.         8 ``pclk`` periods after the
+                                                     internal reset ends.
                Returns, acknowledgements, snoop
                entries and TRF read data are
                ignored. An APB access to a

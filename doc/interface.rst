@@ -38,11 +38,11 @@ A core reset is seen inside the block for at least 48 ``clk_core`` cycles,
 however short the pulse on ``rst_core_n``, so that the ``pclk`` domain always
 samples it. The internal reset ends 48 cycles after ``rst_core_n`` is sampled
 high, and the ports stay not ready for 4 further cycles while the reset
-pipeline drains. ``core_desc_ready`` then rises once the ``pclk`` side has
-sent ``CTRL`` again with ``ENABLE`` set, which takes at most 8 ``pclk``
-periods after the internal reset ends. The ``pclk`` side sees the start and
-the end of a core reset up to three ``pclk`` periods late; an APB access to a
-core-side register in that window is either served or ends with PSLVERR.
+pipeline drains. ``core_desc_ready`` then rises, if ``CTRL.ENABLE`` is set,
+once the ports are open and at most 8 ``pclk`` periods after the internal
+reset ends. The ``pclk`` side sees the start and the end of a core reset up to
+three ``pclk`` periods late; an APB access to a core-side register in that
+window is either served or ends with PSLVERR.
 
 A core reset ends every tile in flight without a completion. It clears the
 descriptor queue, the tile slots, the counters and the core-side copy of
@@ -72,7 +72,7 @@ port                   dir description
 ====================== === ====================================================
 core_desc_valid        in  descriptor valid
 core_desc_ready        out high when the queue has space, ``CTRL.ENABLE`` is 1
-                           and no reset is active
+                           and no core reset is active
 core_desc_op[1:0]      in  0 load, 1 store, 2 transposed load, 3 reserved
 core_desc_base[47:0]   in  byte address of row 0
 core_desc_stride[31:0] in  signed byte distance between rows
@@ -151,13 +151,15 @@ or store line of the tile is issued while its line address equals the address
 of an entry in the set. Entries that become valid later never hold the tile.
 When a replay command is accepted, the set is taken again from the valid
 entries, for the replayed tile, for every younger tile that has not started
-and for every queued descriptor; the
-core must not hold a store younger than the faulted tile in the store buffer
-at that moment.
+and for every queued descriptor. At that moment every store in the store
+buffer must be in the faulted tile's snoop set or come from the fault handler;
+otherwise the core cancels.
 
 The core keeps two rules that the check relies on. A store younger than a
 descriptor is not written to L1D before that descriptor completes, and stores
-to one line drain from the store buffer in program order.
+to one line drain from the store buffer in program order. A store is younger
+than a descriptor when it is not in the descriptor's snoop set, which a replay
+takes again.
 
 L1D request and return (west)
 -----------------------------
@@ -280,7 +282,7 @@ fault on a line                             the row is not written; other rows f
                                             tile has finished
 fault during a replay                       reported again, with the new lowest row
 APB access during a core reset              core-side registers: PSLVERR at once, no effect
-APB access in the first cycle after a reset served normally
+APB access in the cycle after an APB reset  served normally
 =========================================== =============================================
 
 Where a store and a load of disjoint ranges use one partition, the store's
@@ -312,14 +314,14 @@ A faulted tile whose rows have all finished when the last older tile completes
 is reported 3 cycles after that completion, so ``core_fault_valid`` is high in
 the third cycle after the cycle of the older tile's ``core_done_valid``. This
 holds while no earlier fault is unanswered and no replay is being issued.
-No tile starts from the cycle after the first faulting return until the fault
-is answered and the replayed rows are issued; a tile that had already been
-loaded for issue may still start up to two cycles after the faulting
-return. A tile that has started goes on, also ahead of a later replay in its
-lanes. Its first line request or TRF read can come several cycles after its
-start, and later still while ``l1d_req_ready`` or ``l1d_st_ready`` holds
-earlier lines back, or while the other kind of row is in flight in its
-partition.
+No tile starts from the cycle after the first faulting return or store
+acknowledgement until the fault is answered and the replayed rows are issued;
+a tile that had already been loaded for issue may still start up to two
+cycles after a faulting return and three after a faulting acknowledgement. A
+tile that has started goes on, also ahead of a later replay in its lanes. Its
+first line request or TRF read can come several cycles after its start, and
+later still while ``l1d_req_ready`` or ``l1d_st_ready`` holds earlier lines
+back, or while the other kind of row is in flight in its partition.
 On a replay (``cancel`` = 0) the tile is issued again from the faulting row to
 its last row; rows after the faulting row may already be written and are
 written again. On a cancel the tile completes with status 2. When several
@@ -333,16 +335,19 @@ APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in; ``apb_prdata[31:0]``,
 ``apb_pready``, ``apb_pslverr`` out. Registers on the ``pclk`` side complete
 with no wait state. A core-side register completes once the core side answers,
-through a request and acknowledge handshake, within 8 ``pclk`` cycles.
+through a request and acknowledge handshake, within 8 ``pclk`` cycles
+counted from its setup phase.
 
 ====== ========== ==== ====== ================================================
 offset register   side access fields
 ====== ========== ==== ====== ================================================
-0x000  CTRL       pclk RW     [0] ENABLE, reset 0; copied to the core side
+0x000  CTRL       pclk RW     [0] ENABLE, reset 0, copied to the core side,
+                              [31:1] read 0, writes ignored
 0x004  STATUS     core RO     [0] BUSY, [1] FAULT, [2] STRAY
 0x008  FAULT_INFO core RO     [5:0] tag, [11:8] row, [12] store, [31] valid
 0x00C  TILES      core RO     descriptors completed with status 0, wrapping
 0x010  LINES      core RO     lines returned plus store lines acknowledged,
+                              faulted returns and acknowledgements included,
                               dropped returns and stray acknowledgements left out
 0x014  CONFIG     pclk RO     [7:0] ROB_ENTRIES
 0x018  SCRATCH    pclk RW     32 bits, reset 0
@@ -354,3 +359,6 @@ dropped, until the next core reset. ``FAULT_INFO`` holds the last reported
 fault. A write to a read-only register is ignored. An unmapped offset gives
 PSLVERR. A write to ``CTRL`` during a core reset gives PSLVERR and leaves
 ``CTRL`` unchanged; a read of ``CTRL`` is served from the ``pclk`` side.
+Outside a core reset and the three ``pclk`` periods after it, a written
+``ENABLE`` reaches ``core_desc_ready`` at most one ``pclk`` period after the
+write completes.

@@ -13,7 +13,7 @@ eight ``fakeregfile_128x64`` macros, joins the one or two lines of a row into
 one 64-byte row and writes it to the TRF as a row or, for a transposed load, as
 a column. Stores take the opposite path, from TRF reads through the partition's
 store aligner to the store merge at the top and out to L1D. The engine moves
-two lines per cycle, and every TRF write follows its last line by a fixed 8
+two lines per cycle, and every TRF write follows its last line by a fixed 9
 cycles.
 
 The ports and registers of the top, the ordering rules and the reset
@@ -217,7 +217,7 @@ overlap flag is formed in the queue in the cycle after the descriptor is
 written, and only one such store is live at a time because the table and its
 row count serve one tile.
 
-A load tile completes at the earliest two cycles after its last TRF write.
+A load tile completes at the earliest one cycle after its last TRF write.
 The partition reports a row on ``done_*`` in the cycle its write leaves the
 partition, and the tile control registers the report and then the slot's
 summary. A store tile completes after its last acknowledgement.
@@ -696,8 +696,8 @@ before the descriptor completes must read "younger" against the descriptor's
 current snoop set, which a replay takes again. A store that was in the store
 buffer when the replay was accepted then counts as older. Read by the order of
 acceptance, the rule deadlocks a replay behind a store that entered after the
-tile was accepted. The TLSU interface states the rule by age, and the reading
-that the core implements has not been confirmed.
+tile was accepted. The TLSU interface states the rule in this reading, which
+the core team has not yet confirmed.
 
 Partition ports
 ---------------
@@ -707,7 +707,8 @@ port             dir  width description
 ================ ==== ===== ===================================================
 clk_core         in   1     core clock
 rst_core_n       in   1     core reset from the top's reset pipeline, registered
-                            again inside
+                            again inside, held low for at least 48 cycles, as
+                            the top's stretch gives
 scan_en          in   1     scan shift enable
 scan_in          in   4     scan chain inputs
 scan_out         out  4     scan chain outputs, driven by the last flop of
@@ -767,7 +768,9 @@ check register, and that line is on ``l1d_req`` in cycle ``c + 2`` at the
 earliest. Even when L1D returns it at once, it reaches the partition's input
 register in cycle ``c + 4``, while the registered command sets the entry at
 the end of cycle ``c + 1``. An assertion at the partition's input fails when a
-line arrives with the load command of its entry still on the pins.
+line arrives with the load command of its entry still on the pins. A row with
+a faulted line is reported on ``done_*`` in the cycle its write would have
+left the partition.
 
 A store row command is followed by four TRF read slices (0 to 3) of that row,
 in order, and rows of one partition are served in command order. For each
