@@ -46,9 +46,12 @@ window is either served or ends with PSLVERR.
 
 A core reset ends every tile in flight without a completion. It clears the
 descriptor queue, the tile slots, the counters and the core-side copy of
-``CTRL``. While it lasts, ``core_desc_ready``, ``core_replay_ready`` and
-``l1d_st_valid``, ``l1d_req_valid``, ``trf_wr_valid``, ``trf_rd_valid``,
-``core_done_valid`` and ``core_fault_valid`` are low. L1D must reset with the
+``CTRL``. From the cycle after ``rst_core_n`` is sampled low until the ports
+open, 4 cycles after the internal reset ends, ``core_desc_ready``,
+``core_replay_ready`` and ``l1d_st_valid``, ``l1d_req_valid``,
+``trf_wr_valid``, ``trf_rd_valid``, ``core_done_valid`` and
+``core_fault_valid`` are low. Returns, acknowledgements, snoop entries and TRF
+read data that arrive in a core reset are ignored. L1D must reset with the
 same ``rst_core_n``: it drops every outstanding request and store of this
 engine, and sends no return or acknowledgement for them after the reset. A
 return whose tag names no waiting line, and a store acknowledgement whose tag
@@ -222,7 +225,9 @@ trf_wr_data[1023:0]         out data ``[512L +: 512]``
 A row write puts data byte ``j`` into byte ``j`` of the row where mask bit
 ``j`` is set (``j`` below the row's byte count). A column write carries element
 ``i`` (``i`` = 0 to 15) in bytes ``4i`` to ``4i + 2^esize - 1``, and writes it
-into row ``i`` of the column; its mask covers exactly the elements present.
+into row ``i`` of the column. Its mask covers the bytes of the row: byte ``b``
+of element ``i`` is written when ``i x 2^esize + b`` is below the row's byte
+count.
 Lane ``L`` carries the writes of rows with ``r[0] = L``, so the two lanes never
 write the same row or column of one tile in one cycle.
 
@@ -313,7 +318,9 @@ When every issued row of the tile has finished, the fault is reported on
 A faulted tile whose rows have all finished when the last older tile completes
 is reported 3 cycles after that completion, so ``core_fault_valid`` is high in
 the third cycle after the cycle of the older tile's ``core_done_valid``. This
-holds while no earlier fault is unanswered and no replay is being issued.
+holds while no earlier fault is unanswered and no replay is being issued. A
+faulted tile that is the oldest live tile is reported at most 12 cycles after
+the last return or acknowledgement of its rows, under the same conditions.
 No tile starts from the cycle after the first faulting return or store
 acknowledgement until the fault is answered and the replayed rows are issued;
 a tile that had already been loaded for issue may still start up to two

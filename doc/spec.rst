@@ -499,7 +499,9 @@ A faulted tile is reported once it is the oldest live slot and every one of
 its rows has finished. Every older tile has then completed, and no older
 faulting row can still be on its way through a partition. One fault is
 reported at a time, and the next report waits until the replay of the last one
-has been issued in full, so replays are issued oldest first.
+has been issued in full, so replays are issued oldest first. A replay counts
+as issued once the replayed tile and the tiles loaded again after it have been
+issued.
 
 On a replay the address generator first drops every tile that was loaded but
 has not started, then issues the replayed tile again from the recorded row to
@@ -947,8 +949,11 @@ the core reset and registers one copy for each region (control units, west
 strip, east strip, APB side) and one for each partition, all from the same
 input, so that synthesis keeps them apart. Each partition registers its copy
 again, because ``rst_core_n`` cannot reach the far partition in one cycle. The
-port valids and readies take a copy straight from the pin, so they drop a
-cycle ahead of the rest of the logic. No port accepts a transfer while the
+port valids and readies that the TLSU interface lists under Core reset, and the
+return router's valid, are cleared from the pin itself at the edge that
+samples it low, a cycle ahead of the region copies. They are held low through
+the next cycle, in which the registered sample still lags the pin, and then by
+the stretched reset until the ports open. No port accepts a transfer while the
 logic behind it is in reset. The ready outputs stay low, the engine raises no
 valid, and returns, acknowledgements, snoop entries and TRF read data that
 arrive in a core reset are ignored.
