@@ -999,8 +999,11 @@ synchronized toggle change, copies ``ENABLE`` from the ``pclk`` register, which
 has held still since the flip. The ``pclk`` side sends ``CTRL`` after every
 write and whenever it has seen a core reset end. The APB unit test (commit
 9b1ef0e) finds the copy set again at most 3 ``pclk`` periods after the
-internal reset ends, within the 8 that the TLSU interface allows, and
-``core_desc_ready`` rises then.
+internal reset ends, within the 8 that the TLSU interface allows.
+``core_desc_ready`` rises once the ports are open and the copy is set. The
+core side's synchronizer restarts at 0 in the reset and copies ``ENABLE`` from
+the ``pclk`` register, which holds still then, so in about half the resets the
+copy is set before the ``pclk`` side has seen the reset end.
 
 APB reset
 ~~~~~~~~~
