@@ -56,6 +56,7 @@ module tlsu_desc_queue (
   logic [15:0]      entry_set [Depth];
   logic [15:0]      set_kept [Depth];
   logic [Depth-1:0] entry_fresh;
+  logic [Depth-1:0] entry_held;
   logic [Depth-1:0] entry_overlap;
   logic [Depth-1:0] entry_ranged;
   logic [Depth-1:0] entry_wraps;
@@ -210,13 +211,27 @@ module tlsu_desc_queue (
     end
   end
 
+  // an error descriptor leaves before its range is formed, so a range marks
+  // only an entry still held, and the next descriptor never takes it
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < Depth; i++) begin
+      if (!rst_n) begin
+        entry_held[i] <= 1'b0;
+      end else if (push && (tail_index == 2'(i))) begin
+        entry_held[i] <= 1'b1;
+      end else if (pop && (head_index == 2'(i))) begin
+        entry_held[i] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < Depth; i++) begin
       if (!rst_n) begin
         entry_ranged[i] <= 1'b0;
       end else if ((push && (tail_index == 2'(i))) || (pop && (head_index == 2'(i)))) begin
         entry_ranged[i] <= 1'b0;
-      end else if (range_valid && (range_index == 2'(i))) begin
+      end else if (range_valid && (range_index == 2'(i)) && entry_held[i]) begin
         entry_ranged[i] <= 1'b1;
       end
     end
