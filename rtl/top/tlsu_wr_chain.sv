@@ -60,7 +60,9 @@ module tlsu_wr_chain (
 
     assign {treg, column, index, esize, count, data} = chain_q;
 
-    // byte mask, each bit taken from the thermometer code of the count by the write's shape
+    // byte mask, each bit taken from the thermometer code of the count at
+    // its own byte's place in the row, so a partial last element of a column
+    // keeps only the bytes below the count
     logic [63:0] below_count;
     logic        row_write;
     logic        byte_column;
@@ -90,13 +92,13 @@ module tlsu_wr_chain (
       end
 
       if (OFFSET < 2) begin : g_half
-        assign half_element = half_column && below_count[2*ELEMENT];
+        assign half_element = half_column && below_count[2*ELEMENT+OFFSET];
       end else begin : g_no_half
         assign half_element = 1'b0;
       end
 
-      assign mask[j] = (row_write && below_count[j]) || byte_element || half_element
-                       || (word_column && below_count[4*ELEMENT]);
+      // a word's bytes lie at the same places as a row's
+      assign mask[j] = ((row_write || word_column) && below_count[j]) || byte_element || half_element;
     end
 
     // trf_wr port register
