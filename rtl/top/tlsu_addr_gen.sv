@@ -417,7 +417,21 @@ module tlsu_addr_gen #(
     end
   end
 
-  assign idle = (&lane_idle) && !next_valid && (table_valid == 16'd0);
+  // the row table counts only when the replayed tile is itself a store of
+  // overlapping rows. another such store, started before the replay or
+  // loaded again after it, keeps its rows there until each previous row is
+  // acknowledged, and they are no part of the replayed rows
+  logic table_replayed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      table_replayed <= 1'b0;
+    end else if (gen_replay) begin
+      table_replayed <= gen_op == 2'd1 && gen_overlap;
+    end
+  end
+
+  assign idle = (&lane_idle) && !next_valid && (!table_replayed || (table_valid == 16'd0));
 
 `ifndef SYNTHESIS
   load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) gen_load |-> (gen_ready || flush));
