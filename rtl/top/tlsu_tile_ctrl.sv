@@ -189,6 +189,7 @@ module tlsu_tile_ctrl (
   logic [8:0]  ack_tag [2];
   logic [1:0]  ack_fault;
   logic [1:0]  ret_seen;
+  logic [1:0]  ret_later [3];
   logic        ret_fault_seen;
   logic [7:0]  stray_seen;
   logic [3:0]  stray_sum;
@@ -254,6 +255,20 @@ module tlsu_tile_ctrl (
       ret_seen <= l1d_ret_valid;
       ret_fault_seen <= |(l1d_ret_valid & l1d_ret_fault);
       stray_seen <= ret_stray;
+    end
+  end
+
+  // a return reaches stray_seen three cycles after ret_seen, and is counted
+  // in the same cycle, so a dropped return never shows in LINES
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ret_later[0] <= 2'd0;
+      ret_later[1] <= 2'd0;
+      ret_later[2] <= 2'd0;
+    end else begin
+      ret_later[0] <= ret_seen;
+      ret_later[1] <= ret_later[0];
+      ret_later[2] <= ret_later[1];
     end
   end
 
@@ -752,9 +767,7 @@ module tlsu_tile_ctrl (
   end
 
   // counters and status
-  // stray returns are counted when they arrive and taken off again when the
-  // partition drops them, a few cycles later
-  assign line_events = {2'd0, ret_seen[0]} + {2'd0, ret_seen[1]} + {2'd0, ack_taken[0]} + {2'd0, ack_taken[1]};
+  assign line_events = {2'd0, ret_later[2][0]} + {2'd0, ret_later[2][1]} + {2'd0, ack_taken[0]} + {2'd0, ack_taken[1]};
 
   always_comb begin
     stray_sum = 4'd0;
