@@ -816,10 +816,16 @@ module tlsu_addr_lane #(
   always_ff @(posedge clk_core) begin
     if (!port_rst_n) begin
       l1d_req_valid <= 1'b0;
+    end else if (out_take) begin
+      l1d_req_valid <= skid_valid || request_push;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
       l1d_req_line <= 42'd0;
       l1d_req_tag <= 9'd0;
     end else if (out_take) begin
-      l1d_req_valid <= skid_valid || request_push;
       if (skid_valid) begin
         l1d_req_line <= skid_line;
         l1d_req_tag <= skid_tag;

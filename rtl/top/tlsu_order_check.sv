@@ -3,6 +3,7 @@ module tlsu_order_check (
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic         pin_rst_n,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic [15:0]  sb_valid,
   input  logic [671:0] sb_line,
   output logic [15:0]  snoop_valid,
@@ -22,7 +23,7 @@ module tlsu_order_check (
 
   // snoop input registers
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       snoop_valid <= 16'd0;
     end else begin
       snoop_valid <= sb_valid;

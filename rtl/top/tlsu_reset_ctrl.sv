@@ -45,15 +45,15 @@ module tlsu_reset_ctrl (
     part_rst_n <= {8{release_now}};
   end
 
-  // port valids and readies take their copy straight from the pin, so they
-  // drop one cycle ahead of the rest of the logic
-  always_ff @(posedge clk_core) begin
-    port_rst_n <= rst_core_n && release_now;
-  end
-
   // readies stay low while the partition copies drain
   always_ff @(posedge clk_core) begin
-    port_open <= open_now;
+    port_open <= rst_core_n && open_now;
   end
+
+  // the port valids and readies, and the input valids behind them, are
+  // cleared straight from the pin at the edge that samples it low, two edges
+  // ahead of the rest of the logic. port_open holds them while reset_sample_n
+  // lags and until the ports open
+  assign port_rst_n = rst_core_n && port_open;
 
 endmodule

@@ -1,6 +1,7 @@
 module tlsu_ret_router (
   input  logic          clk_core,
   input  logic          rst_core_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
   input  logic [1:0]    l1d_ret_valid,
   input  logic [17:0]   l1d_ret_tag,
@@ -23,8 +24,9 @@ module tlsu_ret_router (
     // tag is {column, entry, half}
     assign column = l1d_ret_tag[9*lane+7 +: 2];
 
+    // returns that arrive in a core reset are ignored
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
+      if (!port_rst_n) begin
         valid <= 4'b0000;
       end else if (l1d_ret_valid[lane]) begin
         valid <= 4'b0001 << column;

@@ -5,6 +5,7 @@ module tlsu_store_merge #(
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic          pin_rst_n,
   input  logic          rst_core_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
   input  logic [7:0]    st_valid,
   input  logic [1023:0] st_data,
@@ -241,7 +242,9 @@ module tlsu_store_merge #(
           read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
         end
         count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
-        if (out_take) begin
+        if (!port_rst_n) begin
+          valid <= 1'b0;
+        end else if (out_take) begin
           valid <= !empty || in_valid;
         end
         st_accepted[lane] <= valid && l1d_st_ready[lane];

@@ -245,16 +245,23 @@ module tlsu_tile_ctrl (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       credit_valid <= 8'd0;
-      ack_valid <= 2'd0;
-      ret_seen <= 2'd0;
-      ret_fault_seen <= 1'b0;
       stray_seen <= 8'd0;
     end else begin
       credit_valid <= done_valid;
+      stray_seen <= ret_stray;
+    end
+  end
+
+  // returns and acknowledgements that arrive in a core reset are ignored
+  always_ff @(posedge clk_core) begin
+    if (!port_rst_n) begin
+      ack_valid <= 2'd0;
+      ret_seen <= 2'd0;
+      ret_fault_seen <= 1'b0;
+    end else begin
       ack_valid <= l1d_st_ack_valid;
       ret_seen <= l1d_ret_valid;
       ret_fault_seen <= |(l1d_ret_valid & l1d_ret_fault);
-      stray_seen <= ret_stray;
     end
   end
 
@@ -736,15 +743,27 @@ module tlsu_tile_ctrl (
   always_ff @(posedge clk_core) begin
     if (!port_rst_n) begin
       core_done_valid <= 1'b0;
-      core_done_tag <= 6'd0;
-      core_done_status <= 2'd0;
       core_fault_valid <= 1'b0;
-      core_fault_tag <= 6'd0;
-      core_fault_row <= 4'd0;
-      core_fault_store <= 1'b0;
       core_replay_ready <= 1'b0;
     end else begin
       core_done_valid <= finish_any || error_pop;
+      core_fault_valid <= report_start;
+      if (report_start) begin
+        core_replay_ready <= 1'b1;
+      end else if (core_replay_valid) begin
+        core_replay_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      core_done_tag <= 6'd0;
+      core_done_status <= 2'd0;
+      core_fault_tag <= 6'd0;
+      core_fault_row <= 4'd0;
+      core_fault_store <= 1'b0;
+    end else begin
       if (finish_any) begin
         core_done_tag <= finish_tag;
         core_done_status <= (|(finish_pick & slot_cancel)) ? StatusCancel : StatusDone;
@@ -752,16 +771,10 @@ module tlsu_tile_ctrl (
         core_done_tag <= head_tag;
         core_done_status <= StatusError;
       end
-      core_fault_valid <= report_start;
       if (report_start) begin
         core_fault_tag <= report_tag;
         core_fault_row <= report_lowest;
         core_fault_store <= report_store;
-      end
-      if (report_start) begin
-        core_replay_ready <= 1'b1;
-      end else if (core_replay_valid) begin
-        core_replay_ready <= 1'b0;
       end
     end
   end

@@ -3,6 +3,7 @@ module tlsu_trf_read (
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic          pin_rst_n,
   input  logic          rst_core_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
   input  logic [7:0]    trd_start,
   input  logic [23:0]   trd_treg,
@@ -29,32 +30,43 @@ module tlsu_trf_read (
 
     // slice requests
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
+      if (!port_rst_n) begin
         valid <= 1'b0;
+      end else begin
+        valid <= trd_start[p] || (valid && slice != 2'd3);
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
         treg <= '0;
         row <= '0;
         slice <= '0;
       end else if (trd_start[p]) begin
-        valid <= 1'b1;
         treg <= trd_treg[3*p +: 3];
         row <= trd_row[4*p +: 4];
         slice <= 2'd0;
       end else if (valid && slice != 2'd3) begin
         slice <= slice + 2'd1;
-      end else begin
-        valid <= 1'b0;
       end
     end
 
-    // data arrives two edges after the request is sampled
+    // data arrives two edges after the request is sampled, and is ignored
+    // when it arrives in a core reset
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         sampled <= 1'b0;
         returning <= 1'b0;
-        arrived <= 1'b0;
       end else begin
         sampled <= valid;
         returning <= sampled;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!port_rst_n) begin
+        arrived <= 1'b0;
+      end else begin
         arrived <= returning;
       end
     end

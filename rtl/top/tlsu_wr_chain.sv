@@ -1,6 +1,7 @@
 module tlsu_wr_chain (
   input  logic          clk_core,
   input  logic          rst_core_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
   input  logic [1:0]    wr_valid,
   input  logic [5:0]    wr_treg,
@@ -103,7 +104,7 @@ module tlsu_wr_chain (
 
     // trf_wr port register
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
+      if (!port_rst_n) begin
         valid <= 1'b0;
       end else begin
         valid <= chain_valid_q;
