@@ -160,7 +160,9 @@ module tlsu_tb;
   // internal reset ends 48 cycles after release, ports stay closed 4 more
   localparam int RESET_STRETCH = 48;
   localparam int RESET_CLOSED = 52;
-  localparam int RESET_ACTS = 4;
+
+  // the port valids and readies follow the pin, so they are low from the edge after the one that samples it low
+  localparam int RESET_ACTS = 2;
   localparam int APB_CORE_WAITS = 8;
 
   // a faulted tile whose rows have all finished is reported this many cycles after the last older completion
@@ -246,6 +248,7 @@ module tlsu_tb;
   bit stray_request;
   bit stray_ack_request;
   int strays_sent;
+  bit reset_noise;
 
   // TRF reads, served two edges after they are sampled
   bit [127:0] read_stage[8];
@@ -322,16 +325,17 @@ module tlsu_tb;
     strays_sent = 0;
   endtask
 
-  task automatic check_reset_outputs(bit ports_only);
-    if (core_desc_ready !== 1'b0) fail($sformatf("core_desc_ready high %0d cycles after the core reset", since_release));
-    if (core_replay_ready !== 1'b0) fail($sformatf("core_replay_ready high %0d cycles after the core reset", since_release));
-    if (ports_only) return;
-    if (l1d_req_valid !== 2'b00) fail("l1d_req_valid high during core reset");
-    if (l1d_st_valid !== 2'b00) fail("l1d_st_valid high during core reset");
-    if (trf_wr_valid !== 2'b00) fail("trf_wr_valid high during core reset");
-    if (trf_rd_valid !== 8'h00) fail("trf_rd_valid high during core reset");
-    if (core_done_valid !== 1'b0) fail("core_done_valid high during core reset");
-    if (core_fault_valid !== 1'b0) fail("core_fault_valid high during core reset");
+  task automatic check_reset_outputs(bit in_reset);
+    string when = in_reset ? $sformatf("with rst_core_n sampled low %0d times", reset_low)
+                           : $sformatf("%0d cycles after the core reset", since_release);
+    if (core_desc_ready !== 1'b0) fail($sformatf("core_desc_ready high %s", when));
+    if (core_replay_ready !== 1'b0) fail($sformatf("core_replay_ready high %s", when));
+    if (l1d_req_valid !== 2'b00) fail($sformatf("l1d_req_valid high %s", when));
+    if (l1d_st_valid !== 2'b00) fail($sformatf("l1d_st_valid high %s", when));
+    if (trf_wr_valid !== 2'b00) fail($sformatf("trf_wr_valid high %s", when));
+    if (trf_rd_valid !== 8'h00) fail($sformatf("trf_rd_valid high %s", when));
+    if (core_done_valid !== 1'b0) fail($sformatf("core_done_valid high %s", when));
+    if (core_fault_valid !== 1'b0) fail($sformatf("core_fault_valid high %s", when));
   endtask
 
   // a lane's tile register and row change only with the first slice of a row
@@ -510,7 +514,13 @@ module tlsu_tb;
       int found;
       req_ready[lane] = !in_reset && !req_hold && chance(req_ready_percent[lane]);
       st_ready[lane] = !in_reset && !st_hold && chance(st_ready_percent[lane]);
-      if (in_reset) continue;
+      if (in_reset) begin
+        if (reset_noise) begin
+          ret_valid[lane] = noise[60 + lane];
+          ack_valid[lane] = noise[62 + lane];
+        end
+        continue;
+      end
 
       found = pick(lane, 0);
       if (found >= 0) begin
@@ -696,8 +706,7 @@ module tlsu_tb;
     // outputs count once the reset has acted
     if (reset_age >= RESET_ACTS) judging = 1;
     if (judging && reset_age >= RESET_ACTS) begin
-      if (in_reset || since_release <= RESET_STRETCH) check_reset_outputs(0);
-      else if (since_release <= RESET_CLOSED) check_reset_outputs(1);
+      if (in_reset || since_release <= RESET_CLOSED) check_reset_outputs(in_reset);
       if (!in_reset) check_outputs();
     end else if (judging)
       for (int lane = 0; lane < 2; lane++)
@@ -1024,6 +1033,7 @@ module tlsu_tb;
     stray_request = 0;
     stray_ack_request = 0;
     strays_sent = 0;
+    reset_noise = 0;
     for (int i = 0; i < 8; i++) begin
       read_stage[i] = '0;
       read_staged[i] = 0;

@@ -187,6 +187,35 @@
     rst_core_n = 1;
   endtask
 
+  // L1D, reset by the same pin, returns and acknowledges lines of any tag while it is low, and the core offers
+  // a descriptor in the first cycle after it
+  task automatic core_reset_then_offer(int cycles, tlsu_desc desc);
+    int tag = core.free_tag();
+    if (!core.empty() || tag < 0) fail("core port busy at the core reset");
+    @(negedge clk_core);
+    rst_core_n = 0;
+    reset_noise = 1;
+    l1d_ret_valid = noise[1:0];
+    l1d_st_ack_valid = noise[3:2];
+    wait_cycles(cycles);
+    rst_core_n = 1;
+    reset_noise = 0;
+    l1d_ret_valid = 0;
+    l1d_st_ack_valid = 0;
+    core.reserve(desc, tag, 1);
+    core.presented = core.waiting.pop_front();
+    core.presenting = 1;
+    core_desc_valid = 1;
+    core_desc_op = desc.op;
+    core_desc_base = desc.base;
+    core_desc_stride = desc.stride;
+    core_desc_rows = desc.rows;
+    core_desc_bytes = desc.bytes;
+    core_desc_esize = desc.esize;
+    core_desc_treg = desc.treg;
+    core_desc_tag = desc.tag;
+  endtask
+
   function automatic void check_reset_ready(string what);
     if (first_ready_after_reset >= 0 && first_ready_after_reset <= RESET_CLOSED)
       fail($sformatf("descriptor accepted %0d cycles after %s", first_ready_after_reset, what));
@@ -1312,6 +1341,28 @@
     wait_ready(200);
     wait_done(load, 300);
     check_counters();
+
+    // pulses of one to three cycles in traffic, with a descriptor in the first cycle after each
+    for (int k = 0; k < 6; k++) begin
+      int pulse = 1 + k % 3;
+      bit [47:0] area = gen.region + 48'h200000 + 48'(k * 'h10000);
+      traffic_defaults();
+      hit_min = 1;
+      hit_max = 1;
+      ack_min = 20;
+      ack_max = 20;
+      for (int t = 0; t < 4; t++) send(make_desc(OP_LOAD, area + 48'(t * 'h1000), 64, 16, 64, 0, t));
+      send(make_desc(OP_STORE, area + 48'h8000, 64, 16, 64, 0, 4 + k % 3));
+      while (!core.empty()) @(negedge clk_core);
+      wait_cycles(2 + 3 * k);
+      if (model.tiles.size() == 0) fail("no tile was in flight at the short core reset");
+      load = make_desc(OP_LOAD, area + 48'h9010, 64, 16, 60, 0, 7);
+      core_reset_then_offer(pulse, load);
+      wait_done(load, 600);
+      check_reset_ready($sformatf("a core reset of %0d cycles", pulse));
+      wait_idle();
+    end
+    apb_check(REG_STATUS, 0, 32'h3);
   endtask
 
   task automatic test_reset_apb();
