@@ -661,7 +661,7 @@ package tlsu_model_pkg;
       return requests.exists(lane * 512 + int'(tag));
     endfunction
 
-    // a column write covers whole elements, so a last element cut by the byte count is written whole
+    // a column write masks the bytes of the row, so a last element cut by the byte count is written in part
     function void expect_row(tlsu_tile tile, int row, tlsu_expect entry);
       tlsu_desc desc = tile.desc;
       int offset = desc.row_offset(row);
@@ -672,9 +672,7 @@ package tlsu_model_pkg;
         int place = desc.op == OP_TRANSPOSE ? 4 * (j / width) + j % width : j;
         entry.data[8*place +: 8] = value;
         entry.known[place] = 1;
-        if (desc.op == OP_TRANSPOSE)
-          for (int k = 0; k < width; k++) entry.mask[4 * (j / width) + k] = 1;
-        else entry.mask[place] = 1;
+        entry.mask[place] = 1;
       end
     endfunction
 

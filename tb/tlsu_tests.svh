@@ -295,8 +295,17 @@
 
   task automatic test_transpose();
     int k = 0;
-    traffic_random();
     start_up();
+
+    // a partial last element of one-line rows, whose other bytes lie in no requested line
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h3f, 128, 4, 1, 1, 0));
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h103e, 128, 4, 2, 2, 1));
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h203d, 128, 4, 3, 2, 2));
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h303f, 128, 4, 1, 2, 3));
+    send(make_desc(OP_TRANSPOSE, gen.region + 48'h4039, 128, 4, 7, 1, 4));
+    wait_idle();
+
+    traffic_random();
     send_random(70, 0, 45, 0);
     wait_idle();
 
