@@ -249,6 +249,7 @@ module tlsu_tb;
   bit stray_ack_request;
   int strays_sent;
   bit reset_noise;
+  int stray_period;
 
   // TRF reads, served two edges after they are sampled
   bit [127:0] read_stage[8];
@@ -717,6 +718,7 @@ module tlsu_tb;
     else read_hold_armed = 0;
     if (!in_reset) take_inputs();
 
+    if (stray_period > 0 && cycle % stray_period == 0) stray_request = 1;
     drive_store_buffer(in_reset);
     drive_l1d(in_reset);
     drive_trf();
@@ -1034,6 +1036,7 @@ module tlsu_tb;
     stray_ack_request = 0;
     strays_sent = 0;
     reset_noise = 0;
+    stray_period = 0;
     for (int i = 0; i < 8; i++) begin
       read_stage[i] = '0;
       read_staged[i] = 0;

@@ -152,13 +152,12 @@
     return_delay_lines.delete();
   endtask
 
-  // LINES may or may not count a dropped return
   task automatic check_counters();
     bit [31:0] value;
     wait_cycles(30);
     apb_check(REG_TILES, 32'(model.tiles_done));
     apb_read(REG_LINES, value);
-    if (value < 32'(model.lines_counted) || value > 32'(model.lines_counted + strays_sent))
+    if (value != 32'(model.lines_counted))
       fail($sformatf("LINES reads %0d, expected %0d with %0d dropped returns", value, model.lines_counted, strays_sent));
     apb_check(REG_STATUS, 0, 32'h3);
   endtask
@@ -1500,6 +1499,23 @@
     apb_check(REG_STATUS, 1, 32'h7);
     req_hold = 0;
     wait_idle();
+
+    // LINES read back to back while dropped returns arrive
+    wait_cycles(30);
+    k = 0;
+    stray_period = 10;
+    for (int n = 0; n < 48; n++) begin
+      apb_read(REG_LINES, value);
+      if (value != 32'(model.lines_counted)) begin
+        if (k < 3) fail($sformatf("LINES reads %0d with dropped returns arriving, expected %0d", value, model.lines_counted));
+        k++;
+      end
+    end
+    stray_period = 0;
+    wait_cycles(30);
+    if (k > 0) fail($sformatf("%0d of 48 reads of LINES counted a dropped return", k));
+    if (strays_sent < 20) fail($sformatf("only %0d dropped returns sent", strays_sent));
+
     check_counters();
   endtask
 
