@@ -1445,6 +1445,33 @@
     if (model.completions[STATUS_ERROR] < 14) fail("error descriptors did not complete with status 1");
     check_counters();
 
+    // the descriptor that takes the queue entry of an error is judged with its own range, in either order
+    traffic_defaults();
+    ack_min = 60;
+    ack_max = 60;
+    for (int order = 0; order < 2; order++) begin
+      tlsu_desc store = make_desc(OP_STORE, gen.region + 48'h30000, 64, 1, 64, 0, 3);
+      tlsu_desc load = make_desc(OP_LOAD, gen.region + 48'h30000, 64, 1, 64, 0, 4);
+      send(make_desc(3, gen.region + 48'h70000, 64, 1, 64, 0, 0));
+      wait_idle();
+      for (int n = 0; n < 3; n++) begin
+        send(make_desc(OP_LOAD, gen.region + 48'h38000, 64, 1, 64, 0, 5));
+        wait_idle();
+      end
+      if (order == 0) begin
+        send(store);
+        send(load);
+        expect_held(store, load, "load after a store in the queue entry of an error");
+      end else begin
+        delay_answers(load, 60);
+        send(load);
+        send(store);
+        expect_held(load, store, "store after a load in the queue entry of an error");
+      end
+      wait_idle();
+      return_delay_lines.delete();
+    end
+
     // register map
     apb_check(REG_CTRL, 1);
     apb_write(REG_CTRL, 32'hffff_ffff);
