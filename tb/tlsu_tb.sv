@@ -168,6 +168,9 @@ module tlsu_tb;
   // a faulted tile whose rows have all finished is reported this many cycles after the last older completion
   localparam int FAULT_AFTER_OLDER = 3;
 
+  // and at most this many after its last return or acknowledgement when it is the oldest live tile
+  localparam int FAULT_AFTER_LAST = 12;
+
   // CTRL reaches the core side at most 8 pclk periods after the internal reset ends
   localparam int READY_AFTER_RESET = RESET_STRETCH + 92;
 

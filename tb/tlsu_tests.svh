@@ -179,6 +179,15 @@
     fault_is(tag, row, store);
   endtask
 
+  // for a faulted tile that is the oldest live tile
+  function automatic void report_in_time(tlsu_desc desc, string what);
+    tlsu_tile tile = model.find_tag(desc.tag);
+    int delay = tile == null ? -1 : fault_pending_cycle - tile.last_activity();
+    if (delay < 0 || delay > FAULT_AFTER_LAST)
+      fail($sformatf("%s: fault of tag %0d reported %0d cycles after its last return, expected at most %0d",
+                     what, desc.tag, delay, FAULT_AFTER_LAST));
+  endfunction
+
   task automatic core_reset_pulse(int cycles);
     @(negedge clk_core);
     rst_core_n = 0;
@@ -1196,6 +1205,45 @@
         k++;
       end
       wait_idle();
+    end
+
+    // after a replay, a report does not wait for the rows of a younger store of overlapping rows
+    traffic_defaults();
+    ack_min = 40;
+    ack_max = 40;
+    for (int pass = 0; pass < 2; pass++) begin
+      first = make_desc(OP_LOAD, gen.region + 48'h90000, 128, 16, 64, 0, 1);
+      second = make_desc(OP_STORE, gen.region + 48'ha0000, 0, 16, 64, 0, 2);
+      third = make_desc(OP_LOAD, gen.region + 48'hb0000, 64, 8, 64, 0, 3);
+      line = first.row_line(5, 0);
+      load_fault_lines[line] = 1;
+      return_delay_lines[line] = 56;
+      send(first);
+      send(second);
+      if (pass == 1) begin
+        load_fault_lines[third.row_line(2, 0)] = 1;
+        send(third);
+      end
+      expect_fault(first.tag, 5, 0);
+      report_in_time(first, "first report");
+      if (pass == 0) begin
+        answer(0);
+        expect_fault(first.tag, 5, 0);
+        report_in_time(first, "report after a replay");
+        fix_row(first, 5);
+        answer(0);
+      end else begin
+        fix_row(first, 5);
+        answer(0);
+        expect_fault(third.tag, 2, 0);
+        if (fault_pending_cycle - done_cycle[first.tag] != FAULT_AFTER_OLDER)
+          fail($sformatf("fault of tag %0d reported %0d cycles after the completion of the replayed tag %0d, expected %0d",
+                         third.tag, fault_pending_cycle - done_cycle[first.tag], first.tag, FAULT_AFTER_OLDER));
+        fix_row(third, 2);
+        answer(0);
+      end
+      wait_idle();
+      return_delay_lines.delete();
     end
     auto_replay = 1;
 
