@@ -1219,11 +1219,15 @@
       load_fault_lines[line] = 1;
       return_delay_lines[line] = 56;
       send(first);
-      send(second);
+
+      // the younger faulting load goes ahead of the store, so that the replayed tile is its only older tile, and its
+      // faulting line returns once the store has started
       if (pass == 1) begin
         load_fault_lines[third.row_line(2, 0)] = 1;
+        return_delay_lines[third.row_line(2, 0)] = 36;
         send(third);
       end
+      send(second);
       expect_fault(first.tag, 5, 0);
       report_in_time(first, "first report");
       if (pass == 0) begin
