@@ -17,6 +17,7 @@ module tb_order_check;
   logic [31:0]  check_hit;
 
   wire pin_rst_n = rst_n;
+  wire port_rst_n = rst_n;
 
 
   tlsu_order_check dut (.*);

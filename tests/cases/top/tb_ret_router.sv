@@ -14,6 +14,8 @@ module tb_ret_router;
   logic [1:0]    ret_fault;
   logic [1023:0] ret_data;
 
+  wire port_rst_n = rst_core_n;
+
   tlsu_ret_router dut (.*);
 
   always #455 clk_core = !clk_core;

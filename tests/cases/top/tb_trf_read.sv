@@ -17,6 +17,7 @@ module tb_trf_read;
   logic [1023:0] trf_data;
 
   wire pin_rst_n = rst_core_n;
+  wire port_rst_n = rst_core_n;
 
 
   tlsu_trf_read dut (.*);

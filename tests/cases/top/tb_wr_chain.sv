@@ -50,6 +50,7 @@ module tb_wr_chain;
   tlsu_wr_chain dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
+    .port_rst_n   (rst_core_n),
     .scan_en      (scan_en),
     .wr_valid     (chain_valid),
     .wr_treg      (chain_treg),
