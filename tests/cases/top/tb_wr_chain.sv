@@ -87,8 +87,8 @@ module tb_wr_chain;
       end
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (i * element_bytes < count) begin
-          for (int b = 0; b < element_bytes; b++) begin
+        for (int b = 0; b < element_bytes; b++) begin
+          if (i * element_bytes + b < count) begin
             mask[4 * i + b] = 1'b1;
           end
         end
