@@ -32,6 +32,10 @@ module tb_desc_queue;
   logic [5:0]  head_tag;
   logic [15:0] head_set;
   logic        head_overlap;
+  logic        head_ranged;
+  logic [41:0] head_first;
+  logic [41:0] head_last;
+  logic        head_wraps;
   logic        busy;
 
   wire pin_rst_n = rst_n;
