@@ -40,6 +40,10 @@ module tb_tile_gap;
   logic [5:0]    head_tag;
   logic [15:0]   head_set;
   logic          head_overlap;
+  logic          head_ranged;
+  logic [41:0]   head_first;
+  logic [41:0]   head_last;
+  logic          head_wraps;
   logic          queue_busy;
   logic          queue_pop;
   logic [15:0]   snoop_valid;
@@ -138,6 +142,10 @@ module tb_tile_gap;
     .head_tag        (head_tag),
     .head_set        (head_set),
     .head_overlap    (head_overlap),
+    .head_ranged     (head_ranged),
+    .head_first      (head_first),
+    .head_last       (head_last),
+    .head_wraps      (head_wraps),
     .busy            (queue_busy)
   );
 
@@ -145,6 +153,7 @@ module tb_tile_gap;
     .clk_core       (clk_core),
     .pin_rst_n      (rst_n),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .sb_valid       (16'd0),
     .sb_line        (672'd0),
     .snoop_valid    (snoop_valid),
@@ -188,7 +197,10 @@ module tb_tile_gap;
     .check_line    (check_line),
     .check_tile    (check_tile),
     .check_hit     (check_hit),
-    .st_room       (8'hff),
+    .st_accepted   (2'd0),
+    .st_row_done   (8'd0),
+    .ret_valid     (8'd0),
+    .ret_slot      (14'd0),
     .cmd_valid     (cmd_valid),
     .cmd_entry     (cmd_entry),
     .cmd_store     (cmd_store),
@@ -233,6 +245,10 @@ module tb_tile_gap;
     .head_tag          (head_tag),
     .head_set          (head_set),
     .head_overlap      (head_overlap),
+    .head_ranged       (head_ranged),
+    .head_first        (head_first),
+    .head_last         (head_last),
+    .head_wraps        (head_wraps),
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
@@ -255,6 +271,7 @@ module tb_tile_gap;
     .gen_first_row     (gen_first_row),
     .gen_overlap       (gen_overlap),
     .stq_push          (stq_push),
+    .stq_tile          (stq_tile),
     .stq_row           (stq_row),
     .stq_two           (stq_two),
     .store_row_done    (store_row_done),
