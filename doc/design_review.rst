@@ -416,6 +416,24 @@ Found after the plan
        simulation of the old and new store merge on random inputs (not kept
        in the repository), top runs 29 and 30, the sign-off's slack check on
        runs 28b, 31 and 33
+   * - 27
+     - Five defects of the frozen RTL at the ports, each with legal input:
+       the port valids and readies fell one or two edges after
+       ``rst_core_n`` was sampled low and returns in a core reset reached the
+       partitions; an error descriptor's line range stayed in its freed queue
+       entry; a partial last element of a column was written whole; a fault
+       report after a replay waited for a younger store of overlapping rows;
+       ``LINES`` counted a dropped return for a few cycles.
+     - serious
+     - Mended at commits 653f8bd to 9038800, and both levels laid out again
+       (run 34). The listed outputs and the input valids are cleared from
+       the pin in the cycle that samples it low, so the pin must reach
+       registers at both ends of the east strip in one cycle. On the layout
+       of run 34 that misses by up to 83.7 ps, and the top misses setup by
+       103.3 ps in all (open, ``signoff/pending``).
+     - the testbench's ``reset_core``, ``errors``, ``transpose`` and
+       ``fault`` runs, each failing on the frozen RTL; the unit tests of the
+       changed units; the sign-off's checks on run 34
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three

@@ -263,6 +263,16 @@ figures. DRC and the whole run's constraint audit were not run on run 33,
 and no whole ``make signoff`` has run since the release, so these runs give
 the top no verdict.
 
+Five defects at the ports were then mended in the RTL (review row 27,
+commits 653f8bd to 9038800), so the RTL of release 1.0 is superseded. Both
+levels were laid out again from the mended RTL (run 34). The partition gave
+SIGNOFF PASS with its earlier figures. On the top, the sign-off command with
+``--only`` on the same 19 checks passed 18 and failed slack: setup -103.3 ps
+at SS in ``func`` over 110 endpoints, hold +8.1 ps at FF. The reset mend
+clears the port registers from ``rst_core_n`` in the cycle it is sampled,
+which the far end of the east strip misses by up to 83.7 ps, and the store
+line gate and other input paths lost the margin of run 33.
+
 The hand-off views of the release run were not rebuilt from the layout of run
 28, and its partition abstract is the older one with a single M5 blockage
 (TLSU integration notes, Placement and pins). ``make handoff`` on the build of

@@ -1610,7 +1610,10 @@ between a partition's store rows and load lines (row 23) and the row table's
 precedence over a waiting load line (row 24). From that commit on, an RTL
 change needs a reason from a sign-off report, a review or a failing test, and
 names it in its commit message and in the review table. The testbench, the
-models and the documents are not frozen.
+models and the documents are not frozen. Five defects that the testbench
+showed at the top's ports with legal input were mended after the freeze, at
+commits 653f8bd to 9038800 (review row 27), and both levels were laid out
+again from that RTL (run 34).
 
 The top's gate-level runs from random start states stopped on the partition's
 assertion ``a_slice_row`` before the top's reset reached the partition (run
