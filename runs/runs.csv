@@ -56,3 +56,8 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 33-fast-paths (try 4: launching registers only),4ca84a1,tlsu,routed repair (flow's timing),-20.5,,9.7,979,,,
 33-fast-paths (try 5: as meant; final layout),876eb78,tlsu,final (flow's timing),1.1,0,9.7,979,0,,
 33-fast-paths (try 5: sign-off --only),876eb78,tlsu,final (sign-off checks with --only),0.1,0,9.4,979,,159953.4,163380
+34-port-reset-mends (partition),a50eac5,tlsu_part,sign-off (SIGNOFF PASS),32.4,0,5.8,,0,10089,
+34-port-reset-mends (34a: first form of the mends),not kept,tlsu,final (flow's timing),-115.2,-14270,5.3,,0,,
+34-port-reset-mends (flow),c8c3d51,tlsu,final (flow's timing),-119.8,-2887,8.1,1368,0,,
+34-port-reset-mends (sign-off --only),c8c3d51,tlsu,final (sign-off checks with --only),-103.3,-2747,8.1,1368,,159953.4,159462
+34-port-reset-mends (34b: rst_core_n on the west edge),c8c3d51 and a pin move,tlsu,routed repair (flow's timing),-64.9,,5.1,1176,0,,
