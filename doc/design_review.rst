@@ -393,8 +393,9 @@ Found after the plan
        input budget leaves its enable logic 96 ps where it takes 128 ps
        (-32.3 ps in the sign-off's slack check, run 28b).
      - moderate
-     - Closed in the layout (run 33); the RTL change tried first was
-       withdrawn. The gate opened on a line to load, from registers
+     - Open again (run 34, -103.3 ps on the mended RTL of row 27); closed in
+       the layout for the RTL before those mends (run 33). The RTL change
+       tried first was withdrawn. The gate opened on a line to load, from registers
        alone, and the ready held the 627 registers behind it by their data
        enables (commits 591d7f0 and 906a051). A review of that change worked
        a stall with lines arriving, an empty buffer taking a line with the
@@ -409,7 +410,7 @@ Found after the plan
        low-threshold cell (run 31, -13.2 ps) and the cells of the last
        failing paths on the super-low-threshold cell of the same footprint
        (run 33), and the sign-off's slack check reads +0.1 ps at SS in
-       ``func``. The path keeps no margin; a skid register ahead of the
+       ``func``. The path kept no margin; a skid register ahead of the
        output register would give it one, at the price of a change of the
        store port's timing.
      - the testbench's 12 runs on both commits, the review's lockstep

@@ -644,7 +644,10 @@ The items that stand in ``signoff/pending`` are open:
   gate's enable, which the ready reaches in the cycle it arrives. On the
   layout of run 33, whose routed repair puts the cells of that path and of
   the other late paths on the super-low-threshold cell, every timing item of
-  the slack check passes, setup by +0.1 ps on that same enable. An
+  the slack check passes, setup by +0.1 ps on that same enable. On the
+  layout of run 34, from the RTL after the port mends, the enable misses
+  again, by 103.3 ps, and ``rst_core_n`` misses by up to 83.7 ps into the
+  port registers at the far end of the east strip. An
   integrator who drives ``l1d_st_ready`` later than the 450 ps input budget
   will miss there first.
 * The top's rtl check passed alone on the release run's build and on the

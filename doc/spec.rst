@@ -1524,8 +1524,10 @@ command's unless a project check is named.
 requirement                             result                                       where, run
 ======================================= ============================================ ==============================
 setup in both modes at SS, 30 ps        partition +32.4 ps; top -66.6 ps in          sign-off ``slack``, release
-uncertainty                             ``func`` on 485 of 94,102 endpoints in the   run; run 33 (``--only``)
-                                        release run, met by +0.1 ps in run 33
+uncertainty                             ``func`` on 485 of 94,102 endpoints in the   run; runs 33 and 34
+                                        release run, met by +0.1 ps in run 33,       (``--only``)
+                                        -103.3 ps on 110 endpoints in run 34 (the
+                                        mended RTL, open)
 hold in both modes at SS and FF, 8 ps   met at both levels; partition +5.8 ps at FF  sign-off ``slack``, release
 uncertainty                                                                          run
 return latency at most 12 cycles,       9 cycles at both levels                      bench ``workload``, release
