@@ -276,5 +276,6 @@ line gate and other input paths lost the margin of run 33.
 The hand-off views of the release run were not rebuilt from the layout of run
 28, and its partition abstract is the older one with a single M5 blockage
 (TLSU integration notes, Placement and pins). ``make handoff`` on the build of
-run 33 wrote the views of both levels from its sign-off folders (manifest of
-25 files, commit 56c2830); they are not part of release 1.0.
+run 34 wrote the views of both levels from its sign-off folders (manifest of
+25 files, commit 85e2454); they are not part of release 1.0, and the top's
+views there miss setup as run 34 does.

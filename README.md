@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 33 (commit 876eb78): the router database of an empty build, the same as the release run's, after the routed repair with its four further steps.*
+*The top as routed in run 34 (commit c8c3d51), from the RTL after the five port mends.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,51 +29,49 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (run 33, commit 876eb78, not a whole sign-off run).**
-The top's setup is met. The routed repair now puts clock gates whose enable
-misses setup on the low-threshold cell (run 31) and, as its last step, the
-cells of the paths still within 5 ps of a miss on the super-low-threshold
-cell of the same footprint, with no new wires and only where hold keeps its
-margin (557 cells, 0.3% of the top). Both levels were laid out again from an
-empty build. The partition gave SIGNOFF PASS with the release run's figures,
-and the top's router database came out as the release run's. On the top's
-layout the sign-off command, run with `--only` on 19 checks (lock, size,
-design, structure, placement, crossings, equiv, rtl, gatesim, macros, grid,
-routing, power, ir, lvs, corners, parasitics, slack, electrical), gave every
-timing item passing: setup +0.1 ps at SS in `func`, on the store port's
-`l1d_st_ready` into the store line gate's enable, which keeps no margin, and
-hold +9.4 ps at FF. The slack check failed only on the pending row of the
-miss, since removed. LVS failed because the GDS merge had not read the
-super-low-threshold cells' abstracts; with the merge mended, a second run
-on lvs and slack passed both (7 of 7 and 36 of 36 items).
-Every other check passed, rtl among them, with power 685.5 mW and IR drop
-1.37% ([runs/33-fast-paths.rst](runs/33-fast-paths.rst)). The RTL is still
-the freeze at 840b5e2. DRC and the whole run's constraint audit have not
-been run on this layout, and no whole `make signoff` has run since the
-release, so the top has no new verdict.
+**Since the release (run 34, commit c8c3d51, not a whole sign-off run).**
+Five defects at the ports were mended in the RTL (commits 653f8bd to
+9038800, review row 27): the port valids and readies now fall at the edge
+after `rst_core_n` is sampled low and returns in a core reset are ignored,
+an error descriptor's line range no longer stays in its freed queue entry, a
+partial last element of a column write is written only in the row's bytes,
+a fault report after a replay no longer waits for a younger store, and
+`LINES` never counts a dropped return. Each has a testbench case that fails
+on the frozen RTL. Both levels were laid out again from the mended RTL. The
+partition gives SIGNOFF PASS as before. On the top, the sign-off command with
+`--only` on 19 checks (lock, size, design, structure, placement, crossings,
+equiv, rtl, gatesim, macros, grid, routing, power, ir, lvs, corners,
+parasitics, slack, electrical) passed 18 and failed slack: setup -103.3 ps
+at SS in `func` over 110 endpoints, hold +8.1 ps at FF, power 687.8 mW, IR
+drop 1.37% ([runs/34-port-reset-mends.rst](runs/34-port-reset-mends.rst)).
+The reset mend clears the port registers from the pin in the cycle it is
+sampled, which the far end of the east strip misses by up to 83.7 ps, and
+the store line gate and other input paths lost the +0.1 ps of run 33 (on
+the RTL before the mends). The top therefore has no new verdict, and its
+setup is open.
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 33 (commit 876eb78, sign-off checks with `--only`).
+Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mended RTL, sign-off checks with `--only`).
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 33: +0.1 ps (met, no margin) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 33: +9.4 ps |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 34: -103.3 ps on 110 of 94,100 (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 34: +8.1 ps |
 | slew, capacitance | 320 ps at SS | pass | pass |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 33: the same |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 34: 1.37% |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
 | return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
-| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 33: 0.3% |
-| LVS | clean | pass | pass; run 33: pass (second run) |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31 and 33: pass |
+| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 34: 2.2% |
+| LVS | clean | pass | pass; run 34: pass |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33 and 34: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 33: 107,130 and 163,380 |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -86,7 +84,7 @@ Closed: the specification, interface and design review (rows 21 to 25 for the
 changes after the first freeze); the two Murphi protocol models with line
 ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
 with the row-write chain through the partitions and the store path at two
-lines a cycle; the self-checking testbench (12 runs, with a disjoint-range
+lines a cycle, and the five port mends after it (653f8bd to 9038800); the self-checking testbench (12 runs, with a disjoint-range
 twin for every ordering case); the partition's layout and its sign-off; the
 top's layout to a detailed route with no router violation and to GDS, with its
 return bus repeated in every column channel, its chains ordered by clock leaf
@@ -100,16 +98,21 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
 - the top's whole sign-off: no whole `make signoff` has run since the
-  release, and the layout of run 33 has not been through DRC, the whole
+  release, and the layout of run 34 has not been through DRC, the whole
   run's constraint audit or the bench, coverage and mutants checks (which
-  CI runs on the unchanged RTL);
-- the top's setup is met with no margin (+0.1 ps on the store line gate's
-  enable from `l1d_st_ready`, run 33); the RTL remedy that would give it one,
-  a skid register ahead of the store output register, changes the store
-  port's timing and was not made;
+  CI runs on the RTL);
+- the top's setup on the mended RTL: -103.3 ps at SS in `func` over 110
+  endpoints (run 34). The reset mend clears the port registers from
+  `rst_core_n` in the cycle it is sampled, and the pin cannot reach the far
+  end of the east strip in that cycle from any place on the edge (run 34b);
+  holding the outputs with the registered `port_open` beside the pin would
+  give that wire an output's budget, and was not made. The store line gate's
+  enable from `l1d_st_ready` misses again, and its remedy, a skid register
+  ahead of the store output register, changes the store port's timing and
+  was not made;
 - the top's rtl check failed inside the release run and run 31 and passed
-  inside run 33 and alone on run 28's layout, so its verdict inside a whole
-  run is uncertain;
+  inside runs 33 and 34 and alone on run 28's layout, so its verdict inside
+  a whole run is uncertain;
 - the top's constraint audit (clocks, sdc, constrained, exceptions), which
   needs some six hours and was ended by its 180-minute time-out: a limit of
   the command, with the early sign-off run in CI, the own flat timing and the
@@ -121,12 +124,15 @@ records:
   figures in [signoff/pending](signoff/pending);
 - top mutant 0, argued unreachable but neither caught nor proved
   ([doc/checks.rst](doc/checks.rst));
+- the store merge's unit test in `tests/cases/top` does not build since the
+  store path at two lines a cycle; it is outside `make ci`, as are the other
+  unit tests there, which build and pass;
 - the hand-off views: in the release run the partition's withdrawn-shape check
   stopped on a missing placed DEF before `make handoff` ran, which was then run
-  by hand on the release run's build (since fixed in the Makefile). On run 33,
+  by hand on the release run's build (since fixed in the Makefile). On run 34,
   `make handoff` built the views of both levels from the run's sign-off
-  folders (its manifest: 25 files, commit 56c2830, clean), but not inside a
-  whole `make signoff`.
+  folders (its manifest: 25 files, commit 85e2454 with this README being
+  edited), but not inside a whole `make signoff`.
 
 ## Documents
 
