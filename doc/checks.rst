@@ -268,6 +268,21 @@ netlist's port registers (pending ``flat-timing``); hold met (+22.7 ps at SS,
 +5.8 ps at FF) and shift setup +398.0 ps. The scan shift, four-state run and
 model check were not run on that layout.
 
+On the layout of run 34 (commit c8c3d51, the RTL after the port mends) every
+own check ran, ``make own-checks`` on the sign-off folders of both levels.
+SLVT is 2.2% of 159,462 cells at the top and 11.0% at the partition. The clock
+report gives ``clk_core`` insertion of 618.1 to 821.8 ps at SS with a port
+register skew of 50.7 ps. Flat timing fails at the top: setup -133.6 ps at SS
+in ``func`` (TNS -14.65 ns), on the path where the sign-off's slack check
+reads -103.3 ps, with a port reference of 734.0 ps against the sign-off's
+703.7 ps (pending ``flat-timing``). Hold is met flat (+18.6 ps at SS, +5.8 ps
+at FF) and shift setup by +356.2 ps, and the partition passes flat. The scan
+shift passes at both levels (41 chains of 80 to 5,520 flops at the top), and
+so does the four-state run. The model check passes on the top's view (no
+port over 10 ps) and fails on 130 partition ports whose view is more than
+10 ps optimistic in hold (pending ``model-check``). ``make own-checks`` thus
+ends with 4 passed and 2 failed.
+
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
 Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of

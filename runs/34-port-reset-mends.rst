@@ -59,7 +59,8 @@ endpoints that its timer listed, 285 were in the TRF read unit, the worst of
 them behind ``rst_core_n``.
 
 Run 34 is the layout of commit c8c3d51 (flow and constraints unchanged since
-run 33). Synthesis gave 106,744 cells (107,130 in run 33), global routing
+run 33). The routed repair is a stage of the flow and ran here as in run 33;
+no script or patch of an earlier repair lies outside the flow. Synthesis gave 106,744 cells (107,130 in run 33), global routing
 1,368 overflowed tracks, 0 of them short (979 in run 33), and the router no
 violation. The routed repair:
 

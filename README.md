@@ -120,7 +120,9 @@ records:
   run;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
-- the top's flat timing and the model check of the timing views, with their
+- the top's flat timing (setup -133.6 ps on run 34) and the model check of
+  the partition's timing view (130 ports more than 10 ps optimistic in hold,
+  each with at least 22.9 ps of hold slack in the netlist), with their
   figures in [signoff/pending](signoff/pending);
 - top mutant 0, argued unreachable but neither caught nor proved
   ([doc/checks.rst](doc/checks.rst));
