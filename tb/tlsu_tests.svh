@@ -1249,6 +1249,24 @@
       wait_idle();
       return_delay_lines.delete();
     end
+
+    // the same after the replay of a store whose rows do not overlap, with a faulting acknowledgement
+    first = make_desc(OP_STORE, gen.region + 48'hc0000, 128, 16, 64, 0, 1);
+    second = make_desc(OP_STORE, gen.region + 48'hd0000, 0, 16, 64, 0, 2);
+    line = first.row_line(5, 0);
+    store_fault_lines[line] = 1;
+    ack_delay_lines[line] = 56;
+    send(first);
+    send(second);
+    expect_fault(first.tag, 5, 1);
+    report_in_time(first, "first report of a store");
+    answer(0);
+    expect_fault(first.tag, 5, 1);
+    report_in_time(first, "report after the replay of a store");
+    fix_row(first, 5);
+    answer(0);
+    wait_idle();
+    ack_delay_lines.delete();
     auto_replay = 1;
 
     // random faults answered by the core model
