@@ -356,13 +356,15 @@
     end
     wait_idle();
 
-    // rows r and r + 8 of one partition finish in consecutive cycles, each reading its first line back
+    // rows r and r + 8 of one partition finish close together, each reading its first line back. at offset 4 the
+    // array also gives the bytes of bank 0, which at offset 24 come from the bypass, and the longer delays there
+    // bring the two reads into consecutive cycles
     hit_min = 6;
     hit_max = 6;
     returns_in_order = 1;
     k = 0;
-    while (k < 6) begin
-      tlsu_desc desc = make_desc(k % 2 ? OP_TRANSPOSE : OP_LOAD, gen.region + 48'(k * 4096 + 'h40000 + 24), 128, 16, 64, 2, k);
+    while (k < 12) begin
+      tlsu_desc desc = make_desc(k % 2 ? OP_TRANSPOSE : OP_LOAD, gen.region + 48'(k * 4096 + 'h40000 + (k < 6 ? 24 : 4)), 128, 16, 64, 2, k % 8);
       for (int r = 0; r < 8; r++) return_delay_lines[desc.row_line(r, 1)] = 5 + k / 2;
       send(desc);
       wait_idle();
