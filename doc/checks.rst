@@ -305,7 +305,8 @@ is called for ``slot_valid``, and mutant 0 to the free list of partition 6
 alone. Numbers with a c are of the draw in control logic. The mutants of the
 awaited flags change the logic of one flag, whose slot the sign-off report
 does not give, so they were tried on the slots named. Mutants 20, 21, c94 and
-c105 were run in the misses and reset_core runs alone.
+c105 were run in the misses and reset_core runs alone, and mutants 17 and
+c106 in the transpose and fault runs alone.
 
 ======== ========================== ======================================== ==========================================
 mutant   line                       change                                   outcome
@@ -339,6 +340,15 @@ top c105 ``tlsu_addr_lane.sv:570``  the awaited flags of lane 1 lose their   cau
                                     core reset                               after a reset with every reorder entry
                                                                              waiting for lines hangs (tried on slot 40
                                                                              of partition 1 and slot 63 of partition 3)
+top 17   ``tlsu_rob_ram.sv:12``     bank 0 of the reorder array in           caught by the transpose run, whose rows
+                                    partition 2 reads on the falling edge    with bank 0 bytes from the array are read
+                                                                             back in consecutive cycles, so the early
+                                                                             read is overwritten before it is sampled
+top c106 ``tlsu_addr_gen.sv:430``   every replayed store, not only one of    caught by the fault run, whose second
+                                    overlapping rows, holds the idle term    report after a store's replay comes 617
+                                    on the row table                         cycles after its last acknowledgement
+                                                                             behind a younger store of overlapping
+                                                                             rows, against at most 12
 part 12  ``tlsu_part_rob.sv:387``   ``done_valid`` loses its reset           proved, ``done_credit``
 part 107 ``tlsu_part.sv:217``       the row write register is loaded in      proved, ``row_write_select``
          (was 203)                  every cycle

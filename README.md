@@ -70,7 +70,7 @@ Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mend
 | routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33 and 34: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL (CI at e7f65e2) 27 of 30 and 19 of 20 in control logic, whose new survivors 17 and c106 the bench now catches when they are applied by hand |
 | cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462 |
 
 Figures that rest on the register file's typical-only timing view (paths
