@@ -47,7 +47,8 @@ drop 1.37% ([runs/34-port-reset-mends.rst](runs/34-port-reset-mends.rst)).
 The reset mend clears the port registers from the pin in the cycle it is
 sampled, which the far end of the east strip misses by up to 83.7 ps, and
 the store line gate and other input paths lost the +0.1 ps of run 33 (on
-the RTL before the mends). The top therefore has no new verdict, and its
+the RTL before the mends). The run ended in SIGNOFF FAIL, and since it left
+DRC and the constraint audit out it is not a whole sign-off either. The top's
 setup is open.
 
 ## Targets and results
@@ -70,7 +71,7 @@ Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mend
 | routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33 and 34: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL (CI at e7f65e2) 27 of 30 and 19 of 20 in control logic, whose new survivors 17 and c106 the bench now catches when they are applied by hand |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL with the bench of 896f667 (CI): 28 of 30 and every control mutant caught or proved, survivors 0 and 1 as before (mutants 17 and c106, which survived the bench before 896f667, are caught) |
 | cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462 |
 
 Figures that rest on the register file's typical-only timing view (paths
@@ -161,9 +162,9 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit 3738d94, with an empty
-HOME, it gave `ci: 11 passed, 0 failed` in 55 minutes; the commits after it
-change only the specification and this README.
+`ci: N passed, N failed`. On a clean clone of commit 896f667, with an empty
+HOME, it gave `ci: 11 passed, 0 failed` in 24 minutes; the commit after it
+changes only this README.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
