@@ -6,7 +6,7 @@ module tlsu_addr_gen #(
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic         pin_rst_n,
   input  logic         rst_n,
-  input  logic         port_rst_n,
+  input  logic         port_open,
   input  logic         gen_load,
   input  logic         gen_replay,
   output logic         gen_ready,
@@ -319,7 +319,7 @@ module tlsu_addr_gen #(
       .clk_core           (clk_core),
       .pin_rst_n          (pin_rst_n),
       .rst_n              (rst_n),
-      .port_rst_n         (port_rst_n),
+      .port_open          (port_open),
       .flush              (flush),
       .flush_safe         (lane_flush_safe[lane]),
       .next_valid         (next_valid && !next_taken[lane]),

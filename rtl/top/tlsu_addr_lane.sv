@@ -7,7 +7,7 @@ module tlsu_addr_lane #(
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic        pin_rst_n,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        port_open,
   input  logic        flush,
   output logic        flush_safe,
   input  logic        next_valid,
@@ -794,6 +794,8 @@ module tlsu_addr_lane #(
   // l1d_req_ready arrives late, so it only steers the output register and
   // the skid valid. the issue stage stops on the registered skid state
   assign issue_tag = {issue_stage.part, issue_stage.entry, issue_stage.half};
+  logic req_valid_kept;
+
   assign out_take = !l1d_req_valid || l1d_req_ready;
 
   always_ff @(posedge clk_core) begin
@@ -813,13 +815,17 @@ module tlsu_addr_lane #(
     end
   end
 
+  // the port shows the valid only while the ports are open, which port_open
+  // marks from the edge that samples the core reset low
   always_ff @(posedge clk_core) begin
-    if (!port_rst_n) begin
-      l1d_req_valid <= 1'b0;
+    if (!port_open) begin
+      req_valid_kept <= 1'b0;
     end else if (out_take) begin
-      l1d_req_valid <= skid_valid || request_push;
+      req_valid_kept <= skid_valid || request_push;
     end
   end
+
+  assign l1d_req_valid = req_valid_kept && port_open;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -3,7 +3,6 @@ module tlsu_desc_queue (
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic        pin_rst_n,
   input  logic        rst_n,
-  input  logic        port_rst_n,
   input  logic        port_open,
   input  logic        enable,
   input  logic        core_desc_valid,
@@ -65,7 +64,9 @@ module tlsu_desc_queue (
   logic [1:0]       head_index;
   logic [1:0]       tail_index;
   logic [2:0]       count;
-  logic [2:0]       count_next;
+  logic [2:0]       count_push;
+  logic [2:0]       count_stay;
+  logic             ready_kept;
   logic             push;
   descriptor_t      incoming;
   logic             op_reserved;
@@ -74,6 +75,9 @@ module tlsu_desc_queue (
   logic             bytes_bad;
   logic             column_long;
 
+  // the port shows the ready only while the ports are open, which port_open
+  // marks from the edge that samples the core reset low
+  assign core_desc_ready = ready_kept && port_open;
   assign push = core_desc_valid && core_desc_ready;
 
   // rule checks
@@ -94,9 +98,15 @@ module tlsu_desc_queue (
   assign incoming.tag = core_desc_tag;
 
   // entries
+  // the tail entry takes the port's descriptor in every cycle in which it is
+  // free, so that its write enable comes from registers alone; the push marks
+  // it held, and a held entry is written no more. with room in the queue the
+  // tail entry is free
   always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry[tail_index] <= incoming;
+    for (int i = 0; i < Depth; i++) begin
+      if (tail_index == 2'(i) && !entry_held[i]) begin
+        entry[i] <= incoming;
+      end
     end
   end
 
@@ -267,7 +277,10 @@ module tlsu_desc_queue (
   end
 
   // pointers
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  // the count is formed for both values of push from registers, and push,
+  // which comes late from the port, selects one
+  assign count_push = count + 3'd1 - {2'd0, pop};
+  assign count_stay = count - {2'd0, pop};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -277,16 +290,16 @@ module tlsu_desc_queue (
     end else begin
       head_index <= head_index + {1'b0, pop};
       tail_index <= tail_index + {1'b0, push};
-      count <= count_next;
+      count <= push ? count_push : count_stay;
     end
   end
 
   // ready
   always_ff @(posedge clk_core) begin
-    if (!port_rst_n) begin
-      core_desc_ready <= 1'b0;
+    if (!port_open) begin
+      ready_kept <= 1'b0;
     end else begin
-      core_desc_ready <= port_open && enable && (count_next < 3'(Depth));
+      ready_kept <= enable && (push ? (count_push < 3'(Depth)) : (count_stay < 3'(Depth)));
     end
   end
 

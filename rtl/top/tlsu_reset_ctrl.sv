@@ -45,15 +45,18 @@ module tlsu_reset_ctrl (
     part_rst_n <= {8{release_now}};
   end
 
-  // readies stay low while the partition copies drain
+  // port_open falls at the edge that samples the pin low and stays low while
+  // the partition copies drain. The port valids and readies are their
+  // registers ANDed with it, so they are low from that edge until the ports
+  // open, and the pin reaches this one register alone, beside it
   always_ff @(posedge clk_core) begin
     port_open <= rst_core_n && open_now;
   end
 
-  // the port valids and readies, and the input valids behind them, are
-  // cleared straight from the pin at the edge that samples it low, two edges
-  // ahead of the rest of the logic. port_open holds them while reset_sample_n
-  // lags and until the ports open
+  // the input valids are cleared straight from the pin at the edge that
+  // samples it low, two edges ahead of the rest of the logic, so that an input
+  // that arrives in a core reset is ignored. port_open holds them while
+  // reset_sample_n lags and until the ports open
   assign port_rst_n = rst_core_n && port_open;
 
 endmodule

@@ -16,7 +16,7 @@ module tlsu_ret_router (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [1:0]   column;
     logic [3:0]   valid;
-    logic         line_clk;
+    logic [8:0]   line_clk;
     logic [6:0]   slot;
     logic         fault;
     logic [511:0] data;
@@ -35,15 +35,20 @@ module tlsu_ret_router (
       end
     end
 
-    tlsu_clock_gate u_line_gate (
-      .clk       (clk_core),
-      .reset_n   (rst_core_n),
-      .enable    (l1d_ret_valid[lane]),
-      .scan_en   (scan_en),
-      .gated_clk (line_clk)
-    );
+    // one gate for each group of about 64 registers, so that each gate drives
+    // one leaf of the clock tree: the slot and fault, and eight slices of the
+    // data
+    for (genvar g = 0; g < 9; g++) begin : g_line_gate
+      (* keep *) tlsu_clock_gate u_line_gate (
+        .clk       (clk_core),
+        .reset_n   (rst_core_n),
+        .enable    (l1d_ret_valid[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (line_clk[g])
+      );
+    end
 
-    always_ff @(posedge line_clk) begin
+    always_ff @(posedge line_clk[0]) begin
       if (!rst_core_n) begin
         slot <= '0;
         fault <= 1'b0;
@@ -53,8 +58,14 @@ module tlsu_ret_router (
       end
     end
 
-    always_ff @(posedge line_clk) begin
-      data <= l1d_ret_data[512*lane +: 512];
+    for (genvar g = 0; g < 8; g++) begin : g_data
+      logic [63:0] slice_q;
+
+      always_ff @(posedge line_clk[g + 1]) begin
+        slice_q <= l1d_ret_data[512*lane + 64*g +: 64];
+      end
+
+      assign data[64*g +: 64] = slice_q;
     end
 
     assign ret_valid[4*lane +: 4] = valid;

@@ -5,7 +5,7 @@ module tlsu_store_merge #(
   // raw reset pin, read by assertions alone, so that no start state arms them before a reset
   input  logic          pin_rst_n,
   input  logic          rst_core_n,
-  input  logic          port_rst_n,
+  input  logic          port_open,
   input  logic          scan_en,
   input  logic [7:0]    st_valid,
   input  logic [1023:0] st_data,
@@ -32,6 +32,8 @@ module tlsu_store_merge #(
   // the output register holds one line and the buffer the rest
   localparam int BufferLines = StoreLines - 1;
   localparam int PointerBits = $clog2(BufferLines);
+  // clock gates for each buffer entry and for the output register
+  localparam int GateCopies = 10;
 
   typedef struct packed {
     logic [41:0] line;
@@ -163,7 +165,8 @@ module tlsu_store_merge #(
     logic                   out_take;
     logic                   out_load;
     logic                   valid;
-    logic                   line_clk;
+    logic                   valid_shown;
+    logic [GateCopies-1:0]  line_clk;
     logic [41:0]            line;
     logic [8:0]             tag;
     logic [63:0]            be;
@@ -194,25 +197,43 @@ module tlsu_store_merge #(
     // empty the output register takes the line at once and the read index
     // moves past it in the same cycle
     for (genvar entry = 0; entry < BufferLines; entry++) begin : g_entry
-      logic         entry_clk;
       logic [41:0]  entry_line;
       logic [8:0]   entry_tag;
       logic [63:0]  entry_be;
       logic [511:0] entry_data;
 
-      tlsu_clock_gate u_entry_gate (
-        .clk       (clk_core),
-        .reset_n   (rst_core_n),
-        .enable    (in_valid && write_index == PointerBits'(entry)),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
+      logic [GateCopies-1:0] entry_clk;
 
-      always_ff @(posedge entry_clk) begin
+      // one gate for each group of about 64 registers, so that each gate
+      // drives one leaf of the clock tree: the line and tag, the byte
+      // enables, and eight slices of the data
+      for (genvar g = 0; g < GateCopies; g++) begin : g_gate
+        (* keep *) tlsu_clock_gate u_entry_gate (
+          .clk       (clk_core),
+          .reset_n   (rst_core_n),
+          .enable    (in_valid && write_index == PointerBits'(entry)),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk[g])
+        );
+      end
+
+      always_ff @(posedge entry_clk[0]) begin
         entry_line <= in_line;
         entry_tag <= in_tag;
+      end
+
+      always_ff @(posedge entry_clk[1]) begin
         entry_be <= in_be;
-        entry_data <= in_data;
+      end
+
+      for (genvar g = 0; g < 8; g++) begin : g_data
+        logic [63:0] slice_q;
+
+        always_ff @(posedge entry_clk[g + 2]) begin
+          slice_q <= in_data[64*g +: 64];
+        end
+
+        assign entry_data[64*g +: 64] = slice_q;
       end
 
       assign buffer_line[entry] = entry_line;
@@ -223,8 +244,11 @@ module tlsu_store_merge #(
 
     // l1d_st_ready comes late from the west edge, so it steers only the
     // output register, the read index and the count
+    // the port shows the valid only while the ports are open, which port_open
+    // marks from the edge that samples the core reset low
+    assign valid_shown = valid && port_open;
     assign empty = count == '0;
-    assign out_take = !valid || l1d_st_ready[lane];
+    assign out_take = !valid_shown || l1d_st_ready[lane];
     assign out_load = out_take && (!empty || in_valid);
 
     always_ff @(posedge clk_core) begin
@@ -242,44 +266,59 @@ module tlsu_store_merge #(
           read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
         end
         count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
-        if (!port_rst_n) begin
+        if (!port_open) begin
           valid <= 1'b0;
         end else if (out_take) begin
           valid <= !empty || in_valid;
         end
-        st_accepted[lane] <= valid && l1d_st_ready[lane];
+        st_accepted[lane] <= valid_shown && l1d_st_ready[lane];
       end
     end
 
-    tlsu_clock_gate u_line_gate (
-      .clk       (clk_core),
-      .reset_n   (rst_core_n),
-      .enable    (out_load),
-      .scan_en   (scan_en),
-      .gated_clk (line_clk)
-    );
+    for (genvar g = 0; g < GateCopies; g++) begin : g_line_gate
+      (* keep *) tlsu_clock_gate u_line_gate (
+        .clk       (clk_core),
+        .reset_n   (rst_core_n),
+        .enable    (out_load),
+        .scan_en   (scan_en),
+        .gated_clk (line_clk[g])
+      );
+    end
 
-    always_ff @(posedge line_clk) begin
+    always_ff @(posedge line_clk[0]) begin
       if (!rst_core_n) begin
         line <= '0;
         tag <= '0;
-        be <= '0;
       end else if (empty) begin
         line <= in_line;
         tag <= in_tag;
-        be <= in_be;
       end else begin
         line <= buffer_line[read_index];
         tag <= buffer_tag[read_index];
+      end
+    end
+
+    always_ff @(posedge line_clk[1]) begin
+      if (!rst_core_n) begin
+        be <= '0;
+      end else if (empty) begin
+        be <= in_be;
+      end else begin
         be <= buffer_be[read_index];
       end
     end
 
-    always_ff @(posedge line_clk) begin
-      data <= empty ? in_data : buffer_data[read_index];
+    for (genvar g = 0; g < 8; g++) begin : g_data
+      logic [63:0] slice_q;
+
+      always_ff @(posedge line_clk[g + 2]) begin
+        slice_q <= empty ? in_data[64*g +: 64] : buffer_data[read_index][64*g +: 64];
+      end
+
+      assign data[64*g +: 64] = slice_q;
     end
 
-    assign l1d_st_valid[lane] = valid;
+    assign l1d_st_valid[lane] = valid_shown;
     assign l1d_st_line[42*lane +: 42] = line;
     assign l1d_st_tag[9*lane +: 9] = tag;
     assign l1d_st_be[64*lane +: 64] = be;

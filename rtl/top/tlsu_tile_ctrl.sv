@@ -4,6 +4,7 @@ module tlsu_tile_ctrl (
   input  logic         pin_rst_n,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         port_open,
   input  logic         scan_en,
   input  logic         head_valid,
   input  logic         head_error,
@@ -739,22 +740,32 @@ module tlsu_tile_ctrl (
     recapture_tiles = (slot_valid & ~committed) | report_onehot;
   end
 
-  // core ports
+  // core ports; the ports show the valids and the ready only while the ports
+  // are open, which port_open marks from the edge that samples the core reset
+  // low
+  logic done_kept;
+  logic fault_kept;
+  logic replay_kept;
+
   always_ff @(posedge clk_core) begin
-    if (!port_rst_n) begin
-      core_done_valid <= 1'b0;
-      core_fault_valid <= 1'b0;
-      core_replay_ready <= 1'b0;
+    if (!port_open) begin
+      done_kept <= 1'b0;
+      fault_kept <= 1'b0;
+      replay_kept <= 1'b0;
     end else begin
-      core_done_valid <= finish_any || error_pop;
-      core_fault_valid <= report_start;
+      done_kept <= finish_any || error_pop;
+      fault_kept <= report_start;
       if (report_start) begin
-        core_replay_ready <= 1'b1;
+        replay_kept <= 1'b1;
       end else if (core_replay_valid) begin
-        core_replay_ready <= 1'b0;
+        replay_kept <= 1'b0;
       end
     end
   end
+
+  assign core_done_valid = done_kept && port_open;
+  assign core_fault_valid = fault_kept && port_open;
+  assign core_replay_ready = replay_kept && port_open;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module tlsu_trf_read (
   input  logic          pin_rst_n,
   input  logic          rst_core_n,
   input  logic          port_rst_n,
+  input  logic          port_open,
   input  logic          scan_en,
   input  logic [7:0]    trd_start,
   input  logic [23:0]   trd_treg,
@@ -19,6 +20,7 @@ module tlsu_trf_read (
 
   for (genvar p = 0; p < 8; p++) begin : g_part
     logic         valid;
+    logic         valid_shown;
     logic [2:0]   treg;
     logic [3:0]   row;
     logic [1:0]   slice;
@@ -28,12 +30,16 @@ module tlsu_trf_read (
     logic         slice_clk;
     logic [127:0] data;
 
-    // slice requests
+    // slice requests; the port shows the valid only while the ports are
+    // open, which port_open marks from the edge that samples the core reset
+    // low
+    assign valid_shown = valid && port_open;
+
     always_ff @(posedge clk_core) begin
-      if (!port_rst_n) begin
+      if (!port_open) begin
         valid <= 1'b0;
       end else begin
-        valid <= trd_start[p] || (valid && slice != 2'd3);
+        valid <= trd_start[p] || (valid_shown && slice != 2'd3);
       end
     end
 
@@ -46,7 +52,7 @@ module tlsu_trf_read (
         treg <= trd_treg[3*p +: 3];
         row <= trd_row[4*p +: 4];
         slice <= 2'd0;
-      end else if (valid && slice != 2'd3) begin
+      end else if (valid_shown && slice != 2'd3) begin
         slice <= slice + 2'd1;
       end
     end
@@ -58,7 +64,7 @@ module tlsu_trf_read (
         sampled <= 1'b0;
         returning <= 1'b0;
       end else begin
-        sampled <= valid;
+        sampled <= valid_shown;
         returning <= sampled;
       end
     end
@@ -83,7 +89,7 @@ module tlsu_trf_read (
       data <= trf_rd_data[128*p +: 128];
     end
 
-    assign trf_rd_valid[p] = valid;
+    assign trf_rd_valid[p] = valid_shown;
     assign trf_rd_treg[3*p +: 3] = treg;
     assign trf_rd_row[4*p +: 4] = row;
     assign trf_rd_slice[2*p +: 2] = slice;
@@ -91,7 +97,7 @@ module tlsu_trf_read (
     assign trf_data[128*p +: 128] = data;
 
     // a row may start only as the previous one sends its last slice
-    start_spacing: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !trd_start[p] || !valid || slice == 2'd3);
+    start_spacing: assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1 || pin_rst_n !== 1'b1) !trd_start[p] || !valid_shown || slice == 2'd3);
   end
 
 endmodule

@@ -1,7 +1,7 @@
 module tlsu_wr_chain (
   input  logic          clk_core,
   input  logic          rst_core_n,
-  input  logic          port_rst_n,
+  input  logic          port_open,
   input  logic          scan_en,
   input  logic [1:0]    wr_valid,
   input  logic [5:0]    wr_treg,
@@ -29,7 +29,7 @@ module tlsu_wr_chain (
     logic [6:0]       count;
     logic [511:0]     data;
     logic [63:0]      mask;
-    logic             write_clk;
+    logic [8:0]       write_clk;
     logic             valid;
     logic [2:0]       write_treg;
     logic             write_column;
@@ -102,24 +102,30 @@ module tlsu_wr_chain (
       assign mask[j] = ((row_write || word_column) && below_count[j]) || byte_element || half_element;
     end
 
-    // trf_wr port register
+    // trf_wr port register; the port shows it only while the ports are open,
+    // which port_open marks from the edge that samples the core reset low
     always_ff @(posedge clk_core) begin
-      if (!port_rst_n) begin
+      if (!port_open) begin
         valid <= 1'b0;
       end else begin
         valid <= chain_valid_q;
       end
     end
 
-    tlsu_clock_gate u_write_gate (
-      .clk       (clk_core),
-      .reset_n   (rst_core_n),
-      .enable    (chain_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
+    // one gate for each group of about 64 registers, so that each gate drives
+    // one leaf of the clock tree: the fields and mask, and eight slices of the
+    // data
+    for (genvar g = 0; g < 9; g++) begin : g_write_gate
+      (* keep *) tlsu_clock_gate u_write_gate (
+        .clk       (clk_core),
+        .reset_n   (rst_core_n),
+        .enable    (chain_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk[g])
+      );
+    end
 
-    always_ff @(posedge write_clk) begin
+    always_ff @(posedge write_clk[0]) begin
       if (!rst_core_n) begin
         write_treg <= '0;
         write_column <= 1'b0;
@@ -135,11 +141,17 @@ module tlsu_wr_chain (
       end
     end
 
-    always_ff @(posedge write_clk) begin
-      write_data <= data;
+    for (genvar g = 0; g < 8; g++) begin : g_data
+      logic [63:0] slice_q;
+
+      always_ff @(posedge write_clk[g + 1]) begin
+        slice_q <= data[64*g +: 64];
+      end
+
+      assign write_data[64*g +: 64] = slice_q;
     end
 
-    assign trf_wr_valid[lane] = valid;
+    assign trf_wr_valid[lane] = valid && port_open;
     assign trf_wr_treg[3*lane +: 3] = write_treg;
     assign trf_wr_col[lane] = write_column;
     assign trf_wr_index[4*lane +: 4] = write_index;
