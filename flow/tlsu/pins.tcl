@@ -55,11 +55,17 @@ foreach port [get_ports scan_*] {
 }
 # Core and store-buffer pins sit over the north-west corner, beside the
 # descriptor queue, address generator and store-order check. The clock root
-# is over the middle column channel.
+# is over the middle column channel. rst_core_n sits in the middle of the west
+# edge, nearest the input registers that it clears in the cycle that samples
+# it, which lie along the west edge, in the control region and at the TRF read
+# ports of the east strip; the port valids take it through port_open, a
+# register beside the pin.
+set west_middle [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set regions [list \
+  {rst_core_n} left:[expr {$west_middle - 4.0}]-[expr {$west_middle + 4.0}] \
   {l1d_*} left:* \
   {trf_*} right:* \
-  {core_* sb_* rst_core_n} top:0-[expr {$middle - 8.0}] \
+  {core_* sb_*} top:0-[expr {$middle - 8.0}] \
   {clk_core} top:[expr {$middle - 4.0}]-[expr {$middle + 4.0}] \
   [concat apb_* pclk $other_scan] bottom:*]
 
