@@ -4,7 +4,6 @@ module tb_desc_queue;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
-  logic        port_rst_n = 1'b0;
   logic        port_open = 1'b0;
   logic        enable = 1'b1;
   logic        core_desc_valid = 1'b0;
@@ -102,7 +101,6 @@ module tb_desc_queue;
     repeat (3) @(posedge clk_core);
     #1;
     rst_n = 1'b1;
-    port_rst_n = 1'b1;
     repeat (2) @(posedge clk_core);
     #1;
     if (core_desc_ready) begin

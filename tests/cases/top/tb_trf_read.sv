@@ -18,6 +18,7 @@ module tb_trf_read;
 
   wire pin_rst_n = rst_core_n;
   wire port_rst_n = rst_core_n;
+  wire port_open = rst_core_n;
 
 
   tlsu_trf_read dut (.*);

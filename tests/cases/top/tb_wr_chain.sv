@@ -4,6 +4,14 @@ module tb_wr_chain;
 
   logic          clk_core = 1'b0;
   logic          rst_core_n = 1'b0;
+  // the ports open at the edge after the one that samples the reset high, a
+  // register as in the reset controller, without its stretch
+  logic          port_open = 1'b0;
+
+  always @(posedge clk_core) begin
+    port_open <= rst_core_n;
+  end
+
   logic          scan_en = 1'b0;
   logic [7:0]    wr_valid = '0;
   logic [23:0]   wr_treg = '0;
@@ -50,7 +58,7 @@ module tb_wr_chain;
   tlsu_wr_chain dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
-    .port_rst_n   (rst_core_n),
+    .port_open    (port_open),
     .scan_en      (scan_en),
     .wr_valid     (chain_valid),
     .wr_treg      (chain_treg),
@@ -142,7 +150,7 @@ module tb_wr_chain;
         end
       end
     end
-    due_valid = sent_valid & {2{rst_core_n}};
+    due_valid = sent_valid & {2{rst_core_n && port_open}};
     due_treg = sent_treg;
     due_column = sent_column;
     due_index = sent_index;
