@@ -435,6 +435,27 @@ Found after the plan
      - the testbench's ``reset_core``, ``errors``, ``transpose`` and
        ``fault`` runs, each failing on the frozen RTL; the unit tests of the
        changed units; the sign-off's checks on run 34
+   * - 28
+     - The mended RTL of row 27 misses setup on the layout of run 34 by
+       103.3 ps, from three causes: the pin reaches port registers up to
+       742 um away in the cycle that samples it; the clock gates of about
+       600 registers (three quarters of the top's registers) made the tree
+       some 85 ps deeper than it need be, which the 5% derate charges to every
+       port path; and the descriptor queue's push enabled 424 entry registers
+       straight from ``core_desc_valid``.
+     - moderate
+     - A timing change of the top's RTL at commit 1e046ce, with no change in
+       what any port shows in any cycle: the port valids and readies are
+       their registers ANDed with ``port_open``, a register beside the pin,
+       and every use behind a port reads the ANDed value; the large clock
+       gates are copies of one enable for slices of about 64 registers; the
+       queue's free tail entry takes the port's descriptor every cycle, and
+       push selects between the two counts formed ahead. The pin moves to
+       the middle of the west edge. No test can fail on the RTL before it,
+       since the ports behave alike.
+     - the testbench's 12 runs, with the same cycle counts before and after
+       (every figure equal); lint; the unit tests of the changed units; top
+       run 35
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three

@@ -948,12 +948,19 @@ an asynchronous reset. ``tlsu_reset_ctrl`` samples ``rst_core_n``, stretches
 the core reset and registers one copy for each region (control units, west
 strip, east strip, APB side) and one for each partition, all from the same
 input, so that synthesis keeps them apart. Each partition registers its copy
-again, because ``rst_core_n`` cannot reach the far partition in one cycle. The
-port valids and readies that the TLSU interface lists under Core reset, and the
-return router's valid, are cleared from the pin itself at the edge that
-samples it low, a cycle ahead of the region copies. They are held low through
-the next cycle, in which the registered sample still lags the pin, and then by
-the stretched reset until the ports open. No port accepts a transfer while the
+again, because ``rst_core_n`` cannot reach the far partition in one cycle.
+``port_open``, a register beside the pin, falls at the edge that samples the
+pin low and rises 4 cycles after the copies release. Each port valid and ready
+that the TLSU interface lists under Core reset is its register ANDed with
+``port_open``, so it is low from that edge until the ports open, and the logic
+behind the port reads the same ANDed value; the long wire to the far ports
+runs from ``port_open`` under the output budget. The input valids behind the
+ports (the return router's valid, the acknowledgement, return and fault flags
+of the tile control, the order check's snoop valid and the TRF read's arrival
+flags) are cleared from the pin itself at the edge that samples it low, a cycle
+ahead of the region copies, and held low with ``port_open`` until the ports
+open. The pin sits in the middle of the west edge, nearest those registers.
+No port accepts a transfer while the
 logic behind it is in reset. The ready outputs stay low, the engine raises no
 valid, and returns, acknowledgements, snoop entries and TRF read data that
 arrive in a core reset are ignored.
@@ -1058,7 +1065,13 @@ the kit's ``ICGx1``. Its test enable is tied to ``scan_en`` so that every gated
 register shifts, and its enable is forced on during reset. A register behind a
 closed gate would otherwise keep its power-up value through a synchronous
 reset. The wide data registers of the load and store paths are gated by the
-valid of their stage. ``tlsu_sync`` is a two-flop synchronizer whose first
+valid of their stage. A stage of more than about 64 such registers (a store
+merge buffer entry and output register, a write chain write register, a
+return router line register) takes copies of one gate, one for each slice of
+about 64 registers, so that each gate drives one leaf of the clock tree. One
+gate for about 600 registers sat some 230 ps ahead of them in the tree, and
+three quarters of the top's registers were behind such gates, so the whole
+tree was built deeper around them (run 34). ``tlsu_sync`` is a two-flop synchronizer whose first
 stage has no reset, and it carries every crossing in the table.
 
 Scan
