@@ -10,7 +10,9 @@ module tb_reset_ctrl;
   logic       apb_rst_n;
   logic [7:0] part_rst_n;
   logic       port_rst_n;
-  logic       port_open;
+  logic       port_open_core;
+  logic       port_open_west;
+  logic       port_open_east;
   logic       ready;
 
   tlsu_reset_ctrl dut (.*);
@@ -22,7 +24,7 @@ module tb_reset_ctrl;
     if (!port_rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= port_open;
+      ready <= port_open_core;
     end
   end
 
