@@ -84,9 +84,7 @@ module tlsu (
   logic          apb_rst_n;
   logic [7:0]    part_rst_n;
   logic          port_rst_n;
-  logic          port_open_core;
-  logic          port_open_west;
-  logic          port_open_east;
+  logic          port_open;
 
   // descriptor queue
   logic          ctrl_enable;
@@ -226,16 +224,14 @@ module tlsu (
     .apb_rst_n (apb_rst_n),
     .part_rst_n(part_rst_n),
     .port_rst_n(port_rst_n),
-    .port_open_core (port_open_core),
-    .port_open_west (port_open_west),
-    .port_open_east (port_open_east)
+    .port_open (port_open)
   );
 
   tlsu_desc_queue u_queue (
     .clk_core        (clk_core),
     .pin_rst_n       (rst_core_n),
     .rst_n           (ctrl_rst_n),
-    .port_open       (port_open_core),
+    .port_open       (port_open),
     .enable          (ctrl_enable),
     .core_desc_valid (core_desc_valid),
     .core_desc_ready (core_desc_ready),
@@ -294,7 +290,7 @@ module tlsu (
     .clk_core      (clk_core),
     .pin_rst_n     (rst_core_n),
     .rst_n         (ctrl_rst_n),
-    .port_open     (port_open_west),
+    .port_open     (port_open),
     .gen_load      (gen_load),
     .gen_replay    (gen_replay),
     .gen_ready     (gen_ready),
@@ -355,7 +351,7 @@ module tlsu (
     .pin_rst_n         (rst_core_n),
     .rst_n             (ctrl_rst_n),
     .port_rst_n        (port_rst_n),
-    .port_open         (port_open_core),
+    .port_open         (port_open),
     .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_error        (head_error),
@@ -454,7 +450,7 @@ module tlsu (
     .clk_core    (clk_core),
     .pin_rst_n   (rst_core_n),
     .rst_core_n  (west_rst_n),
-    .port_open   (port_open_west),
+    .port_open   (port_open),
     .scan_en     (scan_en),
     .st_valid    (st_valid),
     .st_data     (st_data),
@@ -481,7 +477,7 @@ module tlsu (
   tlsu_wr_chain u_wr (
     .clk_core     (clk_core),
     .rst_core_n   (east_rst_n),
-    .port_open    (port_open_east),
+    .port_open    (port_open),
     .scan_en      (scan_en),
     .wr_valid     ({wr_valid[7], wr_valid[3]}),
     .wr_treg      ({wr_treg[23:21], wr_treg[11:9]}),
@@ -504,7 +500,7 @@ module tlsu (
     .pin_rst_n   (rst_core_n),
     .rst_core_n  (east_rst_n),
     .port_rst_n  (port_rst_n),
-    .port_open   (port_open_east),
+    .port_open   (port_open),
     .scan_en     (scan_en),
     .trd_start   (trd_start),
     .trd_treg    (trd_treg),

@@ -7,11 +7,7 @@ module tlsu_reset_ctrl (
   output logic       apb_rst_n,
   output logic [7:0] part_rst_n,
   output logic       port_rst_n,
-  // copies of port_open for the port valids and readies of the core ports,
-  // the west (L1D) ports and the east (TRF) ports
-  output logic       port_open_core,
-  output logic       port_open_west,
-  output logic       port_open_east
+  output logic       port_open
 );
 
   localparam logic [5:0] ReleaseCount = 6'd47;
@@ -21,7 +17,6 @@ module tlsu_reset_ctrl (
   logic [5:0] hold_count;
   logic       release_now;
   logic       open_now;
-  logic       port_open;
 
   // input register
   always_ff @(posedge clk_core) begin
@@ -52,19 +47,10 @@ module tlsu_reset_ctrl (
 
   // port_open falls at the edge that samples the pin low and stays low while
   // the partition copies drain. The port valids and readies are their
-  // registers ANDed with a copy of it, so they are low from that edge until
-  // the ports open, and the pin reaches these few registers alone
+  // registers ANDed with it, so they are low from that edge until the ports
+  // open, and the pin reaches this one register alone, beside it
   always_ff @(posedge clk_core) begin
     port_open <= rst_core_n && open_now;
-  end
-
-  // the same register three more times, one for each group of ports, so
-  // that each copy stands between the pin and its ports; synthesis must
-  // keep them apart, like the region copies
-  always_ff @(posedge clk_core) begin
-    port_open_core <= rst_core_n && open_now;
-    port_open_west <= rst_core_n && open_now;
-    port_open_east <= rst_core_n && open_now;
   end
 
   // the input valids are cleared straight from the pin at the edge that

@@ -232,30 +232,6 @@ module tlsu_tile_ctrl (
     return index;
   endfunction
 
-  // a <= b on 42-bit line numbers, formed as a tree: each 7-bit slice gives
-  // its own less-than and equal, and pairs of slices are joined in three
-  // levels, so that the start rule's compares take a few gates rather than a
-  // ripple through every bit
-  function automatic logic line_at_or_below(input logic [41:0] a, input logic [41:0] b);
-    logic [5:0] less;
-    logic [5:0] same;
-    logic [2:0] less_pair;
-    logic [2:0] same_pair;
-    logic       less_high;
-    logic       same_high;
-    for (int i = 0; i < 6; i++) begin
-      less[i] = a[7*i +: 7] < b[7*i +: 7];
-      same[i] = a[7*i +: 7] == b[7*i +: 7];
-    end
-    for (int i = 0; i < 3; i++) begin
-      less_pair[i] = less[2*i+1] || (same[2*i+1] && less[2*i]);
-      same_pair[i] = same[2*i+1] && same[2*i];
-    end
-    less_high = less_pair[2] || (same_pair[2] && less_pair[1]);
-    same_high = same_pair[2] && same_pair[1];
-    return less_high || (same_high && (less_pair[0] || same_pair[0]));
-  endfunction
-
   function automatic logic [15:0] rows_below(input logic [4:0] count);
     logic [15:0] mask;
     for (int r = 0; r < 16; r++) begin
@@ -377,8 +353,8 @@ module tlsu_tile_ctrl (
     for (int s = 0; s < 16; s++) begin
       logic head_reaches;
       logic slot_reaches;
-      head_reaches = line_at_or_below(slot_tile[s].first, head_last);
-      slot_reaches = line_at_or_below(head_first, slot_tile[s].last);
+      head_reaches = slot_tile[s].first <= head_last;
+      slot_reaches = head_first <= slot_tile[s].last;
       slot_meets[s] = ((head_wraps || head_reaches) && (slot_tile[s].wraps || slot_reaches))
                    || (head_wraps && head_reaches) || (slot_tile[s].wraps && slot_reaches);
       slot_same_treg[s] = slot_tile[s].treg == head_treg;

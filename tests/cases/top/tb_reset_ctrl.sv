@@ -10,9 +10,7 @@ module tb_reset_ctrl;
   logic       apb_rst_n;
   logic [7:0] part_rst_n;
   logic       port_rst_n;
-  logic       port_open_core;
-  logic       port_open_west;
-  logic       port_open_east;
+  logic       port_open;
   logic       ready;
 
   tlsu_reset_ctrl dut (.*);
@@ -24,7 +22,7 @@ module tb_reset_ctrl;
     if (!port_rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= port_open_core;
+      ready <= port_open;
     end
   end
 
