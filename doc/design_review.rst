@@ -393,8 +393,10 @@ Found after the plan
        input budget leaves its enable logic 96 ps where it takes 128 ps
        (-32.3 ps in the sign-off's slack check, run 28b).
      - moderate
-     - Open again (run 34, -103.3 ps on the mended RTL of row 27); closed in
-       the layout for the RTL before those mends (run 33). The RTL change
+     - Met on the layout of run 35, where the gates are split by slices of
+       64 registers (row 28) and no store line gate is among the failing
+       endpoints; open in run 34 (-103.3 ps on the mended RTL of row 27);
+       closed in the layout for the RTL before those mends (run 33). The RTL change
        tried first was withdrawn. The gate opened on a line to load, from registers
        alone, and the ready held the 627 registers behind it by their data
        enables (commits 591d7f0 and 906a051). A review of that change worked
@@ -455,7 +457,8 @@ Found after the plan
        since the ports behave alike.
      - the testbench's 12 runs, with the same cycle counts before and after
        (every figure equal); lint; the unit tests of the changed units; top
-       run 35
+       run 35, whose sign-off checks read setup -45.6 ps at SS (open) against
+       -103.3 ps in run 34, with the port reference 69 ps earlier
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three

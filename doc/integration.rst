@@ -201,6 +201,10 @@ south  ``scan_*`` from x = 6.972 to                  166          166
 all                                           2,761  987   1,949  5,697
 ====== ====================================== ====== ===== ====== ======
 
+From run 35 (commit 74fac3e) ``rst_core_n`` stands in the middle of the west
+edge, among the ``l1d_*`` pins, and the north edge keeps the ``core_*`` and
+``sb_*`` pins; the counts above are those of the release run.
+
 Every pin stands centred on a routing track of its layer, with at least one
 free track to the next pin on that layer, and it touches the die edge.
 

@@ -61,3 +61,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 34-port-reset-mends (flow),c8c3d51,tlsu,final (flow's timing),-119.8,-2887,8.1,1368,0,,
 34-port-reset-mends (sign-off --only),c8c3d51,tlsu,final (sign-off checks with --only),-103.3,-2747,8.1,1368,,159953.4,159462
 34-port-reset-mends (34b: rst_core_n on the west edge),c8c3d51 and a pin move,tlsu,routed repair (flow's timing),-64.9,,5.1,1176,0,,
+35-top-timing-rtl (flow),74fac3e,tlsu,final (flow's timing),-79.3,-253,5.1,2316,0,,
+35-top-timing-rtl (36: tree compares and port_open copies),a062360 (reverted),tlsu,final (flow's timing),-133.5,-876,5.5,4118,0,,
