@@ -283,6 +283,20 @@ port over 10 ps) and fails on 130 partition ports whose view is more than
 10 ps optimistic in hold (pending ``model-check``). ``make own-checks`` thus
 ends with 4 passed and 2 failed.
 
+On the layout of run 35 (commit 74fac3e, the timing change of 1e046ce)
+``make own-checks`` ran on the top's sign-off folder and on the partition's
+folder of run 34, whose layout it is. SLVT is 1.2% of 159,705 cells at the
+top. The clock report gives ``clk_core`` insertion of 550.3 to 758.2 ps at SS
+(mean 589.6 ps, against 656.1 ps in run 34) with a port register skew of
+64.7 ps. Flat timing fails at the top: setup -69.7 ps at SS in ``func`` (TNS
+-15.28 ns), on the path where the sign-off's slack check reads -45.6 ps, with
+a port reference of 658.5 ps against the sign-off's 634.4 ps (pending
+``flat-timing``); hold is met flat (+5.3 ps at SS, +5.8 ps at FF), shift
+setup by +364.4 ps, and the partition passes flat. The partition's scan shift
+passes (4 chains of 1,157 to 1,158 flops). The top's scan shift, the
+four-state run and the model check had not ended when these figures were
+written, and their verdicts on run 35 are not recorded here.
+
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
 Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of

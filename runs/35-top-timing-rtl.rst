@@ -119,7 +119,16 @@ lvs, corners and parasitics passed.
 Power and IR drop errored because the build of run 35 held no copy of the
 partition's sign-off folder, which they read for the partition's power. The
 folder of run 34, whose partition this is, was copied into the build and the
-two checks run again on their own (below).
+two checks run again on their own, four jobs:
+
+::
+
+   PASS  power        4 of 4 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 1606 s
+
+Power is 689.0 mW (687.8 mW in run 34), 632.2 mW of it in the register
+files' typical-only view, an estimate; the static IR drop is 1.374%
+(9.6 mV), against a limit of 1.8%.
 
 The project's timer on the sign-off's SS extraction lists 138 failing
 endpoints (worst -34.0 ps): 117 are registers of the row-write chain at the
@@ -131,3 +140,32 @@ the six slew pins are the partitions' store data into the store merge's
 slice registers, which the routed repair left over the limit, and the input
 buffer of ``l1d_st_ack_valid[0]`` was taken away by a timing repair of the
 flow, which does not yet keep port buffers.
+
+Own checks
+----------
+
+``make own-checks`` on the top's sign-off folder of run 35 and the
+partition's of run 34: SLVT 1.2% of 159,705 cells (pass); the clock report
+gives ``clk_core`` insertion of 550.3 to 758.2 ps at SS, mean 589.6 ps (656.1
+ps in run 34), port register skew 64.7 ps; flat timing fails at -69.7 ps at
+SS in ``func`` (TNS -15.28 ns; -133.6 ps in run 34), with hold met (+5.3 ps
+at SS, +5.8 ps at FF); the partition's scan shift passes. The top's scan
+shift, the four-state run and the model check were still running when this
+record was written, so their verdicts on run 35 are not given.
+
+What follows
+------------
+
+The row-write chain's registers at the top, which met in run 34, now hold
+most of the misses. Their paths have not been read one by one; the change
+that touches them is the top's tree, 86 ps shallower after the clock tree,
+against which the partitions' branch is aligned, so the skew between the
+last partition's launch and the top's chain register is the first thing to
+read. The error bit of the queue
+entry needs its rule checks off the input path (they can be formed from the
+registered entry fields in the cycle after the write, as the overlap flag
+is, if the error completion may come a cycle later), and the start rule's
+judgment register its compares a cycle ahead. The flow should keep the port
+buffers out of the repairs' unbuffering, and the routed repair should fix
+the six slew pins.
+

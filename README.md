@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 34 (commit c8c3d51), from the RTL after the five port mends.*
+*The top as routed in run 35 (commit 74fac3e), from the mended RTL with the timing change of 1e046ce.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,7 +29,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (run 34, commit c8c3d51, not a whole sign-off run).**
+**Since the release (runs 34 and 35, not a whole sign-off run).**
 Five defects at the ports were mended in the RTL (commits 653f8bd to
 9038800, review row 27): the port valids and readies now fall at the edge
 after `rst_core_n` is sampled low and returns in a core reset are ignored,
@@ -37,42 +37,44 @@ an error descriptor's line range no longer stays in its freed queue entry, a
 partial last element of a column write is written only in the row's bytes,
 a fault report after a replay no longer waits for a younger store, and
 `LINES` never counts a dropped return. Each has a testbench case that fails
-on the frozen RTL. Both levels were laid out again from the mended RTL. The
-partition gives SIGNOFF PASS as before. On the top, the sign-off command with
-`--only` on 19 checks (lock, size, design, structure, placement, crossings,
-equiv, rtl, gatesim, macros, grid, routing, power, ir, lvs, corners,
-parasitics, slack, electrical) passed 18 and failed slack: setup -103.3 ps
-at SS in `func` over 110 endpoints, hold +8.1 ps at FF, power 687.8 mW, IR
-drop 1.37% ([runs/34-port-reset-mends.rst](runs/34-port-reset-mends.rst)).
-The reset mend clears the port registers from the pin in the cycle it is
-sampled, which the far end of the east strip misses by up to 83.7 ps, and
-the store line gate and other input paths lost the +0.1 ps of run 33 (on
-the RTL before the mends). The run ended in SIGNOFF FAIL, and since it left
-DRC and the constraint audit out it is not a whole sign-off either. The top's
-setup is open.
+on the frozen RTL. The partition, whose RTL is unchanged, was laid out again
+in run 34 and gives SIGNOFF PASS. The top missed setup by 103.3 ps on the
+mended RTL (run 34), and a timing change of the top's RTL (commit 1e046ce,
+review row 28) followed, which changes what no port shows in any cycle: the
+port valids and readies are held by `port_open`, a register beside the pin,
+the clock gates of about 600 registers are split by slices of 64, and the
+descriptor queue's entries are enabled from registers alone. On its layout
+(run 35, commit 74fac3e), the sign-off command with `--only` on the same 19
+checks passed 15. Setup misses by 45.6 ps at SS in `func` over 476 endpoints
+(open), hold is met (+5.3 ps at SS, +6.9 ps at FF), and electrical fails on
+six pins over the slew limit and one input port whose buffer a repair took
+away. Power and IR drop errored on a missing copy of the partition's
+sign-off folder in the build, and passed when run again on their own
+(689.0 mW, 1.374% drop) ([runs/35-top-timing-rtl.rst](runs/35-top-timing-rtl.rst)).
+The top is not signed off.
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mended RTL, sign-off checks with `--only`).
+Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mended RTL) or run 35 (commit 74fac3e, the timing change), both sign-off checks with `--only`.
 
 | target | limit | partition `tlsu_part` | top `tlsu` |
 |---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 34: -103.3 ps on 110 of 94,100 (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 34: +8.1 ps |
-| slew, capacitance | 320 ps at SS | pass | pass |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 34: 1.37% |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 34: -103.3 ps on 110 of 94,100; run 35: -45.6 ps on 476 of 94,456 (open) |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 34: +8.1 ps; run 35: +6.9 ps at FF, +5.3 ps at SS |
+| slew, capacitance | 320 ps at SS | pass | pass; run 35: six pins over the slew limit, worst 386.2 ps (open) |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 34: 1.37%; run 35: 1.374% |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
 | top channels | <= 12 um | — | 12.0 um |
 | return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
-| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 34: 2.2% |
-| LVS | clean | pass | pass; run 34: pass |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33 and 34: pass |
+| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 34: 2.2%; run 35: 1.2% |
+| LVS | clean | pass | pass; runs 34 and 35: pass |
+| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33, 34 and 35: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
 | mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL with the bench of 896f667 (CI): 28 of 30 and every control mutant caught or proved, survivors 0 and 1 as before (mutants 17 and c106, which survived the bench before 896f667, are caught) |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462 |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462; run 35: 106,359 and 159,705 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -99,20 +101,24 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
 - the top's whole sign-off: no whole `make signoff` has run since the
-  release, and the layout of run 34 has not been through DRC, the whole
+  release, and the layout of run 35 has not been through DRC, the whole
   run's constraint audit or the bench, coverage and mutants checks (which
   CI runs on the RTL);
-- the top's setup on the mended RTL: -103.3 ps at SS in `func` over 110
-  endpoints (run 34). The reset mend clears the port registers from
-  `rst_core_n` in the cycle it is sampled, and the pin cannot reach the far
-  end of the east strip in that cycle from any place on the edge (run 34b);
-  holding the outputs with the registered `port_open` beside the pin would
-  give that wire an output's budget, and was not made. The store line gate's
-  enable from `l1d_st_ready` misses again, and its remedy, a skid register
-  ahead of the store output register, changes the store port's timing and
-  was not made;
+- the top's setup: -45.6 ps at SS in `func` over 476 endpoints (run 35).
+  The project's timer on the sign-off's extraction puts most of them on the
+  row-write chain's registers at the top behind the partitions' `wr_*`
+  outputs, which met in run 34, and the rest on the queue entry's error bit,
+  the start rule's judgment register, the generator's `serial_busy` and the
+  far port outputs behind `port_open`. A try with the start rule's compares
+  as a tree and three copies of `port_open` (run 36) routed worse (-133.3 ps)
+  and was reverted. The store line gate no longer misses in run 35; its
+  remedy of review row 26, a skid register, was not made;
+- the top's electrical check on run 35: six pins over the slew limit on the
+  partitions' store data into the store merge, and `l1d_st_ack_valid[0]`
+  without an input buffer, which a timing repair took away; the flow does not
+  yet keep the port buffers;
 - the top's rtl check failed inside the release run and run 31 and passed
-  inside runs 33 and 34 and alone on run 28's layout, so its verdict inside
+  inside runs 33, 34 and 35 and alone on run 28's layout, so its verdict inside
   a whole run is uncertain;
 - the top's constraint audit (clocks, sdc, constrained, exceptions), which
   needs some six hours and was ended by its 180-minute time-out: a limit of
@@ -121,7 +127,7 @@ records:
   run;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
-- the top's flat timing (setup -133.6 ps on run 34) and the model check of
+- the top's flat timing (setup -69.7 ps on run 35) and the model check of
   the partition's timing view (130 ports more than 10 ps optimistic in hold,
   each with at least 22.9 ps of hold slack in the netlist), with their
   figures in [signoff/pending](signoff/pending);
