@@ -297,6 +297,15 @@ passes (4 chains of 1,157 to 1,158 flops). The top's scan shift, the
 four-state run and the model check had not ended when these figures were
 written, and their verdicts on run 35 are not recorded here.
 
+The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
+and every control mutant. Survivor 0 is the free list's constant, as before.
+Survivor 2 is new: ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable,
+drawn in a partition's reorder entry gate (``u_part3.u_rob.g_entry[21]``), so
+that the gate no longer opens during reset. No bench run catches it; the
+likely reason, not yet shown, is that each register behind that gate is
+written before it is read. No test or proof answers this mutant yet; it is
+open.
+
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
 Its hold, which missed by 24.4 ps at SS and 22.5 ps at FF on the layout of

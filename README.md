@@ -73,7 +73,7 @@ Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mend
 | routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33, 34 and 35: pass |
 | DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
 | gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL with the bench of 896f667 (CI): 28 of 30 and every control mutant caught or proved, survivors 0 and 1 as before (mutants 17 and c106, which survived the bench before 896f667, are caught) |
+| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL with the bench of 896f667 (CI): 28 of 30 and every control mutant caught or proved, survivors 0 and 1 as before (mutants 17 and c106, which survived the bench before 896f667, are caught); on the RTL of run 35 (CI on dc706a5): 28 of 30 and every control mutant, survivors 0 and 2 (open) |
 | cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462; run 35: 106,359 and 159,705 |
 
 Figures that rest on the register file's typical-only timing view (paths
@@ -132,7 +132,10 @@ records:
   each with at least 22.9 ps of hold slack in the netlist), with their
   figures in [signoff/pending](signoff/pending);
 - top mutant 0, argued unreachable but neither caught nor proved
-  ([doc/checks.rst](doc/checks.rst));
+  ([doc/checks.rst](doc/checks.rst)); and top mutant 2 of the CI draw on
+  dc706a5, `~reset_n` stuck at 0 in the clock gate wrapper's enable (a
+  partition's reorder entry gate), which the bench does not catch and which
+  has no better test or proof yet;
 - the store merge's unit test in `tests/cases/top` does not build since the
   store path at two lines a cycle; it is outside `make ci`, as are the other
   unit tests there, which build and pass;
@@ -168,9 +171,10 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit 896f667, with an empty
-HOME, it gave `ci: 11 passed, 0 failed` in 24 minutes; the commit after it
-changes only this README.
+`ci: N passed, N failed`. On a clean clone of commit dc706a5 (the RTL of
+run 35), with an empty HOME, it gave `ci: 11 passed, 0 failed` in 29
+minutes; the commits after it change only documents, the pending file and
+this README.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
