@@ -293,9 +293,11 @@ top. The clock report gives ``clk_core`` insertion of 550.3 to 758.2 ps at SS
 a port reference of 658.5 ps against the sign-off's 634.4 ps (pending
 ``flat-timing``); hold is met flat (+5.3 ps at SS, +5.8 ps at FF), shift
 setup by +364.4 ps, and the partition passes flat. The partition's scan shift
-passes (4 chains of 1,157 to 1,158 flops). The top's scan shift, the
-four-state run and the model check had not ended when these figures were
-written, and their verdicts on run 35 are not recorded here.
+passes (4 chains of 1,157 to 1,158 flops), and so do the top's (41 chains of
+80 to 5,520 flops) and the four-state run. The partition's model check fails
+on the same 130 ports as in run 34 (pending ``model-check``). The top's model
+check did not run: ``make own-checks`` ended with status 143 after the
+partition's model check, so its verdict on run 35 is not recorded.
 
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
 and every control mutant. Survivor 0 is the free list's constant, as before.

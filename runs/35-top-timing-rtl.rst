@@ -149,9 +149,10 @@ partition's of run 34: SLVT 1.2% of 159,705 cells (pass); the clock report
 gives ``clk_core`` insertion of 550.3 to 758.2 ps at SS, mean 589.6 ps (656.1
 ps in run 34), port register skew 64.7 ps; flat timing fails at -69.7 ps at
 SS in ``func`` (TNS -15.28 ns; -133.6 ps in run 34), with hold met (+5.3 ps
-at SS, +5.8 ps at FF); the partition's scan shift passes. The top's scan
-shift, the four-state run and the model check were still running when this
-record was written, so their verdicts on run 35 are not given.
+at SS, +5.8 ps at FF); the scan shift passes at both levels (41 chains at
+the top) and so does the four-state run; the partition's model check fails
+on the same 130 ports as in run 34. The top's model check did not run: the
+make ended with status 143 after the partition's model check.
 
 What follows
 ------------
