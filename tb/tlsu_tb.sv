@@ -233,6 +233,9 @@ module tlsu_tb;
   int st_ready_percent[2];
   bit req_hold;
   bit st_hold;
+  // a lane's ready stays low until this cycle
+  int req_hold_until[2];
+  int st_hold_until[2];
   int hit_min;
   int hit_max;
   int miss_percent;
@@ -516,8 +519,8 @@ module tlsu_tb;
 
     for (int lane = 0; lane < 2; lane++) begin
       int found;
-      req_ready[lane] = !in_reset && !req_hold && chance(req_ready_percent[lane]);
-      st_ready[lane] = !in_reset && !st_hold && chance(st_ready_percent[lane]);
+      req_ready[lane] = !in_reset && !req_hold && cycle >= req_hold_until[lane] && chance(req_ready_percent[lane]);
+      st_ready[lane] = !in_reset && !st_hold && cycle >= st_hold_until[lane] && chance(st_ready_percent[lane]);
       if (in_reset) begin
         if (reset_noise) begin
           ret_valid[lane] = noise[60 + lane];
@@ -913,6 +916,8 @@ module tlsu_tb;
     st_ready_percent[1] = 100;
     req_hold = 0;
     st_hold = 0;
+    req_hold_until = '{0, 0};
+    st_hold_until = '{0, 0};
     hit_min = 4;
     hit_max = 4;
     miss_percent = 0;

@@ -1269,6 +1269,46 @@
     answer(0);
     wait_idle();
     ack_delay_lines.delete();
+
+    // after a replay, a report does not wait for a line of a younger tile that started before the replay and that
+    // L1D holds back: a store line on l1d_st lane 0, then a load request on l1d_req lane 0
+    for (int pass = 0; pass < 2; pass++) begin
+      tlsu_tile tile;
+      bit sent_all;
+      traffic_defaults();
+      first = make_desc(OP_LOAD, gen.region + 48'(pass ? 'h140000 : 'h100000), 128, 16, 64, 0, 1);
+      if (pass == 0)
+        second = make_desc(OP_STORE, gen.region + 48'h120000, 64, 1, 64, 0, 2);
+      else
+        second = make_desc(OP_LOAD, gen.region + 48'h160000, 64, 2, 64, 0, 2);
+      line = first.row_line(15, 0);
+      load_fault_lines[line] = 1;
+      return_delay_lines[line] = 30;
+      if (pass == 0) st_hold_until[0] = cycle + 1500;
+      send(first);
+      if (pass == 1) begin
+        // the younger load comes once every line of the older one is requested, and its row 0 then waits
+        sent_all = 0;
+        while (!sent_all) begin
+          @(negedge clk_core);
+          tile = model.find_tag(first.tag);
+          sent_all = tile != null;
+          for (int r = 0; r < 16 && sent_all; r++) sent_all = tile.row_sent(r);
+        end
+        req_hold_until[0] = cycle + 1500;
+      end
+      send(second);
+      expect_fault(first.tag, 15, 0);
+      report_in_time(first, pass ? "first report beside a held load" : "first report beside a held store");
+      if (!has_started(second)) fail("the younger tile did not start before the replay");
+      return_delay_lines.delete();
+      answer(0);
+      expect_fault(first.tag, 15, 0);
+      report_in_time(first, pass ? "report after a replay beside a held load" : "report after a replay beside a held store");
+      fix_row(first, 15);
+      answer(0);
+      wait_idle();
+    end
     auto_replay = 1;
 
     // random faults answered by the core model

@@ -122,7 +122,7 @@ module tlsu (
   logic          gen_load;
   logic          gen_replay;
   logic          gen_ready;
-  logic          gen_idle;
+  logic          gen_replay_sent;
   logic          gen_flush;
   logic          gen_flush_safe;
   logic          commit_open;
@@ -148,6 +148,7 @@ module tlsu (
   logic [7:0]    stq_tile;
   logic [7:0]    stq_row;
   logic [1:0]    st_accepted;
+  logic [7:0]    st_accepted_tile;
   logic [7:0]    st_row_done;
   logic [7:0]    trd_start;
   logic [23:0]   trd_treg;
@@ -317,6 +318,7 @@ module tlsu (
     .check_tile    (check_tile),
     .check_hit     (check_hit),
     .st_accepted   (st_accepted),
+    .st_accepted_tile(st_accepted_tile),
     .st_row_done   (st_row_done),
     .ret_valid     (ret_valid),
     .ret_slot      (ret_slot),
@@ -343,7 +345,7 @@ module tlsu (
     .l1d_req_ready (l1d_req_ready),
     .l1d_req_line  (l1d_req_line),
     .l1d_req_tag   (l1d_req_tag),
-    .idle          (gen_idle)
+    .replay_sent   (gen_replay_sent)
   );
 
   tlsu_tile_ctrl u_tile (
@@ -372,7 +374,7 @@ module tlsu (
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
-    .gen_idle          (gen_idle),
+    .gen_replay_sent   (gen_replay_sent),
     .gen_flush_safe    (gen_flush_safe),
     .committed         (committed),
     .commit_slot       (commit_slot),
@@ -465,6 +467,7 @@ module tlsu (
     .stq_tile    (stq_tile),
     .stq_row     (stq_row),
     .st_accepted (st_accepted),
+    .st_accepted_tile(st_accepted_tile),
     .st_row_done (st_row_done),
     .l1d_st_valid(l1d_st_valid),
     .l1d_st_ready(l1d_st_ready),

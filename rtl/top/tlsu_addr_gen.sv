@@ -33,6 +33,7 @@ module tlsu_addr_gen #(
   output logic [7:0]   check_tile,
   input  logic [31:0]  check_hit,
   input  logic [1:0]   st_accepted,
+  input  logic [7:0]   st_accepted_tile,
   input  logic [7:0]   st_row_done,
   input  logic [7:0]   ret_valid,
   input  logic [13:0]  ret_slot,
@@ -59,7 +60,7 @@ module tlsu_addr_gen #(
   input  logic [1:0]   l1d_req_ready,
   output logic [83:0]  l1d_req_line,
   output logic [17:0]  l1d_req_tag,
-  output logic         idle
+  output logic         replay_sent
 );
 
   // next tile, taken by each lane once
@@ -78,6 +79,7 @@ module tlsu_addr_gen #(
   logic [1:0]  next_esize;
   logic [2:0]  next_treg;
   logic [3:0]  next_tile;
+  logic        next_replay;
   logic [47:0] stride_wide;
 
   // tile start order
@@ -133,7 +135,7 @@ module tlsu_addr_gen #(
   logic [3:0]  lane_trd_start [2];
   logic [2:0]  lane_trd_treg [2];
   logic [3:0]  lane_trd_row [2];
-  logic [1:0]  lane_idle;
+  logic [1:0]  lane_replay_sent;
 
   // tile load
   assign stride_wide = {{16{gen_stride[31]}}, gen_stride};
@@ -153,6 +155,7 @@ module tlsu_addr_gen #(
       next_esize <= gen_esize;
       next_treg <= gen_treg;
       next_tile <= gen_tile;
+      next_replay <= gen_replay;
     end
   end
 
@@ -324,6 +327,7 @@ module tlsu_addr_gen #(
       .flush_safe         (lane_flush_safe[lane]),
       .next_valid         (next_valid && !next_taken[lane]),
       .next_take          (lane_take[lane]),
+      .next_replay        (next_replay),
       .next_base          (next_base),
       .next_stride        (next_stride),
       .next_step          (next_step),
@@ -348,6 +352,7 @@ module tlsu_addr_gen #(
       .check_tile         (check_tile[4*lane +: 4]),
       .check_hit          (check_hit[16*lane +: 16]),
       .st_accepted        (st_accepted[lane]),
+      .st_accepted_tile   (st_accepted_tile[4*lane +: 4]),
       .st_row_done        (st_row_done[4*lane +: 4]),
       .ret_valid          (ret_valid[4*lane +: 4]),
       .ret_slot           (ret_slot[7*lane +: 7]),
@@ -393,7 +398,7 @@ module tlsu_addr_gen #(
       .l1d_req_ready      (l1d_req_ready[lane]),
       .l1d_req_line       (l1d_req_line[42*lane +: 42]),
       .l1d_req_tag        (l1d_req_tag[9*lane +: 9]),
-      .idle               (lane_idle[lane])
+      .replay_sent        (lane_replay_sent[lane])
     );
   end
 
@@ -417,8 +422,9 @@ module tlsu_addr_gen #(
     end
   end
 
-  // the row table counts only when the replayed tile is itself a store of
-  // overlapping rows. another such store, started before the replay or
+  // the replay has been sent once the next-tile register has gone to both
+  // lanes and each lane has sent its replayed rows. the row table counts
+  // only when the replayed tile is itself a store of overlapping rows. another such store, started before the replay or
   // loaded again after it, keeps its rows there until each previous row is
   // acknowledged, and they are no part of the replayed rows
   logic table_replayed;
@@ -431,7 +437,7 @@ module tlsu_addr_gen #(
     end
   end
 
-  assign idle = (&lane_idle) && !next_valid && (!table_replayed || (table_valid == 16'd0));
+  assign replay_sent = (&lane_replay_sent) && !next_valid && (!table_replayed || (table_valid == 16'd0));
 
 `ifndef SYNTHESIS
   load_when_ready: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) gen_load |-> (gen_ready || flush));

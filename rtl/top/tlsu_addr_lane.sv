@@ -12,6 +12,7 @@ module tlsu_addr_lane #(
   output logic        flush_safe,
   input  logic        next_valid,
   output logic        next_take,
+  input  logic        next_replay,
   input  logic [47:0] next_base,
   input  logic [47:0] next_stride,
   input  logic [47:0] next_step,
@@ -36,6 +37,7 @@ module tlsu_addr_lane #(
   output logic [3:0]  check_tile,
   input  logic [15:0] check_hit,
   input  logic        st_accepted,
+  input  logic [3:0]  st_accepted_tile,
   input  logic [3:0]  st_row_done,
   input  logic [3:0]  ret_valid,
   input  logic [6:0]  ret_slot,
@@ -81,7 +83,7 @@ module tlsu_addr_lane #(
   input  logic        l1d_req_ready,
   output logic [41:0] l1d_req_line,
   output logic [8:0]  l1d_req_tag,
-  output logic        idle
+  output logic        replay_sent
 );
 
   localparam int Depth = 4;
@@ -99,6 +101,7 @@ module tlsu_addr_lane #(
     logic [2:0]  treg;
     logic [1:0]  esize;
     logic [3:0]  tile;
+    logic        replay;
   } row_t;
 
   typedef struct packed {
@@ -116,6 +119,7 @@ module tlsu_addr_lane #(
     logic [2:0]  treg;
     logic [1:0]  esize;
     logic [3:0]  tile;
+    logic        replay;
   } line_t;
 
   typedef struct packed {
@@ -140,6 +144,7 @@ module tlsu_addr_lane #(
   logic [1:0]  tile_esize;
   logic [2:0]  tile_treg;
   logic [3:0]  tile_slot;
+  logic        tile_replay;
 
   // row loop
   logic [23:0] address_low;
@@ -170,6 +175,7 @@ module tlsu_addr_lane #(
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_replays;
   logic        queue_ready;
   logic        queue_pop;
   row_t        queue_head;
@@ -222,6 +228,10 @@ module tlsu_addr_lane #(
   logic [2:0]  table_pick;
   logic [4:0]  lines_out;
   logic [4:0]  lines_next;
+  logic [3:0]  replay_tile;
+  logic [4:0]  replay_lines;
+  logic        replay_send;
+  logic        replay_taken;
   logic        room_one;
   logic        room_two;
   logic [3:1]  wait_valid;
@@ -231,6 +241,8 @@ module tlsu_addr_lane #(
   logic        skid_valid;
   logic [41:0] skid_line;
   logic [8:0]  skid_tag;
+  logic        skid_replay;
+  logic        req_replay;
   logic        out_take;
   logic [8:0]  issue_tag;
 
@@ -271,9 +283,11 @@ module tlsu_addr_lane #(
     if (!rst_n) begin
       tile_store <= 1'b0;
       tile_overlap <= 1'b0;
+      tile_replay <= 1'b0;
     end else if (next_take) begin
       tile_store <= next_store;
       tile_overlap <= next_overlap;
+      tile_replay <= next_replay;
     end
   end
 
@@ -333,6 +347,7 @@ module tlsu_addr_lane #(
   assign row_record.treg = tile_treg;
   assign row_record.esize = tile_esize;
   assign row_record.tile = tile_slot;
+  assign row_record.replay = tile_replay;
 
   // row queue
   always_ff @(posedge clk_core) begin
@@ -346,10 +361,12 @@ module tlsu_addr_lane #(
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
+      queue_replays <= 3'd0;
     end else begin
       queue_read <= queue_read + {1'b0, queue_pop};
       queue_write <= queue_write + {1'b0, row_push};
       queue_count <= queue_count + {2'd0, row_push} - {2'd0, queue_pop};
+      queue_replays <= queue_replays + {2'd0, row_push && tile_replay} - {2'd0, queue_pop && queue_head.replay};
     end
   end
 
@@ -481,6 +498,7 @@ module tlsu_addr_lane #(
   assign check_next.treg = queue_head.treg;
   assign check_next.esize = queue_head.esize;
   assign check_next.tile = queue_head.tile;
+  assign check_next.replay = queue_head.replay;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -686,6 +704,26 @@ module tlsu_addr_lane #(
     end
   end
 
+  // lines of the replayed tile sent and not yet taken by L1D. lines are
+  // counted by their tile slot both ways: a tile is replayed only once every
+  // line of its earlier rows is acknowledged, and a tile that started before
+  // the replay holds another slot, so from the lane's take of a replay the
+  // count holds the replay's own lines alone
+  assign replay_send = send && (send_record.tile == replay_tile);
+  assign replay_taken = st_accepted && (st_accepted_tile == replay_tile);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      replay_tile <= 4'd0;
+      replay_lines <= 5'd0;
+    end else if (next_take && next_replay) begin
+      replay_tile <= next_tile;
+      replay_lines <= 5'd0;
+    end else begin
+      replay_lines <= replay_lines + (replay_send ? (send_record.two ? 5'd2 : 5'd1) : 5'd0) - {4'd0, replay_taken};
+    end
+  end
+
   // delayed store rows, register k holding the one that leaves k cycles
   // after the next. a row's command, store merge entry and TRF read start
   // leave together
@@ -812,6 +850,7 @@ module tlsu_addr_lane #(
     if (request_push) begin
       skid_line <= issue_stage.line;
       skid_tag <= issue_tag;
+      skid_replay <= issue_stage.replay;
     end
   end
 
@@ -831,18 +870,27 @@ module tlsu_addr_lane #(
     if (!rst_n) begin
       l1d_req_line <= 42'd0;
       l1d_req_tag <= 9'd0;
+      req_replay <= 1'b0;
     end else if (out_take) begin
       if (skid_valid) begin
         l1d_req_line <= skid_line;
         l1d_req_tag <= skid_tag;
+        req_replay <= skid_replay;
       end else begin
         l1d_req_line <= issue_stage.line;
         l1d_req_tag <= issue_tag;
+        req_replay <= issue_stage.replay;
       end
     end
   end
 
-  assign idle = !rows_left && !queue_ready && !check_valid && !issue_valid && !spare_valid && !skid_valid && !l1d_req_valid && (lines_out == 5'd0);
+  // the replayed rows of this lane have been sent once none of them is left
+  // in the row loop, the row queue, the check, issue, spare, skid or output
+  // register, and L1D has taken every line of them on l1d_st. rows of a tile
+  // that started before the replay go on beside it and are not waited for
+  assign replay_sent = !(rows_left && tile_replay) && (queue_replays == 3'd0) && !(check_valid && check_stage.replay)
+                     && !(issue_valid && issue_stage.replay) && !(spare_valid && spare_stage.replay)
+                     && !(skid_valid && skid_replay) && !(l1d_req_valid && req_replay) && (replay_lines == 5'd0);
 
 `ifndef SYNTHESIS
   one_command: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(leave && load_start));
@@ -851,6 +899,10 @@ module tlsu_addr_lane #(
     !(send && ((send_delay == 2'd0 && wait_valid[1]) || (send_delay == 2'd1 && wait_valid[2]) || (send_delay == 2'd2 && wait_valid[3]))));
   store_rows_counted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (st_row_done & ~store_busy) == 4'd0);
   store_lines_kept: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) lines_out <= 5'(StoreLines));
+  replay_lines_kept: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) replay_lines <= lines_out);
+  replay_lines_counted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    (replay_taken && !(next_take && next_replay)) |-> (replay_lines != 5'd0));
+  replay_rows_queued: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) queue_replays <= queue_count);
   skid_never_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) request_push |-> !skid_valid);
   line_b_follows_a: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (check_load && second_line) |-> check_go);
   flush_only_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) flush |-> flush_safe);

@@ -20,6 +20,7 @@ module tlsu_store_merge #(
   input  logic [7:0]    stq_tile,
   input  logic [7:0]    stq_row,
   output logic [1:0]    st_accepted,
+  output logic [7:0]    st_accepted_tile,
   output logic [7:0]    st_row_done,
   output logic [1:0]    l1d_st_valid,
   input  logic [1:0]    l1d_st_ready,
@@ -258,6 +259,7 @@ module tlsu_store_merge #(
         count <= '0;
         valid <= 1'b0;
         st_accepted[lane] <= 1'b0;
+        st_accepted_tile[4*lane +: 4] <= 4'd0;
       end else begin
         if (in_valid) begin
           write_index <= (write_index == PointerBits'(BufferLines - 1)) ? '0 : write_index + 1'b1;
@@ -272,6 +274,7 @@ module tlsu_store_merge #(
           valid <= !empty || in_valid;
         end
         st_accepted[lane] <= valid_shown && l1d_st_ready[lane];
+        st_accepted_tile[4*lane +: 4] <= tag[8:5];
       end
     end
 

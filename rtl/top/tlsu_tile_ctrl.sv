@@ -25,7 +25,7 @@ module tlsu_tile_ctrl (
   input  logic         queue_busy,
   output logic         queue_pop,
   input  logic         gen_ready,
-  input  logic         gen_idle,
+  input  logic         gen_replay_sent,
   input  logic         gen_flush_safe,
   input  logic [15:0]  committed,
   input  logic [3:0]   commit_slot,
@@ -379,8 +379,8 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // after a replay no new tile starts until the generator is idle again, so
-  // no younger tile puts out a line ahead of the replayed rows
+  // after a replay no new tile starts until the generator has sent the
+  // replayed rows, so no younger tile puts out a line ahead of them
   assign fault_held = (|(slot_valid & slot_faulted)) || fault_seen || replay_pending || replay_issuing;
   assign fence_ok = head_ranged && ((head_op == OpStore) ? !store_held : !load_held);
   assign start_replay = replay_pending && gen_flush_safe;
@@ -725,7 +725,7 @@ module tlsu_tile_ctrl (
       end
       if (start_replay) begin
         replay_issuing <= 1'b1;
-      end else if (gen_idle) begin
+      end else if (gen_replay_sent) begin
         replay_issuing <= 1'b0;
       end
     end

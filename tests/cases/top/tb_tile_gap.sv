@@ -58,7 +58,7 @@ module tb_tile_gap;
   logic          gen_load;
   logic          gen_replay;
   logic          gen_ready;
-  logic          gen_idle;
+  logic          gen_replay_sent;
   logic          gen_flush;
   logic          gen_flush_safe;
   logic          commit_open;
@@ -197,6 +197,7 @@ module tb_tile_gap;
     .check_tile    (check_tile),
     .check_hit     (check_hit),
     .st_accepted   (2'd0),
+    .st_accepted_tile(8'd0),
     .st_row_done   (8'd0),
     .ret_valid     (8'd0),
     .ret_slot      (14'd0),
@@ -223,7 +224,7 @@ module tb_tile_gap;
     .l1d_req_ready (2'b11),
     .l1d_req_line  (l1d_req_line),
     .l1d_req_tag   (l1d_req_tag),
-    .idle          (gen_idle)
+    .replay_sent   (gen_replay_sent)
   );
 
   tlsu_tile_ctrl u_tile (
@@ -252,7 +253,7 @@ module tb_tile_gap;
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
-    .gen_idle          (gen_idle),
+    .gen_replay_sent   (gen_replay_sent),
     .gen_flush_safe    (gen_flush_safe),
     .committed         (committed),
     .commit_slot       (commit_slot),
