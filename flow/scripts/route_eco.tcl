@@ -416,6 +416,79 @@ proc fast_paths {margin rounds} {
     puts "eco: cells of paths within $margin ps of a miss on the super-low-threshold cell: $swapped, $kept kept for hold, in $round rounds"
 }
 
+# input ports wired straight to logic
+# A timing repair can take away the buffer that the flow put at an input port
+# (top run 35: l1d_st_ack_valid[0]), and sign-off wants a buffer between each
+# port and the logic. Where an input's net reaches any cell that is not a
+# buffer, a buffer of the kind that most other inputs have goes back at the
+# port. Clock inputs are left as they are. Only a layout that asks for it with
+# ECO_PORT_BUFFERS is changed.
+proc is_buffer_master {name} {
+    return [regexp {^(BUF|HB)} $name]
+}
+proc input_nets {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+proc bare_inputs {} {
+    set bare {}
+    foreach net [input_nets] {
+        foreach iterm [$net getITerms] {
+            if {![is_buffer_master [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare $net
+                break
+            }
+        }
+    }
+    return $bare
+}
+proc buffer_bare_inputs {} {
+    if {!([info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS))} {
+        return 0
+    }
+    set counts [dict create]
+    foreach net [input_nets] {
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1} {
+            set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+            if {[is_buffer_master $master]} {
+                dict incr counts $master
+            }
+        }
+    }
+    set cell ""
+    set most 0
+    dict for {master count} $counts {
+        if {$count > $most} {
+            set cell $master
+            set most $count
+        }
+    }
+    set bare [bare_inputs]
+    if {[llength $bare] > 0 && $cell eq ""} {
+        puts "eco: [llength $bare] inputs without a buffer, and no port buffer to copy"
+        return [llength $bare]
+    }
+    foreach net $bare {
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer
+    }
+    puts "eco: inputs without a buffer: [llength $bare], given a $cell"
+    return [llength $bare]
+}
+
 # repair what the estimates missed, then route the changed nets
 # Nets of 100 um and more that passed the repair on global routes can still
 # reach the slew limit on extracted wires, so slew is repaired here with a
@@ -423,7 +496,7 @@ proc fast_paths {margin rounds} {
 set margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
-    $slew_slack < $slew_margin / 100.0} {
+    $slew_slack < $slew_margin / 100.0 || [llength [bare_inputs]] > 0} {
     set cells [llength [[ord::get_db_block] getInsts]]
     global_route -start_incremental
     if {[info exists ::env(ECO_FAST_GATES)] && $::env(ECO_FAST_GATES)} {
@@ -442,6 +515,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     repair_design -slew_margin $slew_margin
     scan_en_held
     repair_timing -hold_margin $margin -verbose
+    buffer_bare_inputs
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1

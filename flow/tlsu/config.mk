@@ -97,6 +97,9 @@ export ECO_FAST_PATH_MARGIN = 5
 # port registers stay within this share of the period of their mean clock
 # arrival, the sign-off's window on ASAP7, less the margin
 export ECO_PORT_WINDOW_PCT = 5
+# an input port that a repair left without its buffer gets one back (run 35:
+# l1d_st_ack_valid[0])
+export ECO_PORT_BUFFERS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
