@@ -459,6 +459,24 @@ Found after the plan
        (every figure equal); lint; the unit tests of the changed units; top
        run 35, whose sign-off checks read setup -45.6 ps at SS (open) against
        -103.3 ps in run 34, with the port reference 69 ps earlier
+   * - 29
+     - After a replay, the next fault report waited for lines of a younger
+       tile that had started before the replay and that L1D held back: each
+       lane counted as busy while any line waited for ``l1d_req_ready`` in
+       its skid or output register, or for ``l1d_st_ready`` in the store
+       merge. With ``l1d_st_ready[0]`` or ``l1d_req_ready[0]`` low for 1,500
+       cycles, the report after the replay came about 1,400 cycles after the
+       replayed tile's last return, against at most 12, and no tile started
+       in that time. Row 27's mend of the row table was one case of this.
+     - serious
+     - Mended at commit ea0d797: each lane counts only the replayed tile's
+       own work, marking its rows from the next-tile register on and
+       counting its store lines by tile slot until ``l1d_st`` takes them;
+       the row table term of row 27 stays.
+     - the ``fault`` run's cases of a held store line and a held load
+       request, failing on the RTL before the mend (1,420 and 1,439 cycles)
+       and passing after it; the other eleven runs with the same figures
+       before and after; lint; the tile gap unit test
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three
