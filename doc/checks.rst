@@ -301,12 +301,13 @@ partition's model check, so its verdict on run 35 is not recorded.
 
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
 and every control mutant. Survivor 0 is the free list's constant, as before.
-Survivor 2 is new: ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable,
-drawn in a partition's reorder entry gate (``u_part3.u_rob.g_entry[21]``), so
-that the gate no longer opens during reset. No bench run catches it; the
-likely reason, not yet shown, is that each register behind that gate is
-written before it is read. No test or proof answers this mutant yet; it is
-open.
+Survivor 2 is ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable,
+drawn in the field gate of reorder entry 21 of partition 3
+(``u_part3.u_rob.g_entry[21]``), so that the gate no longer opens during
+reset. That entry holds no other gate, so this is the change of mutant top 1
+below, which the proof ``entry_fields`` covers for entry 21 of every
+partition. The proof was run again on commit 7d630a3 and passed (k-induction,
+12 minutes).
 
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
