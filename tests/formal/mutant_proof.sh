@@ -138,7 +138,9 @@ side_script() {
   echo "$root/tests/formal/$name.sv"
 } > "$work/proof.sby"
 
-timeout "${MUTANT_PROOF_TIMEOUT:-900}" sby -f "$work/proof.sby" > "$work/sby.log" 2>&1
+# entry_fields takes 12 minutes beside a layout run and ran past 15 beside a
+# sign-off run, so each proof gets 30 minutes before it counts as undecided
+timeout "${MUTANT_PROOF_TIMEOUT:-1800}" sby -f "$work/proof.sby" > "$work/sby.log" 2>&1
 status=$?
 tail -n 3 "$work/sby.log"
 if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$work/sby.log"; then
