@@ -1,9 +1,21 @@
 `timescale 1ps/1ps
 
+// Unit test of the store merge. A model of the address generator and the
+// partitions sends store rows: each row's merge entry first, then its lines
+// slice by slice, with no two lines of one lane completing in the same cycle
+// and no more lines in flight in a lane than the merge holds, as the address
+// generator keeps them. The test checks every line on l1d_st, in the order in
+// which the lines completed, that a line shown stays until it is taken, that
+// st_accepted and st_accepted_tile name each taken line the cycle after, that
+// each row gives one st_row_done, and that nothing is shown while the ports
+// are closed.
 module tb_store_merge;
+
+  localparam int StoreLines = 18;
 
   logic          clk_core = 1'b0;
   logic          rst_core_n = 1'b0;
+  logic          port_open = 1'b0;
   logic          scan_en = 1'b0;
   logic [7:0]    st_valid = '0;
   logic [1023:0] st_data = '0;
@@ -17,7 +29,9 @@ module tb_store_merge;
   logic [1:0]    stq_two = '0;
   logic [7:0]    stq_tile = '0;
   logic [7:0]    stq_row = '0;
-  logic [7:0]    st_room;
+  logic [1:0]    st_accepted;
+  logic [7:0]    st_accepted_tile;
+  logic [7:0]    st_row_done;
   logic [1:0]    l1d_st_valid;
   logic [1:0]    l1d_st_ready = '0;
   logic [83:0]   l1d_st_line;
@@ -27,8 +41,7 @@ module tb_store_merge;
 
   wire pin_rst_n = rst_core_n;
 
-
-  tlsu_store_merge dut (.*);
+  tlsu_store_merge #(.StoreLines(StoreLines)) dut (.*);
 
   always #455 clk_core = !clk_core;
 
@@ -37,19 +50,29 @@ module tb_store_merge;
     logic [8:0]   tag;
     logic [63:0]  be;
     logic [511:0] data;
+    bit           last;
+    int           start;
   } store_line_t;
 
-  // lines each partition will emit, and lines expected on l1d_st
-  store_line_t pending_lines [8][$];
-  store_line_t expected_lines [8][$];
-  int          emit_at [8];
+  // lines each partition will emit, in order, each with the cycle of its first slice
+  store_line_t emit_lines [8][$];
+  // lines expected on l1d_st, by the cycle in which they complete
+  store_line_t expected [2][int];
+  // cycles in which a line of the lane completes
+  bit          completes [2][int];
+  // the cycle after which a partition's next line may start
+  int          part_free [8];
+  int          rows_queued [8];
+  int          rows_done_due [8];
+  int          lines_out [2];
   int          cycle = 0;
   int          errors = 0;
-  int          issued = 0;
+  int          taken = 0;
+  int          rows_sent = 0;
   int          two_line_rows = 0;
   int          stalled_cycles = 0;
   int          ready_percent = 100;
-  logic        generating = 1'b0;
+  bit          generating = 1'b0;
 
   function automatic logic [511:0] random_line();
     logic [511:0] line;
@@ -59,14 +82,27 @@ module tb_store_merge;
     return line;
   endfunction
 
+  // the first cycle from which a line of the lane may start in partition p
+  // and complete in a cycle of its own, with line B right behind line A
+  function automatic int first_start(int p, bit two);
+    int lane = p / 4;
+    int start = (part_free[p] > cycle + 1) ? part_free[p] : cycle + 1;
+    while (completes[lane].exists(start + 4) || (two && completes[lane].exists(start + 8))) begin
+      start++;
+    end
+    return start;
+  endfunction
+
   // a row of n bytes at line offset o, as the partition's aligner emits it
   task automatic make_row(input int p);
+    int          lane = p / 4;
     int          offset;
     int          bytes;
+    int          start;
     logic [41:0] line;
     logic [3:0]  tile;
     logic [3:0]  row;
-    logic        two;
+    bit          two;
     store_line_t first;
     store_line_t second;
     offset = $urandom_range(0, 63);
@@ -80,8 +116,9 @@ module tb_store_merge;
       line = '1;
     end
     tile = 4'($urandom);
-    row = {1'($urandom), 2'(p % 4), 1'(p / 4)};
+    row = {1'($urandom), 2'(p % 4), 1'(lane)};
     two = offset + bytes > 64;
+    start = first_start(p, two);
     first.line = line;
     first.tag = {tile, row, 1'b0};
     first.data = random_line();
@@ -89,8 +126,11 @@ module tb_store_merge;
     for (int j = offset; j < 64 && j < offset + bytes; j++) begin
       first.be[j] = 1'b1;
     end
-    pending_lines[p].push_back(first);
-    expected_lines[p].push_back(first);
+    first.last = !two;
+    first.start = start;
+    emit_lines[p].push_back(first);
+    completes[lane][start + 4] = 1'b1;
+    expected[lane][start + 4] = first;
     if (two) begin
       two_line_rows++;
       second.line = line + 42'd1;
@@ -100,19 +140,25 @@ module tb_store_merge;
       for (int j = 0; j < offset + bytes - 64; j++) begin
         second.be[j] = 1'b1;
       end
-      pending_lines[p].push_back(second);
-      expected_lines[p].push_back(second);
+      second.last = 1'b1;
+      second.start = start + 4;
+      emit_lines[p].push_back(second);
+      completes[lane][start + 8] = 1'b1;
+      expected[lane][start + 8] = second;
     end
-    stq_push[p / 4] = 1'b1;
-    stq_part[2*(p/4) +: 2] = 2'(p % 4);
-    stq_line[42*(p/4) +: 42] = line;
-    stq_two[p / 4] = two;
-    stq_tile[4*(p/4) +: 4] = tile;
-    stq_row[4*(p/4) +: 4] = row;
-    emit_at[p] = cycle + $urandom_range(1, 10);
+    part_free[p] = start + (two ? 8 : 4);
+    rows_queued[p]++;
+    rows_sent++;
+    lines_out[lane] += two ? 2 : 1;
+    stq_push[lane] = 1'b1;
+    stq_part[2*lane +: 2] = 2'(p % 4);
+    stq_line[42*lane +: 42] = line;
+    stq_two[lane] = two;
+    stq_tile[4*lane +: 4] = tile;
+    stq_row[4*lane +: 4] = row;
   endtask
 
-  // control and partitions, driven just after each edge
+  // the address generator and the partitions, driven just after each edge
   initial begin
     forever begin
       @(posedge clk_core);
@@ -122,29 +168,25 @@ module tb_store_merge;
       st_valid = '0;
       st_last = '0;
       for (int lane = 0; lane < 2; lane++) begin
-        int first_choice;
-        first_choice = $urandom_range(0, 3);
-        for (int step = 0; step < 4 && generating; step++) begin
-          int p;
-          p = 4 * lane + (first_choice + step) % 4;
-          if (!stq_push[lane] && st_room[p] && pending_lines[p].size() == 0 && $urandom_range(0, 2) == 0) begin
-            make_row(p);
-          end
+        int p;
+        p = 4 * lane + $urandom_range(0, 3);
+        if (generating && rows_queued[p] < 4 && lines_out[lane] <= StoreLines - 2 && $urandom_range(0, 2) == 0) begin
+          make_row(p);
         end
       end
       for (int p = 0; p < 8; p++) begin
-        if (pending_lines[p].size() != 0 && cycle >= emit_at[p]) begin
+        if (emit_lines[p].size() != 0 && cycle >= emit_lines[p][0].start) begin
           int slice;
-          slice = cycle - emit_at[p];
+          slice = cycle - emit_lines[p][0].start;
           st_valid[p] = 1'b1;
           st_slice[2*p +: 2] = 2'(slice);
-          st_half[p] = pending_lines[p][0].tag[0];
-          st_data[128*p +: 128] = pending_lines[p][0].data[128*slice +: 128];
-          st_be[16*p +: 16] = pending_lines[p][0].be[16*slice +: 16];
+          st_half[p] = emit_lines[p][0].tag[0];
+          st_data[128*p +: 128] = emit_lines[p][0].data[128*slice +: 128];
+          st_be[16*p +: 16] = emit_lines[p][0].be[16*slice +: 16];
+          st_last[p] = slice == 3 && emit_lines[p][0].last;
           if (slice == 3) begin
-            void'(pending_lines[p].pop_front());
-            st_last[p] = pending_lines[p].size() == 0;
-            emit_at[p] = cycle + 1;
+            if (emit_lines[p][0].last) rows_done_due[p]++;
+            void'(emit_lines[p].pop_front());
           end
         end else begin
           st_slice[2*p +: 2] = 2'($urandom);
@@ -164,11 +206,13 @@ module tb_store_merge;
   logic [17:0]   held_tag;
   logic [127:0]  held_be;
   logic [1023:0] held_data;
-  int            passed_over [8];
+  logic [1:0]    taken_last = '0;
+  logic [7:0]    taken_tile_last;
 
   always @(posedge clk_core) begin
     for (int lane = 0; lane < 2 && rst_core_n; lane++) begin
-      if (held_valid[lane] && (l1d_st_valid[lane] !== 1'b1 || l1d_st_line[42*lane +: 42] !== held_line[42*lane +: 42]
+      // a line shown may drop only when the ports close
+      if (held_valid[lane] && port_open && (l1d_st_valid[lane] !== 1'b1 || l1d_st_line[42*lane +: 42] !== held_line[42*lane +: 42]
           || l1d_st_tag[9*lane +: 9] !== held_tag[9*lane +: 9] || l1d_st_be[64*lane +: 64] !== held_be[64*lane +: 64]
           || l1d_st_data[512*lane +: 512] !== held_data[512*lane +: 512])) begin
         $error("lane %0d: store line changed before it was taken", lane);
@@ -178,50 +222,58 @@ module tb_store_merge;
         $error("lane %0d: l1d_st_valid unknown", lane);
         errors++;
       end
+      if (!port_open && l1d_st_valid[lane] !== 1'b0) begin
+        $error("lane %0d: l1d_st_valid high while the ports are closed", lane);
+        errors++;
+      end
+      // a taken line is reported the cycle after, with its tile
+      if (st_accepted[lane] !== taken_last[lane]
+          || (taken_last[lane] && st_accepted_tile[4*lane +: 4] !== taken_tile_last[4*lane +: 4])) begin
+        $error("lane %0d: st_accepted %b tile %h, expected %b tile %h", lane, st_accepted[lane],
+               st_accepted_tile[4*lane +: 4], taken_last[lane], taken_tile_last[4*lane +: 4]);
+        errors++;
+      end
       if (l1d_st_valid[lane] && !l1d_st_ready[lane]) begin
         stalled_cycles++;
       end
       if (l1d_st_valid[lane] && l1d_st_ready[lane]) begin
-        logic [3:0] row;
-        int         p;
-        row = l1d_st_tag[9*lane+1 +: 4];
-        p = 4 * row[0] + row[2:1];
-        issued++;
-        if (row[0] != 1'(lane)) begin
-          $error("lane %0d: row %0d of the other lane", lane, row);
-          errors++;
-        end else if (expected_lines[p].size() == 0) begin
-          $error("lane %0d: line for partition %0d, which has none", lane, p);
+        taken++;
+        lines_out[lane]--;
+        if (expected[lane].num() == 0) begin
+          $error("lane %0d: line %h, none expected", lane, l1d_st_line[42*lane +: 42]);
           errors++;
         end else begin
-          store_line_t expected;
-          expected = expected_lines[p].pop_front();
-          if (l1d_st_line[42*lane +: 42] !== expected.line || l1d_st_tag[9*lane +: 9] !== expected.tag
-              || l1d_st_be[64*lane +: 64] !== expected.be || l1d_st_data[512*lane +: 512] !== expected.data) begin
-            $error("lane %0d: partition %0d line %h tag %h, expected line %h tag %h", lane, p, l1d_st_line[42*lane +: 42],
-                   l1d_st_tag[9*lane +: 9], expected.line, expected.tag);
+          int          first;
+          store_line_t line;
+          void'(expected[lane].first(first));
+          line = expected[lane][first];
+          expected[lane].delete(first);
+          if (first > cycle) begin
+            $error("lane %0d: line taken before it completed", lane);
             errors++;
           end
-          if (l1d_st_be[64*lane +: 64] == '0) begin
-            $error("lane %0d: line with no byte enabled", lane);
+          if (l1d_st_line[42*lane +: 42] !== line.line || l1d_st_tag[9*lane +: 9] !== line.tag
+              || l1d_st_be[64*lane +: 64] !== line.be || l1d_st_data[512*lane +: 512] !== line.data) begin
+            $error("lane %0d: line %h tag %h, expected line %h tag %h", lane, l1d_st_line[42*lane +: 42],
+                   l1d_st_tag[9*lane +: 9], line.line, line.tag);
             errors++;
           end
         end
       end
     end
-    // a line offered to the lane waits for at most three others
     for (int p = 0; p < 8 && rst_core_n; p++) begin
-      if (dut.head_full[p] && !dut.take[p] && |dut.take[4*(p/4) +: 4]) begin
-        passed_over[p]++;
-        if (passed_over[p] > 3) begin
-          $error("partition %0d passed over %0d times", p, passed_over[p]);
+      if (st_row_done[p] === 1'b1) begin
+        if (rows_done_due[p] == 0) begin
+          $error("partition %0d: st_row_done with no row finished", p);
           errors++;
+        end else begin
+          rows_done_due[p]--;
+          rows_queued[p]--;
         end
       end
-      if (!dut.head_full[p] || dut.take[p]) begin
-        passed_over[p] = 0;
-      end
     end
+    taken_last = l1d_st_valid & l1d_st_ready & {2{rst_core_n}};
+    taken_tile_last = {l1d_st_tag[17:14], l1d_st_tag[8:5]};
     held_valid = l1d_st_valid & ~l1d_st_ready & {2{rst_core_n}};
     held_line = l1d_st_line;
     held_tag = l1d_st_tag;
@@ -238,23 +290,41 @@ module tb_store_merge;
   task automatic drain();
     generating = 1'b0;
     ready_percent = 100;
-    repeat (100) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (expected[lane].num() != 0 || lines_out[lane] != 0) begin
+        $error("lane %0d: %0d lines left, %0d in flight", lane, expected[lane].num(), lines_out[lane]);
+        errors++;
+      end
+    end
     for (int p = 0; p < 8; p++) begin
-      if (expected_lines[p].size() != 0 || !st_room[p]) begin
-        $error("partition %0d: %0d lines left, room %b", p, expected_lines[p].size(), st_room[p]);
+      if (rows_queued[p] != 0 || rows_done_due[p] != 0) begin
+        $error("partition %0d: %0d rows without st_row_done", p, rows_queued[p]);
         errors++;
       end
     end
   endtask
 
-  initial begin
+  task automatic forget();
     for (int p = 0; p < 8; p++) begin
-      passed_over[p] = 0;
-      emit_at[p] = 0;
+      emit_lines[p].delete();
+      part_free[p] = 0;
+      rows_queued[p] = 0;
+      rows_done_due[p] = 0;
     end
+    for (int lane = 0; lane < 2; lane++) begin
+      expected[lane].delete();
+      completes[lane].delete();
+      lines_out[lane] = 0;
+    end
+  endtask
+
+  initial begin
+    forget();
     repeat (4) @(posedge clk_core);
     #100;
     rst_core_n = 1'b1;
+    port_open = 1'b1;
     run(3000, 100);
     run(3000, 50);
     run(3000, 10);
@@ -262,26 +332,28 @@ module tb_store_merge;
     run(3000, 90);
     drain();
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic: the ports close at the edge that samples the
+    // pin, two cycles ahead of the merge's own reset copy, and open again
+    // some cycles after it ends
     run(500, 60);
     #100;
-    rst_core_n = 1'b0;
+    port_open = 1'b0;
     generating = 1'b0;
-    repeat (5) @(posedge clk_core);
-    if (l1d_st_valid !== 2'b00 || st_room !== 8'h00) begin
-      $error("reset: l1d_st_valid %b, st_room %h", l1d_st_valid, st_room);
-      errors++;
-    end
-    for (int p = 0; p < 8; p++) begin
-      pending_lines[p].delete();
-      expected_lines[p].delete();
-    end
+    repeat (2) @(posedge clk_core);
     #100;
+    rst_core_n = 1'b0;
+    repeat (5) @(posedge clk_core);
+    #100;
+    forget();
     rst_core_n = 1'b1;
+    repeat (5) @(posedge clk_core);
+    #100;
+    port_open = 1'b1;
     run(3000, 70);
     drain();
 
-    $display("tb_store_merge: %0d lines issued, %0d two-line rows, %0d stalled cycles", issued, two_line_rows, stalled_cycles);
+    $display("tb_store_merge: %0d rows, %0d of two lines, %0d lines taken, %0d stalled cycles",
+             rows_sent, two_line_rows, taken, stalled_cycles);
     if (errors == 0) begin
       $display("tb_store_merge: PASS");
     end else begin
