@@ -909,6 +909,13 @@
     send(make_desc(OP_LOAD, gen.region + 48'h2000, 64, 16, 64, 0, 2));
     wait_idle();
 
+    // lane 1's store port held while three store tiles of two-line rows would put 48 lines in its lane: the lane keeps
+    // to the lines that the store merge holds, and every line is stored once the port opens
+    traffic_defaults();
+    st_hold_until[1] = cycle + 400;
+    for (int k = 0; k < 3; k++) send(make_desc(OP_STORE, gen.region + 48'('h130008 + 'h1000 * k), 128, 16, 64, 0, k));
+    wait_idle();
+
     // random stores and loads over one region
     traffic_random();
     send_random(80, 45, 15, 0);
@@ -1309,6 +1316,27 @@
       answer(0);
       wait_idle();
     end
+
+    // the replayed row waits in lane 0's issue register on a store that the fault handler left in the store buffer
+    // on its line, and no new tile starts until the replayed row is requested
+    traffic_defaults();
+    first = make_desc(OP_LOAD, gen.region + 48'h180000, 128, 16, 64, 0, 1);
+    third = make_desc(OP_LOAD, gen.region + 48'h1c0000, 64, 4, 64, 0, 3);
+    line = first.row_line(14, 0);
+    load_fault_lines[line] = 1;
+    send(first);
+    expect_fault(first.tag, 14, 0);
+    fix_row(first, 14);
+    sb_line_next[6] = line;
+    sb_valid_next[6] = 1;
+    wait_cycles(2);
+    answer(0);
+    send(third);
+    wait_cycles(200);
+    if (has_started(third)) fail("a tile started while the replayed row waited on a store of the store buffer");
+    model.memory.write(line, '1, {16{$urandom}});
+    sb_valid_next[6] = 0;
+    wait_idle();
     auto_replay = 1;
 
     // random faults answered by the core model
