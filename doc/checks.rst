@@ -300,14 +300,18 @@ check did not run: ``make own-checks`` ended with status 143 after the
 partition's model check, so its verdict on run 35 is not recorded.
 
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
-and every control mutant. Survivor 0 is the free list's constant, as before.
-Survivor 2 is ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable,
-drawn in the field gate of reorder entry 21 of partition 3
-(``u_part3.u_rob.g_entry[21]``), so that the gate no longer opens during
-reset. That entry holds no other gate, so this is the change of mutant top 1
-below, which the proof ``entry_fields`` covers for entry 21 of every
-partition. The proof was run again on commit 7d630a3 and passed (k-induction,
-12 minutes).
+and every control mutant, with survivors 0 and 2. The whole sign-off run of
+run 37 (RTL of ea0d797, whose changed lines moved the draw) passed the check
+with four survivors: 0 and 2 as before, and two new ones in the address lane,
+3 and 24, each now answered by a bench case (rows r37 3 and r37 24 of the
+table below, which the sign-off's mutant check has not yet run with the new
+cases). Survivor 2 is
+``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable, drawn in the field
+gate of reorder entry 21 of partition 3 (``u_part3.u_rob.g_entry[21]``), so
+that the gate no longer opens during reset. That entry holds no other gate,
+so this is the change of mutant top 1 below, which the proof
+``entry_fields`` covers for entry 21 of every partition. The proof was run
+again on commit 7d630a3 and passed (k-induction, 12 minutes).
 
 The top's flat setup miss is the sign-off's miss (-66.6 ps by the
 partitions' timing views) read through the partitions' netlists and wires.
@@ -370,6 +374,16 @@ top 17   ``tlsu_rob_ram.sv:12``     bank 0 of the reorder array in           cau
                                     partition 2 reads on the falling edge    with bank 0 bytes from the array are read
                                                                              back in consecutive cycles, so the early
                                                                              read is overwritten before it is sampled
+r37 3    ``tlsu_addr_lane.sv:693``  bit 3 of lane 1's count of store lines   caught by the stores run since 34d0b18,
+                                    in flight reads 0 in the sum that        which holds ``l1d_st_ready[1]`` low while
+                                    forms the next count                     three store tiles of two-line rows would
+                                                                             put 48 lines in lane 1: lines that match
+                                                                             no store row appear on ``l1d_st``
+r37 24   ``tlsu_addr_lane.sv:891``  lane 0 leaves its issue register out of  caught by the fault run since 34d0b18,
+                                    the count of the replay's own work       whose replayed row waits in lane 0's
+                                                                             issue register on a store buffer entry
+                                                                             of its line: a tile loaded after the
+                                                                             replay starts first
 top c106 ``tlsu_addr_gen.sv:430``   every replayed store, not only one of    caught by the fault run, whose second
                                     overlapping rows, holds the idle term    report after a store's replay comes 617
                                     on the row table                         cycles after its last acknowledgement

@@ -63,3 +63,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 34-port-reset-mends (34b: rst_core_n on the west edge),c8c3d51 and a pin move,tlsu,routed repair (flow's timing),-64.9,,5.1,1176,0,,
 35-top-timing-rtl (flow),74fac3e,tlsu,final (flow's timing),-79.3,-253,5.1,2316,0,,
 35-top-timing-rtl (36: tree compares and port_open copies),a062360 (reverted),tlsu,final (flow's timing),-133.5,-876,5.5,4118,0,,
+37-replay-lanes (partition: empty build; whole sign-off),67348d0,tlsu_part,sign-off (SIGNOFF PASS),31.0,0,5.7,,0,10089,
+37-replay-lanes (flow),67348d0,tlsu,final (flow's timing),-129.8,-3860,5.1,2128,0,,
+37-replay-lanes (whole sign-off run; see the record for checks that did not end),67348d0,tlsu,final (sign-off),-112.3,-808,3.2,2128,,,156974
