@@ -304,8 +304,8 @@ and every control mutant, with survivors 0 and 2. The whole sign-off run of
 run 37 (RTL of ea0d797, whose changed lines moved the draw) passed the check
 with four survivors: 0 and 2 as before, and two new ones in the address lane,
 3 and 24, each now answered by a bench case (rows r37 3 and r37 24 of the
-table below, which the sign-off's mutant check has not yet run with the new
-cases). Survivor 2 is
+table below). The sign-off's mutant check in CI on a clean clone of 34d0b18,
+with those cases, caught 28 of 30 (survivors 0 and 2). Survivor 2 is
 ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable, drawn in the field
 gate of reorder entry 21 of partition 3 (``u_part3.u_rob.g_entry[21]``), so
 that the gate no longer opens during reset. That entry holds no other gate,
@@ -374,7 +374,7 @@ top 17   ``tlsu_rob_ram.sv:12``     bank 0 of the reorder array in           cau
                                     partition 2 reads on the falling edge    with bank 0 bytes from the array are read
                                                                              back in consecutive cycles, so the early
                                                                              read is overwritten before it is sampled
-r37 3    ``tlsu_addr_lane.sv:693``  bit 3 of lane 1's count of store lines   caught by the stores run since 34d0b18,
+r37 3    ``tlsu_addr_lane.sv:693``  bit 3 of lane 1's count of store lines   caught by the stores run since 34d0b18 
                                     in flight reads 0 in the sum that        which holds ``l1d_st_ready[1]`` low while
                                     forms the next count                     three store tiles of two-line rows would
                                                                              put 48 lines in lane 1: lines that match

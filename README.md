@@ -11,7 +11,7 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 35 (commit 74fac3e), from the mended RTL with the timing change of 1e046ce.*
+*The top as routed in run 37 (commit 67348d0), from the RTL of ea0d797 with the six mends at the ports and after a replay.*
 
 **Release 1.0, not signed off at the top.** Every figure below comes from the
 release run, one `make signoff` from a clean checkout of commit 24898a9
@@ -29,52 +29,56 @@ stands in [signoff/pending](signoff/pending) with its figure and cause, and
 [doc/release.rst](doc/release.rst) lists what the release contains and what
 stays open.
 
-**Since the release (runs 34 and 35, not a whole sign-off run).**
-Five defects at the ports were mended in the RTL (commits 653f8bd to
-9038800, review row 27): the port valids and readies now fall at the edge
-after `rst_core_n` is sampled low and returns in a core reset are ignored,
-an error descriptor's line range no longer stays in its freed queue entry, a
-partial last element of a column write is written only in the row's bytes,
-a fault report after a replay no longer waits for a younger store, and
-`LINES` never counts a dropped return. Each has a testbench case that fails
-on the frozen RTL. The partition, whose RTL is unchanged, was laid out again
-in run 34 and gives SIGNOFF PASS. The top missed setup by 103.3 ps on the
-mended RTL (run 34), and a timing change of the top's RTL (commit 1e046ce,
-review row 28) followed, which changes what no port shows in any cycle: the
-port valids and readies are held by `port_open`, a register beside the pin,
-the clock gates of about 600 registers are split by slices of 64, and the
-descriptor queue's entries are enabled from registers alone. On its layout
-(run 35, commit 74fac3e), the sign-off command with `--only` on the same 19
-checks passed 15. Setup misses by 45.6 ps at SS in `func` over 476 endpoints
-(open), hold is met (+5.3 ps at SS, +6.9 ps at FF), and electrical fails on
-six pins over the slew limit and one input port whose buffer a repair took
-away. Power and IR drop errored on a missing copy of the partition's
-sign-off folder in the build, and passed when run again on their own
-(689.0 mW, 1.374% drop) ([runs/35-top-timing-rtl.rst](runs/35-top-timing-rtl.rst)).
-The top is not signed off.
+**Since the release (runs 34 to 37).** Six defects were mended in the RTL,
+each with a testbench case that fails on the RTL before its mend (review rows
+27 and 29): the port valids and readies now fall at the edge after
+`rst_core_n` is sampled low and returns in a core reset are ignored; an error
+descriptor's line range no longer stays in its freed queue entry; a partial
+last element of a column write is written only in the row's bytes; a fault
+report after a replay no longer waits for a younger store of overlapping rows
+(653f8bd to 9038800), nor for lines of a younger tile that L1D holds back on
+`l1d_req` or `l1d_st` (ea0d797); and `LINES` never counts a dropped return.
+A timing change of the top's RTL (1e046ce, review row 28) changes what no
+port shows in any cycle.
+
+Run 37 laid out both levels from an empty build at commit 67348d0 (the RTL of
+ea0d797 and a routed repair that gives input ports back the buffer that a
+repair took away), and ran the sign-off command on each over the whole
+configuration. The partition `tlsu_part` gives **SIGNOFF PASS** (28 checks,
+setup +31.0 ps, hold +5.7 ps). The top `tlsu` is **not signed off**: setup misses by 112.3 ps at SS
+(open), the rtl check failed inside the whole run, and the run was stopped
+after three hours, before the constraint audit (some five hours or more) and
+the routing and lvs checks had reported. The other checks passed, among them
+DRC, electrical (but for a stale pending row, since removed), hold, IR drop,
+power, mutants and the gate-level runs
+([runs/37-replay-lanes.rst](runs/37-replay-lanes.rst)).
 
 ## Targets and results
 
-Release run (commit 24898a9) unless a row names run 34 (commit c8c3d51, the mended RTL) or run 35 (commit 74fac3e, the timing change), both sign-off checks with `--only`.
+Run 37 (commit 67348d0): the partition's and the top's whole sign-off runs,
+and the project's own checks on the partition. The last column gives the
+top's figures of earlier runs: the release run (commit 24898a9, a whole run)
+and runs 34 (c8c3d51) and 35 (74fac3e), sign-off checks with `--only`.
 
-| target | limit | partition `tlsu_part` | top `tlsu` |
-|---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | -66.6 ps on 485 of 94,102 endpoints; run 34: -103.3 ps on 110 of 94,100; run 35: -45.6 ps on 476 of 94,456 (open) |
-| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +10.1 ps at FF; run 34: +8.1 ps; run 35: +6.9 ps at FF, +5.3 ps at SS |
-| slew, capacitance | 320 ps at SS | pass | pass; run 35: six pins over the slew limit, worst 386.2 ps (open) |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.35% VSS; run 34: 1.37%; run 35: 1.374% |
-| starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — |
-| top channels | <= 12 um | — | 12.0 um |
-| return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) |
-| 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
-| 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 |
-| SLVT share | <= 32% | 11.0% (own check) | 0.0% (own check); run 34: 2.2%; run 35: 1.2% |
-| LVS | clean | pass | pass; runs 34 and 35: pass |
-| routing | clean | pass | the router: no violation; the sign-off check: 2,712 shorts and 207 spacing violations on M5 at the partitions' outer edges; runs 28, 31, 33, 34 and 35: pass |
-| DRC | no class beyond a stock block's | pass | pass in the 325 of 1,624 windows drawn (the check failed on a stale pending row) |
-| gate-level runs from random start states | pass | pass | pass |
-| mutants caught | at least 85% | 29 of 30 (96.7%), the survivors proved to change no output | 28 of 30 (93.3%); survivor 1 proved to change no output, survivor 0 argued unreachable; on the mended RTL with the bench of 896f667 (CI): 28 of 30 and every control mutant caught or proved, survivors 0 and 1 as before (mutants 17 and c106, which survived the bench before 896f667, are caught); on the RTL of run 35 (CI on dc706a5): 28 of 30 and every control mutant, survivors 0 and 2 (open) |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 107,133 synthesized, 164,340 placed; run 34: 106,736 and 159,462; run 35: 106,359 and 159,705 |
+| target | limit | partition `tlsu_part`, run 37 | top `tlsu`, run 37 | top, earlier runs |
+|---|---|---|---|---|
+| clock | 1.1 GHz (0.909 ns) at SS | +31.0 ps | -112.3 ps on 55 of 94,562 endpoints, TNS -0.808 ns (open); met at TT (+74.5 ps) and FF (+124.2 ps) | release -66.6 ps; run 34 -103.3 ps; run 35 -45.6 ps |
+| hold, SS and FF, both modes | >= 0 | +5.7 ps at FF | +8.0 ps at SS, +3.2 ps at FF | release +10.1 ps at FF; run 35 +6.9 ps at FF |
+| slew, capacitance, port buffers | 320 ps at SS | pass | pass | run 35: six pins over the slew limit and one unbuffered input |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% VDD, 0.37% VSS | 1.37% VDD, 1.35% VSS | release 1.37% |
+| power | — | 79.0 mW | 689 mW (estimate) | run 35 689.0 mW |
+| starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — | |
+| top channels | <= 12 um | — | 12.0 um | |
+| return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) | |
+| 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
+| 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
+| SLVT share | <= 32% | 10.9% (own check) | not run on run 37 | run 35 1.2% |
+| LVS | clean | pass | not reported (run stopped) | runs 34 and 35: pass |
+| routing | clean | pass | the router: no violation; the sign-off check: not reported (run stopped) | release: 2,919 M5 violations; runs 28 to 35: pass |
+| DRC | no class beyond a stock block's | pass | pass in 325 of 1,624 windows | release: pass in 325 of 1,624 windows |
+| gate-level runs from random start states | pass | pass | pass | |
+| mutants caught | at least 85% | pass | pass with survivors 0, 2 (proved), 3 and 24; with the bench cases of 34d0b18 (CI): 28 of 30, survivors 0 and 2 | run 35 (CI on dc706a5): 28 of 30, survivors 0 and 2 |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized | 106,871 synthesized, 156,974 standard cells placed (fill, tap and decap cells left out) | run 35: 106,359 and 159,705 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -83,68 +87,60 @@ recorded the top's there too.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (rows 21 to 25 for the
+Closed: the specification, interface and design review (rows 21 to 29 for the
 changes after the first freeze); the two Murphi protocol models with line
 ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
 with the row-write chain through the partitions and the store path at two
-lines a cycle, and the five port mends after it (653f8bd to 9038800); the self-checking testbench (12 runs, with a disjoint-range
-twin for every ordering case); the partition's layout and its sign-off; the
-top's layout to a detailed route with no router violation and to GDS, with its
-return bus repeated in every column channel, its chains ordered by clock leaf
-and its scan ports at the chain ends; the top's LVS, DRC, IR drop, slew,
-bench, coverage, mutants and gate-level runs in the release run; the top's
-routing check and rtl check on the layout of run 28; the project's own checks
+lines a cycle, the six mends after it (653f8bd to 9038800 and ea0d797) and
+the timing change 1e046ce; the self-checking testbench (12 runs, with a
+disjoint-range twin for every ordering case); the unit tests of the top's
+units in `tests/cases/top` (all nine build and pass; outside `make ci`); the
+partition's layout and its whole sign-off (run 37); the top's layout to a
+detailed route with no router violation and to GDS (run 37), with its return
+bus repeated in every column channel, its chains ordered by clock leaf and
+its scan ports at the chain ends; in run 37's whole top run, the top's DRC
+(325 windows), IR drop, power, electrical items (slew, capacitance, port
+buffers), hold, bench, coverage, mutants, equivalence with the synthesized
+netlist and gate-level runs; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's whole sign-off: no whole `make signoff` has run since the
-  release, and the layout of run 35 has not been through DRC, the whole
-  run's constraint audit or the bench, coverage and mutants checks (which
-  CI runs on the RTL);
-- the top's setup: -45.6 ps at SS in `func` over 476 endpoints (run 35).
-  The project's timer on the sign-off's extraction puts most of them on the
-  row-write chain's registers at the top behind the partitions' `wr_*`
-  outputs, which met in run 34, and the rest on the queue entry's error bit,
-  the start rule's judgment register, the generator's `serial_busy` and the
-  far port outputs behind `port_open`. A try with the start rule's compares
-  as a tree and three copies of `port_open` (run 36) routed worse (-133.3 ps)
-  and was reverted. The store line gate no longer misses in run 35; its
-  remedy of review row 26, a skid register, was not made;
-- the top's electrical check on run 35: six pins over the slew limit on the
-  partitions' store data into the store merge, and `l1d_st_ack_valid[0]`
-  without an input buffer, which a timing repair took away; the flow does not
-  yet keep the port buffers;
-- the top's rtl check failed inside the release run and run 31 and passed
-  inside runs 33, 34 and 35 and alone on run 28's layout, so its verdict inside
-  a whole run is uncertain;
+- the top's setup: -112.3 ps at SS in `func` over 55 endpoints (run 37,
+  pending `tlsu:slack`). The worst path is the start rule's 42-bit line
+  compares into `u_tile.new_ready_kept`, which synthesis built as a chain of
+  15 gates and which was the worst path of run 35 too; the next are
+  `serial_busy` (-58.3 ps) and `l1d_st_ready` into the store merge
+  (-35.5 ps). Against run 35 (-45.6 ps) the clock tree came out 90 ps deeper
+  on nearly the same netlist, so every port path lost. The start rule's
+  compares need to be formed a cycle ahead; a tree of compares (run 36)
+  routed worse and was reverted;
+- the top's whole sign-off run of run 37 was stopped after three hours,
+  before the routing and lvs checks and the constraint audit had reported,
+  so it gave no verdict;
+- the top's rtl check failed inside the whole runs (release run and run 37)
+  on nearly every register, and passed inside the `--only` runs of runs 33
+  to 35;
 - the top's constraint audit (clocks, sdc, constrained, exceptions), which
-  needs some six hours and was ended by its 180-minute time-out: a limit of
-  the command, with the early sign-off run in CI, the own flat timing and the
-  own clock report standing in, and patience raised to 8 for the next whole
-  run;
+  at about 20 port bits a minute needs some five hours or more for its
+  before-port rows alone (run 37): a limit of the command, with the early
+  sign-off run in CI, the own flat timing and the own clock report standing
+  in;
+- the project's own checks of the top on run 37 (they read the report of an
+  ended sign-off run); the figures of run 35 stand in `doc/checks.rst`,
+  among them flat timing at -69.7 ps (pending `flat-timing`);
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
-- the top's flat timing (setup -69.7 ps on run 35) and the model check of
-  the partition's timing view (130 ports more than 10 ps optimistic in hold,
-  each with at least 22.9 ps of hold slack in the netlist), with their
-  figures in [signoff/pending](signoff/pending);
+- the model check of the partition's timing view: 130 ports more than 10 ps
+  optimistic in hold, each with at least 22.9 ps of hold slack in the
+  netlist (run 37, as in run 34);
 - top mutant 0, argued unreachable but neither caught nor proved
-  ([doc/checks.rst](doc/checks.rst)); and top mutant 2 of the CI draw on
-  dc706a5, `~reset_n` stuck at 0 in the clock gate wrapper's enable (a
-  partition's reorder entry gate), which the bench does not catch and which
-  has no better test or proof yet;
-- the store merge's unit test in `tests/cases/top` does not build since the
-  store path at two lines a cycle; it is outside `make ci`, as are the other
-  unit tests there, which build and pass;
-- the hand-off views: in the release run the partition's withdrawn-shape check
-  stopped on a missing placed DEF before `make handoff` ran, which was then run
-  by hand on the release run's build (since fixed in the Makefile). On run 34,
-  `make handoff` built the views of both levels from the run's sign-off
-  folders (its manifest: 25 files, commit 85e2454 with this README being
-  edited), but not inside a whole `make signoff`.
+  ([doc/checks.rst](doc/checks.rst)); survivors 3 and 24 of run 37's draw
+  are caught since 34d0b18 by new bench cases;
+- the hand-off views were not built for run 37: `make handoff` needs the
+  ended sign-off runs of both levels; the last views are those of run 34.
 
 ## Documents
 
@@ -171,18 +167,19 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit dc706a5 (the RTL of
-run 35), with an empty HOME, it gave `ci: 11 passed, 0 failed` in 29
-minutes; the commits after it change only documents, the pending file and
-this README.
+`ci: N passed, N failed`. On a clean clone of commit 34d0b18 (the RTL of
+run 37 with its bench), with an empty HOME, it gave `ci: 11 passed, 0 failed`
+in 63 minutes, 20 of them in the mutant proofs; the commits after it change
+only documents, the pending file, the run records and the pictures.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
 `make mutant-proofs`, `make part-final part-views` and the `top-*` targets
 (the layouts), `make signoff` (every level from the committed files to GDS,
 then the sign-off command, the hand-off views and the project's own checks;
-about six hours to the end of the top's sign-off in the release run, most of
-it the top's DRC) and `make handoff` (the views alone, from a
+more than six hours: the top's sign-off took 5 h 52 min in the release run,
+where the constraint audit ended at its time-out, and in run 37 the audit
+alone looked set to need five hours or more) and `make handoff` (the views alone, from a
 finished `make signoff`). Build output goes to `build/`, which may be a link to
 a cache folder; a stage is redone when the content of its inputs changes.
 
