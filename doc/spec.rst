@@ -500,13 +500,13 @@ its rows has finished. Every older tile has then completed, and no older
 faulting row can still be on its way through a partition. One fault is
 reported at a time, and the next report waits until the replay of the last one
 has been issued in full, so replays are issued oldest first. A replay counts
-as issued once the replayed tile and the tiles loaded again after it have been
-issued. The replayed tile counts as issued once no row of it is left in the
-address generator and L1D has taken every line of it, on ``l1d_req`` or
-``l1d_st``. Each lane marks the replayed rows from the next-tile register on,
-and counts the replayed tile's store lines until ``l1d_st`` takes them. Lines
-of a tile that started before the replay go on beside it and are not waited
-for, however long L1D holds them back.
+as issued once the replayed tile has been issued. The replayed tile counts as
+issued once no row of it is left in the address generator and L1D has taken
+every line of it, on ``l1d_req`` or ``l1d_st``. Each lane marks the replayed
+rows from the next-tile register on, and counts the replayed tile's store
+lines until ``l1d_st`` takes them. Lines of a tile that started before the
+replay go on beside it and are not waited for, however long L1D holds them
+back.
 
 On a replay the address generator first drops every tile that was loaded but
 has not started, then issues the replayed tile again from the recorded row to
