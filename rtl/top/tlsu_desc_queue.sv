@@ -34,6 +34,12 @@ module tlsu_desc_queue (
   output logic [41:0] head_first,
   output logic [41:0] head_last,
   output logic        head_wraps,
+  // ranges of the entry at the head and of the one after it, which the start
+  // rules compare a cycle ahead
+  output logic [41:0] stay_first,
+  output logic [41:0] stay_last,
+  output logic [41:0] after_first,
+  output logic [41:0] after_last,
   output logic        busy
 );
 
@@ -275,6 +281,12 @@ module tlsu_desc_queue (
     head_last <= entry_last[head_next];
     head_wraps <= entry_wraps[head_next];
   end
+
+  // the head range registers take one of these at each edge, as the pop selects
+  assign stay_first = entry_first[head_index];
+  assign stay_last = entry_last[head_index];
+  assign after_first = entry_first[head_index + 2'd1];
+  assign after_last = entry_last[head_index + 2'd1];
 
   // pointers
   // the count is formed for both values of push from registers, and push,

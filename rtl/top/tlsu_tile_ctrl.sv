@@ -22,6 +22,10 @@ module tlsu_tile_ctrl (
   input  logic [41:0]  head_first,
   input  logic [41:0]  head_last,
   input  logic         head_wraps,
+  input  logic [41:0]  stay_first,
+  input  logic [41:0]  stay_last,
+  input  logic [41:0]  after_first,
+  input  logic [41:0]  after_last,
   input  logic         queue_busy,
   output logic         queue_pop,
   input  logic         gen_ready,
@@ -109,6 +113,14 @@ module tlsu_tile_ctrl (
   logic [15:0] slot_store;
   logic [15:0] slot_serial;
   logic [15:0] slot_meets;
+  logic [15:0] head_reaches_stay;
+  logic [15:0] slot_reaches_stay;
+  logic [15:0] head_reaches_after;
+  logic [15:0] slot_reaches_after;
+  logic        started_reaches;
+  logic        after_reaches;
+  logic [15:0] head_reaches_kept;
+  logic [15:0] slot_reaches_kept;
   logic [15:0] slot_same_treg;
   logic [15:0] slot_all_done;
   logic [15:0] slot_faulted;
@@ -349,12 +361,45 @@ module tlsu_tile_ctrl (
   // as the TRF reads of a store must see the writes of older loads and none
   // of younger ones. a store of overlapping rows waits behind another, as
   // both would use the one row table
+  //
+  // the two compares of each slot are formed a cycle ahead, from the values
+  // that the head range and the slot take at the next edge, and registered.
+  // the head range takes the entry at the head, or the one after it on a pop.
+  // a slot takes the head range only on a start, which pops, so the head that
+  // follows is compared with the one that starts
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      head_reaches_stay[s] = slot_tile[s].first <= stay_last;
+      slot_reaches_stay[s] = stay_first <= slot_tile[s].last;
+      head_reaches_after[s] = slot_tile[s].first <= after_last;
+      slot_reaches_after[s] = after_first <= slot_tile[s].last;
+    end
+  end
+
+  assign started_reaches = head_first <= after_last;
+  assign after_reaches = after_first <= head_last;
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 16; s++) begin
+      if (start_new && (tail == 4'(s))) begin
+        head_reaches_kept[s] <= started_reaches;
+        slot_reaches_kept[s] <= after_reaches;
+      end else if (queue_pop) begin
+        head_reaches_kept[s] <= head_reaches_after[s];
+        slot_reaches_kept[s] <= slot_reaches_after[s];
+      end else begin
+        head_reaches_kept[s] <= head_reaches_stay[s];
+        slot_reaches_kept[s] <= slot_reaches_stay[s];
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic head_reaches;
       logic slot_reaches;
-      head_reaches = slot_tile[s].first <= head_last;
-      slot_reaches = head_first <= slot_tile[s].last;
+      head_reaches = head_reaches_kept[s];
+      slot_reaches = slot_reaches_kept[s];
       slot_meets[s] = ((head_wraps || head_reaches) && (slot_tile[s].wraps || slot_reaches))
                    || (head_wraps && head_reaches) || (slot_tile[s].wraps && slot_reaches);
       slot_same_treg[s] = slot_tile[s].treg == head_treg;
@@ -856,6 +901,21 @@ module tlsu_tile_ctrl (
   tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
   restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
+
+  // the compares formed a cycle ahead equal those of the head and slot ranges
+  // in every live slot
+  logic [15:0] reaches_differ;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      reaches_differ[s] = slot_valid[s] &&
+                          ((head_reaches_kept[s] != (slot_tile[s].first <= head_last)) ||
+                           (slot_reaches_kept[s] != (head_first <= slot_tile[s].last)));
+    end
+  end
+
+  start_compares_current: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    reaches_differ == 16'd0);
 `endif
 
 endmodule
