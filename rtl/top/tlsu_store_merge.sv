@@ -162,6 +162,8 @@ module tlsu_store_merge #(
     logic [PointerBits-1:0] write_index;
     logic [PointerBits-1:0] read_index;
     logic [PointerBits:0]   count;
+    logic [PointerBits:0]   count_kept;
+    logic [PointerBits:0]   count_taken;
     logic                   empty;
     logic                   out_take;
     logic                   out_load;
@@ -244,13 +246,17 @@ module tlsu_store_merge #(
     end
 
     // l1d_st_ready comes late from the west edge, so it steers only the
-    // output register, the read index and the count
+    // output register, the read index and the count. the count is formed for
+    // both values of out_load from registers and in_valid, and out_load selects
+    // one.
     // the port shows the valid only while the ports are open, which port_open
     // marks from the edge that samples the core reset low
     assign valid_shown = valid && port_open;
     assign empty = count == '0;
     assign out_take = !valid_shown || l1d_st_ready[lane];
     assign out_load = out_take && (!empty || in_valid);
+    assign count_kept = count + (PointerBits + 1)'(in_valid);
+    assign count_taken = count_kept - (PointerBits + 1)'(1);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -267,7 +273,7 @@ module tlsu_store_merge #(
         if (out_load) begin
           read_index <= (read_index == PointerBits'(BufferLines - 1)) ? '0 : read_index + 1'b1;
         end
-        count <= count + (PointerBits + 1)'(in_valid) - (PointerBits + 1)'(out_load);
+        count <= out_load ? count_taken : count_kept;
         if (!port_open) begin
           valid <= 1'b0;
         end else if (out_take) begin

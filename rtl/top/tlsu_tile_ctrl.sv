@@ -232,6 +232,12 @@ module tlsu_tile_ctrl (
   logic [1:0]  ack_half;
   logic [1:0]  ack_faulted;
   logic [1:0]  ack_finish;
+  logic [1:0]  ack_finish_next;
+  logic [1:0]  ack_serial;
+  logic [1:0]  ack_serial_next;
+  logic [15:0] wait_a_next [16];
+  logic [15:0] wait_b_next [16];
+  logic [15:0] slot_serial_next;
 
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
     logic [3:0] index;
@@ -569,33 +575,67 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // the row finishes with the acknowledgement of its last waiting line
+  // the row finishes with the acknowledgement of its last waiting line. the
+  // finish, and whether the row's slot holds the tile of overlapping rows,
+  // are formed a cycle ahead from the acknowledgement register and the values
+  // that the wait bits and the slot take at the next edge
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      wait_a_next[s] = wait_a[s];
+      wait_b_next[s] = wait_b[s];
+      if (start_new && (tail == 4'(s))) begin
+        wait_a_next[s] = 16'd0;
+        wait_b_next[s] = 16'd0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (stq_push[lane] && (stq_tile[4*lane +: 4] == 4'(s))) begin
+            wait_a_next[s][stq_row[4*lane +: 4]] = 1'b1;
+            wait_b_next[s][stq_row[4*lane +: 4]] = stq_two[lane];
+          end
+          if (ack_taken[lane] && (ack_tile[lane] == 4'(s))) begin
+            if (ack_half[lane]) begin
+              wait_b_next[s][ack_row[lane]] = 1'b0;
+            end else begin
+              wait_a_next[s][ack_row[lane]] = 1'b0;
+            end
+          end
+        end
+      end
+      slot_serial_next[s] = (start_new && (tail == 4'(s))) ? ((head_op == OpStore) && head_overlap) : slot_serial[s];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      ack_finish[lane] = ack_taken[lane] &&
-                         !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
+      logic [3:0] tile;
+      logic [3:0] row;
+      logic       half;
+      tile = ack_tag[lane][8:5];
+      row = ack_tag[lane][4:1];
+      half = ack_tag[lane][0];
+      ack_finish_next[lane] = ack_good[lane] && !(half ? wait_a_next[tile][row] : wait_b_next[tile][row]);
+      ack_serial_next[lane] = slot_serial_next[tile];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ack_finish <= 2'd0;
+      ack_serial <= 2'd0;
+    end else begin
+      ack_finish <= ack_finish_next;
+      ack_serial <= ack_serial_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 16; s++) begin
-      if (!rst_n || (start_new && (tail == 4'(s)))) begin
+      if (!rst_n) begin
         wait_a[s] <= 16'd0;
         wait_b[s] <= 16'd0;
       end else begin
-        for (int lane = 0; lane < 2; lane++) begin
-          if (stq_push[lane] && (stq_tile[4*lane +: 4] == 4'(s))) begin
-            wait_a[s][stq_row[4*lane +: 4]] <= 1'b1;
-            wait_b[s][stq_row[4*lane +: 4]] <= stq_two[lane];
-          end
-          if (ack_taken[lane] && (ack_tile[lane] == 4'(s))) begin
-            if (ack_half[lane]) begin
-              wait_b[s][ack_row[lane]] <= 1'b0;
-            end else begin
-              wait_a[s][ack_row[lane]] <= 1'b0;
-            end
-          end
-        end
+        wait_a[s] <= wait_a_next[s];
+        wait_b[s] <= wait_b_next[s];
       end
     end
   end
@@ -604,7 +644,7 @@ module tlsu_tile_ctrl (
   always_comb begin
     store_row_done = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (ack_finish[lane] && slot_serial[ack_tile[lane]]) begin
+      if (ack_finish[lane] && ack_serial[lane]) begin
         store_row_done = 1'b1;
       end
     end
@@ -916,6 +956,23 @@ module tlsu_tile_ctrl (
 
   start_compares_current: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     reaches_differ == 16'd0);
+
+  // the finish and the serial flag formed a cycle ahead equal those of the
+  // acknowledgement register and the wait bits
+  logic [1:0] finish_differ;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic finish_now;
+      finish_now = ack_taken[lane] &&
+                   !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
+      finish_differ[lane] = (ack_finish[lane] != finish_now) ||
+                            (finish_now && (ack_serial[lane] != slot_serial[ack_tile[lane]]));
+    end
+  end
+
+  finish_current: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    finish_differ == 2'd0);
 `endif
 
 endmodule
