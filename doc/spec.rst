@@ -193,9 +193,13 @@ The queue forms the range of a descriptor in two cycles after its write, the
 span ``(rows-1) x stride`` first and then the two line addresses, and keeps
 the head's range in a register. A tile's range is copied into its slot when it
 is loaded. The start rules compare the head's range with the ranges of the 16
-slots, two 42-bit compares each, from registers to the registered judgement.
-A descriptor that enters an empty queue can be loaded in the fifth cycle
-after it is accepted.
+slots, two 42-bit compares each. The compares are formed a cycle ahead and
+registered: for each slot, against the range of the queue entry at the head
+and of the entry after it, and the pop selects one; the slot that a start
+takes is compared with the started range instead. The registered compares then
+equal those of the head's range and the slots' ranges in every cycle. A
+descriptor that enters an empty queue can be loaded in the fifth cycle after
+it is accepted.
 
 Each lane takes the next tile from the next-tile register as its row loop
 reaches its last row, so the two lanes can work on different tiles. The row
@@ -209,13 +213,15 @@ registers in order, whatever their tile.
 A slot is freed when every row of its tile has finished without a fault, or
 when the core cancels it. Store tiles whose rows overlap
 (``abs(stride) < bytes``) issue one row at a time, each after every line of
-the previous row is acknowledged. Such a row leaves its lane's issue register
-for a row table of 16 rows once its lines are clear of the snoop set, and the
-table sends the rows in row order, each on its own lane ahead of that lane's
-other rows. Younger tiles of other ranges therefore pass the waiting rows. The
-overlap flag is formed in the queue in the cycle after the descriptor is
-written, and only one such store is live at a time because the table and its
-row count serve one tile.
+the previous row is acknowledged. The tile control learns that a row has finished from the
+acknowledgement's register; the finish, and whether the row belongs to that
+tile, are formed from the next values of the wait bits a cycle ahead. Such a
+row leaves its lane's issue register for a row table of 16 rows once its lines
+are clear of the snoop set, and the table sends the rows in row order, each on
+its own lane ahead of that lane's other rows. Younger tiles of other ranges
+therefore pass the waiting rows. The overlap flag is formed in the queue in
+the cycle after the descriptor is written, and only one such store is live at
+a time because the table and its row count serve one tile.
 
 A load tile completes at the earliest one cycle after its last TRF write.
 The partition reports a row on ``done_*`` in the cycle its write leaves the
@@ -352,12 +358,13 @@ took 17.17 cycles each (RTL of commit 1134fa2 with 17 lines). The line buffer ho
 byte enables, the 42-bit line address and the 9-bit tag, and the output
 register one more.
 
-The merge keeps a row queue of four rows for each partition, filled as the
-row commands leave and emptied as the row's last line completes, which names
-the line and tag of each completed line. ``l1d_st_ready`` comes late from the
-west edge, so it steers only the output register, the buffer's read index and
-its count. The buffer writes every completed line, and when the output
-register takes the line directly its read index moves on in the same cycle.
+The merge keeps a row queue of four rows for each partition, filled as the row
+commands leave and emptied as the row's last line completes, which names the
+line and tag of each completed line. ``l1d_st_ready`` comes late from the west
+edge, so it steers only the output register, the buffer's read index and its
+count, which is formed for both outcomes ahead of it. The buffer writes every
+completed line, and when the output register takes the line directly its read
+index moves on in the same cycle.
 
 Load and store rows share a lane's command bus. A load row starts only while
 no store line is in the lane's check, issue or spare register, no row of the

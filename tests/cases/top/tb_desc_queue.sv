@@ -35,6 +35,10 @@ module tb_desc_queue;
   logic [41:0] head_first;
   logic [41:0] head_last;
   logic        head_wraps;
+  logic [41:0] stay_first;
+  logic [41:0] stay_last;
+  logic [41:0] after_first;
+  logic [41:0] after_last;
   logic        busy;
 
   wire pin_rst_n = rst_n;

@@ -44,6 +44,10 @@ module tb_tile_gap;
   logic [41:0]   head_first;
   logic [41:0]   head_last;
   logic          head_wraps;
+  logic [41:0]   stay_first;
+  logic [41:0]   stay_last;
+  logic [41:0]   after_first;
+  logic [41:0]   after_last;
   logic          queue_busy;
   logic          queue_pop;
   logic [15:0]   snoop_valid;
@@ -145,6 +149,10 @@ module tb_tile_gap;
     .head_first      (head_first),
     .head_last       (head_last),
     .head_wraps      (head_wraps),
+    .stay_first      (stay_first),
+    .stay_last       (stay_last),
+    .after_first     (after_first),
+    .after_last      (after_last),
     .busy            (queue_busy)
   );
 
@@ -250,6 +258,10 @@ module tb_tile_gap;
     .head_first        (head_first),
     .head_last         (head_last),
     .head_wraps        (head_wraps),
+    .stay_first        (stay_first),
+    .stay_last         (stay_last),
+    .after_first       (after_first),
+    .after_last        (after_last),
     .queue_busy        (queue_busy),
     .queue_pop         (queue_pop),
     .gen_ready         (gen_ready),
