@@ -421,8 +421,10 @@ proc fast_paths {margin rounds} {
 # (top run 35: l1d_st_ack_valid[0]), and sign-off wants a buffer between each
 # port and the logic. Where an input's net reaches any cell that is not a
 # buffer, a buffer of the kind that most other inputs have goes back at the
-# port. Clock inputs are left as they are. Only a layout that asks for it with
-# ECO_PORT_BUFFERS is changed.
+# port. Delay cells that hold repair put at ports are not copied: top run 38
+# gave 12 inputs a copy of HB1xp67, which took 148 ps to drive four queue
+# entries. Clock inputs are left as they are. Only a layout that asks for it
+# with ECO_PORT_BUFFERS is changed.
 proc is_buffer_master {name} {
     return [regexp {^(BUF|HB)} $name]
 }
@@ -464,7 +466,7 @@ proc buffer_bare_inputs {} {
         set iterms [$net getITerms]
         if {[llength $iterms] == 1} {
             set master [[[[lindex $iterms 0] getInst] getMaster] getName]
-            if {[is_buffer_master $master]} {
+            if {[regexp {^BUF} $master]} {
                 dict incr counts $master
             }
         }
