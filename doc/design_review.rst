@@ -477,6 +477,31 @@ Found after the plan
        request, failing on the RTL before the mend (1,420 and 1,439 cycles)
        and passing after it; the other eleven runs with the same figures
        before and after; lint; the tile gap unit test
+   * - 30
+     - The RTL of row 29 misses setup on the layout of run 37 by 112.3 ps at
+       SS on three kinds of path, each a register-to-register cycle that
+       holds a wide lookup: the start rule's two 42-bit line compares of
+       each slot, which synthesis built as a chain of 15 gates, into the
+       registered judgement; the wait bits of the acknowledged row, a
+       256-way lookup, into ``serial_busy``; and ``l1d_st_ready`` through
+       the store merge's count adder.
+     - moderate
+     - A timing change of the top's RTL at commit ae5c2fe, with no change in
+       what any port shows in any cycle. The compares are formed a cycle
+       ahead from the queue entries at the head and after it, and the pop
+       selects one; the row's finish and whether its slot is the serial
+       tile are formed a cycle ahead from the acknowledgement register and
+       the next values of the wait bits; the merge's count is formed for
+       both values of ``out_load``, which selects one. Assertions
+       ``start_compares_current`` and ``finish_current`` check in every
+       cycle of the testbench that each value formed ahead equals the one it
+       replaces; each fails on a copy of the RTL with its value formed
+       wrongly (the pop left out of the compares: 12 of 12 runs fail; the
+       current wait bits in place of their next values: 10 of 12). No test
+       can fail on the RTL before the change, since the ports behave alike.
+     - the testbench's 12 runs, with the same cycle counts before and after
+       (every figure equal) and no assertion failing; lint; the nine unit
+       tests of the top's units; top run 38
 
 The same review found sound the slices and tie-offs of the row-write chain,
 and its budget at SS. From the first partition's own register, 250 ps, three
