@@ -22,6 +22,10 @@ module tlsu_tile_ctrl (
   input  logic [41:0]  head_first,
   input  logic [41:0]  head_last,
   input  logic         head_wraps,
+  input  logic [41:0]  stay_first,
+  input  logic [41:0]  stay_last,
+  input  logic [41:0]  after_first,
+  input  logic [41:0]  after_last,
   input  logic         queue_busy,
   output logic         queue_pop,
   input  logic         gen_ready,
@@ -109,6 +113,14 @@ module tlsu_tile_ctrl (
   logic [15:0] slot_store;
   logic [15:0] slot_serial;
   logic [15:0] slot_meets;
+  logic [15:0] head_reaches_stay;
+  logic [15:0] slot_reaches_stay;
+  logic [15:0] head_reaches_after;
+  logic [15:0] slot_reaches_after;
+  logic        started_reaches;
+  logic        after_reaches;
+  logic [15:0] head_reaches_kept;
+  logic [15:0] slot_reaches_kept;
   logic [15:0] slot_same_treg;
   logic [15:0] slot_all_done;
   logic [15:0] slot_faulted;
@@ -220,6 +232,12 @@ module tlsu_tile_ctrl (
   logic [1:0]  ack_half;
   logic [1:0]  ack_faulted;
   logic [1:0]  ack_finish;
+  logic [1:0]  ack_finish_next;
+  logic [1:0]  ack_serial;
+  logic [1:0]  ack_serial_next;
+  logic [15:0] wait_a_next [16];
+  logic [15:0] wait_b_next [16];
+  logic [15:0] slot_serial_next;
 
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
     logic [3:0] index;
@@ -349,12 +367,45 @@ module tlsu_tile_ctrl (
   // as the TRF reads of a store must see the writes of older loads and none
   // of younger ones. a store of overlapping rows waits behind another, as
   // both would use the one row table
+  //
+  // the two compares of each slot are formed a cycle ahead, from the values
+  // that the head range and the slot take at the next edge, and registered.
+  // the head range takes the entry at the head, or the one after it on a pop.
+  // a slot takes the head range only on a start, which pops, so the head that
+  // follows is compared with the one that starts
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      head_reaches_stay[s] = slot_tile[s].first <= stay_last;
+      slot_reaches_stay[s] = stay_first <= slot_tile[s].last;
+      head_reaches_after[s] = slot_tile[s].first <= after_last;
+      slot_reaches_after[s] = after_first <= slot_tile[s].last;
+    end
+  end
+
+  assign started_reaches = head_first <= after_last;
+  assign after_reaches = after_first <= head_last;
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 16; s++) begin
+      if (start_new && (tail == 4'(s))) begin
+        head_reaches_kept[s] <= started_reaches;
+        slot_reaches_kept[s] <= after_reaches;
+      end else if (queue_pop) begin
+        head_reaches_kept[s] <= head_reaches_after[s];
+        slot_reaches_kept[s] <= slot_reaches_after[s];
+      end else begin
+        head_reaches_kept[s] <= head_reaches_stay[s];
+        slot_reaches_kept[s] <= slot_reaches_stay[s];
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic head_reaches;
       logic slot_reaches;
-      head_reaches = slot_tile[s].first <= head_last;
-      slot_reaches = head_first <= slot_tile[s].last;
+      head_reaches = head_reaches_kept[s];
+      slot_reaches = slot_reaches_kept[s];
       slot_meets[s] = ((head_wraps || head_reaches) && (slot_tile[s].wraps || slot_reaches))
                    || (head_wraps && head_reaches) || (slot_tile[s].wraps && slot_reaches);
       slot_same_treg[s] = slot_tile[s].treg == head_treg;
@@ -524,33 +575,67 @@ module tlsu_tile_ctrl (
     end
   end
 
-  // the row finishes with the acknowledgement of its last waiting line
+  // the row finishes with the acknowledgement of its last waiting line. the
+  // finish, and whether the row's slot holds the tile of overlapping rows,
+  // are formed a cycle ahead from the acknowledgement register and the values
+  // that the wait bits and the slot take at the next edge
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      wait_a_next[s] = wait_a[s];
+      wait_b_next[s] = wait_b[s];
+      if (start_new && (tail == 4'(s))) begin
+        wait_a_next[s] = 16'd0;
+        wait_b_next[s] = 16'd0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (stq_push[lane] && (stq_tile[4*lane +: 4] == 4'(s))) begin
+            wait_a_next[s][stq_row[4*lane +: 4]] = 1'b1;
+            wait_b_next[s][stq_row[4*lane +: 4]] = stq_two[lane];
+          end
+          if (ack_taken[lane] && (ack_tile[lane] == 4'(s))) begin
+            if (ack_half[lane]) begin
+              wait_b_next[s][ack_row[lane]] = 1'b0;
+            end else begin
+              wait_a_next[s][ack_row[lane]] = 1'b0;
+            end
+          end
+        end
+      end
+      slot_serial_next[s] = (start_new && (tail == 4'(s))) ? ((head_op == OpStore) && head_overlap) : slot_serial[s];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      ack_finish[lane] = ack_taken[lane] &&
-                         !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
+      logic [3:0] tile;
+      logic [3:0] row;
+      logic       half;
+      tile = ack_tag[lane][8:5];
+      row = ack_tag[lane][4:1];
+      half = ack_tag[lane][0];
+      ack_finish_next[lane] = ack_good[lane] && !(half ? wait_a_next[tile][row] : wait_b_next[tile][row]);
+      ack_serial_next[lane] = slot_serial_next[tile];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ack_finish <= 2'd0;
+      ack_serial <= 2'd0;
+    end else begin
+      ack_finish <= ack_finish_next;
+      ack_serial <= ack_serial_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < 16; s++) begin
-      if (!rst_n || (start_new && (tail == 4'(s)))) begin
+      if (!rst_n) begin
         wait_a[s] <= 16'd0;
         wait_b[s] <= 16'd0;
       end else begin
-        for (int lane = 0; lane < 2; lane++) begin
-          if (stq_push[lane] && (stq_tile[4*lane +: 4] == 4'(s))) begin
-            wait_a[s][stq_row[4*lane +: 4]] <= 1'b1;
-            wait_b[s][stq_row[4*lane +: 4]] <= stq_two[lane];
-          end
-          if (ack_taken[lane] && (ack_tile[lane] == 4'(s))) begin
-            if (ack_half[lane]) begin
-              wait_b[s][ack_row[lane]] <= 1'b0;
-            end else begin
-              wait_a[s][ack_row[lane]] <= 1'b0;
-            end
-          end
-        end
+        wait_a[s] <= wait_a_next[s];
+        wait_b[s] <= wait_b_next[s];
       end
     end
   end
@@ -559,7 +644,7 @@ module tlsu_tile_ctrl (
   always_comb begin
     store_row_done = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (ack_finish[lane] && slot_serial[ack_tile[lane]]) begin
+      if (ack_finish[lane] && ack_serial[lane]) begin
         store_row_done = 1'b1;
       end
     end
@@ -856,6 +941,38 @@ module tlsu_tile_ctrl (
   tail_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) start_new |-> !slot_valid[tail]);
   restart_unstarted: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
+
+  // the compares formed a cycle ahead equal those of the head and slot ranges
+  // in every live slot
+  logic [15:0] reaches_differ;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      reaches_differ[s] = slot_valid[s] &&
+                          ((head_reaches_kept[s] != (slot_tile[s].first <= head_last)) ||
+                           (slot_reaches_kept[s] != (head_first <= slot_tile[s].last)));
+    end
+  end
+
+  start_compares_current: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    reaches_differ == 16'd0);
+
+  // the finish and the serial flag formed a cycle ahead equal those of the
+  // acknowledgement register and the wait bits
+  logic [1:0] finish_differ;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic finish_now;
+      finish_now = ack_taken[lane] &&
+                   !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
+      finish_differ[lane] = (ack_finish[lane] != finish_now) ||
+                            (finish_now && (ack_serial[lane] != slot_serial[ack_tile[lane]]));
+    end
+  end
+
+  finish_current: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
+    finish_differ == 2'd0);
 `endif
 
 endmodule
