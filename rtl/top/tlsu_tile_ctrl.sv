@@ -943,14 +943,15 @@ module tlsu_tile_ctrl (
     start_restart |-> (slot_valid[reload_slot] && !committed[reload_slot]));
 
   // the compares formed a cycle ahead equal those of the head and slot ranges
-  // in every live slot
+  // in every live slot; in four states both are unknown while the head's
+  // range is, so the compare is exact
   logic [15:0] reaches_differ;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       reaches_differ[s] = slot_valid[s] &&
-                          ((head_reaches_kept[s] != (slot_tile[s].first <= head_last)) ||
-                           (slot_reaches_kept[s] != (head_first <= slot_tile[s].last)));
+                          ((head_reaches_kept[s] !== (slot_tile[s].first <= head_last)) ||
+                           (slot_reaches_kept[s] !== (head_first <= slot_tile[s].last)));
     end
   end
 
@@ -966,8 +967,8 @@ module tlsu_tile_ctrl (
       logic finish_now;
       finish_now = ack_taken[lane] &&
                    !(ack_half[lane] ? wait_a[ack_tile[lane]][ack_row[lane]] : wait_b[ack_tile[lane]][ack_row[lane]]);
-      finish_differ[lane] = (ack_finish[lane] != finish_now) ||
-                            (finish_now && (ack_serial[lane] != slot_serial[ack_tile[lane]]));
+      finish_differ[lane] = (ack_finish[lane] !== finish_now) ||
+                            (finish_now && (ack_serial[lane] !== slot_serial[ack_tile[lane]]));
     end
   end
 

@@ -11,47 +11,27 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 37 (commit 67348d0), from the RTL of ea0d797 with the six mends at the ports and after a replay.*
+*The top as routed in run 38 (layout of commit 1bb382a, RTL of ae5c2fe).*
 
-**Release 1.0, not signed off at the top.** Every figure below comes from the
-release run, one `make signoff` from a clean checkout of commit 24898a9
-(attempt 5 of run 25), whose RTL is the RTL freeze at 840b5e2. The partition
-`tlsu_part` gives SIGNOFF PASS (28 checks passed, and 29 with `--release`). The top `tlsu` gives
-SIGNOFF FAIL with 21 checks passed. It misses setup at SS in
-`func` by 66.6 ps (open); its rtl check left most registers unmatched to the
-RTL; its routing check found 2,919 M5 violations at the partitions' outer
-edges, where the router had reported none; and the constraint audit behind
-the clocks, sdc, constrained and exceptions checks did not finish within 180
-minutes. The drc and record checks failed only on pending rows that nothing
-failed under any more: the DRC deck found no class beyond a stock block's in
-the 325 windows it drew, and the top's figures are now recorded. Every miss
-stands in [signoff/pending](signoff/pending) with its figure and cause, and
-[doc/release.rst](doc/release.rst) lists what the release contains and what
-stays open.
+**Status.** The partition `tlsu_part` is signed off: its whole sign-off run on
+run 37's layout (commit 67348d0, the partition is the same in run 38) gives
+**SIGNOFF PASS** (28 checks). The top `tlsu` is **not signed off**: no whole
+sign-off run of the top has ended since the release run. On run 38, the
+layout of the top's timing change (review row 30), the sign-off command run
+with `--only` over @@N@@ checks meets setup and hold at every corner and in
+both modes (setup +3.9 ps at SS in `func`, hold +9.3 ps at FF) and passes
+@@PASSLIST@@; its rtl check fails (open, pending `tlsu:rtl`, cause not
+established), and DRC and the constraint audit were not run on run 38
+([runs/38-start-rule-ahead.rst](runs/38-start-rule-ahead.rst)).
 
-**Since the release (runs 34 to 37).** Six defects were mended in the RTL,
-each with a testbench case that fails on the RTL before its mend (review rows
-27 and 29): the port valids and readies now fall at the edge after
-`rst_core_n` is sampled low and returns in a core reset are ignored; an error
-descriptor's line range no longer stays in its freed queue entry; a partial
-last element of a column write is written only in the row's bytes; a fault
-report after a replay no longer waits for a younger store of overlapping rows
-(653f8bd to 9038800), nor for lines of a younger tile that L1D holds back on
-`l1d_req` or `l1d_st` (ea0d797); and `LINES` never counts a dropped return.
-A timing change of the top's RTL (1e046ce, review row 28) changes what no
-port shows in any cycle.
-
-Run 37 laid out both levels from an empty build at commit 67348d0 (the RTL of
-ea0d797 and a routed repair that gives input ports back the buffer that a
-repair took away), and ran the sign-off command on each over the whole
-configuration. The partition `tlsu_part` gives **SIGNOFF PASS** (28 checks,
-setup +31.0 ps, hold +5.7 ps). The top `tlsu` is **not signed off**: setup misses by 112.3 ps at SS
-(open), the rtl check failed inside the whole run, and the run was stopped
-after three hours, before the constraint audit (some five hours or more) and
-the routing and lvs checks had reported. The other checks passed, among them
-DRC, electrical (but for a stale pending row, since removed), hold, IR drop,
-power, mutants and the gate-level runs
-([runs/37-replay-lanes.rst](runs/37-replay-lanes.rst)).
+Release 1.0 (the release run, one `make signoff` from a clean checkout of
+commit 24898a9, RTL freeze 840b5e2) stands as released, with the partition
+signed off and the top at SIGNOFF FAIL; [doc/release.rst](doc/release.rst)
+lists its contents, verdicts and open items. Since the release, six defects
+were mended in the RTL, each with a testbench case that fails on the RTL
+before its mend (review rows 27 and 29, commits 653f8bd to 9038800 and
+ea0d797), and two timing changes of the top's RTL change what no port shows
+in any cycle (review rows 28 and 30, commits 1e046ce and ae5c2fe).
 
 ## Targets and results
 
