@@ -279,3 +279,14 @@ The hand-off views of the release run were not rebuilt from the layout of run
 run 34 wrote the views of both levels from its sign-off folders (manifest of
 25 files, commit 85e2454); they are not part of release 1.0, and the top's
 views there miss setup as run 34 does.
+
+A sixth defect, after a replay, was mended at ea0d797 (review row 29), and
+both levels were laid out again (run 37): the partition's whole sign-off run
+gave SIGNOFF PASS, and the top missed setup by 112.3 ps at SS. A timing
+change of the top's RTL (ae5c2fe, review row 30) forms the start rule's line
+compares, the acknowledged row's finish and the store merge's count a cycle
+ahead, with no change at any port. On its layout (run 38) the sign-off
+command with ``--only`` on 22 checks reads every timing item passing (setup
++3.9 ps at SS in ``func``, hold +9.3 ps at FF) and passes 20 checks; its rtl
+check fails (pending ``tlsu:rtl``). No whole sign-off run of the top has
+ended since the release, so these runs give the top no verdict.

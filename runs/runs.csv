@@ -66,3 +66,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 37-replay-lanes (partition: empty build; whole sign-off),67348d0,tlsu_part,sign-off (SIGNOFF PASS),31.0,0,5.7,,0,10089,
 37-replay-lanes (flow),67348d0,tlsu,final (flow's timing),-129.8,-3860,5.1,2128,0,,
 37-replay-lanes (whole sign-off run; see the record for checks that did not end),67348d0,tlsu,final (sign-off),-112.3,-808,3.2,2128,,,156974
+37-replay-lanes (second whole sign-off run from a clean clone; killed when memory ran out),67348d0,tlsu,final (sign-off),-112.3,-808,3.2,2128,,,156974
+38-start-rule-ahead (flow),1bb382a,tlsu,final (flow's timing),-3.7,-10,9.3,3218,0,,
+38-start-rule-ahead (sign-off checks with --only; no drc or constraint audit),1bb382a,tlsu,final (sign-off),3.9,0,9.3,3218,,,152087

@@ -18,10 +18,12 @@ run 37's layout (commit 67348d0, the partition is the same in run 38) gives
 **SIGNOFF PASS** (28 checks). The top `tlsu` is **not signed off**: no whole
 sign-off run of the top has ended since the release run. On run 38, the
 layout of the top's timing change (review row 30), the sign-off command run
-with `--only` over @@N@@ checks meets setup and hold at every corner and in
-both modes (setup +3.9 ps at SS in `func`, hold +9.3 ps at FF) and passes
-@@PASSLIST@@; its rtl check fails (open, pending `tlsu:rtl`, cause not
-established), and DRC and the constraint audit were not run on run 38
+with `--only` over 22 checks meets setup and hold at every corner and in
+both modes (setup +3.9 ps at SS in `func`, hold +9.3 ps at FF; the slack
+check failed only on run 37's pending row, since removed) and passes 20
+checks, among them routing, LVS, electrical, IR drop, power, mutants and the
+gate-level runs. Its rtl check fails (open, pending `tlsu:rtl`, cause not
+established), and the constraint audit was not run on run 38
 ([runs/38-start-rule-ahead.rst](runs/38-start-rule-ahead.rst)).
 
 Release 1.0 (the release run, one `make signoff` from a clean checkout of
@@ -35,30 +37,34 @@ in any cycle (review rows 28 and 30, commits 1e046ce and ae5c2fe).
 
 ## Targets and results
 
-Run 37 (commit 67348d0): the partition's and the top's whole sign-off runs,
-and the project's own checks on the partition. The last column gives the
-top's figures of earlier runs: the release run (commit 24898a9, a whole run)
-and runs 34 (c8c3d51) and 35 (74fac3e), sign-off checks with `--only`.
+The partition's figures come from its whole sign-off run on run 37 (commit
+67348d0); the partition is the same in run 38. The top's figures come from
+run 38 (layout of commit 1bb382a, RTL of ae5c2fe): the sign-off command with
+`--only` over 22 checks, and the project's own checks on that folder. The
+last column gives the top's figures of earlier runs: the release run (commit
+24898a9, a whole run) and run 37 (commit 67348d0, a whole run stopped before
+its end).
 
-| target | limit | partition `tlsu_part`, run 37 | top `tlsu`, run 37 | top, earlier runs |
+| target | limit | partition `tlsu_part`, run 37 | top `tlsu`, run 38 | top, earlier runs |
 |---|---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +31.0 ps | -112.3 ps on 55 of 94,562 endpoints, TNS -0.808 ns (open); met at TT (+74.5 ps) and FF (+124.2 ps) | release -66.6 ps; run 34 -103.3 ps; run 35 -45.6 ps |
-| hold, SS and FF, both modes | >= 0 | +5.7 ps at FF | +8.0 ps at SS, +3.2 ps at FF | release +10.1 ps at FF; run 35 +6.9 ps at FF |
-| slew, capacitance, port buffers | 320 ps at SS | pass | pass | run 35: six pins over the slew limit and one unbuffered input |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% VDD, 0.37% VSS | 1.37% VDD, 1.35% VSS | release 1.37% |
-| power | — | 79.0 mW | 689 mW (estimate) | run 35 689.0 mW |
+| clock | 1.1 GHz (0.909 ns) at SS | +31.0 ps | +3.9 ps at SS in `func`; +111.3 ps at TT, +160.9 ps at FF; `shift` +359.9 ps at SS | release -66.6 ps; run 37 -112.3 ps |
+| hold, SS and FF, both modes | >= 0 | +5.7 ps at FF | +14.3 ps at SS, +9.3 ps at FF | release +10.1 ps at FF; run 37 +3.2 ps at FF |
+| slew, capacitance, port buffers | 320 ps at SS | pass | pass | run 37 pass |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% VDD, 0.37% VSS | 1.37% VDD, 1.34% VSS | run 37 1.37% |
+| power | — | 79.0 mW | 685.7 mW (estimate) | run 37 689 mW |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — | |
 | top channels | <= 12 um | — | 12.0 um | |
 | return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) | |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
-| SLVT share | <= 32% | 10.9% (own check) | not run on run 37 | run 35 1.2% |
-| LVS | clean | pass | not reported (run stopped) | runs 34 and 35: pass |
-| routing | clean | pass | the router: no violation; the sign-off check: not reported (run stopped) | release: 2,919 M5 violations; runs 28 to 35: pass |
-| DRC | no class beyond a stock block's | pass | pass in 325 of 1,624 windows | release: pass in 325 of 1,624 windows |
+| SLVT share | <= 32% | 10.9% (own check) | 0.4% of 152,087 cells (own check) | run 35 1.2% |
+| LVS | clean | pass | pass | run 35 pass |
+| routing | clean | pass | pass (and no router violation) | release: 2,919 M5 violations; runs 28 to 35: pass |
+| DRC | no class beyond a stock block's | pass | not reported when this was written | run 37 and release: pass in 325 of 1,624 windows |
 | gate-level runs from random start states | pass | pass | pass | |
-| mutants caught | at least 85% | pass | pass with survivors 0, 2 (proved), 3 and 24; with the bench cases of 34d0b18 (CI): 28 of 30, survivors 0 and 2 | run 35 (CI on dc706a5): 28 of 30, survivors 0 and 2 |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized | 106,871 synthesized, 156,974 standard cells placed (fill, tap and decap cells left out) | run 35: 106,359 and 159,705 |
+| mutants caught | at least 85% | pass | 28 of 30 and every control mutant; survivors 0 and 2 | run 37: survivors 0, 2, 3 and 24 (3 and 24 caught since 34d0b18) |
+| rtl check (netlist against RTL) | pass | pass | fails (open, pending `tlsu:rtl`) | run 37 and release whole runs: fail; runs 33 to 35 `--only`: pass |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized | 105,027 synthesized, 152,087 standard cells placed (fill, tap and decap cells left out) | run 37: 106,871 and 156,974 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -67,60 +73,54 @@ recorded the top's there too.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (rows 21 to 29 for the
+Closed: the specification, interface and design review (rows 21 to 30 for the
 changes after the first freeze); the two Murphi protocol models with line
 ranges and the overlap fence (`make model`); the RTL, frozen again at 840b5e2,
 with the row-write chain through the partitions and the store path at two
 lines a cycle, the six mends after it (653f8bd to 9038800 and ea0d797) and
-the timing change 1e046ce; the self-checking testbench (12 runs, with a
-disjoint-range twin for every ordering case); the unit tests of the top's
-units in `tests/cases/top` (all nine build and pass; outside `make ci`); the
-partition's layout and its whole sign-off (run 37); the top's layout to a
-detailed route with no router violation and to GDS (run 37), with its return
-bus repeated in every column channel, its chains ordered by clock leaf and
-its scan ports at the chain ends; in run 37's whole top run, the top's DRC
-(325 windows), IR drop, power, electrical items (slew, capacitance, port
-buffers), hold, bench, coverage, mutants, equivalence with the synthesized
-netlist and gate-level runs; the project's own checks
+the timing changes 1e046ce and ae5c2fe; the self-checking testbench (12 runs,
+with a disjoint-range twin for every ordering case); the unit tests of the
+top's units in `tests/cases/top` (all nine build and pass; outside `make
+ci`); the partition's layout and its whole sign-off (run 37); the top's
+layout to a detailed route with no router violation and to GDS (run 38), with
+its return bus repeated in every column channel, its chains ordered by clock
+leaf and its scan ports at the chain ends; on run 38, the sign-off's checks of
+setup and hold at every corner and in both modes, electrical items, routing,
+LVS, IR drop, power, equivalence with the synthesized netlist, gate-level
+runs, bench, coverage and mutants; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- the top's setup: -112.3 ps at SS in `func` over 55 endpoints (run 37,
-  pending `tlsu:slack`). The worst path is the start rule's 42-bit line
-  compares into `u_tile.new_ready_kept`, which synthesis built as a chain of
-  15 gates and which was the worst path of run 35 too; the next are
-  `serial_busy` (-58.3 ps) and `l1d_st_ready` into the store merge
-  (-35.5 ps). Against run 35 (-45.6 ps) the clock tree came out 90 ps deeper
-  on nearly the same netlist, so every port path lost. The start rule's
-  compares need to be formed a cycle ahead; a tree of compares (run 36)
-  routed worse and was reverted;
-- the top's whole sign-off run of run 37 was stopped after three hours,
-  before the routing and lvs checks and the constraint audit had reported,
-  so it gave no verdict;
-- the top's rtl check failed inside the whole runs (release run and run 37)
-  on nearly every register, and passed inside the `--only` runs of runs 33
-  to 35;
-- the top's constraint audit (clocks, sdc, constrained, exceptions), which
-  at about 20 port bits a minute needs some five hours or more for its
-  before-port rows alone (run 37): a limit of the command, with the early
-  sign-off run in CI, the own flat timing and the own clock report standing
-  in;
-- the project's own checks of the top on run 37 (they read the report of an
-  ended sign-off run); the figures of run 35 stand in `doc/checks.rst`,
-  among them flat timing at -69.7 ps (pending `flat-timing`);
+- a whole sign-off run of the top: none has ended since the release run.
+  Run 37's first was stopped after three hours, its second (from a clean
+  clone) was killed when the machine ran out of memory with a second sign-off
+  run beside it, and run 38 has had sign-off checks with `--only` alone. The
+  constraint audit behind clocks, sdc, constrained and exceptions needs some
+  five hours or more on its own, so a whole run needs a session that starts
+  with the layout already built and runs nothing else of the sign-off beside
+  it;
+- the top's rtl check, which fails on run 38 and failed in the whole runs of
+  run 37 and the release run, with registers of the same name on both sides
+  left unmatched (pending `tlsu:rtl`, cause not established);
+- DRC on run 38: not reported when this was written;
+- the top's setup margin at SS is 3.9 ps, on input paths (`sb_line` into
+  the snoop set, `core_desc_*` into a queue entry's error bit, `trf_rd_data`
+  into the TRF read register), so a layout run that moves the tree can miss
+  again;
+- the project's own checks of the top on run 38: not reported when this was written;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
 - the model check of the partition's timing view: 130 ports more than 10 ps
   optimistic in hold, each with at least 22.9 ps of hold slack in the
   netlist (run 37, as in run 34);
 - top mutant 0, argued unreachable but neither caught nor proved
-  ([doc/checks.rst](doc/checks.rst)); survivors 3 and 24 of run 37's draw
-  are caught since 34d0b18 by new bench cases;
-- the hand-off views were not built for run 37: `make handoff` needs the
-  ended sign-off runs of both levels; the last views are those of run 34.
+  ([doc/checks.rst](doc/checks.rst));
+- the hand-off views were not built for run 38: `make handoff` needs the
+  ended whole sign-off runs of both levels; the last views are those of
+  run 34.
 
 ## Documents
 
