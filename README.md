@@ -147,10 +147,11 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit 34d0b18 (the RTL of
-run 37 with its bench), with an empty HOME, it gave `ci: 11 passed, 0 failed`
-in 63 minutes, 20 of them in the mutant proofs; the commits after it change
-only documents, the pending file, the run records and the pictures.
+`ci: N passed, N failed`. On a clean clone of commit 6f74492 (the RTL of
+run 38 with its bench and assertions), with an empty HOME, it gave
+`ci: 11 passed, 0 failed` in 49 minutes, 14 of them in the mutant proofs; the
+commits after it change only documents, the pending file, the run records
+and the pictures.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
