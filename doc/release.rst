@@ -288,5 +288,6 @@ compares, the acknowledged row's finish and the store merge's count a cycle
 ahead, with no change at any port. On its layout (run 38) the sign-off
 command with ``--only`` on 22 checks reads every timing item passing (setup
 +3.9 ps at SS in ``func``, hold +9.3 ps at FF) and passes 20 checks; its rtl
-check fails (pending ``tlsu:rtl``). No whole sign-off run of the top has
+check fails (pending ``tlsu:rtl``), and a DRC run finds one M2
+corner-to-corner spacing (pending ``tlsu:drc``). No whole sign-off run of the top has
 ended since the release, so these runs give the top no verdict.

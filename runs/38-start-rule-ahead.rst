@@ -104,8 +104,24 @@ state differs. The cause is not established (pending ``tlsu:rtl``). The equiv
 check, which compares the final netlist with the synthesized one, passed, and
 the gate-level runs of the testbench pass on the final netlist.
 
-DRC and the constraint audit (clocks, sdc, constrained, exceptions) were not
-part of this run.
+The constraint audit (clocks, sdc, constrained, exceptions) was not part of
+this run. DRC ran on its own afterwards (``--only drc``, eleven jobs, 61
+minutes):
+
+::
+
+   FAIL  drc          3 of 4 items passed, 3653 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (249.18, 512.39) in tlsu; stock blocks have none
+           note: the deck ran on 325 of the die's 1624 windows; --seed draws others
+           note: 440599 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The marker lies at the upper left corner of the M2 enclosure of a via23 of
+net ``_064192_`` at (249.201, 512.379) in the final DEF. Neither the router
+nor its repair reported a violation there: the technology LEF holds no
+corner spacing rule. Run 37's whole run passed the check in its 325 windows. The
+mend is to destroy that net's wires and route it again on the routed
+database, as a scripted stage, and to run DRC, routing, LVS and the timing
+checks again (pending ``tlsu:drc``).
 
 Whole sign-off run of run 37
 ----------------------------

@@ -23,7 +23,8 @@ both modes (setup +3.9 ps at SS in `func`, hold +9.3 ps at FF; the slack
 check failed only on run 37's pending row, since removed) and passes 20
 checks, among them routing, LVS, electrical, IR drop, power, mutants and the
 gate-level runs. Its rtl check fails (open, pending `tlsu:rtl`, cause not
-established), and the constraint audit was not run on run 38
+established), a separate DRC run finds one M2 corner-to-corner spacing
+(open, pending `tlsu:drc`), and the constraint audit was not run on run 38
 ([runs/38-start-rule-ahead.rst](runs/38-start-rule-ahead.rst)).
 
 Release 1.0 (the release run, one `make signoff` from a clean checkout of
@@ -60,7 +61,7 @@ its end).
 | SLVT share | <= 32% | 10.9% (own check) | 0.4% of 152,087 cells (own check) | run 35 1.2% |
 | LVS | clean | pass | pass | run 35 pass |
 | routing | clean | pass | pass (and no router violation) | release: 2,919 M5 violations; runs 28 to 35: pass |
-| DRC | no class beyond a stock block's | pass | not reported when this was written | run 37 and release: pass in 325 of 1,624 windows |
+| DRC | no class beyond a stock block's | pass | fails on one M2 corner-to-corner spacing (M2.S.6) in 325 of 1,624 windows (open, pending `tlsu:drc`) | run 37 and release: pass in 325 of 1,624 windows |
 | gate-level runs from random start states | pass | pass | pass | |
 | mutants caught | at least 85% | pass | 28 of 30 and every control mutant; survivors 0 and 2 | run 37: survivors 0, 2, 3 and 24 (3 and 24 caught since 34d0b18) |
 | rtl check (netlist against RTL) | pass | pass | fails (open, pending `tlsu:rtl`) | run 37 and release whole runs: fail; runs 33 to 35 `--only`: pass |
@@ -105,7 +106,10 @@ records:
 - the top's rtl check, which fails on run 38 and failed in the whole runs of
   run 37 and the release run, with registers of the same name on both sides
   left unmatched (pending `tlsu:rtl`, cause not established);
-- DRC on run 38: not reported when this was written;
+- DRC on run 38: one M2 corner-to-corner spacing (M2.S.6) where a via of
+  net `_064192_` meets a neighbour at (249.18, 512.39), in the 325 windows
+  that the deck ran on (pending `tlsu:drc`); the mend is a scripted reroute
+  of that net on the routed database, followed by the checks again;
 - the top's setup margin at SS is 3.9 ps, on input paths (`sb_line` into
   the snoop set, `core_desc_*` into a queue entry's error bit, `trf_rd_data`
   into the TRF read register), so a layout run that moves the tree can miss
