@@ -299,13 +299,34 @@ on the same 130 ports as in run 34 (pending ``model-check``). The top's model
 check did not run: ``make own-checks`` ended with status 143 after the
 partition's model check, so its verdict on run 35 is not recorded.
 
+On the layout of run 38 (commit 1bb382a, the timing change of ae5c2fe)
+``make own-checks`` ran on the top's folder of sign-off checks with
+``--only`` and on the partition's whole-run folder of run 37, whose layout it
+is. SLVT is 0.4% of 152,087 cells at the top and 10.9% of 28,164 at the
+partition. The clock report gives ``clk_core`` insertion of 597.5 to 734.6 ps
+at SS (mean 620.5 ps) with a port register skew of 85.4 ps. Flat timing fails
+at the top: setup -21.6 ps at SS in ``func`` (TNS -2.66 ns), on the path where
+the sign-off's slack check reads +3.9 ps, with a port reference of 691.6 ps
+against the sign-off's 666.1 ps (pending ``flat-timing``); hold is met flat
+(+14.3 ps at SS, +5.8 ps at FF), shift setup by +359.9 ps, and the partition
+passes flat. The partition's scan shift passes (4 chains of 1,157 to 1,158
+flops). The top's scan shift passes (41 chains of 80 to 5,531 flops), and so does the
+four-state run, after the assertions on the values formed ahead were made to
+compare with ``!==``: with ``!=`` they failed in four states while the head's
+range was unknown, and the run ended with an error exit (commit 6f74492). The
+partition's model check fails on the same 130 ports as in run 34 (pending
+``model-check``); the top's model check had not reported when this was
+written.
+
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
 and every control mutant, with survivors 0 and 2. The whole sign-off run of
 run 37 (RTL of ea0d797, whose changed lines moved the draw) passed the check
 with four survivors: 0 and 2 as before, and two new ones in the address lane,
 3 and 24, each now answered by a bench case (rows r37 3 and r37 24 of the
 table below). The sign-off's mutant check in CI on a clean clone of 34d0b18,
-with those cases, caught 28 of 30 (survivors 0 and 2). Survivor 2 is
+with those cases, caught 28 of 30 (survivors 0 and 2), and so did the
+mutant check on run 38 (RTL of ae5c2fe) and CI on a clean clone of 6f74492,
+with survivors 0 and 2 again. Survivor 2 is
 ``~reset_n`` stuck at 0 in ``tlsu_clock_gate``'s enable, drawn in the field
 gate of reorder entry 21 of partition 3 (``u_part3.u_rob.g_entry[21]``), so
 that the gate no longer opens during reset. That entry holds no other gate,

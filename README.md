@@ -114,7 +114,12 @@ records:
   the snoop set, `core_desc_*` into a queue entry's error bit, `trf_rd_data`
   into the TRF read register), so a layout run that moves the tree can miss
   again;
-- the project's own checks of the top on run 38: not reported when this was written;
+- the project's own checks on run 38: flat timing misses setup by 21.6 ps
+  at SS where the sign-off reads +3.9 ps, since the flat netlist's port
+  reference comes 25.5 ps later (pending `flat-timing`); SLVT share, clock
+  report, scan shift at both levels and the four-state run pass; the
+  partition's model check fails on 130 ports as before, and the top's had not
+  reported when this was written;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
 - the model check of the partition's timing view: 130 ports more than 10 ps
