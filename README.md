@@ -110,10 +110,10 @@ records:
   net `_064192_` meets a neighbour at (249.18, 512.39), in the 325 windows
   that the deck ran on (pending `tlsu:drc`); the mend is a scripted reroute
   of that net on the routed database, followed by the checks again;
-- the top's setup margin at SS is 3.9 ps, on input paths (`sb_line` into
-  the snoop set, `core_desc_*` into a queue entry's error bit, `trf_rd_data`
-  into the TRF read register), so a layout run that moves the tree can miss
-  again;
+- the top's setup margin at SS is thin: +3.9 ps from `sb_line` into the
+  order check's snoop set, and under 10 ps from a lane's queue read into its
+  `cmd_valid` and the free lists, so a layout run that moves the tree can
+  miss again;
 - the project's own checks on run 38: flat timing misses setup by 21.6 ps
   at SS where the sign-off reads +3.9 ps, since the flat netlist's port
   reference comes 25.5 ps later (pending `flat-timing`); SLVT share, clock
