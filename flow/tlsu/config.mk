@@ -100,6 +100,10 @@ export ECO_PORT_WINDOW_PCT = 5
 # an input port that a repair left without its buffer gets one back (run 35:
 # l1d_st_ack_valid[0])
 export ECO_PORT_BUFFERS = 1
+# after the repair: wires written again where the top's M2 came too close to a
+# partition's rail end (run 38: one corner spacing on M2 at the sign-off's deck)
+export EDGE_PARTITION = tlsu_part
+export EDGE_PATCH = $(TOP_FLOW)/route_edges.patch
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
