@@ -100,10 +100,12 @@ export ECO_PORT_WINDOW_PCT = 5
 # an input port that a repair left without its buffer gets one back (run 35:
 # l1d_st_ack_valid[0])
 export ECO_PORT_BUFFERS = 1
-# after the repair: wires written again where the top's M2 came too close to a
-# partition's rail end (run 38: one corner spacing on M2 at the sign-off's deck)
+# M2 obstruction strips outside the partitions' east and west edges, made before
+# global routing, keep the top's M2 clear of the partitions' rail ends, which
+# the abstract does not show (flow/tlsu/edge_strips.tcl); a report after the
+# routed repair lists any net whose M2 still comes near those edges
 export EDGE_PARTITION = tlsu_part
-export EDGE_PATCH = $(TOP_FLOW)/route_edges.patch
+export EDGE_STRIP_WIDTH = 0.004
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
 export GDS_ALLOW_EMPTY = fake.*
