@@ -51,7 +51,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOM
   TOP_CLOCK_TREE_TOOL_TCL=$(ROOT)/tools/top_clock_tree.tcl
 
 .PHONY: top-rtl top-views top-synth top-equiv top-units top-cells top-place top-check top-image top-early top-route-trial
-.PHONY: top-cts top-grt top-route top-route-eco top-route-edges top-route-more top-final top-gds top-power top-route-image top-final-views
+.PHONY: top-cts top-grt top-route top-route-eco top-route-more top-final top-gds top-power top-route-image top-final-views
 
 # the fast and typical views and the GDS exist only once the partition is routed,
 # which CI does not do; synthesis and the early run need the slow view alone
@@ -196,25 +196,13 @@ top-route:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
 	  -o $(TOP_RESULTS)/5_1_grt.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
-# M2 of the top kept clear of the partitions' rail ends, on 5_2_route.odb in
-# place; the router's database before it stays as 5_2_route_pre_edges.odb
+# the report of the top's M2 near the partitions' rail ends, on 5_2_route.odb
+# after the routed repair; it writes no database
 define top_route_edges
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_edges.odb
-	rm -f $(TOP_RESULTS)/5_2_route_edges.odb
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
 	  run RUN_SCRIPT=$(PART_SCRIPTS)/route_edges.tcl RUN_LOG_NAME_STEM=5_2_route_edges > /dev/null
 	grep -E '^edges:' $(TOP_BUILD)/logs/asap7/tlsu/base/5_2_route_edges.log | cut -c1-300
-	cp $(TOP_RESULTS)/5_2_route_edges.odb $(TOP_RESULTS)/5_2_route.odb
 endef
-
-# that stage alone on the routed database as it stands, then the fillers; the
-# final stage follows with top-final
-top-route-edges:
-	test -f $(TOP_RESULTS)/5_2_route.odb
-	rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
-	$(top_route_edges)
-	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc -o $(TOP_RESULTS)/5_2_route.odb \
-	  -o $(TOP_RESULTS)/5_1_grt.sdc ASAP7_USE_VT="$(TOP_FINAL_VT)" $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 
 # the routed repair alone again, from the router's own database, then the
 # fillers; the final stage follows with top-final
