@@ -517,7 +517,13 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $margin ||
     repair_design -slew_margin $slew_margin
     scan_en_held
     repair_timing -hold_margin $margin -verbose
-    buffer_bare_inputs
+    # a buffer given at the port drives the whole net to its loads, which the
+    # repairs above did not see, so slew is repaired once more
+    if {[buffer_bare_inputs] > 0} {
+        scan_en_free
+        repair_design -slew_margin $slew_margin
+        scan_en_held
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
