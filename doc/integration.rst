@@ -262,6 +262,17 @@ partition's GDS inside the newer abstract (run 28). On M6, 58 wire ends of
 the chain outputs lie just inside the east-edge pins' open track ends, outside
 the abstract (TLSU release 1.0, Weaknesses that stay open).
 
+The partition's M2 rails end at its east and west edges, each end with two
+convex corners, while the abstract's M2 blockage is one rectangle over the
+outline. A router that reads the abstract keeps the layer's 18 nm spacing
+from the edge, but the M2 corner-to-corner spacing of 20 nm (the deck's
+M2.S.6) holds from each rail end, which it does not see. A wire or via
+enclosure on M2 at 18 to 20 nm from an east or west edge beside a rail end
+breaks it. The top keeps its M2 clear with routing obstructions on M2, 4 nm
+wide, outside each east and west edge and 20 nm past the north and south
+edges, made before global routing (``flow/tlsu/edge_strips.tcl``), so its
+router keeps at least 22 nm; an integrator's router needs the same.
+
 Power
 -----
 
