@@ -288,6 +288,12 @@ compares, the acknowledged row's finish and the store merge's count a cycle
 ahead, with no change at any port. On its layout (run 38) the sign-off
 command with ``--only`` on 22 checks reads every timing item passing (setup
 +3.9 ps at SS in ``func``, hold +9.3 ps at FF) and passes 20 checks; its rtl
-check fails (pending ``tlsu:rtl``), and a DRC run finds one M2
-corner-to-corner spacing (pending ``tlsu:drc``). No whole sign-off run of the top has
-ended since the release, so these runs give the top no verdict.
+check failed, and a DRC run found one M2 corner-to-corner spacing at a
+partition's edge. Run 39 laid both levels out from the committed files, as
+``make signoff`` does, with M2 obstruction strips outside the partitions'
+east and west edges before global routing: the partition's whole sign-off
+run gives SIGNOFF PASS, and the top's whole sign-off run was stopped after 3 h 21 min with no verdict, since its
+constraint audit needs some six hours or more. By then 21 of its checks had
+passed, DRC among them, and slack had failed: setup -7.4 ps at SS in
+``func`` on 11 endpoints (pending ``tlsu:slack``); routing passed in a
+separate ``--only`` run (runs/39-edge-strips.rst).

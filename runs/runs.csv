@@ -69,3 +69,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells
 37-replay-lanes (second whole sign-off run from a clean clone; killed when memory ran out),67348d0,tlsu,final (sign-off),-112.3,-808,3.2,2128,,,156974
 38-start-rule-ahead (flow),1bb382a,tlsu,final (flow's timing),-3.7,-10,9.3,3218,0,,
 38-start-rule-ahead (sign-off checks with --only; no drc or constraint audit),1bb382a,tlsu,final (sign-off),3.9,0,9.3,3218,,,152087
+39-edge-strips (partition: clean checkout; whole sign-off),6826fd0,tlsu_part,sign-off (SIGNOFF PASS),32.4,0,5.8,,0,10089,28111
+39-edge-strips (flow: clean checkout),6826fd0,tlsu,final (flow's timing),-0.3,-0.3,12.0,1608,0,,
+39-edge-strips (whole sign-off run; stopped at 3 h 21 min before the constraint audit ended),6826fd0,tlsu,final (sign-off),-7.4,-25,10.7,1608,,,152848

@@ -26,15 +26,15 @@ tlsu_part,bench_store_tile_cycles_aligned,8
 tlsu_part,bench_store_tile_cycles_unaligned,16
 tlsu_part,bench_tile_cycles_aligned,8
 tlsu_part,bench_tile_cycles_unaligned,16
-tlsu_part,cell_area_um2,3786.92
+tlsu_part,cell_area_um2,3784.55
 tlsu_part,core_area_um2,10088.9
 tlsu_part,die_area_um2,10088.9
 tlsu_part,excepted_endpoints,0
 tlsu_part,exceptions,1
-tlsu_part,hold_slack_ns,0.005749
+tlsu_part,hold_slack_ns,0.005773
 tlsu_part,period_ns,0.909
-tlsu_part,power_mw,79.0194
-tlsu_part,setup_slack_ns,0.030981
+tlsu_part,power_mw,79.0211
+tlsu_part,setup_slack_ns,0.032434
 tlsu_part,synth_cells,14597
 tlsu_part,timed_endpoints,21286
-tlsu_part,wire_length_um,372895
+tlsu_part,wire_length_um,372823
