@@ -318,6 +318,22 @@ partition's model check fails on the same 130 ports as in run 34 (pending
 ``model-check``); the top's model check had not reported when this was
 written.
 
+On the layout of run 39 (the layout of ``make signoff`` at commit 6826fd0)
+``make own-checks`` ran on the partition's whole-run folder and on the top's
+folder of the sign-off run with ``--only`` over routing, parasitics and
+power. SLVT is 0.3% of 152,848 cells at the top and 11.0% of 28,111 at the
+partition. The clock report gives ``clk_core`` insertion of 520.8 to
+657.1 ps at SS (mean 553.7 ps) with a port register skew of 61.9 ps. Flat
+timing fails at the top: setup -34.9 ps at SS in ``func`` (TNS -2.23 ns),
+on the path where the sign-off's slack check reads -7.4 ps, with a port
+reference of 619.6 ps against the sign-off's 592.1 ps (pending
+``flat-timing``); hold is met flat (+25.2 ps at SS, +5.8 ps at FF), shift
+setup by +376.3 ps, and the partition passes flat. The partition's scan
+shift passes (4 chains of 1,157 to 1,158 flops).The four-state run passes. The partition's
+model check fails on the same 130 ports as in runs 34 and 37 (pending
+``model-check``). The top's scan shift and model check had not reported
+when this was written.
+
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
 and every control mutant, with survivors 0 and 2. The whole sign-off run of
 run 37 (RTL of ea0d797, whose changed lines moved the draw) passed the check

@@ -11,21 +11,23 @@ all, after the rebank from the withdrawn 64x256 shape).
 
 ![top level, routed](runs/img/tlsu_route.png)
 
-*The top as routed in run 38 (layout of commit 1bb382a, RTL of ae5c2fe).*
+*The top as routed in run 39 (the layout of `make signoff` at commit 6826fd0).*
 
-**Status.** The partition `tlsu_part` is signed off: its whole sign-off run on
-run 37's layout (commit 67348d0, the partition is the same in run 38) gives
-**SIGNOFF PASS** (28 checks). The top `tlsu` is **not signed off**: no whole
-sign-off run of the top has ended since the release run. On run 38, the
-layout of the top's timing change (review row 30), the sign-off command run
-with `--only` over 22 checks meets setup and hold at every corner and in
-both modes (setup +3.9 ps at SS in `func`, hold +9.3 ps at FF; the slack
-check failed only on run 37's pending row, since removed) and passes 20
-checks, among them routing, LVS, electrical, IR drop, power, mutants and the
-gate-level runs. Its rtl check fails (open, pending `tlsu:rtl`, cause not
-established), a separate DRC run finds one M2 corner-to-corner spacing
-(open, pending `tlsu:drc`), and the constraint audit was not run on run 38
-([runs/38-start-rule-ahead.rst](runs/38-start-rule-ahead.rst)).
+**Status.** Both levels were laid out from the committed files in run 39,
+the layout that `make signoff` gives at commit 6826fd0
+([runs/39-edge-strips.rst](runs/39-edge-strips.rst)). The partition
+`tlsu_part` is signed off: its whole sign-off run gives **SIGNOFF PASS** (28
+checks). The top `tlsu` is **not signed off**: its whole sign-off run
+(the one `make signoff` starts) was stopped after 3 h 21 min with no
+verdict, since its constraint audit needs some six hours or more (pending
+rows `tlsu:clocks`, `tlsu:sdc`, `tlsu:constrained` and `tlsu:exceptions`,
+marked as the tool's). By then 21 checks had passed, among them DRC (with no
+M2 corner spacing at the partitions' edges), LVS, rtl, equivalence, the
+gate-level runs, electrical, IR drop, power and mutants, and slack had
+failed: setup misses by 7.4 ps at SS in `func` on 11 endpoints (pending
+`tlsu:slack`). The routing check had not ended
+when the run was stopped; a run with `--only` over routing, parasitics and
+power on the same layout passes all three.
 
 Release 1.0 (the release run, one `make signoff` from a clean checkout of
 commit 24898a9, RTL freeze 840b5e2) stands as released, with the partition
@@ -38,34 +40,35 @@ in any cycle (review rows 28 and 30, commits 1e046ce and ae5c2fe).
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run on run 37 (commit
-67348d0); the partition is the same in run 38. The top's figures come from
-run 38 (layout of commit 1bb382a, RTL of ae5c2fe): the sign-off command with
-`--only` over 22 checks, and the project's own checks on that folder. The
-last column gives the top's figures of earlier runs: the release run (commit
-24898a9, a whole run) and run 37 (commit 67348d0, a whole run stopped before
-its end).
+The figures of both levels come from run 39, the layout of `make signoff`
+at commit 6826fd0: the partition's whole sign-off run, the top's whole
+sign-off run (stopped before its constraint audit ended) and a top run with
+`--only` over routing, parasitics and power, and the project's own checks on
+those folders. The last column gives the top's figures of
+earlier runs: run 38 (commit 1bb382a, the sign-off command with `--only`
+over 22 checks) and the release run (commit 24898a9, a whole run).
 
-| target | limit | partition `tlsu_part`, run 37 | top `tlsu`, run 38 | top, earlier runs |
+| target | limit | partition `tlsu_part`, run 39 | top `tlsu`, run 39 | top, earlier runs |
 |---|---|---|---|---|
-| clock | 1.1 GHz (0.909 ns) at SS | +31.0 ps | +3.9 ps at SS in `func`; +111.3 ps at TT, +160.9 ps at FF; `shift` +359.9 ps at SS | release -66.6 ps; run 37 -112.3 ps |
-| hold, SS and FF, both modes | >= 0 | +5.7 ps at FF | +14.3 ps at SS, +9.3 ps at FF | release +10.1 ps at FF; run 37 +3.2 ps at FF |
-| slew, capacitance, port buffers | 320 ps at SS | pass | pass | run 37 pass |
-| static IR drop | 0.7% partition, 1.8% top | 0.38% VDD, 0.37% VSS | 1.37% VDD, 1.34% VSS | run 37 1.37% |
-| power | — | 79.0 mW | 685.7 mW (estimate) | run 37 689 mW |
+| clock | 1.1 GHz (0.909 ns) at SS | +32.4 ps | **-7.4 ps** at SS in `func` on 11 endpoints, TNS -25.3 ps (open, pending `tlsu:slack`); +109.5 ps at TT, +158.1 ps at FF; `shift` +376.3 ps at SS | run 38 +3.9 ps; release -66.6 ps |
+| hold, SS and FF, both modes | >= 0 | +5.8 ps at FF | +33.0 ps at SS, +10.7 ps at FF | run 38 +9.3 ps at FF; release +10.1 ps at FF |
+| slew, capacitance, port buffers | 320 ps at SS | pass | pass | run 38 pass |
+| static IR drop | 0.7% partition, 1.8% top | 0.38% | 1.37% VDD, 1.34% VSS | run 38 1.37% |
+| power | — | 79.0 mW | 686 mW (estimate) | run 38 685.7 mW |
 | starting utilization | 50% | 50% (outline 45.792 x 220.32 um, 10,089 um2, goal 10,200) | — | |
 | top channels | <= 12 um | — | 12.0 um | |
 | return latency | <= 12 cycles | 9 cycles (bench) | 9 cycles (bench) | |
 | 16-row load tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
 | 16-row store tile, unaligned / aligned | 16 / 8 cycles | 16 / 8 (bench `workload`) | 16 / 8 | |
-| SLVT share | <= 32% | 10.9% (own check) | 0.4% of 152,087 cells (own check) | run 35 1.2% |
-| LVS | clean | pass | pass | run 35 pass |
-| routing | clean | pass | pass (and no router violation) | release: 2,919 M5 violations; runs 28 to 35: pass |
-| DRC | no class beyond a stock block's | pass | fails on one M2 corner-to-corner spacing (M2.S.6) in 325 of 1,624 windows (open, pending `tlsu:drc`) | run 37 and release: pass in 325 of 1,624 windows |
+| SLVT share | <= 32% | 11.0% (own check) | 0.3% of 152,848 cells (own check on the whole run's DEF) | run 38 0.4% |
+| LVS | clean | pass | pass | run 38 pass |
+| routing | clean | pass | pass (`--only` run; the router left no violation) | run 38 pass |
+| DRC | no class beyond a stock block's | pass | pass in 325 of 1,624 windows | run 38: one M2 corner-to-corner spacing (M2.S.6) |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass | not ended: the audit needs some six hours or more (pending, the tool's) | release: not finished within 180 minutes |
 | gate-level runs from random start states | pass | pass | pass | |
-| mutants caught | at least 85% | pass | 28 of 30 and every control mutant; survivors 0 and 2 | run 37: survivors 0, 2, 3 and 24 (3 and 24 caught since 34d0b18) |
-| rtl check (netlist against RTL) | pass | pass | fails (open, pending `tlsu:rtl`) | run 37 and release whole runs: fail; runs 33 to 35 `--only`: pass |
-| cells | planned 48,000 / 110,000 | 14,597 synthesized | 105,027 synthesized, 152,087 standard cells placed (fill, tap and decap cells left out) | run 37: 106,871 and 156,974 |
+| mutants caught | at least 85% | pass | pass; survivors 0 and 2, no control mutant survives | run 38: 28 of 30, survivors 0 and 2 |
+| rtl check (netlist against RTL) | pass | pass | pass | run 38 `--only` and run 37 whole: fail |
+| cells | planned 48,000 / 110,000 | 14,597 synthesized, 28,111 placed | 104,778 synthesized, 152,848 standard cells placed (fill, tap and decap cells left out; counted in the final DEF) | run 38: 105,027 and 152,087 |
 
 Figures that rest on the register file's typical-only timing view (paths
 through the macros, power and IR) are estimates. The partition's figures are
@@ -82,52 +85,56 @@ lines a cycle, the six mends after it (653f8bd to 9038800 and ea0d797) and
 the timing changes 1e046ce and ae5c2fe; the self-checking testbench (12 runs,
 with a disjoint-range twin for every ordering case); the unit tests of the
 top's units in `tests/cases/top` (all nine build and pass; outside `make
-ci`); the partition's layout and its whole sign-off (run 37); the top's
-layout to a detailed route with no router violation and to GDS (run 38), with
-its return bus repeated in every column channel, its chains ordered by clock
-leaf and its scan ports at the chain ends; on run 38, the sign-off's checks of
-setup and hold at every corner and in both modes, electrical items, routing,
-LVS, IR drop, power, equivalence with the synthesized netlist, gate-level
-runs, bench, coverage and mutants; the project's own checks
+ci`); the flow of `make signoff` from a clean checkout through both layouts
+to GDS, which gives the same netlist and DEF on a second clean clone (run
+39); the partition's layout and its whole sign-off (run 39); the top's
+layout to a detailed route with no router violation and to GDS, with M2
+obstruction strips that keep its M2 22 nm or more from the partitions' rail
+ends, its return bus repeated in every column channel, its chains ordered by
+clock leaf and its scan ports at the chain ends; in the top's whole sign-off
+run of run 39, hold at every corner in both modes, setup at TT and FF and
+in `shift`, DRC (no M2 corner spacing at the partitions' edges), LVS,
+electrical items, IR drop, power, equivalence with the synthesized netlist,
+the rtl check, the gate-level runs, bench, coverage and mutants, and in an
+`--only` run on the same layout the routing check; the project's own checks
 ([doc/checks.rst](doc/checks.rst)), each seen failing on a bad input; CI
 (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the run
 records:
 
-- a whole sign-off run of the top: none has ended since the release run.
-  Run 37's first was stopped after three hours, its second (from a clean
-  clone) was killed when the machine ran out of memory with a second sign-off
-  run beside it, and run 38 has had sign-off checks with `--only` alone. The
-  constraint audit behind clocks, sdc, constrained and exceptions needs some
-  five hours or more on its own, so a whole run needs a session that starts
-  with the layout already built and runs nothing else of the sign-off beside
-  it;
-- the top's rtl check, which fails on run 38 and failed in the whole runs of
-  run 37 and the release run, with registers of the same name on both sides
-  left unmatched (pending `tlsu:rtl`, cause not established);
-- DRC on run 38: one M2 corner-to-corner spacing (M2.S.6) where a via of
-  net `_064192_` meets a neighbour at (249.18, 512.39), in the 325 windows
-  that the deck ran on (pending `tlsu:drc`); the mend is a scripted reroute
-  of that net on the routed database, followed by the checks again;
-- the top's setup margin at SS is thin: +3.9 ps from `sb_line` into the
-  order check's snoop set, and under 10 ps from a lane's queue read into its
-  `cmd_valid` and the free lists, so a layout run that moves the tree can
-  miss again;
-- the project's own checks on run 38: flat timing misses setup by 21.6 ps
-  at SS where the sign-off reads +3.9 ps, since the flat netlist's port
-  reference comes 25.5 ps later (pending `flat-timing`); SLVT share, clock
-  report, scan shift at both levels and the four-state run pass; the
-  partition's model check fails on 130 ports as before, and the top's had not
+- the top's setup at SS in `func`: -7.4 ps on 11 endpoints (TNS
+  -25.3 ps), eight of them port paths from `core_desc_*` into the
+  descriptor queue's entries, whose clock arrives up to 67 ps before the
+  port reference, one from `rst_core_n` and two register paths into the
+  address generator, at most 1.5 ps each (pending `tlsu:slack`). On the same DEF
+  the layout tool's extractor gives 16.5% more capacitance than the
+  sign-off's, and unevenly over the clock nets (a third more on the leaf net
+  of that entry), so the routed repair, timed on it, read the path at
+  +6.4 ps and saw no miss; a wider fast-path margin (15 ps) left -3.9 ps.
+  The mend is a routed repair timed on the sign-off's extractor, followed by
+  a whole sign-off run of the new layout;
+- a whole sign-off run of the top: the constraint audit behind clocks, sdc,
+  constrained and exceptions times each of the 5,697 port bits twice and
+  needs some six hours or more, so the whole run that `make signoff` starts
+  after the layouts does not end within a working session; run 39's was
+  stopped after 3 h 21 min. Its four checks stay open as the tool's
+  (pending), with the early run's sdc, constrained and exceptions checks and
+  the own flat timing and clock report standing in;
+- the project's own checks on run 39: flat timing misses setup by 34.9 ps
+  at SS, on the path where the sign-off reads -7.4 ps, since the flat
+  netlist's port reference comes 27.5 ps later (pending `flat-timing`);
+  SLVT share, the clock report, the partition's scan shift and the
+  four-state run pass; the top's scan shift and model check had not
   reported when this was written;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
 - the model check of the partition's timing view: 130 ports more than 10 ps
   optimistic in hold, each with at least 22.9 ps of hold slack in the
-  netlist (run 37, as in run 34);
+  netlist (run 39, as in runs 34 and 37);
 - top mutant 0, argued unreachable but neither caught nor proved
   ([doc/checks.rst](doc/checks.rst));
-- the hand-off views were not built for run 38: `make handoff` needs the
+- the hand-off views were not built for run 39: `make handoff` needs the
   ended whole sign-off runs of both levels; the last views are those of
   run 34.
 
@@ -156,21 +163,23 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit 6f74492 (the RTL of
-run 38 with its bench and assertions), with an empty HOME, it gave
-`ci: 11 passed, 0 failed` in 49 minutes, 14 of them in the mutant proofs; the
-commits after it change only documents, the pending file, the run records
-and the pictures.
+`ci: N passed, N failed`. On a clean clone of commit 9fe3694 (the
+flow of run 39), with an empty HOME, it gave `ci: 11 passed, 0 failed` in
+29 minutes; the commits after it change only documents, the pending file,
+the run records and the pictures.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
 `make mutant-proofs`, `make part-final part-views` and the `top-*` targets
 (the layouts), `make signoff` (every level from the committed files to GDS,
 then the sign-off command, the hand-off views and the project's own checks;
-more than six hours: the top's sign-off took 5 h 52 min in the release run,
-where the constraint audit ended at its time-out, and in run 37 the audit
-alone looked set to need five hours or more) and `make handoff` (the views alone, from a
-finished `make signoff`). Build output goes to `build/`, which may be a link to
+in run 39 the two layouts took 18 minutes, the partition's sign-off 16
+minutes beside the top's layout, and the top's sign-off was stopped after 3 h 21 min, with its constraint audit set to
+need some six hours or more) and
+`make handoff` (the views alone, from a
+finished `make signoff`). `make signoff` exits non-zero while any check
+fails, a listed miss included; its verdict lines and the own checks' lines
+say which. Build output goes to `build/`, which may be a link to
 a cache folder; a stage is redone when the content of its inputs changes.
 
 ## Required tools
