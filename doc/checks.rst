@@ -329,10 +329,11 @@ on the path where the sign-off's slack check reads -7.4 ps, with a port
 reference of 619.6 ps against the sign-off's 592.1 ps (pending
 ``flat-timing``); hold is met flat (+25.2 ps at SS, +5.8 ps at FF), shift
 setup by +376.3 ps, and the partition passes flat. The partition's scan
-shift passes (4 chains of 1,157 to 1,158 flops).The four-state run passes. The partition's
-model check fails on the same 130 ports as in runs 34 and 37 (pending
-``model-check``). The top's scan shift and model check had not reported
-when this was written.
+shift passes (4 chains of 1,157 to 1,158 flops), and so do the top's (41
+chains of 80 to 5,531 flops) and the four-state run. The partition's model
+check fails on the same 130 ports as in runs 34 and 37 (pending
+``model-check``); the top's model check had not reported when this was
+written.
 
 The CI draw of mutants on the RTL of run 35 (commit dc706a5) caught 28 of 30
 and every control mutant, with survivors 0 and 2. The whole sign-off run of

@@ -124,9 +124,9 @@ records:
 - the project's own checks on run 39: flat timing misses setup by 34.9 ps
   at SS, on the path where the sign-off reads -7.4 ps, since the flat
   netlist's port reference comes 27.5 ps later (pending `flat-timing`);
-  SLVT share, the clock report, the partition's scan shift and the
-  four-state run pass; the top's scan shift and model check had not
-  reported when this was written;
+  SLVT share, the clock report, the scan shift at both levels (the top's
+  41 chains of 80 to 5,531 flops) and the four-state run pass; the top's
+  model check had not reported when this was written;
 - every other M6 track over a partition is reserved for the top, where the
   requirements name every third (review row 25);
 - the model check of the partition's timing view: 130 ports more than 10 ps
