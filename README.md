@@ -163,10 +163,10 @@ proofs that three surviving mutants change no output (with a counterexample for
 a change that does), the partition's flow through global placement with its
 floorplan, scan, withdrawn-shape and equivalence checks, the top's synthesis,
 and the early sign-off of both levels. It ends with a line
-`ci: N passed, N failed`. On a clean clone of commit 9fe3694 (the
-flow of run 39), with an empty HOME, it gave `ci: 11 passed, 0 failed` in
-29 minutes; the commits after it change only documents, the pending file,
-the run records and the pictures.
+`ci: N passed, N failed`. On a clean clone of commit 8ad1323 (the
+flow of run 39, its records and pending file), with an empty HOME, it gave
+`ci: 11 passed, 0 failed` in 35 minutes; the commits after it change only
+documents.
 
 Other targets: `make model` (the two Murphi protocol models, outside CI; needs
 the Debian package rumur), `make bench` (the testbench's twelve runs),
